@@ -208,9 +208,9 @@ moment, as described in the Sweep settings section below. Every accepted sweep
 that is not cut short by a framing error leaves the output stream as one whole
 sweep. Sweeps leave in the order in which they were accepted.
 
-With one sweep every 700 cycles (the laser's rate) or slower, and the output
-ready, no sweep is dropped. Sweeps that arrive back to back, with no gap
-between them, are also accepted without drops at one sweep every 512 cycles.
+When start beats come at least 512 cycles apart and the output is always
+ready, no sweep is dropped. This covers the laser's rate of one sweep every
+700 cycles and sweeps that arrive back to back with no gap between them.
 
 Framing errors
 --------------
@@ -218,7 +218,7 @@ Framing errors
 A start beat that arrives as beat 1 to 511 of a sweep cuts that sweep short.
 The cut sweep is a framing error. It increments ``CNT_FRAMING``, sets
 ``IRQ_STATUS`` bit 3, produces no output and no fit, and leaves the references
-unchanged. Its sweep-buffer half is freed. The start beat that cut it begins a
+and the pending clears unchanged. Its sweep-buffer half is freed. The start beat that cut it begins a
 new sweep in the usual way. Framing is applied to every sweep, so a dropped
 sweep that is cut short is counted in both ``CNT_DROPPED`` and
 ``CNT_FRAMING``, and an accepted sweep that is cut short in both
@@ -271,8 +271,8 @@ gives in section Throughput and latency.
 ``m_axis_tready`` may be low for any number of cycles. No output beat is ever
 lost or repeated. While the output is stalled, the block keeps up to six
 sweeps in flight. When no sweep-buffer half is free, new sweeps are dropped
-whole at the input, as described above. The output never drops or truncates a
-sweep.
+whole at the input, as described above. No sweep is dropped or cut
+at the output.
 
 Sweep settings
 ==============
@@ -318,7 +318,8 @@ left unchanged.
 A write of 1 to ``CLEAR`` bit d sets the pending clear of direction d (0
 forward, 1 backward). The next sweep of direction d to be accepted takes the
 pending clear into its settings, and the pending clear is then reset. A
-dropped sweep does not take it. A second write before it is taken has no
+dropped sweep does not take it, and an accepted sweep that is cut short by a
+framing error leaves it pending. A second write before it is taken has no
 further effect. A clear sweep loads its own uncorrected window bins into the
 reference of its direction, whatever its update enable, and its output is not
 rotated. After a reset of the ``clk`` domain both pending clears are set, so
@@ -353,9 +354,10 @@ registers as they are then.
 Register map
 ------------
 
-The registers are listed in the following table. RW registers and
-``TABLE_ADDR`` are reset by ``aresetn``. Counters and results are held in the
-``clk`` domain and are reset by ``rst_n``.
+The registers are listed in the following table. ``CTRL``, ``WINDOW``,
+``UPDATE``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``TABLE_ADDR`` are reset by
+``aresetn``. The counters are held in the ``clk`` domain and are reset by
+``rst_n``.
 
 .. list-table::
    :header-rows: 1
