@@ -355,8 +355,8 @@ Register map
 ------------
 
 The registers are listed in the following table. ``CTRL``, ``WINDOW``,
-``UPDATE``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``TABLE_ADDR`` are reset by
-``aresetn``. The counters are held in the ``clk`` domain and are reset by
+``UPDATE``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the four table registers are
+reset by ``aresetn``. The counters are held in the ``clk`` domain and are reset by
 ``rst_n``.
 
 .. list-table::
@@ -445,11 +445,11 @@ The registers are listed in the following table. ``CTRL``, ``WINDOW``,
    * - 0x044
      - ``TABLE_DATA_LO``
      - RW
-     - [31:0] table data bits 31:0 (not reset)
+     - [31:0] table data bits 31:0 (0)
    * - 0x048
      - ``TABLE_DATA_HI``
      - RW
-     - [31:0] table data bits 63:32, window only (not reset)
+     - [31:0] table data bits 63:32, window only (0)
    * - 0x04C
      - ``TABLE_CMD``
      - WO
@@ -502,7 +502,7 @@ for the window table, ``TABLE_DATA_HI``, then writes 1 to ``TABLE_CMD`` bit 0.
 To read a word, it writes ``TABLE_ADDR`` and then 1 to ``TABLE_CMD`` bit 1, and
 the word is placed in ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``. A sine table
 write goes to the tables of both lanes, and a read returns the table of lane
-0 with ``TABLE_DATA_HI`` set to 0. The sine table uses address bits 7:0, and
+0 in ``TABLE_DATA_LO`` and leaves ``TABLE_DATA_HI`` unchanged. The sine table uses address bits 7:0, and
 bit 8 is ignored.
 
 The write response of ``TABLE_CMD`` is sent only after the ``clk`` side has
@@ -652,7 +652,7 @@ lengths and effects are listed in the following table.
    * - ``aresetn``
      - 8 ``aclk`` cycles, with ``aclk`` running
      - The AXI4-Lite slave returns to idle, and a transfer in progress is
-       dropped without a response. The RW registers and ``TABLE_ADDR`` take
+       dropped without a response. The registers of the ``aclk`` domain take
        their reset values, ``IRQ_STATUS`` is cleared and ``irq`` falls at the
        first rising ``aclk`` edge after ``aresetn`` falls. A ``CLEAR`` write
        that has been answered has taken effect. ``CTRL.enable`` returns to 0, so no sweep
