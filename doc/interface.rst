@@ -355,8 +355,8 @@ Register map
 ------------
 
 The registers are listed in the following table. ``CTRL``, ``WINDOW``,
-``UPDATE``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the four table registers are
-reset by ``aresetn``. The counters are held in the ``clk`` domain and are reset by
+``UPDATE``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``TABLE_ADDR``, ``TABLE_DATA_LO``
+and ``TABLE_DATA_HI`` are reset by ``aresetn``. The counters are held in the ``clk`` domain and are reset by
 ``rst_n``.
 
 .. list-table::
