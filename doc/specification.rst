@@ -366,6 +366,17 @@ mod 4 (sub-block t of the lane output of residue r), each signed and 6 bits
 wide. Each lane finds the exponent of every 64-sample sub-block while the
 sub-block waits in a 64-entry delay.
 
+The block floating point scheme works as follows. Capture shifts the windowed
+samples of a sweep left by their input normalization, so the first stage sees
+the full 16-bit range, and the exponents account for the shift. Within a
+lane, each sub-block is scaled by its own exponent between stages
+(convergent block floating point), which keeps small sub-blocks from losing
+precision to a large one. The corrector finally aligns every bin to one
+exponent for the whole sweep, taken from the largest of the 16 exponents, so
+the output carries a single Eout. The FFT and corrector unit sections give
+the scaling of each stage and the accuracy against a floating-point
+transform.
+
 Pass p (0 or 1) of the FFT produces bins k = 4q + 2p in lane 0 and k = 4q +
 2p + 1 in lane 1, with q = bitrev8(c) in cycle c of the pass. Both bins of a
 cycle go into one spectrum word, so every cycle writes a whole word and word
