@@ -1,0 +1,367 @@
+// ============================================================================
+// sjc_tb_axil.svh : AXI4-Lite master and register port monitor
+// ============================================================================
+
+  // ==========================================================================
+  // Master state
+  // ==========================================================================
+  bit  axil_busy;
+  int  axil_timeout_cycles = 2000;
+  int  axil_ready_delay_max = 0;
+
+  // 1 while a response must still arrive
+  int  write_outstanding;
+  int  read_outstanding;
+
+  // clk reset seen by the register port: low from rst_n assertion until
+  // four clk edges after its release
+  int  clk_released_edges = 0;
+
+  task automatic axil_lock();
+    while (axil_busy) begin
+      @(posedge aclk);
+    end
+    axil_busy = 1'b1;
+  endtask
+
+  task automatic axil_unlock();
+    axil_busy = 1'b0;
+  endtask
+
+  task automatic axil_idle();
+    s_axil_awvalid <= 1'b0;
+    s_axil_awaddr  <= '0;
+    s_axil_wvalid  <= 1'b0;
+    s_axil_wdata   <= '0;
+    s_axil_wstrb   <= '0;
+    s_axil_bready  <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+    s_axil_araddr  <= '0;
+    s_axil_rready  <= 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Write
+  // ==========================================================================
+  // The master drops its requests when aresetn asserts and returns
+  // RESP_ABORTED, as an AXI master in the same reset domain must.
+  task automatic axil_write_strobe(input logic [11:0] address, input logic [31:0] data,
+                                   input logic [3:0] strobe, output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    int cycles;
+    int delay;
+
+    axil_lock();
+    @(posedge aclk);
+    while (!aresetn) begin
+      @(posedge aclk);
+    end
+    s_axil_awvalid <= 1'b1;
+    s_axil_awaddr  <= address;
+    s_axil_wvalid  <= 1'b1;
+    s_axil_wdata   <= data;
+    s_axil_wstrb   <= strobe;
+    address_done = 1'b0;
+    data_done    = 1'b0;
+    cycles       = 0;
+    response     = RESP_ABORTED;
+
+    while (!(address_done && data_done)) begin
+      @(posedge aclk);
+      if (!aresetn) begin
+        axil_idle();
+        axil_unlock();
+        return;
+      end
+      if (s_axil_awready && !address_done) begin
+        address_done = 1'b1;
+        s_axil_awvalid <= 1'b0;
+      end
+      if (s_axil_wready && !data_done) begin
+        data_done = 1'b1;
+        s_axil_wvalid <= 1'b0;
+      end
+      cycles++;
+      if (cycles > axil_timeout_cycles) begin
+        fail($sformatf("AXI4-Lite write 0x%03h: no AWREADY/WREADY in %0d aclk cycles", address, cycles));
+        axil_idle();
+        axil_unlock();
+        return;
+      end
+    end
+
+    delay = (axil_ready_delay_max > 0) ? $urandom_range(axil_ready_delay_max, 0) : 0;
+    repeat (delay) begin
+      @(posedge aclk);
+    end
+    s_axil_bready <= 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge aclk);
+      if (!aresetn) begin
+        axil_idle();
+        axil_unlock();
+        return;
+      end
+      cycles++;
+      if (cycles > axil_timeout_cycles) begin
+        fail($sformatf("AXI4-Lite write 0x%03h: no BVALID in %0d aclk cycles", address, cycles));
+        axil_idle();
+        axil_unlock();
+        return;
+      end
+    end while (!(s_axil_bvalid && s_axil_bready));
+    response = s_axil_bresp;
+    s_axil_bready <= 1'b0;
+    axil_unlock();
+  endtask
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axil_write_strobe(address, data, 4'hF, response);
+    if (response != RESP_OKAY) begin
+      fail($sformatf("AXI4-Lite write 0x%03h = 0x%08h: response %0d, expected OKAY", address, data, response));
+    end
+  endtask
+
+  // ==========================================================================
+  // Read
+  // ==========================================================================
+  task automatic axil_read_response(input logic [11:0] address, output logic [31:0] data,
+                                    output logic [1:0] response);
+    int cycles;
+    int delay;
+
+    axil_lock();
+    @(posedge aclk);
+    while (!aresetn) begin
+      @(posedge aclk);
+    end
+    s_axil_arvalid <= 1'b1;
+    s_axil_araddr  <= address;
+    response = RESP_ABORTED;
+    data     = '0;
+    cycles   = 0;
+    do begin
+      @(posedge aclk);
+      if (!aresetn) begin
+        axil_idle();
+        axil_unlock();
+        return;
+      end
+      cycles++;
+      if (cycles > axil_timeout_cycles) begin
+        fail($sformatf("AXI4-Lite read 0x%03h: no ARREADY in %0d aclk cycles", address, cycles));
+        axil_idle();
+        axil_unlock();
+        return;
+      end
+    end while (!s_axil_arready);
+    s_axil_arvalid <= 1'b0;
+
+    delay = (axil_ready_delay_max > 0) ? $urandom_range(axil_ready_delay_max, 0) : 0;
+    repeat (delay) begin
+      @(posedge aclk);
+    end
+    s_axil_rready <= 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge aclk);
+      if (!aresetn) begin
+        axil_idle();
+        axil_unlock();
+        return;
+      end
+      cycles++;
+      if (cycles > axil_timeout_cycles) begin
+        fail($sformatf("AXI4-Lite read 0x%03h: no RVALID in %0d aclk cycles", address, cycles));
+        axil_idle();
+        axil_unlock();
+        return;
+      end
+    end while (!(s_axil_rvalid && s_axil_rready));
+    data     = s_axil_rdata;
+    response = s_axil_rresp;
+    s_axil_rready <= 1'b0;
+    axil_unlock();
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axil_read_response(address, data, response);
+    if (response != RESP_OKAY) begin
+      fail($sformatf("AXI4-Lite read 0x%03h: response %0d, expected OKAY", address, response));
+    end
+  endtask
+
+  task automatic axil_expect(input logic [11:0] address, input logic [31:0] mask,
+                             input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    axil_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
+                     what, address, data, expected, mask));
+    end
+  endtask
+
+  // ==========================================================================
+  // Tables
+  // ==========================================================================
+  task automatic table_write_window(input int first, input int count, input int source);
+    axil_write(REG_TABLE_ADDR, first);
+    for (int word = first; word < first + count; word++) begin
+      axil_write(REG_TABLE_LO, window_word(source, word) & 64'hFFFF_FFFF);
+      axil_write(REG_TABLE_HI, window_word(source, word) >> 32);
+      axil_write(REG_TABLE_CMD, 32'h1);
+    end
+  endtask
+
+  task automatic table_write_sine();
+    axil_write(REG_TABLE_ADDR, 32'h0001_0000);
+    for (int entry = 0; entry < 256; entry++) begin
+      axil_write(REG_TABLE_LO, sine_words[entry]);
+      axil_write(REG_TABLE_CMD, 32'h1);
+    end
+  endtask
+
+  task automatic table_read(input logic select_sine, input int address, output logic [63:0] data);
+    logic [31:0] low;
+    logic [31:0] high;
+    axil_write(REG_TABLE_ADDR, {15'd0, select_sine, 7'd0, address[8:0]});
+    axil_write(REG_TABLE_CMD, 32'h2);
+    axil_read(REG_TABLE_LO, low);
+    axil_read(REG_TABLE_HI, high);
+    data = {high, low};
+  endtask
+
+  task automatic table_check(input int source, input int count);
+    logic [63:0] data;
+    for (int k = 0; k < count; k++) begin
+      int word;
+      int entry;
+      word  = $urandom_range(511, 0);
+      entry = $urandom_range(255, 0);
+      if (k == 0) begin
+        word  = 0;
+        entry = 255;
+      end
+      if (k == 1) begin
+        word  = 511;
+        entry = 0;
+      end
+      table_read(1'b0, word, data);
+      if (data !== window_word(source, word)) begin
+        fail($sformatf("window table word %0d reads 0x%016h, expected 0x%016h",
+                       word, data, window_word(source, word)));
+      end
+      table_read(1'b1, entry, data);
+      if (data[31:0] !== sine_words[entry]) begin
+        fail($sformatf("sine table entry %0d reads 0x%08h, expected 0x%08h",
+                       entry, data[31:0], sine_words[entry]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Port monitor
+  // ==========================================================================
+  logic [1:0]  bresp_held;
+  logic [1:0]  rresp_held;
+  logic [31:0] rdata_held;
+  bit          bvalid_stalled;
+  bit          rvalid_stalled;
+  int          axil_in_reset_edges;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clk_released_edges <= 0;
+    end else if (clk_released_edges < 100) begin
+      clk_released_edges <= clk_released_edges + 1;
+    end
+  end
+
+  always @(posedge aclk) begin
+    // no transfer while either reset holds the register block
+    if (!aresetn || clk_released_edges < 4) begin
+      if (s_axil_awvalid && s_axil_awready) begin
+        fail("AXI4-Lite write address accepted while a reset holds the register block");
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        fail("AXI4-Lite write data accepted while a reset holds the register block");
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        fail("AXI4-Lite read address accepted while a reset holds the register block");
+      end
+    end
+    if (!aresetn && (s_axil_bvalid || s_axil_rvalid)) begin
+      fail("AXI4-Lite response valid while aresetn is asserted");
+    end
+
+    if (aresetn) begin
+      // responses stay until taken
+      if (bvalid_stalled && !s_axil_bvalid) begin
+        fail("AXI4-Lite BVALID withdrawn before BREADY");
+      end
+      if (bvalid_stalled && s_axil_bvalid && s_axil_bresp !== bresp_held) begin
+        fail("AXI4-Lite BRESP changed while BVALID waited");
+      end
+      if (rvalid_stalled && !s_axil_rvalid) begin
+        fail("AXI4-Lite RVALID withdrawn before RREADY");
+      end
+      if (rvalid_stalled && s_axil_rvalid && (s_axil_rdata !== rdata_held || s_axil_rresp !== rresp_held)) begin
+        fail("AXI4-Lite RDATA or RRESP changed while RVALID waited");
+      end
+
+      // responses only for accepted requests
+      if (s_axil_bvalid && write_outstanding == 0) begin
+        fail("AXI4-Lite BVALID without an accepted write");
+      end
+      if (s_axil_rvalid && read_outstanding == 0) begin
+        fail("AXI4-Lite RVALID without an accepted read");
+      end
+    end
+
+    bvalid_stalled <= aresetn && s_axil_bvalid && !s_axil_bready;
+    rvalid_stalled <= aresetn && s_axil_rvalid && !s_axil_rready;
+    bresp_held     <= s_axil_bresp;
+    rresp_held     <= s_axil_rresp;
+    rdata_held     <= s_axil_rdata;
+  end
+
+  // outstanding requests, both halves of a write counted once
+  bit write_address_seen;
+  bit write_data_seen;
+
+  always @(posedge aclk or negedge aresetn) begin
+    if (!aresetn) begin
+      write_outstanding  <= 0;
+      read_outstanding   <= 0;
+      write_address_seen <= 1'b0;
+      write_data_seen    <= 1'b0;
+    end else begin
+      automatic bit address_now = write_address_seen || (s_axil_awvalid && s_axil_awready);
+      automatic bit data_now    = write_data_seen || (s_axil_wvalid && s_axil_wready);
+      automatic int writes      = write_outstanding;
+      automatic int reads       = read_outstanding;
+      if (address_now && data_now) begin
+        writes++;
+        write_address_seen <= 1'b0;
+        write_data_seen    <= 1'b0;
+      end else begin
+        write_address_seen <= address_now;
+        write_data_seen    <= data_now;
+      end
+      if (s_axil_bvalid && s_axil_bready && writes > 0) begin
+        writes--;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        reads++;
+      end
+      if (s_axil_rvalid && s_axil_rready && reads > 0) begin
+        reads--;
+      end
+      write_outstanding <= writes;
+      read_outstanding  <= reads;
+    end
+  end

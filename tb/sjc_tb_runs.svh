@@ -1,0 +1,636 @@
+// ============================================================================
+// sjc_tb_runs.svh : runs of the top-level testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Header fields of a run
+  // ==========================================================================
+  function automatic int header_phase_first();  return sweep_table[0][47:32];  endfunction
+  function automatic int header_phase_last();   return sweep_table[0][63:48];  endfunction
+  function automatic int header_accepted();     return sweep_table[0][79:64];  endfunction
+  function automatic int header_framing();      return sweep_table[0][87:80];  endfunction
+  function automatic int header_window();       return sweep_table[0][88];     endfunction
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+  task automatic bench_idle();
+    rst_n          = 1'b0;
+    aresetn        = 1'b0;
+    trst_n         = 1'b0;
+    test_mode      = 1'b0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+    s_axis_tvalid  = 1'b0;
+    s_axis_tdata   = '0;
+    s_axis_tuser   = '0;
+    m_axis_tready  = 1'b1;
+    tready_low_percent = 0;
+    tready_hold_low    = 1'b0;
+    axil_busy      = 1'b0;
+    config_requested = 0;
+    config_done      = 0;
+    driver_active    = 1'b0;
+    checker_enable   = 1'b1;
+    checker_segment  = 0;
+    next_expect      = 0;
+    current_expect   = -1;
+    in_sweep         = 1'b0;
+    out_beat         = 0;
+    delivered        = 0;
+    dropped_seen     = 0;
+    lost_at_reset    = 0;
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr  = '0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_wdata   = '0;
+    s_axil_wstrb   = '0;
+    s_axil_bready  = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr  = '0;
+    s_axil_rready  = 1'b0;
+    tap_idle();
+  endtask
+
+  // Resets are held for longer than every minimum, then released one by one,
+  // and the block is loaded with the run's tables.
+  task automatic init_block(input int window_source);
+    logic [31:0] status;
+
+    repeat (24) begin
+      @(posedge clk);
+    end
+    #(TRST_NS);
+    trst_n = 1'b1;
+    @(posedge aclk);
+    #(period_ns / 4.0);
+    aresetn = 1'b1;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+
+    axil_read(REG_STATUS, status);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("STATUS.clk_ready is 0 after the first reset (STATUS 0x%08h)", status));
+    end
+    axil_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+
+    table_write_window(0, BEATS, window_source);
+    table_write_sine();
+    table_check(window_source, 3);
+    note("tables loaded");
+  endtask
+
+  task automatic start_traffic();
+    write_settings(1);
+    config_done = 1;
+    fork
+      config_agent();
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Reset events in mid-traffic
+  // ==========================================================================
+  int resets_done;
+
+  task automatic start_event(input int index, input int kind, input int parameter_value);
+    longint now;
+    now = clk_cycle;
+    if (kind == EVENT_RST || kind == EVENT_ALL_RESETS) begin
+      if (index < sweep_count && entry_after_reset(index + 1)) begin
+        cut_cycle = now + RST_CLK_CYCLES;
+      end
+    end
+    fork
+      case (kind)
+        EVENT_RST:        event_clk_reset(1'b0);
+        EVENT_ALL_RESETS: event_clk_reset(1'b1);
+        EVENT_ARESET:     event_aclk_reset();
+        EVENT_TRST:       event_tap_reset(1'b1);
+        EVENT_STALL:      long_stall(parameter_value);
+        default:          fail($sformatf("unknown event %0d in sweep %0d", kind, index));
+      endcase
+    join_none
+  endtask
+
+  // Started at a clk edge; rst_n is held for exactly 8 clk periods, and with
+  // all resets aresetn for 8 aclk periods and trst_n for 10 ns.
+  task automatic event_clk_reset(input bit all_resets);
+    real         fraction;
+    logic [31:0] status;
+    logic [1:0]  response;
+
+    fraction = real'($urandom_range(90, 10)) / 100.0;
+    #(fraction * period_ns);
+    rst_n = 1'b0;
+    if (all_resets) begin
+      aresetn = 1'b0;
+      trst_n  = 1'b0;
+      fork
+        begin
+          #(TRST_NS);
+          trst_n = 1'b1;
+          tap_step(1'b0);
+          tap_check_idcode("in the first tck cycle after trst_n");
+        end
+        begin
+          #(2.0 * period_ns * RST_ACLK_CYCLES);
+          aresetn = 1'b1;
+          axil_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h6, "CTRL in the first aclk cycle after aresetn");
+        end
+      join_none
+    end
+    checker_reset(checker_segment + 1);
+    note($sformatf("%s asserted at cycle %0d", all_resets ? "all resets" : "rst_n", clk_cycle));
+
+    repeat (RST_CLK_CYCLES) begin
+      @(posedge clk);
+    end
+    #(fraction * period_ns);
+    rst_n = 1'b1;
+    resets_done++;
+
+    if (!all_resets) begin
+      // held while the clk domain leaves reset, then counters read 0
+      axil_read_response(REG_STATUS, status, response);
+      if (response !== RESP_OKAY || status[0] !== 1'b1) begin
+        fail($sformatf("STATUS after rst_n: response %0d, value 0x%08h", response, status));
+      end
+      axil_expect(REG_CNT_OUTPUT, 32'hFFFF_FFFF, 0, "CNT_OUTPUT after rst_n");
+    end
+  endtask
+
+  task automatic event_aclk_reset();
+    real         fraction;
+    logic [31:0] data;
+    logic [1:0]  response;
+
+    fraction = real'($urandom_range(90, 10)) / 100.0;
+    fork
+      axil_read_response(REG_FIT_PHASE, data, response);
+    join_none
+    repeat ($urandom_range(3, 1)) begin
+      @(posedge aclk);
+    end
+    #(fraction * 2.0 * period_ns);
+    aresetn = 1'b0;
+    note($sformatf("aresetn asserted at cycle %0d", clk_cycle));
+    repeat (2) begin
+      @(posedge aclk);
+    end
+    if (irq !== 1'b0) begin
+      fail("irq still high one aclk edge after aresetn fell");
+    end
+    repeat (RST_ACLK_CYCLES - 2) begin
+      @(posedge aclk);
+    end
+    #(fraction * 2.0 * period_ns);
+    aresetn = 1'b1;
+    resets_done++;
+
+    axil_expect(REG_CTRL,   32'hFFFF_FFFF, 32'h0000_0006, "CTRL in the first aclk cycle after aresetn");
+    axil_expect(REG_WINDOW, 32'hFFFF_FFFF, 32'h0000_0000, "WINDOW after aresetn");
+    axil_expect(REG_UPDATE, 32'hFFFF_FFFF, 32'h0000_0404, "UPDATE after aresetn");
+    axil_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after aresetn");
+  endtask
+
+  // The TAP is first left holding BYPASS, so that IDCODE afterwards shows the
+  // reset.
+  task automatic event_tap_reset(input bit tck_running);
+    tap_reset_by_tms();
+    tap_instruction(IR_BYPASS);
+    #($urandom_range(7, 1) * 1.3);
+    trst_n = 1'b0;
+    note($sformatf("trst_n asserted at cycle %0d", clk_cycle));
+    if (tck_running) begin
+      fork
+        tap_step(1'b0);
+      join_none
+    end
+    #(TRST_NS);
+    trst_n = 1'b1;
+    if (tck_running) begin
+      #(2.0 * TCK_HALF_NS);
+    end
+    resets_done++;
+    tap_step(1'b0);
+    tap_check_idcode("in the first tck cycle after trst_n");
+  endtask
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+  task automatic register_checks();
+    logic [31:0] data;
+    logic [1:0]  response;
+
+    axil_expect(REG_ID,         32'hFFFF_FFFF, ID_VALUE,     "ID");
+    axil_expect(REG_CTRL,       32'hFFFF_FFFF, 32'h6,        "CTRL reset value");
+    axil_expect(REG_WINDOW,     32'hFFFF_FFFF, 32'h0,        "WINDOW reset value");
+    axil_expect(REG_UPDATE,     32'hFFFF_FFFF, 32'h404,      "UPDATE reset value");
+    axil_expect(REG_CLEAR,      32'hFFFF_FFFF, 32'h0,        "CLEAR");
+    axil_expect(REG_STATUS,     32'hFFFF_FFFF, 32'h1,        "STATUS");
+    axil_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0,        "IRQ_STATUS reset value");
+    axil_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0,        "IRQ_ENABLE reset value");
+    axil_expect(REG_CNT_ACCEPTED, 32'hFFFF_FFFF, 32'h0,      "CNT_ACCEPTED reset value");
+    axil_expect(REG_CNT_DROPPED,  32'hFFFF_FFFF, 32'h0,      "CNT_DROPPED reset value");
+    axil_expect(REG_CNT_FRAMING,  32'hFFFF_FFFF, 32'h0,      "CNT_FRAMING reset value");
+    axil_expect(REG_CNT_OUTPUT,   32'hFFFF_FFFF, 32'h0,      "CNT_OUTPUT reset value");
+
+    // byte strobes
+    axil_write_strobe(REG_WINDOW, 32'hFFFF_FF5A, 4'b0001, response);
+    axil_expect(REG_WINDOW, 32'hFFFF_FFFF, 32'h05A, "WINDOW after a low-byte write");
+    axil_write_strobe(REG_WINDOW, 32'hFFFF_FEFF, 4'b0010, response);
+    axil_expect(REG_WINDOW, 32'hFFFF_FFFF, 32'h25A, "WINDOW after a second-byte write");
+    axil_write(REG_WINDOW, 1000);
+    axil_expect(REG_WINDOW, 32'hFFFF_FFFF, 1000, "WINDOW above 992 reads back as written");
+    axil_write(REG_UPDATE, 32'hFFFF_FFFF);
+    axil_expect(REG_UPDATE, 32'hFFFF_FFFF, 32'hF0F, "UPDATE unused bits");
+    axil_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    axil_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'hF, "IRQ_ENABLE unused bits");
+    axil_write(REG_IRQ_ENABLE, 0);
+
+    // read-only and unmapped addresses
+    axil_write_strobe(REG_ID, 32'h0, 4'hF, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("write to ID answered %0d, expected OKAY", response));
+    end
+    axil_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    axil_write_strobe(12'h100, 32'h1234_5678, 4'hF, response);
+    if (response !== RESP_SLVERR) begin
+      fail($sformatf("write to unmapped 0x100 answered %0d, expected SLVERR", response));
+    end
+    axil_read_response(12'hFFC, data, response);
+    if (response !== RESP_SLVERR || data !== 32'h0) begin
+      fail($sformatf("read of unmapped 0xFFC gave 0x%08h response %0d", data, response));
+    end
+
+    // a command without an access leaves the address
+    axil_write(REG_TABLE_ADDR, 32'h0000_0123);
+    axil_write(REG_TABLE_CMD, 32'h0);
+    axil_write_strobe(REG_TABLE_CMD, 32'h1, 4'b1110, response);
+    axil_expect(REG_TABLE_ADDR, 32'hFFFF_FFFF, 32'h123, "TABLE_ADDR after empty commands");
+    axil_expect(REG_TABLE_CMD, 32'hFFFF_FFFF, 32'h0, "TABLE_CMD");
+
+    axil_write(REG_WINDOW, 0);
+    axil_write(REG_UPDATE, 32'h404);
+    note("register checks done");
+  endtask
+
+  // ==========================================================================
+  // Interrupt
+  // ==========================================================================
+  task automatic irq_check(input logic [3:0] expected_status);
+    logic [31:0] status;
+    axil_read(REG_IRQ_STATUS, status);
+    if (status[3:0] !== expected_status) begin
+      fail($sformatf("IRQ_STATUS 0x%01h, expected 0x%01h", status[3:0], expected_status));
+    end
+    axil_write(REG_IRQ_ENABLE, 32'h0);
+    repeat (4) begin
+      @(posedge aclk);
+    end
+    if (irq !== 1'b0) begin
+      fail("irq high with IRQ_ENABLE 0");
+    end
+    axil_write(REG_IRQ_ENABLE, {28'd0, expected_status});
+    repeat (4) begin
+      @(posedge aclk);
+    end
+    if (irq !== (expected_status != 0)) begin
+      fail($sformatf("irq %0b with IRQ_STATUS 0x%01h enabled", irq, expected_status));
+    end
+    axil_write(REG_IRQ_STATUS, 32'hF);
+    axil_expect(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after W1C");
+    repeat (4) begin
+      @(posedge aclk);
+    end
+    if (irq !== 1'b0) begin
+      fail("irq high after IRQ_STATUS was cleared");
+    end
+    axil_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+  task automatic run_workload();
+    int period;
+    load_vectors("workload");
+    init_block(header_window());
+    start_traffic();
+    drive_schedule(1, sweep_count);
+    wait_drained(4000, "workload");
+    checker_final();
+
+    period = sweep_period(4);
+    $display("FIGURE sweep_cycles %0d", period);
+    note($sformatf("widest interval between sweeps %0d cycles over %0d sweeps", sweep_period_max(4), delivered));
+    if (period < 0 || period > 512) begin
+      fail($sformatf("steady-state sweep period %0d cycles, limit 512", period));
+    end
+    expect_counter(REG_CNT_ACCEPTED, sweep_count, "CNT_ACCEPTED");
+    expect_counter(REG_CNT_DROPPED,  0,           "CNT_DROPPED");
+    expect_counter(REG_CNT_FRAMING,  0,           "CNT_FRAMING");
+    expect_counter(REG_CNT_OUTPUT,   expect_count, "CNT_OUTPUT");
+  endtask
+
+  // ==========================================================================
+  // stalls
+  // ==========================================================================
+  task automatic run_stalls();
+    int low_percent;
+    int dropped;
+    load_vectors("stalls");
+    init_block(header_window());
+    start_traffic();
+    low_percent = 20 + (seed * 7) % 25;
+    fork
+      drive_schedule(1, sweep_count);
+      begin
+        while (driver_index < header_phase_first()) begin
+          @(posedge clk);
+        end
+        tready_low_percent = low_percent;
+        note($sformatf("random stalls: ready low %0d%% of cycles", low_percent));
+        while (driver_index <= header_phase_last() && driver_active) begin
+          @(posedge clk);
+        end
+        tready_low_percent = 0;
+      end
+    join
+    wait_drained(20000, "stalls");
+    checker_final();
+
+    read_counter(REG_CNT_DROPPED, dropped);
+    note($sformatf("%0d sweeps delivered, %0d dropped", delivered, dropped_seen));
+    if (dropped != dropped_seen) begin
+      fail($sformatf("CNT_DROPPED reads %0d, but %0d sweeps did not leave", dropped, dropped_seen));
+    end
+    if (dropped_seen == 0) begin
+      fail("the stalls dropped no sweep, so drops went untested");
+    end
+    expect_counter(REG_CNT_ACCEPTED, sweep_count - dropped_seen, "CNT_ACCEPTED");
+    expect_counter(REG_CNT_OUTPUT,   delivered, "CNT_OUTPUT");
+    expect_counter(REG_CNT_FRAMING,  0, "CNT_FRAMING");
+  endtask
+
+  // ==========================================================================
+  // framing
+  // ==========================================================================
+  task automatic run_framing();
+    load_vectors("framing");
+    init_block(header_window());
+    register_checks();
+    start_traffic();
+    drive_schedule(1, sweep_count);
+    wait_drained(12000, "framing");
+    checker_final();
+
+    note($sformatf("%0d sweeps delivered, %0d dropped", delivered, dropped_seen));
+    if (dropped_seen == 0) begin
+      fail("no sweep was dropped, so drops went untested");
+    end
+    expect_counter(REG_CNT_DROPPED,  dropped_seen, "CNT_DROPPED");
+    expect_counter(REG_CNT_FRAMING,  header_framing(), "CNT_FRAMING");
+    expect_counter(REG_CNT_ACCEPTED, header_accepted() - dropped_seen, "CNT_ACCEPTED");
+    expect_counter(REG_CNT_OUTPUT,   delivered, "CNT_OUTPUT");
+    irq_check(4'hF);
+  endtask
+
+  // ==========================================================================
+  // config and edges
+  // ==========================================================================
+  task automatic run_straight(input string run);
+    load_vectors(run);
+    init_block(header_window());
+    start_traffic();
+    drive_schedule(1, sweep_count);
+    wait_drained(4000, run);
+    checker_final();
+    expect_counter(REG_CNT_ACCEPTED, header_accepted(), "CNT_ACCEPTED");
+    expect_counter(REG_CNT_DROPPED,  0, "CNT_DROPPED");
+    expect_counter(REG_CNT_OUTPUT,   expect_count, "CNT_OUTPUT");
+  endtask
+
+  task automatic run_config();
+    run_straight("config");
+  endtask
+
+  task automatic run_edges();
+    run_straight("edges");
+  endtask
+
+  // ==========================================================================
+  // resets
+  // ==========================================================================
+  task automatic run_resets();
+    load_vectors("resets");
+    init_block(header_window());
+    start_traffic();
+    resets_done = 0;
+    drive_schedule(1, sweep_count);
+    wait_drained(4000, "resets");
+    checker_final();
+    if (resets_done < 4) begin
+      fail($sformatf("only %0d reset events ran", resets_done));
+    end
+    expect_counter(REG_CNT_ACCEPTED, header_accepted(), "CNT_ACCEPTED since the last rst_n");
+    expect_counter(REG_CNT_OUTPUT,   header_accepted(), "CNT_OUTPUT since the last rst_n");
+
+    table_access_resets();
+  endtask
+
+  // A table write is cut by a reset in each clk cycle from its request to
+  // its response. rst_n ends it with SLVERR and the word written or not;
+  // aresetn drops it without a response. The next access must work.
+  task automatic table_access_resets();
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+    logic [1:0]  response;
+    longint      request_cycle;
+    longint      response_cycle;
+    int          word_index;
+    int          span;
+
+    // length of an undisturbed access
+    word_index = 77;
+    old_word   = window_word(header_window(), word_index);
+    axil_write(REG_TABLE_ADDR, word_index);
+    axil_write(REG_TABLE_LO, old_word[31:0]);
+    axil_write(REG_TABLE_HI, old_word[63:32]);
+    request_cycle = clk_cycle;
+    axil_write(REG_TABLE_CMD, 32'h1);
+    response_cycle = clk_cycle;
+    span = int'(response_cycle - request_cycle) + 4;
+    note($sformatf("table write takes %0d clk cycles from request to response", span - 4));
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < span; offset++) begin
+        new_word = {$urandom, $urandom};
+        axil_write(REG_TABLE_ADDR, word_index);
+        axil_write(REG_TABLE_LO, new_word[31:0]);
+        axil_write(REG_TABLE_HI, new_word[63:32]);
+        fork
+          axil_write_strobe(REG_TABLE_CMD, 32'h1, 4'hF, response);
+          begin
+            real fraction;
+            fraction = real'($urandom_range(90, 10)) / 100.0;
+            repeat (offset) begin
+              @(posedge clk);
+            end
+            #(fraction * period_ns);
+            if (kind == 0) begin
+              rst_n = 1'b0;
+              repeat (RST_CLK_CYCLES) begin
+                @(posedge clk);
+              end
+              #(fraction * period_ns);
+              rst_n = 1'b1;
+            end else begin
+              aresetn = 1'b0;
+              repeat (RST_ACLK_CYCLES) begin
+                @(posedge aclk);
+              end
+              #(fraction * 2.0 * period_ns);
+              aresetn = 1'b1;
+            end
+          end
+        join
+
+        if (kind == 1 && response !== RESP_ABORTED && response !== RESP_OKAY) begin
+          fail($sformatf("table write cut by aresetn at offset %0d answered %0d", offset, response));
+        end
+        if (kind == 0 && response !== RESP_OKAY && response !== RESP_SLVERR) begin
+          fail($sformatf("table write cut by rst_n at offset %0d answered %0d", offset, response));
+        end
+        table_read(1'b0, word_index, word);
+        if (response === RESP_OKAY && word !== new_word) begin
+          fail($sformatf("table write answered OKAY around a reset at offset %0d, but the word reads 0x%016h, expected 0x%016h",
+                         offset, word, new_word));
+        end
+        if (word !== new_word && word !== old_word) begin
+          fail($sformatf("table word %0d reads 0x%016h after a reset at offset %0d, neither old nor new",
+                         word_index, word, offset));
+        end
+
+        // the next access after the reset
+        axil_write(REG_TABLE_ADDR, word_index);
+        axil_write(REG_TABLE_LO, old_word[31:0]);
+        axil_write(REG_TABLE_HI, old_word[63:32]);
+        axil_write(REG_TABLE_CMD, 32'h1);
+        table_read(1'b0, word_index, word);
+        if (word !== old_word) begin
+          fail($sformatf("table access after a reset at offset %0d failed: 0x%016h", offset, word));
+        end
+      end
+    end
+    table_check(header_window(), 2);
+    note("table accesses cut by resets done");
+  endtask
+
+  // ==========================================================================
+  // bist
+  // ==========================================================================
+  task automatic run_bist();
+    load_vectors("bist");
+    init_block(header_window());
+    start_traffic();
+    drive_schedule(1, header_phase_first() - 1);
+    wait_drained(4000, "bist traffic before the BIST");
+
+    bist_run(header_phase_first());
+
+    // tables of the second window, references cleared by the first entry
+    table_write_window(0, BEATS, 1);
+    table_write_sine();
+    table_check(1, 3);
+    drive_schedule(header_phase_first() + 1, header_phase_last());
+    wait_drained(4000, "traffic after the BIST");
+
+    // TAP reset with tck stopped, functional traffic after it
+    tap_idle();
+    #(3.1);
+    trst_n = 1'b0;
+    #(TRST_NS);
+    trst_n = 1'b1;
+    drive_schedule(header_phase_last() + 1, sweep_count);
+    wait_drained(4000, "traffic after trst_n");
+    tap_step(1'b0);
+    tap_check_idcode("after trst_n with tck stopped");
+    checker_final();
+  endtask
+
+  // ==========================================================================
+  // BIST through the TAP
+  // ==========================================================================
+  localparam int BIST_STATUS_BITS = 48;
+  localparam int BIST_CYCLE_LIMIT = 40000;
+
+  task automatic bist_run(input int dropped_entry);
+    logic [63:0] status;
+    logic [63:0] ignored;
+    logic [31:0] register;
+    int          polls;
+    int          dropped_before;
+    int          dropped_after;
+
+    tap_reset_by_tms();
+    tap_check_idcode("after a TMS reset");
+    tap_check_bypass();
+    read_counter(REG_CNT_DROPPED, dropped_before);
+
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(1, 64'h1, ignored);
+    axil_expect(REG_STATUS, 32'h2, 32'h2, "STATUS.bist_active while the BIST runs");
+
+    // a sweep that starts while the BIST owns the memories is dropped
+    drive_schedule(dropped_entry, dropped_entry);
+
+    tap_instruction(IR_BIST_STATUS);
+    polls = 0;
+    do begin
+      tap_data(BIST_STATUS_BITS, 64'd0, status);
+      polls++;
+    end while (!bist_done(status) && polls < 200);
+    note($sformatf("BIST status 0x%012h after %0d polls", status[47:0], polls));
+    if (!bist_done(status)) begin
+      fail("BIST not done after 200 polls");
+    end
+    if (!bist_passed(status)) begin
+      fail($sformatf("BIST failed, per-macro fail bits 0x%05h", bist_fail_bits(status)));
+    end
+    if (bist_cycles(status) == 0 || bist_cycles(status) >= BIST_CYCLE_LIMIT) begin
+      fail($sformatf("BIST took %0d clk cycles, limit %0d", bist_cycles(status), BIST_CYCLE_LIMIT));
+    end
+    $display("FIGURE bist_cycles %0d", bist_cycles(status));
+
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(1, 64'h0, ignored);
+    repeat (20) begin
+      @(posedge aclk);
+    end
+    axil_expect(REG_STATUS, 32'h3, 32'h1, "STATUS after the BIST");
+    read_counter(REG_CNT_DROPPED, dropped_after);
+    if (dropped_after != dropped_before + 1) begin
+      fail($sformatf("CNT_DROPPED went from %0d to %0d over a sweep during the BIST", dropped_before, dropped_after));
+    end
+  endtask
+
+  function automatic bit bist_done(input logic [63:0] status);
+    return status[0];
+  endfunction
+
+  function automatic bit bist_passed(input logic [63:0] status);
+    return status[1] && status[21:2] == '0;
+  endfunction
+
+  function automatic logic [19:0] bist_fail_bits(input logic [63:0] status);
+    return status[21:2];
+  endfunction
+
+  function automatic int bist_cycles(input logic [63:0] status);
+    return status[47:32];
+  endfunction

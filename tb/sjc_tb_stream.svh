@@ -1,0 +1,528 @@
+// ============================================================================
+// sjc_tb_stream.svh : vectors, input stream driver and output checker
+// ============================================================================
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+  logic [63:0]  template_words [0:MAX_TEMPLATES*BEATS-1];
+  logic [63:0]  window_words_a [0:BEATS-1];
+  logic [63:0]  window_words_b [0:BEATS-1];
+  logic [31:0]  sine_words     [0:255];
+  logic [127:0] sweep_table    [0:MAX_SWEEPS];
+  logic [31:0]  expect_table   [0:MAX_EXPECTED-1];
+  logic [63:0]  expect_beats   [0:MAX_EXPECTED*BEATS-1];
+
+  int sweep_count;
+  int expect_count;
+
+  function automatic logic [63:0] window_word(input int source, input int word);
+    return (source == 0) ? window_words_a[word] : window_words_b[word];
+  endfunction
+
+  // A missing or short file leaves the header zero, which every run rejects.
+  task automatic load_vectors(input string run);
+    sweep_table[0] = '0;
+    $readmemh({vector_dir, "/templates.hex"}, template_words);
+    $readmemh({vector_dir, "/window_a.hex"},  window_words_a);
+    $readmemh({vector_dir, "/window_b.hex"},  window_words_b);
+    $readmemh({vector_dir, "/sine.hex"},      sine_words);
+    $readmemh({vector_dir, "/", run, "_sweeps.hex"}, sweep_table);
+    $readmemh({vector_dir, "/", run, "_expect.hex"}, expect_table);
+    $readmemh({vector_dir, "/", run, "_out.hex"},    expect_beats);
+    sweep_count  = sweep_table[0][15:0];
+    expect_count = sweep_table[0][31:16];
+    if (sweep_table[0][127:96] !== 32'h5343_4A31 || sweep_count == 0 || sweep_count >= MAX_SWEEPS
+        || expect_count > MAX_EXPECTED) begin
+      fail($sformatf("vectors of run %s missing or malformed in %s", run, vector_dir));
+      finish_run();
+    end
+    note($sformatf("vectors: %0d sweeps, %0d expected outputs", sweep_count, expect_count));
+  endtask
+
+  // ==========================================================================
+  // Sweep entry fields
+  // ==========================================================================
+  localparam int EVENT_NONE       = 0;
+  localparam int EVENT_RST        = 1;
+  localparam int EVENT_ARESET     = 2;
+  localparam int EVENT_TRST       = 3;
+  localparam int EVENT_ALL_RESETS = 4;
+  localparam int EVENT_STALL      = 5;
+
+  function automatic int entry_template(input int index);   return sweep_table[index][7:0];     endfunction
+  function automatic bit entry_dir(input int index);        return sweep_table[index][8];       endfunction
+  function automatic bit entry_config(input int index);     return sweep_table[index][9];       endfunction
+  function automatic int entry_window(input int index);     return sweep_table[index][19:10];   endfunction
+  function automatic int entry_shift(input int index);      return sweep_table[index][23:20];   endfunction
+  function automatic int entry_threshold(input int index);  return sweep_table[index][27:24];   endfunction
+  function automatic bit entry_update_en(input int index);  return sweep_table[index][28];      endfunction
+  function automatic bit entry_correct_en(input int index); return sweep_table[index][29];      endfunction
+  function automatic int entry_clear(input int index);      return sweep_table[index][31:30];   endfunction
+  function automatic int entry_idle(input int index);       return sweep_table[index][47:32];   endfunction
+  function automatic bit entry_gaps(input int index);       return sweep_table[index][48];      endfunction
+  function automatic bit entry_dir_noise(input int index);  return sweep_table[index][49];      endfunction
+  function automatic int entry_abort(input int index);      return sweep_table[index][59:50];   endfunction
+  function automatic int entry_outside(input int index);    return sweep_table[index][67:60];   endfunction
+  function automatic int entry_event(input int index);      return sweep_table[index][71:68];   endfunction
+  function automatic bit entry_after_reset(input int index); return sweep_table[index][72];     endfunction
+  function automatic bit entry_drain(input int index);      return sweep_table[index][73];      endfunction
+  function automatic bit entry_disabled(input int index);   return sweep_table[index][74];      endfunction
+  function automatic int entry_parameter(input int index);  return sweep_table[index][95:80];   endfunction
+
+  function automatic logic [31:0] ctrl_value(input int index);
+    return {29'd0, entry_update_en(index), entry_correct_en(index), !entry_disabled(index)};
+  endfunction
+
+  function automatic logic [31:0] update_value(input int index);
+    return {20'd0, entry_threshold(index)[3:0], 4'd0, entry_shift(index)[3:0]};
+  endfunction
+
+  // ==========================================================================
+  // Configuration agent
+  // ==========================================================================
+  // Settings of entry i are written while entry i-1 is in flight, after its
+  // acceptance, so that a clear written there is taken by the next sweep.
+  int config_requested;
+  int config_done;
+
+  task automatic write_settings(input int index);
+    if (entry_config(index)) begin
+      axil_write(REG_CTRL,   ctrl_value(index));
+      axil_write(REG_WINDOW, entry_window(index));
+      axil_write(REG_UPDATE, update_value(index));
+    end
+    if (entry_clear(index) != 0) begin
+      axil_write(REG_CLEAR, entry_clear(index));
+    end
+  endtask
+
+  task automatic config_agent();
+    forever begin
+      while (config_requested <= config_done) begin
+        @(posedge aclk);
+      end
+      write_settings(config_requested);
+      config_done = config_requested;
+    end
+  endtask
+
+  function automatic bit needs_settings(input int index);
+    return entry_config(index) || entry_clear(index) != 0;
+  endfunction
+
+  // ==========================================================================
+  // Input driver
+  // ==========================================================================
+  // One step a clk edge. A reset event can cut the current entry at a given
+  // cycle, so that the next entry starts exactly there.
+  longint cut_cycle = -1;
+  int     driver_index;
+  int     driver_beat;
+  bit     driver_active;
+  int     event_beat_low  = 256;
+  int     event_beat_high = 448;
+
+  task automatic drive_idle_beat();
+    s_axis_tvalid <= 1'b0;
+    s_axis_tdata  <= {$urandom, $urandom};
+    s_axis_tuser  <= 2'($urandom);
+  endtask
+
+  task automatic drive_schedule(input int first, input int last);
+    int     index;
+    int     beat;
+    int     beats;
+    int     idle_left;
+    int     outside_left;
+    int     event_beat;
+    int     phase;
+    bit     driven;
+
+    index         = first;
+    phase         = 0;
+    driver_active = 1'b1;
+    while (index <= last) begin
+      @(posedge clk);
+      driven = 1'b0;
+      if (cut_cycle == clk_cycle) begin
+        cut_cycle = -1;
+        index++;
+        phase = 0;
+        if (index > last) begin
+          break;
+        end
+        if (!entry_after_reset(index)) begin
+          fail($sformatf("entry %0d follows a reset cut but is not marked to start there", index));
+        end
+      end
+
+      while (!driven) begin
+        case (phase)
+          // settings and idle gap
+          0: begin
+            if (needs_settings(index) && config_done < index && !entry_after_reset(index)) begin
+              if (config_requested < index) begin
+                config_requested = index;
+              end
+              if (entry_idle(index) == 0 && index > first) begin
+                fail($sformatf("settings of sweep %0d not written before its start beat", index));
+              end
+              drive_idle_beat();
+              driven = 1'b1;
+            end else begin
+              idle_left = entry_after_reset(index) ? 0 : entry_idle(index);
+              if (entry_drain(index) && !checker_drained()) begin
+                drive_idle_beat();
+                driven = 1'b1;
+              end else begin
+                phase = 1;
+              end
+            end
+          end
+          1: begin
+            if (idle_left > 0) begin
+              idle_left--;
+              drive_idle_beat();
+              driven = 1'b1;
+            end else begin
+              beat       = 0;
+              beats      = (entry_abort(index) != 0) ? entry_abort(index) : BEATS;
+              event_beat = $urandom_range(event_beat_high, event_beat_low);
+              if (entry_event(index) == EVENT_ARESET) begin
+                event_beat = $urandom_range(96, 32);
+              end
+              if (entry_event(index) == EVENT_STALL) begin
+                event_beat = 100;
+              end
+              outside_left = entry_outside(index);
+              phase = 2;
+            end
+          end
+          // beats of the sweep
+          2: begin
+            if (beat >= beats) begin
+              phase = 3;
+            end else if (entry_gaps(index) && beat > 0 && $urandom_range(7, 0) == 0) begin
+              drive_idle_beat();
+              driven = 1'b1;
+            end else begin
+              s_axis_tvalid <= 1'b1;
+              s_axis_tdata  <= template_words[entry_template(index) * BEATS + beat];
+              if (beat == 0) begin
+                s_axis_tuser <= {entry_dir(index), 1'b1};
+              end else if (entry_dir_noise(index)) begin
+                s_axis_tuser <= {1'($urandom), 1'b0};
+              end else begin
+                s_axis_tuser <= {entry_dir(index), 1'b0};
+              end
+              driver_index = index;
+              driver_beat  = beat;
+              if (beat == event_beat && entry_event(index) != EVENT_NONE) begin
+                start_event(index, entry_event(index), entry_parameter(index));
+              end
+              if ((beat == 200 || beat == beats - 1) && index < last && needs_settings(index + 1)
+                  && !entry_after_reset(index + 1) && config_requested < index + 1
+                  && entry_event(index) != EVENT_ARESET && entry_event(index) != EVENT_ALL_RESETS) begin
+                config_requested = index + 1;
+              end
+              beat++;
+              driven = 1'b1;
+            end
+          end
+          // valid beats outside a sweep
+          3: begin
+            if (outside_left > 0) begin
+              outside_left--;
+              s_axis_tvalid <= 1'b1;
+              s_axis_tdata  <= {$urandom, $urandom};
+              s_axis_tuser  <= {1'($urandom), 1'b0};
+              driven = 1'b1;
+            end else begin
+              index++;
+              phase = 0;
+              if (index > last) begin
+                drive_idle_beat();
+                driven = 1'b1;
+              end
+            end
+          end
+          default: begin
+            phase = 0;
+          end
+        endcase
+      end
+    end
+    @(posedge clk);
+    drive_idle_beat();
+    driver_active = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Output ready
+  // ==========================================================================
+  int tready_low_percent;
+  bit tready_hold_low;
+
+  always @(posedge clk) begin
+    if (tready_hold_low) begin
+      m_axis_tready <= 1'b0;
+    end else if (tready_low_percent > 0) begin
+      m_axis_tready <= ($urandom_range(99, 0) >= tready_low_percent);
+    end else begin
+      m_axis_tready <= 1'b1;
+    end
+  end
+
+  task automatic long_stall(input int cycles);
+    tready_hold_low = 1'b1;
+    repeat (cycles) begin
+      @(posedge clk);
+    end
+    tready_hold_low = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Output checker
+  // ==========================================================================
+  function automatic logic [5:0] expect_eout(input int entry);     return expect_table[entry][5:0];   endfunction
+  function automatic bit         expect_dir(input int entry);      return expect_table[entry][6];     endfunction
+  function automatic bit         expect_optional(input int entry); return expect_table[entry][7];     endfunction
+  function automatic int         expect_segment(input int entry);  return expect_table[entry][15:8];  endfunction
+  function automatic int         expect_sweep(input int entry);    return expect_table[entry][31:16]; endfunction
+
+  int     checker_segment;
+  int     next_expect;
+  int     current_expect;
+  bit     in_sweep;
+  int     out_beat;
+  int     sweep_errors;
+  int     delivered;
+  int     dropped_seen;
+  int     lost_at_reset;
+  longint start_cycles [0:MAX_EXPECTED-1];
+  int     start_entries[0:MAX_EXPECTED-1];
+  bit     checker_enable;
+
+  function automatic bit beat_matches(input int entry);
+    return m_axis_tdata === expect_beats[entry * BEATS]
+        && m_axis_tuser[1] === expect_dir(entry)
+        && m_axis_tuser[7:2] === expect_eout(entry);
+  endfunction
+
+  function automatic bit checker_drained();
+    for (int e = next_expect; e < expect_count; e++) begin
+      if (expect_segment(e) == checker_segment && !expect_optional(e)) begin
+        return 1'b0;
+      end
+    end
+    return !in_sweep;
+  endfunction
+
+  function automatic void begin_output_sweep();
+    int entry;
+    entry = next_expect;
+    while (entry < expect_count && expect_segment(entry) == checker_segment
+           && expect_optional(entry) && !beat_matches(entry)) begin
+      entry++;
+    end
+    if (entry >= expect_count || expect_segment(entry) != checker_segment || !beat_matches(entry)) begin
+      if (next_expect >= expect_count || expect_segment(next_expect) != checker_segment) begin
+        fail($sformatf("output sweep starts at cycle %0d but no sweep is expected (beat 0 = 0x%016h)",
+                       clk_cycle, m_axis_tdata));
+        current_expect = -1;
+        in_sweep       = 1'b1;
+        out_beat       = 0;
+        return;
+      end
+      entry = next_expect;
+    end
+    for (int e = next_expect; e < entry; e++) begin
+      dropped_seen++;
+      note($sformatf("input sweep %0d not delivered (dropped)", expect_sweep(e)));
+    end
+    current_expect = entry;
+    in_sweep       = 1'b1;
+    out_beat       = 0;
+    sweep_errors   = 0;
+    start_cycles[delivered]  = clk_cycle;
+    start_entries[delivered] = entry;
+  endfunction
+
+  function automatic void check_beat();
+    logic [63:0] expected;
+    logic [7:0]  user;
+    if (!in_sweep) begin
+      if (m_axis_tuser[0] !== 1'b1) begin
+        fail($sformatf("output beat at cycle %0d outside a sweep: tuser[0] = 0", clk_cycle));
+        return;
+      end
+      begin_output_sweep();
+    end else if (m_axis_tuser[0] !== 1'b0) begin
+      fail($sformatf("output sweep %0d: start flag on beat %0d", expect_sweep_safe(current_expect), out_beat));
+    end
+    if (current_expect >= 0) begin
+      expected = expect_beats[current_expect * BEATS + out_beat];
+      user     = {expect_eout(current_expect), expect_dir(current_expect), out_beat == 0};
+      if (m_axis_tdata !== expected || m_axis_tuser !== user || m_axis_tlast !== (out_beat == BEATS - 1)) begin
+        sweep_errors++;
+        if (sweep_errors <= 4) begin
+          fail($sformatf("sweep %0d beat %0d: got data 0x%016h user 0x%02h last %0b, expected 0x%016h 0x%02h %0b",
+                         expect_sweep(current_expect), out_beat, m_axis_tdata, m_axis_tuser, m_axis_tlast,
+                         expected, user, out_beat == BEATS - 1));
+        end
+      end
+    end
+    out_beat++;
+    if (out_beat == BEATS) begin
+      if (sweep_errors > 4) begin
+        fail($sformatf("sweep %0d: %0d beats differ in all", expect_sweep_safe(current_expect), sweep_errors));
+      end
+      if (current_expect >= 0) begin
+        next_expect = current_expect + 1;
+      end
+      delivered++;
+      in_sweep = 1'b0;
+    end
+  endfunction
+
+  function automatic int expect_sweep_safe(input int entry);
+    return (entry >= 0) ? expect_sweep(entry) : -1;
+  endfunction
+
+  // On a clk reset the partial sweep is dropped and every expected sweep of
+  // the old segment that has not left is lost, unless it had to leave.
+  function automatic void checker_reset(input int segment);
+    if (in_sweep) begin
+      note($sformatf("sweep %0d cut by reset after %0d beats", expect_sweep_safe(current_expect), out_beat));
+      if (current_expect >= 0 && !expect_optional(current_expect)) begin
+        fail($sformatf("sweep %0d had to leave before the reset", expect_sweep(current_expect)));
+      end
+      if (current_expect >= 0) begin
+        next_expect = current_expect + 1;
+      end
+    end
+    in_sweep = 1'b0;
+    while (next_expect < expect_count && expect_segment(next_expect) < segment) begin
+      if (!expect_optional(next_expect)) begin
+        fail($sformatf("sweep %0d had to leave before the reset", expect_sweep(next_expect)));
+      end
+      lost_at_reset++;
+      next_expect++;
+    end
+    checker_segment = segment;
+  endfunction
+
+  function automatic void checker_final();
+    if (in_sweep) begin
+      fail($sformatf("output sweep %0d incomplete at the end: %0d beats", expect_sweep_safe(current_expect), out_beat));
+    end
+    for (int e = next_expect; e < expect_count; e++) begin
+      if (expect_optional(e)) begin
+        dropped_seen++;
+      end else begin
+        fail($sformatf("sweep %0d never left the output", expect_sweep(e)));
+      end
+    end
+    next_expect = expect_count;
+  endfunction
+
+  task automatic wait_drained(input int limit_cycles, input string what);
+    int cycles;
+    cycles = 0;
+    while (!checker_drained()) begin
+      @(posedge clk);
+      cycles++;
+      if (cycles > limit_cycles) begin
+        fail($sformatf("%s: output not drained after %0d cycles, %0d of %0d sweeps delivered",
+                       what, cycles, next_expect, expect_count));
+        return;
+      end
+    end
+  endtask
+
+  // beats, stalls and resets at the output port
+  logic        held_valid;
+  logic [63:0] held_data;
+  logic [7:0]  held_user;
+  logic        held_last;
+
+  always @(posedge clk) begin
+    if (clk_released_edges < 4 && m_axis_tvalid) begin
+      fail($sformatf("m_axis_tvalid high at cycle %0d while rst_n holds the block", clk_cycle));
+    end else if (checker_enable && rst_n) begin
+      if (held_valid && (!m_axis_tvalid || m_axis_tdata !== held_data || m_axis_tuser !== held_user
+                         || m_axis_tlast !== held_last)) begin
+        fail($sformatf("output beat changed at cycle %0d while m_axis_tready was low", clk_cycle));
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        check_beat();
+      end
+    end
+    held_valid <= rst_n && m_axis_tvalid && !m_axis_tready;
+    held_data  <= m_axis_tdata;
+    held_user  <= m_axis_tuser;
+    held_last  <= m_axis_tlast;
+  end
+
+  // the handshake outputs clear as the reset asserts
+  always @(negedge rst_n) begin
+    #0.001;
+    if (m_axis_tvalid !== 1'b0) begin
+      fail("m_axis_tvalid did not clear when rst_n fell");
+    end
+    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0) begin
+      fail("an AXI4-Lite ready stayed high when rst_n fell");
+    end
+  end
+
+  always @(negedge aresetn) begin
+    #0.001;
+    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0
+        || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) begin
+      fail("an AXI4-Lite ready or response valid stayed high when aresetn fell");
+    end
+  end
+
+  // ==========================================================================
+  // Throughput
+  // ==========================================================================
+  // Cycles per sweep over the delivered sweeps after the first few, from the
+  // cycle of each beat 0 at the output.
+  function automatic int sweep_period(input int skip);
+    if (delivered < skip + 2) begin
+      return -1;
+    end
+    return int'((start_cycles[delivered - 1] - start_cycles[skip] + (delivered - 2 - skip))
+                / (delivered - 1 - skip));
+  endfunction
+
+  function automatic int sweep_period_max(input int skip);
+    longint widest;
+    widest = 0;
+    for (int d = skip + 1; d < delivered; d++) begin
+      if (start_cycles[d] - start_cycles[d - 1] > widest) begin
+        widest = start_cycles[d] - start_cycles[d - 1];
+      end
+    end
+    return int'(widest);
+  endfunction
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  task automatic expect_counter(input logic [11:0] address, input int expected, input string name);
+    logic [31:0] value;
+    axil_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+    end else begin
+      note($sformatf("%s = %0d", name, value));
+    end
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output int value);
+    logic [31:0] data;
+    axil_read(address, data);
+    value = data;
+  endtask
