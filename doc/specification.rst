@@ -366,10 +366,10 @@ mod 4 (sub-block t of the lane output of residue r), each signed and 6 bits
 wide. Each lane finds the exponent of every 64-sample sub-block while the
 sub-block waits in a 64-entry delay.
 
-The block floating point scheme works as follows. Capture shifts the windowed
-samples of a sweep left by their input normalization, so the first stage sees
-the full 16-bit range, and the exponents account for the shift. Within a
-lane, each sub-block is scaled by its own exponent between stages
+The block floating point scheme works as follows. The FFT's first stage
+shifts the windowed samples of a sweep left by their input normalization, so
+that it sees the full 16-bit range, and the exponents account for the shift.
+Within a lane, each 64-sample sub-block is normalized by its own exponent
 (convergent block floating point), which keeps small sub-blocks from losing
 precision to a large one. The corrector finally aligns every bin to one
 exponent for the whole sweep, taken from the largest of the 16 exponents, so
