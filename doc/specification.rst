@@ -695,7 +695,7 @@ the following table.
      - 1
      - 37
 
-The plan reaches the first beat after about 37 cycles. The bound is shared
+The planned stages reach the first beat after 37 cycles. The bound is shared
 out as follows. The tracker must raise its fit at most 42 cycles after the
 last write, for any window position and the worst arrival order, with the
 reference read included. The corrector must then drive its first output beat
