@@ -139,8 +139,7 @@ Resets
 
 Each domain has its own active-low reset. The resets of ``clk`` and ``aclk``
 assert asynchronously and are released through a two-stage synchronizer and
-two registered distribution stages, so each domain leaves reset on the fourth
-rising edge of its clock after the reset input rises. Only control state is
+two registered distribution stages. Only control state is
 reset (valid bits, counters, state machines and configuration). Datapath,
 delay-line and table registers are not. The flip-flops of each port
 handshake (``m_axis_tvalid`` and the AXI4-Lite ready and valid outputs) clear
@@ -155,11 +154,11 @@ The TAP's state and instruction flip-flops clear asynchronously from
 reset and set only by a synchronized TAP request seen after that reset ends,
 so the BIST never takes the memories at power-up.
 
-The reset lengths are given in the following table. The lengths of ``rst_n``
-and ``aresetn`` cover the four release stages and let the ``aclk`` side see
-the ``clk`` domain in reset for at least one ``aclk`` cycle. The effect of
-each reset at the ports is given in the *Mayenite-SJC Interface*, section
-Resets.
+The resets are listed in the following table. Their minimum lengths and
+their effects at the ports are given in the *Mayenite-SJC Interface*,
+section Resets. The lengths of ``rst_n`` and ``aresetn`` cover the four
+release stages and let the ``aclk`` side see the ``clk`` domain in reset for
+at least one ``aclk`` cycle.
 
 .. list-table::
    :header-rows: 1
@@ -167,19 +166,19 @@ Resets.
 
    * - Reset
      - Domain
-     - Minimum length
-     - Released
+     - Assertion
+     - Release
    * - ``rst_n``
      - clk
-     - 8 ``clk`` cycles
+     - asynchronous
      - fourth rising ``clk`` edge after it rises
    * - ``aresetn``
      - aclk
-     - 8 ``aclk`` cycles
+     - asynchronous
      - fourth rising ``aclk`` edge after it rises
    * - ``trst_n``
      - tck
-     - 10 ns, no ``tck`` needed
+     - asynchronous, no ``tck`` needed
      - at once
 
 Clock-domain crossings
