@@ -322,8 +322,8 @@ one file for each unit, and each unit section below gives its accuracy.
 Samples and window
 ------------------
 
-An input sample x is a 16-bit two's complement number. Beat b of a sweep
-carries samples 4b to 4b+3, with sample 4b+i in input bits 16i+15 to 16i.
+An input sample x is a 16-bit two's complement number, placed in the input
+beats as the *Mayenite-SJC Interface* gives in section Input stream.
 
 A window coefficient w is a 16-bit unsigned number of value w / 65536. The
 window table holds 512 words of four coefficients. Coefficient c = 4W+i lies
@@ -450,10 +450,10 @@ written its update wait for it.
 Output
 ------
 
-Output beat c, 0 to 511, carries bins 2c (bits 31 to 0) and 2c+1 (bits 63 to
-32), each as a 16-bit I in the low half and Q in the high half. Bin k has the
-value Y[k], approximately (I + jQ) 2\ :sup:`Eout`, with one signed 6-bit
-exponent Eout for the whole sweep. For a forward sweep
+The output beats carry two bins each, placed as the *Mayenite-SJC
+Interface* gives in section Output stream. Bin k has the value Y[k],
+approximately (I + jQ) 2\ :sup:`Eout`, with one signed 6-bit exponent Eout for
+the whole sweep. For a forward sweep
 
    Y[k] = X[k] exp(-j 2 pi theta(k) / 2\ :sup:`24`)
 
