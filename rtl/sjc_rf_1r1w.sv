@@ -36,6 +36,9 @@ module sjc_rf_1r1w #(
   // macro by shape, write mask tied to all ones
   generate
     case ({WORDS, BITS})
+      default: begin : g_macro
+        $error("sjc_rf_1r1w: no macro of %0d x %0d", WORDS, BITS);
+      end
       {32'd128, 32'd64}: begin : g_macro
         fakeregfile_128x64 u_macro (
           .wclk      (clk),
@@ -74,9 +77,6 @@ module sjc_rf_1r1w #(
           .raddr_in  (macro_raddr),
           .rdata_out (rdata)
         );
-      end
-      default: begin : g_macro
-        $error("sjc_rf_1r1w: no macro of %0d x %0d", WORDS, BITS);
       end
     endcase
   endgenerate

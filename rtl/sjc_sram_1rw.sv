@@ -32,6 +32,9 @@ module sjc_sram_1rw #(
   // macro by shape
   generate
     case ({WORDS, BITS})
+      default: begin : g_macro
+        $error("sjc_sram_1rw: no macro of %0d x %0d", WORDS, BITS);
+      end
       {32'd256, 32'd64}: begin : g_macro
         fakeram_256x64 u_macro (
           .clk     (clk),
@@ -51,9 +54,6 @@ module sjc_sram_1rw #(
           .wd_in   (macro_wdata),
           .rd_out  (rdata)
         );
-      end
-      default: begin : g_macro
-        $error("sjc_sram_1rw: no macro of %0d x %0d", WORDS, BITS);
       end
     endcase
   endgenerate
