@@ -1,0 +1,283 @@
+Corrector
+---------
+
+The corrector reads a spectrum half as soon as the FFT has written it, forms
+the real spectrum X[k] by the split step, and keeps the split bins in a
+rate-matching FIFO until the tracker's fit for the sweep arrives. It then
+rotates every bin by the fitted phase, conjugates and turns backward sweeps
+into wavenumber order, aligns all bins to one sweep exponent and sends them on
+the output stream, two bins a beat. The read side runs at one beat a cycle
+whenever the FIFO has room, and the rotation side runs at one beat a cycle
+whenever the fit is known and the output buffer has room.
+
+Read schedule
+~~~~~~~~~~~~~
+
+Beat c (0 to 511) needs bins 2c and 2c+1 with their split partners, Z[1024-2c]
+and Z[1023-2c]. Z[1023-2c] is the odd bin of word 511-c, and Z[1024-2c] is the
+even bin of word 512-c, which is the partner word of beat c-1. In read cycle c
+the corrector therefore reads its own word c and the partner word 511-c, and
+keeps the partner word in a register for the next beat. For c = 0 the partner
+Z[1024] is Z[0], the even bin of word 0. The words read in cycle c are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Word
+     - Macro
+     - Address
+     - Bins used
+   * - c
+     - 2h + (c mod 2)
+     - c >> 1
+     - Z[2c] and Z[2c+1], own bins of beat c
+   * - 511 - c
+     - 2h + 1 - (c mod 2)
+     - 255 - (c >> 1)
+     - Z[1023-2c] for beat c, Z[1022-2c] for beat c+1
+
+The two words always lie in different macros, so every macro of the half is
+read exactly once a cycle, and every word is read twice in the 512 cycles of
+a sweep. Word 256 is its own partner for bin 512.
+
+The read of beat 0 is presented to the macros in the cycle after
+``spec_last``. The reads run without gaps while the FIFO has room. The
+``spec_release`` pulse is asserted, with ``spec_release_half``, in the cycle in
+which the last read (beat 511) is presented, so the FFT may write that half
+from the next cycle on. When ``spec_last`` of the other half arrives while a
+half is still being read, its descriptor and exponents are kept and its reads
+start in the cycle after the last read of the current half. At most two halves
+are pending.
+
+Exponents and alignment
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 16 exponents E[i] of a half and its descriptor are latched with
+``spec_last``. The largest exponent Emax is found in two cycles, and the
+sweep exponent is Eout = Emax + 1. The shift of group i is s[i] = Emax -
+E[i], limited to 31. Bin k belongs to group i = 4 (k mod 4) + ((k >> 2) mod
+4), so its group follows from the four low bits of k.
+
+Each mantissa m of a bin and of its partner is aligned to two fraction bits
+below Emax before the split, as
+
+   a = floor((floor(8 m / 2\ :sup:`s`) + 1) / 2)
+
+which is 4m rounded to nearest (half up) after the shift. The aligned values
+are 18 bits wide. Bins of a group smaller than Emax by 20 or more become 0.
+
+Split
+~~~~~
+
+With A the aligned own bin Z[k] and P the aligned partner Z[1024-k], the
+split computes
+
+   S = A + conj P,   D = A - conj P
+
+   X = (S - j W D) / 2,   W = exp(-j pi k / 1024)
+
+S and D are 19 bits wide. The twiddle W = Wc - j Ws comes from the
+corrector's own table of cos and sin of pi m / 1024 for m = 0 to 256, scaled
+by 2\ :sup:`15` and rounded, so W(0) is exactly 1. Angles beyond an octant use
+the symmetry of the table, lane 0 reads the even entries and lane 1 the odd
+ones. The result is rounded to one fraction bit below the sweep's own two
+guard bits:
+
+   Re X = floor((2\ :sup:`15` Re S + Wc Im D - Ws Re D + 2\ :sup:`16`) / 2\ :sup:`17`)
+
+   Im X = floor((2\ :sup:`15` Im S - Wc Re D - Ws Im D + 2\ :sup:`16`) / 2\ :sup:`17`)
+
+X is a 19-bit signed value in units of 2\ :sup:`Eout-2`. With mantissas of at
+most 2\ :sup:`15` in each part, \|X\| stays below 158,300, which fits.
+
+Rate-matching FIFO
+~~~~~~~~~~~~~~~~~~
+
+The FIFO holds split beats (two bins of 2 x 19 bits each, 76 bits) in flops.
+A read is started only while the number of beats read and not yet taken by
+the rotation is below the depth, so beats in the read and split pipeline
+always have a place. The fit arrives at most 42 cycles after ``spec_last``,
+and the rotation takes the first beat 2 cycles after the fit. Until then the
+reads of cycles L to L+43 (with L the ``spec_last`` cycle) are outstanding, so
+a depth of 45 keeps the reads going without a gap. The depth is 48. A larger
+delay of the fit, or a stall of the output, fills the FIFO and stops the
+reads, which moves ``spec_release`` later, and the FFT holds meanwhile.
+
+Angle
+~~~~~
+
+For a forward sweep the bin is turned by exp(+j alpha) with alpha(k) =
+-theta(k), and for a backward sweep the conjugate bin is turned by alpha(k) =
+theta(k) + 8192 k, which adds the pi k / 1024 of the wavenumber order. Angles
+are in units of 2\ :sup:`-24` turn, modulo 2\ :sup:`24`. With ``fit_apply`` = 0
+or the sweep's ``correct_en`` = 0, phase0 and slope are taken as 0.
+
+The angle is kept rounded by half a table step, as a(k) = alpha(k) + 8192.
+When the fit of the sweep is known, one cycle forms the start a(0) and the
+bin step, delta = -slope forward or slope + 8192 backward. Lane 0 then starts
+at a(0) and lane 1 at a(0) + delta, and both add 2 delta per beat. Each of
+these is one 24-bit addition.
+
+Table lookup and interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rounded angle a splits into the quadrant q = a[23:22], the table entry i =
+a[21:14] and the offset f = a[13:0] - 8192, so i is the entry nearest to
+alpha and f lies in [-8192, 8191]. The lane's table gives C and S, the cosine
+and sine of entry i. The offset in radians is formed as
+
+   g = floor(25736 f / 2\ :sup:`11`)
+
+(25736 is 8 pi 2\ :sup:`10`), and the first-order values are
+
+   c = 4C + floor(C / 2\ :sup:`13`) - floor((g S + 2\ :sup:`22`) / 2\ :sup:`23`)
+
+   s = 4S + floor(S / 2\ :sup:`13`) + floor((g C + 2\ :sup:`22`) / 2\ :sup:`23`)
+
+The term C / 2\ :sup:`13` corrects the gain of the 32767 scale of the table to
+2\ :sup:`17` for 1.0. Interpolating from the nearest entry halves the offset
+against interpolation from the entry below, so the error of the first-order
+rule, d\ :sup:`2`/2 for an offset of d radians, stays under 4.7e-6 (0.15 LSB
+of a 16-bit value). The quadrant then gives the factor R = (c, s), (-s, c),
+(-c, -s) or (s, -c) for q = 0 to 3, with 19-bit parts.
+
+Rotation and rounding
+~~~~~~~~~~~~~~~~~~~~~
+
+A backward sweep negates Im X first. The product Y = X R is rounded to the
+output as
+
+   I = sat(floor((Re X Re R - Im X Im R + 2\ :sup:`18`) / 2\ :sup:`19`))
+
+   Q = sat(floor((Re X Im R + Im X Re R + 2\ :sup:`18`) / 2\ :sup:`19`))
+
+where sat limits to -32768 and 32767. Saturation is reached only when a bin
+and its partner are both near full scale with aligned phases. Against a
+floating-point split and rotation of the same mantissas, the output differs by
+at most 1.5 LSB in each part. The model's own check gives a worst case of 1.01
+LSB over 192 sweeps of both directions, with and without correction.
+
+Output
+~~~~~~
+
+The output signals are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Value
+   * - ``m_axis_tdata[31:0]``
+     - Bin 2c, I in bits 15:0 and Q in bits 31:16
+   * - ``m_axis_tdata[63:32]``
+     - Bin 2c+1, in the same order
+   * - ``m_axis_tlast``
+     - 1 on beat 511
+   * - ``m_axis_tuser[0]``
+     - 1 on beat 0
+   * - ``m_axis_tuser[1]``
+     - Direction of the sweep, 1 for backward
+   * - ``m_axis_tuser[7:2]``
+     - Eout, signed
+
+The rotated beats enter an output buffer of 12 beats. A beat is started into
+the rotation only while the beats in the rotation pipeline and in the buffer
+number fewer than 12, so no beat is ever lost to a stall. The output register
+takes the next beat whenever it is empty or its beat is accepted, so the data
+never changes while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
+``m_axis_tvalid`` is cleared asynchronously by the domain's asynchronous reset
+and held clear by the synchronous one. ``cnt_output`` counts the sweeps whose
+last beat has been accepted, and ``ev_sweep_done`` is a two-cycle pulse after
+that beat.
+
+Sine table load
+~~~~~~~~~~~~~~~
+
+A request from the register block is served in the first cycle in which the
+rotation starts no beat, because the rotation has priority. A write goes to
+both lane tables in that cycle, and a read takes lane 0. ``sin_ack`` rises three
+cycles later, with the read word held in ``sin_rdata``, and falls in the cycle
+after ``sin_req`` falls. Beats looked up before the access use the old entry
+and beats after it the new one, so a sweep in rotation during a write can mix
+both. Tables must be loaded while no sweep is in flight when every bin has to
+use the same table.
+
+Latency
+~~~~~~~
+
+The read and split pipeline is listed in the following table, with L the
+cycle of ``spec_last``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - L
+     - Read of beat 0 issued, exponents latched
+   * - L+1
+     - Read presented to the macros, largest exponent (first half)
+   * - L+2
+     - Read data registered, largest exponent (second half)
+   * - L+3
+     - Own and partner bins selected, shifts of the half ready
+   * - L+4
+     - Alignment shift
+   * - L+5
+     - Alignment rounding
+   * - L+6
+     - S and D
+   * - L+7
+     - Split products
+   * - L+8
+     - Split sums, beat 0 written into the FIFO
+
+The rotation pipeline is listed in the following table, with F the cycle of
+``fit_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - F
+     - Fit stored by tag
+   * - F+1
+     - Start angle and bin step
+   * - F+2
+     - Beat taken from the FIFO, table address
+   * - F+3
+     - Table read, offset in radians
+   * - F+4
+     - Table data registered
+   * - F+5
+     - Interpolation products
+   * - F+6
+     - Interpolation sums
+   * - F+7
+     - Interpolated cosine and sine
+   * - F+8
+     - Quadrant
+   * - F+9
+     - Rotation products
+   * - F+10
+     - Rotation sums
+   * - F+11
+     - Rounding and saturation, beat written into the output buffer
+   * - F+12
+     - Output register loaded
+   * - F+13
+     - ``m_axis_tvalid`` of beat 0
+
+The first beat is therefore valid 13 cycles after ``fit_valid``, within the
+16 cycles allowed, when the split beats are already in the FIFO. With the fit
+at its latest, 42 cycles after ``spec_last``, the first beat is valid 55
+cycles after ``spec_last``. When the fit comes before beat 0 is in the FIFO,
+the first beat follows beat 0's FIFO write by 14 cycles. Consecutive sweeps
+follow each other without a gap, because the start angle of the next sweep is
+formed while the last beats of the current one are rotated.
