@@ -39,8 +39,8 @@ function or a target, and a minor one breaks a budget or a derivation.
        of it, the FFT starts in the cycle after capture's last write, an
        8-beat skid buffer absorbs small start delays, and a sweep that finds
        no free half is dropped whole and counted.
-     - Top-level workload run (512-cycle period, nothing dropped). Top-level
-       stall run (dropped sweeps whole and counted, every other sweep equal
+     - Top-level run ``workload`` (512-cycle period, nothing dropped) and run
+       ``stalls`` (dropped sweeps whole and counted, every other sweep equal
        to the model).
    * - R2
      - The corrector reads a spectrum half from T+1 to T+512 and the FFT
@@ -51,8 +51,9 @@ function or a target, and a minor one breaks a budget or a derivation.
      - The FFT holds its lanes, delay-line macros and sweep-buffer reads,
        and the tracker with them, whenever its next write would reach a half
        that the corrector has not released. Only capture drops sweeps.
-     - Top-level runs with random and with long ``m_axis_tready`` stalls
-       under sustained input, every delivered sweep equal to the model.
+     - Top-level runs ``stalls`` and ``framing``, with random and with long
+       ``m_axis_tready`` stalls under sustained input, every delivered sweep
+       equal to the model.
    * - R3
      - Window start written from 100 to 600 at cycle 700 is taken at the next
        start beat (cycle 1,024), after sweep n has already written its pair
@@ -61,8 +62,8 @@ function or a target, and a minor one breaks a budget or a derivation.
      - Serious
      - Settings are sampled when a sweep is accepted and travel with it in
        its descriptor. Every unit uses the copy of the sweep it works on.
-     - Top-level run that changes window start and update shift on every
-       sweep, with sweeps back to back.
+     - Top-level run ``config``, which changes window start and update shift
+       on every sweep, with sweeps back to back.
    * - R4
      - With a residual of 3.0 rad at the window centre and a slope of 0.02
        rad a bin, nine bins wrap to about -3.1 rad. A least-squares fit of
@@ -72,8 +73,8 @@ function or a target, and a minor one breaks a budget or a derivation.
      - Phases as binary angles, and the fit written on neighbour differences
        taken modulo one turn, each difference added when the second bin of
        its pair is known. The weights are those of S1.
-     - Tracker unit test and top-level runs with the residual at 0, +-3.0
-       and +-3.14 rad and slopes up to the tracker's stated limit.
+     - Tracker unit test, and top-level run ``edges`` with the residual at 0,
+       +-3.0 and +-3.14 rad and slopes up to the tracker's stated limit.
    * - R5
      - ``trst_n`` passed through a two-flip-flop synchronizer never reaches
        the TAP while ``tck`` is stopped, which IEEE 1149.1 allows. The TAP
@@ -86,8 +87,8 @@ function or a target, and a minor one breaks a budget or a derivation.
        cleared by the ``clk`` reset and set only by a synchronized request
        after it.
      - Four-state reset simulation with ``tck`` stopped (no control output
-       unknown). Top-level run that pulses ``trst_n`` with ``tck`` stopped
-       during traffic.
+       unknown), and top-level run ``resets``, which pulses ``trst_n`` with
+       ``tck`` stopped during traffic.
    * - R6
      - With a synchronous reset behind two synchronizer and two distribution
        stages, ``m_axis_tvalid`` stays high for 5 to 6 cycles after
@@ -98,9 +99,9 @@ function or a target, and a minor one breaks a budget or a derivation.
      - Each domain's reset asserts asynchronously. The port handshake
        flip-flops clear at assertion and stay clear until the logic behind
        them is released.
-     - Top-level reset runs: each reset alone and together, in mid-traffic,
-       at the minimum length, with an access in the first cycle after each
-       reset ends.
+     - Top-level run ``resets``, with each reset alone and together, in
+       mid-traffic, at the minimum length, and an access in the first cycle
+       after each reset ends.
    * - R7
      - With quarters numbered by input position, a pass paired bins k = 0 and
        2 (mod 4), so word 0 would get Z[0] in pass 0 and Z[1] 256 cycles
@@ -138,9 +139,9 @@ function or a target, and a minor one breaks a budget or a derivation.
        derives the figure, splits it into a tracker budget of 42 cycles and
        a corrector budget of 16, and sizes the rate-matching FIFO from it.
      - Latency measured from the last FFT write to the first output beat in
-       the tracker and corrector unit tests and in the top-level testbench,
-       for windows at both ends of the spectrum and the worst case of the
-       bit-reversed order.
+       the tracker and corrector unit tests and in the top-level run
+       ``edges``, for windows at both ends of the spectrum and the worst case
+       of the bit-reversed order.
    * - R11
      - With one lane, Z[4k] and Z[4k+1] would share a spectrum word but
        arrive 256 cycles apart.
@@ -157,7 +158,8 @@ function or a target, and a minor one breaks a budget or a derivation.
      - Weights from the stored reference power, with zero weight for bins
        near the noise floor. The weights and their normalization are
        prepared at each reference update, outside the latency path.
-     - Tracker unit test, and a top-level run with a narrow peak in noise.
+     - Tracker unit test, and top-level run ``edges`` with a narrow peak in
+       noise.
    * - S2
      - Under an output stall five sweeps are in flight (the last beats of A
        in the FIFO, B and C in the spectrum halves, D in the FFT lanes and E
@@ -166,8 +168,8 @@ function or a target, and a minor one breaks a budget or a derivation.
      - The settings travel with each sweep as a descriptor kept with its
        data. Each buffer half and each pipeline keeps its own copy, for up to
        six sweeps.
-     - Top-level run with a long output stall and settings that differ in
-       every sweep.
+     - Top-level run ``stalls``, with long output stalls and settings that
+       differ in every sweep.
    * - S3
      - A reference clear applied when it reached the tracker could load a
        sweep that capture had taken with the old window start, so a clear
@@ -176,8 +178,8 @@ function or a target, and a minor one breaks a budget or a derivation.
      - A pending clear for each direction, taken by the next accepted sweep
        of that direction and carried in its descriptor. A dropped sweep does
        not take it.
-     - Top-level run with a clear and a window change while sweeps are in
-       flight.
+     - Top-level run ``config``, with clears and window changes while sweeps
+       are in flight.
    * - S4
      - The AXI4-Lite slave accepted table accesses while the ``clk`` logic was
        in reset. A ``TABLE_CMD`` write accepted during ``rst_n`` waits on a
@@ -186,7 +188,8 @@ function or a target, and a minor one breaks a budget or a derivation.
      - Serious
      - The AXI4-Lite ready outputs are also held low during the ``clk``
        reset, and an access that the reset interrupts completes with SLVERR.
-     - Register unit test and the reset runs of the top-level testbench.
+     - Register unit test, and top-level run ``resets`` with table accesses
+       cut by each reset.
    * - S5
      - Reading the window at descending addresses does not reverse the four
        coefficients within a word. Sample 4b+i of a backward sweep needs
@@ -196,4 +199,4 @@ function or a target, and a minor one breaks a budget or a derivation.
      - A backward sweep reads word 511-b and reverses its four
        coefficients.
      - A window whose 2,048 coefficients all differ, compared exactly, in
-       the capture unit test and the top-level testbench.
+       the capture unit test and in every top-level run.
