@@ -87,8 +87,8 @@ function or a target, and a minor one breaks a budget or a derivation.
        cleared by the ``clk`` reset and set only by a synchronized request
        after it.
      - Four-state reset simulation with ``tck`` stopped (no control output
-       unknown), and top-level run ``resets``, which pulses ``trst_n`` with
-       ``tck`` stopped during traffic.
+       unknown), and a pulse of ``trst_n`` with ``tck`` stopped during
+       traffic in top-level run ``resets``.
    * - R6
      - With a synchronous reset behind two synchronizer and two distribution
        stages, ``m_axis_tvalid`` stays high for 5 to 6 cycles after
@@ -139,9 +139,9 @@ function or a target, and a minor one breaks a budget or a derivation.
        derives the figure, splits it into a tracker budget of 42 cycles and
        a corrector budget of 16, and sizes the rate-matching FIFO from it.
      - Latency measured from the last FFT write to the first output beat in
-       the tracker and corrector unit tests and in the top-level run
-       ``edges``, for windows at both ends of the spectrum and the worst case
-       of the bit-reversed order.
+       the tracker and corrector unit tests, for windows at both ends of the
+       spectrum and the worst case of the bit-reversed order, and in the
+       top-level testbench.
    * - R11
      - With one lane, Z[4k] and Z[4k+1] would share a spectrum word but
        arrive 256 cycles apart.
