@@ -30,6 +30,7 @@
     axil_busy      = 1'b0;
     config_requested = 0;
     config_done      = 0;
+    reset_access_pending = 1'b0;
     driver_active    = 1'b0;
     checker_enable   = 1'b1;
     checker_segment  = 0;
@@ -40,6 +41,16 @@
     delivered        = 0;
     dropped_seen     = 0;
     lost_at_reset    = 0;
+    cut_cycle        = -1;
+    write_outstanding  = 0;
+    read_outstanding   = 0;
+    write_address_seen = 1'b0;
+    write_data_seen    = 1'b0;
+    bvalid_stalled     = 1'b0;
+    rvalid_stalled     = 1'b0;
+    held_valid         = 1'b0;
+    clk_released_edges = 0;
+    driver_index       = 0;
     s_axil_awvalid = 1'b0;
     s_axil_awaddr  = '0;
     s_axil_wvalid  = 1'b0;
@@ -107,7 +118,7 @@
         EVENT_RST:        event_clk_reset(1'b0);
         EVENT_ALL_RESETS: event_clk_reset(1'b1);
         EVENT_ARESET:     event_aclk_reset();
-        EVENT_TRST:       event_tap_reset(1'b1);
+        EVENT_TRST:       event_tap_reset(1'b0);
         EVENT_STALL:      long_stall(parameter_value);
         default:          fail($sformatf("unknown event %0d in sweep %0d", kind, index));
       endcase
@@ -125,6 +136,7 @@
     #(fraction * period_ns);
     rst_n = 1'b0;
     if (all_resets) begin
+      reset_access_pending = 1'b1;
       aresetn = 1'b0;
       trst_n  = 1'b0;
       fork
@@ -138,6 +150,7 @@
           #(2.0 * period_ns * RST_ACLK_CYCLES);
           aresetn = 1'b1;
           axil_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h6, "CTRL in the first aclk cycle after aresetn");
+          reset_access_pending = 1'b0;
         end
       join_none
     end
@@ -167,6 +180,7 @@
     logic [1:0]  response;
 
     fraction = real'($urandom_range(90, 10)) / 100.0;
+    reset_access_pending = 1'b1;
     fork
       axil_read_response(REG_FIT_PHASE, data, response);
     join_none
@@ -193,6 +207,7 @@
     axil_expect(REG_WINDOW, 32'hFFFF_FFFF, 32'h0000_0000, "WINDOW after aresetn");
     axil_expect(REG_UPDATE, 32'hFFFF_FFFF, 32'h0000_0404, "UPDATE after aresetn");
     axil_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after aresetn");
+    reset_access_pending = 1'b0;
   endtask
 
   // The TAP is first left holding BYPASS, so that IDCODE afterwards shows the
@@ -568,6 +583,7 @@
   // ==========================================================================
   localparam int BIST_STATUS_BITS = 48;
   localparam int BIST_CYCLE_LIMIT = 40000;
+  localparam int BIST_CYCLES      = 2565;
 
   task automatic bist_run(input int dropped_entry);
     logic [63:0] status;
@@ -602,8 +618,12 @@
     if (!bist_passed(status)) begin
       fail($sformatf("BIST failed, per-macro fail bits 0x%05h", bist_fail_bits(status)));
     end
-    if (bist_cycles(status) == 0 || bist_cycles(status) >= BIST_CYCLE_LIMIT) begin
-      fail($sformatf("BIST took %0d clk cycles, limit %0d", bist_cycles(status), BIST_CYCLE_LIMIT));
+    if (bist_cycles(status) != BIST_CYCLES || bist_cycles(status) >= BIST_CYCLE_LIMIT) begin
+      fail($sformatf("BIST took %0d clk cycles, expected %0d (limit %0d)",
+                     bist_cycles(status), BIST_CYCLES, BIST_CYCLE_LIMIT));
+    end
+    if (status[47:38] != '0) begin
+      fail($sformatf("BIST_STATUS reserved bits 0x%03h", status[47:38]));
     end
     $display("FIGURE bist_cycles %0d", bist_cycles(status));
 
@@ -632,5 +652,5 @@
   endfunction
 
   function automatic int bist_cycles(input logic [63:0] status);
-    return status[47:32];
+    return status[37:22];
   endfunction

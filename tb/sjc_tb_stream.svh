@@ -85,6 +85,7 @@
   // acceptance, so that a clear written there is taken by the next sweep.
   int config_requested;
   int config_done;
+  bit reset_access_pending;
 
   task automatic write_settings(input int index);
     if (entry_config(index)) begin
@@ -99,7 +100,7 @@
 
   task automatic config_agent();
     forever begin
-      while (config_requested <= config_done) begin
+      while (config_requested <= config_done || reset_access_pending) begin
         @(posedge aclk);
       end
       write_settings(config_requested);
@@ -222,8 +223,7 @@
                 start_event(index, entry_event(index), entry_parameter(index));
               end
               if ((beat == 200 || beat == beats - 1) && index < last && needs_settings(index + 1)
-                  && !entry_after_reset(index + 1) && config_requested < index + 1
-                  && entry_event(index) != EVENT_ARESET && entry_event(index) != EVENT_ALL_RESETS) begin
+                  && !entry_after_reset(index + 1) && config_requested < index + 1) begin
                 config_requested = index + 1;
               end
               beat++;

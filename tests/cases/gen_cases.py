@@ -1,0 +1,493 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : vectors of the top-level testbench runs
+# ============================================================================
+import math
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', '..', 'model'))
+
+import capture    # noqa: E402
+import corrector  # noqa: E402
+from sjc_model import SjcModel  # noqa: E402
+
+# ----------------------------------------------------------------------------
+# Limits shared with the testbench
+# ----------------------------------------------------------------------------
+BEATS          = 512
+SAMPLES        = 2048
+MAX_TEMPLATES  = 40
+MAX_SWEEPS     = 160
+MAX_EXPECTED   = 96
+HEADER_MAGIC   = 0x53434A31
+
+EVENT_NONE     = 0
+EVENT_RST      = 1
+EVENT_ARESET   = 2
+EVENT_TRST     = 3
+EVENT_ALL      = 4
+EVENT_STALL    = 5
+
+FORWARD        = 0
+BACKWARD       = 1
+MIRROR_BIN     = 300.4
+MIRROR_WINDOW  = 285
+
+
+# ----------------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------------
+def distinct(values):
+    """Nudges equal coefficients apart, so that every coefficient index shows."""
+    seen = set()
+    result = []
+    for value in values:
+        while value in seen or value < 1:
+            value = value + 1 if value < 65535 else 1
+        seen.add(value)
+        result.append(value)
+    return result
+
+
+def window_a():
+    # asymmetric, so a reversed backward window cannot pass
+    values = []
+    for c in range(SAMPLES):
+        hann = 0.54 - 0.46 * math.cos(2 * math.pi * (c + 0.5) / SAMPLES)
+        values.append(int(65535 * hann * (0.82 + 0.18 * c / (SAMPLES - 1))))
+    return distinct(values)
+
+
+def window_b():
+    values = []
+    for c in range(SAMPLES):
+        x = 2 * math.pi * (c + 0.5) / SAMPLES
+        blackman = 0.42 - 0.5 * math.cos(x) + 0.08 * math.cos(2 * x)
+        values.append(int(65000 * blackman * (1.0 - 0.2 * c / (SAMPLES - 1))) + 300)
+    return distinct(values)
+
+
+# ----------------------------------------------------------------------------
+# Sweeps
+# ----------------------------------------------------------------------------
+class Peak:
+    def __init__(self, center, width, amplitude, phase=0.0, slope=0.0):
+        self.center = center
+        self.width = width
+        self.amplitude = amplitude
+        self.phase = phase
+        self.slope = slope
+
+
+def synthesize(rng, peaks, noise, direction):
+    """Real sweep from peaks in wavenumber order, phases and slopes in turns."""
+    k = np.arange(SAMPLES // 2 + 1)
+    spectrum = np.zeros(k.size, dtype=complex)
+    for peak in peaks:
+        shape = peak.amplitude * np.exp(-0.5 * ((k - peak.center) / peak.width) ** 2)
+        spectrum += shape * np.exp(2j * np.pi * (peak.phase + peak.slope * (k - peak.center)))
+    spectrum += noise * (rng.standard_normal(k.size) + 1j * rng.standard_normal(k.size))
+    spectrum[0] = spectrum[0].real
+    spectrum[-1] = spectrum[-1].real
+    samples = np.fft.irfft(spectrum, SAMPLES)
+    if np.max(np.abs(samples)) > 30000:
+        raise ValueError("sweep would clip")
+    samples = [int(x) for x in np.round(samples)]
+    return samples[::-1] if direction else samples
+
+
+class Templates:
+    def __init__(self):
+        self.samples = []
+        self.names = {}
+
+    def add(self, name, samples):
+        if len(self.samples) >= MAX_TEMPLATES:
+            raise ValueError("too many templates")
+        self.names[name] = len(self.samples)
+        self.samples.append(samples)
+        return self.names[name]
+
+    def __getitem__(self, name):
+        return self.names[name]
+
+
+def tissue(rng, jitter_phase, jitter_slope):
+    return [Peak(MIRROR_BIN, 1.6, 2.2e6, jitter_phase, jitter_slope),
+            Peak(121.0, 4.0, 4.0e5, rng.random()),
+            Peak(463.5, 6.0, 3.0e5, rng.random()),
+            Peak(702.2, 3.0, 2.5e5, rng.random())]
+
+
+def build_templates():
+    rng = np.random.default_rng(2024)
+    templates = Templates()
+
+    # sweeps of a steady sample with sweep jitter
+    for direction, prefix in ((FORWARD, 'f'), (BACKWARD, 'b')):
+        for i in range(12):
+            phase = rng.uniform(-0.45, 0.45)
+            slope = rng.uniform(-0.004, 0.004)
+            templates.add(f'{prefix}{i}', synthesize(rng, tissue(rng, phase, slope), 900.0, direction))
+
+    # residual phase near half a turn and large slopes, mirror at both ends
+    base = 0.11
+    for name, center, phase, slope in (('low', 14.3, 0.0, 0.0),
+                                       ('low+3.0', 14.3, 3.0, 0.0),
+                                       ('low-3.0', 14.3, -3.0, 0.0),
+                                       ('low+3.14', 14.3, 3.14, 0.0),
+                                       ('low-3.14', 14.3, -3.14, 0.0),
+                                       ('low+slope', 14.3, 0.4, 0.02),
+                                       ('low-steep', 14.3, -1.0, -2.0),
+                                       ('high', 1008.6, 0.0, 0.0),
+                                       ('high+3.1', 1008.6, 3.1, 0.15)):
+        peaks = [Peak(center, 1.8, 2.2e6, base + phase / (2 * math.pi), slope / (2 * math.pi)),
+                 Peak(400.0, 5.0, 3.0e5, 0.3)]
+        templates.add(name, synthesize(np.random.default_rng(11), peaks, 900.0, FORWARD))
+    for name, phase in (('high-back', 0.0), ('high-back+2.5', 2.5)):
+        peaks = [Peak(1008.6, 1.8, 2.2e6, base + phase / (2 * math.pi), 0.0),
+                 Peak(400.0, 5.0, 3.0e5, 0.3)]
+        templates.add(name, synthesize(np.random.default_rng(12), peaks, 900.0, BACKWARD))
+
+    # a narrow mirror peak in strong noise
+    for name, phase in (('narrow', 0.2), ('narrow+2', 0.2 + 2.0 / (2 * math.pi))):
+        peaks = [Peak(500.2, 0.55, 1.1e6, phase, 0.0)]
+        templates.add(name, synthesize(np.random.default_rng(13), peaks, 2.0e4, FORWARD))
+    return templates
+
+
+# ----------------------------------------------------------------------------
+# Schedule entries
+# ----------------------------------------------------------------------------
+ENTRY_DEFAULTS = dict(template=0, dir=FORWARD, config=False, window=MIRROR_WINDOW, shift=3, threshold=4,
+                      update_en=1, correct_en=1, clear=0, idle=0, gaps=False, dir_noise=False, abort=0,
+                      outside=0, event=EVENT_NONE, after_reset=False, drain=False, disabled=False,
+                      parameter=0, optional=False)
+
+FIELDS = (('template', 0, 8), ('dir', 8, 1), ('config', 9, 1), ('window', 10, 10), ('shift', 20, 4),
+          ('threshold', 24, 4), ('update_en', 28, 1), ('correct_en', 29, 1), ('clear', 30, 2),
+          ('idle', 32, 16), ('gaps', 48, 1), ('dir_noise', 49, 1), ('abort', 50, 10), ('outside', 60, 8),
+          ('event', 68, 4), ('after_reset', 72, 1), ('drain', 73, 1), ('disabled', 74, 1),
+          ('parameter', 80, 16))
+
+
+def entry(**fields):
+    unknown = set(fields) - set(ENTRY_DEFAULTS)
+    if unknown:
+        raise KeyError(unknown)
+    result = dict(ENTRY_DEFAULTS)
+    result.update(fields)
+    return result
+
+
+def pack_entry(fields):
+    word = 0
+    for name, low, width in FIELDS:
+        value = int(fields[name])
+        if not 0 <= value < (1 << width):
+            raise ValueError(f"{name} = {value} does not fit {width} bits")
+        word |= value << low
+    return word
+
+
+class Run:
+    def __init__(self, name, window_source=0):
+        self.name = name
+        self.window_source = window_source
+        self.entries = []
+        self.phase_first = 0
+        self.phase_last = 0
+        self.bist_entry = 0
+
+    def add(self, **fields):
+        self.entries.append(entry(**fields))
+        return len(self.entries)
+
+
+# ----------------------------------------------------------------------------
+# Expected outputs
+# ----------------------------------------------------------------------------
+def simulate(run, templates, windows):
+    """Follows the testbench's schedule through the block model."""
+    model = SjcModel(windows[run.window_source])
+    expected = []
+    segment = 0
+    accepted = 0
+    framing = 0
+    segment_start = 0
+
+    for index, item in enumerate(run.entries, start=1):
+        if index == run.bist_entry:
+            model.corrupt_references()
+            model.load_window(windows[1 - run.window_source])
+            continue
+        if item['config']:
+            model.write_settings(enable=int(not item['disabled']), window_start=item['window'],
+                                 update_shift=item['shift'], fit_threshold=item['threshold'],
+                                 update_en=item['update_en'], correct_en=item['correct_en'])
+        if item['clear']:
+            model.clear(item['clear'])
+        if item['after_reset'] or not model.settings['enable']:
+            continue
+
+        samples = templates.samples[item['template']]
+        killed = item['event'] in (EVENT_RST, EVENT_ALL)
+        if killed:
+            # the two sweeps before it are still inside the block
+            for earlier in expected[-2:]:
+                if earlier['segment'] == segment:
+                    earlier['optional'] = True
+            model.reset_clk()
+            if item['event'] == EVENT_ALL:
+                model.reset_aclk()
+            segment += 1
+            accepted = 0
+            segment_start = index + 1
+            continue
+
+        desc = model.accept(item['dir'])
+        accepted += 1
+        if item['abort']:
+            model.cut(desc)
+            framing += 1
+        else:
+            result = model.complete(samples, desc)
+            if item['optional'] and (desc['clear'] or desc['update_en']):
+                raise ValueError(f"{run.name} sweep {index}: a sweep that may drop must leave the references alone")
+            expected.append(dict(index=index, dir=item['dir'], eout=result['eout'], beats=result['beats'],
+                                 optional=item['optional'], segment=segment))
+        if item['event'] == EVENT_ARESET:
+            model.reset_aclk()
+            if not run.entries[index]['config']:
+                raise ValueError(f"{run.name} sweep {index + 1} must rewrite the settings after aresetn")
+
+    if len(expected) > MAX_EXPECTED or len(run.entries) >= MAX_SWEEPS:
+        raise ValueError(f"{run.name}: too many sweeps")
+    del segment_start
+    return expected, accepted, framing
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+def settings(window=MIRROR_WINDOW, shift=3, threshold=4, update_en=1, correct_en=1, **fields):
+    return dict(config=True, window=window, shift=shift, threshold=threshold, update_en=update_en,
+                correct_en=correct_en, **fields)
+
+
+def direction_template(templates, direction, number):
+    return templates[('b' if direction else 'f') + str(number % 12)]
+
+
+def run_workload(templates):
+    run = Run('workload')
+    pattern = 'FBFBFFFBBBFBFFBBFBFBBBFF'
+    for i, letter in enumerate(pattern):
+        direction = BACKWARD if letter == 'B' else FORWARD
+        fields = settings() if i == 0 else {}
+        run.add(template=direction_template(templates, direction, i), dir=direction, **fields)
+    return run
+
+
+def run_stalls(templates):
+    run = Run('stalls')
+    for i, letter in enumerate('FBFB'):
+        direction = BACKWARD if letter == 'B' else FORWARD
+        run.add(template=direction_template(templates, direction, i), dir=direction, **settings(shift=2))
+
+    # settings differ in every sweep and the references stay fixed
+    run.phase_first = len(run.entries) + 1
+    for i in range(20):
+        direction = BACKWARD if i % 3 == 1 else FORWARD
+        event = EVENT_STALL if i in (3, 12) else EVENT_NONE
+        run.add(template=direction_template(templates, direction, i + 4), dir=direction,
+                **settings(window=270 + (i * 7) % 31, shift=i % 8, threshold=i % 6, update_en=0,
+                           correct_en=int(i % 5 != 2)),
+                event=event, parameter=2600 if i == 3 else 3600, optional=True)
+    run.phase_last = len(run.entries)
+
+    for i, letter in enumerate('FBFF'):
+        direction = BACKWARD if letter == 'B' else FORWARD
+        run.add(template=direction_template(templates, direction, i + 7), dir=direction,
+                **settings(window=288 + i, shift=1 + i), idle=5000 if i == 0 else 0)
+    return run
+
+
+def run_framing(templates):
+    run = Run('framing')
+    run.add(template=templates['f0'], dir=FORWARD, **settings(), gaps=True)
+    run.add(template=templates['b0'], dir=BACKWARD, dir_noise=True, outside=20, idle=13)
+    run.add(template=templates['f1'], dir=FORWARD, abort=100, idle=40)
+    run.add(template=templates['f2'], dir=FORWARD)
+    run.add(template=templates['b1'], dir=BACKWARD, gaps=True, idle=50)
+    run.add(template=templates['f3'], dir=FORWARD, **settings(disabled=True), idle=30)
+    run.add(template=templates['f4'], dir=FORWARD, **settings(), idle=30, outside=30, dir_noise=True)
+    run.add(template=templates['b2'], dir=BACKWARD, abort=511)
+    run.add(template=templates['b3'], dir=BACKWARD, gaps=True)
+    run.add(template=templates['f5'], dir=FORWARD, abort=1, outside=0)
+    run.add(template=templates['f6'], dir=FORWARD, **settings(window=290, clear=1))
+    run.add(template=templates['f7'], dir=FORWARD, abort=300)
+    run.add(template=templates['f8'], dir=FORWARD, **settings(window=291))
+
+    # a long output stall until sweeps drop
+    run.phase_first = len(run.entries) + 1
+    for i in range(6):
+        direction = BACKWARD if i % 2 else FORWARD
+        run.add(template=direction_template(templates, direction, i + 9), dir=direction,
+                **settings(window=280 + 3 * i, update_en=0, threshold=2 + i % 3),
+                event=EVENT_STALL if i == 0 else EVENT_NONE, parameter=4000, optional=True)
+    run.phase_last = len(run.entries)
+    run.add(template=templates['f10'], dir=FORWARD, **settings(window=289), idle=5000)
+    run.add(template=templates['b10'], dir=BACKWARD, gaps=True)
+    return run
+
+
+def run_config(templates):
+    run = Run('config')
+    pattern = 'FBFFBBFBFFFBBFBFBBFB'
+    windows = [285, 280, 290, 283, 600, 287, 0, 286, 284, 292, 281, 285, 289, 288, 280, 283, 287, 290, 282, 286]
+    for i, letter in enumerate(pattern):
+        direction = BACKWARD if letter == 'B' else FORWARD
+        clear = {7: 1, 12: 3, 16: 2}.get(i, 0)
+        run.add(template=direction_template(templates, direction, i), dir=direction,
+                **settings(window=windows[i], shift=(i * 5) % 9, threshold=(i * 3) % 9,
+                           correct_en=int(i != 10), update_en=int(i != 14), clear=clear))
+    return run
+
+
+def run_edges(templates):
+    run = Run('edges')
+    run.add(template=templates['low'], dir=FORWARD, **settings(window=0, shift=6))
+    run.add(template=templates['b0'], dir=BACKWARD, **settings(window=MIRROR_WINDOW, shift=6))
+    for name in ('low+3.0', 'low-3.0', 'low+3.14', 'low-3.14', 'low+slope', 'low-steep'):
+        run.add(template=templates[name], dir=FORWARD, **settings(window=0, shift=6, update_en=0))
+        if name == 'low+3.14':
+            run.add(template=templates['b1'], dir=BACKWARD, **settings(window=MIRROR_WINDOW, shift=6))
+    run.add(template=templates['high'], dir=FORWARD, **settings(window=992, shift=6, clear=1))
+    run.add(template=templates['high+3.1'], dir=FORWARD, **settings(window=1000, shift=6))
+    run.add(template=templates['high+3.1'], dir=FORWARD, **settings(window=1023, shift=0))
+    run.add(template=templates['high-back'], dir=BACKWARD, **settings(window=992, shift=6, clear=2))
+    run.add(template=templates['high-back+2.5'], dir=BACKWARD, **settings(window=992, shift=6))
+    run.add(template=templates['narrow'], dir=FORWARD, **settings(window=484, shift=6, clear=1))
+    for threshold, correct in ((2, 1), (7, 1), (0, 0), (4, 1)):
+        run.add(template=templates['narrow+2'], dir=FORWARD,
+                **settings(window=484, shift=6, threshold=threshold, correct_en=correct, update_en=0))
+    run.add(template=templates['b2'], dir=BACKWARD, **settings(window=MIRROR_WINDOW, shift=6))
+    return run
+
+
+def run_resets(templates):
+    run = Run('resets')
+    number = 0
+
+    def sweep(direction, **fields):
+        nonlocal number
+        number += 1
+        return run.add(template=direction_template(templates, direction, number), dir=direction, **fields)
+
+    # rst_n alone
+    sweep(FORWARD, **settings())
+    for letter in 'BFBF':
+        sweep(BACKWARD if letter == 'B' else FORWARD)
+    sweep(BACKWARD, event=EVENT_RST)
+    sweep(FORWARD, after_reset=True, abort=4)
+    sweep(FORWARD)
+    sweep(BACKWARD)
+    sweep(FORWARD)
+
+    # aresetn alone, then trst_n alone
+    sweep(BACKWARD, event=EVENT_ARESET)
+    sweep(FORWARD, **settings(window=287, shift=2))
+    sweep(BACKWARD)
+    sweep(FORWARD, event=EVENT_TRST)
+    sweep(BACKWARD)
+    sweep(FORWARD)
+
+    # all together
+    sweep(BACKWARD, event=EVENT_ALL)
+    sweep(FORWARD, after_reset=True, abort=4)
+    sweep(BACKWARD, **settings(window=288), idle=200)
+    sweep(FORWARD)
+    sweep(FORWARD)
+    sweep(BACKWARD)
+    return run
+
+
+def run_bist(templates):
+    run = Run('bist')
+    for i, letter in enumerate('FBFB'):
+        direction = BACKWARD if letter == 'B' else FORWARD
+        run.add(template=direction_template(templates, direction, i), dir=direction,
+                **(settings() if i == 0 else {}))
+    run.bist_entry = run.add(template=templates['f5'], dir=FORWARD)
+    run.phase_first = run.bist_entry
+    run.add(template=templates['f6'], dir=FORWARD, **settings(window=290, clear=3), idle=100)
+    for i, letter in enumerate('BFB'):
+        direction = BACKWARD if letter == 'B' else FORWARD
+        run.add(template=direction_template(templates, direction, i + 7), dir=direction)
+    run.phase_last = len(run.entries)
+    run.add(template=templates['f10'], dir=FORWARD)
+    run.add(template=templates['b10'], dir=BACKWARD)
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+def banner(name, description):
+    rule = '// ' + '=' * 76
+    return f"{rule}\n// {name} : {description}\n{rule}\n"
+
+
+def write_hex(directory, name, description, width, values):
+    digits = width // 4
+    with open(os.path.join(directory, name), 'w') as handle:
+        handle.write(banner(name, description))
+        for value in values:
+            handle.write(f"{value & ((1 << width) - 1):0{digits}x}\n")
+
+
+def write_run(directory, run, templates, windows):
+    expected, accepted, framing = simulate(run, templates, windows)
+    header = (len(run.entries) | (len(expected) << 16) | (run.phase_first << 32) | (run.phase_last << 48)
+              | (accepted << 64) | (framing << 80) | (run.window_source << 88) | (HEADER_MAGIC << 96))
+    words = [header] + [pack_entry(item) for item in run.entries]
+    write_hex(directory, f'{run.name}_sweeps.hex', f'{run.name} schedule, generated by gen_cases.py', 128, words)
+
+    table = []
+    for item in expected:
+        table.append((item['eout'] & 0x3F) | (item['dir'] << 6) | (int(item['optional']) << 7)
+                     | (item['segment'] << 8) | (item['index'] << 16))
+    write_hex(directory, f'{run.name}_expect.hex', f'{run.name} expected sweeps, generated by gen_cases.py', 32, table)
+
+    beats = [word for item in expected for word in item['beats']]
+    write_hex(directory, f'{run.name}_out.hex', f'{run.name} expected beats, generated by gen_cases.py', 64, beats)
+    optional = sum(item['optional'] for item in expected)
+    print(f"{run.name:9s} {len(run.entries):3d} sweeps  {len(expected):3d} expected  {optional:2d} optional  "
+          f"{accepted:3d} accepted  {framing} framing")
+
+
+def main():
+    directory = sys.argv[1] if len(sys.argv) > 1 else HERE
+    templates = build_templates()
+    windows = [window_a(), window_b()]
+
+    words = [word for samples in templates.samples for word in capture.sweep_words(samples)]
+    write_hex(directory, 'templates.hex', 'input sweeps, generated by gen_cases.py', 64, words)
+    write_hex(directory, 'window_a.hex', 'first window table, generated by gen_cases.py', 64,
+              capture.window_words(windows[0]))
+    write_hex(directory, 'window_b.hex', 'second window table, generated by gen_cases.py', 64,
+              capture.window_words(windows[1]))
+    write_hex(directory, 'sine.hex', 'sine table, generated by gen_cases.py', 32, corrector.standard_sine_table())
+
+    for build in (run_workload, run_stalls, run_framing, run_config, run_edges, run_resets, run_bist):
+        write_run(directory, build(templates), templates, windows)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
