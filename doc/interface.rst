@@ -192,7 +192,8 @@ Acceptance and drops
 --------------------
 
 ``CTRL.enable`` is sampled at the start beat. A start beat seen while it is 0
-begins no sweep, and is not counted.
+is treated as an ordinary beat. It begins no sweep and is not counted, and
+inside a sweep it is taken as that sweep's next beat.
 
 A sweep is accepted when a sweep-buffer half is free for it. Its first beats
 may wait in an 8-beat skid buffer for a half to become free. The sweep is
@@ -215,7 +216,8 @@ ready, no sweep is dropped. This covers the laser's rate of one sweep every
 Framing errors
 --------------
 
-A start beat that arrives as beat 1 to 511 of a sweep cuts that sweep short.
+A start beat seen while ``CTRL.enable`` is 1 that arrives as beat 1 to 511 of
+a sweep cuts that sweep short.
 The cut sweep is a framing error. It increments ``CNT_FRAMING``, sets
 ``IRQ_STATUS`` bit 3, produces no output and no fit, and leaves the references
 and the pending clears unchanged. Its sweep-buffer half is freed. The start beat that cut it begins a
