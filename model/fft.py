@@ -330,15 +330,20 @@ def rom_source():
         "  output logic [14:0] sine",
         ");",
         "",
+        "  logic [29:0] value;",
+        "",
         "  always_comb begin",
         "    case (entry)",
     ]
     for e in range(TWIDDLE_ENTRIES):
-        lines.append(f"      8'd{e:<3} : begin cosine = 15'd{int(COSINE[e]):<5}; sine = 15'd{int(SINE[e]):<5}; end")
+        lines.append(f"      8'd{e:<3} : value = {{15'd{int(COSINE[e]):<5}, 15'd{int(SINE[e]):<5}}};")
     lines += [
-        "      default : begin cosine = 15'd0;     sine = 15'd0;     end",
+        "      default : value = 30'd0;",
         "    endcase",
         "  end",
+        "",
+        "  assign cosine = value[29:15];",
+        "  assign sine   = value[14:0];",
         "",
         "endmodule",
     ]

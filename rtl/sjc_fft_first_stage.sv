@@ -1,0 +1,188 @@
+// ============================================================================
+// sjc_fft_first_stage.sv : sweep buffer read, radix-4 butterfly, first twiddle
+// ============================================================================
+module sjc_fft_first_stage #(
+  parameter int LANES = 2
+) (
+  input  logic                   clk,
+  input  logic                   srst_n,
+  input  logic                   read_valid,
+  input  logic [9:0]             read_index,
+  input  logic                   read_half,
+  input  logic [3:0]             read_norm,
+  input  logic [3:0][63:0]       swb_rdata,
+  output logic                   lane_valid,
+  output logic [9:0]             lane_index,
+  output logic [LANES-1:0][18:0] lane_re,
+  output logic [LANES-1:0][18:0] lane_im
+);
+
+  // ==========================================================================
+  // Read tags
+  // ==========================================================================
+  // Stage k holds the words or samples read k cycles ago.
+  localparam int DEPTH = 11;
+
+  logic [DEPTH:1]       tag_valid;
+  logic [DEPTH:1][9:0]  tag_index;
+  logic [DEPTH:1]       tag_half;
+  logic [DEPTH:1][3:0]  tag_norm;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[DEPTH-1:1], read_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_index <= {tag_index[DEPTH-1:1], read_index};
+    tag_half  <= {tag_half[DEPTH-1:1], read_half};
+    tag_norm  <= {tag_norm[DEPTH-1:1], read_norm};
+  end
+
+  // ==========================================================================
+  // Word pairing
+  // ==========================================================================
+  logic [3:0][63:0] read_q;
+  logic [127:0]     pair_word;
+  logic [127:0]     even_word;
+
+  always_ff @(posedge clk) begin
+    read_q <= swb_rdata;
+    if (tag_half[2]) begin
+      pair_word <= {read_q[3], read_q[2]};
+    end else begin
+      pair_word <= {read_q[1], read_q[0]};
+    end
+    if (!tag_index[3][0]) begin
+      even_word <= pair_word;
+    end
+  end
+
+  // samples n and n+1, each {a, b, c, d} = z[n], z[n+256], z[n+512], z[n+768]
+  logic [3:0][31:0] samples;
+  logic [3:0][31:0] next_samples;
+
+  always_ff @(posedge clk) begin
+    if (tag_index[3][0]) begin
+      samples      <= {pair_word[95:64], even_word[95:64], pair_word[31:0], even_word[31:0]};
+      next_samples <= {pair_word[127:96], even_word[127:96], pair_word[63:32], even_word[63:32]};
+    end else begin
+      samples <= next_samples;
+    end
+  end
+
+  // ==========================================================================
+  // Input normalization
+  // ==========================================================================
+  logic signed [15:0] shifted_re [4];
+  logic signed [15:0] shifted_im [4];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      shifted_re[i] <= samples[i][15:0] << tag_norm[5];
+      shifted_im[i] <= samples[i][31:16] << tag_norm[5];
+    end
+  end
+
+  // ==========================================================================
+  // Radix-4 butterfly
+  // ==========================================================================
+  logic signed [16:0] sum_ac_re;
+  logic signed [16:0] sum_ac_im;
+  logic signed [16:0] difference_ac_re;
+  logic signed [16:0] difference_ac_im;
+  logic signed [16:0] sum_bd_re;
+  logic signed [16:0] sum_bd_im;
+  logic signed [16:0] difference_bd_re;
+  logic signed [16:0] difference_bd_im;
+
+  always_ff @(posedge clk) begin
+    sum_ac_re        <= 17'(shifted_re[0]) + 17'(shifted_re[2]);
+    sum_ac_im        <= 17'(shifted_im[0]) + 17'(shifted_im[2]);
+    difference_ac_re <= 17'(shifted_re[0]) - 17'(shifted_re[2]);
+    difference_ac_im <= 17'(shifted_im[0]) - 17'(shifted_im[2]);
+    sum_bd_re        <= 17'(shifted_re[1]) + 17'(shifted_re[3]);
+    sum_bd_im        <= 17'(shifted_im[1]) + 17'(shifted_im[3]);
+    difference_bd_re <= 17'(shifted_re[1]) - 17'(shifted_re[3]);
+    difference_bd_im <= 17'(shifted_im[1]) - 17'(shifted_im[3]);
+  end
+
+  // ==========================================================================
+  // Residue per lane and twiddle W1024^(n r)
+  // ==========================================================================
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [1:0]         residue;
+    logic [1:0]         twiddle_residue;
+    logic [9:0]         angle;
+    logic signed [17:0] butterfly_re;
+    logic signed [17:0] butterfly_im;
+    logic signed [15:0] w_re;
+    logic signed [15:0] w_im;
+    logic signed [18:0] product_re;
+    logic signed [18:0] product_im;
+
+    if (LANES == 2) begin : g_pair
+      assign residue         = {tag_index[7][8], 1'(l)};
+      assign twiddle_residue = {tag_index[5][8], 1'(l)};
+    end else begin : g_single
+      assign residue         = tag_index[7][9:8];
+      assign twiddle_residue = tag_index[5][9:8];
+    end
+
+    always_ff @(posedge clk) begin
+      case (residue)
+        2'd0 : begin
+          butterfly_re <= 18'(sum_ac_re) + 18'(sum_bd_re);
+          butterfly_im <= 18'(sum_ac_im) + 18'(sum_bd_im);
+        end
+        2'd1 : begin
+          butterfly_re <= 18'(difference_ac_re) + 18'(difference_bd_im);
+          butterfly_im <= 18'(difference_ac_im) - 18'(difference_bd_re);
+        end
+        2'd2 : begin
+          butterfly_re <= 18'(sum_ac_re) - 18'(sum_bd_re);
+          butterfly_im <= 18'(sum_ac_im) - 18'(sum_bd_im);
+        end
+        default : begin
+          butterfly_re <= 18'(difference_ac_re) - 18'(difference_bd_im);
+          butterfly_im <= 18'(difference_ac_im) + 18'(difference_bd_re);
+        end
+      endcase
+    end
+
+    assign angle = 10'(tag_index[5][7:0]) * 10'(twiddle_residue);
+
+    sjc_fft_twiddle u_twiddle (
+      .clk   (clk),
+      .angle (angle),
+      .w_re  (w_re),
+      .w_im  (w_im)
+    );
+
+    sjc_cmul #(
+      .A_WIDTH   (18),
+      .B_WIDTH   (16),
+      .OUT_WIDTH (19),
+      .SHIFT     (14)
+    ) u_cmul (
+      .clk    (clk),
+      .enable (1'b1),
+      .a_re   (butterfly_re),
+      .a_im   (butterfly_im),
+      .b_re   (w_re),
+      .b_im   (w_im),
+      .p_re   (product_re),
+      .p_im   (product_im)
+    );
+
+    assign lane_re[l] = product_re;
+    assign lane_im[l] = product_im;
+  end
+
+  assign lane_valid = tag_valid[DEPTH];
+  assign lane_index = tag_index[DEPTH];
+
+endmodule
