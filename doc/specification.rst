@@ -566,8 +566,8 @@ Schedule
 The schedule of one sweep with sweeps arriving back to back and the output
 always ready is given in the following table. T is the cycle of capture's
 last write of sweep n, D the FFT's latency from its first read to its first
-spectrum write, and F = T + D + 512 the cycle of the FFT's last write of the
-sweep.
+spectrum write (352 cycles at L = 2, from the FFT unit section), and F = T +
+D + 512 the cycle of the FFT's last write of the sweep.
 
 .. list-table::
    :header-rows: 1
