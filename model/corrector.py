@@ -221,7 +221,6 @@ def twiddle_rom_source():
         "// " + "=" * 76,
         "module sjc_corrector_twiddle (",
         "  input  logic        clk,",
-        "  input  logic        enable,",
         "  input  logic [7:0]  even_entry,",
         "  input  logic [6:0]  odd_entry,",
         "  output logic [15:0] even_cos,",
@@ -235,19 +234,17 @@ def twiddle_rom_source():
         lines += [
             f"  // {name} octant entries",
             "  always_ff @(posedge clk) begin",
-            "    if (enable) begin",
-            f"      case ({name}_entry)",
+            f"    case ({name}_entry)",
         ]
         for n in range(count):
             m = 2 * n + lane
             value = (int(TWIDDLE_COS[m]) << 16) | int(TWIDDLE_SIN[m])
-            lines.append(f"        {width}'d{n:<3} : {{{name}_cos, {name}_sin}} <= 32'h{value:08X};")
+            lines.append(f"      {width}'d{n:<3} : {{{name}_cos, {name}_sin}} <= 32'h{value:08X};")
+        if lane == 0:
+            value = (int(TWIDDLE_COS[256]) << 16) | int(TWIDDLE_SIN[256])
+            lines.append(f"      default : {{{name}_cos, {name}_sin}} <= 32'h{value:08X};")
         lines += [
-            f"        default : {{{name}_cos, {name}_sin}} <= 32'h{int(TWIDDLE_COS[256]) << 16 | int(TWIDDLE_SIN[256]):08X};"
-            if lane == 0 else
-            f"        default : {{{name}_cos, {name}_sin}} <= 32'h{int(TWIDDLE_COS[255]) << 16 | int(TWIDDLE_SIN[255]):08X};",
-            "      endcase",
-            "    end",
+            "    endcase",
             "  end",
             "",
         ]

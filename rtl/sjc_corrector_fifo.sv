@@ -1,0 +1,70 @@
+// ============================================================================
+// sjc_corrector_fifo.sv : rate-matching FIFO of split beats
+// ============================================================================
+module sjc_corrector_fifo #(
+  parameter int DEPTH = 48,
+  parameter int WIDTH = 76
+) (
+  input  logic             clk,
+  input  logic             srst_n,
+
+  input  logic             read_issue,
+  output logic             read_credit,
+
+  input  logic             write,
+  input  logic [WIDTH-1:0] write_data,
+
+  input  logic             pop,
+  output logic             available,
+  output logic [WIDTH-1:0] head_data
+);
+
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+
+  // ==========================================================================
+  // Occupancy
+  // ==========================================================================
+  // Reserved counts every beat from its read issue until it leaves, so the
+  // beats in the read and split pipeline always find a free entry.
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   stored;
+  logic [COUNT_WIDTH-1:0]   reserved;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      stored        <= '0;
+      reserved      <= '0;
+    end else begin
+      if (write) begin
+        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      stored   <= stored + COUNT_WIDTH'(write) - COUNT_WIDTH'(pop);
+      reserved <= reserved + COUNT_WIDTH'(read_issue) - COUNT_WIDTH'(pop);
+    end
+  end
+
+  assign read_credit = (reserved < COUNT_WIDTH'(DEPTH));
+  assign available   = (stored != '0);
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+  logic [WIDTH-1:0] entry [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      entry[write_pointer] <= write_data;
+    end
+    if (pop) begin
+      head_data <= entry[read_pointer];
+    end
+  end
+
+endmodule
