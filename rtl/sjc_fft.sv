@@ -174,6 +174,7 @@ module sjc_fft
   // ==========================================================================
   logic                     lane_in_valid;
   logic [9:0]               lane_in_index;
+  logic                     lane_in_mode;
   logic [LANES-1:0][18:0]   lane_in_re;
   logic [LANES-1:0][18:0]   lane_in_im;
   logic [LANES-1:0]         lane_out_valid;
@@ -194,6 +195,7 @@ module sjc_fft
     .swb_rdata  (swb_rdata),
     .lane_valid (lane_in_valid),
     .lane_index (lane_in_index),
+    .lane_mode  (lane_in_mode),
     .lane_re    (lane_in_re),
     .lane_im    (lane_in_im)
   );
@@ -207,6 +209,7 @@ module sjc_fft
       .run        (run),
       .in_valid   (lane_in_valid),
       .in_index   (lane_in_index),
+      .in_mode    (lane_in_mode),
       .in_re      (lane_in_re[l]),
       .in_im      (lane_in_im[l]),
       .d128_ren   (d128_ren[l]),

@@ -13,6 +13,7 @@ module sjc_fft_first_stage #(
   input  logic [3:0][63:0]       swb_rdata,
   output logic                   lane_valid,
   output logic [9:0]             lane_index,
+  output logic                   lane_mode,
   output logic [LANES-1:0][18:0] lane_re,
   output logic [LANES-1:0][18:0] lane_im
 );
@@ -184,5 +185,14 @@ module sjc_fft_first_stage #(
 
   assign lane_valid = tag_valid[DEPTH];
   assign lane_index = tag_index[DEPTH];
+
+  // butterfly control of span 128, from a flop of its own
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      lane_mode <= 1'b0;
+    end else begin
+      lane_mode <= tag_valid[DEPTH-1] && tag_index[DEPTH-1][7];
+    end
+  end
 
 endmodule

@@ -9,6 +9,7 @@ module sjc_fft_lane #(
   input  logic               run,
   input  logic               in_valid,
   input  logic [9:0]         in_index,
+  input  logic               in_mode,
   input  logic signed [18:0] in_re,
   input  logic signed [18:0] in_im,
   output logic               d128_ren,
@@ -77,6 +78,8 @@ module sjc_fft_lane #(
 
   logic       valid_64;
   logic [9:0] index_64;
+  logic       mode_64;
+  logic       rotate_64;
   logic       valid_w256;
   logic [9:0] index_w256;
   logic       valid_detect;
@@ -85,37 +88,46 @@ module sjc_fft_lane #(
   logic [9:0] index_shift;
   logic       valid_32;
   logic [9:0] index_32;
+  logic       mode_32;
   logic       valid_16;
   logic [9:0] index_16;
+  logic       mode_16;
+  logic       rotate_16;
   logic       valid_w64;
   logic [9:0] index_w64;
   logic       valid_8;
   logic [9:0] index_8;
+  logic       mode_8;
   logic       valid_4;
   logic [9:0] index_4;
+  logic       mode_4;
+  logic       rotate_4;
   logic       valid_w16;
   logic [9:0] index_w16;
   logic       valid_2;
   logic [9:0] index_2;
+  logic       mode_2;
   logic       valid_1;
   logic [9:0] index_1;
+  logic       mode_1;
+  logic       rotate_1;
   logic       valid_round;
   logic [9:0] index_round;
 
-  sjc_fft_index #(.START(START_64),     .LAST(LAST)) u_index_64     (.clk, .srst_n, .age, .valid(valid_64),     .index(index_64));
-  sjc_fft_index #(.START(START_W256),   .LAST(LAST)) u_index_w256   (.clk, .srst_n, .age, .valid(valid_w256),   .index(index_w256));
-  sjc_fft_index #(.START(START_DETECT), .LAST(LAST)) u_index_detect (.clk, .srst_n, .age, .valid(valid_detect), .index(index_detect));
-  sjc_fft_index #(.START(START_SHIFT),  .LAST(LAST)) u_index_shift  (.clk, .srst_n, .age, .valid(valid_shift),  .index(index_shift));
-  sjc_fft_index #(.START(START_32),     .LAST(LAST)) u_index_32     (.clk, .srst_n, .age, .valid(valid_32),     .index(index_32));
-  sjc_fft_index #(.START(START_16),     .LAST(LAST)) u_index_16     (.clk, .srst_n, .age, .valid(valid_16),     .index(index_16));
-  sjc_fft_index #(.START(START_W64),    .LAST(LAST)) u_index_w64    (.clk, .srst_n, .age, .valid(valid_w64),    .index(index_w64));
-  sjc_fft_index #(.START(START_8),      .LAST(LAST)) u_index_8      (.clk, .srst_n, .age, .valid(valid_8),      .index(index_8));
-  sjc_fft_index #(.START(START_4),      .LAST(LAST)) u_index_4      (.clk, .srst_n, .age, .valid(valid_4),      .index(index_4));
-  sjc_fft_index #(.START(START_W16),    .LAST(LAST)) u_index_w16    (.clk, .srst_n, .age, .valid(valid_w16),    .index(index_w16));
-  sjc_fft_index #(.START(START_2),      .LAST(LAST)) u_index_2      (.clk, .srst_n, .age, .valid(valid_2),      .index(index_2));
-  sjc_fft_index #(.START(START_1),      .LAST(LAST)) u_index_1      (.clk, .srst_n, .age, .valid(valid_1),      .index(index_1));
-  sjc_fft_index #(.START(START_ROUND),  .LAST(LAST)) u_index_round  (.clk, .srst_n, .age, .valid(valid_round),  .index(index_round));
-  sjc_fft_index #(.START(START_OUT),    .LAST(LAST)) u_index_out    (.clk, .srst_n, .age, .valid(out_valid),    .index(out_index));
+  sjc_fft_index #(.START(START_64), .LAST(LAST), .MODE_BIT(6), .ROTATE_BIT(7)) u_index_64 (.clk, .srst_n, .age, .valid(valid_64), .index(index_64), .mode(mode_64), .rotate(rotate_64));
+  sjc_fft_index #(.START(START_W256), .LAST(LAST)) u_index_w256 (.clk, .srst_n, .age, .valid(valid_w256), .index(index_w256), .mode(), .rotate());
+  sjc_fft_index #(.START(START_DETECT), .LAST(LAST)) u_index_detect (.clk, .srst_n, .age, .valid(valid_detect), .index(index_detect), .mode(), .rotate());
+  sjc_fft_index #(.START(START_SHIFT), .LAST(LAST)) u_index_shift (.clk, .srst_n, .age, .valid(valid_shift), .index(index_shift), .mode(), .rotate());
+  sjc_fft_index #(.START(START_32), .LAST(LAST), .MODE_BIT(5), .ROTATE_BIT(5)) u_index_32 (.clk, .srst_n, .age, .valid(valid_32), .index(index_32), .mode(mode_32), .rotate());
+  sjc_fft_index #(.START(START_16), .LAST(LAST), .MODE_BIT(4), .ROTATE_BIT(5)) u_index_16 (.clk, .srst_n, .age, .valid(valid_16), .index(index_16), .mode(mode_16), .rotate(rotate_16));
+  sjc_fft_index #(.START(START_W64), .LAST(LAST)) u_index_w64 (.clk, .srst_n, .age, .valid(valid_w64), .index(index_w64), .mode(), .rotate());
+  sjc_fft_index #(.START(START_8), .LAST(LAST), .MODE_BIT(3), .ROTATE_BIT(3)) u_index_8 (.clk, .srst_n, .age, .valid(valid_8), .index(index_8), .mode(mode_8), .rotate());
+  sjc_fft_index #(.START(START_4), .LAST(LAST), .MODE_BIT(2), .ROTATE_BIT(3)) u_index_4 (.clk, .srst_n, .age, .valid(valid_4), .index(index_4), .mode(mode_4), .rotate(rotate_4));
+  sjc_fft_index #(.START(START_W16), .LAST(LAST)) u_index_w16 (.clk, .srst_n, .age, .valid(valid_w16), .index(index_w16), .mode(), .rotate());
+  sjc_fft_index #(.START(START_2), .LAST(LAST), .MODE_BIT(1), .ROTATE_BIT(1)) u_index_2 (.clk, .srst_n, .age, .valid(valid_2), .index(index_2), .mode(mode_2), .rotate());
+  sjc_fft_index #(.START(START_1), .LAST(LAST), .MODE_BIT(0), .ROTATE_BIT(1)) u_index_1 (.clk, .srst_n, .age, .valid(valid_1), .index(index_1), .mode(mode_1), .rotate(rotate_1));
+  sjc_fft_index #(.START(START_ROUND), .LAST(LAST)) u_index_round (.clk, .srst_n, .age, .valid(valid_round), .index(index_round), .mode(), .rotate());
+  sjc_fft_index #(.START(START_OUT), .LAST(LAST)) u_index_out (.clk, .srst_n, .age, .valid(out_valid), .index(out_index), .mode(), .rotate());
 
   // ==========================================================================
   // Spans 128 and 64
@@ -132,7 +144,7 @@ module sjc_fft_lane #(
     .clk    (clk),
     .srst_n (srst_n),
     .run    (run),
-    .mode   (in_valid && in_index[7]),
+    .mode   (in_mode),
     .rotate (1'b0),
     .in_re  (in_re),
     .in_im  (in_im),
@@ -153,8 +165,8 @@ module sjc_fft_lane #(
     .clk    (clk),
     .srst_n (srst_n),
     .run    (run),
-    .mode   (valid_64 && index_64[6]),
-    .rotate (index_64[7]),
+    .mode   (mode_64),
+    .rotate (rotate_64),
     .in_re  (span128_re),
     .in_im  (span128_im),
     .out_re (span64_re),
@@ -252,7 +264,7 @@ module sjc_fft_lane #(
 
   sjc_fft_stage #(.WIDTH(17), .DELAY(32)) u_span_32 (
     .clk    (clk),
-    .mode   (valid_32 && index_32[5]),
+    .mode   (mode_32),
     .rotate (1'b0),
     .in_re  (normal_re),
     .in_im  (normal_im),
@@ -262,8 +274,8 @@ module sjc_fft_lane #(
 
   sjc_fft_stage #(.WIDTH(18), .DELAY(16)) u_span_16 (
     .clk    (clk),
-    .mode   (valid_16 && index_16[4]),
-    .rotate (index_16[5]),
+    .mode   (mode_16),
+    .rotate (rotate_16),
     .in_re  (span32_re),
     .in_im  (span32_im),
     .out_re (span16_re),
@@ -310,7 +322,7 @@ module sjc_fft_lane #(
 
   sjc_fft_stage #(.WIDTH(19), .DELAY(8)) u_span_8 (
     .clk    (clk),
-    .mode   (valid_8 && index_8[3]),
+    .mode   (mode_8),
     .rotate (1'b0),
     .in_re  (turned64_re),
     .in_im  (turned64_im),
@@ -320,8 +332,8 @@ module sjc_fft_lane #(
 
   sjc_fft_stage #(.WIDTH(20), .DELAY(4)) u_span_4 (
     .clk    (clk),
-    .mode   (valid_4 && index_4[2]),
-    .rotate (index_4[3]),
+    .mode   (mode_4),
+    .rotate (rotate_4),
     .in_re  (span8_re),
     .in_im  (span8_im),
     .out_re (span4_re),
@@ -363,7 +375,7 @@ module sjc_fft_lane #(
 
   sjc_fft_stage #(.WIDTH(21), .DELAY(2)) u_span_2 (
     .clk    (clk),
-    .mode   (valid_2 && index_2[1]),
+    .mode   (mode_2),
     .rotate (1'b0),
     .in_re  (turned16_re),
     .in_im  (turned16_im),
@@ -373,8 +385,8 @@ module sjc_fft_lane #(
 
   sjc_fft_stage #(.WIDTH(22), .DELAY(1)) u_span_1 (
     .clk    (clk),
-    .mode   (valid_1 && index_1[0]),
-    .rotate (index_1[1]),
+    .mode   (mode_1),
+    .rotate (rotate_1),
     .in_re  (span2_re),
     .in_im  (span2_im),
     .out_re (span1_re),
