@@ -1,0 +1,321 @@
+Mirror tracker
+--------------
+
+The tracker snoops the FFT's spectrum writes, keeps the 32 window bins of a
+sweep with their split partners, and forms each window bin X[s+i] once both
+halves of its pair are known. It multiplies the bin by the conjugate of the
+running reference of the sweep's direction, takes the phase of the product
+by CORDIC, and fits a line to the phases with weights taken from the
+reference power. It then reports the fit to the corrector and moves the
+reference toward the corrected window. All arithmetic is in integers and the
+unit is bit-exact to its reference model (``model/tracker.py``).
+
+The window start is s = min(window_start, 992), taken from the sweep's own
+descriptor. Window bin i (0 to 31) is k = s + i, and its split partner is
+m = (1024 - k) mod 1024.
+
+Window pairs
+~~~~~~~~~~~~
+
+A spectrum word w carries Z[2w] and Z[2w+1] with their exponents. Each bin
+of a written word is stored as a window half when it lies in the window and
+as a partner half when its mirror lies in the window, so one bin can fill two
+slots (bins 0 and 512 fill both halves of their own slot). A slot holds 16-bit
+I and Q and the 6-bit exponent of each half. Each slot also carries the
+parity of the sweep that owns it, and the first half of a new sweep that
+reaches a slot claims it. Words may arrive in any order within a sweep.
+
+A slot whose two halves are known is a complete pair. One pair is picked in
+each cycle and read in the next. Pairs whose window bin k is odd are picked
+first, lowest slot first, and then the others. Only these pairs hold one half
+from each FFT pass, so only they can be claimed by the first words of the next
+sweep. In the FFT's order the last four words (bins 1022, 510, 766 and 254 with
+their odd neighbours) complete at most four pairs, and with this priority every pair
+of a sweep is read before the first word of the next sweep, written in the
+cycle after the last one, reaches its slot. The data of a write lands in the
+store one cycle after the slot's presence bits, which gives the pick of the
+last cycle its read. Another order must leave the same room between sweeps.
+
+Split
+~~~~~
+
+The two halves are first brought to the larger exponent
+Emax = max(E[k], E[m]). The mantissas of the other half are shifted right
+arithmetically by the exponent difference, at most 17 places. With A and B the
+sums Z[k] + conj Z[m] and Z[k] - conj Z[m] of the aligned 17-bit mantissas,
+the window bin is
+
+   x = ((A 2^15 - j T + 2^15) >> 16),   T = W B
+
+with W = exp(-j pi k / 1024) as a pair of 16-bit values from an octant table,
+and X[k] = x 2^Emax. The table holds round(32768 cos(pi n / 1024)) and
+round(32768 sin(pi n / 1024)) for n = 0 to 256, limited to 32767. The two
+high bits of k select the octant. They reverse the table index
+(n = 256 - k mod 256) in odd quarters, swap cosine and sine in the second and
+third quarters, and negate the cosine in the upper half. The unit inverts the
+two cosine products and adds a carry in place of negating the cosine. The
+rounded x is 18 bits wide.
+
+Reference format
+~~~~~~~~~~~~~~~~
+
+Each reference macro word holds one bin as two 23-bit two's complement values,
+I in bits 22:0 and Q in bits 45:23. One reference unit is 32 units of X, where
+X is the exact transform of the windowed samples v[n]. A window bin is brought
+to this scale as
+
+   Xa = x 2^(Emax - 5)
+
+with an arithmetic right shift (at most 20 places) when Emax is below 5, and
+limited to the range -2^21 to 2^21 - 1 in each part. Since the magnitude of X is at most
+2,048 x 32,768 = 2^26, every bin fits this range, and the reference
+magnitude stays below 2^21.5. The scale does not depend on the sweep's
+exponents, so sweeps with different input normalization update one reference
+consistently.
+
+Phase of the product
+~~~~~~~~~~~~~~~~~~~~
+
+Before the fit the reference of the sweep's direction is normalized as a
+whole. The OR of the one's complement magnitudes of all 64 parts gives its
+top bit L, and every part is shifted by L - 16 places (right when positive,
+left when negative) to an 18-bit value R. The product of bin i is
+
+   P = x conj(R)
+
+in 37 bits. P is shifted so that its larger part has its top bit at bit 20,
+found from the OR of the one's complement magnitudes of both parts. When the
+real part is negative, both parts are negated and the angle starts at half a
+turn. The CORDIC then runs 16 vectoring iterations on 24-bit values, with
+arctangents rounded to 2\ :sup:`-24` turn. The angle register starts with 32
+added, so its top 18 bits are the phase a[i] rounded to 2\ :sup:`-18` turn.
+The angle error of 16 iterations is below atan(2\ :sup:`-15`), about
+5 x 10\ :sup:`-6` turn.
+
+Weights
+~~~~~~~
+
+The weights come from the normalized reference R. With
+p[i] = R_I[i]\ :sup:`2` + R_Q[i]\ :sup:`2` and pmax its largest value (the
+lowest such bin is the base bin b), the weight of bin i is
+
+   v[i] = max(1, p[i] >> h)   when p[i] > 0 and p[i] >= pmax >> (2 fit_threshold)
+
+and 0 otherwise, where h = max(0, bitlength(pmax) - 10), so the peak weight
+lies between 512 and 1,023. A fit threshold t therefore keeps the bins whose
+reference magnitude lies within 6.02 t dB of the peak, and the default of 4
+keeps 24 dB. Bins below it have zero weight whatever their phase, which is
+what protects the fit from noise bins. A threshold of 0 keeps only the bins
+at the peak power, and the slope is then 0.
+
+Fit
+~~~
+
+The phases are unwrapped through the neighbour differences
+d[j] = a[j+1] - a[j] (j = 0 to 30), taken modulo one turn as signed 18-bit
+values, and a line a ~ c + g i is fitted to the unwrapped phases by weighted
+least squares. Because every unwrapped phase is the base phase a[b] plus a
+sum of differences, the slope and the weighted mean phase are sums over the
+differences with coefficients that depend only on the weights:
+
+   slope = sum over j of G[j] d[j],   mean = a[b] + sum over j of H[j] d[j]
+
+With the sums S = sum v[i], M = sum i v[i], Q = sum i\ :sup:`2` v[i], the
+tails V[j] = sum over i > j of v[i] and U[j] = sum over i > j of i v[i], and
+the determinant D = S Q - M\ :sup:`2`,
+
+   G[j] = (S U[j] - M V[j]) / D,   H[j] = (V[j] - S [j < b]) / S
+
+A difference outside the weighted bins has a coefficient of exactly 0.
+Each term enters the sums when the second phase of its pair is known, so the
+result does not depend on the order in which bins complete.
+
+The coefficients are prepared in the cycles before the sweep is fitted. D and
+S are normalized to 24 bits by a shift (e of D, f of S) and their reciprocals
+rD = floor(2^47 / Dn) and rS = floor(2^47 / Sn) are formed by a restoring
+divider in 25 cycles. Then, with each numerator shifted like its
+denominator,
+
+   G[j] = (Gn[j] rD + 2^24) >> 25,   H[j] = (Hn[j] rS + 2^24) >> 25
+
+in units of 2\ :sup:`-22` (G unsigned 23 bits, H signed 24 bits). The
+window centre is c = s 2^16 + ((Mn rS) >> 31), in units of 2\ :sup:`-16`
+bin. The sums run in units of 2\ :sup:`-30` turn. The slope sum starts at 32
+and adds (G[j] d[j]) >> 10, and its value shifted right by 6 and limited to
+24 bits is the slope in 2\ :sup:`-24` turn a bin. The mean sum starts at 32,
+adds a[b] 2^12 and (H[j] d[j]) >> 10 modulo 2\ :sup:`30`, and gives the
+phase at bin 0
+
+   phase0 = ((mean - ((slope c) >> 10)) >> 6) mod 2^24
+
+so theta(k) = phase0 + slope k passes through the weighted mean phase at the
+window centre.
+
+Limits
+~~~~~~
+
+A difference is read correctly while the true phase step between weighted
+neighbours, noise included, stays inside half a turn. The specified slope
+limit is therefore a quarter of a turn a bin (pi/2 rad) in either direction,
+which leaves a quarter of a turn for noise. The residual phase has no limit,
+because phases and the phase at bin 0 are binary angles. The model checks
+residuals of 0, +-3.0 and +-3.14 rad with slopes of 0, +-0.01 and +-0.25 turn
+a bin at window starts 0, 497 and 992. The slope output holds -0.5 to just
+under 0.5 turn a bin.
+
+Against a floating-point fit of the same block floating-point spectrum with
+the same weights, the model stays within 2 x 10\ :sup:`-5` turn at the window
+centre and 6 x 10\ :sup:`-6` turn a bin in slope, so within about
+6 x 10\ :sup:`-3` turn over the 1,024 bins. The CORDIC angle error sets most
+of this figure, and peaks narrower than the window make it larger because the
+slope rests on few differences.
+
+Peak
+~~~~
+
+For every window bin the tracker forms (Xa_I\ :sup:`2` + Xa_Q\ :sup:`2`) >> 12
+as an unsigned 32-bit peak power. The largest value, the lowest bin on ties,
+gives ``res_peak_bin`` (s + i) and ``res_peak_power``, in units of
+2\ :sup:`22` of the power of X.
+
+Reference update
+~~~~~~~~~~~~~~~~
+
+After its fit, a sweep with update enabled rotates each window bin by its own
+fit and moves the reference toward it:
+
+   Xc[i] = Xa[i] exp(-j 2 pi theta(s+i) / 2^24)
+   R[i] = R[i] + ((Xc[i] - R[i]) >> update_shift)
+
+with an arithmetic shift, so a shift of 0 replaces the reference. The
+rotation is 16 CORDIC iterations on 24-bit values after a half-turn
+pre-rotation, followed by a multiply by 39,797 (2\ :sup:`16` over the CORDIC
+gain), rounding by 16 places and the 22-bit limit. The rotation error is
+below 2\ :sup:`-14` of the bin's magnitude. The reference moves only by
+whole units, so with a large shift a small difference leaves it unchanged.
+The fit is used for the update even when correct_en is 0, because the
+reference stays aligned to the mirror only if it is written corrected. A
+sweep with update_en = 0 leaves the reference as it is.
+
+A clear sweep loads Xa[i] into the reference without rotation, whatever
+update_en and update_shift say. It is not corrected, and it raises
+``fit_valid`` with fit_apply, phase0 and slope at 0 after the same latency as
+any other sweep. The first sweep of each direction after reset is a clear
+sweep.
+
+Sweep sequence
+~~~~~~~~~~~~~~
+
+The tracker handles one sweep at a time in four steps: preparation of the
+coefficients from the reference of the sweep's direction and its own fit
+threshold, the fit, the update, and return to idle. Sweep n of a direction is
+therefore fitted against the reference as updated by sweep n-1 of that
+direction. Its pairs are stored as they arrive, and while the previous sweep
+is still being fitted or written back, or the coefficients are being
+prepared, complete pairs wait in the store. They are picked at one a cycle
+once preparation ends. A clear sweep skips the preparation.
+
+The steps take the following numbers of cycles in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Step
+     - Cycles
+     - Start
+   * - Fit of sweep n-1
+     - 39
+     - its last spectrum write
+   * - Update of sweep n-1
+     - 59
+     - its fit
+   * - Preparation for sweep n
+     - 202
+     - end of the update
+   * - Reading the waiting pairs of sweep n
+     - 32 or fewer
+     - end of the preparation
+
+With sweeps of one direction back to back, the pairs of sweep n are all read
+about 335 cycles after the last write of sweep n-1, well before the last
+write of sweep n 512 cycles later. The wait therefore never lengthens the
+latency below. A spectrum hold of the FFT only spreads the writes out.
+
+Latency
+~~~~~~~
+
+The latency is counted from the cycle in which ``spec_last`` is high to the
+cycle in which ``fit_valid`` is high. The stages are listed in the following
+table, for a pair completed by the last word with two other pairs picked
+ahead of it, which is the worst case of the FFT's order over all window
+positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Stage
+     - Cycles
+     - Running total
+   * - Snoop register
+     - 1
+     - 1
+   * - Slot presence
+     - 1
+     - 2
+   * - Pick, after two pairs picked ahead
+     - 3
+     - 5
+   * - Pair read (reference read issued)
+     - 1
+     - 6
+   * - Exponent alignment and twiddle address
+     - 1
+     - 7
+   * - Sum, difference and twiddle table
+     - 1
+     - 8
+   * - Twiddle multiply
+     - 2
+     - 10
+   * - Window bin x
+     - 1
+     - 11
+   * - Conjugate multiply (reference waiting since cycle 9)
+     - 2
+     - 13
+   * - Product sum
+     - 1
+     - 14
+   * - Normalization count
+     - 1
+     - 15
+   * - Shift and half-plane rotation
+     - 1
+     - 16
+   * - CORDIC
+     - 16
+     - 32
+   * - Neighbour differences and coefficient read
+     - 1
+     - 33
+   * - Weighted terms
+     - 2
+     - 35
+   * - Fit sums
+     - 1
+     - 36
+   * - Slope times centre
+     - 2
+     - 38
+   * - Phase at bin 0 and ``fit_valid``
+     - 1
+     - 39
+
+The reference word of a pair is requested in the cycle after the pick and
+reaches the product's operand register, shifted, two cycles before it is
+needed. A word order that completes four pairs with its last word puts a
+third pair ahead and gives 40 cycles. Both figures meet the limit of 42
+cycles, and the unit testbench measures 39 at window starts 0, 1, 497 and
+992.
