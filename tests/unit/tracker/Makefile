@@ -1,0 +1,46 @@
+# ============================================================================
+# Makefile : mirror tracker unit testbench
+# ============================================================================
+ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+include $(ROOT)/tools/tools.mk
+
+BUILD  ?= $(ROOT)/build/tracker/unit
+SEED   ?= 1
+
+SOURCES := $(ROOT)/rtl/sjc_pkg.sv \
+           $(ROOT)/rtl/sjc_tracker_mul.sv \
+           $(ROOT)/rtl/sjc_tracker_twiddle.sv \
+           $(ROOT)/rtl/sjc_tracker_capture.sv \
+           $(ROOT)/rtl/sjc_tracker_split.sv \
+           $(ROOT)/rtl/sjc_tracker_peak.sv \
+           $(ROOT)/rtl/sjc_tracker_product.sv \
+           $(ROOT)/rtl/sjc_cordic.sv \
+           $(ROOT)/rtl/sjc_tracker_reciprocal.sv \
+           $(ROOT)/rtl/sjc_tracker_prep.sv \
+           $(ROOT)/rtl/sjc_tracker_fit.sv \
+           $(ROOT)/rtl/sjc_tracker_update.sv \
+           $(ROOT)/rtl/sjc_tracker.sv \
+           $(ROOT)/rtl/models/fakeregfile_32x46.v \
+           $(ROOT)/tests/unit/tracker/tb_tracker.sv
+
+.PHONY: all vectors sim verilate clean
+
+all: sim verilate
+
+vectors:
+	mkdir -p $(BUILD)
+	python3 $(ROOT)/tests/unit/tracker/gen_vectors.py $(BUILD)/vectors $(GEN_OPTIONS)
+
+$(BUILD)/files.f: vectors
+	printf '%s\n' $(SOURCES) > $@
+
+sim: $(BUILD)/files.f
+	cd $(BUILD) && $(SIM) -f $(BUILD)/files.f --top tb_tracker --seed $(SEED) +VECTORS=$(BUILD)/vectors
+
+verilate: vectors
+	cd $(BUILD) && verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint --top-module tb_tracker \
+	  -Mdir $(BUILD)/verilated $(SOURCES)
+	cd $(BUILD) && ./verilated/Vtb_tracker +VECTORS=$(BUILD)/vectors
+
+clean:
+	rm -rf $(BUILD)

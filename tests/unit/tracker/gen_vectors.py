@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_vectors.py : sweeps and expected fits for the tracker testbench
+# ============================================================================
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'model'))
+import tracker as model  # noqa: E402
+
+# ----------------------------------------------------------------------------
+# Sweep plan
+# ----------------------------------------------------------------------------
+# gap: idle cycles before the sweep; order: fft or reversed
+PLAN = [
+    dict(dir=0, clear=1, start=0,   peak=14.3,   theta=0.0,   slope=0.0,   gap=4),
+    dict(dir=1, clear=1, start=992, peak=1007.2, theta=0.0,   slope=0.0,   gap=0),
+    dict(dir=0, start=0,   peak=14.3,   theta=3.0,   slope=0.01,  shift=0,  gap=0),
+    dict(dir=0, start=0,   peak=14.3,   theta=-3.14, slope=-0.25, shift=15, gap=0),
+    dict(dir=1, start=992, peak=1007.2, theta=3.14,  slope=0.25,  shift=4,  gap=0),
+    dict(dir=1, start=992, peak=1007.2, theta=-3.0,  slope=-0.01, update_en=0, gap=0),
+    dict(dir=0, start=0,   peak=14.3,   theta=0.5,   slope=0.0,   correct_en=0, gap=0),
+    dict(dir=1, start=992, peak=1007.2, theta=0.0,   slope=0.002, gap=0),
+    dict(dir=0, clear=1, start=497, peak=512.4, theta=0.2, slope=0.0, gap=0),
+    dict(dir=0, start=497, peak=512.4, theta=0.3, slope=0.0, width=0.7, noise=2.0 ** 15, gap=0),
+    dict(dir=0, start=497, peak=512.4, theta=-0.4, slope=0.05, threshold=0, gap=0),
+    dict(dir=1, clear=1, start=1,   peak=16.0,  theta=0.1, slope=0.0, gap=0),
+    dict(dir=1, start=1,   peak=16.0,  theta=3.1, slope=-0.1, shift=2, gap=0),
+    dict(dir=0, start=1000, peak=1007.5, theta=1.0, slope=0.03, threshold=8, gap=0),
+    dict(dir=0, start=497, peak=1000.0, theta=2.0, slope=0.01, gap=80, order='reversed'),
+    dict(dir=1, start=1,   peak=16.0,  theta=-1.0, slope=0.0, gap=80),
+]
+
+
+def bitrev8(value):
+    return int(f'{value:08b}'[::-1], 2)
+
+
+FFT_ORDER = [2 * bitrev8(c) for c in range(256)] + [2 * bitrev8(c) + 1 for c in range(256)]
+
+
+def pack_desc(desc):
+    return ((desc['tag'] << 26) | (desc['dir'] << 25) | (desc['clear'] << 24) | (desc['correct_en'] << 23)
+            | (desc['update_en'] << 22) | (desc['update_shift'] << 18) | (desc['window_start'] << 8)
+            | (desc['fit_threshold'] << 4) | desc['norm'])
+
+
+def main():
+    out = sys.argv[1]
+    broken = '--broken' in sys.argv
+    os.makedirs(out, exist_ok=True)
+    rng = np.random.default_rng(2024)
+    tracker = model.Tracker()
+
+    cycles = []
+    fits = []
+    writes = []
+    for number, step in enumerate(PLAN):
+        desc = model.descriptor(tag=number % 8, dir=step['dir'], clear=step.get('clear', 0),
+                                correct_en=step.get('correct_en', 1), update_en=step.get('update_en', 1),
+                                update_shift=step.get('shift', 4), window_start=step['start'],
+                                fit_threshold=step.get('threshold', 4))
+        samples = model.synth_sweep(rng, step['peak'], step.get('width', 2.0), 2.0 ** 21, 0.1 + step['theta'] / (2 * math.pi),
+                                    step['slope'], step.get('noise', 2.0 ** 12), center=step['peak'])
+        re, im, exps = model.block_float(samples)
+        fit = tracker.run(re, im, exps, desc)
+
+        phase0 = fit['phase0'] ^ (1 if broken and number == 2 else 0)
+        fits.append((desc['tag'] << 92) | (desc['dir'] << 91) | (fit['apply'] << 90) | (phase0 << 66)
+                    | (fit['slope'] << 42) | (fit['peak_bin'] << 32) | fit['peak_power'])
+        if desc['clear'] or desc['update_en']:
+            for address, word in enumerate(tracker.ref_words(desc['dir'])):
+                writes.append((desc['dir'] << 51) | (address << 46) | word)
+
+        order = FFT_ORDER[::-1] if step.get('order') == 'reversed' else FFT_ORDER
+        cycles.extend([0] * step['gap'])
+        packed = pack_desc(desc)
+        for position, w in enumerate(order):
+            data = 0
+            for lane, k in enumerate((2 * w, 2 * w + 1)):
+                data |= ((im[k] & 0xFFFF) << 16 | (re[k] & 0xFFFF)) << (32 * lane)
+            exp_even = exps[model.exponent_index(2 * w)] & 0x3F
+            exp_odd = exps[model.exponent_index(2 * w + 1)] & 0x3F
+            first = int(position == 0)
+            last = int(position == 511)
+            cycles.append((1 << 116) | (first << 115) | (last << 114) | (packed << 85)
+                          | (exp_odd << 79) | (exp_even << 73) | (w << 64) | data)
+    cycles.extend([0] * 400)
+
+    final = tracker.ref_words(0) + tracker.ref_words(1)
+    with open(os.path.join(out, 'cycles.hex'), 'w') as handle:
+        handle.writelines(f'{value:030x}\n' for value in cycles)
+    with open(os.path.join(out, 'fits.hex'), 'w') as handle:
+        handle.writelines(f'{value:024x}\n' for value in fits)
+    with open(os.path.join(out, 'writes.hex'), 'w') as handle:
+        handle.writelines(f'{value:013x}\n' for value in writes)
+    with open(os.path.join(out, 'final.hex'), 'w') as handle:
+        handle.writelines(f'{value:012x}\n' for value in final)
+    with open(os.path.join(out, 'counts.hex'), 'w') as handle:
+        handle.write(f'{len(cycles):08x}\n{len(fits):08x}\n{len(writes):08x}\n')
+    print(f'{len(PLAN)} sweeps, {len(cycles)} cycles, {len(writes)} reference writes')
+
+
+if __name__ == '__main__':
+    main()
