@@ -137,7 +137,7 @@ module sjc_corrector_angle (
   // ==========================================================================
   logic [8:0]       beat;
   logic             first;
-  logic [23:0]      step;
+  logic [23:1]      step;
   logic [1:0][23:0] angle;
   logic [1:0][23:0] angle_next;
   logic             current_dir;
@@ -147,8 +147,8 @@ module sjc_corrector_angle (
 
   assign first        = (beat == 9'd0);
   assign beat_issue   = beat_available & output_credit & (!first | prepared);
-  assign angle_next[0] = first ? prepared_base : angle[0] + step;
-  assign angle_next[1] = (first ? prepared_base : angle[1]) + (first ? prepared_delta : step);
+  assign angle_next[0] = first ? prepared_base : angle[0] + {step, 1'b0};
+  assign angle_next[1] = (first ? prepared_base : angle[1]) + (first ? prepared_delta : {step, 1'b0});
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -170,7 +170,7 @@ module sjc_corrector_angle (
     if (beat_issue) begin
       angle <= angle_next;
       if (first) begin
-        step         <= {prepared_delta[22:0], 1'b0};
+        step         <= prepared_delta[22:0];
         current_dir  <= prepared_dir;
         current_eout <= prepared_eout;
       end

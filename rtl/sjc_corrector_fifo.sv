@@ -57,13 +57,25 @@ module sjc_corrector_fifo #(
   // Storage
   // ==========================================================================
   logic [WIDTH-1:0] entry [DEPTH];
+  logic [WIDTH-1:0] selected;
+
+  // The pointer never leaves the entries, so the select is written as a
+  // match on each entry rather than as an index.
+  always_comb begin
+    selected = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_WIDTH'(i)) begin
+        selected = entry[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (write) begin
       entry[write_pointer] <= write_data;
     end
     if (pop) begin
-      head_data <= entry[read_pointer];
+      head_data <= selected;
     end
   end
 

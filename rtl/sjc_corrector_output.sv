@@ -47,7 +47,17 @@ module sjc_corrector_output #(
 
   assign take          = (stored != '0) & (!m_axis_tvalid | m_axis_tready);
   assign output_credit = (outstanding < COUNT_WIDTH'(DEPTH));
-  assign head          = entry[read_pointer];
+
+  // The pointer never leaves the entries, so the select is written as a
+  // match on each entry rather than as an index.
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_WIDTH'(i)) begin
+        head = entry[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin

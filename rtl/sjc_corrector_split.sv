@@ -114,9 +114,9 @@ module sjc_corrector_split (
   logic [1:0][15:0]   octant_cos;
   logic [1:0][15:0]   octant_sin;
   logic signed [16:0] twiddle_cos [2];
-  logic signed [16:0] twiddle_sin [2];
+  logic        [15:0] twiddle_sin [2];
   logic signed [16:0] multiply_cos [2];
-  logic signed [16:0] multiply_sin [2];
+  logic        [15:0] multiply_sin [2];
 
   assign folded[0]  = beat_index[7:0] > 8'd128;
   assign folded[1]  = beat_index[7];
@@ -149,7 +149,7 @@ module sjc_corrector_split (
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       twiddle_cos[l]  <= upper_reg ? -$signed({1'b0, octant_sin[l]}) : $signed({1'b0, octant_cos[l]});
-      twiddle_sin[l]  <= upper_reg ? $signed({1'b0, octant_cos[l]}) : $signed({1'b0, octant_sin[l]});
+      twiddle_sin[l]  <= upper_reg ? octant_cos[l] : octant_sin[l];
       multiply_cos[l] <= twiddle_cos[l];
       multiply_sin[l] <= twiddle_sin[l];
     end
@@ -158,7 +158,8 @@ module sjc_corrector_split (
   // ==========================================================================
   // Partial products
   // ==========================================================================
-  // Each twiddle splits into a signed high byte and an unsigned low byte.
+  // Each twiddle splits into a high part and an unsigned low byte. The sine
+  // is never negative for k below 1024, so it is kept as a magnitude.
   logic signed [8:0]  cos_high [2];
   logic signed [8:0]  cos_low [2];
   logic signed [8:0]  sin_high [2];
@@ -178,7 +179,7 @@ module sjc_corrector_split (
     for (int l = 0; l < 2; l++) begin
       cos_high[l] = multiply_cos[l][16:8];
       cos_low[l]  = {1'b0, multiply_cos[l][7:0]};
-      sin_high[l] = multiply_sin[l][16:8];
+      sin_high[l] = {1'b0, multiply_sin[l][15:8]};
       sin_low[l]  = {1'b0, multiply_sin[l][7:0]};
     end
   end
