@@ -185,7 +185,9 @@ The output signals are listed in the following table.
 
 The rotated beats enter an output buffer of 12 beats. A beat is started into
 the rotation only while the beats in the rotation pipeline and in the buffer
-number fewer than 12, so no beat is ever lost to a stall. The output register
+number fewer than 12, so no beat is lost to a stall. A beat is counted for 11
+cycles when the output is ready, so 12 entries keep the rotation at one beat
+a cycle. The output register
 takes the next beat whenever it is empty or its beat is accepted, so the data
 never changes while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
 ``m_axis_tvalid`` is cleared asynchronously by the domain's asynchronous reset
@@ -193,14 +195,22 @@ and held clear by the synchronous one. ``cnt_output`` counts the sweeps whose
 last beat has been accepted, and ``ev_sweep_done`` is a two-cycle pulse after
 that beat.
 
+The synchronous reset clears the pending halves, the stored fits, the FIFO
+and output buffer pointers and every valid bit of the pipelines, so the unit
+starts empty and waits for the next ``spec_last``. A half that was being read
+is not released, because the FFT is reset with it. Datapath registers and the
+tables keep their contents.
+
 Sine table load
 ~~~~~~~~~~~~~~~
 
 A request from the register block is served in the first cycle in which the
 rotation starts no beat, because the rotation has priority. A write goes to
-both lane tables in that cycle, and a read takes lane 0. ``sin_ack`` rises three
+both lane tables in that cycle, and a read takes lane 0. ``sin_ack`` rises four
 cycles later, with the read word held in ``sin_rdata``, and falls in the cycle
-after ``sin_req`` falls. Beats looked up before the access use the old entry
+after ``sin_req`` falls. While sweeps arrive back to back at the full rate the
+rotation starts a beat in every cycle, so a request waits for a pause in the
+input. Beats looked up before the access use the old entry
 and beats after it the new one, so a sweep in rotation during a write can mix
 both. Tables must be loaded while no sweep is in flight when every bin has to
 use the same table.
@@ -234,7 +244,9 @@ cycle of ``spec_last``.
    * - L+7
      - Split products
    * - L+8
-     - Split sums, beat 0 written into the FIFO
+     - Split sums
+   * - L+9
+     - Beat 0 written into the FIFO, its sweep queued for the fit
 
 The rotation pipeline is listed in the following table, with F the cycle of
 ``fit_valid``.
@@ -268,16 +280,19 @@ The rotation pipeline is listed in the following table, with F the cycle of
    * - F+10
      - Rotation sums
    * - F+11
-     - Rounding and saturation, beat written into the output buffer
+     - Rounding and saturation
    * - F+12
-     - Output register loaded
+     - Beat written into the output buffer
    * - F+13
+     - Output register loaded
+   * - F+14
      - ``m_axis_tvalid`` of beat 0
 
-The first beat is therefore valid 13 cycles after ``fit_valid``, within the
+The first beat is therefore valid 14 cycles after ``fit_valid``, within the
 16 cycles allowed, when the split beats are already in the FIFO. With the fit
-at its latest, 42 cycles after ``spec_last``, the first beat is valid 55
-cycles after ``spec_last``. When the fit comes before beat 0 is in the FIFO,
-the first beat follows beat 0's FIFO write by 14 cycles. Consecutive sweeps
+at its latest, 42 cycles after ``spec_last``, the first beat is valid 56
+cycles after ``spec_last``, within the 60 cycles allowed. When the fit comes
+before beat 0 is in the FIFO, the first beat is valid 22 cycles after
+``spec_last``. The unit testbench measures these figures. Consecutive sweeps
 follow each other without a gap, because the start angle of the next sweep is
 formed while the last beats of the current one are rotated.
