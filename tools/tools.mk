@@ -6,3 +6,12 @@ PNR          ?= laypnr
 SIM          ?= poppy sim
 SIM_VERILATE ?= poppy verilate
 EQUIV        ?= eqcheck
+
+# ============================================================================
+# Flow invocations
+# ============================================================================
+SYNTH_SCRIPT  = tools/synth.tcl
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+PNR_THREADS  ?= 8
+PNR_RUN       = $(PNR) -threads $(PNR_THREADS) -exit
+PNR_HOOK      = tools/pnr_hook.tcl
