@@ -1,0 +1,37 @@
+# ============================================================================
+# place.tcl : scan stitching, repair and legal placement
+# ============================================================================
+source [file join [file dirname [info script]] setup.tcl]
+set stage_dir $::env(STAGE_DIR)
+
+read_db $::env(PREVIOUS_DB)
+load_design
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect
+
+# ============================================================================
+# Repair
+# ============================================================================
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/setup_ends.rpt
+report_checks -path_delay max > $stage_dir/setup_path.rpt
+check_placement
+
+write_db  $stage_dir/sjc.odb
+write_def $stage_dir/sjc.def
