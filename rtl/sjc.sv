@@ -320,6 +320,7 @@ module sjc
   ) u_fft (
     .clk               (clk),
     .srst_n            (clk_srst_n),
+    .test_mode         (test_mode),
     .sweep_ready       (sweep_ready),
     .sweep_half        (sweep_half),
     .sweep_desc        (sweep_desc),
@@ -346,6 +347,7 @@ module sjc
     .dsb_waddr         (dsb_waddr),
     .dsb_wdata         (dsb_wdata),
     .dsb_rdata         (dsb_rdata),
+    .fft_gclk_enable   (),
     .spec_we           (spec_we),
     .spec_half         (spec_half),
     .spec_word         (spec_word),
