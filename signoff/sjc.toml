@@ -1,0 +1,64 @@
+# ============================================================================
+# sjc.toml : sign-off configuration of the sjc block
+# ============================================================================
+include = "signoff/sjc.limits.toml"
+design  = "design.json"
+
+# aclk is divided synchronously from the source of clk, rising edges aligned
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/flow/1_synth/sjc.v"
+def   = "build/flow/final/sjc.def"
+gds   = "build/flow/final/sjc.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/sjc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sjc_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/sjc_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/sjc_bist.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops, chains and lockup latches are added by the layout flow"
