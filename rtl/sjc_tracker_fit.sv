@@ -9,8 +9,8 @@ module sjc_tracker_fit (
   input  logic               sweep_clear,
   input  logic               sweep_correct,
 
-  input  logic [30:0][22:0]  slope_coeff,
-  input  logic [30:0][23:0]  mean_coeff,
+  input  logic [31:0][22:0]  slope_coeff,
+  input  logic [31:0][23:0]  mean_coeff,
   input  logic [4:0]         base,
   input  logic [25:0]        center,
 
