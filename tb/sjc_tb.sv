@@ -150,11 +150,10 @@ module sjc_tb;
   int       error_count;
   int       max_errors;
   longint   clk_cycle;
-  longint   aclk_cycle;
 
   function automatic void fail(input string message);
     error_count++;
-    $display("BENCH FAIL [%0t] %s", $realtime, message);
+    $display("BENCH FAIL [%0.3f ns] %s", $realtime, message);
     if (error_count >= max_errors) begin
       $display("BENCH FAIL stopping after %0d errors", error_count);
       $finish;
@@ -162,7 +161,7 @@ module sjc_tb;
   endfunction
 
   function automatic void note(input string message);
-    $display("[%0t] %s", $realtime, message);
+    $display("[%0.3f ns] %s", $realtime, message);
   endfunction
 
   // ==========================================================================
@@ -187,10 +186,6 @@ module sjc_tb;
 
   always @(posedge clk) begin
     clk_cycle <= clk_cycle + 1;
-  end
-
-  always @(posedge aclk) begin
-    aclk_cycle <= aclk_cycle + 1;
   end
 
   // ==========================================================================
@@ -221,7 +216,6 @@ module sjc_tb;
   initial begin
     error_count = 0;
     clk_cycle   = 0;
-    aclk_cycle  = 0;
     if (!$value$plusargs("max_errors=%d", max_errors)) begin
       max_errors = 20;
     end

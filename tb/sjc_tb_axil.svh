@@ -28,16 +28,22 @@
     axil_busy = 1'b0;
   endtask
 
-  task automatic axil_idle();
-    s_axil_awvalid <= 1'b0;
-    s_axil_awaddr  <= '0;
-    s_axil_wvalid  <= 1'b0;
-    s_axil_wdata   <= '0;
-    s_axil_wstrb   <= '0;
-    s_axil_bready  <= 1'b0;
-    s_axil_arvalid <= 1'b0;
-    s_axil_araddr  <= '0;
-    s_axil_rready  <= 1'b0;
+  // ==========================================================================
+  // Sample and drive points
+  // ==========================================================================
+  // The master reads the port at the clk falling edge before each aclk edge,
+  // when both domains have settled, and drives at the falling edge after it.
+  // Reading right after the rising edge is not safe: the simulator may resume
+  // a waiting task after the edge's register updates.
+  task automatic aclk_sample_point();
+    do begin
+      @(negedge clk);
+    end while (aclk !== 1'b0);
+  endtask
+
+  task automatic aclk_drive_point();
+    @(posedge aclk);
+    @(negedge clk);
   endtask
 
   // ==========================================================================
@@ -49,71 +55,86 @@
                                    input logic [3:0] strobe, output logic [1:0] response);
     bit address_done;
     bit data_done;
+    bit address_now;
+    bit data_now;
+    bit response_now;
     int cycles;
     int delay;
 
     axil_lock();
-    @(posedge aclk);
+    aclk_drive_point();
     while (!aresetn) begin
-      @(posedge aclk);
+      aclk_drive_point();
     end
-    s_axil_awvalid <= 1'b1;
-    s_axil_awaddr  <= address;
-    s_axil_wvalid  <= 1'b1;
-    s_axil_wdata   <= data;
-    s_axil_wstrb   <= strobe;
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr  = address;
+    s_axil_wvalid  = 1'b1;
+    s_axil_wdata   = data;
+    s_axil_wstrb   = strobe;
     address_done = 1'b0;
     data_done    = 1'b0;
     cycles       = 0;
     response     = RESP_ABORTED;
 
     while (!(address_done && data_done)) begin
-      @(posedge aclk);
+      aclk_sample_point();
       if (!aresetn) begin
-        axil_idle();
-        axil_unlock();
+        axil_abort();
         return;
       end
-      if (s_axil_awready && !address_done) begin
+      address_now = s_axil_awvalid && s_axil_awready;
+      data_now    = s_axil_wvalid && s_axil_wready;
+      aclk_drive_point();
+      if (address_now) begin
         address_done = 1'b1;
-        s_axil_awvalid <= 1'b0;
+        s_axil_awvalid = 1'b0;
       end
-      if (s_axil_wready && !data_done) begin
+      if (data_now) begin
         data_done = 1'b1;
-        s_axil_wvalid <= 1'b0;
+        s_axil_wvalid = 1'b0;
       end
       cycles++;
       if (cycles > axil_timeout_cycles) begin
         fail($sformatf("AXI4-Lite write 0x%03h: no AWREADY/WREADY in %0d aclk cycles", address, cycles));
-        axil_idle();
-        axil_unlock();
+        axil_abort();
         return;
       end
     end
 
     delay = (axil_ready_delay_max > 0) ? $urandom_range(axil_ready_delay_max, 0) : 0;
     repeat (delay) begin
-      @(posedge aclk);
+      aclk_drive_point();
     end
-    s_axil_bready <= 1'b1;
+    s_axil_bready = 1'b1;
     cycles = 0;
     do begin
-      @(posedge aclk);
+      aclk_sample_point();
       if (!aresetn) begin
-        axil_idle();
-        axil_unlock();
+        axil_abort();
         return;
+      end
+      response_now = s_axil_bvalid && s_axil_bready;
+      if (response_now) begin
+        response = s_axil_bresp;
       end
       cycles++;
       if (cycles > axil_timeout_cycles) begin
         fail($sformatf("AXI4-Lite write 0x%03h: no BVALID in %0d aclk cycles", address, cycles));
-        axil_idle();
-        axil_unlock();
+        axil_abort();
         return;
       end
-    end while (!(s_axil_bvalid && s_axil_bready));
-    response = s_axil_bresp;
-    s_axil_bready <= 1'b0;
+    end while (!response_now);
+    aclk_drive_point();
+    s_axil_bready = 1'b0;
+    axil_unlock();
+  endtask
+
+  task automatic axil_abort();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_bready  = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready  = 1'b0;
     axil_unlock();
   endtask
 
@@ -130,60 +151,64 @@
   // ==========================================================================
   task automatic axil_read_response(input logic [11:0] address, output logic [31:0] data,
                                     output logic [1:0] response);
+    bit address_now;
+    bit response_now;
     int cycles;
     int delay;
 
     axil_lock();
-    @(posedge aclk);
+    aclk_drive_point();
     while (!aresetn) begin
-      @(posedge aclk);
+      aclk_drive_point();
     end
-    s_axil_arvalid <= 1'b1;
-    s_axil_araddr  <= address;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr  = address;
     response = RESP_ABORTED;
     data     = '0;
     cycles   = 0;
     do begin
-      @(posedge aclk);
+      aclk_sample_point();
       if (!aresetn) begin
-        axil_idle();
-        axil_unlock();
+        axil_abort();
         return;
       end
+      address_now = s_axil_arvalid && s_axil_arready;
       cycles++;
       if (cycles > axil_timeout_cycles) begin
         fail($sformatf("AXI4-Lite read 0x%03h: no ARREADY in %0d aclk cycles", address, cycles));
-        axil_idle();
-        axil_unlock();
+        axil_abort();
         return;
       end
-    end while (!s_axil_arready);
-    s_axil_arvalid <= 1'b0;
+    end while (!address_now);
+    aclk_drive_point();
+    s_axil_arvalid = 1'b0;
 
     delay = (axil_ready_delay_max > 0) ? $urandom_range(axil_ready_delay_max, 0) : 0;
     repeat (delay) begin
-      @(posedge aclk);
+      aclk_drive_point();
     end
-    s_axil_rready <= 1'b1;
+    s_axil_rready = 1'b1;
     cycles = 0;
     do begin
-      @(posedge aclk);
+      aclk_sample_point();
       if (!aresetn) begin
-        axil_idle();
-        axil_unlock();
+        axil_abort();
         return;
+      end
+      response_now = s_axil_rvalid && s_axil_rready;
+      if (response_now) begin
+        data     = s_axil_rdata;
+        response = s_axil_rresp;
       end
       cycles++;
       if (cycles > axil_timeout_cycles) begin
         fail($sformatf("AXI4-Lite read 0x%03h: no RVALID in %0d aclk cycles", address, cycles));
-        axil_idle();
-        axil_unlock();
+        axil_abort();
         return;
       end
-    end while (!(s_axil_rvalid && s_axil_rready));
-    data     = s_axil_rdata;
-    response = s_axil_rresp;
-    s_axil_rready <= 1'b0;
+    end while (!response_now);
+    aclk_drive_point();
+    s_axil_rready = 1'b0;
     axil_unlock();
   endtask
 

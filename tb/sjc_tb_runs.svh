@@ -41,7 +41,8 @@
     delivered        = 0;
     dropped_seen     = 0;
     lost_at_reset    = 0;
-    cut_cycle        = -1;
+    cut_edge         = -1;
+    driver_edge      = 0;
     write_outstanding  = 0;
     read_outstanding   = 0;
     write_address_seen = 1'b0;
@@ -106,11 +107,9 @@
   int resets_done;
 
   task automatic start_event(input int index, input int kind, input int parameter_value);
-    longint now;
-    now = clk_cycle;
     if (kind == EVENT_RST || kind == EVENT_ALL_RESETS) begin
       if (index < sweep_count && entry_after_reset(index + 1)) begin
-        cut_cycle = now + RST_CLK_CYCLES;
+        cut_edge = driver_edge + RST_CLK_CYCLES;
       end
     end
     fork
@@ -155,7 +154,24 @@
       join_none
     end
     checker_reset(checker_segment + 1);
-    note($sformatf("%s asserted at cycle %0d", all_resets ? "all resets" : "rst_n", clk_cycle));
+    if (all_resets) begin
+      note($sformatf("all resets asserted at cycle %0d", clk_cycle));
+    end else begin
+      note($sformatf("rst_n asserted at cycle %0d", clk_cycle));
+    end
+
+    // a read presented during the reset is held until the clk side is out
+    if (!all_resets) begin
+      fork
+        begin
+          axil_read_response(REG_STATUS, status, response);
+          if (response !== RESP_OKAY || status[0] !== 1'b1) begin
+            fail($sformatf("STATUS read across rst_n: response %0d, value 0x%08h", response, status));
+          end
+          axil_expect(REG_CNT_OUTPUT, 32'hFFFF_FFFF, 0, "CNT_OUTPUT after rst_n");
+        end
+      join_none
+    end
 
     repeat (RST_CLK_CYCLES) begin
       @(posedge clk);
@@ -163,15 +179,6 @@
     #(fraction * period_ns);
     rst_n = 1'b1;
     resets_done++;
-
-    if (!all_resets) begin
-      // held while the clk domain leaves reset, then counters read 0
-      axil_read_response(REG_STATUS, status, response);
-      if (response !== RESP_OKAY || status[0] !== 1'b1) begin
-        fail($sformatf("STATUS after rst_n: response %0d, value 0x%08h", response, status));
-      end
-      axil_expect(REG_CNT_OUTPUT, 32'hFFFF_FFFF, 0, "CNT_OUTPUT after rst_n");
-    end
   endtask
 
   task automatic event_aclk_reset();
@@ -457,8 +464,8 @@
     table_access_resets();
   endtask
 
-  // A table write is cut by a reset in each clk cycle from its request to
-  // its response. rst_n ends it with SLVERR and the word written or not;
+  // A table write is cut by a reset in each clk cycle from the request's
+  // presentation to its response. rst_n ends it with SLVERR and the word written or not;
   // aresetn drops it without a response. The next access must work.
   task automatic table_access_resets();
     logic [63:0] old_word;
@@ -493,6 +500,7 @@
           begin
             real fraction;
             fraction = real'($urandom_range(90, 10)) / 100.0;
+            wait (s_axil_awvalid === 1'b1);
             repeat (offset) begin
               @(posedge clk);
             end

@@ -117,7 +117,8 @@
   // ==========================================================================
   // One step a clk edge. A reset event can cut the current entry at a given
   // cycle, so that the next entry starts exactly there.
-  longint cut_cycle = -1;
+  longint cut_edge = -1;
+  longint driver_edge;
   int     driver_index;
   int     driver_beat;
   bit     driver_active;
@@ -139,15 +140,18 @@
     int     event_beat;
     int     phase;
     bit     driven;
+    int     late_index;
 
+    late_index    = 0;
     index         = first;
     phase         = 0;
     driver_active = 1'b1;
     while (index <= last) begin
       @(posedge clk);
+      driver_edge++;
       driven = 1'b0;
-      if (cut_cycle == clk_cycle) begin
-        cut_cycle = -1;
+      if (cut_edge == driver_edge) begin
+        cut_edge = -1;
         index++;
         phase = 0;
         if (index > last) begin
@@ -166,8 +170,9 @@
               if (config_requested < index) begin
                 config_requested = index;
               end
-              if (entry_idle(index) == 0 && index > first) begin
+              if (entry_idle(index) == 0 && index > first && late_index != index) begin
                 fail($sformatf("settings of sweep %0d not written before its start beat", index));
+                late_index = index;
               end
               drive_idle_beat();
               driven = 1'b1;

@@ -328,10 +328,11 @@ def run_framing(templates):
     run.add(template=templates['f4'], dir=FORWARD, **settings(), idle=30, outside=30, dir_noise=True)
     run.add(template=templates['b2'], dir=BACKWARD, abort=511)
     run.add(template=templates['b3'], dir=BACKWARD, gaps=True)
-    run.add(template=templates['f5'], dir=FORWARD, abort=1, outside=0)
-    run.add(template=templates['f6'], dir=FORWARD, **settings(window=290, clear=1))
-    run.add(template=templates['f7'], dir=FORWARD, abort=300)
-    run.add(template=templates['f8'], dir=FORWARD, **settings(window=291))
+    run.add(template=templates['f5'], dir=FORWARD, abort=1)
+    run.add(template=templates['f6'], dir=FORWARD)
+    run.add(template=templates['f7'], dir=FORWARD, **settings(window=290, clear=1))
+    run.add(template=templates['f8'], dir=FORWARD, abort=300)
+    run.add(template=templates['f9'], dir=FORWARD, **settings(window=291))
 
     # a long output stall until sweeps drop
     run.phase_first = len(run.entries) + 1
