@@ -7,6 +7,7 @@ module sjc_corrector
   input  logic              clk,
   input  logic              srst_n,
   input  logic              arst_n,
+  input  logic              test_mode,
 
   input  logic              spec_last,
   input  logic              spec_half,
@@ -144,6 +145,7 @@ module sjc_corrector
   ) u_fifo (
     .clk         (clk),
     .srst_n      (srst_n),
+    .test_mode   (test_mode),
     .read_issue  (read_issue),
     .read_credit (read_credit),
     .write       (split_valid),

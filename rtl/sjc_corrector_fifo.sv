@@ -7,6 +7,7 @@ module sjc_corrector_fifo #(
 ) (
   input  logic             clk,
   input  logic             srst_n,
+  input  logic             test_mode,
 
   input  logic             read_issue,
   output logic             read_credit,
@@ -28,14 +29,14 @@ module sjc_corrector_fifo #(
   // Reserved counts every beat from its read issue until it leaves, so the
   // beats in the read and split pipeline always find a free entry.
   logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [DEPTH-1:0]         read_select;
   logic [COUNT_WIDTH-1:0]   stored;
   logic [COUNT_WIDTH-1:0]   reserved;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
+      read_select   <= DEPTH'(1);
       stored        <= '0;
       reserved      <= '0;
     end else begin
@@ -43,7 +44,7 @@ module sjc_corrector_fifo #(
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       stored   <= stored + COUNT_WIDTH'(write) - COUNT_WIDTH'(pop);
       reserved <= reserved + COUNT_WIDTH'(read_issue) - COUNT_WIDTH'(pop);
@@ -56,24 +57,35 @@ module sjc_corrector_fifo #(
   // ==========================================================================
   // Storage
   // ==========================================================================
+  // Each entry runs on a clock gate of its own, so an entry holds without a
+  // feedback multiplexer and the write data bus reaches every entry as is.
   logic [WIDTH-1:0] entry [DEPTH];
   logic [WIDTH-1:0] selected;
 
-  // The pointer never leaves the entries, so the select is written as a
-  // match on each entry rather than as an index.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clock;
+
+    sjc_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (write & (write_pointer == POINTER_WIDTH'(i))),
+      .test_mode (test_mode),
+      .gclk      (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry[i] <= write_data;
+    end
+  end
+
+  // one-hot read select
   always_comb begin
     selected = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (read_pointer == POINTER_WIDTH'(i)) begin
-        selected = entry[i];
-      end
+      selected = selected | (entry[i] & {WIDTH{read_select[i]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write) begin
-      entry[write_pointer] <= write_data;
-    end
     if (pop) begin
       head_data <= selected;
     end

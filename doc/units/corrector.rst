@@ -96,6 +96,10 @@ Rate-matching FIFO
 ~~~~~~~~~~~~~~~~~~
 
 The FIFO holds split beats (two bins of 2 x 19 bits each, 76 bits) in flops.
+Each entry is clocked through a clock gate of its own, which is enabled when
+the write pointer selects it, so an entry needs no hold multiplexer. A
+one-hot read pointer selects the head. The gates are transparent when
+``test_mode`` is 1, so scan shifts every entry.
 A read is started only while the number of beats read and not yet taken by
 the rotation is below the depth, so beats in the read and split pipeline
 always have a place. The fit arrives at most 42 cycles after ``spec_last``,

@@ -80,6 +80,7 @@ module tb_corrector;
     .clk               (clk),
     .srst_n            (srst_n),
     .arst_n            (arst_n),
+    .test_mode         (1'b0),
     .spec_last         (spec_last),
     .spec_half         (spec_half),
     .spec_desc         (spec_desc),
