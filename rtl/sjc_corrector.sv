@@ -7,7 +7,8 @@ module sjc_corrector
   input  logic              clk,
   input  logic              srst_n,
   input  logic              arst_n,
-  input  logic              test_mode,
+  // Defaults to functional mode, so an instance without the port runs.
+  input  logic              test_mode = 1'b0,
 
   input  logic              spec_last,
   input  logic              spec_half,

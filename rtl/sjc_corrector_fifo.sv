@@ -63,7 +63,8 @@ module sjc_corrector_fifo #(
   logic [WIDTH-1:0] selected;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clock;
+    logic             entry_clock;
+    logic [WIDTH-1:0] data;
 
     sjc_clock_gate u_clock_gate (
       .clk       (clk),
@@ -73,8 +74,10 @@ module sjc_corrector_fifo #(
     );
 
     always_ff @(posedge entry_clock) begin
-      entry[i] <= write_data;
+      data <= write_data;
     end
+
+    assign entry[i] = data;
   end
 
   // one-hot read select
