@@ -1,0 +1,46 @@
+# ============================================================================
+# Makefile : capture unit testbench
+# ============================================================================
+ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+include $(ROOT)/tools/tools.mk
+
+BUILD  ?= $(ROOT)/build/capture/unit
+CASES  := window framing drops
+SEED   ?= 1
+
+# macro model, from the repository once it exists
+MACRO_MODEL := $(firstword $(wildcard $(ROOT)/rtl/models/fakeram_256x64.v) $(ROOT)/build/capture/fakeram_256x64.v)
+
+SOURCES := $(ROOT)/rtl/sjc_pkg.sv \
+           $(ROOT)/rtl/sjc_capture_multiply.sv \
+           $(ROOT)/rtl/sjc_capture_window.sv \
+           $(ROOT)/rtl/sjc_capture_buffer.sv \
+           $(ROOT)/rtl/sjc_capture.sv \
+           $(MACRO_MODEL) \
+           $(ROOT)/tests/unit/capture/tb_capture.sv
+
+.PHONY: all vectors sim verilate clean
+
+all: sim verilate
+
+vectors:
+	mkdir -p $(BUILD)
+	python3 $(ROOT)/tests/unit/capture/gen_vectors.py $(BUILD)/vectors
+
+$(BUILD)/files.f: vectors
+	printf '%s\n' $(SOURCES) > $@
+
+sim: $(BUILD)/files.f
+	cd $(BUILD) && for name in $(CASES); do \
+	  $(SIM) -f $(BUILD)/files.f --top tb_capture --seed $(SEED) +CASE=$(BUILD)/vectors/$$name || exit 1; \
+	done
+
+verilate: vectors
+	cd $(BUILD) && verilator --binary --timing --timescale 1ns/1ps -j 2 --threads 1 -Wno-fatal -Wno-lint --top-module tb_capture \
+	  -Mdir $(BUILD)/verilated $(SOURCES)
+	cd $(BUILD) && for name in $(CASES); do \
+	  $(BUILD)/verilated/Vtb_capture +CASE=$(BUILD)/vectors/$$name || exit 1; \
+	done
+
+clean:
+	rm -rf $(BUILD)

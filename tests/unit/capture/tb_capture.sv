@@ -1,0 +1,276 @@
+// ============================================================================
+// tb_capture.sv : capture unit testbench
+// ============================================================================
+`timescale 1ns/1ps
+module tb_capture;
+  import sjc_pkg::*;
+
+  // ==========================================================================
+  // Clock and vectors
+  // ==========================================================================
+  localparam int MAX_LINES    = 40000;
+  localparam int MAX_SWEEPS   = 40;
+
+  logic clk = 1'b0;
+  logic srst_n = 1'b0;
+  always #0.357 clk = ~clk;
+
+  logic [127:0] stimulus [MAX_LINES];
+  logic [63:0]  window_table [512];
+  logic [31:0]  holds [64];
+  logic [63:0]  expected [MAX_SWEEPS * 513];
+  logic [31:0]  summary [5];
+  string        directory;
+
+  // ==========================================================================
+  // Unit
+  // ==========================================================================
+  logic              s_axis_tvalid;
+  logic [63:0]       s_axis_tdata;
+  logic [1:0]        s_axis_tuser;
+  logic              cfg_enable;
+  logic [9:0]        cfg_window_start;
+  logic [3:0]        cfg_update_shift;
+  logic              cfg_update_en;
+  logic              cfg_correct_en;
+  logic [3:0]        cfg_fit_threshold;
+  logic [1:0]        cfg_clear_pulse;
+  logic              bist_active;
+  logic              win_req;
+  logic              win_write;
+  logic [8:0]        win_addr;
+  logic [63:0]       win_wdata;
+  logic              win_ack;
+  logic [63:0]       win_rdata;
+  logic [1:0]        win_ce;
+  logic [1:0]        win_we;
+  logic [1:0][7:0]   win_mem_addr;
+  logic [1:0][63:0]  win_mem_wdata;
+  logic [1:0][63:0]  win_mem_rdata;
+  logic [3:0]        swb_ce;
+  logic [3:0]        swb_we;
+  logic [3:0][7:0]   swb_addr;
+  logic [3:0][63:0]  swb_wdata;
+  logic              sweep_ready;
+  logic              sweep_half;
+  sjc_desc_t         sweep_desc;
+  logic              sweep_release;
+  logic              release_half;
+  logic [31:0]       cnt_accepted;
+  logic [31:0]       cnt_dropped;
+  logic [31:0]       cnt_framing;
+  logic              ev_drop;
+  logic              ev_framing;
+
+  sjc_capture dut (.*);
+
+  for (genvar m = 0; m < 2; m++) begin : g_window
+    fakeram_256x64 u_macro (
+      .clk     (clk),
+      .ce_in   (win_ce[m]),
+      .we_in   (win_we[m]),
+      .addr_in (win_mem_addr[m]),
+      .wd_in   (win_mem_wdata[m]),
+      .rd_out  (win_mem_rdata[m])
+    );
+  end
+
+  // ==========================================================================
+  // Sweep buffer and FFT stand-in
+  // ==========================================================================
+  logic [63:0] sweep_buffer [4][256];
+  logic [1:0]  fft_owned = 2'b00;
+  int          cycle = -1000000;
+  int          handoffs = 0;
+  int          errors = 0;
+  int          release_cycle [2] = '{-1, -1};
+  int          drop_events = 0;
+  int          framing_events = 0;
+  logic        ev_drop_seen = 1'b0;
+  logic        ev_framing_seen = 1'b0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors < 20) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // The monitor samples in the middle of each cycle, clear of the unit's flops.
+  always @(negedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (swb_ce[m] && swb_we[m]) begin
+        if (fft_owned[m / 2]) begin
+          fail($sformatf("write to macro %0d of a half the FFT owns", m));
+        end
+        sweep_buffer[m][swb_addr[m]] = swb_wdata[m];
+      end
+      if (swb_ce[m] != swb_we[m]) begin
+        fail("capture read the sweep buffer");
+      end
+    end
+
+    for (int h = 0; h < 2; h++) begin
+      if (release_cycle[h] == cycle) begin
+        fft_owned[h] = 1'b0;
+      end
+    end
+
+    if (sweep_ready) begin
+      check_sweep(handoffs);
+      fft_owned[sweep_half] = 1'b1;
+      release_cycle[sweep_half] = cycle + int'(holds[handoffs % int'(summary[4])]);
+      handoffs++;
+    end
+
+    ev_drop_seen    <= ev_drop;
+    ev_framing_seen <= ev_framing;
+    if (ev_drop && !ev_drop_seen) drop_events++;
+    if (ev_framing && !ev_framing_seen) framing_events++;
+  end
+
+  task automatic check_sweep(input int index);
+    logic [63:0] header;
+    int          base;
+    base   = index * 513;
+    header = expected[base];
+    if (index >= int'(summary[1])) begin
+      fail($sformatf("unexpected hand-off %0d", index));
+      return;
+    end
+    if (cycle != int'(header[63:32])) begin
+      fail($sformatf("hand-off %0d in cycle %0d, expected %0d", index, cycle, header[63:32]));
+    end
+    if (sweep_half !== header[31] || sweep_desc !== header[28:0]) begin
+      fail($sformatf("hand-off %0d half %0d descriptor %h, expected %0d %h", index, sweep_half, sweep_desc,
+                     header[31], header[28:0]));
+    end
+    for (int b = 0; b < 512; b++) begin
+      if (sweep_buffer[2 * sweep_half + b / 256][b % 256] !== expected[base + 1 + b]) begin
+        fail($sformatf("hand-off %0d word %0d is %h, expected %h", index, b,
+                       sweep_buffer[2 * sweep_half + b / 256][b % 256], expected[base + 1 + b]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Table load path
+  // ==========================================================================
+  task automatic table_access(input logic write, input int address, input logic [63:0] data,
+                              output logic [63:0] read_data);
+    win_req   <= 1'b1;
+    win_write <= write;
+    win_addr  <= address[8:0];
+    win_wdata <= data;
+    do @(negedge clk); while (!win_ack);
+    read_data = win_rdata;
+    win_req <= 1'b0;
+    do @(negedge clk); while (win_ack);
+  endtask
+
+  logic table_busy = 1'b0;
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    logic [63:0] read_data;
+    int          lines;
+
+    if (!$value$plusargs("CASE=%s", directory)) begin
+      $fatal(1, "no +CASE directory given");
+    end
+    $readmemh({directory, "/stimulus.hex"}, stimulus);
+    $readmemh({directory, "/window.hex"}, window_table);
+    $readmemh({directory, "/holds.hex"}, holds);
+    $readmemh({directory, "/expected.hex"}, expected);
+    $readmemh({directory, "/summary.hex"}, summary);
+    lines = int'(summary[0]);
+
+    s_axis_tvalid   = 1'b0;
+    s_axis_tdata    = '0;
+    s_axis_tuser    = '0;
+    cfg_enable      = 1'b0;
+    cfg_clear_pulse = '0;
+    bist_active     = 1'b0;
+    sweep_release   = 1'b0;
+    release_half    = 1'b0;
+    win_req         = 1'b0;
+    win_write       = 1'b0;
+    win_addr        = '0;
+    win_wdata       = '0;
+    {cfg_window_start, cfg_update_shift, cfg_update_en, cfg_correct_en, cfg_fit_threshold} = '0;
+
+    // reset
+    repeat (10) @(posedge clk);
+    srst_n <= 1'b1;
+
+    // load and read back the window
+    for (int w = 0; w < 512; w++) begin
+      table_access(1'b1, w, window_table[w], read_data);
+    end
+    for (int w = 0; w < 512; w += 37) begin
+      table_access(1'b0, w, '0, read_data);
+      if (read_data !== window_table[w]) begin
+        fail($sformatf("table word %0d read %h, expected %h", w, read_data, window_table[w]));
+      end
+    end
+
+    // stimulus, one line a cycle, with table reads in the background
+    fork
+      begin
+        for (int c = 0; c < lines; c++) begin
+          logic [127:0] line;
+          @(posedge clk);
+          cycle <= c;
+          line = stimulus[c];
+          s_axis_tdata      <= line[63:0];
+          s_axis_tvalid     <= line[64];
+          s_axis_tuser      <= {line[66], line[65]};
+          cfg_enable        <= line[67];
+          bist_active       <= line[68];
+          cfg_clear_pulse   <= line[70:69];
+          cfg_window_start  <= line[80:71];
+          cfg_update_shift  <= line[84:81];
+          cfg_update_en     <= line[85];
+          cfg_correct_en    <= line[86];
+          cfg_fit_threshold <= line[90:87];
+          sweep_release     <= 1'b0;
+          for (int h = 0; h < 2; h++) begin
+            if (release_cycle[h] == c) begin
+              sweep_release <= 1'b1;
+              release_half  <= h[0];
+            end
+          end
+        end
+      end
+      begin
+        for (int k = 0; k < 60; k++) begin
+          int word;
+          repeat (97) @(posedge clk);
+          word = (k * 53) % 512;
+          table_access(1'b0, word, '0, read_data);
+          if (read_data !== window_table[word]) begin
+            fail($sformatf("background read of word %0d gave %h", word, read_data));
+          end
+        end
+      end
+    join
+
+    if (handoffs != int'(summary[1])) fail($sformatf("%0d hand-offs, expected %0d", handoffs, summary[1]));
+    if (cnt_accepted != summary[1]) fail($sformatf("cnt_accepted %0d, expected %0d", cnt_accepted, summary[1]));
+    if (cnt_dropped != summary[2]) fail($sformatf("cnt_dropped %0d, expected %0d", cnt_dropped, summary[2]));
+    if (cnt_framing != summary[3]) fail($sformatf("cnt_framing %0d, expected %0d", cnt_framing, summary[3]));
+    if (drop_events != int'(summary[2])) fail($sformatf("%0d drop events, expected %0d", drop_events, summary[2]));
+    if (framing_events != int'(summary[3])) fail($sformatf("%0d framing events", framing_events));
+
+    if (errors == 0) begin
+      $display("PASS %s: %0d sweeps, %0d dropped, %0d framing errors", directory, handoffs, cnt_dropped,
+               cnt_framing);
+    end else begin
+      $error("FAIL %s: %0d errors", directory, errors);
+    end
+    $finish;
+  end
+
+endmodule
