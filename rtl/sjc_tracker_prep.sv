@@ -23,30 +23,58 @@ module sjc_tracker_prep (
 
   localparam int SLOTS = 32;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
-    SCAN,
+    NORM,
+    POWER,
+    WEIGHT,
     DETERMINANT,
     DIVIDE,
     CENTER,
-    COEFFICIENTS
+    COEFFICIENTS,
+    FINISH
   } step_t;
 
+  // multiplier operations, named by what their product becomes
+  typedef enum logic [3:0] {
+    OP_NONE,
+    OP_SQUARE_RE,
+    OP_SQUARE_IM,
+    OP_DET_SQUARE,
+    OP_DET_MOMENT,
+    OP_CENTER,
+    OP_TAIL_MOMENT,
+    OP_TAIL,
+    OP_MEAN,
+    OP_SLOPE
+  } operation_t;
+
   step_t      step;
-  logic [1:0] scan;
-  logic [5:0] count;
-  logic [4:0] drain;
+  logic [7:0] count;
 
   // --------------------------------------------------------------------------
-  // Reference scans
+  // Coefficient store
   // --------------------------------------------------------------------------
-  // Scan 0 finds the normalization, scan 1 the peak power, scan 2 the weights.
+  // Entry i holds the power of bin i, then its weight, then the coefficients
+  // {mean, slope} of difference i. The weight of entry i is read before its
+  // coefficients are written.
+  logic [SLOTS-1:0][46:0] entry;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_entry
+    assign slope_coeff[i] = entry[i][22:0];
+    assign mean_coeff[i]  = entry[i][46:23];
+  end
+
+  // --------------------------------------------------------------------------
+  // Reference reads
+  // --------------------------------------------------------------------------
   // Read data arrives three cycles after the request.
   logic [2:0]      read_valid;
+  logic [2:0]      read_last;
   logic [2:0][4:0] read_index;
 
-  assign read_request = (step == SCAN) & ~count[5];
-  assign read_address = count[4:0];
+  assign read_request = ((step == NORM) & ~count[5]) | ((step == POWER) & ~count[6] & ~count[0]);
+  assign read_address = (step == NORM) ? count[4:0] : count[5:1];
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -58,6 +86,7 @@ module sjc_tracker_prep (
 
   always_ff @(posedge clk) begin
     read_index <= {read_index[1:0], read_address};
+    read_last  <= {read_last[1:0], (read_address == 5'd31)};
   end
 
   function automatic logic [22:0] magnitude(input logic [22:0] value);
@@ -74,8 +103,14 @@ module sjc_tracker_prep (
     normalize = wide[17:0];
   endfunction
 
+  function automatic logic [17:0] absolute(input logic signed [17:0] value);
+    absolute = value[17] ? 18'(-value) : 18'(value);
+  endfunction
+
+  // normalization scan
   logic [22:0] merged;
   logic [4:0]  merged_top;
+  logic        norm_ready;
 
   always_comb begin
     merged_top = 5'd0;
@@ -86,72 +121,214 @@ module sjc_tracker_prep (
     end
   end
 
-  // power pipeline, scans 1 and 2
-  logic               square_valid;
-  logic [4:0]         square_index;
-  logic signed [17:0] square_re;
-  logic signed [17:0] square_im;
-  logic signed [35:0] re_squared;
-  logic signed [35:0] im_squared;
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      norm_ready <= 1'b0;
+    end else begin
+      norm_ready <= read_valid[2] & read_last[2] & (step == NORM);
+    end
+  end
+
+  // power scan: one word every two cycles, real part squared first
+  logic               word_valid;
+  logic               word_phase;
+  logic [4:0]         word_index;
+  logic signed [17:0] word_re;
+  logic signed [17:0] word_im;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      square_valid <= 1'b0;
+      word_valid <= 1'b0;
+      word_phase <= 1'b0;
     end else begin
-      square_valid <= read_valid[2] & (scan != 2'd0);
+      if (read_valid[2] && (step == POWER)) begin
+        word_valid <= 1'b1;
+        word_phase <= 1'b0;
+      end else if (word_valid && !word_phase) begin
+        word_phase <= 1'b1;
+      end else begin
+        word_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    square_index <= read_index[2];
-    square_re    <= normalize(ref_word[22:0], ref_shift);
-    square_im    <= normalize(ref_word[45:23], ref_shift);
+    if (read_valid[2]) begin
+      word_index <= read_index[2];
+      word_re    <= normalize(ref_word[22:0], ref_shift);
+      word_im    <= normalize(ref_word[45:23], ref_shift);
+    end
   end
 
-  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(18), .B_SIGNED(1)) u_mul_square_re (
-    .clk(clk), .a(square_re), .b(square_re), .product(re_squared));
-  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(18), .B_SIGNED(1)) u_mul_square_im (
-    .clk(clk), .a(square_im), .b(square_im), .product(im_squared));
+  // --------------------------------------------------------------------------
+  // Shared multiplier
+  // --------------------------------------------------------------------------
+  logic [14:0]        total;
+  logic [19:0]        moment;
+  logic [23:0]        square;
+  logic [14:0]        tail;
+  logic [23:0]        tail_moment;
+  logic [4:0]         coeff_index;
+  logic [1:0]         coeff_phase;
+  logic [5:0]         coeff_period;
+  logic               coeff_issue;
+  logic               coeff_slope;
+  logic               coeff_accumulate;
+  logic signed [29:0] factor_mean;
+  logic signed [24:0] factor_slope;
+  logic signed [29:0] factor_center;
+  logic [24:0]        det_reciprocal;
+  logic [24:0]        total_reciprocal;
+  logic               det_issue;
+  logic               center_issue;
 
-  logic [1:0]      product_valid;
-  logic [1:0][4:0] product_index;
+  operation_t         issue_op;
+  logic [4:0]         issue_index;
+  logic signed [29:0] issue_a;
+  logic [24:0]        issue_b;
+
+  always_comb begin
+    issue_op    = OP_NONE;
+    issue_index = coeff_index;
+    issue_a     = '0;
+    issue_b     = '0;
+    if (word_valid) begin
+      issue_op    = word_phase ? OP_SQUARE_IM : OP_SQUARE_RE;
+      issue_index = word_index;
+      issue_a     = 30'(absolute(word_phase ? word_im : word_re));
+      issue_b     = 25'(absolute(word_phase ? word_im : word_re));
+    end else if (det_issue) begin
+      issue_op = (count[0] == 1'b0) ? OP_DET_SQUARE : OP_DET_MOMENT;
+      issue_a  = (count[0] == 1'b0) ? 30'(square) : 30'(moment[18:0]);
+      issue_b  = (count[0] == 1'b0) ? 25'(total) : 25'(moment[18:0]);
+    end else if (center_issue) begin
+      issue_op = OP_CENTER;
+      issue_a  = factor_center;
+      issue_b  = total_reciprocal;
+    end else if (coeff_issue) begin
+      case (coeff_phase)
+        2'd0: begin
+          issue_op = coeff_issue_ops ? OP_TAIL_MOMENT : OP_NONE;
+          issue_a  = 30'(tail_moment);
+          issue_b  = 25'(total);
+        end
+        2'd1: begin
+          issue_op = coeff_issue_ops ? OP_TAIL : OP_NONE;
+          issue_a  = 30'(moment[18:0]);
+          issue_b  = 25'(tail);
+        end
+        2'd2: begin
+          issue_op = coeff_issue_ops ? OP_MEAN : OP_NONE;
+          issue_a  = factor_mean;
+          issue_b  = total_reciprocal;
+        end
+        default: begin
+          issue_op    = coeff_slope ? OP_SLOPE : OP_NONE;
+          issue_index = coeff_index + 5'd1;
+          issue_a     = 30'(factor_slope);
+          issue_b     = det_reciprocal;
+        end
+      endcase
+    end
+  end
+
+  logic signed [29:0] operand_a;
+  logic [24:0]        operand_b;
+  logic signed [54:0] product;
+  operation_t         op_stage [3];
+  logic [2:0][4:0]    op_index;
+
+  always_ff @(posedge clk) begin
+    operand_a <= issue_a;
+    operand_b <= issue_b;
+  end
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      product_valid <= 2'b00;
+      op_stage[0] <= OP_NONE;
+      op_stage[1] <= OP_NONE;
+      op_stage[2] <= OP_NONE;
     end else begin
-      product_valid <= {product_valid[0], square_valid};
+      op_stage[0] <= issue_op;
+      op_stage[1] <= op_stage[0];
+      op_stage[2] <= op_stage[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    product_index <= {product_index[0], square_index};
+    op_index <= {op_index[1:0], issue_index};
   end
 
-  logic        power_valid;
-  logic [4:0]  power_index;
-  logic [35:0] power;
+  sjc_tracker_mul #(.A_WIDTH(30), .B_WIDTH(25), .B_SIGNED(0)) u_mul (
+    .clk(clk), .a(operand_a), .b(operand_b), .product(product));
+
+  operation_t result_op;
+  logic [4:0] result_index;
+
+  assign result_op    = op_stage[2];
+  assign result_index = op_index[2];
+
+  // --------------------------------------------------------------------------
+  // Products
+  // --------------------------------------------------------------------------
+  logic [40:0]        held;
+  logic               power_valid;
+  logic [4:0]         power_index;
+  logic [35:0]        power;
+  logic [35:0]        peak_power;
+  logic [39:0]        determinant;
+  logic               det_ready;
+  logic [40:0]        numerator;
+  logic               numerator_valid;
+  logic signed [54:0] rounded;
+
+  assign rounded = product + 55'sd16777216;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      power_valid <= 1'b0;
+      power_valid     <= 1'b0;
+      det_ready       <= 1'b0;
+      numerator_valid <= 1'b0;
     end else begin
-      power_valid <= product_valid[1];
+      power_valid     <= (result_op == OP_SQUARE_IM);
+      det_ready       <= (result_op == OP_DET_MOMENT);
+      numerator_valid <= (result_op == OP_TAIL);
     end
   end
 
   always_ff @(posedge clk) begin
-    power_index <= product_index[1];
-    power       <= 36'(re_squared) + 36'(im_squared);
+    if ((result_op == OP_SQUARE_RE) || (result_op == OP_DET_SQUARE) || (result_op == OP_TAIL_MOMENT)) begin
+      held <= product[40:0];
+    end
+    if (result_op == OP_SQUARE_IM) begin
+      power_index <= result_index;
+      power       <= 36'(held) + 36'(product);
+    end
+    if (result_op == OP_DET_MOMENT) begin
+      determinant <= 40'(held) - 40'(product);
+    end
+    if (result_op == OP_TAIL) begin
+      numerator <= held - product[40:0];
+    end
+    if (result_op == OP_CENTER) begin
+      center <= {window_start, 16'd0} + 26'(product >>> 31);
+    end
   end
 
-  // weight rule
-  logic [35:0] peak_power;
+  // --------------------------------------------------------------------------
+  // Weight rule
+  // --------------------------------------------------------------------------
   logic [35:0] power_floor;
   logic [4:0]  weight_shift;
   logic [5:0]  peak_length;
+  logic [35:0] stored_power;
   logic [35:0] power_shifted;
   logic [9:0]  weight_now;
+  logic        stored_valid;
+  logic [4:0]  stored_index;
+  logic        weight_valid;
+  logic [4:0]  weight_index;
+  logic [9:0]  weight_value;
 
   always_comb begin
     peak_length = 6'd0;
@@ -162,32 +339,33 @@ module sjc_tracker_prep (
     end
   end
 
-  assign power_shifted = power >> weight_shift;
-  assign weight_now    = ((power != 36'd0) && (power >= power_floor)) ? ((power_shifted == 36'd0) ? 10'd1 : power_shifted[9:0]) : 10'd0;
-
-  logic [SLOTS-1:0][9:0] weight;
-  logic                  weight_valid;
-  logic [4:0]            weight_index;
-  logic [9:0]            weight_value;
-  logic [14:0]           total;
-  logic [19:0]           moment;
-  logic [23:0]           square;
+  assign power_shifted = stored_power >> weight_shift;
+  assign weight_now    = ((stored_power != 36'd0) && (stored_power >= power_floor)) ?
+                         ((power_shifted == 36'd0) ? 10'd1 : power_shifted[9:0]) : 10'd0;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
+      stored_valid <= 1'b0;
       weight_valid <= 1'b0;
     end else begin
-      weight_valid <= power_valid & (scan == 2'd2);
+      stored_valid <= (step == WEIGHT) & ~count[5];
+      weight_valid <= stored_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    weight_index <= power_index;
+    stored_index <= count[4:0];
+    stored_power <= entry[count[4:0]][35:0];
+    weight_index <= stored_index;
     weight_value <= weight_now;
-    if (power_valid && (scan == 2'd2)) begin
-      weight[power_index] <= weight_now;
-    end
   end
+
+  // --------------------------------------------------------------------------
+  // Sums
+  // --------------------------------------------------------------------------
+  logic [9:0]  next_weight;
+
+  assign next_weight = entry[coeff_index][9:0];
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -198,10 +376,10 @@ module sjc_tracker_prep (
       moment     <= 20'd0;
       square     <= 24'd0;
     end else begin
-      if (read_valid[2] && (scan == 2'd0)) begin
+      if (read_valid[2] && (step == NORM)) begin
         merged <= merged | magnitude(ref_word[22:0]) | magnitude(ref_word[45:23]);
       end
-      if (power_valid && (scan == 2'd1) && (power > peak_power)) begin
+      if (power_valid && (power > peak_power)) begin
         peak_power <= power;
         base       <= power_index;
       end
@@ -213,96 +391,184 @@ module sjc_tracker_prep (
     end
   end
 
+  // one write port, with separate enables for the two fields
+  logic        write_low;
+  logic        write_high;
+  logic [4:0]  write_index;
+  logic [22:0] write_low_data;
+  logic [23:0] write_high_data;
+
+  always_comb begin
+    write_low       = power_valid | weight_valid | (result_op == OP_SLOPE);
+    write_high      = power_valid | (result_op == OP_MEAN);
+    write_index     = result_index;
+    write_low_data  = rounded[47:25];
+    write_high_data = rounded[48:25];
+    if (power_valid) begin
+      write_index     = power_index;
+      write_low_data  = power[22:0];
+      write_high_data = 24'(power[35:23]);
+    end else if (weight_valid) begin
+      write_index     = weight_index;
+      write_low_data  = 23'(weight_value);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (write_low && (write_index == i[4:0])) begin
+        entry[i][22:0] <= write_low_data;
+      end
+      if (write_high && (write_index == i[4:0])) begin
+        entry[i][46:23] <= write_high_data;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Coefficient operands
+  // --------------------------------------------------------------------------
+  function automatic logic signed [24:0] shift_numerator(input logic [40:0] value, input logic signed [6:0] amount);
+    logic signed [64:0] wide;
+    if (amount[6]) begin
+      wide = 65'(value) << 7'(-amount);
+    end else begin
+      wide = 65'(value) >> amount;
+    end
+    shift_numerator = wide[24:0];
+  endfunction
+
+  logic signed [6:0]  det_shift;
+  logic signed [6:0]  total_shift;
+  logic signed [16:0] offset_now;
+
+  assign offset_now = 17'(tail) - ((coeff_index < base) ? 17'(total) : 17'd0);
+
+  always_ff @(posedge clk) begin
+    factor_center <= 30'(moment) <<< 7'(-total_shift);
+    factor_mean   <= 30'(offset_now) <<< 7'(-total_shift);
+    if (numerator_valid) begin
+      factor_slope <= shift_numerator(numerator, det_shift);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reciprocals
+  // --------------------------------------------------------------------------
+  logic divide_start;
+  logic det_done;
+  logic total_done;
+  logic det_finished;
+  logic total_finished;
+
+  sjc_tracker_reciprocal u_det_reciprocal (
+    .clk(clk), .srst_n(srst_n), .start(divide_start), .value(determinant),
+    .done(det_done), .shift(det_shift), .result(det_reciprocal));
+  sjc_tracker_reciprocal u_total_reciprocal (
+    .clk(clk), .srst_n(srst_n), .start(divide_start), .value({25'd0, total}),
+    .done(total_done), .shift(total_shift), .result(total_reciprocal));
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
-  logic        determinant_start;
-  logic        divide_start;
-  logic        center_start;
-  logic        coeff_start;
-  logic        det_done;
-  logic        total_done;
-  logic        det_ready;
-  logic        total_ready;
-  logic [4:0]  coeff_count;
-  logic        coeff_issue;
-  logic        coeff_last_written;
+  // Coefficients take a period of four cycles a difference, from j = 30 down
+  // to 0: two numerator products, the mean product, and the slope product of
+  // difference j + 1, whose numerator is ready by then. Period 0 only sums
+  // the weight of bin 31, and period 32 only issues the slope of difference 0.
+  logic coeff_issue_ops;
+
+  assign det_issue        = (step == DETERMINANT) & ~count[1];
+  assign center_issue     = (step == CENTER) & (count == 8'd0);
+  assign coeff_issue      = (step == COEFFICIENTS);
+  assign coeff_phase      = count[1:0];
+  assign coeff_period     = count[7:2];
+  assign coeff_issue_ops  = (coeff_period != 6'd0) & (coeff_period != 6'd32);
+  assign coeff_slope      = (coeff_period >= 6'd2);
+  assign coeff_accumulate = coeff_issue & (coeff_phase == 2'd3) & (coeff_period != 6'd32);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      step              <= IDLE;
-      scan              <= 2'd0;
-      count             <= 6'd0;
-      drain             <= 5'd0;
-      done              <= 1'b0;
-      determinant_start <= 1'b0;
-      divide_start      <= 1'b0;
-      center_start      <= 1'b0;
-      coeff_start       <= 1'b0;
-      det_ready         <= 1'b0;
-      total_ready       <= 1'b0;
+      step           <= IDLE;
+      count          <= 8'd0;
+      done           <= 1'b0;
+      divide_start   <= 1'b0;
+      det_finished   <= 1'b0;
+      total_finished <= 1'b0;
     end else begin
-      done              <= 1'b0;
-      determinant_start <= 1'b0;
-      divide_start      <= 1'b0;
-      center_start      <= 1'b0;
-      coeff_start       <= 1'b0;
+      done         <= 1'b0;
+      divide_start <= 1'b0;
       case (step)
         IDLE: begin
           if (start) begin
-            step  <= SCAN;
-            scan  <= 2'd0;
-            count <= 6'd0;
+            step  <= NORM;
+            count <= 8'd0;
           end
         end
-        SCAN: begin
+        NORM: begin
           if (!count[5]) begin
-            count <= count + 6'd1;
-            drain <= 5'd8;
-          end else if (drain != 5'd0) begin
-            drain <= drain - 5'd1;
-          end else if (scan != 2'd2) begin
-            scan  <= scan + 2'd1;
-            count <= 6'd0;
-          end else begin
-            step              <= DETERMINANT;
-            determinant_start <= 1'b1;
-            drain             <= 5'd5;
+            count <= count + 8'd1;
+          end
+          if (norm_ready) begin
+            step  <= POWER;
+            count <= 8'd0;
+          end
+        end
+        POWER: begin
+          if (!count[6]) begin
+            count <= count + 8'd1;
+          end
+          if (power_valid && (power_index == 5'd31)) begin
+            step  <= WEIGHT;
+            count <= 8'd0;
+          end
+        end
+        WEIGHT: begin
+          if (!count[5]) begin
+            count <= count + 8'd1;
+          end
+          if (weight_valid && (weight_index == 5'd31)) begin
+            step  <= DETERMINANT;
+            count <= 8'd0;
           end
         end
         DETERMINANT: begin
-          if (drain != 5'd0) begin
-            drain <= drain - 5'd1;
-          end else begin
-            step         <= DIVIDE;
-            divide_start <= 1'b1;
-            det_ready    <= 1'b0;
-            total_ready  <= 1'b0;
+          if (!count[1]) begin
+            count <= count + 8'd1;
+          end
+          if (det_ready) begin
+            step           <= DIVIDE;
+            divide_start   <= 1'b1;
+            det_finished   <= 1'b0;
+            total_finished <= 1'b0;
           end
         end
         DIVIDE: begin
           if (det_done) begin
-            det_ready <= 1'b1;
+            det_finished <= 1'b1;
           end
           if (total_done) begin
-            total_ready <= 1'b1;
+            total_finished <= 1'b1;
           end
-          if (det_ready && total_ready) begin
-            step         <= CENTER;
-            center_start <= 1'b1;
-            drain        <= 5'd4;
+          if (det_finished && total_finished) begin
+            step  <= CENTER;
+            count <= 8'd0;
           end
         end
         CENTER: begin
-          if (drain != 5'd0) begin
-            drain <= drain - 5'd1;
-          end else begin
-            step        <= COEFFICIENTS;
-            coeff_start <= 1'b1;
+          count <= count + 8'd1;
+          if (count == 8'd1) begin
+            step  <= COEFFICIENTS;
+            count <= 8'd0;
           end
         end
         COEFFICIENTS: begin
-          if (coeff_last_written) begin
+          count <= count + 8'd1;
+          if ((coeff_period == 6'd32) && (coeff_phase == 2'd3)) begin
+            step <= FINISH;
+          end
+        end
+        FINISH: begin
+          if ((result_op == OP_SLOPE) && (result_index == 5'd0)) begin
             step <= IDLE;
             done <= 1'b1;
           end
@@ -315,227 +581,32 @@ module sjc_tracker_prep (
   end
 
   always_ff @(posedge clk) begin
-    if ((step == SCAN) && (scan == 2'd0) && count[5] && (drain == 5'd0)) begin
+    if (norm_ready) begin
       ref_shift <= 6'(merged_top) - 6'sd16;
     end
-    if ((step == SCAN) && (scan == 2'd1) && count[5] && (drain == 5'd0)) begin
-      power_floor  <= peak_power >> {threshold, 1'b0};
+    if (power_valid && (power_index == 5'd31)) begin
+      power_floor <= ((power > peak_power) ? power : peak_power) >> {threshold, 1'b0};
+    end
+  end
+
+  // the peak length is read once the last power has been compared
+  always_ff @(posedge clk) begin
+    if (step == WEIGHT) begin
       weight_shift <= (peak_length > 6'd10) ? 5'(peak_length - 6'd10) : 5'd0;
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Tail sums and numerators
-  // --------------------------------------------------------------------------
-  // The determinant and every slope numerator share the form total * a - moment * b.
-  logic [23:0]        tail_moment;
-  logic [14:0]        tail;
-  logic [23:0]        operand_a;
-  logic [18:0]        operand_b;
-  logic signed [39:0] total_product;
-  logic signed [38:0] moment_product;
-  logic [9:0]         next_weight;
-  logic [4:0]         next_index;
-
-  assign next_index  = coeff_count + 5'd1;
-  assign next_weight = weight[next_index];
-
+  // tails of difference j hold the weights above j, summed before its period
   always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      coeff_issue <= 1'b0;
-      coeff_count <= 5'd0;
-    end else if (coeff_start) begin
-      coeff_issue <= 1'b1;
-      coeff_count <= 5'd30;
-    end else if (coeff_issue) begin
-      coeff_count <= coeff_count - 5'd1;
-      if (coeff_count == 5'd0) begin
-        coeff_issue <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (coeff_start) begin
+    if (step == CENTER) begin
+      coeff_index <= 5'd31;
       tail        <= 15'd0;
       tail_moment <= 24'd0;
-    end else if (coeff_issue) begin
+    end else if (coeff_accumulate) begin
+      coeff_index <= coeff_index - 5'd1;
       tail        <= tail + 15'(next_weight);
-      tail_moment <= tail_moment + (24'(next_weight) * 24'(next_index));
+      tail_moment <= tail_moment + (24'(next_weight) * 24'(coeff_index));
     end
   end
-
-  // the tail of offset j is complete one cycle after its issue
-  logic       tail_valid;
-  logic [4:0] tail_index;
-
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      tail_valid <= 1'b0;
-    end else begin
-      tail_valid <= coeff_issue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tail_index <= coeff_count;
-  end
-
-  assign operand_a = determinant_start ? square : tail_moment;
-  assign operand_b = determinant_start ? 19'(moment) : 19'(tail);
-
-  sjc_tracker_mul #(.A_WIDTH(16), .B_WIDTH(24), .B_SIGNED(0)) u_mul_total (
-    .clk(clk), .a({1'b0, total}), .b(operand_a), .product(total_product));
-  sjc_tracker_mul #(.A_WIDTH(20), .B_WIDTH(19), .B_SIGNED(0)) u_mul_moment (
-    .clk(clk), .a({1'b0, moment[18:0]}), .b(operand_b), .product(moment_product));
-
-  logic [1:0]         numerator_valid;
-  logic [1:0]         numerator_determinant;
-  logic [1:0][4:0]    numerator_index;
-  logic [1:0][16:0]   numerator_offset;
-  logic signed [16:0] offset_now;
-
-  assign offset_now = 17'(tail) - ((tail_index < base) ? 17'(total) : 17'd0);
-
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      numerator_valid       <= 2'b00;
-      numerator_determinant <= 2'b00;
-    end else begin
-      numerator_valid       <= {numerator_valid[0], tail_valid};
-      numerator_determinant <= {numerator_determinant[0], determinant_start};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    numerator_index  <= {numerator_index[0], tail_index};
-    numerator_offset <= {numerator_offset[0], offset_now};
-  end
-
-  logic               scaled_valid;
-  logic [4:0]         scaled_index;
-  logic [40:0]        numerator;
-  logic [40:0]        scaled_numerator;
-  logic [39:0]        determinant;
-  logic signed [16:0] scaled_offset;
-
-  assign numerator = 41'(total_product) - 41'(moment_product);
-
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      scaled_valid <= 1'b0;
-    end else begin
-      scaled_valid <= numerator_valid[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    scaled_index     <= numerator_index[1];
-    scaled_offset    <= numerator_offset[1];
-    scaled_numerator <= numerator;
-    if (numerator_determinant[1]) begin
-      determinant <= numerator[39:0];
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Reciprocals
-  // --------------------------------------------------------------------------
-  logic signed [6:0] det_shift;
-  logic [24:0]       det_reciprocal;
-  logic signed [6:0] total_shift;
-  logic [24:0]       total_reciprocal;
-
-  sjc_tracker_reciprocal u_det_reciprocal (
-    .clk(clk), .srst_n(srst_n), .start(divide_start), .value(determinant),
-    .done(det_done), .shift(det_shift), .result(det_reciprocal));
-  sjc_tracker_reciprocal u_total_reciprocal (
-    .clk(clk), .srst_n(srst_n), .start(divide_start), .value({25'd0, total}),
-    .done(total_done), .shift(total_shift), .result(total_reciprocal));
-
-  // --------------------------------------------------------------------------
-  // Coefficients
-  // --------------------------------------------------------------------------
-  function automatic logic signed [24:0] shift_numerator(input logic [40:0] value, input logic signed [6:0] amount);
-    logic signed [64:0] wide;
-    if (amount[6]) begin
-      wide = 65'(value) << 7'(-amount);
-    end else begin
-      wide = 65'(value) >> amount;
-    end
-    shift_numerator = wide[24:0];
-  endfunction
-
-  logic               factor_valid;
-  logic               factor_center;
-  logic [4:0]         factor_index;
-  logic signed [24:0] factor_slope;
-  logic signed [29:0] factor_mean;
-  logic signed [49:0] slope_product;
-  logic signed [54:0] mean_product;
-
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      factor_valid  <= 1'b0;
-      factor_center <= 1'b0;
-    end else begin
-      factor_valid  <= scaled_valid;
-      factor_center <= center_start;
-    end
-  end
-
-  // The moment shares the mean multiplier during the center step.
-  always_ff @(posedge clk) begin
-    factor_index <= scaled_index;
-    factor_slope <= shift_numerator(scaled_numerator, det_shift);
-    if (center_start) begin
-      factor_mean <= 30'(moment) <<< 7'(-total_shift);
-    end else begin
-      factor_mean <= 30'(scaled_offset) <<< 7'(-total_shift);
-    end
-  end
-
-  sjc_tracker_mul #(.A_WIDTH(25), .B_WIDTH(25), .B_SIGNED(0)) u_mul_slope (
-    .clk(clk), .a(factor_slope), .b(det_reciprocal), .product(slope_product));
-  sjc_tracker_mul #(.A_WIDTH(30), .B_WIDTH(25), .B_SIGNED(0)) u_mul_mean (
-    .clk(clk), .a(factor_mean), .b(total_reciprocal), .product(mean_product));
-
-  logic [1:0]      result_valid;
-  logic [1:0]      result_center;
-  logic [1:0][4:0] result_index;
-
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      result_valid  <= 2'b00;
-      result_center <= 2'b00;
-    end else begin
-      result_valid  <= {result_valid[0], factor_valid};
-      result_center <= {result_center[0], factor_center};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    result_index <= {result_index[0], factor_index};
-  end
-
-  logic signed [49:0] slope_rounded;
-  logic signed [54:0] mean_rounded;
-
-  assign slope_rounded = slope_product + 50'sd16777216;
-  assign mean_rounded  = mean_product + 55'sd16777216;
-
-  always_ff @(posedge clk) begin
-    if (result_valid[1]) begin
-      slope_coeff[result_index[1]] <= slope_rounded[47:25];
-      mean_coeff[result_index[1]]  <= mean_rounded[48:25];
-    end
-    slope_coeff[31] <= 23'd0;
-    mean_coeff[31]  <= 24'd0;
-    if (result_center[1]) begin
-      center <= {window_start, 16'd0} + 26'(mean_product >>> 31);
-    end
-  end
-
-  assign coeff_last_written = result_valid[1] & (result_index[1] == 5'd0);
 
 endmodule
