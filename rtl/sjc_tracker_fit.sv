@@ -83,15 +83,38 @@ module sjc_tracker_fit (
     end
   end
 
+  // Neighbours i - 1 and i + 1 are both even or both odd, and coefficients
+  // i - 1 and i are one of each, so every read is a 16-entry read of one bank.
+  logic [3:0]  neighbour_row;
+  logic [3:0]  right_row;
+  logic [3:0]  even_row;
+  logic [3:0]  odd_row;
+  logic [17:0] left_phase;
+  logic [17:0] right_phase;
+  logic [46:0] even_coeff;
+  logic [46:0] odd_coeff;
+
+  assign neighbour_row = left[4:1];
+  assign right_row     = right[4:1];
+  assign even_row      = phase_index[4:1];
+  assign odd_row       = phase_index[0] ? phase_index[4:1] : left[4:1];
+
+  always_comb begin
+    left_phase  = phase[{neighbour_row, ~phase_index[0]}];
+    right_phase = phase[{right_row, ~phase_index[0]}];
+    even_coeff  = {mean_coeff[{even_row, 1'b0}], slope_coeff[{even_row, 1'b0}]};
+    odd_coeff   = {mean_coeff[{odd_row, 1'b1}], slope_coeff[{odd_row, 1'b1}]};
+  end
+
   always_ff @(posedge clk) begin
     diff_last         <= phase_last;
     base_angle        <= angle;
-    left_diff         <= angle - phase[left];
-    right_diff        <= phase[right] - angle;
-    left_slope_coeff  <= slope_coeff[left];
-    left_mean_coeff   <= mean_coeff[left];
-    right_slope_coeff <= slope_coeff[phase_index];
-    right_mean_coeff  <= mean_coeff[phase_index];
+    left_diff         <= angle - left_phase;
+    right_diff        <= right_phase - angle;
+    left_slope_coeff  <= phase_index[0] ? even_coeff[22:0] : odd_coeff[22:0];
+    left_mean_coeff   <= phase_index[0] ? even_coeff[46:23] : odd_coeff[46:23];
+    right_slope_coeff <= phase_index[0] ? odd_coeff[22:0] : even_coeff[22:0];
+    right_mean_coeff  <= phase_index[0] ? odd_coeff[46:23] : even_coeff[46:23];
   end
 
   // --------------------------------------------------------------------------
