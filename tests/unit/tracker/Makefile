@@ -23,9 +23,9 @@ SOURCES := $(ROOT)/rtl/sjc_pkg.sv \
            $(ROOT)/rtl/models/fakeregfile_32x46.v \
            $(ROOT)/tests/unit/tracker/tb_tracker.sv
 
-.PHONY: all vectors sim verilate clean
+.PHONY: all vectors sim verilate windows clean
 
-all: sim verilate
+all: sim verilate windows
 
 vectors:
 	mkdir -p $(BUILD)
@@ -41,6 +41,10 @@ verilate: vectors
 	cd $(BUILD) && verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint --top-module tb_tracker \
 	  -Mdir $(BUILD)/verilated $(SOURCES)
 	cd $(BUILD) && ./verilated/Vtb_tracker +VECTORS=$(BUILD)/vectors
+
+# every window position, back to back, in the simulator
+windows:
+	$(MAKE) -C $(ROOT)/tests/unit/tracker sim BUILD=$(BUILD)/windows GEN_OPTIONS=--windows
 
 clean:
 	rm -rf $(BUILD)

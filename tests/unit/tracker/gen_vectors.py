@@ -35,6 +35,9 @@ PLAN = [
 ]
 
 
+LAST_START = 992
+
+
 def bitrev8(value):
     return int(f'{value:08b}'[::-1], 2)
 
@@ -48,9 +51,19 @@ def pack_desc(desc):
             | (desc['fit_threshold'] << 4) | desc['norm'])
 
 
+def window_plan():
+    """Every window position once in the FFT's order, back to back in one direction."""
+    plan = [dict(dir=0, clear=1, start=0, peak=14.3, theta=0.0, slope=0.0, gap=4)]
+    for start in range(LAST_START + 1):
+        plan.append(dict(dir=0, start=start, peak=start + 15.3, theta=0.3 * (start % 7), slope=0.002, gap=0))
+    plan.append(dict(dir=1, clear=1, start=500, peak=515.3, theta=0.0, slope=0.0, gap=0))
+    return plan
+
+
 def main():
     out = sys.argv[1]
     broken = '--broken' in sys.argv
+    plan = window_plan() if '--windows' in sys.argv else PLAN
     os.makedirs(out, exist_ok=True)
     rng = np.random.default_rng(2024)
     tracker = model.Tracker()
@@ -58,7 +71,7 @@ def main():
     cycles = []
     fits = []
     writes = []
-    for number, step in enumerate(PLAN):
+    for number, step in enumerate(plan):
         desc = model.descriptor(tag=number % 8, dir=step['dir'], clear=step.get('clear', 0),
                                 correct_en=step.get('correct_en', 1), update_en=step.get('update_en', 1),
                                 update_shift=step.get('shift', 4), window_start=step['start'],
@@ -101,7 +114,7 @@ def main():
         handle.writelines(f'{value:012x}\n' for value in final)
     with open(os.path.join(out, 'counts.hex'), 'w') as handle:
         handle.write(f'{len(cycles):08x}\n{len(fits):08x}\n{len(writes):08x}\n')
-    print(f'{len(PLAN)} sweeps, {len(cycles)} cycles, {len(writes)} reference writes')
+    print(f'{len(plan)} sweeps, {len(cycles)} cycles, {len(writes)} reference writes')
 
 
 if __name__ == '__main__':

@@ -5,9 +5,9 @@
 
 module tb_tracker;
 
-  localparam int MAX_CYCLES  = 16384;
-  localparam int MAX_FITS    = 64;
-  localparam int MAX_WRITES  = 2048;
+  localparam int MAX_CYCLES  = 1 << 19;
+  localparam int MAX_FITS    = 1024;
+  localparam int MAX_WRITES  = 1 << 15;
   localparam int LATENCY_MAX = 42;
 
   logic clk = 1'b0;
