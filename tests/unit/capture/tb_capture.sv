@@ -96,8 +96,15 @@ module tb_capture;
     end
   endtask
 
-  // The monitor samples in the middle of each cycle, clear of the unit's flops.
-  always @(negedge clk) begin
+  // Unit outputs are read and inputs driven in the middle of each cycle, clear
+  // of the unit's flops in every simulator.
+  task automatic monitor_cycle();
+    for (int h = 0; h < 2; h++) begin
+      if (release_cycle[h] == cycle - 1) begin
+        fft_owned[h] = 1'b0;
+      end
+    end
+
     for (int m = 0; m < 4; m++) begin
       if (swb_ce[m] && swb_we[m]) begin
         if (fft_owned[m / 2]) begin
@@ -110,12 +117,6 @@ module tb_capture;
       end
     end
 
-    for (int h = 0; h < 2; h++) begin
-      if (release_cycle[h] == cycle) begin
-        fft_owned[h] = 1'b0;
-      end
-    end
-
     if (sweep_ready) begin
       check_sweep(handoffs);
       fft_owned[sweep_half] = 1'b1;
@@ -123,11 +124,11 @@ module tb_capture;
       handoffs++;
     end
 
-    ev_drop_seen    <= ev_drop;
-    ev_framing_seen <= ev_framing;
     if (ev_drop && !ev_drop_seen) drop_events++;
     if (ev_framing && !ev_framing_seen) framing_events++;
-  end
+    ev_drop_seen    = ev_drop;
+    ev_framing_seen = ev_framing;
+  endtask
 
   task automatic check_sweep(input int index);
     logic [63:0] header;
@@ -158,13 +159,14 @@ module tb_capture;
   // ==========================================================================
   task automatic table_access(input logic write, input int address, input logic [63:0] data,
                               output logic [63:0] read_data);
-    win_req   <= 1'b1;
-    win_write <= write;
-    win_addr  <= address[8:0];
-    win_wdata <= data;
+    @(negedge clk);
+    win_req   = 1'b1;
+    win_write = write;
+    win_addr  = address[8:0];
+    win_wdata = data;
     do @(negedge clk); while (!win_ack);
     read_data = win_rdata;
-    win_req <= 1'b0;
+    win_req = 1'b0;
     do @(negedge clk); while (win_ack);
   endtask
 
@@ -202,8 +204,8 @@ module tb_capture;
     {cfg_window_start, cfg_update_shift, cfg_update_en, cfg_correct_en, cfg_fit_threshold} = '0;
 
     // reset
-    repeat (10) @(posedge clk);
-    srst_n <= 1'b1;
+    repeat (10) @(negedge clk);
+    srst_n = 1'b1;
 
     // load and read back the window
     for (int w = 0; w < 512; w++) begin
@@ -221,25 +223,26 @@ module tb_capture;
       begin
         for (int c = 0; c < lines; c++) begin
           logic [127:0] line;
-          @(posedge clk);
-          cycle <= c;
+          @(negedge clk);
+          cycle = c;
+          monitor_cycle();
           line = stimulus[c];
-          s_axis_tdata      <= line[63:0];
-          s_axis_tvalid     <= line[64];
-          s_axis_tuser      <= {line[66], line[65]};
-          cfg_enable        <= line[67];
-          bist_active       <= line[68];
-          cfg_clear_pulse   <= line[70:69];
-          cfg_window_start  <= line[80:71];
-          cfg_update_shift  <= line[84:81];
-          cfg_update_en     <= line[85];
-          cfg_correct_en    <= line[86];
-          cfg_fit_threshold <= line[90:87];
-          sweep_release     <= 1'b0;
+          s_axis_tdata      = line[63:0];
+          s_axis_tvalid     = line[64];
+          s_axis_tuser      = {line[66], line[65]};
+          cfg_enable        = line[67];
+          bist_active       = line[68];
+          cfg_clear_pulse   = line[70:69];
+          cfg_window_start  = line[80:71];
+          cfg_update_shift  = line[84:81];
+          cfg_update_en     = line[85];
+          cfg_correct_en    = line[86];
+          cfg_fit_threshold = line[90:87];
+          sweep_release     = 1'b0;
           for (int h = 0; h < 2; h++) begin
             if (release_cycle[h] == c) begin
-              sweep_release <= 1'b1;
-              release_half  <= h[0];
+              sweep_release = 1'b1;
+              release_half  = h[0];
             end
           end
         end

@@ -105,19 +105,19 @@ module tb_regs;
 
   task automatic respond_window();
     forever begin
-      @(posedge clk);
+      @(negedge clk);
       if (!clk_srst_n) begin
         win_ack <= 1'b0;
       end else if (win_req && !win_ack) begin
         repeat (ack_delay) begin
-          @(posedge clk);
+          @(negedge clk);
           if (!clk_srst_n) break;
         end
         if (clk_srst_n) begin
           if (win_write) window_table[win_addr] = win_wdata;
           win_rdata <= window_table[win_addr];
           win_ack   <= 1'b1;
-          do @(posedge clk); while (win_req && clk_srst_n);
+          do @(negedge clk); while (win_req && clk_srst_n);
           win_ack <= 1'b0;
         end else begin
           win_ack <= 1'b0;
@@ -130,15 +130,15 @@ module tb_regs;
 
   task automatic respond_sine();
     forever begin
-      @(posedge clk);
+      @(negedge clk);
       if (!clk_srst_n) begin
         sin_ack <= 1'b0;
       end else if (sin_req && !sin_ack) begin
-        repeat (ack_delay) @(posedge clk);
+        repeat (ack_delay) @(negedge clk);
         if (sin_write) sine_table[sin_addr] = sin_wdata;
         sin_rdata <= sine_table[sin_addr];
         sin_ack   <= 1'b1;
-        do @(posedge clk); while (sin_req && clk_srst_n);
+        do @(negedge clk); while (sin_req && clk_srst_n);
         sin_ack <= 1'b0;
       end
     end
@@ -225,6 +225,13 @@ module tb_regs;
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
+  // Every master action happens in the middle of an aclk cycle, clear of the
+  // unit's flops in every simulator.
+  task automatic tick();
+    @(posedge aclk);
+    @(negedge clk);
+  endtask
+
   task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                 input logic [1:0] expected_response);
     s_axil_awvalid <= 1'b1;
@@ -235,19 +242,21 @@ module tb_regs;
     s_axil_bready  <= 1'b1;
     fork
       begin
-        do @(posedge aclk); while (!awready_q);
+        while (!s_axil_awready) tick();
+        tick();
         s_axil_awvalid <= 1'b0;
       end
       begin
-        do @(posedge aclk); while (!wready_q);
+        while (!s_axil_wready) tick();
+        tick();
         s_axil_wvalid <= 1'b0;
       end
     join
-    while (!bvalid_q) @(posedge aclk);
-    if (bresp_q !== expected_response) begin
-      fail($sformatf("write %h response %b, expected %b", address, bresp_q, expected_response));
+    while (!s_axil_bvalid) tick();
+    if (s_axil_bresp !== expected_response) begin
+      fail($sformatf("write %h response %b, expected %b", address, s_axil_bresp, expected_response));
     end
-    @(posedge aclk);
+    tick();
     s_axil_bready <= 1'b0;
   endtask
 
@@ -256,26 +265,27 @@ module tb_regs;
     s_axil_arvalid <= 1'b1;
     s_axil_araddr  <= address;
     s_axil_rready  <= 1'b1;
-    do @(posedge aclk); while (!arready_q);
+    while (!s_axil_arready) tick();
+        tick();
     s_axil_arvalid <= 1'b0;
-    while (!rvalid_q) @(posedge aclk);
-    if (rdata_q !== expected || rresp_q !== expected_response) begin
-      fail($sformatf("read %h gave %h %b, expected %h %b", address, rdata_q, rresp_q, expected,
+    while (!s_axil_rvalid) tick();
+    if (s_axil_rdata !== expected || s_axil_rresp !== expected_response) begin
+      fail($sformatf("read %h gave %h %b, expected %h %b", address, s_axil_rdata, s_axil_rresp, expected,
                      expected_response));
     end
-    @(posedge aclk);
+    tick();
     s_axil_rready <= 1'b0;
   endtask
 
   task automatic pulse_event(input int index);
-    @(posedge clk);
+    @(negedge clk);
     case (index)
       0: ev_sweep_done <= 1'b1;
       1: ev_fit        <= 1'b1;
       2: ev_drop       <= 1'b1;
       default: ev_framing <= 1'b1;
     endcase
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
     {ev_framing, ev_drop, ev_fit, ev_sweep_done} <= 4'b0000;
   endtask
 
@@ -285,10 +295,10 @@ module tb_regs;
   initial begin
     logic [31:0] value;
 
-    repeat (12) @(posedge aclk);
+    repeat (12) tick();
     rst_n   <= 1'b1;
     aresetn <= 1'b1;
-    repeat (8) @(posedge aclk);
+    repeat (8) tick();
 
     // reset values and read-only registers
     read_register(12'h000, 32'h534A_0100, OKAY);
@@ -337,19 +347,19 @@ module tb_regs;
     // interrupt status and enable
     pulse_event(2);
     pulse_event(0);
-    repeat (2) @(posedge aclk);
+    repeat (2) tick();
     read_register(12'h018, 32'h0000_0005, OKAY);
     if (irq) fail("irq without enable");
     write_register(12'h01C, 32'h0000_0004, 4'hF, OKAY);
-    repeat (2) @(posedge aclk);
+    repeat (2) tick();
     if (!irq) fail("irq missing");
     write_register(12'h018, 32'h0000_0004, 4'hF, OKAY);
-    repeat (2) @(posedge aclk);
+    repeat (2) tick();
     if (irq) fail("irq after W1C");
     read_register(12'h018, 32'h0000_0001, OKAY);
     pulse_event(1);
     pulse_event(3);
-    repeat (2) @(posedge aclk);
+    repeat (2) tick();
     read_register(12'h018, 32'h0000_000B, OKAY);
     write_register(12'h018, 32'h0000_000F, 4'hF, OKAY);
     read_register(12'h018, 32'h0000_0000, OKAY);
@@ -390,7 +400,7 @@ module tb_regs;
     fork
       write_register(12'h04C, 32'h0000_0002, 4'hF, SLVERR);
       begin
-        repeat (6) @(posedge aclk);
+        repeat (6) tick();
         rst_n <= 1'b0;
         repeat (8) @(posedge clk);
         rst_n <= 1'b1;
@@ -402,11 +412,12 @@ module tb_regs;
     s_axil_arvalid <= 1'b1;
     s_axil_araddr  <= 12'h014;
     s_axil_rready  <= 1'b1;
-    do @(posedge aclk); while (!arready_q);
+    while (!s_axil_arready) tick();
+        tick();
     s_axil_arvalid <= 1'b0;
-    while (!rvalid_q) @(posedge aclk);
-    if (rdata_q !== 32'h1) fail("STATUS after the clk reset");
-    @(posedge aclk);
+    while (!s_axil_rvalid) tick();
+    if (s_axil_rdata !== 32'h1) fail("STATUS after the clk reset");
+    tick();
     s_axil_rready <= 1'b0;
     write_register(12'h04C, 32'h0000_0002, 4'hF, OKAY);
     read_register(12'h048, 32'hC0DE_0021, OKAY);
@@ -420,7 +431,7 @@ module tb_regs;
         rst_n <= 1'b1;
       end
       begin
-        repeat (2) @(posedge aclk);
+        repeat (2) tick();
         write_register(12'h008, 32'h0000_0123, 4'hF, OKAY);
       end
     join
@@ -436,10 +447,10 @@ module tb_regs;
         s_axil_wdata   <= 32'h1;
         s_axil_wstrb   <= 4'hF;
         s_axil_bready  <= 1'b1;
-        repeat (6) @(posedge aclk);
+        repeat (6) tick();
         aresetn <= 1'b0;
         {s_axil_awvalid, s_axil_wvalid, s_axil_bready} <= 3'b000;
-        repeat (8) @(posedge aclk);
+        repeat (8) tick();
         aresetn <= 1'b1;
       end
     join
@@ -451,11 +462,12 @@ module tb_regs;
     s_axil_arvalid <= 1'b1;
     s_axil_araddr  <= 12'h004;
     s_axil_rready  <= 1'b1;
-    do @(posedge aclk); while (!arready_q);
+    while (!s_axil_arready) tick();
+        tick();
     s_axil_arvalid <= 1'b0;
-    while (!rvalid_q) @(posedge aclk);
-    if (rdata_q !== 32'h6) fail("CTRL after the aclk reset");
-    @(posedge aclk);
+    while (!s_axil_rvalid) tick();
+    if (s_axil_rdata !== 32'h6) fail("CTRL after the aclk reset");
+    tick();
     s_axil_rready <= 1'b0;
     read_register(12'h008, 32'h0000_0000, OKAY);
     write_register(12'h040, 32'h0000_0030, 4'hF, OKAY);
@@ -465,7 +477,7 @@ module tb_regs;
     // both resets together
     rst_n   <= 1'b0;
     aresetn <= 1'b0;
-    repeat (8) @(posedge aclk);
+    repeat (8) tick();
     rst_n   <= 1'b1;
     aresetn <= 1'b1;
     wait (aclk_srst_n && clk_ready);
