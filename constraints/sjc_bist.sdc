@@ -13,6 +13,7 @@ create_clock -name tck  -period 20000 -waveform {0 10000} [get_ports tck]
 # ============================================================================
 # Mode
 # ============================================================================
+# functional clocking, scan and test bypasses off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -15,16 +15,15 @@ set_output_delay {*}[at_mean_arrival clk] -max 320 $stream_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0   $stream_outputs
 
 # ============================================================================
-# Scan ports on clk
+# Scan ports
 # ============================================================================
-# Outside shift only the structural path to the first and from the last flop
-# of each chain exists, and it is held to the stream budget.
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}[at_mean_arrival clk] -max 320 $scan_inputs
-set_input_delay  {*}[at_mean_arrival clk] -min 0   $scan_inputs
-set_output_delay {*}[at_mean_arrival clk] -max 320 $scan_outputs
-set_output_delay {*}[at_mean_arrival clk] -min 0   $scan_outputs
+# Outside shift the scan ports carry nothing, and only the structural path to
+# the first and from the last flop of each chain exists. The ports are taken
+# as static, bounded by one clk period, with no hold check.
+set_max_delay 714 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold                    -from [get_ports {scan_in[*]}]
+set_max_delay 714 -ignore_clock_latency -to   [get_ports {scan_out[*]}]
+set_false_path -hold                    -to   [get_ports {scan_out[*]}]
 
 # ============================================================================
 # AXI4-Lite and interrupt on aclk
