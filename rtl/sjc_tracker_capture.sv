@@ -123,10 +123,17 @@ module sjc_tracker_capture (
   logic [4:0]       chosen_index;
   logic [5:0]       pick_count;
 
+  // A pair picked eight cycles after another would meet it where the CORDIC
+  // turns values back for their second pass, so it waits a cycle.
+  logic [7:0] pick_history;
+  logic       pick_allowed;
+
+  assign pick_allowed = issue_enable & ~pick_history[7];
+
   // Pairs whose window bin is odd go first, because only they can meet a word of the next sweep early.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      ready[i]    = have_bin[i] & have_partner[i] & ~issued[i] & (owner[i] == issue_parity) & issue_enable;
+      ready[i]    = have_bin[i] & have_partner[i] & ~issued[i] & (owner[i] == issue_parity) & pick_allowed;
       odd_bins[i] = issue_start[0] ^ i[0];
     end
     candidates = (|(ready & odd_bins)) ? (ready & odd_bins) : ready;
@@ -163,10 +170,12 @@ module sjc_tracker_capture (
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      pick_valid <= 1'b0;
-      pick_count <= 6'd0;
+      pick_valid   <= 1'b0;
+      pick_count   <= 6'd0;
+      pick_history <= 8'd0;
     end else begin
-      pick_valid <= |chosen;
+      pick_valid   <= |chosen;
+      pick_history <= {pick_history[6:0], |chosen};
       if (issue_restart) begin
         pick_count <= 6'd0;
       end else if (|chosen) begin

@@ -174,6 +174,7 @@ module sjc_tracker_prep (
   logic               coeff_issue;
   logic               coeff_slope;
   logic               coeff_accumulate;
+  logic               coeff_issue_ops;
   logic signed [29:0] factor_mean;
   logic signed [24:0] factor_slope;
   logic signed [29:0] factor_center;
@@ -475,8 +476,6 @@ module sjc_tracker_prep (
   // to 0: two numerator products, the mean product, and the slope product of
   // difference j + 1, whose numerator is ready by then. Period 0 only sums
   // the weight of bin 31, and period 32 only issues the slope of difference 0.
-  logic coeff_issue_ops;
-
   assign det_issue        = (step == DETERMINANT) & ~count[1];
   assign center_issue     = (step == CENTER) & (count == 8'd0);
   assign coeff_issue      = (step == COEFFICIENTS);

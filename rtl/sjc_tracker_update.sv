@@ -72,8 +72,11 @@ module sjc_tracker_update (
   logic [1:0] angle_wait;
   logic       issue_valid;
   logic [4:0] issue_index;
+  logic [7:0] issue_history;
 
-  assign issue_valid = ((step == ROTATE) || (step == LOAD)) & ~count[5];
+  // A rotation eight cycles after another would meet it where the CORDIC
+  // turns values back for their second pass, so it waits a cycle.
+  assign issue_valid = (((step == ROTATE) & ~issue_history[7]) | (step == LOAD)) & ~count[5];
   assign issue_index = count[4:0];
 
   always_ff @(posedge clk) begin
@@ -106,8 +109,16 @@ module sjc_tracker_update (
       angle_wait <= 2'd2;
     end else if (step == ANGLE) begin
       angle_wait <= angle_wait - 2'd1;
-    end else if (!count[5]) begin
+    end else if (issue_valid) begin
       count <= count + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      issue_history <= 8'd0;
+    end else begin
+      issue_history <= {issue_history[6:0], issue_valid & (step == ROTATE)};
     end
   end
 
