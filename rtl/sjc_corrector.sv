@@ -53,12 +53,10 @@ module sjc_corrector
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  localparam int FIFO_DEPTH   = 48;
-  localparam int OUTPUT_DEPTH = 12;
-  localparam int BIN_WIDTH    = 19;
-  localparam int BEAT_WIDTH   = 4 * BIN_WIDTH;
-  localparam int BIN_DELAY    = 5;
-  localparam int TOKEN_DELAY  = 9;
+  localparam int FIFO_DEPTH = 48;
+  localparam int BIN_WIDTH  = 19;
+  localparam int BEAT_WIDTH = 4 * BIN_WIDTH;
+  localparam int STAGES     = 8;
 
   // ==========================================================================
   // Read
@@ -134,10 +132,27 @@ module sjc_corrector
   );
 
   // ==========================================================================
+  // Rotation pipeline clock
+  // ==========================================================================
+  // Every register from the beat issue to the rounding steps on one gated
+  // clock, so a stall of the stream holds the whole rotation pipeline.
+  logic advance;
+  logic advance_next;
+  logic pipe_clock;
+
+  sjc_clock_gate u_pipe_gate (
+    .clk       (clk),
+    .enable    (advance | !srst_n),
+    .test_mode (test_mode),
+    .gclk      (pipe_clock)
+  );
+
+  // ==========================================================================
   // Rate-matching FIFO
   // ==========================================================================
   logic                  beat_available;
   logic                  beat_issue;
+  logic [STAGES:1]       stage_valid;
   logic [BEAT_WIDTH-1:0] head_data;
 
   sjc_corrector_fifo #(
@@ -145,33 +160,35 @@ module sjc_corrector
     .WIDTH (BEAT_WIDTH)
   ) u_fifo (
     .clk         (clk),
+    .pipe_clock  (pipe_clock),
     .srst_n      (srst_n),
     .test_mode   (test_mode),
     .read_issue  (read_issue),
     .read_credit (read_credit),
     .write       (split_valid),
     .write_data  ({split_im[1], split_re[1], split_im[0], split_re[0]}),
-    .pop         (beat_issue),
+    .issue       (beat_issue),
     .available   (beat_available),
+    .pop         (stage_valid[3] & advance),
     .head_data   (head_data)
   );
 
   // ==========================================================================
   // Angles and table port
   // ==========================================================================
-  logic             output_credit;
-  logic             token_valid;
   logic             token_first;
   logic             token_last;
   logic             token_dir;
-  logic [5:0]       token_eout;
   logic [1:0][1:0]  token_quadrant;
   logic [1:0][13:0] token_offset;
-  logic [1:0][31:0] table_data;
+  logic             sweep_dir;
+  logic [5:0]       sweep_eout;
 
   sjc_corrector_angle u_angle (
     .clk            (clk),
+    .pipe_clock     (pipe_clock),
     .srst_n         (srst_n),
+    .test_mode      (test_mode),
     .fit_valid      (fit_valid),
     .fit_tag        (fit_tag),
     .fit_apply      (fit_apply),
@@ -184,20 +201,23 @@ module sjc_corrector
     .half_dir       (half_dir),
     .half_correct   (half_correct),
     .beat_available (beat_available),
-    .output_credit  (output_credit),
+    .advance        (advance),
+    .advance_next   (advance_next),
+    .stage1_valid   (stage_valid[1]),
+    .stage2_valid   (stage_valid[2]),
     .beat_issue     (beat_issue),
-    .token_valid    (token_valid),
     .token_first    (token_first),
     .token_last     (token_last),
     .token_dir      (token_dir),
-    .token_eout     (token_eout),
     .token_quadrant (token_quadrant),
     .token_offset   (token_offset),
+    .sweep_dir      (sweep_dir),
+    .sweep_eout     (sweep_eout),
     .sin_ce         (sin_ce),
     .sin_we         (sin_we),
     .sin_mem_addr   (sin_mem_addr),
     .sin_mem_wdata  (sin_mem_wdata),
-    .table_data     (table_data[0]),
+    .table_rdata    (sin_mem_rdata[0]),
     .sin_req        (sin_req),
     .sin_write      (sin_write),
     .sin_addr       (sin_addr),
@@ -207,101 +227,79 @@ module sjc_corrector
   );
 
   // ==========================================================================
-  // Bins on their way to the rotation
+  // Beat attributes
   // ==========================================================================
-  // A backward sweep rotates the conjugate bin.
-  logic [1:0][18:0] conjugate_re;
-  logic [1:0][18:0] conjugate_im;
-  logic [1:0][18:0] bin_re [BIN_DELAY];
-  logic [1:0][18:0] bin_im [BIN_DELAY];
+  // Stage 1 is the token itself.
+  logic [STAGES:2]      stage_first;
+  logic [STAGES:2]      stage_last;
+  logic [4:2]           stage_dir;
+  logic [4:2][1:0][1:0] stage_quadrant;
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
-      conjugate_re[l] <= head_data[2*l*BIN_WIDTH +: BIN_WIDTH];
-      conjugate_im[l] <= token_dir ? 19'd0 - head_data[(2*l+1)*BIN_WIDTH +: BIN_WIDTH] : head_data[(2*l+1)*BIN_WIDTH +: BIN_WIDTH];
+  always_ff @(posedge pipe_clock) begin
+    if (!srst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-1:1], beat_issue};
     end
-    bin_re[0] <= conjugate_re;
-    bin_im[0] <= conjugate_im;
-    for (int d = 1; d < BIN_DELAY; d++) begin
-      bin_re[d] <= bin_re[d-1];
-      bin_im[d] <= bin_im[d-1];
-    end
+  end
+
+  always_ff @(posedge pipe_clock) begin
+    stage_first    <= {stage_first[STAGES-1:2], token_first};
+    stage_last     <= {stage_last[STAGES-1:2], token_last};
+    stage_dir      <= {stage_dir[3:2], token_dir};
+    stage_quadrant <= {stage_quadrant[3:2], token_quadrant};
   end
 
   // ==========================================================================
   // Lanes
   // ==========================================================================
-  logic [1:0][18:0] factor_re;
-  logic [1:0][18:0] factor_im;
-  logic [1:0][15:0] output_re;
-  logic [1:0][15:0] output_im;
+  logic [1:0][18:0] cosine_value;
+  logic [1:0][18:0] sine_value;
+  logic [1:0][19:0] factor_sum;
+  logic [1:0][19:0] rounded_re;
+  logic [1:0][19:0] rounded_im;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     sjc_corrector_factor u_factor (
-      .clk           (clk),
-      .quadrant      (token_quadrant[lane]),
+      .pipe_clock    (pipe_clock),
       .offset        (token_offset[lane]),
       .sin_mem_rdata (sin_mem_rdata[lane]),
-      .table_data    (table_data[lane]),
-      .factor_re     (factor_re[lane]),
-      .factor_im     (factor_im[lane])
+      .cosine_value  (cosine_value[lane]),
+      .sine_value    (sine_value[lane]),
+      .factor_sum    (factor_sum[lane])
     );
 
     sjc_corrector_rotate u_rotate (
-      .clk       (clk),
-      .bin_re    (bin_re[BIN_DELAY-1][lane]),
-      .bin_im    (bin_im[BIN_DELAY-1][lane]),
-      .factor_re (factor_re[lane]),
-      .factor_im (factor_im[lane]),
-      .output_re (output_re[lane]),
-      .output_im (output_im[lane])
+      .pipe_clock   (pipe_clock),
+      .bin_re       (head_data[2*lane*BIN_WIDTH +: BIN_WIDTH]),
+      .bin_im       (head_data[(2*lane+1)*BIN_WIDTH +: BIN_WIDTH]),
+      .dir          (stage_dir[4]),
+      .quadrant     (stage_quadrant[4][lane]),
+      .cosine_value (cosine_value[lane]),
+      .sine_value   (sine_value[lane]),
+      .factor_sum   (factor_sum[lane]),
+      .rounded_re   (rounded_re[lane]),
+      .rounded_im   (rounded_im[lane])
     );
-  end
-
-  // ==========================================================================
-  // Beat attributes
-  // ==========================================================================
-  logic [TOKEN_DELAY-1:0] delay_valid;
-  logic [TOKEN_DELAY-1:0] delay_first;
-  logic [TOKEN_DELAY-1:0] delay_last;
-  logic [TOKEN_DELAY-1:0] delay_dir;
-  logic [5:0]             delay_eout [TOKEN_DELAY];
-
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      delay_valid <= '0;
-    end else begin
-      delay_valid <= {delay_valid[TOKEN_DELAY-2:0], token_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    delay_first   <= {delay_first[TOKEN_DELAY-2:0], token_first};
-    delay_last    <= {delay_last[TOKEN_DELAY-2:0], token_last};
-    delay_dir     <= {delay_dir[TOKEN_DELAY-2:0], token_dir};
-    delay_eout[0] <= token_eout;
-    for (int d = 1; d < TOKEN_DELAY; d++) begin
-      delay_eout[d] <= delay_eout[d-1];
-    end
   end
 
   // ==========================================================================
   // Output
   // ==========================================================================
-  sjc_corrector_output #(
-    .DEPTH (OUTPUT_DEPTH)
-  ) u_output (
+  sjc_corrector_output u_output (
     .clk           (clk),
     .srst_n        (srst_n),
     .arst_n        (arst_n),
-    .beat_issue    (beat_issue),
-    .output_credit (output_credit),
-    .write         (delay_valid[TOKEN_DELAY-1]),
-    .write_data    ({output_im[1], output_re[1], output_im[0], output_re[0]}),
-    .write_first   (delay_first[TOKEN_DELAY-1]),
-    .write_last    (delay_last[TOKEN_DELAY-1]),
-    .write_dir     (delay_dir[TOKEN_DELAY-1]),
-    .write_eout    (delay_eout[TOKEN_DELAY-1]),
+    .test_mode     (test_mode),
+    .beat_valid    (stage_valid[STAGES]),
+    .beat_re       (rounded_re),
+    .beat_im       (rounded_im),
+    .beat_first    (stage_first[STAGES]),
+    .beat_last     (stage_last[STAGES]),
+    .sweep_dir     (sweep_dir),
+    .sweep_eout    (sweep_eout),
+    .advance       (advance),
+    .advance_next  (advance_next),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
     .m_axis_tdata  (m_axis_tdata),

@@ -3,7 +3,9 @@
 // ============================================================================
 module sjc_corrector_angle (
   input  logic                  clk,
+  input  logic                  pipe_clock,
   input  logic                  srst_n,
+  input  logic                  test_mode,
 
   input  logic                  fit_valid,
   input  logic [2:0]            fit_tag,
@@ -19,22 +21,25 @@ module sjc_corrector_angle (
   input  logic [1:0]            half_correct,
 
   input  logic                  beat_available,
-  input  logic                  output_credit,
+  input  logic                  advance,
+  input  logic                  advance_next,
+  input  logic                  stage1_valid,
+  input  logic                  stage2_valid,
   output logic                  beat_issue,
 
-  output logic                  token_valid,
   output logic                  token_first,
   output logic                  token_last,
   output logic                  token_dir,
-  output logic [5:0]            token_eout,
   output logic [1:0][1:0]       token_quadrant,
   output logic [1:0][13:0]      token_offset,
+  output logic                  sweep_dir,
+  output logic [5:0]            sweep_eout,
 
   output logic [1:0]            sin_ce,
   output logic [1:0]            sin_we,
   output logic [1:0][7:0]       sin_mem_addr,
   output logic [1:0][31:0]      sin_mem_wdata,
-  input  logic [31:0]           table_data,
+  input  logic [31:0]           table_rdata,
 
   input  logic                  sin_req,
   input  logic                  sin_write,
@@ -51,28 +56,48 @@ module sjc_corrector_angle (
   logic [7:0]        stored_apply;
   logic [7:0][23:0]  stored_phase0;
   logic [7:0][23:0]  stored_slope;
-  logic              prepare;
-  logic              prepared;
 
-  always_ff @(posedge clk) begin
-    if (fit_valid) begin
-      stored_apply[fit_tag]  <= fit_apply;
-      stored_phase0[fit_tag] <= fit_phase0;
-      stored_slope[fit_tag]  <= fit_slope;
+  for (genvar t = 0; t < 8; t++) begin : g_fit
+    logic        fit_clock;
+    logic        apply;
+    logic [23:0] phase0;
+    logic [23:0] slope;
+
+    sjc_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (fit_valid & (fit_tag == 3'(t))),
+      .test_mode (test_mode),
+      .gclk      (fit_clock)
+    );
+
+    always_ff @(posedge fit_clock) begin
+      apply  <= fit_apply;
+      phase0 <= fit_phase0;
+      slope  <= fit_slope;
     end
+
+    assign stored_apply[t]  = apply;
+    assign stored_phase0[t] = phase0;
+    assign stored_slope[t]  = slope;
   end
 
   // ==========================================================================
   // Sweeps waiting for their fit
   // ==========================================================================
+  // A fit that arrives for the sweep at the head of the queue is taken as
+  // it arrives, which saves the cycle of the store.
   logic [1:0]       queue_count;
   logic [1:0][2:0]  queue_tag;
   logic [1:0]       queue_dir;
   logic [1:0]       queue_correct;
   logic [1:0][5:0]  queue_eout;
   logic [1:0]       queue_free;
+  logic             head_match;
+  logic             prepare;
+  logic             prepared;
 
-  assign prepare    = !prepared & (queue_count != 2'd0) & fit_stored[queue_tag[0]];
+  assign head_match = fit_valid & (fit_tag == queue_tag[0]);
+  assign prepare    = !prepared & (queue_count != 2'd0) & (fit_stored[queue_tag[0]] | head_match);
   assign queue_free = queue_count - 2'(prepare);
 
   always_ff @(posedge clk) begin
@@ -81,10 +106,10 @@ module sjc_corrector_angle (
       queue_count <= 2'd0;
     end else begin
       for (int t = 0; t < 8; t++) begin
-        if (fit_valid & (fit_tag == 3'(t))) begin
-          fit_stored[t] <= 1'b1;
-        end else if (prepare & (queue_tag[0] == 3'(t))) begin
+        if (prepare & (queue_tag[0] == 3'(t))) begin
           fit_stored[t] <= 1'b0;
+        end else if (fit_valid & (fit_tag == 3'(t))) begin
+          fit_stored[t] <= 1'b1;
         end
       end
       queue_count <= queue_count + 2'(sweep_start) - 2'(prepare);
@@ -119,9 +144,9 @@ module sjc_corrector_angle (
   logic [23:0] phase0;
   logic [23:0] slope;
 
-  assign apply  = stored_apply[queue_tag[0]] & queue_correct[0];
-  assign phase0 = apply ? stored_phase0[queue_tag[0]] : 24'd0;
-  assign slope  = apply ? stored_slope[queue_tag[0]] : 24'd0;
+  assign apply  = (head_match ? fit_apply : stored_apply[queue_tag[0]]) & queue_correct[0];
+  assign phase0 = !apply ? 24'd0 : head_match ? fit_phase0 : stored_phase0[queue_tag[0]];
+  assign slope  = !apply ? 24'd0 : head_match ? fit_slope : stored_slope[queue_tag[0]];
 
   always_ff @(posedge clk) begin
     if (prepare) begin
@@ -140,13 +165,9 @@ module sjc_corrector_angle (
   logic [23:1]      step;
   logic [1:0][23:0] angle;
   logic [1:0][23:0] angle_next;
-  logic             current_dir;
-  logic [5:0]       current_eout;
-  logic             load_pending;
-  logic             load_go;
 
-  assign first        = (beat == 9'd0);
-  assign beat_issue   = beat_available & output_credit & (!first | prepared);
+  assign first         = (beat == 9'd0);
+  assign beat_issue    = beat_available & advance & (!first | prepared);
   assign angle_next[0] = first ? prepared_base : angle[0] + {step, 1'b0};
   assign angle_next[1] = (first ? prepared_base : angle[1]) + (first ? prepared_delta : {step, 1'b0});
 
@@ -166,31 +187,24 @@ module sjc_corrector_angle (
     end
   end
 
+  // The sweep's direction and exponent stay here until its next sweep
+  // starts, more than a pipeline length after its first beat.
   always_ff @(posedge clk) begin
     if (beat_issue) begin
       angle <= angle_next;
       if (first) begin
-        step         <= prepared_delta[22:0];
-        current_dir  <= prepared_dir;
-        current_eout <= prepared_eout;
+        step       <= prepared_delta[22:0];
+        sweep_dir  <= prepared_dir;
+        sweep_eout <= prepared_eout;
       end
     end
   end
 
-  // token of the issued beat
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      token_valid <= 1'b0;
-    end else begin
-      token_valid <= beat_issue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  // token of the issued beat, first pipeline stage
+  always_ff @(posedge pipe_clock) begin
     token_first <= first;
     token_last  <= (beat == 9'd511);
-    token_dir   <= first ? prepared_dir : current_dir;
-    token_eout  <= first ? prepared_eout : current_eout;
+    token_dir   <= first ? prepared_dir : sweep_dir;
     for (int l = 0; l < 2; l++) begin
       token_quadrant[l] <= angle_next[l][23:22];
       token_offset[l]   <= angle_next[l][13:0];
@@ -200,15 +214,27 @@ module sjc_corrector_angle (
   // ==========================================================================
   // Table port
   // ==========================================================================
-  // The rotation has priority; a load access takes a cycle without a beat.
-  assign load_go = load_pending & !beat_issue;
+  // A beat reads the tables in the cycle in which it leaves the first stage,
+  // so a stall holds the table outputs. A load takes the port only while no
+  // beat waits in the first stage and no stalled beat waits on the table
+  // output, and the rotation has priority.
+  logic stage1_next;
+  logic stage2_next;
+  logic beat_read;
+  logic load_pending;
+  logic load_go;
+
+  assign stage1_next = advance ? beat_issue : stage1_valid;
+  assign stage2_next = advance ? stage1_valid : stage2_valid;
+  assign beat_read   = stage1_next & advance_next;
+  assign load_go     = load_pending & !stage1_next & (!stage2_next | advance_next);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       sin_ce <= 2'b00;
       sin_we <= 2'b00;
     end else begin
-      sin_ce <= beat_issue ? 2'b11 : (load_go ? {sin_write, 1'b1} : 2'b00);
+      sin_ce <= beat_read ? 2'b11 : (load_go ? {sin_write, 1'b1} : 2'b00);
       sin_we <= (load_go & sin_write) ? 2'b11 : 2'b00;
     end
   end
@@ -255,8 +281,8 @@ module sjc_corrector_angle (
   end
 
   always_ff @(posedge clk) begin
-    if (load_stage[2]) begin
-      sin_rdata <= table_data;
+    if (load_stage[1]) begin
+      sin_rdata <= table_rdata;
     end
   end
 

@@ -6,6 +6,7 @@ module sjc_corrector_fifo #(
   parameter int WIDTH = 76
 ) (
   input  logic             clk,
+  input  logic             pipe_clock,
   input  logic             srst_n,
   input  logic             test_mode,
 
@@ -15,8 +16,9 @@ module sjc_corrector_fifo #(
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
 
-  input  logic             pop,
+  input  logic             issue,
   output logic             available,
+  input  logic             pop,
   output logic [WIDTH-1:0] head_data
 );
 
@@ -26,8 +28,10 @@ module sjc_corrector_fifo #(
   // ==========================================================================
   // Occupancy
   // ==========================================================================
-  // Reserved counts every beat from its read issue until it leaves, so the
-  // beats in the read and split pipeline always find a free entry.
+  // A beat is issued to the rotation when its angle starts and popped three
+  // advancing cycles later, when its data is needed. Reserved counts every
+  // beat from its read issue until its pop, so the beats in the read and
+  // split pipeline always find a free entry.
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [DEPTH-1:0]         read_select;
   logic [COUNT_WIDTH-1:0]   stored;
@@ -46,7 +50,7 @@ module sjc_corrector_fifo #(
       if (pop) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      stored   <= stored + COUNT_WIDTH'(write) - COUNT_WIDTH'(pop);
+      stored   <= stored + COUNT_WIDTH'(write) - COUNT_WIDTH'(issue);
       reserved <= reserved + COUNT_WIDTH'(read_issue) - COUNT_WIDTH'(pop);
     end
   end
@@ -88,10 +92,10 @@ module sjc_corrector_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      head_data <= selected;
-    end
+  // The head moves with the rotation pipeline and takes the selected entry
+  // at each of its steps.
+  always_ff @(posedge pipe_clock) begin
+    head_data <= selected;
   end
 
 endmodule

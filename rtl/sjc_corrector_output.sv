@@ -1,107 +1,126 @@
 // ============================================================================
-// sjc_corrector_output.sv : output buffer, stream register and counters
+// sjc_corrector_output.sv : pipeline advance, stream register and counters
 // ============================================================================
-module sjc_corrector_output #(
-  parameter int DEPTH = 12
-) (
-  input  logic        clk,
-  input  logic        srst_n,
-  input  logic        arst_n,
+module sjc_corrector_output (
+  input  logic             clk,
+  input  logic             srst_n,
+  input  logic             arst_n,
+  input  logic             test_mode,
 
-  input  logic        beat_issue,
-  output logic        output_credit,
+  input  logic             beat_valid,
+  input  logic [1:0][19:0] beat_re,
+  input  logic [1:0][19:0] beat_im,
+  input  logic             beat_first,
+  input  logic             beat_last,
+  input  logic             sweep_dir,
+  input  logic [5:0]       sweep_eout,
 
-  input  logic        write,
-  input  logic [63:0] write_data,
-  input  logic        write_first,
-  input  logic        write_last,
-  input  logic        write_dir,
-  input  logic [5:0]  write_eout,
+  output logic             advance,
+  output logic             advance_next,
 
-  output logic        m_axis_tvalid,
-  input  logic        m_axis_tready,
-  output logic [63:0] m_axis_tdata,
-  output logic        m_axis_tlast,
-  output logic [7:0]  m_axis_tuser,
+  output logic             m_axis_tvalid,
+  input  logic             m_axis_tready,
+  output logic [63:0]      m_axis_tdata,
+  output logic             m_axis_tlast,
+  output logic [7:0]       m_axis_tuser,
 
-  output logic [31:0] cnt_output,
-  output logic        ev_sweep_done
+  output logic [31:0]      cnt_output,
+  output logic             ev_sweep_done
 );
 
-  localparam int POINTER_WIDTH = $clog2(DEPTH);
-  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
-  localparam int WIDTH         = 73;
+  localparam int WIDTH = 73;
 
   // ==========================================================================
-  // Buffer
+  // Saturation and beat word
   // ==========================================================================
-  // Outstanding counts a beat from its issue into the rotation until it
-  // leaves the buffer, so the buffer can never overflow.
-  logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [COUNT_WIDTH-1:0]   stored;
-  logic [COUNT_WIDTH-1:0]   outstanding;
-  logic [WIDTH-1:0]         entry [DEPTH];
-  logic [WIDTH-1:0]         head;
-  logic                     take;
+  function automatic logic [15:0] saturate(input logic signed [19:0] value);
+    if (value > 20'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -20'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
 
-  assign take          = (stored != '0) & (!m_axis_tvalid | m_axis_tready);
-  assign output_credit = (outstanding < COUNT_WIDTH'(DEPTH));
+  // The exponent and direction of a sweep are taken with its first beat.
+  logic [6:0]       held_user;
+  logic [6:0]       beat_user;
+  logic [WIDTH-1:0] beat_word;
+  logic             incoming;
 
-  // The pointer never leaves the entries, so the select is written as a
-  // match on each entry rather than as an index.
-  always_comb begin
-    head = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (read_pointer == POINTER_WIDTH'(i)) begin
-        head = entry[i];
-      end
+  assign incoming  = advance & beat_valid;
+  assign beat_user = beat_first ? {sweep_eout, sweep_dir} : held_user;
+  assign beat_word = {beat_user, beat_first, beat_last,
+                      saturate(beat_im[1]), saturate(beat_re[1]), saturate(beat_im[0]), saturate(beat_re[0])};
+
+  always_ff @(posedge clk) begin
+    if (incoming & beat_first) begin
+      held_user <= {sweep_eout, sweep_dir};
     end
   end
+
+  // ==========================================================================
+  // Advance
+  // ==========================================================================
+  // The pipeline steps on a registered advance, so a beat can leave it one
+  // cycle after the stream stops. One skid entry takes that beat, and the
+  // pipeline stands while the stream register and the skid entry are full.
+  logic             skid_valid;
+  logic             skid_valid_next;
+  logic             valid_next;
+  logic             take;
+  logic [WIDTH-1:0] skid_word;
+  logic             skid_clock;
+  logic             stream_clock;
+
+  assign take            = !m_axis_tvalid | m_axis_tready;
+  assign valid_next      = take ? (skid_valid | incoming) : 1'b1;
+  assign skid_valid_next = take ? (skid_valid & incoming) : (skid_valid | incoming);
+  assign advance_next    = !(valid_next & skid_valid_next);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      stored        <= '0;
-      outstanding   <= '0;
+      advance    <= 1'b1;
+      skid_valid <= 1'b0;
     end else begin
-      if (write) begin
-        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (take) begin
-        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      stored      <= stored + COUNT_WIDTH'(write) - COUNT_WIDTH'(take);
-      outstanding <= outstanding + COUNT_WIDTH'(beat_issue) - COUNT_WIDTH'(take);
+      advance    <= advance_next;
+      skid_valid <= skid_valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entry[write_pointer] <= {write_eout, write_dir, write_first, write_last, write_data};
-    end
-  end
-
-  // ==========================================================================
-  // Stream register
-  // ==========================================================================
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       m_axis_tvalid <= 1'b0;
     end else if (!srst_n) begin
       m_axis_tvalid <= 1'b0;
-    end else if (!m_axis_tvalid | m_axis_tready) begin
-      m_axis_tvalid <= (stored != '0);
+    end else begin
+      m_axis_tvalid <= valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      m_axis_tdata <= head[63:0];
-      m_axis_tlast <= head[64];
-      m_axis_tuser <= {head[72:67], head[66], head[65]};
-    end
+  // ==========================================================================
+  // Skid entry and stream register
+  // ==========================================================================
+  sjc_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (incoming & (skid_valid | !take)),
+    .test_mode (test_mode),
+    .gclk      (skid_clock)
+  );
+
+  sjc_clock_gate u_stream_gate (
+    .clk       (clk),
+    .enable    (take & (skid_valid | incoming)),
+    .test_mode (test_mode),
+    .gclk      (stream_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_word <= beat_word;
+  end
+
+  always_ff @(posedge stream_clock) begin
+    {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= skid_valid ? skid_word : beat_word;
   end
 
   // ==========================================================================

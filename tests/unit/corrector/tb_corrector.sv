@@ -167,10 +167,12 @@ module tb_corrector;
   // Sine table loader
   // ==========================================================================
   int table_request = 0;
+  int out_sweep     = 0;
   int table_loaded  = -1;
   int load_index    = 0;
   int load_state    = 0;
   int check_index   = 0;
+  int check_table   = 0;
 
   localparam int CHECKS = 4;
   int check_address [CHECKS] = '{0, 37, 128, 255};
@@ -186,6 +188,13 @@ module tb_corrector;
           if (table_loaded != table_request) begin
             load_index  <= 0;
             check_index <= 0;
+            check_table <= table_request;
+            load_state  <= 1;
+          end else if (table_loaded >= 0 && out_sweep < sweeps && field(out_sweep, 6) != 0) begin
+            // table reads while the stream stalls must leave every beat intact
+            load_index  <= 256;
+            check_index <= 0;
+            check_table <= table_loaded;
             load_state  <= 1;
           end
         end
@@ -193,12 +202,12 @@ module tb_corrector;
           sin_req    <= 1'b1;
           sin_write  <= (load_index < 256);
           sin_addr   <= (load_index < 256) ? 8'(load_index) : 8'(check_address[check_index]);
-          sin_wdata  <= table_words[table_request * 256 + load_index % 256];
+          sin_wdata  <= table_words[check_table * 256 + load_index % 256];
           load_state <= 2;
         end
         2: begin
           if (sin_ack) begin
-            if (!sin_write && sin_rdata != table_words[table_request * 256 + int'(sin_addr)]) begin
+            if (!sin_write && sin_rdata != table_words[check_table * 256 + int'(sin_addr)]) begin
               fail($sformatf("table read of entry %0d gave %h", sin_addr, sin_rdata));
             end
             sin_req    <= 1'b0;
@@ -214,7 +223,7 @@ module tb_corrector;
               check_index <= check_index + 1;
               load_state  <= 1;
             end else begin
-              table_loaded <= table_request;
+              table_loaded <= check_table;
               load_state   <= 0;
             end
           end
@@ -326,7 +335,6 @@ module tb_corrector;
   // ==========================================================================
   // Output checker
   // ==========================================================================
-  int          out_sweep     = 0;
   int          out_beat      = 0;
   int          stall_left    = 0;
   int          first_valid   [MAX_SWEEPS];
