@@ -53,14 +53,10 @@ module sjc_corrector_split (
   // ==========================================================================
   // Alignment
   // ==========================================================================
-  logic               shift_valid;
-  logic               align_valid;
+  // The shift keeps one bit below the result. Its rounding (half up) is
+  // added into the sums below, so no register holds the rounded operand.
   logic signed [18:0] shifted_re [OPERANDS];
   logic signed [18:0] shifted_im [OPERANDS];
-  logic signed [17:0] aligned_re [OPERANDS];
-  logic signed [17:0] aligned_im [OPERANDS];
-  logic signed [18:0] rounded_re [OPERANDS];
-  logic signed [18:0] rounded_im [OPERANDS];
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < OPERANDS; n++) begin
@@ -69,35 +65,32 @@ module sjc_corrector_split (
     end
   end
 
-  // One extra bit below the result, then half up.
-  always_comb begin
-    for (int n = 0; n < OPERANDS; n++) begin
-      rounded_re[n] = shifted_re[n] + 19'sd1;
-      rounded_im[n] = shifted_im[n] + 19'sd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < OPERANDS; n++) begin
-      aligned_re[n] <= rounded_re[n][18:1];
-      aligned_im[n] <= rounded_im[n][18:1];
-    end
-  end
-
   // ==========================================================================
-  // Sum and difference
+  // Sum, difference and their operand sum
   // ==========================================================================
+  // An aligned value is floor(x / 2) + x[0] for the shifted x.
+  logic signed [19:0] aligned_re [OPERANDS];
+  logic signed [19:0] aligned_im [OPERANDS];
   logic signed [18:0] sum_re [2];
   logic signed [18:0] sum_im [2];
   logic signed [18:0] difference_re [2];
   logic signed [18:0] difference_im [2];
+  logic signed [19:0] difference_sum [2];
+
+  always_comb begin
+    for (int n = 0; n < OPERANDS; n++) begin
+      aligned_re[n] = 20'($signed(shifted_re[n][18:1])) + 20'(shifted_re[n][0]);
+      aligned_im[n] = 20'($signed(shifted_im[n][18:1])) + 20'(shifted_im[n][0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      sum_re[l]        <= 19'(aligned_re[2*l]) + 19'(aligned_re[2*l+1]);
-      sum_im[l]        <= 19'(aligned_im[2*l]) - 19'(aligned_im[2*l+1]);
-      difference_re[l] <= 19'(aligned_re[2*l]) - 19'(aligned_re[2*l+1]);
-      difference_im[l] <= 19'(aligned_im[2*l]) + 19'(aligned_im[2*l+1]);
+      sum_re[l]         <= 19'(aligned_re[2*l] + aligned_re[2*l+1]);
+      sum_im[l]         <= 19'(aligned_im[2*l] - aligned_im[2*l+1]);
+      difference_re[l]  <= 19'(aligned_re[2*l] - aligned_re[2*l+1]);
+      difference_im[l]  <= 19'(aligned_im[2*l] + aligned_im[2*l+1]);
+      difference_sum[l] <= aligned_re[2*l] - aligned_re[2*l+1] + aligned_im[2*l] + aligned_im[2*l+1];
     end
   end
 
@@ -114,9 +107,9 @@ module sjc_corrector_split (
   logic [1:0][15:0]   octant_cos;
   logic [1:0][15:0]   octant_sin;
   logic signed [16:0] twiddle_cos [2];
-  logic        [15:0] twiddle_sin [2];
-  logic signed [16:0] multiply_cos [2];
-  logic        [15:0] multiply_sin [2];
+  logic signed [16:0] twiddle_sin [2];
+  logic signed [16:0] twiddle_plus [2];
+  logic signed [16:0] twiddle_minus [2];
 
   assign folded[0]  = beat_index[7:0] > 8'd128;
   assign folded[1]  = beat_index[7];
@@ -141,59 +134,51 @@ module sjc_corrector_split (
   // exp(-j pi k / 1024) from the octant, with k >= 512 a quarter turn on
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      octant_cos[l] = folded_reg[l] ? rom_sin[l] : rom_cos[l];
-      octant_sin[l] = folded_reg[l] ? rom_cos[l] : rom_sin[l];
+      octant_cos[l]  = folded_reg[l] ? rom_sin[l] : rom_cos[l];
+      octant_sin[l]  = folded_reg[l] ? rom_cos[l] : rom_sin[l];
+      twiddle_cos[l] = upper_reg ? -$signed({1'b0, octant_sin[l]}) : $signed({1'b0, octant_cos[l]});
+      twiddle_sin[l] = upper_reg ? $signed({1'b0, octant_cos[l]}) : $signed({1'b0, octant_sin[l]});
     end
   end
 
+  // Wc + Ws and Wc - Ws lie within +-46341, so 17 bits hold them.
+  logic signed [16:0] multiply_cos [2];
+  logic signed [16:0] multiply_plus [2];
+  logic signed [16:0] multiply_minus [2];
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      twiddle_cos[l]  <= upper_reg ? -$signed({1'b0, octant_sin[l]}) : $signed({1'b0, octant_cos[l]});
-      twiddle_sin[l]  <= upper_reg ? octant_cos[l] : octant_sin[l];
-      multiply_cos[l] <= twiddle_cos[l];
-      multiply_sin[l] <= twiddle_sin[l];
+      multiply_cos[l]   <= twiddle_cos[l];
+      multiply_plus[l]  <= twiddle_cos[l] + twiddle_sin[l];
+      multiply_minus[l] <= twiddle_cos[l] - twiddle_sin[l];
     end
   end
 
   // ==========================================================================
   // Partial products
   // ==========================================================================
-  // Each twiddle splits into a high part and an unsigned low byte. The sine
-  // is never negative for k below 1024, so it is kept as a magnitude.
-  logic signed [8:0]  cos_high [2];
-  logic signed [8:0]  cos_low [2];
-  logic signed [8:0]  sin_high [2];
-  logic signed [8:0]  sin_low [2];
-  logic signed [27:0] cos_dim_high [2];
-  logic signed [27:0] cos_dim_low [2];
-  logic signed [27:0] sin_dre_high [2];
-  logic signed [27:0] sin_dre_low [2];
-  logic signed [27:0] cos_dre_high [2];
-  logic signed [27:0] cos_dre_low [2];
-  logic signed [27:0] sin_dim_high [2];
-  logic signed [27:0] sin_dim_low [2];
+  // With D = Dr + j Di, -jWD takes three real products:
+  // Wc (Dr + Di) - Dr (Wc + Ws) = Wc Di - Ws Dr and
+  // Wc (Dr + Di) - Di (Wc - Ws) = Wc Dr + Ws Di.
+  // Each twiddle term splits into a signed high part and an unsigned low
+  // byte.
+  logic signed [28:0] first_high [2];
+  logic signed [28:0] first_low [2];
+  logic signed [27:0] second_high [2];
+  logic signed [27:0] second_low [2];
+  logic signed [27:0] third_high [2];
+  logic signed [27:0] third_low [2];
   logic signed [18:0] product_sum_re [2];
   logic signed [18:0] product_sum_im [2];
 
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      cos_high[l] = multiply_cos[l][16:8];
-      cos_low[l]  = {1'b0, multiply_cos[l][7:0]};
-      sin_high[l] = {1'b0, multiply_sin[l][15:8]};
-      sin_low[l]  = {1'b0, multiply_sin[l][7:0]};
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      cos_dim_high[l]   <= difference_im[l] * cos_high[l];
-      cos_dim_low[l]    <= difference_im[l] * cos_low[l];
-      sin_dre_high[l]   <= difference_re[l] * sin_high[l];
-      sin_dre_low[l]    <= difference_re[l] * sin_low[l];
-      cos_dre_high[l]   <= difference_re[l] * cos_high[l];
-      cos_dre_low[l]    <= difference_re[l] * cos_low[l];
-      sin_dim_high[l]   <= difference_im[l] * sin_high[l];
-      sin_dim_low[l]    <= difference_im[l] * sin_low[l];
+      first_high[l]     <= difference_sum[l] * $signed(multiply_cos[l][16:8]);
+      first_low[l]      <= difference_sum[l] * $signed({1'b0, multiply_cos[l][7:0]});
+      second_high[l]    <= difference_re[l] * $signed(multiply_plus[l][16:8]);
+      second_low[l]     <= difference_re[l] * $signed({1'b0, multiply_plus[l][7:0]});
+      third_high[l]     <= difference_im[l] * $signed(multiply_minus[l][16:8]);
+      third_low[l]      <= difference_im[l] * $signed({1'b0, multiply_minus[l][7:0]});
       product_sum_re[l] <= sum_re[l];
       product_sum_im[l] <= sum_im[l];
     end
@@ -204,19 +189,17 @@ module sjc_corrector_split (
   // ==========================================================================
   localparam logic signed [36:0] HALF = 37'sd65536;
 
+  logic signed [36:0] first [2];
   logic signed [36:0] total_re [2];
   logic signed [36:0] total_im [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      total_re[l] = (37'(product_sum_re[l]) <<< 15)
-                  + (37'(cos_dim_high[l]) <<< 8) + 37'(cos_dim_low[l])
-                  - (37'(sin_dre_high[l]) <<< 8) - 37'(sin_dre_low[l])
-                  + HALF;
-      total_im[l] = (37'(product_sum_im[l]) <<< 15)
-                  - (37'(cos_dre_high[l]) <<< 8) - 37'(cos_dre_low[l])
-                  - (37'(sin_dim_high[l]) <<< 8) - 37'(sin_dim_low[l])
-                  + HALF;
+      first[l]    = (37'(first_high[l]) <<< 8) + 37'(first_low[l]);
+      total_re[l] = (37'(product_sum_re[l]) <<< 15) + first[l]
+                  - (37'(second_high[l]) <<< 8) - 37'(second_low[l]) + HALF;
+      total_im[l] = (37'(product_sum_im[l]) <<< 15) - first[l]
+                  + (37'(third_high[l]) <<< 8) + 37'(third_low[l]) + HALF;
     end
   end
 
@@ -230,21 +213,20 @@ module sjc_corrector_split (
   // ==========================================================================
   // Valid and sweep start
   // ==========================================================================
-  logic  sum_valid;
-  logic  product_valid;
+  logic shift_valid;
+  logic sum_valid;
+  logic product_valid;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       shift_valid   <= 1'b0;
-      align_valid   <= 1'b0;
       sum_valid     <= 1'b0;
       product_valid <= 1'b0;
       split_valid   <= 1'b0;
       sweep_start   <= 1'b0;
     end else begin
       shift_valid   <= beat_valid;
-      align_valid   <= shift_valid;
-      sum_valid     <= align_valid;
+      sum_valid     <= shift_valid;
       product_valid <= sum_valid;
       split_valid   <= product_valid;
       sweep_start   <= beat_valid & (beat_index == 9'd0);
