@@ -177,8 +177,6 @@ module sjc_fft
   logic                     lane_in_mode;
   logic [LANES-1:0][18:0]   lane_in_re;
   logic [LANES-1:0][18:0]   lane_in_im;
-  logic [LANES-1:0]         lane_out_valid;
-  logic [LANES-1:0][9:0]    lane_out_index;
   logic [LANES-1:0][15:0]   lane_out_re;
   logic [LANES-1:0][15:0]   lane_out_im;
   logic [LANES-1:0][4:0]    lane_out_shift;
@@ -200,41 +198,174 @@ module sjc_fft
     .lane_im    (lane_in_im)
   );
 
+  // ==========================================================================
+  // Lane control
+  // ==========================================================================
+  // Every lane runs the same schedule, so the stage indices, butterfly
+  // controls and twiddles are made once. Each stage counts the samples of
+  // the sweep passing its input, starting a fixed number of cycles after the
+  // first sample enters the lanes.
+  logic       lane_first;
+  logic [8:0] age_count;
+  logic [8:0] age;
+
+  assign lane_first = lane_in_valid && lane_in_index == 10'd0;
+  assign age        = lane_first ? 9'd0 : age_count;
+
+  always_ff @(posedge gclk) begin
+    if (!srst_n) begin
+      age_count <= '1;
+    end else if (lane_first) begin
+      age_count <= 9'd1;
+    end else if (age_count != '1) begin
+      age_count <= age_count + 9'd1;
+    end
+  end
+
+  localparam int START_64     = 129;
+  localparam int START_W256   = 192;
+  localparam int START_DETECT = 197;
+  localparam int START_SHIFT  = 262;
+  localparam int START_32     = 264;
+  localparam int START_16     = 297;
+  localparam int START_W64    = 312;
+  localparam int START_8      = 317;
+  localparam int START_4      = 326;
+  localparam int START_W16    = 329;
+  localparam int START_2      = 334;
+  localparam int START_1      = 337;
+  localparam int START_ROUND  = 339;
+  localparam int START_OUT    = 340;
+
+  logic [LANES-1:0] mode_64;
+  logic [LANES-1:0] rotate_64;
+  logic       valid_w256;
+  logic [9:0] index_w256;
+  logic       valid_detect;
+  logic [9:0] index_detect;
+  logic       valid_shift;
+  logic [9:0] index_shift;
+  logic [LANES-1:0] mode_32;
+  logic [LANES-1:0] mode_16;
+  logic [LANES-1:0] rotate_16;
+  logic       valid_w64;
+  logic [9:0] index_w64;
+  logic [LANES-1:0] mode_8;
+  logic [LANES-1:0] mode_4;
+  logic [LANES-1:0] rotate_4;
+  logic       valid_w16;
+  logic [9:0] index_w16;
+  logic [LANES-1:0] mode_2;
+  logic [LANES-1:0] mode_1;
+  logic [LANES-1:0] rotate_1;
+  logic       valid_round;
+  logic [9:0] index_round;
+  logic       lane_out_valid;
+  logic [9:0] lane_out_index;
+
+  sjc_fft_index #(.COPIES(LANES), .START(START_64), .LAST(LAST_INDEX), .MODE_BIT(6), .ROTATE_BIT(7)) u_index_64 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_64), .rotate(rotate_64));
+  sjc_fft_index #(.START(START_W256), .LAST(LAST_INDEX)) u_index_w256 (.clk(gclk), .srst_n, .age, .valid(valid_w256), .index(index_w256), .mode(), .rotate());
+  sjc_fft_index #(.START(START_DETECT), .LAST(LAST_INDEX)) u_index_detect (.clk(gclk), .srst_n, .age, .valid(valid_detect), .index(index_detect), .mode(), .rotate());
+  sjc_fft_index #(.START(START_SHIFT), .LAST(LAST_INDEX)) u_index_shift (.clk(gclk), .srst_n, .age, .valid(valid_shift), .index(index_shift), .mode(), .rotate());
+  sjc_fft_index #(.COPIES(LANES), .START(START_32), .LAST(LAST_INDEX), .MODE_BIT(5), .ROTATE_BIT(5)) u_index_32 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_32), .rotate());
+  sjc_fft_index #(.COPIES(LANES), .START(START_16), .LAST(LAST_INDEX), .MODE_BIT(4), .ROTATE_BIT(5)) u_index_16 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_16), .rotate(rotate_16));
+  sjc_fft_index #(.START(START_W64), .LAST(LAST_INDEX)) u_index_w64 (.clk(gclk), .srst_n, .age, .valid(valid_w64), .index(index_w64), .mode(), .rotate());
+  sjc_fft_index #(.COPIES(LANES), .START(START_8), .LAST(LAST_INDEX), .MODE_BIT(3), .ROTATE_BIT(3)) u_index_8 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_8), .rotate());
+  sjc_fft_index #(.COPIES(LANES), .START(START_4), .LAST(LAST_INDEX), .MODE_BIT(2), .ROTATE_BIT(3)) u_index_4 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_4), .rotate(rotate_4));
+  sjc_fft_index #(.START(START_W16), .LAST(LAST_INDEX)) u_index_w16 (.clk(gclk), .srst_n, .age, .valid(valid_w16), .index(index_w16), .mode(), .rotate());
+  sjc_fft_index #(.COPIES(LANES), .START(START_2), .LAST(LAST_INDEX), .MODE_BIT(1), .ROTATE_BIT(1)) u_index_2 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_2), .rotate());
+  sjc_fft_index #(.COPIES(LANES), .START(START_1), .LAST(LAST_INDEX), .MODE_BIT(0), .ROTATE_BIT(1)) u_index_1 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_1), .rotate(rotate_1));
+  sjc_fft_index #(.START(START_ROUND), .LAST(LAST_INDEX)) u_index_round (.clk(gclk), .srst_n, .age, .valid(valid_round), .index(index_round), .mode(), .rotate());
+  sjc_fft_index #(.START(START_OUT), .LAST(LAST_INDEX)) u_index_out (.clk(gclk), .srst_n, .age, .valid(lane_out_valid), .index(lane_out_index), .mode(), .rotate());
+
+  // twiddles W256^(n t), W64^(n t) and W16^(n t), t = bitrev2 of the split bits
+  logic [9:0]       angle_256;
+  logic [9:0]       angle_64;
+  logic [9:0]       angle_16;
+  logic [2:0][7:0][2:0] w256;
+  logic [2:0][7:0][2:0] w64;
+  logic [2:0][7:0][2:0] w16;
+
+  assign angle_256 = (10'(index_w256[5:0]) * 10'({index_w256[6], index_w256[7]})) << 2;
+  assign angle_64  = (10'(index_w64[3:0]) * 10'({index_w64[4], index_w64[5]})) << 4;
+  assign angle_16  = (10'(index_w16[1:0]) * 10'({index_w16[2], index_w16[3]})) << 6;
+
+  sjc_fft_twiddle u_twiddle_256 (
+    .clk          (gclk),
+    .angle        (angle_256),
+    .w_re         (w256[0]),
+    .w_difference (w256[1]),
+    .w_sum        (w256[2])
+  );
+
+  sjc_fft_twiddle u_twiddle_64 (
+    .clk          (gclk),
+    .angle        (angle_64),
+    .w_re         (w64[0]),
+    .w_difference (w64[1]),
+    .w_sum        (w64[2])
+  );
+
+  sjc_fft_twiddle u_twiddle_16 (
+    .clk          (gclk),
+    .angle        (angle_16),
+    .w_re         (w16[0]),
+    .w_difference (w16[1]),
+    .w_sum        (w16[2])
+  );
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    sjc_fft_lane #(
-      .LANES (LANES)
-    ) u_lane (
-      .clk        (gclk),
-      .srst_n     (srst_n),
-      .run        (run),
-      .in_valid   (lane_in_valid),
-      .in_index   (lane_in_index),
-      .in_mode    (lane_in_mode),
-      .in_re      (lane_in_re[l]),
-      .in_im      (lane_in_im[l]),
-      .d128_ren   (d128_ren[l]),
-      .d128_wen   (d128_wen[l]),
-      .d128_raddr (d128_raddr[l]),
-      .d128_waddr (d128_waddr[l]),
-      .d128_wdata (d128_wdata[l]),
-      .d128_rdata (d128_rdata[l]),
-      .d64_ren    (d64_ren[l]),
-      .d64_wen    (d64_wen[l]),
-      .d64_raddr  (d64_raddr[l]),
-      .d64_waddr  (d64_waddr[l]),
-      .d64_wdata  (d64_wdata[l]),
-      .d64_rdata  (d64_rdata[l]),
-      .dsb_ren    (dsb_ren[l]),
-      .dsb_wen    (dsb_wen[l]),
-      .dsb_raddr  (dsb_raddr[l]),
-      .dsb_waddr  (dsb_waddr[l]),
-      .dsb_wdata  (dsb_wdata[l]),
-      .dsb_rdata  (dsb_rdata[l]),
-      .out_valid  (lane_out_valid[l]),
-      .out_index  (lane_out_index[l]),
-      .out_re     (lane_out_re[l]),
-      .out_im     (lane_out_im[l]),
-      .out_shift  (lane_out_shift[l])
+    sjc_fft_lane u_lane (
+      .clk           (gclk),
+      .srst_n        (srst_n),
+      .run           (run),
+      .in_mode       (lane_in_mode),
+      .in_re         (lane_in_re[l]),
+      .in_im         (lane_in_im[l]),
+      .mode_64       (mode_64[l]),
+      .rotate_64     (rotate_64[l]),
+      .detect_first  (index_detect[5:0] == 6'd0),
+      .detect_last   (valid_detect && index_detect[5:0] == 6'd63),
+      .shift_load    (valid_shift && index_shift[5:0] == 6'd0),
+      .shift_slot    (index_shift[7:6]),
+      .mode_32       (mode_32[l]),
+      .mode_16       (mode_16[l]),
+      .rotate_16     (rotate_16[l]),
+      .mode_8        (mode_8[l]),
+      .mode_4        (mode_4[l]),
+      .rotate_4      (rotate_4[l]),
+      .mode_2        (mode_2[l]),
+      .mode_1        (mode_1[l]),
+      .rotate_1      (rotate_1[l]),
+      .round_load    (valid_round && index_round[5:0] == 6'd0),
+      .round_slot    (index_round[7:6]),
+      .w256          (w256),
+      .w64           (w64),
+      .w16           (w16),
+      .d128_ren      (d128_ren[l]),
+      .d128_wen      (d128_wen[l]),
+      .d128_raddr    (d128_raddr[l]),
+      .d128_waddr    (d128_waddr[l]),
+      .d128_wdata    (d128_wdata[l]),
+      .d128_rdata    (d128_rdata[l]),
+      .d64_ren       (d64_ren[l]),
+      .d64_wen       (d64_wen[l]),
+      .d64_raddr     (d64_raddr[l]),
+      .d64_waddr     (d64_waddr[l]),
+      .d64_wdata     (d64_wdata[l]),
+      .d64_rdata     (d64_rdata[l]),
+      .dsb_ren       (dsb_ren[l]),
+      .dsb_wen       (dsb_wen[l]),
+      .dsb_raddr     (dsb_raddr[l]),
+      .dsb_waddr     (dsb_waddr[l]),
+      .dsb_wdata     (dsb_wdata[l]),
+      .dsb_rdata     (dsb_rdata[l]),
+      .out_re        (lane_out_re[l]),
+      .out_im        (lane_out_im[l]),
+      .out_shift     (lane_out_shift[l])
     );
   end
 
@@ -252,8 +383,8 @@ module sjc_fft
   logic [3:0] output_norm;
   logic [3:0] norm;
 
-  assign output_valid  = lane_out_valid[0];
-  assign output_index  = lane_out_index[0];
+  assign output_valid  = lane_out_valid;
+  assign output_index  = lane_out_index;
   assign column        = output_index[7:0];
   assign sub_block     = {column[6], column[7]};
   assign write_element = output_valid && (LANES == 2 || output_index[0]);

@@ -120,17 +120,16 @@ module sjc_fft_first_stage #(
     logic [9:0]         angle;
     logic signed [17:0] butterfly_re;
     logic signed [17:0] butterfly_im;
-    logic signed [15:0] w_re;
-    logic signed [15:0] w_im;
+    logic [2:0][7:0][2:0] w;
     logic signed [18:0] product_re;
     logic signed [18:0] product_im;
 
     if (LANES == 2) begin : g_pair
       assign residue         = {tag_index[7][8], 1'(l)};
-      assign twiddle_residue = {tag_index[5][8], 1'(l)};
+      assign twiddle_residue = {tag_index[6][8], 1'(l)};
     end else begin : g_single
       assign residue         = tag_index[7][9:8];
-      assign twiddle_residue = tag_index[5][9:8];
+      assign twiddle_residue = tag_index[6][9:8];
     end
 
     always_ff @(posedge clk) begin
@@ -154,29 +153,31 @@ module sjc_fft_first_stage #(
       endcase
     end
 
-    assign angle = 10'(tag_index[5][7:0]) * 10'(twiddle_residue);
+    assign angle = 10'(tag_index[6][7:0]) * 10'(twiddle_residue);
 
+    // the twiddle meets the butterfly output one cycle into the multiply
     sjc_fft_twiddle u_twiddle (
-      .clk   (clk),
-      .angle (angle),
-      .w_re  (w_re),
-      .w_im  (w_im)
+      .clk          (clk),
+      .angle        (angle),
+      .w_re         (w[0]),
+      .w_difference (w[1]),
+      .w_sum        (w[2])
     );
 
     sjc_cmul #(
       .A_WIDTH   (18),
-      .B_WIDTH   (16),
+      .DIGITS    (8),
       .OUT_WIDTH (19),
       .SHIFT     (14)
     ) u_cmul (
-      .clk    (clk),
-      .enable (1'b1),
-      .a_re   (butterfly_re),
-      .a_im   (butterfly_im),
-      .b_re   (w_re),
-      .b_im   (w_im),
-      .p_re   (product_re),
-      .p_im   (product_im)
+      .clk          (clk),
+      .a_re         (butterfly_re),
+      .a_im         (butterfly_im),
+      .b_re         (w[0]),
+      .b_difference (w[1]),
+      .b_sum        (w[2]),
+      .p_re         (product_re),
+      .p_im         (product_im)
     );
 
     assign lane_re[l] = product_re;

@@ -2,18 +2,19 @@
 // sjc_fft_index.sv : sample index of a sweep at one pipeline point
 // ============================================================================
 module sjc_fft_index #(
+  parameter int COPIES     = 1,
   parameter int START      = 1,
   parameter int LAST       = 511,
   parameter int MODE_BIT   = 0,
   parameter int ROTATE_BIT = 0
 ) (
-  input  logic       clk,
-  input  logic       srst_n,
-  input  logic [8:0] age,
-  output logic       valid,
-  output logic [9:0] index,
-  output logic       mode,
-  output logic       rotate
+  input  logic              clk,
+  input  logic              srst_n,
+  input  logic [8:0]        age,
+  output logic              valid,
+  output logic [9:0]        index,
+  output logic [COPIES-1:0] mode,
+  output logic [COPIES-1:0] rotate
 );
 
   logic       valid_next;
@@ -31,19 +32,19 @@ module sjc_fft_index #(
     end
   end
 
-  // Butterfly controls come straight from flops because each drives every
-  // operand mux of its stage.
+  // Butterfly controls come straight from flops, one copy for each lane,
+  // because each drives every operand mux of its stage.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       valid  <= 1'b0;
       index  <= '0;
-      mode   <= 1'b0;
-      rotate <= 1'b0;
+      mode   <= '0;
+      rotate <= '0;
     end else begin
       valid  <= valid_next;
       index  <= index_next;
-      mode   <= valid_next && index_next[MODE_BIT];
-      rotate <= index_next[ROTATE_BIT];
+      mode   <= {COPIES{valid_next && index_next[MODE_BIT]}};
+      rotate <= {COPIES{index_next[ROTATE_BIT]}};
     end
   end
 
