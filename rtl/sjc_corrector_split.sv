@@ -108,8 +108,6 @@ module sjc_corrector_split (
   logic [1:0][15:0]   octant_sin;
   logic signed [16:0] twiddle_cos [2];
   logic signed [16:0] twiddle_sin [2];
-  logic signed [16:0] twiddle_plus [2];
-  logic signed [16:0] twiddle_minus [2];
 
   assign folded[0]  = beat_index[7:0] > 8'd128;
   assign folded[1]  = beat_index[7];

@@ -8,7 +8,7 @@ rotates every bin by the fitted phase, conjugates and turns backward sweeps
 into wavenumber order, aligns all bins to one sweep exponent and sends them on
 the output stream, two bins a beat. The read side runs at one beat a cycle
 whenever the FIFO has room, and the rotation side runs at one beat a cycle
-whenever the fit is known and the output buffer has room.
+whenever the fit is known and the stream is not stalled.
 
 Read schedule
 ~~~~~~~~~~~~~
@@ -67,6 +67,8 @@ below Emax before the split, as
 
 which is 4m rounded to nearest (half up) after the shift. The aligned values
 are 18 bits wide. Bins of a group smaller than Emax by 20 or more become 0.
+The shift is registered with one bit below the result, and the half-up
+rounding is added inside the sums of the next stage.
 
 Split
 ~~~~~
@@ -92,6 +94,17 @@ guard bits:
 X is a 19-bit signed value in units of 2\ :sup:`Eout-2`. With mantissas of at
 most 2\ :sup:`15` in each part, \|X\| stays below 158,300, which fits.
 
+The twiddle products take three real multiplications per bin instead of
+four:
+
+   Wc Im D - Ws Re D = Wc (Re D + Im D) - Re D (Wc + Ws)
+
+   Wc Re D + Ws Im D = Wc (Re D + Im D) - Im D (Wc - Ws)
+
+Every product and sum is exact and the result is rounded once, so this form
+gives the same bits as the formula above. Re D + Im D is 20 bits wide, and
+Wc + Ws and Wc - Ws lie within 46,341 and are 17 bits wide.
+
 Rate-matching FIFO
 ~~~~~~~~~~~~~~~~~~
 
@@ -100,14 +113,16 @@ Each entry is clocked through a clock gate of its own, which is enabled when
 the write pointer selects it, so an entry needs no hold multiplexer. A
 one-hot read pointer selects the head. The gates are transparent when
 ``test_mode`` is 1, so scan shifts every entry.
+
 A read is started only while the number of beats read and not yet taken by
 the rotation is below the depth, so beats in the read and split pipeline
 always have a place. The fit arrives at most 42 cycles after ``spec_last``,
-and the rotation takes the first beat 2 cycles after the fit. Until then the
-reads of cycles L to L+43 (with L the ``spec_last`` cycle) are outstanding, so
-a depth of 45 keeps the reads going without a gap. The depth is 48. A larger
-delay of the fit, or a stall of the output, fills the FIFO and stops the
-reads, which moves ``spec_release`` later, and the FFT holds meanwhile.
+the first beat is issued to the rotation in the cycle after the fit, and its
+bins are taken from the FIFO three cycles later. Until then the reads of
+cycles L to L+46 (with L the ``spec_last`` cycle) are outstanding, so a depth
+of 47 keeps the reads going without a gap. The depth is 48. A larger delay
+of the fit, or a stall of the output, fills the FIFO and stops the reads,
+which moves ``spec_release`` later, and the FFT holds meanwhile.
 
 Angle
 ~~~~~
@@ -120,7 +135,8 @@ or the sweep's ``correct_en`` = 0, phase0 and slope are taken as 0.
 
 The angle is kept rounded by half a table step, as a(k) = alpha(k) + 8192.
 When the fit of the sweep is known, one cycle forms the start a(0) and the
-bin step, delta = -slope forward or slope + 8192 backward. Lane 0 then starts
+bin step (a fit for the sweep at the head of the queue is used in the cycle
+in which it arrives), delta = -slope forward or slope + 8192 backward. Lane 0 then starts
 at a(0) and lane 1 at a(0) + delta, and both add 2 delta per beat. Each of
 these is one 24-bit addition.
 
@@ -145,7 +161,10 @@ The term C / 2\ :sup:`13` corrects the gain of the 32767 scale of the table to
 against interpolation from the entry below, so the error of the first-order
 rule, d\ :sup:`2`/2 for an offset of d radians, stays under 4.7e-6 (0.15 LSB
 of a 16-bit value). The quadrant then gives the factor R = (c, s), (-s, c),
-(-c, -s) or (s, -c) for q = 0 to 3, with 19-bit parts.
+(-c, -s) or (s, -c) for q = 0 to 3, with 19-bit parts. The hardware turns
+the bin by the quadrant instead, as X j\ :sup:`q`, and multiplies by (c, s),
+which gives the same product exactly. \|X\| stays below 2\ :sup:`18`, so
+the negations cannot overflow.
 
 Rotation and rounding
 ~~~~~~~~~~~~~~~~~~~~~
@@ -157,7 +176,11 @@ output as
 
    Q = sat(floor((Re X Im R + Im X Re R + 2\ :sup:`18`) / 2\ :sup:`19`))
 
-where sat limits to -32768 and 32767. Saturation is reached only when a bin
+where sat limits to -32768 and 32767. With the turned bin a + jb, the
+rotation takes three real products, a (c + s), s (a + b) and c (b - a), and
+forms Re = a (c + s) - s (a + b) and Im = a (c + s) + c (b - a) before the
+rounding, which is exact. c + s, a + b and b - a are 20 bits wide, because a
+loaded table may hold any values. Saturation is reached only when a bin
 and its partner are both near full scale with aligned phases. Against a
 floating-point split and rotation of the same mantissas, the output differs by
 at most 1.5 LSB in each part. The model's own check gives a worst case of 1.01
@@ -187,20 +210,22 @@ The output signals are listed in the following table.
    * - ``m_axis_tuser[7:2]``
      - Eout, signed
 
-The rotated beats enter an output buffer of 12 beats. A beat is started into
-the rotation only while the beats in the rotation pipeline and in the buffer
-number fewer than 12, so no beat is lost to a stall. A beat is counted for 11
-cycles when the output is ready, so 12 entries keep the rotation at one beat
-a cycle. The output register
-takes the next beat whenever it is empty or its beat is accepted, so the data
-never changes while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
+Every register of the rotation, from the beat issue to the rounding, runs
+on one clock gate. Its enable is a registered advance, so a stall of the
+stream holds the whole rotation pipeline. A beat that leaves the pipeline
+while the stream register is full goes into one skid entry, and the advance
+drops while the stream register and the skid entry are both full. The
+stream register takes the skid entry or the rounded beat, after saturation,
+whenever it is empty or its beat is accepted, so the data never changes
+while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. The exponent
+and direction in ``m_axis_tuser`` are taken with the first beat of a sweep.
 ``m_axis_tvalid`` is cleared asynchronously by the domain's asynchronous reset
 and held clear by the synchronous one. ``cnt_output`` counts the sweeps whose
 last beat has been accepted, and ``ev_sweep_done`` is a two-cycle pulse after
 that beat.
 
 The synchronous reset clears the pending halves, the stored fits, the FIFO
-and output buffer pointers and every valid bit of the pipelines, so the unit
+pointers, the skid entry and every valid bit of the pipelines, so the unit
 starts empty and waits for the next ``spec_last``. A half that was being read
 is not released, because the FFT is reset with it. Datapath registers and the
 tables keep their contents.
@@ -208,15 +233,15 @@ tables keep their contents.
 Sine table load
 ~~~~~~~~~~~~~~~
 
-A request from the register block is served in the first cycle in which the
-rotation starts no beat, because the rotation has priority. A write goes to
-both lane tables in that cycle, and a read takes lane 0. ``sin_ack`` rises four
-cycles later, with the read word held in ``sin_rdata``, and falls in the cycle
-after ``sin_req`` falls. While sweeps arrive back to back at the full rate the
-rotation starts a beat in every cycle, so a request waits for a pause in the
-input. Beats looked up before the access use the old entry
-and beats after it the new one, so a sweep in rotation during a write can mix
-both. Tables must be loaded while no sweep is in flight when every bin has to
+A request from the register block is served in the first cycle in which no
+beat waits to read the tables and no stalled beat waits on the table output,
+because the rotation has priority. A write goes to both lane tables in that
+cycle, and a read takes lane 0. ``sin_ack`` rises four cycles later, with the
+read word held in ``sin_rdata``, and falls in the cycle after ``sin_req``
+falls. While sweeps arrive back to back at the full rate the rotation reads
+the tables in every cycle, so a request waits for a pause in the input.
+Beats looked up before the access use the old entry and beats after it the
+new one, so a sweep in rotation during a write can mix both. Tables must be loaded while no sweep is in flight when every bin has to
 use the same table.
 
 Latency
@@ -242,15 +267,13 @@ cycle of ``spec_last``.
    * - L+4
      - Alignment shift
    * - L+5
-     - Alignment rounding
+     - Alignment rounding, S, D and Re D + Im D
    * - L+6
-     - S and D
-   * - L+7
      - Split products
-   * - L+8
+   * - L+7
      - Split sums
-   * - L+9
-     - Beat 0 written into the FIFO, its sweep queued for the fit
+   * - L+8
+     - Beat 0 written into the FIFO
 
 The rotation pipeline is listed in the following table, with F the cycle of
 ``fit_valid``.
@@ -262,41 +285,76 @@ The rotation pipeline is listed in the following table, with F the cycle of
    * - Cycle
      - Step
    * - F
-     - Fit stored by tag
+     - Fit taken, start angle and bin step
    * - F+1
-     - Start angle and bin step
+     - Beat issued, angles and table address
    * - F+2
-     - Beat taken from the FIFO, table address
-   * - F+3
      - Table read, offset in radians
-   * - F+4
+   * - F+3
      - Table data registered
+   * - F+4
+     - Interpolation products, bins taken from the FIFO
    * - F+5
-     - Interpolation products
+     - Interpolation sums, bins conjugated and turned by the quadrant
    * - F+6
-     - Interpolation sums
+     - Cosine, sine and their sum, operand sums of the bins
    * - F+7
-     - Interpolated cosine and sine
-   * - F+8
-     - Quadrant
-   * - F+9
      - Rotation products
+   * - F+8
+     - Rotation sums and rounding
+   * - F+9
+     - Saturation, stream register loaded
    * - F+10
-     - Rotation sums
-   * - F+11
-     - Rounding and saturation
-   * - F+12
-     - Beat written into the output buffer
-   * - F+13
-     - Output register loaded
-   * - F+14
      - ``m_axis_tvalid`` of beat 0
 
-The first beat is therefore valid 14 cycles after ``fit_valid``, within the
+The first beat is therefore valid 10 cycles after ``fit_valid``, within the
 16 cycles allowed, when the split beats are already in the FIFO. With the fit
-at its latest, 42 cycles after ``spec_last``, the first beat is valid 56
+at its latest, 42 cycles after ``spec_last``, the first beat is valid 52
 cycles after ``spec_last``, within the 60 cycles allowed. When the fit comes
-before beat 0 is in the FIFO, the first beat is valid 22 cycles after
+before beat 0 is in the FIFO, the first beat is valid 18 cycles after
 ``spec_last``. The unit testbench measures these figures. Consecutive sweeps
 follow each other without a gap, because the start angle of the next sweep is
 formed while the last beats of the current one are rotated.
+
+Size
+~~~~
+
+The unit was synthesized alone at the slow corner with the LVT and SLVT
+libraries and a 714 ps clock. The results by block are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Block
+     - Cells
+     - Registers
+   * - Rate-matching FIFO
+     - 6,382
+     - 3,790
+   * - Read schedule and exponents
+     - 2,256
+     - 799
+   * - Split and twiddle table
+     - 10,102
+     - 993
+   * - Fits, angles and table port
+     - 1,953
+     - 690
+   * - Interpolation, two lanes
+     - 4,745
+     - 668
+   * - Rotation, two lanes
+     - 7,598
+     - 624
+   * - Stream register, skid entry and rest
+     - 976
+     - 227
+   * - Total
+     - 34,012
+     - 7,791
+
+Timing is met by the estimate of the synthesis. The multipliers (16 real
+products of about 19 x 18 bits) take some 14,000 cells and the FIFO storage
+3,648 registers, so these two set the size of the unit.
