@@ -151,6 +151,7 @@ module sjc
     .s_axil_rresp      (s_axil_rresp),
     .irq               (irq),
     .clk_ready         (clk_ready),
+    .clk_arst_n        (clk_arst_n),
     .cfg_enable        (cfg_enable),
     .cfg_window_start  (cfg_window_start),
     .cfg_update_shift  (cfg_update_shift),

@@ -26,6 +26,7 @@ module sjc_regs (
   output logic        irq,
 
   input  logic        clk_ready,
+  input  logic        clk_arst_n,
 
   output logic        cfg_enable,
   output logic [9:0]  cfg_window_start,
@@ -120,11 +121,14 @@ module sjc_regs (
   logic        b_accept;
   logic        write_open;
   logic        command_blocked;
+  logic        ready_arst_n;
 
-  // Ready is also gated by clk_ready, whose flop clears as soon as the clk
-  // reset asserts, so no access is taken while the clk logic is in reset.
-  assign s_axil_awready = awready_reg & clk_ready;
-  assign s_axil_wready  = wready_reg & clk_ready;
+  // The ready flops also clear at once on the clk reset, so no access is
+  // taken while the clk logic is in reset. They set again only once
+  // clk_ready is seen, which keeps the port driven straight from a flop.
+  assign ready_arst_n   = arst_n & clk_arst_n;
+  assign s_axil_awready = awready_reg;
+  assign s_axil_wready  = wready_reg;
 
   assign aw_accept     = s_axil_awvalid & s_axil_awready;
   assign w_accept      = s_axil_wvalid & s_axil_wready;
@@ -165,16 +169,16 @@ module sjc_regs (
   // one write outstanding until its response is taken
   assign write_open = ~s_axil_bvalid | b_accept;
 
-  always_ff @(posedge aclk or negedge arst_n) begin
-    if (!arst_n) begin
+  always_ff @(posedge aclk or negedge ready_arst_n) begin
+    if (!ready_arst_n) begin
       awready_reg <= 1'b0;
       wready_reg  <= 1'b0;
     end else if (!srst_n) begin
       awready_reg <= 1'b0;
       wready_reg  <= 1'b0;
     end else begin
-      awready_reg <= ~(aw_held | aw_accept) & ~write_execute & ~table_wait & write_open;
-      wready_reg  <= ~(w_held | w_accept) & ~write_execute & ~table_wait & write_open;
+      awready_reg <= ~(aw_held | aw_accept) & ~write_execute & ~table_wait & write_open & clk_ready;
+      wready_reg  <= ~(w_held | w_accept) & ~write_execute & ~table_wait & write_open & clk_ready;
     end
   end
 
@@ -357,7 +361,7 @@ module sjc_regs (
   logic [31:0] read_value;
   logic        read_mapped;
 
-  assign s_axil_arready = arready_reg & clk_ready;
+  assign s_axil_arready = arready_reg;
   assign ar_accept      = s_axil_arvalid & s_axil_arready;
   assign r_accept       = s_axil_rvalid & s_axil_rready;
 
@@ -381,13 +385,13 @@ module sjc_regs (
     end
   end
 
-  always_ff @(posedge aclk or negedge arst_n) begin
-    if (!arst_n) begin
+  always_ff @(posedge aclk or negedge ready_arst_n) begin
+    if (!ready_arst_n) begin
       arready_reg <= 1'b0;
     end else if (!srst_n) begin
       arready_reg <= 1'b0;
     end else begin
-      arready_reg <= ~(ar_held | ar_accept) & (~s_axil_rvalid | r_accept);
+      arready_reg <= ~(ar_held | ar_accept) & (~s_axil_rvalid | r_accept) & clk_ready;
     end
   end
 
