@@ -2,9 +2,10 @@
 // sjc_tracker_mul.sv : two-stage signed multiplier of the tracker
 // ============================================================================
 module sjc_tracker_mul #(
-  parameter int A_WIDTH  = 18,
-  parameter int B_WIDTH  = 18,
-  parameter bit B_SIGNED = 1
+  parameter int A_WIDTH    = 18,
+  parameter int B_WIDTH    = 18,
+  parameter bit B_SIGNED   = 1,
+  parameter bit SUM_OUTPUT = 1
 ) (
   input  logic                         clk,
   input  logic signed [A_WIDTH-1:0]    a,
@@ -37,8 +38,13 @@ module sjc_tracker_mul #(
   assign low_extended  = part_low;
   assign sum           = (high_extended <<< LOW_WIDTH) + low_extended;
 
-  always_ff @(posedge clk) begin
-    product <= sum[A_WIDTH+B_WIDTH-1:0];
+  // Without the output register the sum is left to the consumer's adder.
+  if (SUM_OUTPUT) begin : g_register
+    always_ff @(posedge clk) begin
+      product <= sum[A_WIDTH+B_WIDTH-1:0];
+    end
+  end else begin : g_open
+    assign product = sum[A_WIDTH+B_WIDTH-1:0];
   end
 
 endmodule

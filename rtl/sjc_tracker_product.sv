@@ -24,8 +24,8 @@ module sjc_tracker_product (
   // --------------------------------------------------------------------------
   // Reference normalization
   // --------------------------------------------------------------------------
-  // The reference word is read three cycles ahead of its bin, so it is shifted
-  // here and waits two cycles.
+  // The reference word is read two cycles ahead of its bin, so it is shifted
+  // here and waits one cycle.
   function automatic logic signed [17:0] normalize(input logic signed [22:0] value, input logic signed [5:0] shift);
     logic signed [38:0] wide;
     if (shift[5]) begin
@@ -36,16 +36,14 @@ module sjc_tracker_product (
     normalize = wide[17:0];
   endfunction
 
-  logic [2:0][17:0]   reference_re;
-  logic [2:0][17:0]   reference_im;
+  logic [1:0][17:0]   reference_re;
+  logic [1:0][17:0]   reference_im;
 
   always_ff @(posedge clk) begin
     reference_re[0] <= normalize(ref_word[22:0], ref_shift);
     reference_im[0] <= normalize(ref_word[45:23], ref_shift);
     reference_re[1] <= reference_re[0];
     reference_im[1] <= reference_im[0];
-    reference_re[2] <= reference_re[1];
-    reference_im[2] <= reference_im[1];
   end
 
   // --------------------------------------------------------------------------
@@ -56,28 +54,29 @@ module sjc_tracker_product (
   logic signed [35:0] im_re;
   logic signed [35:0] re_im;
 
-  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(18), .B_SIGNED(1)) u_mul_re_re (
-    .clk(clk), .a(bin_re), .b(reference_re[2]), .product(re_re));
-  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(18), .B_SIGNED(1)) u_mul_im_im (
-    .clk(clk), .a(bin_im), .b(reference_im[2]), .product(im_im));
-  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(18), .B_SIGNED(1)) u_mul_im_re (
-    .clk(clk), .a(bin_im), .b(reference_re[2]), .product(im_re));
-  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(18), .B_SIGNED(1)) u_mul_re_im (
-    .clk(clk), .a(bin_re), .b(reference_im[2]), .product(re_im));
+  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(18), .B_SIGNED(1), .SUM_OUTPUT(0)) u_mul_re_re (
+    .clk(clk), .a(bin_re), .b(reference_re[1]), .product(re_re));
+  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(18), .B_SIGNED(1), .SUM_OUTPUT(0)) u_mul_im_im (
+    .clk(clk), .a(bin_im), .b(reference_im[1]), .product(im_im));
+  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(18), .B_SIGNED(1), .SUM_OUTPUT(0)) u_mul_im_re (
+    .clk(clk), .a(bin_im), .b(reference_re[1]), .product(im_re));
+  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(18), .B_SIGNED(1), .SUM_OUTPUT(0)) u_mul_re_im (
+    .clk(clk), .a(bin_re), .b(reference_im[1]), .product(re_im));
 
-  logic [1:0]         multiply_valid;
-  logic [1:0][5:0]    multiply_tag;
+  // The partial products are summed in the stage after the multiplier's own.
+  logic               multiply_valid;
+  logic [5:0]         multiply_tag;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      multiply_valid <= 2'b00;
+      multiply_valid <= 1'b0;
     end else begin
-      multiply_valid <= {multiply_valid[0], bin_valid};
+      multiply_valid <= bin_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    multiply_tag <= {multiply_tag[0], {bin_last, bin_index}};
+    multiply_tag <= {bin_last, bin_index};
   end
 
   logic               sum_valid;
@@ -89,12 +88,12 @@ module sjc_tracker_product (
     if (!srst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= multiply_valid[1];
+      sum_valid <= multiply_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_tag <= multiply_tag[1];
+    sum_tag <= multiply_tag;
     sum_re  <= 37'(re_re) + 37'(im_im);
     sum_im  <= 37'(im_re) - 37'(re_im);
   end

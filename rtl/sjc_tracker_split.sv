@@ -101,10 +101,13 @@ module sjc_tracker_split (
   logic signed [16:0] sum_im;
   logic signed [16:0] diff_re;
   logic signed [16:0] diff_im;
+  logic signed [16:0] signed_diff_re;
+  logic signed [16:0] signed_diff_im;
   logic [14:0]        twiddle_cos;
   logic [14:0]        twiddle_sin;
-  logic               twiddle_negate;
 
+  // The cosine is negative in the upper half. Its products take the negated
+  // difference instead, which fits 17 bits because both halves are 16 bits.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       sum_valid <= 1'b0;
@@ -121,9 +124,10 @@ module sjc_tracker_split (
     sum_im         <= 17'(align_bin_im) - 17'(align_partner_im);
     diff_re        <= 17'(align_bin_re) - 17'(align_partner_re);
     diff_im        <= 17'(align_bin_im) + 17'(align_partner_im);
+    signed_diff_re <= align_region[1] ? (17'(align_partner_re) - 17'(align_bin_re)) : (17'(align_bin_re) - 17'(align_partner_re));
+    signed_diff_im <= align_region[1] ? (-17'(align_bin_im) - 17'(align_partner_im)) : (17'(align_bin_im) + 17'(align_partner_im));
     twiddle_cos    <= (align_region[0] ^ align_region[1]) ? table_sin : table_cos;
     twiddle_sin    <= (align_region[0] ^ align_region[1]) ? table_cos : table_sin;
-    twiddle_negate <= align_region[1];
   end
 
   // --------------------------------------------------------------------------
@@ -134,74 +138,66 @@ module sjc_tracker_split (
   logic signed [31:0] cos_diff_im;
   logic signed [31:0] sin_diff_re;
 
-  sjc_tracker_mul #(.A_WIDTH(17), .B_WIDTH(15), .B_SIGNED(0)) u_mul_cos_re (
-    .clk(clk), .a(diff_re), .b(twiddle_cos), .product(cos_diff_re));
-  sjc_tracker_mul #(.A_WIDTH(17), .B_WIDTH(15), .B_SIGNED(0)) u_mul_sin_im (
+  sjc_tracker_mul #(.A_WIDTH(17), .B_WIDTH(15), .B_SIGNED(0), .SUM_OUTPUT(0)) u_mul_cos_re (
+    .clk(clk), .a(signed_diff_re), .b(twiddle_cos), .product(cos_diff_re));
+  sjc_tracker_mul #(.A_WIDTH(17), .B_WIDTH(15), .B_SIGNED(0), .SUM_OUTPUT(0)) u_mul_sin_im (
     .clk(clk), .a(diff_im), .b(twiddle_sin), .product(sin_diff_im));
-  sjc_tracker_mul #(.A_WIDTH(17), .B_WIDTH(15), .B_SIGNED(0)) u_mul_cos_im (
-    .clk(clk), .a(diff_im), .b(twiddle_cos), .product(cos_diff_im));
-  sjc_tracker_mul #(.A_WIDTH(17), .B_WIDTH(15), .B_SIGNED(0)) u_mul_sin_re (
+  sjc_tracker_mul #(.A_WIDTH(17), .B_WIDTH(15), .B_SIGNED(0), .SUM_OUTPUT(0)) u_mul_cos_im (
+    .clk(clk), .a(signed_diff_im), .b(twiddle_cos), .product(cos_diff_im));
+  sjc_tracker_mul #(.A_WIDTH(17), .B_WIDTH(15), .B_SIGNED(0), .SUM_OUTPUT(0)) u_mul_sin_re (
     .clk(clk), .a(diff_re), .b(twiddle_sin), .product(sin_diff_re));
 
-  logic [1:0]         product_valid;
-  logic [1:0]         product_last;
-  logic [1:0][4:0]    product_index;
-  logic [1:0][5:0]    product_exp;
-  logic [1:0][16:0]   product_sum_re;
-  logic [1:0][16:0]   product_sum_im;
-  logic [1:0]         product_negate;
+  logic               product_valid;
+  logic               product_last;
+  logic [4:0]         product_index;
+  logic [5:0]         product_exp;
+  logic [16:0]        product_sum_re;
+  logic [16:0]        product_sum_im;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      product_valid <= 2'b00;
+      product_valid <= 1'b0;
     end else begin
-      product_valid <= {product_valid[0], sum_valid};
+      product_valid <= sum_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_last   <= {product_last[0], sum_last};
-    product_index  <= {product_index[0], sum_index};
-    product_exp    <= {product_exp[0], sum_exp};
-    product_sum_re <= {product_sum_re[0], sum_re};
-    product_sum_im <= {product_sum_im[0], sum_im};
-    product_negate <= {product_negate[0], twiddle_negate};
+    product_last   <= sum_last;
+    product_index  <= sum_index;
+    product_exp    <= sum_exp;
+    product_sum_re <= sum_re;
+    product_sum_im <= sum_im;
   end
 
   // --------------------------------------------------------------------------
   // Window bin
   // --------------------------------------------------------------------------
-  // X = (A - j W B) / 2 with W = (+-cos) - j sin, the sign of the cosine applied
-  // by inverting its products and adding the carry.
-  logic               negate;
+  // X = (A - j W B) / 2 with W = (+-cos) - j sin, the partial products summed
+  // here with the rounding.
   logic signed [33:0] base_re;
   logic signed [33:0] base_im;
-  logic signed [33:0] signed_cos_re;
-  logic signed [33:0] signed_cos_im;
   logic signed [33:0] total_re;
   logic signed [33:0] total_im;
   logic signed [5:0]  bin_exp;
 
-  assign negate        = product_negate[1];
-  assign base_re       = (34'(signed'(product_sum_re[1])) <<< 15) + 34'sd32768;
-  assign base_im       = (34'(signed'(product_sum_im[1])) <<< 15) + 34'sd32768;
-  assign signed_cos_re = 34'(cos_diff_re) ^ {34{negate}};
-  assign signed_cos_im = 34'(cos_diff_im) ^ {34{negate}};
-  assign total_re      = base_re + signed_cos_im - 34'(sin_diff_re) + 34'(negate);
-  assign total_im      = base_im - signed_cos_re - 34'(sin_diff_im) - 34'(negate);
+  assign base_re  = (34'(signed'(product_sum_re)) <<< 15) + 34'sd32768;
+  assign base_im  = (34'(signed'(product_sum_im)) <<< 15) + 34'sd32768;
+  assign total_re = base_re + 34'(cos_diff_im) - 34'(sin_diff_re);
+  assign total_im = base_im - 34'(cos_diff_re) - 34'(sin_diff_im);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       bin_valid <= 1'b0;
     end else begin
-      bin_valid <= product_valid[1];
+      bin_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    bin_last  <= product_last[1];
-    bin_index <= product_index[1];
-    bin_exp   <= product_exp[1];
+    bin_last  <= product_last;
+    bin_index <= product_index;
+    bin_exp   <= product_exp;
     bin_re    <= total_re[33:16];
     bin_im    <= total_im[33:16];
   end
