@@ -231,7 +231,7 @@ module sjc_fft
   localparam int START_W64    = 312;
   localparam int START_8      = 317;
   localparam int START_4      = 326;
-  localparam int START_W16    = 329;
+  localparam int START_W16    = 330;
   localparam int START_2      = 334;
   localparam int START_1      = 337;
   localparam int START_ROUND  = 339;
@@ -279,16 +279,14 @@ module sjc_fft
   sjc_fft_index #(.START(START_OUT), .LAST(LAST_INDEX)) u_index_out (.clk(gclk), .srst_n, .age, .valid(lane_out_valid), .index(lane_out_index), .mode(), .rotate());
 
   // twiddles W256^(n t), W64^(n t) and W16^(n t), t = bitrev2 of the split bits
-  logic [9:0]       angle_256;
-  logic [9:0]       angle_64;
-  logic [9:0]       angle_16;
+  logic [9:0]           angle_256;
+  logic [9:0]           angle_64;
   logic [2:0][7:0][2:0] w256;
   logic [2:0][7:0][2:0] w64;
-  logic [2:0][7:0][2:0] w16;
+  logic [3:0]           rotation16;
 
   assign angle_256 = (10'(index_w256[5:0]) * 10'({index_w256[6], index_w256[7]})) << 2;
   assign angle_64  = (10'(index_w64[3:0]) * 10'({index_w64[4], index_w64[5]})) << 4;
-  assign angle_16  = (10'(index_w16[1:0]) * 10'({index_w16[2], index_w16[3]})) << 6;
 
   sjc_fft_twiddle u_twiddle_256 (
     .clk          (gclk),
@@ -306,13 +304,10 @@ module sjc_fft
     .w_sum        (w64[2])
   );
 
-  sjc_fft_twiddle u_twiddle_16 (
-    .clk          (gclk),
-    .angle        (angle_16),
-    .w_re         (w16[0]),
-    .w_difference (w16[1]),
-    .w_sum        (w16[2])
-  );
+  // W16 takes only n t, which the lanes decode one cycle into the multiply
+  always_ff @(posedge gclk) begin
+    rotation16 <= 4'(index_w16[1:0]) * 4'({index_w16[2], index_w16[3]});
+  end
 
   // ==========================================================================
   // Lanes
@@ -344,7 +339,7 @@ module sjc_fft
       .round_slot    (index_round[7:6]),
       .w256          (w256),
       .w64           (w64),
-      .w16           (w16),
+      .rotation16    (rotation16),
       .d128_ren      (d128_ren[l]),
       .d128_wen      (d128_wen[l]),
       .d128_raddr    (d128_raddr[l]),

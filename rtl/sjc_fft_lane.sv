@@ -27,7 +27,7 @@ module sjc_fft_lane (
   input  logic [1:0]                round_slot,
   input  logic [2:0][7:0][2:0]      w256,
   input  logic [2:0][7:0][2:0]      w64,
-  input  logic [2:0][7:0][2:0]      w16,
+  input  logic [3:0]                rotation16,
   output logic                      d128_ren,
   output logic                      d128_wen,
   output logic [6:0]                d128_raddr,
@@ -235,21 +235,221 @@ module sjc_fft_lane (
     .out_im (span4_im)
   );
 
-  sjc_cmul #(
-    .A_WIDTH   (21),
-    .DIGITS    (8),
-    .OUT_WIDTH (21),
-    .SHIFT     (14)
-  ) u_cmul_16 (
-    .clk          (clk),
-    .a_re         (span4_re),
-    .a_im         (span4_im),
-    .b_re         (w16[0]),
-    .b_difference (w16[1]),
-    .b_sum        (w16[2]),
-    .p_re         (turned16_re),
-    .p_im         (turned16_im)
-  );
+  // ==========================================================================
+  // Twiddle W16^k
+  // ==========================================================================
+  // Here k = n t takes only the values 0, 1, 2, 3, 4, 6 and 9, so the multiply
+  // is built from the table's constants 16384, 15137 (cos pi/8), 6270
+  // (sin pi/8) and 11585 (sqrt 1/2). Each part of the result is P u + Q v,
+  // with u and v signed sums of the input parts, as in the following table.
+  //
+  //   k   P      Q     re: u       v      im: u       v
+  //   0   16384  0         xr      0          xi      0
+  //   4   16384  0         xi      0          -xr     0
+  //   1   15137  6270      xr      xi         xi      -xr
+  //   9   15137  6270      -xr     -xi        -xi     xr
+  //   3   15137  6270      xi      xr         -xr     xi
+  //   2   11585  0         xr+xi   0          xi-xr   0
+  //   6   11585  0         xi-xr   0          -xr-xi  0
+  //
+  // A negated part is taken inverted, and its +1, times P or Q, goes into
+  // the row constant with the rounding half and the sign-bit corrections.
+  localparam int ROTATE_WIDTH = 35;
+  localparam int ROTATE_ROWS  = 11;
+
+  typedef enum logic [1:0] {
+    SCALE_ONE,
+    SCALE_EIGHTH,
+    SCALE_QUARTER
+  } scale_t;
+
+  function automatic logic [ROTATE_WIDTH-1:0] rotate_constant(input scale_t scale, input int u_ones, input int v_ones);
+    longint value;
+    longint p;
+    value = 64'sd8192;
+    if (scale != SCALE_ONE) begin
+      value += -(64'sd1 << 31) + (64'sd1 << 10);
+      value += -(64'sd1 << 21);
+      value += -(64'sd1 << 29) + ((scale == SCALE_EIGHTH) ? (64'sd1 << 8) : 64'sd0);
+      value += -(64'sd1 << ((scale == SCALE_EIGHTH) ? 26 : 27));
+    end
+    if (scale == SCALE_QUARTER) begin
+      value += -(64'sd1 << 33) + (64'sd1 << 12);
+    end
+    value += -(64'sd1 << 34);
+    value += -(64'sd1 << 32) + (64'sd1 << 11);
+    value += -(64'sd1 << 28);
+    value += -(64'sd1 << 22) + (64'sd1 << 1);
+    p = (scale == SCALE_ONE) ? 64'sd16384 : ((scale == SCALE_EIGHTH) ? 64'sd15137 : 64'sd11585);
+    value += p * u_ones + 64'sd6270 * v_ones;
+    return ROTATE_WIDTH'(value);
+  endfunction
+
+  // selection of u and v, first cycle
+  logic [3:0] u_select_re;
+  logic [3:0] u_select_im;
+  logic [2:0] v_select_re;
+  logic [2:0] v_select_im;
+
+  // {use xr, negate xr, use xi, negate xi} and {use, take xi, negate}
+  always_comb begin
+    case (rotation16)
+      4'd0    : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b1000, 3'b000, 4'b0010, 3'b000};
+      4'd4    : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b0010, 3'b000, 4'b1100, 3'b000};
+      4'd1    : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b1000, 3'b110, 4'b0010, 3'b101};
+      4'd9    : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b1100, 3'b111, 4'b0011, 3'b100};
+      4'd3    : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b0010, 3'b100, 4'b1100, 3'b110};
+      4'd2    : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b1010, 3'b000, 4'b1110, 3'b000};
+      default : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b1110, 3'b000, 4'b1111, 3'b000};
+    endcase
+  end
+
+  function automatic logic signed [21:0] u_part(input logic signed [20:0] x_re, input logic signed [20:0] x_im, input logic [3:0] select);
+    logic signed [21:0] term_re;
+    logic signed [21:0] term_im;
+    term_re = select[3] ? (22'(x_re) ^ {22{select[2]}}) : '0;
+    term_im = select[1] ? (22'(x_im) ^ {22{select[0]}}) : '0;
+    return term_re + term_im;
+  endfunction
+
+  function automatic logic signed [20:0] v_part(input logic signed [20:0] x_re, input logic signed [20:0] x_im, input logic [2:0] select);
+    logic signed [20:0] term;
+    term = select[1] ? x_im : x_re;
+    return select[2] ? (term ^ {21{select[0]}}) : '0;
+  endfunction
+
+  logic signed [21:0] u_re;
+  logic signed [21:0] u_im;
+  logic signed [20:0] v_re;
+  logic signed [20:0] v_im;
+  logic [3:0]         rotation16_q;
+
+  always_ff @(posedge clk) begin
+    u_re         <= u_part(span4_re, span4_im, u_select_re);
+    u_im         <= u_part(span4_re, span4_im, u_select_im);
+    v_re         <= v_part(span4_re, span4_im, v_select_re);
+    v_im         <= v_part(span4_re, span4_im, v_select_im);
+    rotation16_q <= rotation16;
+  end
+
+  // rows and constants, second cycle
+  scale_t                  scale;
+  logic [ROTATE_WIDTH-1:0] constant_re;
+  logic [ROTATE_WIDTH-1:0] constant_im;
+
+  always_comb begin
+    case (rotation16_q)
+      4'd0    : {scale, constant_re, constant_im} = {SCALE_ONE, rotate_constant(SCALE_ONE, 0, 0), rotate_constant(SCALE_ONE, 0, 0)};
+      4'd4    : {scale, constant_re, constant_im} = {SCALE_ONE, rotate_constant(SCALE_ONE, 0, 0), rotate_constant(SCALE_ONE, 1, 0)};
+      4'd1    : {scale, constant_re, constant_im} = {SCALE_EIGHTH, rotate_constant(SCALE_EIGHTH, 0, 0), rotate_constant(SCALE_EIGHTH, 0, 1)};
+      4'd9    : {scale, constant_re, constant_im} = {SCALE_EIGHTH, rotate_constant(SCALE_EIGHTH, 1, 1), rotate_constant(SCALE_EIGHTH, 1, 0)};
+      4'd3    : {scale, constant_re, constant_im} = {SCALE_EIGHTH, rotate_constant(SCALE_EIGHTH, 0, 0), rotate_constant(SCALE_EIGHTH, 1, 0)};
+      4'd2    : {scale, constant_re, constant_im} = {SCALE_QUARTER, rotate_constant(SCALE_QUARTER, 0, 0), rotate_constant(SCALE_QUARTER, 1, 0)};
+      default : {scale, constant_re, constant_im} = {SCALE_QUARTER, rotate_constant(SCALE_QUARTER, 1, 0), rotate_constant(SCALE_QUARTER, 2, 0)};
+    endcase
+  end
+
+  // Each row holds its part with the sign bit flipped, inverted when the
+  // row is negative, so the constant carries the sign extension.
+  function automatic logic [ROTATE_WIDTH-1:0] shifted_row(input logic [21:0] part, input logic negative, input int shift);
+    logic [21:0] flipped;
+    flipped = {!part[21], part[20:0]} ^ {22{negative}};
+    return ROTATE_WIDTH'(flipped) << shift;
+  endfunction
+
+  logic [ROTATE_WIDTH-1:0] rows_re [ROTATE_ROWS];
+  logic [ROTATE_WIDTH-1:0] rows_im [ROTATE_ROWS];
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      logic signed [21:0]      u;
+      logic signed [21:0]      v;
+      logic                    scaled;
+      logic [ROTATE_WIDTH-1:0] rows [ROTATE_ROWS];
+      u        = (part == 0) ? u_re : u_im;
+      v        = (part == 0) ? 22'(v_re) : 22'(v_im);
+      scaled   = scale != SCALE_ONE;
+      rows[0]  = shifted_row(u, 1'b0, 14);
+      rows[1]  = scaled ? shifted_row(u, 1'b1, 10) : '0;
+      rows[2]  = scaled ? shifted_row(u, 1'b0, 0) : '0;
+      rows[3]  = scaled ? shifted_row(u, scale == SCALE_EIGHTH, 8) : '0;
+      rows[4]  = scaled ? shifted_row(u, 1'b0, (scale == SCALE_EIGHTH) ? 5 : 6) : '0;
+      rows[5]  = (scale == SCALE_QUARTER) ? shifted_row(u, 1'b1, 12) : '0;
+      rows[6]  = shifted_row(v, 1'b0, 13);
+      rows[7]  = shifted_row(v, 1'b1, 11);
+      rows[8]  = shifted_row(v, 1'b0, 7);
+      rows[9]  = shifted_row(v, 1'b1, 1);
+      rows[10] = (part == 0) ? constant_re : constant_im;
+      if (part == 0) begin
+        rows_re = rows;
+      end else begin
+        rows_im = rows;
+      end
+    end
+  end
+
+  // carry-save trees
+  logic [ROTATE_WIDTH-1:0] save_re [2];
+  logic [ROTATE_WIDTH-1:0] save_im [2];
+
+  always_comb begin
+    logic [ROTATE_WIDTH-1:0] tree_re [ROTATE_ROWS];
+    logic [ROTATE_WIDTH-1:0] tree_im [ROTATE_ROWS];
+    logic [ROTATE_WIDTH-1:0] first;
+    logic [ROTATE_WIDTH-1:0] second;
+    logic [ROTATE_WIDTH-1:0] third;
+    int                      count;
+    int                      next;
+    int                      i;
+    tree_re = rows_re;
+    tree_im = rows_im;
+    count   = ROTATE_ROWS;
+    for (int level = 0; level < ROTATE_ROWS; level++) begin
+      if (count > 2) begin
+        next = 0;
+        for (i = 0; i + 2 < count; i += 3) begin
+          {first, second, third} = {tree_re[i], tree_re[i+1], tree_re[i+2]};
+          tree_re[next]          = first ^ second ^ third;
+          tree_re[next+1]        = ((first & second) | (first & third) | (second & third)) << 1;
+          {first, second, third} = {tree_im[i], tree_im[i+1], tree_im[i+2]};
+          tree_im[next]          = first ^ second ^ third;
+          tree_im[next+1]        = ((first & second) | (first & third) | (second & third)) << 1;
+          next += 2;
+        end
+        for (; i < count; i++) begin
+          tree_re[next] = tree_re[i];
+          tree_im[next] = tree_im[i];
+          next++;
+        end
+        count = next;
+      end
+    end
+    save_re = '{tree_re[0], tree_re[1]};
+    save_im = '{tree_im[0], tree_im[1]};
+  end
+
+  // low bits leave only their carry, third cycle adds and rounds
+  logic [14:0] low16_re;
+  logic [14:0] low16_im;
+  logic [20:0] high16_re [2];
+  logic [20:0] high16_im [2];
+  logic        carry16_re;
+  logic        carry16_im;
+
+  assign low16_re = 15'(save_re[0][13:0]) + 15'(save_re[1][13:0]);
+  assign low16_im = 15'(save_im[0][13:0]) + 15'(save_im[1][13:0]);
+
+  always_ff @(posedge clk) begin
+    high16_re  <= '{save_re[0][34:14], save_re[1][34:14]};
+    high16_im  <= '{save_im[0][34:14], save_im[1][34:14]};
+    carry16_re <= low16_re[14];
+    carry16_im <= low16_im[14];
+  end
+
+  always_ff @(posedge clk) begin
+    turned16_re <= high16_re[0] + high16_re[1] + 21'(carry16_re);
+    turned16_im <= high16_im[0] + high16_im[1] + 21'(carry16_im);
+  end
 
   // ==========================================================================
   // Spans 2 and 1
