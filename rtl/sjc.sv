@@ -410,6 +410,7 @@ module sjc
     .clk               (clk),
     .srst_n            (clk_srst_n),
     .arst_n            (clk_arst_n),
+    .test_mode         (test_mode),
     .spec_last         (spec_last),
     .spec_half         (spec_half),
     .spec_desc         (spec_desc),
