@@ -346,7 +346,6 @@ module sjc_tracker (
     .base          (base),
     .center        (center),
     .phase_valid   (cordic_valid & ~cordic_rotate),
-    .phase_last    (cordic_tag[5]),
     .phase_index   (cordic_tag[4:0]),
     .phase_angle   (cordic_angle),
     .fit_valid     (fit_valid),

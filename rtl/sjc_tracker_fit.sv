@@ -15,7 +15,6 @@ module sjc_tracker_fit (
   input  logic [25:0]        center,
 
   input  logic               phase_valid,
-  input  logic               phase_last,
   input  logic [4:0]         phase_index,
   input  logic [23:0]        phase_angle,
 
@@ -28,136 +27,159 @@ module sjc_tracker_fit (
   localparam int SLOTS = 32;
 
   // --------------------------------------------------------------------------
-  // Neighbour differences
+  // Phases
   // --------------------------------------------------------------------------
   logic [SLOTS-1:0][17:0] phase;
   logic [SLOTS-1:0]       known;
+  logic [SLOTS-2:0]       done;
   logic [17:0]            angle;
-  logic [4:0]             left;
-  logic [4:0]             right;
+  logic [SLOTS-1:0]       arriving;
 
   assign angle = phase_angle[23:6];
-  assign left  = phase_index - 5'd1;
-  assign right = phase_index + 5'd1;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      arriving[i] = phase_valid & (phase_index == i[4:0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       known <= '0;
     end else if (restart) begin
       known <= '0;
-    end else if (phase_valid) begin
-      known[phase_index] <= 1'b1;
+    end else begin
+      known <= known | arriving;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase_valid) begin
-      phase[phase_index] <= angle;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (arriving[i]) begin
+        phase[i] <= angle;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Difference pick
+  // --------------------------------------------------------------------------
+  // One difference a cycle, the lowest whose two phases are known, the phase
+  // arriving this cycle included. The pick is registered and its phases and
+  // coefficients are read from the stores in the next cycle.
+  logic [SLOTS-1:0] present;
+  logic [SLOTS-2:0] ready;
+  logic [SLOTS-2:0] lower;
+  logic [SLOTS-2:0] chosen;
+  logic [SLOTS-2:0] pick;
+  logic             pick_valid;
+  logic             pick_last;
+
+  assign present = known | arriving;
+
+  always_comb begin
+    lower = '0;
+    for (int j = 0; j < SLOTS - 1; j++) begin
+      ready[j] = present[j] & present[j+1] & ~done[j];
+    end
+    for (int j = 1; j < SLOTS - 1; j++) begin
+      lower[j] = lower[j-1] | ready[j-1];
+    end
+    chosen = ready & ~lower;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      done       <= '0;
+      pick_valid <= 1'b0;
+      pick_last  <= 1'b0;
+    end else if (restart) begin
+      done       <= '0;
+      pick_valid <= 1'b0;
+      pick_last  <= 1'b0;
+    end else begin
+      done       <= done | chosen;
+      pick_valid <= |ready;
+      pick_last  <= (|ready) & (&(done | chosen));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick <= chosen;
+  end
+
+  logic [17:0] low_phase;
+  logic [17:0] high_phase;
+  logic [46:0] coefficient;
+
+  always_comb begin
+    low_phase   = '0;
+    high_phase  = '0;
+    coefficient = '0;
+    for (int j = 0; j < SLOTS - 1; j++) begin
+      low_phase   = low_phase | (phase[j] & {18{pick[j]}});
+      high_phase  = high_phase | (phase[j+1] & {18{pick[j]}});
+      coefficient = coefficient | ({mean_coeff[j], slope_coeff[j]} & {47{pick[j]}});
     end
   end
 
   logic               diff_valid;
   logic               diff_last;
-  logic               left_valid;
-  logic               right_valid;
-  logic               base_valid;
-  logic [17:0]        base_angle;
-  logic signed [17:0] left_diff;
-  logic signed [17:0] right_diff;
-  logic [22:0]        left_slope_coeff;
-  logic [23:0]        left_mean_coeff;
-  logic [22:0]        right_slope_coeff;
-  logic [23:0]        right_mean_coeff;
+  logic [1:0]         base_valid;
+  logic [1:0][17:0]   base_angle;
+  logic signed [17:0] diff;
+  logic [22:0]        diff_slope_coeff;
+  logic [23:0]        diff_mean_coeff;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      diff_valid  <= 1'b0;
-      left_valid  <= 1'b0;
-      right_valid <= 1'b0;
-      base_valid  <= 1'b0;
+      diff_valid <= 1'b0;
+      diff_last  <= 1'b0;
+      base_valid <= 2'b00;
     end else begin
-      diff_valid  <= phase_valid;
-      left_valid  <= phase_valid & (phase_index != 5'd0) & known[left];
-      right_valid <= phase_valid & (phase_index != 5'd31) & known[right];
-      base_valid  <= phase_valid & (phase_index == base);
+      diff_valid <= pick_valid;
+      diff_last  <= pick_valid & pick_last;
+      base_valid <= {base_valid[0], phase_valid & (phase_index == base) & ~restart};
     end
   end
 
-  // Neighbours i - 1 and i + 1 are both even or both odd, and coefficients
-  // i - 1 and i are one of each, so every read is a 16-entry read of one bank.
-  logic [3:0]  neighbour_row;
-  logic [3:0]  right_row;
-  logic [3:0]  even_row;
-  logic [3:0]  odd_row;
-  logic [17:0] left_phase;
-  logic [17:0] right_phase;
-  logic [46:0] even_coeff;
-  logic [46:0] odd_coeff;
-
-  assign neighbour_row = left[4:1];
-  assign right_row     = right[4:1];
-  assign even_row      = phase_index[4:1];
-  assign odd_row       = phase_index[0] ? phase_index[4:1] : left[4:1];
-
-  always_comb begin
-    left_phase  = phase[{neighbour_row, ~phase_index[0]}];
-    right_phase = phase[{right_row, ~phase_index[0]}];
-    even_coeff  = {mean_coeff[{even_row, 1'b0}], slope_coeff[{even_row, 1'b0}]};
-    odd_coeff   = {mean_coeff[{odd_row, 1'b1}], slope_coeff[{odd_row, 1'b1}]};
-  end
-
   always_ff @(posedge clk) begin
-    diff_last         <= phase_last;
-    base_angle        <= angle;
-    left_diff         <= angle - left_phase;
-    right_diff        <= right_phase - angle;
-    left_slope_coeff  <= phase_index[0] ? even_coeff[22:0] : odd_coeff[22:0];
-    left_mean_coeff   <= phase_index[0] ? even_coeff[46:23] : odd_coeff[46:23];
-    right_slope_coeff <= phase_index[0] ? odd_coeff[22:0] : even_coeff[22:0];
-    right_mean_coeff  <= phase_index[0] ? odd_coeff[46:23] : even_coeff[46:23];
+    base_angle       <= {base_angle[0], angle};
+    diff             <= high_phase - low_phase;
+    diff_slope_coeff <= coefficient[22:0];
+    diff_mean_coeff  <= coefficient[46:23];
   end
 
   // --------------------------------------------------------------------------
   // Weighted terms
   // --------------------------------------------------------------------------
-  logic signed [40:0] left_slope_term;
-  logic signed [41:0] left_mean_term;
-  logic signed [40:0] right_slope_term;
-  logic signed [41:0] right_mean_term;
+  logic signed [40:0] slope_term;
+  logic signed [41:0] mean_term;
 
-  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(23), .B_SIGNED(0)) u_mul_left_slope (
-    .clk(clk), .a(left_diff), .b(left_slope_coeff), .product(left_slope_term));
-  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(24), .B_SIGNED(1)) u_mul_left_mean (
-    .clk(clk), .a(left_diff), .b(left_mean_coeff), .product(left_mean_term));
-  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(23), .B_SIGNED(0)) u_mul_right_slope (
-    .clk(clk), .a(right_diff), .b(right_slope_coeff), .product(right_slope_term));
-  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(24), .B_SIGNED(1)) u_mul_right_mean (
-    .clk(clk), .a(right_diff), .b(right_mean_coeff), .product(right_mean_term));
+  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(23), .B_SIGNED(0)) u_mul_slope (
+    .clk(clk), .a(diff), .b(diff_slope_coeff), .product(slope_term));
+  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(24), .B_SIGNED(1)) u_mul_mean (
+    .clk(clk), .a(diff), .b(diff_mean_coeff), .product(mean_term));
 
   logic [1:0]         term_valid;
   logic [1:0]         term_last;
-  logic [1:0]         term_left;
-  logic [1:0]         term_right;
   logic [1:0]         term_base;
   logic [1:0][17:0]   term_base_angle;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       term_valid <= 2'b00;
-      term_left  <= 2'b00;
-      term_right <= 2'b00;
+      term_last  <= 2'b00;
       term_base  <= 2'b00;
     end else begin
       term_valid <= {term_valid[0], diff_valid};
-      term_left  <= {term_left[0], left_valid};
-      term_right <= {term_right[0], right_valid};
-      term_base  <= {term_base[0], base_valid};
+      term_last  <= {term_last[0], diff_last};
+      term_base  <= {term_base[0], base_valid[1]};
     end
   end
 
   always_ff @(posedge clk) begin
-    term_last       <= {term_last[0], diff_last};
-    term_base_angle <= {term_base_angle[0], base_angle};
+    term_base_angle <= {term_base_angle[0], base_angle[1]};
   end
 
   // --------------------------------------------------------------------------
@@ -165,18 +187,14 @@ module sjc_tracker_fit (
   // --------------------------------------------------------------------------
   logic signed [33:0] slope_sum;
   logic [29:0]        mean_sum;
-  logic signed [33:0] slope_left;
-  logic signed [33:0] slope_right;
-  logic [29:0]        mean_left;
-  logic [29:0]        mean_right;
+  logic signed [33:0] slope_add;
+  logic [29:0]        mean_add;
   logic [29:0]        mean_base;
   logic               sum_done;
 
-  assign slope_left  = term_left[1] ? 34'(left_slope_term >>> 10) : 34'sd0;
-  assign slope_right = term_right[1] ? 34'(right_slope_term >>> 10) : 34'sd0;
-  assign mean_left   = term_left[1] ? 30'(left_mean_term >>> 10) : 30'd0;
-  assign mean_right  = term_right[1] ? 30'(right_mean_term >>> 10) : 30'd0;
-  assign mean_base   = term_base[1] ? {term_base_angle[1], 12'd0} : 30'd0;
+  assign slope_add = term_valid[1] ? 34'(slope_term >>> 10) : 34'sd0;
+  assign mean_add  = term_valid[1] ? 30'(mean_term >>> 10) : 30'd0;
+  assign mean_base = term_base[1] ? {term_base_angle[1], 12'd0} : 30'd0;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -191,8 +209,8 @@ module sjc_tracker_fit (
       slope_sum <= 34'sd32;
       mean_sum  <= 30'd32;
     end else begin
-      slope_sum <= slope_sum + slope_left + slope_right;
-      mean_sum  <= mean_sum + mean_left + mean_right + mean_base;
+      slope_sum <= slope_sum + slope_add;
+      mean_sum  <= mean_sum + mean_add + mean_base;
     end
   end
 
