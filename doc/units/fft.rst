@@ -62,7 +62,9 @@ for any input, and the model checks each of them on every sweep.
      - (x + 64) >> 7
 
 A delay-line word holds one complex sample, the real part sign-extended in
-bits 31:0 and the imaginary part in bits 63:32.
+bits 31:0 and the imaginary part in bits 63:32. In the flip-flop delay lines
+every second flop holds the complement of its sample, because the kit's flops
+have only an inverted output and can then be chained without inverters.
 
 Rounding
 ~~~~~~~~
@@ -71,10 +73,41 @@ Every rounding adds half of the dropped weight and shifts right
 arithmetically, which rounds halves up. Twiddle factors are Q14 values of
 cos(2 pi a / 1024) and sin(2 pi a / 1024), rounded to the nearest integer, so
 W = 1 is exact at a = 0. They come from a table of 129 entries covering one
-octant, and the other octants follow by swapping and negating. A complex
-multiply forms the exact products and rounds once, as
+octant, and the other octants follow by swapping the two values and changing
+their signs. A complex multiply forms the exact products and rounds once, as
 (re + 8192) >> 14 and (im + 8192) >> 14. Sums and differences in the
 butterflies are exact.
+
+Multiplies
+~~~~~~~~~~
+
+Every twiddle multiply takes three pipeline cycles. The twiddle generator
+delivers br, bi - br and br + bi as radix-4 Booth digits, with the sign of
+each value folded into its digits, so no twiddle value is ever negated by an
+adder. In the first octant c >= s, so c + s and c - s are magnitudes that the
+generator forms with one adder each. The multiply forms the three products
+
+   k1 = br (ar + ai),   k2 = ar (bi - br),   k3 = ai (br + bi),
+
+and the result re = k1 - k3, im = k1 + k2 is exactly the product of the
+four-multiply form. The first cycle forms ar + ai, the second reduces the
+Booth rows of each part to a sum and a carry word and adds the 14 bits below
+the rounding point, of which only the carry is kept, and the third adds and
+rounds. Only the bits up to the rounded result are formed, since the result
+is taken modulo its width.
+
+The W16 multiply sees only seven factors W16^k, k = n t in
+{0, 1, 2, 3, 4, 6, 9}. Each part of its result is P u + Q v, where P is
+16384, 15137 (cos pi/8) or 11585 (sqrt 1/2), Q is 6270 (sin pi/8) or 0,
+and u and v are signed sums of the input parts chosen by k. The product is
+therefore a sum of shifted rows of u and v, with one constant for each k
+that holds the rounding half, the sign corrections and the +1 of every
+negated part. These constants are the table's own values, so the results
+are those of the general multiply.
+
+Both lanes run the same schedule, so the stage counters, butterfly controls
+and twiddles are made once for the unit. Each lane has its own copy of the
+butterfly control flops, which drive every operand multiplexer of a stage.
 
 Block floating point
 ~~~~~~~~~~~~~~~~~~~~
@@ -209,6 +242,38 @@ The lane's 340 cycles are the delays 128 to 1 (255 cycles), the 64-cycle
 sub-block delay and 21 register stages: one after each butterfly, three in
 each twiddle multiply, one before the sub-block delay, two in the
 normalization and one in the output rounding.
+
+Size
+~~~~
+
+The unit alone synthesizes to the sizes in the following table, at the slow
+corner with LVT and SLVT cells, a 714 ps clock and 21 ps of uncertainty. The
+macros are outside the unit. The slack is the synthesis estimate, which
+includes wires and the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Item
+     - L = 2
+     - L = 1
+   * - Cells
+     - 41,893
+     - 23,381
+   * - Flip-flops
+     - 9,882
+     - 5,903
+   * - Cell area (um2)
+     - 6,083
+     - 3,446
+   * - Slack (ps)
+     - 9
+     - 0
+
+Of the L = 2 flip-flops, about 4,760 are the flip-flop delay lines of
+spans 32 to 1, and 1,250 belong to the first stage's read and butterfly
+registers.
 
 Accuracy
 ~~~~~~~~
