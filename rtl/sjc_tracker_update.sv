@@ -69,7 +69,7 @@ module sjc_tracker_update (
 
   step_t      step;
   logic [5:0] count;
-  logic [1:0] angle_wait;
+  logic [3:0] angle_bit;
   logic       issue_valid;
   logic [4:0] issue_index;
   logic [7:0] issue_history;
@@ -90,7 +90,7 @@ module sjc_tracker_update (
           end
         end
         ANGLE: begin
-          if (angle_wait == 2'd0) begin
+          if (angle_bit == 4'd9) begin
             step <= ROTATE;
           end
         end
@@ -105,10 +105,10 @@ module sjc_tracker_update (
 
   always_ff @(posedge clk) begin
     if (step == IDLE) begin
-      count      <= 6'd0;
-      angle_wait <= 2'd2;
+      count     <= 6'd0;
+      angle_bit <= 4'd0;
     end else if (step == ANGLE) begin
-      angle_wait <= angle_wait - 2'd1;
+      angle_bit <= angle_bit + 4'd1;
     end else if (issue_valid) begin
       count <= count + 6'd1;
     end
@@ -125,15 +125,17 @@ module sjc_tracker_update (
   // --------------------------------------------------------------------------
   // Correction angle of each bin
   // --------------------------------------------------------------------------
-  logic signed [33:0] slope_start;
-  logic [23:0]        angle;
-
-  sjc_tracker_mul #(.A_WIDTH(24), .B_WIDTH(10), .B_SIGNED(0)) u_mul_start (
-    .clk(clk), .a(slope), .b(window_start), .product(slope_start));
+  // The angle of the window start is -phase0 - slope s, with the product
+  // taken one bit of s a cycle.
+  logic [23:0] angle;
 
   always_ff @(posedge clk) begin
-    if (step == ANGLE) begin
-      angle <= 24'd0 - phase0 - slope_start[23:0];
+    if (step == IDLE) begin
+      angle <= 24'd0 - phase0;
+    end else if (step == ANGLE) begin
+      if (window_start[angle_bit]) begin
+        angle <= angle - (slope << angle_bit);
+      end
     end else if (issue_valid) begin
       angle <= angle - slope;
     end
