@@ -2,7 +2,7 @@
 // sjc_cordic.sv : 16-iteration CORDIC on 8 stages, vectoring or rotation
 // ============================================================================
 module sjc_cordic #(
-  parameter int TAG_WIDTH = 6
+  parameter int TAG_WIDTH = 5
 ) (
   input  logic                  clk,
   input  logic                  srst_n,

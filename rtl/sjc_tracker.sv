@@ -50,7 +50,6 @@ module sjc_tracker (
   logic               pick_valid;
   logic [4:0]         pick_index;
   logic               pair_valid;
-  logic               pair_last;
   logic [4:0]         pair_index;
   logic [9:0]         pair_bin;
   logic [37:0]        pair_bin_data;
@@ -70,13 +69,11 @@ module sjc_tracker (
     .first_parity      (first_parity),
     .first_desc        (first_desc),
     .issue_enable      (issue_enable),
-    .issue_restart     (restart),
     .issue_parity      (proc_parity),
     .issue_start       (proc_start),
     .pick_valid        (pick_valid),
     .pick_index        (pick_index),
     .pair_valid        (pair_valid),
-    .pair_last         (pair_last),
     .pair_index        (pair_index),
     .pair_bin          (pair_bin),
     .pair_bin_data     (pair_bin_data),
@@ -206,7 +203,6 @@ module sjc_tracker (
   // Window bins
   // ==========================================================================
   logic               bin_valid;
-  logic               bin_last;
   logic [4:0]         bin_index;
   logic signed [17:0] bin_re;
   logic signed [17:0] bin_im;
@@ -219,13 +215,11 @@ module sjc_tracker (
     .clk               (clk),
     .srst_n            (srst_n),
     .pair_valid        (pair_valid),
-    .pair_last         (pair_last),
     .pair_index        (pair_index),
     .pair_bin          (pair_bin),
     .pair_bin_data     (pair_bin_data),
     .pair_partner_data (pair_partner_data),
     .bin_valid         (bin_valid),
-    .bin_last          (bin_last),
     .bin_index         (bin_index),
     .bin_re            (bin_re),
     .bin_im            (bin_im),
@@ -255,7 +249,7 @@ module sjc_tracker (
   // ==========================================================================
   logic signed [5:0]  ref_shift;
   logic               vector_valid;
-  logic [5:0]         vector_tag;
+  logic [4:0]         vector_tag;
   logic signed [23:0] vector_x;
   logic signed [23:0] vector_y;
   logic [23:0]        vector_angle;
@@ -266,7 +260,6 @@ module sjc_tracker (
     .ref_word     (ref_word),
     .ref_shift    (ref_shift),
     .bin_valid    (bin_valid),
-    .bin_last     (bin_last),
     .bin_index    (bin_index),
     .bin_re       (bin_re),
     .bin_im       (bin_im),
@@ -278,18 +271,18 @@ module sjc_tracker (
   );
 
   logic               rotate_valid;
-  logic [5:0]         rotate_tag;
+  logic [4:0]         rotate_tag;
   logic signed [23:0] rotate_x;
   logic signed [23:0] rotate_y;
   logic [23:0]        rotate_angle;
   logic               cordic_valid;
   logic               cordic_rotate;
-  logic [5:0]         cordic_tag;
+  logic [4:0]         cordic_tag;
   logic signed [23:0] cordic_x;
   logic signed [23:0] cordic_y;
   logic [23:0]        cordic_angle;
 
-  sjc_cordic #(.TAG_WIDTH(6)) u_cordic (
+  sjc_cordic #(.TAG_WIDTH(5)) u_cordic (
     .clk          (clk),
     .srst_n       (srst_n),
     .vector_valid (vector_valid),
@@ -346,7 +339,7 @@ module sjc_tracker (
     .base          (base),
     .center        (center),
     .phase_valid   (cordic_valid & ~cordic_rotate),
-    .phase_index   (cordic_tag[4:0]),
+    .phase_index   (cordic_tag),
     .phase_angle   (cordic_angle),
     .fit_valid     (fit_valid),
     .fit_apply     (fit_apply),

@@ -18,7 +18,6 @@ module sjc_tracker_capture (
   output sjc_pkg::sjc_desc_t first_desc,
 
   input  logic               issue_enable,
-  input  logic               issue_restart,
   input  logic               issue_parity,
   input  logic [9:0]         issue_start,
 
@@ -26,7 +25,6 @@ module sjc_tracker_capture (
   output logic [4:0]         pick_index,
 
   output logic               pair_valid,
-  output logic               pair_last,
   output logic [4:0]         pair_index,
   output logic [9:0]         pair_bin,
   output logic [37:0]        pair_bin_data,
@@ -121,7 +119,6 @@ module sjc_tracker_capture (
   logic [SLOTS-1:0] candidates;
   logic [SLOTS-1:0] chosen;
   logic [4:0]       chosen_index;
-  logic [5:0]       pick_count;
 
   // A pair picked eight cycles after another would meet it where the CORDIC
   // turns values back for their second pass, so it waits a cycle.
@@ -171,24 +168,15 @@ module sjc_tracker_capture (
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       pick_valid   <= 1'b0;
-      pick_count   <= 6'd0;
       pick_history <= 8'd0;
     end else begin
       pick_valid   <= |chosen;
       pick_history <= {pick_history[6:0], |chosen};
-      if (issue_restart) begin
-        pick_count <= 6'd0;
-      end else if (|chosen) begin
-        pick_count <= pick_count + 6'd1;
-      end
     end
   end
 
-  logic pick_last;
-
   always_ff @(posedge clk) begin
     pick_index <= chosen_index;
-    pick_last  <= (pick_count == 6'd31);
   end
 
   // --------------------------------------------------------------------------
@@ -247,7 +235,6 @@ module sjc_tracker_capture (
   end
 
   always_ff @(posedge clk) begin
-    pair_last         <= pick_last;
     pair_index        <= pick_index;
     pair_bin          <= issue_start + {5'd0, pick_index};
     pair_bin_data     <= bin_store[pick_index];

@@ -9,13 +9,12 @@ module sjc_tracker_product (
   input  logic signed [5:0]  ref_shift,
 
   input  logic               bin_valid,
-  input  logic               bin_last,
   input  logic [4:0]         bin_index,
   input  logic signed [17:0] bin_re,
   input  logic signed [17:0] bin_im,
 
   output logic               vector_valid,
-  output logic [5:0]         vector_tag,
+  output logic [4:0]         vector_tag,
   output logic signed [23:0] vector_x,
   output logic signed [23:0] vector_y,
   output logic [23:0]        vector_angle
@@ -65,7 +64,7 @@ module sjc_tracker_product (
 
   // The partial products are summed in the stage after the multiplier's own.
   logic               multiply_valid;
-  logic [5:0]         multiply_tag;
+  logic [4:0]         multiply_tag;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -76,11 +75,11 @@ module sjc_tracker_product (
   end
 
   always_ff @(posedge clk) begin
-    multiply_tag <= {bin_last, bin_index};
+    multiply_tag <= bin_index;
   end
 
   logic               sum_valid;
-  logic [5:0]         sum_tag;
+  logic [4:0]         sum_tag;
   logic signed [36:0] sum_re;
   logic signed [36:0] sum_im;
 
@@ -115,7 +114,7 @@ module sjc_tracker_product (
   end
 
   logic               scale_valid;
-  logic [5:0]         scale_tag;
+  logic [4:0]         scale_tag;
   logic signed [36:0] scale_re;
   logic signed [36:0] scale_im;
   logic signed [6:0]  scale_shift;

@@ -6,14 +6,12 @@ module sjc_tracker_split (
   input  logic               srst_n,
 
   input  logic               pair_valid,
-  input  logic               pair_last,
   input  logic [4:0]         pair_index,
   input  logic [9:0]         pair_bin,
   input  logic [37:0]        pair_bin_data,
   input  logic [37:0]        pair_partner_data,
 
   output logic               bin_valid,
-  output logic               bin_last,
   output logic [4:0]         bin_index,
   output logic signed [17:0] bin_re,
   output logic signed [17:0] bin_im,
@@ -51,7 +49,6 @@ module sjc_tracker_split (
   assign shift_bin        = exp_diff_negated[6] ? 5'd0 : ((exp_diff_negated > 7'sd17) ? 5'd17 : exp_diff_negated[4:0]);
 
   logic               align_valid;
-  logic               align_last;
   logic [4:0]         align_index;
   logic signed [5:0]  align_exp;
   logic signed [15:0] align_bin_re;
@@ -70,7 +67,6 @@ module sjc_tracker_split (
   end
 
   always_ff @(posedge clk) begin
-    align_last        <= pair_last;
     align_index       <= pair_index;
     align_exp         <= exp_diff[6] ? in_partner_exp : in_bin_exp;
     align_bin_re      <= in_bin_re >>> shift_bin;
@@ -94,7 +90,6 @@ module sjc_tracker_split (
   );
 
   logic               sum_valid;
-  logic               sum_last;
   logic [4:0]         sum_index;
   logic signed [5:0]  sum_exp;
   logic signed [16:0] sum_re;
@@ -117,7 +112,6 @@ module sjc_tracker_split (
   end
 
   always_ff @(posedge clk) begin
-    sum_last       <= align_last;
     sum_index      <= align_index;
     sum_exp        <= align_exp;
     sum_re         <= 17'(align_bin_re) + 17'(align_partner_re);
@@ -148,7 +142,6 @@ module sjc_tracker_split (
     .clk(clk), .a(diff_re), .b(twiddle_sin), .product(sin_diff_re));
 
   logic               product_valid;
-  logic               product_last;
   logic [4:0]         product_index;
   logic [5:0]         product_exp;
   logic [16:0]        product_sum_re;
@@ -163,7 +156,6 @@ module sjc_tracker_split (
   end
 
   always_ff @(posedge clk) begin
-    product_last   <= sum_last;
     product_index  <= sum_index;
     product_exp    <= sum_exp;
     product_sum_re <= sum_re;
@@ -195,7 +187,6 @@ module sjc_tracker_split (
   end
 
   always_ff @(posedge clk) begin
-    bin_last  <= product_last;
     bin_index <= product_index;
     bin_exp   <= product_exp;
     bin_re    <= total_re[33:16];

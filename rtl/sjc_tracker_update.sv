@@ -19,14 +19,14 @@ module sjc_tracker_update (
   input  logic [23:0]        slope,
 
   output logic               rotate_valid,
-  output logic [5:0]         rotate_tag,
+  output logic [4:0]         rotate_tag,
   output logic signed [23:0] rotate_x,
   output logic signed [23:0] rotate_y,
   output logic [23:0]        rotate_angle,
 
   input  logic               cordic_valid,
   input  logic               cordic_rotate,
-  input  logic [5:0]         cordic_tag,
+  input  logic [4:0]         cordic_tag,
   input  logic signed [23:0] cordic_x,
   input  logic signed [23:0] cordic_y,
 
@@ -128,12 +128,15 @@ module sjc_tracker_update (
   // The angle of the window start is -phase0 - slope s, with the product
   // taken one bit of s a cycle.
   logic [23:0] angle;
+  logic [9:0]  start_bits;
+
+  assign start_bits = window_start >> angle_bit;
 
   always_ff @(posedge clk) begin
     if (step == IDLE) begin
       angle <= 24'd0 - phase0;
     end else if (step == ANGLE) begin
-      if (window_start[angle_bit]) begin
+      if (start_bits[0]) begin
         angle <= angle - (slope << angle_bit);
       end
     end else if (issue_valid) begin
@@ -171,7 +174,7 @@ module sjc_tracker_update (
 
   assign half_turn    = turn_angle[23] ^ turn_angle[22];
   assign rotate_valid = turn_valid;
-  assign rotate_tag   = {1'b0, turn_index};
+  assign rotate_tag   = turn_index;
   assign rotate_x     = half_turn ? -24'(turn_re) : 24'(turn_re);
   assign rotate_y     = half_turn ? -24'(turn_im) : 24'(turn_im);
   assign rotate_angle = {turn_angle[23] ^ half_turn, turn_angle[22:0]};
@@ -185,7 +188,7 @@ module sjc_tracker_update (
 
   assign rotated      = cordic_valid & cordic_rotate;
   assign read_request = rotated;
-  assign read_address = cordic_tag[4:0];
+  assign read_address = cordic_tag;
 
   sjc_tracker_mul #(.A_WIDTH(24), .B_WIDTH(16), .B_SIGNED(0)) u_mul_gain_re (
     .clk(clk), .a(cordic_x), .b(GAIN_INVERSE), .product(gain_re));
@@ -204,7 +207,7 @@ module sjc_tracker_update (
   end
 
   always_ff @(posedge clk) begin
-    gain_index <= {gain_index[0], cordic_tag[4:0]};
+    gain_index <= {gain_index[0], cordic_tag};
   end
 
   function automatic logic signed [21:0] limit(input logic signed [39:0] value);
