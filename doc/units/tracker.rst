@@ -35,6 +35,9 @@ of a sweep is read before the first word of the next sweep, written in the
 cycle after the last one, reaches its slot. The data of a write lands in the
 store one cycle after the slot's presence bits, which gives the pick of the
 last cycle its read. Another order must leave the same room between sweeps.
+No pair is picked exactly eight cycles after another, because its bin would
+then reach the CORDIC in the cycle in which the earlier bin returns for its
+second pass.
 
 Split
 ~~~~~
@@ -92,6 +95,11 @@ added, so its top 18 bits are the phase a[i] rounded to 2\ :sup:`-18` turn.
 The angle error of 16 iterations is below atan(2\ :sup:`-15`), about
 5 x 10\ :sup:`-6` turn.
 
+The CORDIC has eight stages, and a value passes them twice: stage k runs
+iteration k on the first pass and iteration k + 8 on the second. A new value
+can enter in any cycle except the one in which another ends its first pass,
+eight cycles after that one entered.
+
 Weights
 ~~~~~~~
 
@@ -127,10 +135,15 @@ the determinant D = S Q - M\ :sup:`2`,
    G[j] = (S U[j] - M V[j]) / D,   H[j] = (V[j] - S [j < b]) / S
 
 A difference outside the weighted bins has a coefficient of exactly 0.
-Each term enters the sums when the second phase of its pair is known, so the
-result does not depend on the order in which bins complete.
+A difference can enter the sums once both of its phases are known. One
+difference enters a cycle, the lowest first, through one slope and one mean
+multiplier, and the result does not depend on the order in which bins
+complete.
 
-The coefficients are prepared in the cycles before the sweep is fitted. D and
+The coefficients are prepared in the cycles before the sweep is fitted, with
+a single 30 x 25 multiplier for the squares, the determinant, the centre and
+the coefficients. The powers and then the weights of the bins are kept in the
+coefficient store until the coefficients replace them. D and
 S are normalized to 24 bits by a shift (e of D, f of S) and their reciprocals
 rD = floor(2^47 / Dn) and rS = floor(2^47 / Sn) are formed by a restoring
 divider in 25 cycles. Then, with each numerator shifted like its
@@ -225,22 +238,26 @@ The steps take the following numbers of cycles in the RTL.
      - Cycles
      - Start
    * - Fit of sweep n-1
-     - 39
+     - 40 or fewer
      - its last spectrum write
    * - Update of sweep n-1
-     - 59
+     - 90
      - its fit
    * - Preparation for sweep n
-     - 202
+     - 314
      - end of the update
    * - Reading the waiting pairs of sweep n
-     - 32 or fewer
+     - 56 or fewer
      - end of the preparation
 
-With sweeps of one direction back to back, the pairs of sweep n are all read
-about 335 cycles after the last write of sweep n-1, well before the last
-write of sweep n 512 cycles later. The wait therefore never lengthens the
-latency below. A spectrum hold of the FFT only spreads the writes out.
+The update issues its rotations in groups of eight, and the waiting pairs are
+read in the same rhythm, because of the CORDIC's second pass. With sweeps of
+one direction back to back, the preparation for sweep n ends at most 446
+cycles after the last write of sweep n-1, and the waiting pairs are read
+before the last words of sweep n, 512 cycles after it, complete the pairs
+that set the latency below. The margin is small, so a longer preparation or
+update must be checked with the testbench's sweep over every window
+position. A spectrum hold of the FFT only spreads the writes out.
 
 Latency
 ~~~~~~~
@@ -248,8 +265,8 @@ Latency
 The latency is counted from the cycle in which ``spec_last`` is high to the
 cycle in which ``fit_valid`` is high. The stages are listed in the following
 table, for a pair completed by the last word with two other pairs picked
-ahead of it, which is the worst case of the FFT's order over all window
-positions.
+ahead of it and two differences picked ahead of its last one, which is the
+worst case of the FFT's order over all window positions.
 
 .. list-table::
    :header-rows: 1
@@ -276,46 +293,98 @@ positions.
    * - Sum, difference and twiddle table
      - 1
      - 8
-   * - Twiddle multiply
-     - 2
-     - 10
+   * - Twiddle partial products
+     - 1
+     - 9
    * - Window bin x
      - 1
+     - 10
+   * - Conjugate partial products
+     - 1
      - 11
-   * - Conjugate multiply (reference waiting since cycle 9)
-     - 2
-     - 13
    * - Product sum
      - 1
-     - 14
+     - 12
    * - Normalization count
      - 1
-     - 15
+     - 13
    * - Shift and half-plane rotation
      - 1
-     - 16
+     - 14
    * - CORDIC
      - 16
-     - 32
-   * - Neighbour differences and coefficient read
-     - 1
+     - 30
+   * - Difference pick, after two differences ahead
+     - 3
      - 33
+   * - Neighbour difference and coefficient read
+     - 1
+     - 34
    * - Weighted terms
      - 2
-     - 35
+     - 36
    * - Fit sums
      - 1
-     - 36
+     - 37
    * - Slope times centre
      - 2
-     - 38
+     - 39
    * - Phase at bin 0 and ``fit_valid``
      - 1
-     - 39
+     - 40
 
+The partial products of the twiddle and conjugate multiplies are summed by
+the adders of the next stage, so each multiply takes one stage of its own.
 The reference word of a pair is requested in the cycle after the pick and
-reaches the product's operand register, shifted, two cycles before it is
-needed. A word order that completes four pairs with its last word puts a
-third pair ahead and gives 40 cycles. Both figures meet the limit of 42
-cycles, and the unit testbench measures 39 at window starts 0, 1, 497 and
-992.
+reaches the product's operand register, shifted, one cycle before it is
+needed. The unit testbench measures 40 cycles over every window position from
+0 to 992 with sweeps back to back, and 40 at window starts 0, 1, 497 and 992
+in its main plan. A word order that completes four pairs with its last word
+puts a third pair ahead and adds a cycle.
+
+Size
+~~~~
+
+Synthesis of the tracker alone at the slow corner, with LVT and SLVT cells,
+gives 55,166 cells and 10,822 registers, and meets the clock of 714 ps by the
+synthesis estimate. A run that keeps the module boundaries splits the cells
+as in the following table (57,167 in all).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - Part
+     - Cells
+     - Registers
+   * - Preparation, coefficient store, reciprocals
+     - 13,167
+     - 2,493
+   * - Pair store
+     - 8,988
+     - 2,881
+   * - Fit, phase store, multipliers
+     - 8,695
+     - 1,286
+   * - Update, bin store, gain multipliers
+     - 6,911
+     - 1,902
+   * - Split, twiddle table, multipliers
+     - 6,029
+     - 567
+   * - Conjugate product and multipliers
+     - 5,563
+     - 460
+   * - CORDIC
+     - 3,764
+     - 713
+   * - Peak power
+     - 3,289
+     - 307
+   * - Sequence, reference port, status
+     - 761
+     - 250
+
+Registers dominate. A stored bit takes a flop, an inverter and a hold
+multiplexer, about three cells, and the pair store, the coefficient store
+and the update's bin store hold 5,344 bits between them.
