@@ -46,17 +46,22 @@ module sjc_fft_first_stage #(
   // ==========================================================================
   // Word pairing
   // ==========================================================================
-  logic [3:0][63:0] read_q;
-  logic [127:0]     pair_word;
-  logic [127:0]     even_word;
+  logic [127:0] read_q;
+  logic [127:0] pair_inverted;
+  logic [127:0] pair_word;
+  logic [127:0] even_word;
+
+  // The middle register holds the complement, so the kit's flops, which
+  // have only an inverted output, chain without inverters.
+  assign pair_word = ~pair_inverted;
 
   always_ff @(posedge clk) begin
-    read_q <= swb_rdata;
-    if (tag_half[2]) begin
-      pair_word <= {read_q[3], read_q[2]};
+    if (tag_half[1]) begin
+      read_q <= {swb_rdata[3], swb_rdata[2]};
     end else begin
-      pair_word <= {read_q[1], read_q[0]};
+      read_q <= {swb_rdata[1], swb_rdata[0]};
     end
+    pair_inverted <= ~read_q;
     if (!tag_index[3][0]) begin
       even_word <= pair_word;
     end

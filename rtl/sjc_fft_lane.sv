@@ -323,29 +323,35 @@ module sjc_fft_lane (
   logic signed [20:0] v_re;
   logic signed [20:0] v_im;
   logic [3:0]         rotation16_q;
+  logic               scaled;
+  logic               eighth;
+  logic               quarter;
 
+  // row selections come decoded from flops, ahead of the row multiplexers
   always_ff @(posedge clk) begin
     u_re         <= u_part(span4_re, span4_im, u_select_re);
     u_im         <= u_part(span4_re, span4_im, u_select_im);
     v_re         <= v_part(span4_re, span4_im, v_select_re);
     v_im         <= v_part(span4_re, span4_im, v_select_im);
     rotation16_q <= rotation16;
+    eighth       <= rotation16 == 4'd1 || rotation16 == 4'd3 || rotation16 == 4'd9;
+    quarter      <= rotation16 == 4'd2 || rotation16 == 4'd6;
+    scaled       <= rotation16 != 4'd0 && rotation16 != 4'd4;
   end
 
   // rows and constants, second cycle
-  scale_t                  scale;
   logic [ROTATE_WIDTH-1:0] constant_re;
   logic [ROTATE_WIDTH-1:0] constant_im;
 
   always_comb begin
     case (rotation16_q)
-      4'd0    : {scale, constant_re, constant_im} = {SCALE_ONE, rotate_constant(SCALE_ONE, 0, 0), rotate_constant(SCALE_ONE, 0, 0)};
-      4'd4    : {scale, constant_re, constant_im} = {SCALE_ONE, rotate_constant(SCALE_ONE, 0, 0), rotate_constant(SCALE_ONE, 1, 0)};
-      4'd1    : {scale, constant_re, constant_im} = {SCALE_EIGHTH, rotate_constant(SCALE_EIGHTH, 0, 0), rotate_constant(SCALE_EIGHTH, 0, 1)};
-      4'd9    : {scale, constant_re, constant_im} = {SCALE_EIGHTH, rotate_constant(SCALE_EIGHTH, 1, 1), rotate_constant(SCALE_EIGHTH, 1, 0)};
-      4'd3    : {scale, constant_re, constant_im} = {SCALE_EIGHTH, rotate_constant(SCALE_EIGHTH, 0, 0), rotate_constant(SCALE_EIGHTH, 1, 0)};
-      4'd2    : {scale, constant_re, constant_im} = {SCALE_QUARTER, rotate_constant(SCALE_QUARTER, 0, 0), rotate_constant(SCALE_QUARTER, 1, 0)};
-      default : {scale, constant_re, constant_im} = {SCALE_QUARTER, rotate_constant(SCALE_QUARTER, 1, 0), rotate_constant(SCALE_QUARTER, 2, 0)};
+      4'd0    : {constant_re, constant_im} = {rotate_constant(SCALE_ONE, 0, 0), rotate_constant(SCALE_ONE, 0, 0)};
+      4'd4    : {constant_re, constant_im} = {rotate_constant(SCALE_ONE, 0, 0), rotate_constant(SCALE_ONE, 1, 0)};
+      4'd1    : {constant_re, constant_im} = {rotate_constant(SCALE_EIGHTH, 0, 0), rotate_constant(SCALE_EIGHTH, 0, 1)};
+      4'd9    : {constant_re, constant_im} = {rotate_constant(SCALE_EIGHTH, 1, 1), rotate_constant(SCALE_EIGHTH, 1, 0)};
+      4'd3    : {constant_re, constant_im} = {rotate_constant(SCALE_EIGHTH, 0, 0), rotate_constant(SCALE_EIGHTH, 1, 0)};
+      4'd2    : {constant_re, constant_im} = {rotate_constant(SCALE_QUARTER, 0, 0), rotate_constant(SCALE_QUARTER, 1, 0)};
+      default : {constant_re, constant_im} = {rotate_constant(SCALE_QUARTER, 1, 0), rotate_constant(SCALE_QUARTER, 2, 0)};
     endcase
   end
 
@@ -364,17 +370,15 @@ module sjc_fft_lane (
     for (int part = 0; part < 2; part++) begin
       logic signed [21:0]      u;
       logic signed [21:0]      v;
-      logic                    scaled;
       logic [ROTATE_WIDTH-1:0] rows [ROTATE_ROWS];
       u        = (part == 0) ? u_re : u_im;
       v        = (part == 0) ? 22'(v_re) : 22'(v_im);
-      scaled   = scale != SCALE_ONE;
       rows[0]  = shifted_row(u, 1'b0, 14);
       rows[1]  = scaled ? shifted_row(u, 1'b1, 10) : '0;
       rows[2]  = scaled ? shifted_row(u, 1'b0, 0) : '0;
-      rows[3]  = scaled ? shifted_row(u, scale == SCALE_EIGHTH, 8) : '0;
-      rows[4]  = scaled ? shifted_row(u, 1'b0, (scale == SCALE_EIGHTH) ? 5 : 6) : '0;
-      rows[5]  = (scale == SCALE_QUARTER) ? shifted_row(u, 1'b1, 12) : '0;
+      rows[3]  = scaled ? shifted_row(u, eighth, 8) : '0;
+      rows[4]  = eighth ? shifted_row(u, 1'b0, 5) : (quarter ? shifted_row(u, 1'b0, 6) : '0);
+      rows[5]  = quarter ? shifted_row(u, 1'b1, 12) : '0;
       rows[6]  = shifted_row(v, 1'b0, 13);
       rows[7]  = shifted_row(v, 1'b1, 11);
       rows[8]  = shifted_row(v, 1'b0, 7);

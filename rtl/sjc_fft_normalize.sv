@@ -23,9 +23,10 @@ module sjc_fft_normalize (
   // ==========================================================================
   // Sub-block delay
   // ==========================================================================
-  // Write to read takes 64 cycles: the read trails the write by 62 words,
-  // plus the macro and the read data flop.
-  localparam logic [5:0] READ_LEAD = 6'd2;
+  // Input to read data takes 65 cycles: the read trails the write by 63
+  // words, plus the macro and the read data flop. The write data comes
+  // straight from the multiply's output flops.
+  localparam logic [5:0] READ_LEAD = 6'd1;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -40,9 +41,7 @@ module sjc_fft_normalize (
   assign ren = run;
   assign wen = run;
 
-  always_ff @(posedge clk) begin
-    wdata <= {32'(in_im), 32'(in_re)};
-  end
+  assign wdata = {32'(in_im), 32'(in_re)};
 
   // ==========================================================================
   // Exponent detection

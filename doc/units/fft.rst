@@ -124,7 +124,7 @@ While a sub-block is written into the sub-block delay, the lane takes the OR
 of x XOR sign(x) over the real and imaginary parts of its 64 samples. If the
 highest set bit of that OR is bit h, the sub-block needs b = h + 2 bits (b = 1
 when no bit is set), and its shift is s = b - 16, from -15 to 5. As the
-sub-block leaves the delay 64 cycles later, every sample is shifted left by
+sub-block leaves the delay 65 cycles later, every sample is shifted left by
 -s, or right by s with rounding, so that the largest part of the sub-block
 uses the full 16 bits. The remaining six radix-2 stages grow by at most 6.5
 bits, which the 23-bit path holds, and the output drops 7 bits.
@@ -238,10 +238,11 @@ listed in the following table.
      - 352
      - 352
 
-The lane's 340 cycles are the delays 128 to 1 (255 cycles), the 64-cycle
-sub-block delay and 21 register stages: one after each butterfly, three in
-each twiddle multiply, one before the sub-block delay, two in the
-normalization and one in the output rounding.
+The lane's 340 cycles are the delays 128 to 1 (255 cycles), the 65-cycle
+sub-block delay and 20 register stages: one after each butterfly, three in
+each twiddle multiply, two in the normalization and one in the output
+rounding. The sub-block delay is written straight from the W256 multiply's
+output flops, and its read trails the write by 63 words.
 
 Size
 ~~~~
@@ -259,20 +260,20 @@ includes wires and the clock tree.
      - L = 2
      - L = 1
    * - Cells
-     - 41,893
-     - 23,381
+     - 41,599
+     - 23,386
    * - Flip-flops
-     - 9,882
-     - 5,903
+     - 9,675
+     - 5,736
    * - Cell area (um2)
-     - 6,083
-     - 3,446
+     - 6,020
+     - 3,407
    * - Slack (ps)
-     - 9
-     - 0
+     - 2
+     - 7
 
-Of the L = 2 flip-flops, about 4,760 are the flip-flop delay lines of
-spans 32 to 1, and 1,250 belong to the first stage's read and butterfly
+Of the L = 2 flip-flops, 4,764 are the flip-flop delay lines of spans 32
+to 1, and about 1,040 are the first stage's read, sample and butterfly
 registers.
 
 Accuracy
