@@ -239,7 +239,6 @@ module sjc_fft
 
   logic [LANES-1:0] mode_64;
   logic [LANES-1:0] rotate_64;
-  logic       valid_w256;
   logic [9:0] index_w256;
   logic       valid_detect;
   logic [9:0] index_detect;
@@ -248,12 +247,10 @@ module sjc_fft
   logic [LANES-1:0] mode_32;
   logic [LANES-1:0] mode_16;
   logic [LANES-1:0] rotate_16;
-  logic       valid_w64;
   logic [9:0] index_w64;
   logic [LANES-1:0] mode_8;
   logic [LANES-1:0] mode_4;
   logic [LANES-1:0] rotate_4;
-  logic       valid_w16;
   logic [9:0] index_w16;
   logic [LANES-1:0] mode_2;
   logic [LANES-1:0] mode_1;
@@ -264,15 +261,15 @@ module sjc_fft
   logic [9:0] lane_out_index;
 
   sjc_fft_index #(.COPIES(LANES), .START(START_64), .LAST(LAST_INDEX), .MODE_BIT(6), .ROTATE_BIT(7)) u_index_64 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_64), .rotate(rotate_64));
-  sjc_fft_index #(.START(START_W256), .LAST(LAST_INDEX)) u_index_w256 (.clk(gclk), .srst_n, .age, .valid(valid_w256), .index(index_w256), .mode(), .rotate());
+  sjc_fft_index #(.START(START_W256), .LAST(LAST_INDEX)) u_index_w256 (.clk(gclk), .srst_n, .age, .valid(), .index(index_w256), .mode(), .rotate());
   sjc_fft_index #(.START(START_DETECT), .LAST(LAST_INDEX)) u_index_detect (.clk(gclk), .srst_n, .age, .valid(valid_detect), .index(index_detect), .mode(), .rotate());
   sjc_fft_index #(.START(START_SHIFT), .LAST(LAST_INDEX)) u_index_shift (.clk(gclk), .srst_n, .age, .valid(valid_shift), .index(index_shift), .mode(), .rotate());
   sjc_fft_index #(.COPIES(LANES), .START(START_32), .LAST(LAST_INDEX), .MODE_BIT(5), .ROTATE_BIT(5)) u_index_32 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_32), .rotate());
   sjc_fft_index #(.COPIES(LANES), .START(START_16), .LAST(LAST_INDEX), .MODE_BIT(4), .ROTATE_BIT(5)) u_index_16 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_16), .rotate(rotate_16));
-  sjc_fft_index #(.START(START_W64), .LAST(LAST_INDEX)) u_index_w64 (.clk(gclk), .srst_n, .age, .valid(valid_w64), .index(index_w64), .mode(), .rotate());
+  sjc_fft_index #(.START(START_W64), .LAST(LAST_INDEX)) u_index_w64 (.clk(gclk), .srst_n, .age, .valid(), .index(index_w64), .mode(), .rotate());
   sjc_fft_index #(.COPIES(LANES), .START(START_8), .LAST(LAST_INDEX), .MODE_BIT(3), .ROTATE_BIT(3)) u_index_8 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_8), .rotate());
   sjc_fft_index #(.COPIES(LANES), .START(START_4), .LAST(LAST_INDEX), .MODE_BIT(2), .ROTATE_BIT(3)) u_index_4 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_4), .rotate(rotate_4));
-  sjc_fft_index #(.START(START_W16), .LAST(LAST_INDEX)) u_index_w16 (.clk(gclk), .srst_n, .age, .valid(valid_w16), .index(index_w16), .mode(), .rotate());
+  sjc_fft_index #(.START(START_W16), .LAST(LAST_INDEX)) u_index_w16 (.clk(gclk), .srst_n, .age, .valid(), .index(index_w16), .mode(), .rotate());
   sjc_fft_index #(.COPIES(LANES), .START(START_2), .LAST(LAST_INDEX), .MODE_BIT(1), .ROTATE_BIT(1)) u_index_2 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_2), .rotate());
   sjc_fft_index #(.COPIES(LANES), .START(START_1), .LAST(LAST_INDEX), .MODE_BIT(0), .ROTATE_BIT(1)) u_index_1 (.clk(gclk), .srst_n, .age, .valid(), .index(), .mode(mode_1), .rotate(rotate_1));
   sjc_fft_index #(.START(START_ROUND), .LAST(LAST_INDEX)) u_index_round (.clk(gclk), .srst_n, .age, .valid(valid_round), .index(index_round), .mode(), .rotate());
