@@ -134,22 +134,14 @@ module sjc_cordic #(
   end
 
   // --------------------------------------------------------------------------
-  // Output register
+  // Output
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= valid[STAGES_HALF-1] & second[STAGES_HALF-1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    out_rotate <= rotate[STAGES_HALF-1];
-    out_tag    <= tag[STAGES_HALF-1];
-    out_x      <= next_x[STAGES_HALF-1];
-    out_y      <= next_y[STAGES_HALF-1];
-    out_angle  <= next_angle[STAGES_HALF-1];
-  end
+  // The last iteration is not registered here, so users register it.
+  assign out_valid  = valid[STAGES_HALF-1] & second[STAGES_HALF-1];
+  assign out_rotate = rotate[STAGES_HALF-1];
+  assign out_tag    = tag[STAGES_HALF-1];
+  assign out_x      = next_x[STAGES_HALF-1];
+  assign out_y      = next_y[STAGES_HALF-1];
+  assign out_angle  = next_angle[STAGES_HALF-1];
 
 endmodule

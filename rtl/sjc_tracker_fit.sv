@@ -153,11 +153,22 @@ module sjc_tracker_fit (
   // --------------------------------------------------------------------------
   // Weighted terms
   // --------------------------------------------------------------------------
+  // The slope multiplier also forms the slope times the centre, once the last
+  // term is summed.
+  logic               center_step;
+  logic signed [23:0] slope_held;
+  logic signed [23:0] slope_operand;
+  logic [25:0]        slope_factor;
+  logic signed [49:0] slope_product;
   logic signed [40:0] slope_term;
   logic signed [41:0] mean_term;
 
-  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(23), .B_SIGNED(0)) u_mul_slope (
-    .clk(clk), .a(diff), .b(diff_slope_coeff), .product(slope_term));
+  assign slope_operand = center_step ? slope_held : 24'(diff);
+  assign slope_factor  = center_step ? center : 26'(diff_slope_coeff);
+  assign slope_term    = slope_product[40:0];
+
+  sjc_tracker_mul #(.A_WIDTH(24), .B_WIDTH(26), .B_SIGNED(0)) u_mul_slope (
+    .clk(clk), .a(slope_operand), .b(slope_factor), .product(slope_product));
   sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(24), .B_SIGNED(1)) u_mul_mean (
     .clk(clk), .a(diff), .b(diff_mean_coeff), .product(mean_term));
 
@@ -217,49 +228,46 @@ module sjc_tracker_fit (
   // --------------------------------------------------------------------------
   // Slope and phase at bin 0
   // --------------------------------------------------------------------------
+  // The sums hold still until the next sweep restarts them.
   logic signed [27:0] slope_wide;
   logic signed [23:0] slope;
-  logic signed [49:0] center_term;
-  logic [1:0]         final_valid;
-  logic [1:0][23:0]   final_slope;
-  logic [1:0][29:0]   final_mean;
+  logic [2:0]         final_valid;
+  logic [29:0]        phase_sum;
 
   assign slope_wide = 28'(slope_sum >>> 6);
   assign slope      = (slope_wide > 28'sd8388607) ? 24'sd8388607 : ((slope_wide < -28'sd8388608) ? -24'sd8388608 : slope_wide[23:0]);
 
-  sjc_tracker_mul #(.A_WIDTH(24), .B_WIDTH(26), .B_SIGNED(0)) u_mul_center (
-    .clk(clk), .a(slope), .b(center), .product(center_term));
-
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      final_valid <= 2'b00;
+      final_valid <= 3'b000;
     end else begin
-      final_valid <= {final_valid[0], sum_done};
+      final_valid <= {final_valid[1:0], sum_done};
     end
   end
 
+  assign center_step = final_valid[0];
+
   always_ff @(posedge clk) begin
-    final_slope <= {final_slope[0], slope};
-    final_mean  <= {final_mean[0], mean_sum};
+    if (sum_done) begin
+      slope_held <= slope;
+    end
   end
 
-  logic [29:0] phase_sum;
-
-  assign phase_sum = final_mean[1] - 30'(center_term >>> 10);
+  assign phase_sum = mean_sum - 30'(slope_product >>> 10);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       fit_valid <= 1'b0;
     end else begin
-      fit_valid <= final_valid[1];
+      fit_valid <= final_valid[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (final_valid[1]) begin
+    if (final_valid[2]) begin
       fit_apply  <= sweep_correct & ~sweep_clear;
       fit_phase0 <= sweep_clear ? 24'd0 : phase_sum[29:6];
-      fit_slope  <= sweep_clear ? 24'd0 : final_slope[1];
+      fit_slope  <= sweep_clear ? 24'd0 : slope_held;
     end
   end
 

@@ -183,17 +183,33 @@ module sjc_tracker_update (
   // Gain correction and reference read
   // --------------------------------------------------------------------------
   logic               rotated;
+  logic [4:0]         rotated_index;
+  logic signed [23:0] rotated_x;
+  logic signed [23:0] rotated_y;
   logic signed [39:0] gain_re;
   logic signed [39:0] gain_im;
 
-  assign rotated      = cordic_valid & cordic_rotate;
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      rotated <= 1'b0;
+    end else begin
+      rotated <= cordic_valid & cordic_rotate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rotated_index <= cordic_tag;
+    rotated_x     <= cordic_x;
+    rotated_y     <= cordic_y;
+  end
+
   assign read_request = rotated;
-  assign read_address = cordic_tag;
+  assign read_address = rotated_index;
 
   sjc_tracker_mul #(.A_WIDTH(24), .B_WIDTH(16), .B_SIGNED(0)) u_mul_gain_re (
-    .clk(clk), .a(cordic_x), .b(GAIN_INVERSE), .product(gain_re));
+    .clk(clk), .a(rotated_x), .b(GAIN_INVERSE), .product(gain_re));
   sjc_tracker_mul #(.A_WIDTH(24), .B_WIDTH(16), .B_SIGNED(0)) u_mul_gain_im (
-    .clk(clk), .a(cordic_y), .b(GAIN_INVERSE), .product(gain_im));
+    .clk(clk), .a(rotated_y), .b(GAIN_INVERSE), .product(gain_im));
 
   logic [1:0]      gain_valid;
   logic [1:0][4:0] gain_index;
@@ -207,7 +223,7 @@ module sjc_tracker_update (
   end
 
   always_ff @(posedge clk) begin
-    gain_index <= {gain_index[0], cordic_tag};
+    gain_index <= {gain_index[0], rotated_index};
   end
 
   function automatic logic signed [21:0] limit(input logic signed [39:0] value);
