@@ -277,7 +277,6 @@ module sjc_tracker_prep (
   logic [4:0]         power_index;
   logic [35:0]        power;
   logic [35:0]        peak_power;
-  logic [39:0]        determinant;
   logic               det_ready;
   logic [40:0]        numerator;
   logic               numerator_valid;
@@ -304,11 +303,11 @@ module sjc_tracker_prep (
     if (result_op == OP_SQUARE_IM) begin
       power_index <= result_index;
       power       <= 36'(held) + 36'(product);
+    end else if (step == WEIGHT) begin
+      power_index <= count[4:0];
+      power       <= entry[count[4:0]][35:0];
     end
-    if (result_op == OP_DET_MOMENT) begin
-      determinant <= 40'(held) - 40'(product);
-    end
-    if (result_op == OP_TAIL) begin
+    if ((result_op == OP_DET_MOMENT) || (result_op == OP_TAIL)) begin
       numerator <= held - product[40:0];
     end
     if (result_op == OP_CENTER) begin
@@ -322,11 +321,9 @@ module sjc_tracker_prep (
   logic [35:0] power_floor;
   logic [4:0]  weight_shift;
   logic [5:0]  peak_length;
-  logic [35:0] stored_power;
   logic [35:0] power_shifted;
   logic [9:0]  weight_now;
   logic        stored_valid;
-  logic [4:0]  stored_index;
   logic        weight_valid;
   logic [4:0]  weight_index;
   logic [9:0]  weight_value;
@@ -340,8 +337,9 @@ module sjc_tracker_prep (
     end
   end
 
-  assign power_shifted = stored_power >> weight_shift;
-  assign weight_now    = ((stored_power != 36'd0) && (stored_power >= power_floor)) ?
+  assign power_floor   = peak_power >> {threshold, 1'b0};
+  assign power_shifted = power >> weight_shift;
+  assign weight_now    = ((power != 36'd0) && (power >= power_floor)) ?
                          ((power_shifted == 36'd0) ? 10'd1 : power_shifted[9:0]) : 10'd0;
 
   always_ff @(posedge clk) begin
@@ -354,10 +352,9 @@ module sjc_tracker_prep (
     end
   end
 
+  // the weight pass reads each stored power back into the power register
   always_ff @(posedge clk) begin
-    stored_index <= count[4:0];
-    stored_power <= entry[count[4:0]][35:0];
-    weight_index <= stored_index;
+    weight_index <= power_index;
     weight_value <= weight_now;
   end
 
@@ -463,7 +460,7 @@ module sjc_tracker_prep (
   logic total_finished;
 
   sjc_tracker_reciprocal u_det_reciprocal (
-    .clk(clk), .srst_n(srst_n), .start(divide_start), .value(determinant),
+    .clk(clk), .srst_n(srst_n), .start(divide_start), .value(numerator[39:0]),
     .done(det_done), .shift(det_shift), .result(det_reciprocal));
   sjc_tracker_reciprocal u_total_reciprocal (
     .clk(clk), .srst_n(srst_n), .start(divide_start), .value({25'd0, total}),
@@ -582,9 +579,6 @@ module sjc_tracker_prep (
   always_ff @(posedge clk) begin
     if (norm_ready) begin
       ref_shift <= 6'(merged_top) - 6'sd16;
-    end
-    if (power_valid && (power_index == 5'd31)) begin
-      power_floor <= ((power > peak_power) ? power : peak_power) >> {threshold, 1'b0};
     end
   end
 
