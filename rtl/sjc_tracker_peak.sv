@@ -15,27 +15,43 @@ module sjc_tracker_peak (
   output logic [31:0]        peak_power
 );
 
-  logic signed [43:0] re_squared;
-  logic signed [43:0] im_squared;
+  // --------------------------------------------------------------------------
+  // Squares in halves
+  // --------------------------------------------------------------------------
+  // With v = H 2^11 + L (H signed, L unsigned), v^2 = H^2 2^22 + H L 2^12 + L^2,
+  // and the six products of both parts are summed in one stage.
+  logic signed [10:0] high [2];
+  logic        [10:0] low [2];
+  logic signed [21:0] high_square [2];
+  logic signed [22:0] middle [2];
+  logic        [21:0] low_square [2];
 
-  sjc_tracker_mul #(.A_WIDTH(22), .B_WIDTH(22), .B_SIGNED(1)) u_mul_re (
-    .clk(clk), .a(aligned_re), .b(aligned_re), .product(re_squared));
-  sjc_tracker_mul #(.A_WIDTH(22), .B_WIDTH(22), .B_SIGNED(1)) u_mul_im (
-    .clk(clk), .a(aligned_im), .b(aligned_im), .product(im_squared));
+  assign high[0] = aligned_re[21:11];
+  assign high[1] = aligned_im[21:11];
+  assign low[0]  = aligned_re[10:0];
+  assign low[1]  = aligned_im[10:0];
 
-  logic [1:0]      square_valid;
-  logic [1:0][4:0] square_index;
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      high_square[e] <= high[e] * high[e];
+      middle[e]      <= high[e] * $signed({1'b0, low[e]});
+      low_square[e]  <= low[e] * low[e];
+    end
+  end
+
+  logic       square_valid;
+  logic [4:0] square_index;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      square_valid <= 2'b00;
+      square_valid <= 1'b0;
     end else begin
-      square_valid <= {square_valid[0], aligned_valid};
+      square_valid <= aligned_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    square_index <= {square_index[0], aligned_index};
+    square_index <= aligned_index;
   end
 
   logic        power_valid;
@@ -43,18 +59,19 @@ module sjc_tracker_peak (
   logic [31:0] power;
   logic [44:0] power_sum;
 
-  assign power_sum = 45'(re_squared) + 45'(im_squared);
+  assign power_sum = (45'(high_square[0]) <<< 22) + (45'(middle[0]) <<< 12) + 45'(low_square[0])
+                   + (45'(high_square[1]) <<< 22) + (45'(middle[1]) <<< 12) + 45'(low_square[1]);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       power_valid <= 1'b0;
     end else begin
-      power_valid <= square_valid[1];
+      power_valid <= square_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    power_index <= square_index[1];
+    power_index <= square_index;
     power       <= power_sum[43:12];
   end
 
