@@ -138,7 +138,8 @@ A difference outside the weighted bins has a coefficient of exactly 0.
 A difference can enter the sums once both of its phases are known. One
 difference enters a cycle, the lowest first, through one slope and one mean
 multiplier, and the result does not depend on the order in which bins
-complete.
+complete. After the last term the slope multiplier forms the slope times the
+centre for the phase at bin 0.
 
 The coefficients are prepared in the cycles before the sweep is fitted, with
 a single 30 x 25 multiplier for the squares, the determinant, the centre and
@@ -311,22 +312,25 @@ worst case of the FFT's order over all window positions.
    * - Shift and half-plane rotation
      - 1
      - 14
-   * - CORDIC
+   * - CORDIC, phase store and first difference pick
      - 16
      - 30
    * - Difference pick, after two differences ahead
-     - 3
-     - 33
+     - 2
+     - 32
    * - Neighbour difference and coefficient read
      - 1
-     - 34
+     - 33
    * - Weighted terms
      - 2
-     - 36
+     - 35
    * - Fit sums
      - 1
+     - 36
+   * - Slope register
+     - 1
      - 37
-   * - Slope times centre
+   * - Slope times centre, on the slope-term multiplier
      - 2
      - 39
    * - Phase at bin 0 and ``fit_valid``
@@ -335,6 +339,8 @@ worst case of the FFT's order over all window positions.
 
 The partial products of the twiddle and conjugate multiplies are summed by
 the adders of the next stage, so each multiply takes one stage of its own.
+The last CORDIC iteration is not registered in the CORDIC: the fit writes
+its phase to the store and picks differences in the same cycle.
 The reference word of a pair is requested in the cycle after the pick and
 reaches the product's operand register, shifted, one cycle before it is
 needed. The unit testbench measures 40 cycles over every window position from
@@ -346,9 +352,9 @@ Size
 ~~~~
 
 Synthesis of the tracker alone at the slow corner, with LVT and SLVT cells,
-gives 55,166 cells and 10,822 registers, and meets the clock of 714 ps by the
+gives 52,412 cells and 10,419 registers, and meets the clock of 714 ps by the
 synthesis estimate. A run that keeps the module boundaries splits the cells
-as in the following table (57,167 in all).
+as in the following table (54,128 in all).
 
 .. list-table::
    :header-rows: 1
@@ -358,31 +364,31 @@ as in the following table (57,167 in all).
      - Cells
      - Registers
    * - Preparation, coefficient store, reciprocals
-     - 13,167
-     - 2,493
+     - 12,963
+     - 2,376
    * - Pair store
-     - 8,988
+     - 9,127
      - 2,881
    * - Fit, phase store, multipliers
-     - 8,695
-     - 1,286
+     - 7,408
+     - 1,125
    * - Update, bin store, gain multipliers
-     - 6,911
-     - 1,902
+     - 7,082
+     - 1,956
    * - Split, twiddle table, multipliers
-     - 6,029
+     - 5,968
      - 567
    * - Conjugate product and multipliers
-     - 5,563
+     - 5,601
      - 460
    * - CORDIC
-     - 3,764
-     - 713
+     - 3,523
+     - 640
    * - Peak power
-     - 3,289
-     - 307
+     - 1,733
+     - 207
    * - Sequence, reference port, status
-     - 761
+     - 723
      - 250
 
 Registers dominate. A stored bit takes a flop, an inverter and a hold
