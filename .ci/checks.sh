@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# ============================================================================
+# checks.sh : the checks that continuous integration runs
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== ${name}"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- ${name}: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "--- ${name}: FAIL"
+  fi
+}
+
+# Specification and testbench
+step "sign-off lock, design and bench" make bench
+step "reference model checks" make model
+step "unit testbenches" make unit
+
+# Layout through placement
+step "flow to placement" make place
+step "floorplan and scan targets" make check-floorplan
+step "sign-off early checks on the placed layout" make early
+
+for name in "${failures[@]}"; do
+  echo "failed: ${name}"
+done
+echo "${passed} passed, ${failed} failed"
+test "${failed}" -eq 0
