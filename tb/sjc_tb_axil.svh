@@ -29,17 +29,40 @@
   endtask
 
   // ==========================================================================
-  // Sample and drive points
+  // Handshakes seen at the aclk edge
   // ==========================================================================
-  // The master reads the port at the clk falling edge before each aclk edge,
-  // when both domains have settled, and drives at the falling edge after it.
-  // Reading right after the rising edge is not safe: the simulator may resume
-  // a waiting task after the edge's register updates.
-  task automatic aclk_sample_point();
-    do begin
-      @(negedge clk);
-    end while (aclk !== 1'b0);
-  endtask
+  // The master drives at the clk falling edge after each aclk edge and learns
+  // the outcome of that edge from these counts, because a reset can clear a
+  // ready between any earlier sample and the edge itself.
+  int          aw_accepts;
+  int          w_accepts;
+  int          b_accepts;
+  int          ar_accepts;
+  int          r_accepts;
+  logic [1:0]  b_taken_resp;
+  logic [1:0]  r_taken_resp;
+  logic [31:0] r_taken_data;
+
+  always @(posedge aclk) begin
+    if (s_axil_awvalid && s_axil_awready) begin
+      aw_accepts <= aw_accepts + 1;
+    end
+    if (s_axil_wvalid && s_axil_wready) begin
+      w_accepts <= w_accepts + 1;
+    end
+    if (s_axil_bvalid && s_axil_bready) begin
+      b_accepts    <= b_accepts + 1;
+      b_taken_resp <= s_axil_bresp;
+    end
+    if (s_axil_arvalid && s_axil_arready) begin
+      ar_accepts <= ar_accepts + 1;
+    end
+    if (s_axil_rvalid && s_axil_rready) begin
+      r_accepts    <= r_accepts + 1;
+      r_taken_resp <= s_axil_rresp;
+      r_taken_data <= s_axil_rdata;
+    end
+  end
 
   task automatic aclk_drive_point();
     @(posedge aclk);
@@ -53,11 +76,9 @@
   // RESP_ABORTED, as an AXI master in the same reset domain must.
   task automatic axil_write_strobe(input logic [11:0] address, input logic [31:0] data,
                                    input logic [3:0] strobe, output logic [1:0] response);
-    bit address_done;
-    bit data_done;
-    bit address_now;
-    bit data_now;
-    bit response_now;
+    int address_count;
+    int data_count;
+    int response_count;
     int cycles;
     int delay;
 
@@ -66,31 +87,26 @@
     while (!aresetn) begin
       aclk_drive_point();
     end
+    address_count  = aw_accepts;
+    data_count     = w_accepts;
     s_axil_awvalid = 1'b1;
     s_axil_awaddr  = address;
     s_axil_wvalid  = 1'b1;
     s_axil_wdata   = data;
     s_axil_wstrb   = strobe;
-    address_done = 1'b0;
-    data_done    = 1'b0;
-    cycles       = 0;
-    response     = RESP_ABORTED;
+    cycles         = 0;
+    response       = RESP_ABORTED;
 
-    while (!(address_done && data_done)) begin
-      aclk_sample_point();
+    while (s_axil_awvalid || s_axil_wvalid) begin
+      aclk_drive_point();
       if (!aresetn) begin
         axil_abort();
         return;
       end
-      address_now = s_axil_awvalid && s_axil_awready;
-      data_now    = s_axil_wvalid && s_axil_wready;
-      aclk_drive_point();
-      if (address_now) begin
-        address_done = 1'b1;
+      if (aw_accepts != address_count) begin
         s_axil_awvalid = 1'b0;
       end
-      if (data_now) begin
-        data_done = 1'b1;
+      if (w_accepts != data_count) begin
         s_axil_wvalid = 1'b0;
       end
       cycles++;
@@ -105,17 +121,14 @@
     repeat (delay) begin
       aclk_drive_point();
     end
-    s_axil_bready = 1'b1;
-    cycles = 0;
-    do begin
-      aclk_sample_point();
+    response_count = b_accepts;
+    s_axil_bready  = 1'b1;
+    cycles         = 0;
+    while (b_accepts == response_count) begin
+      aclk_drive_point();
       if (!aresetn) begin
         axil_abort();
         return;
-      end
-      response_now = s_axil_bvalid && s_axil_bready;
-      if (response_now) begin
-        response = s_axil_bresp;
       end
       cycles++;
       if (cycles > axil_timeout_cycles) begin
@@ -123,8 +136,8 @@
         axil_abort();
         return;
       end
-    end while (!response_now);
-    aclk_drive_point();
+    end
+    response      = b_taken_resp;
     s_axil_bready = 1'b0;
     axil_unlock();
   endtask
@@ -151,8 +164,8 @@
   // ==========================================================================
   task automatic axil_read_response(input logic [11:0] address, output logic [31:0] data,
                                     output logic [1:0] response);
-    bit address_now;
-    bit response_now;
+    int address_count;
+    int response_count;
     int cycles;
     int delay;
 
@@ -161,44 +174,39 @@
     while (!aresetn) begin
       aclk_drive_point();
     end
+    address_count  = ar_accepts;
     s_axil_arvalid = 1'b1;
     s_axil_araddr  = address;
-    response = RESP_ABORTED;
-    data     = '0;
-    cycles   = 0;
-    do begin
-      aclk_sample_point();
+    response       = RESP_ABORTED;
+    data           = '0;
+    cycles         = 0;
+    while (ar_accepts == address_count) begin
+      aclk_drive_point();
       if (!aresetn) begin
         axil_abort();
         return;
       end
-      address_now = s_axil_arvalid && s_axil_arready;
       cycles++;
       if (cycles > axil_timeout_cycles) begin
         fail($sformatf("AXI4-Lite read 0x%03h: no ARREADY in %0d aclk cycles", address, cycles));
         axil_abort();
         return;
       end
-    end while (!address_now);
-    aclk_drive_point();
+    end
     s_axil_arvalid = 1'b0;
 
     delay = (axil_ready_delay_max > 0) ? $urandom_range(axil_ready_delay_max, 0) : 0;
     repeat (delay) begin
       aclk_drive_point();
     end
-    s_axil_rready = 1'b1;
-    cycles = 0;
-    do begin
-      aclk_sample_point();
+    response_count = r_accepts;
+    s_axil_rready  = 1'b1;
+    cycles         = 0;
+    while (r_accepts == response_count) begin
+      aclk_drive_point();
       if (!aresetn) begin
         axil_abort();
         return;
-      end
-      response_now = s_axil_rvalid && s_axil_rready;
-      if (response_now) begin
-        data     = s_axil_rdata;
-        response = s_axil_rresp;
       end
       cycles++;
       if (cycles > axil_timeout_cycles) begin
@@ -206,8 +214,9 @@
         axil_abort();
         return;
       end
-    end while (!response_now);
-    aclk_drive_point();
+    end
+    data          = r_taken_data;
+    response      = r_taken_resp;
     s_axil_rready = 1'b0;
     axil_unlock();
   endtask
@@ -336,6 +345,17 @@
       end
       if (rvalid_stalled && s_axil_rvalid && (s_axil_rdata !== rdata_held || s_axil_rresp !== rresp_held)) begin
         fail("AXI4-Lite RDATA or RRESP changed while RVALID waited");
+      end
+
+      // one write and one read at a time
+      if ((write_outstanding > 0 || write_address_seen) && s_axil_awready) begin
+        fail("AXI4-Lite AWREADY high while an accepted write has no response yet");
+      end
+      if ((write_outstanding > 0 || write_data_seen) && s_axil_wready) begin
+        fail("AXI4-Lite WREADY high while an accepted write has no response yet");
+      end
+      if (read_outstanding > 0 && s_axil_arready) begin
+        fail("AXI4-Lite ARREADY high while an accepted read has no response yet");
       end
 
       // responses only for accepted requests

@@ -31,6 +31,7 @@
     config_requested = 0;
     config_done      = 0;
     reset_access_pending = 1'b0;
+    tap_busy             = 1'b0;
     driver_active    = 1'b0;
     checker_enable   = 1'b1;
     checker_segment  = 0;
@@ -52,6 +53,14 @@
     held_valid         = 1'b0;
     clk_released_edges = 0;
     driver_index       = 0;
+    aw_accepts         = 0;
+    w_accepts          = 0;
+    b_accepts          = 0;
+    ar_accepts         = 0;
+    r_accepts          = 0;
+    driven_last        = 0;
+    latency_max        = 0;
+    latency_min        = 1 << 30;
     s_axil_awvalid = 1'b0;
     s_axil_awaddr  = '0;
     s_axil_wvalid  = 1'b0;
@@ -106,16 +115,24 @@
   // ==========================================================================
   int resets_done;
 
+  // Called at the driver's falling edge. A reset asserted in the first half
+  // of the next cycle is released before the ninth rising edge, otherwise
+  // before the tenth, and the driver starts the next entry one step ahead.
   task automatic start_event(input int index, input int kind, input int parameter_value);
+    real fraction;
+    fraction = real'($urandom_range(40, 10)) / 100.0;
+    if ($urandom_range(1, 0)) begin
+      fraction = fraction + 0.5;
+    end
     if (kind == EVENT_RST || kind == EVENT_ALL_RESETS) begin
       if (index < sweep_count && entry_after_reset(index + 1)) begin
-        cut_edge = driver_edge + RST_CLK_CYCLES;
+        cut_edge = driver_edge + RST_CLK_CYCLES + (fraction > 0.5 ? 1 : 0);
       end
     end
     fork
       case (kind)
-        EVENT_RST:        event_clk_reset(1'b0);
-        EVENT_ALL_RESETS: event_clk_reset(1'b1);
+        EVENT_RST:        event_clk_reset(1'b0, fraction);
+        EVENT_ALL_RESETS: event_clk_reset(1'b1, fraction);
         EVENT_ARESET:     event_aclk_reset();
         EVENT_TRST:       event_tap_reset(1'b0);
         EVENT_STALL:      long_stall(parameter_value);
@@ -126,12 +143,10 @@
 
   // Started at a clk edge; rst_n is held for exactly 8 clk periods, and with
   // all resets aresetn for 8 aclk periods and trst_n for 10 ns.
-  task automatic event_clk_reset(input bit all_resets);
-    real         fraction;
+  task automatic event_clk_reset(input bit all_resets, input real fraction);
     logic [31:0] status;
     logic [1:0]  response;
 
-    fraction = real'($urandom_range(90, 10)) / 100.0;
     #(fraction * period_ns);
     rst_n = 1'b0;
     if (all_resets) begin
@@ -142,6 +157,9 @@
         begin
           #(TRST_NS);
           trst_n = 1'b1;
+          if (tap_busy) begin
+            fail("bench: the TAP is still busy from an earlier event");
+          end
           tap_step(1'b0);
           tap_check_idcode("in the first tck cycle after trst_n");
         end
@@ -173,16 +191,14 @@
       join_none
     end
 
-    repeat (RST_CLK_CYCLES) begin
-      @(posedge clk);
-    end
-    #(fraction * period_ns);
+    #(RST_CLK_CYCLES * period_ns);
     rst_n = 1'b1;
     resets_done++;
   endtask
 
   task automatic event_aclk_reset();
     real         fraction;
+    real         asserted;
     logic [31:0] data;
     logic [1:0]  response;
 
@@ -196,6 +212,7 @@
     end
     #(fraction * 2.0 * period_ns);
     aresetn = 1'b0;
+    asserted = $realtime;
     note($sformatf("aresetn asserted at cycle %0d", clk_cycle));
     repeat (2) begin
       @(posedge aclk);
@@ -203,10 +220,7 @@
     if (irq !== 1'b0) begin
       fail("irq still high one aclk edge after aresetn fell");
     end
-    repeat (RST_ACLK_CYCLES - 2) begin
-      @(posedge aclk);
-    end
-    #(fraction * 2.0 * period_ns);
+    #(asserted + 2.0 * RST_ACLK_CYCLES * period_ns - $realtime);
     aresetn = 1'b1;
     resets_done++;
 
@@ -220,6 +234,7 @@
   // The TAP is first left holding BYPASS, so that IDCODE afterwards shows the
   // reset.
   task automatic event_tap_reset(input bit tck_running);
+    tap_busy = 1'b1;
     tap_reset_by_tms();
     tap_instruction(IR_BYPASS);
     #($urandom_range(7, 1) * 1.3);
@@ -238,6 +253,7 @@
     resets_done++;
     tap_step(1'b0);
     tap_check_idcode("in the first tck cycle after trst_n");
+    tap_busy = 1'b0;
   endtask
 
   // ==========================================================================
@@ -348,6 +364,8 @@
 
     period = sweep_period(4);
     $display("FIGURE sweep_cycles %0d", period);
+    $display("FIGURE input_to_output_cycles %0d", latency_max);
+    note($sformatf("last input beat to first output beat: %0d to %0d cycles", latency_min, latency_max));
     note($sformatf("widest interval between sweeps %0d cycles over %0d sweeps", sweep_period_max(4), delivered));
     if (period < 0 || period > 512) begin
       fail($sformatf("steady-state sweep period %0d cycles, limit 512", period));
@@ -464,8 +482,8 @@
     table_access_resets();
   endtask
 
-  // A table write is cut by a reset in each clk cycle from the request's
-  // presentation to its response. rst_n ends it with SLVERR and the word written or not;
+  // A table write is cut by a reset in each half clk cycle from the
+  // request's presentation to its response. rst_n ends it with SLVERR and the word written or not;
   // aresetn drops it without a response. The next access must work.
   task automatic table_access_resets();
     logic [63:0] old_word;
@@ -490,7 +508,11 @@
     note($sformatf("table write takes %0d clk cycles from request to response", span - 4));
 
     for (int kind = 0; kind < 2; kind++) begin
-      for (int offset = 0; offset < span; offset++) begin
+      for (int step = 0; step < 2 * span; step++) begin
+        int    offset;
+        string where;
+        offset = step / 2;
+        where  = $sformatf("%0d.%0d clk cycles after the request", offset, (step % 2 == 0) ? 25 : 75);
         new_word = {$urandom, $urandom};
         axil_write(REG_TABLE_ADDR, word_index);
         axil_write(REG_TABLE_LO, new_word[31:0]);
@@ -499,7 +521,7 @@
           axil_write_strobe(REG_TABLE_CMD, 32'h1, 4'hF, response);
           begin
             real fraction;
-            fraction = real'($urandom_range(90, 10)) / 100.0;
+            fraction = (step % 2 == 0) ? 0.25 : 0.75;
             wait (s_axil_awvalid === 1'b1);
             repeat (offset) begin
               @(posedge clk);
@@ -507,36 +529,30 @@
             #(fraction * period_ns);
             if (kind == 0) begin
               rst_n = 1'b0;
-              repeat (RST_CLK_CYCLES) begin
-                @(posedge clk);
-              end
-              #(fraction * period_ns);
+              #(RST_CLK_CYCLES * period_ns);
               rst_n = 1'b1;
             end else begin
               aresetn = 1'b0;
-              repeat (RST_ACLK_CYCLES) begin
-                @(posedge aclk);
-              end
-              #(fraction * 2.0 * period_ns);
+              #(2.0 * RST_ACLK_CYCLES * period_ns);
               aresetn = 1'b1;
             end
           end
         join
 
         if (kind == 1 && response !== RESP_ABORTED && response !== RESP_OKAY) begin
-          fail($sformatf("table write cut by aresetn at offset %0d answered %0d", offset, response));
+          fail($sformatf("table write cut by aresetn %s answered %0d", where, response));
         end
         if (kind == 0 && response !== RESP_OKAY && response !== RESP_SLVERR) begin
-          fail($sformatf("table write cut by rst_n at offset %0d answered %0d", offset, response));
+          fail($sformatf("table write cut by rst_n %s answered %0d", where, response));
         end
         table_read(1'b0, word_index, word);
         if (response === RESP_OKAY && word !== new_word) begin
-          fail($sformatf("table write answered OKAY around a reset at offset %0d, but the word reads 0x%016h, expected 0x%016h",
-                         offset, word, new_word));
+          fail($sformatf("table write answered OKAY around a reset %s, but the word reads 0x%016h, expected 0x%016h",
+                         where, word, new_word));
         end
         if (word !== new_word && word !== old_word) begin
-          fail($sformatf("table word %0d reads 0x%016h after a reset at offset %0d, neither old nor new",
-                         word_index, word, offset));
+          fail($sformatf("table word %0d reads 0x%016h after a reset %s, neither old nor new",
+                         word_index, word, where));
         end
 
         // the next access after the reset
@@ -546,7 +562,7 @@
         axil_write(REG_TABLE_CMD, 32'h1);
         table_read(1'b0, word_index, word);
         if (word !== old_word) begin
-          fail($sformatf("table access after a reset at offset %0d failed: 0x%016h", offset, word));
+          fail($sformatf("table access after a reset %s failed: 0x%016h", where, word));
         end
       end
     end

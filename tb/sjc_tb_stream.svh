@@ -115,12 +115,18 @@
   // ==========================================================================
   // Input driver
   // ==========================================================================
-  // One step a clk edge. A reset event can cut the current entry at a given
-  // cycle, so that the next entry starts exactly there.
+  // One step a clk cycle, driven at the falling edge, because a value driven
+  // at the rising edge can reach the block's registers at that same edge in
+  // the simulator. A reset event can cut the current entry at a given step,
+  // so that the next entry starts exactly there.
   longint cut_edge = -1;
   longint driver_edge;
   int     driver_index;
   int     driver_beat;
+  int     driven_last;
+  longint input_end_cycle [0:MAX_SWEEPS];
+  int     latency_max;
+  int     latency_min;
   bit     driver_active;
   int     event_beat_low  = 256;
   int     event_beat_high = 448;
@@ -146,8 +152,9 @@
     index         = first;
     phase         = 0;
     driver_active = 1'b1;
+    driven_last   = last;
     while (index <= last) begin
-      @(posedge clk);
+      @(negedge clk);
       driver_edge++;
       driven = 1'b0;
       if (cut_edge == driver_edge) begin
@@ -224,6 +231,7 @@
               end
               driver_index = index;
               driver_beat  = beat;
+              input_end_cycle[index] = clk_cycle + 1;
               if (beat == event_beat && entry_event(index) != EVENT_NONE) begin
                 start_event(index, entry_event(index), entry_parameter(index));
               end
@@ -258,7 +266,7 @@
         endcase
       end
     end
-    @(posedge clk);
+    @(negedge clk);
     drive_idle_beat();
     driver_active = 1'b0;
   endtask
@@ -269,7 +277,7 @@
   int tready_low_percent;
   bit tready_hold_low;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (tready_hold_low) begin
       m_axis_tready <= 1'b0;
     end else if (tready_low_percent > 0) begin
@@ -315,17 +323,21 @@
         && m_axis_tuser[7:2] === expect_eout(entry);
   endfunction
 
+  // only sweeps that the driver has sent count
   function automatic bit checker_drained();
     for (int e = next_expect; e < expect_count; e++) begin
-      if (expect_segment(e) == checker_segment && !expect_optional(e)) begin
+      if (expect_segment(e) == checker_segment && !expect_optional(e) && expect_sweep(e) <= driven_last) begin
         return 1'b0;
       end
     end
     return !in_sweep;
   endfunction
 
+  // Latency runs from the rising edge that takes the last input beat of a
+  // sweep to the one that transfers its first output beat.
   function automatic void begin_output_sweep();
     int entry;
+    int latency;
     entry = next_expect;
     while (entry < expect_count && expect_segment(entry) == checker_segment
            && expect_optional(entry) && !beat_matches(entry)) begin
@@ -350,6 +362,9 @@
     in_sweep       = 1'b1;
     out_beat       = 0;
     sweep_errors   = 0;
+    latency        = int'(clk_cycle - input_end_cycle[expect_sweep(entry)]);
+    latency_max    = (latency > latency_max) ? latency : latency_max;
+    latency_min    = (latency < latency_min) ? latency : latency_min;
     start_cycles[delivered]  = clk_cycle;
     start_entries[delivered] = entry;
   endfunction

@@ -237,8 +237,8 @@ def simulate(run, templates, windows):
         samples = templates.samples[item['template']]
         killed = item['event'] in (EVENT_RST, EVENT_ALL)
         if killed:
-            # the two sweeps before it are still inside the block
-            for earlier in expected[-2:]:
+            # the three sweeps before it may still be inside the block
+            for earlier in expected[-3:]:
                 if earlier['segment'] == segment:
                     earlier['optional'] = True
             model.reset_clk()
@@ -405,8 +405,8 @@ def run_resets(templates):
     sweep(FORWARD, **settings(window=287, shift=2))
     sweep(BACKWARD)
     sweep(FORWARD, event=EVENT_TRST)
-    sweep(BACKWARD)
-    sweep(FORWARD)
+    for letter in 'BFBF':
+        sweep(BACKWARD if letter == 'B' else FORWARD)
 
     # all together
     sweep(BACKWARD, event=EVENT_ALL)
