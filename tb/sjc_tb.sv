@@ -191,6 +191,7 @@ module sjc_tb;
   // ==========================================================================
   // Units of the bench
   // ==========================================================================
+  `include "sjc_tb_vectors.svh"
   `include "sjc_tb_axil.svh"
   `include "sjc_tb_tap.svh"
   `include "sjc_tb_stream.svh"

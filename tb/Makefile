@@ -1,0 +1,31 @@
+# ============================================================================
+# Makefile : top-level testbench runs in the simulator
+# ============================================================================
+# Run from the project root: make -f tb/Makefile sim
+include tools/tools.mk
+
+BUILD    := build/bench
+SOURCES  := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+PERIOD   := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+.PHONY: sim cases
+
+sim:
+	mkdir -p $(BUILD)/sim
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(BUILD)/sim/runs.txt
+	status=0; \
+	while read -r arguments; do \
+	  name=$$(echo "$$arguments" | tr -d '+' | tr ' =' '_-'); \
+	  if $(SIM) $(SOURCES) +incdir+tb --top sjc_tb --seed 1 --threads 2 $$arguments +period_ns=$(PERIOD) \
+	       > $(BUILD)/sim/$$name.log 2>&1 \
+	     && grep -qx "BENCH PASS" $(BUILD)/sim/$$name.log && ! grep -q "BENCH FAIL" $(BUILD)/sim/$$name.log; then \
+	    echo "$$arguments: pass"; \
+	  else \
+	    echo "$$arguments: FAIL, see $(BUILD)/sim/$$name.log"; \
+	    status=1; \
+	  fi; \
+	done < $(BUILD)/sim/runs.txt; \
+	exit $$status
+
+cases:
+	python3 tests/cases/gen_cases.py

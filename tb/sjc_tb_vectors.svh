@@ -1,0 +1,79 @@
+// ============================================================================
+// sjc_tb_vectors.svh : vector files and schedule entry fields
+// ============================================================================
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+  logic [63:0]  template_words [0:MAX_TEMPLATES*BEATS-1];
+  logic [63:0]  window_words_a [0:BEATS-1];
+  logic [63:0]  window_words_b [0:BEATS-1];
+  logic [31:0]  sine_words     [0:255];
+  logic [127:0] sweep_table    [0:MAX_SWEEPS];
+  logic [31:0]  expect_table   [0:MAX_EXPECTED-1];
+  logic [63:0]  expect_beats   [0:MAX_EXPECTED*BEATS-1];
+
+  int sweep_count;
+  int expect_count;
+
+  function automatic logic [63:0] window_word(input int source, input int word);
+    return (source == 0) ? window_words_a[word] : window_words_b[word];
+  endfunction
+
+  // A missing or short file leaves the header zero, which every run rejects.
+  task automatic load_vectors(input string run);
+    sweep_table[0] = '0;
+    $readmemh({vector_dir, "/templates.hex"}, template_words);
+    $readmemh({vector_dir, "/window_a.hex"},  window_words_a);
+    $readmemh({vector_dir, "/window_b.hex"},  window_words_b);
+    $readmemh({vector_dir, "/sine.hex"},      sine_words);
+    $readmemh({vector_dir, "/", run, "_sweeps.hex"}, sweep_table);
+    $readmemh({vector_dir, "/", run, "_expect.hex"}, expect_table);
+    $readmemh({vector_dir, "/", run, "_out.hex"},    expect_beats);
+    sweep_count  = sweep_table[0][15:0];
+    expect_count = sweep_table[0][31:16];
+    if (sweep_table[0][127:96] !== 32'h5343_4A31 || sweep_count == 0 || sweep_count >= MAX_SWEEPS
+        || expect_count > MAX_EXPECTED) begin
+      fail($sformatf("vectors of run %s missing or malformed in %s", run, vector_dir));
+      finish_run();
+    end
+    note($sformatf("vectors: %0d sweeps, %0d expected outputs", sweep_count, expect_count));
+  endtask
+
+  // ==========================================================================
+  // Sweep entry fields
+  // ==========================================================================
+  localparam int EVENT_NONE       = 0;
+  localparam int EVENT_RST        = 1;
+  localparam int EVENT_ARESET     = 2;
+  localparam int EVENT_TRST       = 3;
+  localparam int EVENT_ALL_RESETS = 4;
+  localparam int EVENT_STALL      = 5;
+
+  function automatic int entry_template(input int index);   return sweep_table[index][7:0];     endfunction
+  function automatic bit entry_dir(input int index);        return sweep_table[index][8];       endfunction
+  function automatic bit entry_config(input int index);     return sweep_table[index][9];       endfunction
+  function automatic int entry_window(input int index);     return sweep_table[index][19:10];   endfunction
+  function automatic int entry_shift(input int index);      return sweep_table[index][23:20];   endfunction
+  function automatic int entry_threshold(input int index);  return sweep_table[index][27:24];   endfunction
+  function automatic bit entry_update_en(input int index);  return sweep_table[index][28];      endfunction
+  function automatic bit entry_correct_en(input int index); return sweep_table[index][29];      endfunction
+  function automatic int entry_clear(input int index);      return sweep_table[index][31:30];   endfunction
+  function automatic int entry_idle(input int index);       return sweep_table[index][47:32];   endfunction
+  function automatic bit entry_gaps(input int index);       return sweep_table[index][48];      endfunction
+  function automatic bit entry_dir_noise(input int index);  return sweep_table[index][49];      endfunction
+  function automatic int entry_abort(input int index);      return sweep_table[index][59:50];   endfunction
+  function automatic int entry_outside(input int index);    return sweep_table[index][67:60];   endfunction
+  function automatic int entry_event(input int index);      return sweep_table[index][71:68];   endfunction
+  function automatic bit entry_after_reset(input int index); return sweep_table[index][72];     endfunction
+  function automatic bit entry_drain(input int index);      return sweep_table[index][73];      endfunction
+  function automatic bit entry_disabled(input int index);   return sweep_table[index][74];      endfunction
+  function automatic int entry_parameter(input int index);  return sweep_table[index][95:80];   endfunction
+
+  function automatic logic [31:0] ctrl_value(input int index);
+    return {29'd0, entry_update_en(index), entry_correct_en(index), !entry_disabled(index)};
+  endfunction
+
+  function automatic logic [31:0] update_value(input int index);
+    return {20'd0, entry_threshold(index)[3:0], 4'd0, entry_shift(index)[3:0]};
+  endfunction
