@@ -1,7 +1,9 @@
 // ============================================================================
 // sjc_tracker.sv : mirror tracker, phase and slope of the window
 // ============================================================================
-module sjc_tracker (
+module sjc_tracker #(
+  parameter int LANES = 2
+) (
   input  logic               clk,
   input  logic               srst_n,
 
@@ -55,7 +57,9 @@ module sjc_tracker (
   logic [37:0]        pair_bin_data;
   logic [37:0]        pair_partner_data;
 
-  sjc_tracker_capture u_capture (
+  sjc_tracker_capture #(
+    .LANES (LANES)
+  ) u_capture (
     .clk               (clk),
     .srst_n            (srst_n),
     .spec_we           (spec_we),

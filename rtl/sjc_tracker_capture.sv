@@ -1,7 +1,9 @@
 // ============================================================================
 // sjc_tracker_capture.sv : window pair store of the mirror tracker
 // ============================================================================
-module sjc_tracker_capture (
+module sjc_tracker_capture #(
+  parameter int LANES = 2
+) (
   input  logic               clk,
   input  logic               srst_n,
 
@@ -85,9 +87,11 @@ module sjc_tracker_capture (
   logic [1:0]       hit_partner;
   logic [1:0][37:0] bin_data;
 
+  // A word holds Z[2w] and Z[2w+1] with two lanes, and Z[w] and Z[w+512]
+  // with one.
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      bin_number[e]     = {snoop_word, e[0]};
+      bin_number[e]     = (LANES == 2) ? {snoop_word, e[0]} : {e[0], snoop_word};
       bin_offset[e]     = bin_number[e] - snoop_start;
       partner_offset[e] = 10'd0 - snoop_start - bin_number[e];
       hit_bin[e]        = snoop_we & (bin_offset[e][9:5] == 5'd0);
