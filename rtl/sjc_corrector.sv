@@ -3,7 +3,9 @@
 // ============================================================================
 module sjc_corrector
   import sjc_pkg::*;
-(
+#(
+  parameter int LANES = 2
+) (
   input  logic              clk,
   input  logic              srst_n,
   input  logic              arst_n,
@@ -76,7 +78,9 @@ module sjc_corrector
   logic [1:0]            half_dir;
   logic [1:0]            half_correct;
 
-  sjc_corrector_read u_read (
+  sjc_corrector_read #(
+    .LANES (LANES)
+  ) u_read (
     .clk               (clk),
     .srst_n            (srst_n),
     .spec_last         (spec_last),

@@ -3,7 +3,9 @@
 // ============================================================================
 module sjc_corrector_read
   import sjc_pkg::*;
-(
+#(
+  parameter int LANES = 2
+) (
   input  logic                  clk,
   input  logic                  srst_n,
 
@@ -52,6 +54,7 @@ module sjc_corrector_read
   logic       direct_start;
   logic       push_pending;
   logic       pop_pending;
+  logic       partner_read;
 
   always_comb begin
     candidate      = 1'b0;
@@ -72,7 +75,7 @@ module sjc_corrector_read
     end
   end
 
-  assign read_issue   = candidate & read_credit;
+  assign read_issue   = candidate & read_credit & !partner_read;
   assign direct_start = read_issue & !reading & (pending_count == 2'd0);
   assign push_pending = spec_last & !direct_start;
   assign pop_pending  = read_issue & from_pending;
@@ -110,103 +113,232 @@ module sjc_corrector_read
   end
 
   // ==========================================================================
-  // Macro addresses
+  // Spectrum reads
   // ==========================================================================
-  // Own word c and partner word 511 - c have opposite parity, so each macro
-  // of the half is read once a cycle.
-  logic [7:0] own_address;
-  logic [7:0] partner_address;
+  if (LANES == 2) begin : g_two_lanes
+    assign partner_read = 1'b0;
 
-  assign own_address     = candidate_beat[8:1];
-  assign partner_address = 8'd255 - candidate_beat[8:1];
+    // ------------------------------------------------------------------------
+    // Macro addresses
+    // ------------------------------------------------------------------------
+    // Own word c and partner word 511 - c have opposite parity, so each macro
+    // of the half is read once a cycle.
+    logic [7:0] own_address;
+    logic [7:0] partner_address;
 
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      spb_ce            <= 4'b0000;
-      spec_release      <= 1'b0;
-      spec_release_half <= 1'b0;
-    end else begin
-      spb_ce            <= read_issue ? (candidate_half ? 4'b1100 : 4'b0011) : 4'b0000;
-      spec_release      <= read_issue & (candidate_beat == 9'd511);
-      spec_release_half <= candidate_half;
+    assign own_address     = candidate_beat[8:1];
+    assign partner_address = 8'd255 - candidate_beat[8:1];
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        spb_ce            <= 4'b0000;
+        spec_release      <= 1'b0;
+        spec_release_half <= 1'b0;
+      end else begin
+        spb_ce            <= read_issue ? (candidate_half ? 4'b1100 : 4'b0011) : 4'b0000;
+        spec_release      <= read_issue & (candidate_beat == 9'd511);
+        spec_release_half <= candidate_half;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
-      spb_addr[0] <= candidate_beat[0] ? partner_address : own_address;
-      spb_addr[1] <= candidate_beat[0] ? own_address : partner_address;
-      spb_addr[2] <= candidate_beat[0] ? partner_address : own_address;
-      spb_addr[3] <= candidate_beat[0] ? own_address : partner_address;
+    always_ff @(posedge clk) begin
+      if (read_issue) begin
+        spb_addr[0] <= candidate_beat[0] ? partner_address : own_address;
+        spb_addr[1] <= candidate_beat[0] ? own_address : partner_address;
+        spb_addr[2] <= candidate_beat[0] ? partner_address : own_address;
+        spb_addr[3] <= candidate_beat[0] ? own_address : partner_address;
+      end
     end
-  end
 
-  // ==========================================================================
-  // Read pipeline
-  // ==========================================================================
-  logic        access_valid;
-  logic        access_half;
-  logic [8:0]  access_beat;
-  logic        output_valid;
-  logic        output_half;
-  logic [8:0]  output_beat;
-  logic        data_valid;
-  logic        data_half;
-  logic [8:0]  data_beat;
-  logic [3:0][63:0] read_data;
+    // ------------------------------------------------------------------------
+    // Read pipeline
+    // ------------------------------------------------------------------------
+    logic        access_valid;
+    logic        access_half;
+    logic [8:0]  access_beat;
+    logic        output_valid;
+    logic        output_half;
+    logic [8:0]  output_beat;
+    logic        data_valid;
+    logic        data_half;
+    logic [8:0]  data_beat;
+    logic [3:0][63:0] read_data;
 
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      access_valid <= 1'b0;
-      output_valid <= 1'b0;
-      data_valid   <= 1'b0;
-    end else begin
-      access_valid <= read_issue;
-      output_valid <= access_valid;
-      data_valid   <= output_valid;
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        access_valid <= 1'b0;
+        output_valid <= 1'b0;
+        data_valid   <= 1'b0;
+      end else begin
+        access_valid <= read_issue;
+        output_valid <= access_valid;
+        data_valid   <= output_valid;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    access_half <= candidate_half;
-    access_beat <= candidate_beat;
-    output_half <= access_half;
-    output_beat <= access_beat;
-    data_half   <= output_half;
-    data_beat   <= output_beat;
-    read_data   <= spb_rdata;
-  end
-
-  // ==========================================================================
-  // Own and partner words
-  // ==========================================================================
-  logic [63:0] own_word;
-  logic [63:0] partner_word;
-  logic [31:0] previous_partner;
-
-  assign own_word     = read_data[{data_half, data_beat[0]}];
-  assign partner_word = read_data[{data_half, !data_beat[0]}];
-
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= data_valid;
+    always_ff @(posedge clk) begin
+      access_half <= candidate_half;
+      access_beat <= candidate_beat;
+      output_half <= access_half;
+      output_beat <= access_beat;
+      data_half   <= output_half;
+      data_beat   <= output_beat;
+      read_data   <= spb_rdata;
     end
-  end
 
-  // Z[1024 - 2c] is the even bin of the partner word read for beat c - 1.
-  // Beat 0 pairs Z[0] with itself.
-  always_ff @(posedge clk) begin
-    if (data_valid) begin
-      previous_partner <= partner_word[31:0];
+    // ------------------------------------------------------------------------
+    // Own and partner words
+    // ------------------------------------------------------------------------
+    logic [63:0] own_word;
+    logic [63:0] partner_word;
+    logic [31:0] previous_partner;
+
+    assign own_word     = read_data[{data_half, data_beat[0]}];
+    assign partner_word = read_data[{data_half, !data_beat[0]}];
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        beat_valid <= 1'b0;
+      end else begin
+        beat_valid <= data_valid;
+      end
     end
-    beat_half    <= data_half;
-    beat_index   <= data_beat;
-    own_even     <= own_word[31:0];
-    own_odd      <= own_word[63:32];
-    partner_even <= (data_beat == 9'd0) ? own_word[31:0] : previous_partner;
-    partner_odd  <= partner_word[63:32];
+
+    // Z[1024 - 2c] is the even bin of the partner word read for beat c - 1.
+    // Beat 0 pairs Z[0] with itself.
+    always_ff @(posedge clk) begin
+      if (data_valid) begin
+        previous_partner <= partner_word[31:0];
+      end
+      beat_half    <= data_half;
+      beat_index   <= data_beat;
+      own_even     <= own_word[31:0];
+      own_odd      <= own_word[63:32];
+      partner_even <= (data_beat == 9'd0) ? own_word[31:0] : previous_partner;
+      partner_odd  <= partner_word[63:32];
+    end
+
+  end else begin : g_one_lane
+
+    // ------------------------------------------------------------------------
+    // Macro addresses
+    // ------------------------------------------------------------------------
+    // Beat c reads words 2c and 2c+1 in its first cycle and the partner words
+    // 1024-2c and 1023-2c in its second, all mod 512. Each pair holds one even
+    // and one odd word, so both macros of the half are read in both cycles.
+    logic [8:0] partner_beat;
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        partner_read      <= 1'b0;
+        spb_ce            <= 4'b0000;
+        spec_release      <= 1'b0;
+        spec_release_half <= 1'b0;
+      end else begin
+        partner_read      <= read_issue;
+        spb_ce            <= read_issue ? (candidate_half ? 4'b1100 : 4'b0011)
+                           : partner_read ? (read_half ? 4'b1100 : 4'b0011) : 4'b0000;
+        spec_release      <= partner_read & (partner_beat == 9'd511);
+        spec_release_half <= read_half;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_issue) begin
+        partner_beat <= candidate_beat;
+        spb_addr[0]  <= candidate_beat[7:0];
+        spb_addr[1]  <= candidate_beat[7:0];
+        spb_addr[2]  <= candidate_beat[7:0];
+        spb_addr[3]  <= candidate_beat[7:0];
+      end else if (partner_read) begin
+        spb_addr[0]  <= 8'd0 - partner_beat[7:0];
+        spb_addr[1]  <= ~partner_beat[7:0];
+        spb_addr[2]  <= 8'd0 - partner_beat[7:0];
+        spb_addr[3]  <= ~partner_beat[7:0];
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read pipeline
+    // ------------------------------------------------------------------------
+    logic        access_valid;
+    logic        access_partner;
+    logic        access_half;
+    logic [8:0]  access_beat;
+    logic        output_valid;
+    logic        output_partner;
+    logic        output_half;
+    logic [8:0]  output_beat;
+    logic        data_valid;
+    logic        data_partner;
+    logic        data_half;
+    logic [8:0]  data_beat;
+    logic [3:0][63:0] read_data;
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        access_valid <= 1'b0;
+        output_valid <= 1'b0;
+        data_valid   <= 1'b0;
+      end else begin
+        access_valid <= read_issue | partner_read;
+        output_valid <= access_valid;
+        data_valid   <= output_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      access_partner <= partner_read;
+      access_half    <= partner_read ? read_half : candidate_half;
+      access_beat    <= partner_read ? partner_beat : candidate_beat;
+      output_partner <= access_partner;
+      output_half    <= access_half;
+      output_beat    <= access_beat;
+      data_partner   <= output_partner;
+      data_half      <= output_half;
+      data_beat      <= output_beat;
+      read_data      <= spb_rdata;
+    end
+
+    // ------------------------------------------------------------------------
+    // Own and partner words
+    // ------------------------------------------------------------------------
+    // Z[2c] and Z[2c+1] are high halves from beat 256 on, Z[1023-2c] up to
+    // beat 255 and Z[1024-2c] for beats 1 to 256. Beat 0 pairs Z[0] with
+    // itself, the low half of word 0.
+    logic [63:0] even_word;
+    logic [63:0] odd_word;
+    logic        own_high;
+    logic        partner_even_high;
+    logic        partner_odd_high;
+
+    assign even_word         = read_data[{data_half, 1'b0}];
+    assign odd_word          = read_data[{data_half, 1'b1}];
+    assign own_high          = data_beat[8];
+    assign partner_even_high = (data_beat != 9'd0) & (!data_beat[8] | (data_beat[7:0] == 8'd0));
+    assign partner_odd_high  = !data_beat[8];
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        beat_valid <= 1'b0;
+      end else begin
+        beat_valid <= data_valid & data_partner;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (data_valid && !data_partner) begin
+        own_even <= own_high ? even_word[63:32] : even_word[31:0];
+        own_odd  <= own_high ? odd_word[63:32] : odd_word[31:0];
+      end
+      if (data_valid && data_partner) begin
+        partner_even <= partner_even_high ? even_word[63:32] : even_word[31:0];
+        partner_odd  <= partner_odd_high ? odd_word[63:32] : odd_word[31:0];
+      end
+      beat_half  <= data_half;
+      beat_index <= data_beat;
+    end
+
   end
 
   // ==========================================================================
