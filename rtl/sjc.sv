@@ -372,7 +372,9 @@ module sjc
   logic [23:0] fit_phase0;
   logic [23:0] fit_slope;
 
-  sjc_tracker u_tracker (
+  sjc_tracker #(
+    .LANES (LANES)
+  ) u_tracker (
     .clk            (clk),
     .srst_n         (clk_srst_n),
     .spec_we        (spec_we),
@@ -406,7 +408,9 @@ module sjc
   // ==========================================================================
   // Corrector
   // ==========================================================================
-  sjc_corrector u_corrector (
+  sjc_corrector #(
+    .LANES (LANES)
+  ) u_corrector (
     .clk               (clk),
     .srst_n            (clk_srst_n),
     .arst_n            (clk_arst_n),
@@ -494,7 +498,13 @@ module sjc
     .bist_cycles    (bist_cycles)
   );
 
-  sjc_mbist u_mbist (
+  // With one lane the lane-1 delay lines (BIST 1R1W index 1, 3 and 5) do not
+  // exist, so the BIST leaves them out and reports them as passing.
+  localparam logic [7:0] BIST_RF_PRESENT = (LANES == 2) ? 8'hFF : 8'hD5;
+
+  sjc_mbist #(
+    .RF_PRESENT (BIST_RF_PRESENT)
+  ) u_mbist (
     .clk            (clk),
     .srst_n         (clk_srst_n),
     .arst_n         (clk_arst_n),
@@ -607,6 +617,12 @@ module sjc
     assign bist_rf_rdata[lane]     = d128_rdata[lane];
     assign bist_rf_rdata[2 + lane] = d64_rdata[lane];
     assign bist_rf_rdata[4 + lane] = dsb_rdata[lane];
+  end
+
+  for (genvar lane = LANES; lane < 2; lane++) begin : g_absent_lane
+    assign bist_rf_rdata[lane]     = '0;
+    assign bist_rf_rdata[2 + lane] = '0;
+    assign bist_rf_rdata[4 + lane] = '0;
   end
 
   sjc_rf_1r1w #(.WORDS(32), .BITS(46)) u_ref_0 (

@@ -1,7 +1,10 @@
 // ============================================================================
 // sjc_mbist.sv : March C- controller for all 20 macros
 // ============================================================================
-module sjc_mbist (
+module sjc_mbist #(
+  // one bit a register file: d128 0-1, d64 0-1, dsb 0-1, ref 0-1
+  parameter logic [7:0] RF_PRESENT = 8'hFF
+) (
   input  logic              clk,
   input  logic              srst_n,
   input  logic              arst_n,
@@ -182,7 +185,8 @@ module sjc_mbist (
   // Macros
   // ==========================================================================
   // Fail bits: 0-1 win, 2-5 swb, 6-9 spb, 10-11 sin, 12-13 d128, 14-15 d64,
-  // 16-17 dsb, 18-19 ref.
+  // 16-17 dsb, 18-19 ref. A register file that the build leaves out gets no
+  // operations and reports a pass.
   for (genvar m = 0; m < 12; m++) begin : g_ram
     localparam int BITS = (m < 10) ? 64 : 32;
 
@@ -217,28 +221,37 @@ module sjc_mbist (
     localparam int ADDR_BITS = (m < 2) ? 7 : (m < 6) ? 6 : 5;
     localparam int BITS      = (m < 6) ? 64 : 46;
 
-    logic                 unused_access;
     logic [ADDR_BITS-1:0] rf_addr;
 
-    sjc_mbist_macro #(
-      .ADDR_BITS (ADDR_BITS),
-      .BITS      (BITS)
-    ) u_macro (
-      .clk      (clk),
-      .srst_n   (srst_n),
-      .clear    (clear),
-      .op_valid (op_valid),
-      .op_write (op_write),
-      .op_data  (op_data),
-      .op_addr  (op_addr),
-      .access   (unused_access),
-      .read     (rf_ren[m]),
-      .write    (rf_wen[m]),
-      .addr     (rf_addr),
-      .wdata    (rf_wdata[m][BITS-1:0]),
-      .rdata    (rf_rdata[m][BITS-1:0]),
-      .fail     (fail[12 + m])
-    );
+    if (RF_PRESENT[m]) begin : g_macro
+      logic unused_access;
+
+      sjc_mbist_macro #(
+        .ADDR_BITS (ADDR_BITS),
+        .BITS      (BITS)
+      ) u_macro (
+        .clk      (clk),
+        .srst_n   (srst_n),
+        .clear    (clear),
+        .op_valid (op_valid),
+        .op_write (op_write),
+        .op_data  (op_data),
+        .op_addr  (op_addr),
+        .access   (unused_access),
+        .read     (rf_ren[m]),
+        .write    (rf_wen[m]),
+        .addr     (rf_addr),
+        .wdata    (rf_wdata[m][BITS-1:0]),
+        .rdata    (rf_rdata[m][BITS-1:0]),
+        .fail     (fail[12 + m])
+      );
+    end else begin : g_absent
+      assign rf_ren[m]             = 1'b0;
+      assign rf_wen[m]             = 1'b0;
+      assign rf_addr               = '0;
+      assign rf_wdata[m][BITS-1:0] = '0;
+      assign fail[12 + m]          = 1'b0;
+    end
 
     assign rf_raddr[m] = 7'(rf_addr);
     assign rf_waddr[m] = 7'(rf_addr);
