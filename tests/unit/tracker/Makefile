@@ -23,9 +23,11 @@ SOURCES := $(ROOT)/rtl/sjc_pkg.sv \
            $(ROOT)/rtl/models/fakeregfile_32x46.v \
            $(ROOT)/tests/unit/tracker/tb_tracker.sv
 
-.PHONY: all vectors sim verilate windows clean
+LANES  ?= 2
 
-all: sim verilate windows
+.PHONY: all vectors sim verilate windows lanes1 clean
+
+all: sim verilate windows lanes1
 
 vectors:
 	mkdir -p $(BUILD)
@@ -35,16 +37,22 @@ $(BUILD)/files.f: vectors
 	printf '%s\n' $(SOURCES) > $@
 
 sim: $(BUILD)/files.f
-	cd $(BUILD) && $(SIM) -f $(BUILD)/files.f --top tb_tracker --seed $(SEED) +VECTORS=$(BUILD)/vectors
+	cd $(BUILD) && $(SIM) -f $(BUILD)/files.f --top tb_tracker -GLANES=$(LANES) --seed $(SEED) +VECTORS=$(BUILD)/vectors
 
 verilate: vectors
 	cd $(BUILD) && verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint --top-module tb_tracker \
-	  -Mdir $(BUILD)/verilated $(SOURCES)
+	  -GLANES=$(LANES) -Mdir $(BUILD)/verilated $(SOURCES)
 	cd $(BUILD) && ./verilated/Vtb_tracker +VECTORS=$(BUILD)/vectors
 
 # every window position, back to back, in the simulator
 windows:
 	$(MAKE) -C $(ROOT)/tests/unit/tracker sim BUILD=$(BUILD)/windows GEN_OPTIONS=--windows
+
+# one lane: the L = 1 word packing and write order, in both simulators, and
+# every window position in the simulator
+lanes1:
+	$(MAKE) -C $(ROOT)/tests/unit/tracker sim verilate BUILD=$(BUILD)/lanes1 LANES=1 GEN_OPTIONS=--one-lane
+	$(MAKE) -C $(ROOT)/tests/unit/tracker sim BUILD=$(BUILD)/lanes1/windows LANES=1 GEN_OPTIONS="--one-lane --windows"
 
 clean:
 	rm -rf $(BUILD)

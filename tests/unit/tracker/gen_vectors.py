@@ -9,6 +9,7 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'model'))
+import fft  # noqa: E402
 import tracker as model  # noqa: E402
 
 # ----------------------------------------------------------------------------
@@ -38,13 +39,6 @@ PLAN = [
 LAST_START = 992
 
 
-def bitrev8(value):
-    return int(f'{value:08b}'[::-1], 2)
-
-
-FFT_ORDER = [2 * bitrev8(c) for c in range(256)] + [2 * bitrev8(c) + 1 for c in range(256)]
-
-
 def pack_desc(desc):
     return ((desc['tag'] << 26) | (desc['dir'] << 25) | (desc['clear'] << 24) | (desc['correct_en'] << 23)
             | (desc['update_en'] << 22) | (desc['update_shift'] << 18) | (desc['window_start'] << 8)
@@ -63,6 +57,9 @@ def window_plan():
 def main():
     out = sys.argv[1]
     broken = '--broken' in sys.argv
+    # one lane: the FFT's L = 1 word packing and order, one write every other cycle
+    lanes = 1 if '--one-lane' in sys.argv else 2
+    fft_order = fft.write_order(lanes)
     plan = window_plan() if '--windows' in sys.argv else PLAN
     os.makedirs(out, exist_ok=True)
     rng = np.random.default_rng(2024)
@@ -88,15 +85,18 @@ def main():
             for address, word in enumerate(tracker.ref_words(desc['dir'])):
                 writes.append((desc['dir'] << 51) | (address << 46) | word)
 
-        order = FFT_ORDER[::-1] if step.get('order') == 'reversed' else FFT_ORDER
+        order = fft_order[::-1] if step.get('order') == 'reversed' else fft_order
         cycles.extend([0] * step['gap'])
         packed = pack_desc(desc)
         for position, w in enumerate(order):
+            low, high = fft.word_bins(w, lanes)
             data = 0
-            for lane, k in enumerate((2 * w, 2 * w + 1)):
+            for lane, k in enumerate((low, high)):
                 data |= ((im[k] & 0xFFFF) << 16 | (re[k] & 0xFFFF)) << (32 * lane)
-            exp_even = exps[model.exponent_index(2 * w)] & 0x3F
-            exp_odd = exps[model.exponent_index(2 * w + 1)] & 0x3F
+            exp_even = exps[model.exponent_index(low)] & 0x3F
+            exp_odd = exps[model.exponent_index(high)] & 0x3F
+            if lanes == 1:
+                cycles.append(0)
             first = int(position == 0)
             last = int(position == 511)
             cycles.append((1 << 116) | (first << 115) | (last << 114) | (packed << 85)

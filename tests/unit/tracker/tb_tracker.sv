@@ -3,9 +3,11 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
-module tb_tracker;
+module tb_tracker #(
+  parameter int LANES = 2
+);
 
-  localparam int MAX_CYCLES  = 1 << 19;
+  localparam int MAX_CYCLES  = 1 << 20;
   localparam int MAX_FITS    = 1024;
   localparam int MAX_WRITES  = 1 << 15;
   localparam int LATENCY_MAX = 42;
@@ -66,7 +68,9 @@ module tb_tracker;
   logic               res_dir;
   logic               ev_fit;
 
-  sjc_tracker u_dut (
+  sjc_tracker #(
+    .LANES (LANES)
+  ) u_dut (
     .clk            (clk),
     .srst_n         (srst_n),
     .spec_we        (spec_we),
@@ -142,6 +146,9 @@ module tb_tracker;
     spec_desc     = '0;
     errors        = 0;
     sweeps_written = 0;
+    if (counts[0] > MAX_CYCLES) begin
+      $fatal(1, "%0d vector cycles, more than the %0d the bench holds", counts[0], MAX_CYCLES);
+    end
     repeat (10) @(posedge clk);
     srst_n <= 1'b1;
     repeat (10) @(posedge clk);
