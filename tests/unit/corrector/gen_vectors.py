@@ -11,6 +11,7 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 import corrector  # noqa: E402
+import fft  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Sweep plan
@@ -22,7 +23,7 @@ LONG_STALL = 2
 FIELDS     = 12
 
 
-def plan(rng):
+def plan(rng, lanes):
     sweeps = []
 
     # latency with an empty pipeline, the fit after and before the split data
@@ -44,6 +45,12 @@ def plan(rng):
     # another table
     sweeps.append(dict(gap=40, ready=READY, fit_delay=42, dir=1, apply=1, correct=1, table=1))
     sweeps.append(dict(gap=0, ready=RANDOM, fit_delay=5, dir=0, apply=1, correct=1, table=1))
+
+    # one lane: a long stall that holds the writer of the second sweep after it
+    if lanes == 1:
+        sweeps.append(dict(gap=0, ready=LONG_STALL, fit_delay=42, dir=1, apply=1, correct=1, table=1))
+        sweeps.append(dict(gap=0, ready=READY, fit_delay=20, dir=0, apply=1, correct=1, table=1))
+        sweeps.append(dict(gap=0, ready=READY, fit_delay=42, dir=1, apply=1, correct=1, table=1))
     return sweeps
 
 
@@ -78,12 +85,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break-beat", type=int, default=-1,
                         help="flip one expected beat to show that the bench fails")
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=2,
+                        help="spectrum word packing of the FFT's lane count")
     arguments = parser.parse_args()
 
     rng = np.random.default_rng(arguments.seed)
     os.makedirs(arguments.out, exist_ok=True)
     tables = [corrector.standard_sine_table(), modified_table(rng)]
-    sweeps = plan(rng)
+    sweeps = plan(rng, arguments.lanes)
 
     words = []
     expected = []
@@ -100,11 +109,7 @@ def main():
         fit = {"apply": sweep["apply"], "phase0": phase0, "slope": slope}
         beats, eout = corrector.correct_sweep(re, im, exps, desc, fit, tables[sweep["table"]])
 
-        for w in range(corrector.BEATS):
-            word = 0
-            for j, value in enumerate((re[2 * w], im[2 * w], re[2 * w + 1], im[2 * w + 1])):
-                word |= (int(value) & 0xFFFF) << (16 * j)
-            words.append(word)
+        words += fft.spectrum_words([int(x) for x in re], [int(x) for x in im], arguments.lanes)
         expected += beats
         exponents += [int(e) & 63 for e in exps]
         records += [sweep["dir"], sweep["correct"], sweep["apply"], phase0, slope, sweep["fit_delay"],

@@ -3,8 +3,11 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
-module tb_corrector;
+module tb_corrector
   import sjc_pkg::*;
+#(
+  parameter int LANES = 2
+);
 
   // ==========================================================================
   // Limits and vectors
@@ -76,7 +79,9 @@ module tb_corrector;
   logic [31:0]       cnt_output;
   logic              ev_sweep_done;
 
-  sjc_corrector u_dut (
+  sjc_corrector #(
+    .LANES (LANES)
+  ) u_dut (
     .clk               (clk),
     .srst_n            (srst_n),
     .arst_n            (arst_n),
@@ -237,23 +242,34 @@ module tb_corrector;
   // ==========================================================================
   // Spectrum writer
   // ==========================================================================
-  // Writes a sweep in the FFT's order, word 2 bitrev8(c) + p in cycle c of
-  // pass p, into a half only after the corrector has released it.
+  // Writes a sweep in the FFT's order, into a half only after the corrector
+  // has released it. Two lanes write word 2 bitrev8(c) + p in cycle c of pass
+  // p. One lane writes word 4 bitrev7(m) + p in cycle 2m + 1 of pass p.
   int  write_sweep   = 0;
   int  write_index   = 0;
   int  gap_count     = 0;
   int  hold_cycles   [MAX_SWEEPS];
   int  last_cycle    [MAX_SWEEPS];
   logic       writing = 1'b0;
+  logic       idle_slot = 1'b0;
   logic [1:0] busy    = 2'b00;
   logic       half    = 1'b0;
 
   function automatic logic [8:0] write_order(input int index);
     logic [7:0] c;
     logic [7:0] reversed;
+    logic [6:0] m;
+    logic [6:0] reversed_m;
     c = 8'(index % 256);
+    m = 7'(index % 128);
     for (int b = 0; b < 8; b++) begin
       reversed[b] = c[7 - b];
+    end
+    for (int b = 0; b < 7; b++) begin
+      reversed_m[b] = m[6 - b];
+    end
+    if (LANES == 1) begin
+      return {reversed_m, 2'(index / 128)};
     end
     return {reversed, 1'(index / 256)};
   endfunction
@@ -283,7 +299,11 @@ module tb_corrector;
       gap_count++;
     end
 
-    if (writing) begin
+    if (writing && LANES == 1) begin
+      idle_slot = !idle_slot;
+    end
+
+    if (writing && !idle_slot) begin
       word = write_order(write_index);
       write_word   <= word;
       write_data   <= spectrum_words[write_sweep * 512 + int'(word)];
