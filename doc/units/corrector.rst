@@ -51,6 +51,60 @@ half is still being read, its descriptor and exponents are kept and its reads
 start in the cycle after the last read of the current half. At most two halves
 are pending.
 
+One lane
+~~~~~~~~
+
+With LANES = 1 the FFT writes word w with Z[w] in bits 31:0 and Z[w+512] in
+bits 63:32, one word every other cycle, so a sweep takes 1,024 cycles. Beat c
+then needs four words, which are read in two cycles with one read per macro
+in each. The words of beat c are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 20 34
+
+   * - Cycle
+     - Word
+     - Macro
+     - Address
+     - Bin used
+   * - First
+     - 2c mod 512
+     - 2h
+     - c mod 256
+     - Z[2c], high half from beat 256 on
+   * - First
+     - (2c+1) mod 512
+     - 2h + 1
+     - c mod 256
+     - Z[2c+1], high half from beat 256 on
+   * - Second
+     - (1024-2c) mod 512
+     - 2h
+     - (256 - c) mod 256
+     - Z[1024-2c], high half for beats 1 to 256
+   * - Second
+     - (1023-2c) mod 512
+     - 2h + 1
+     - 255 - (c mod 256)
+     - Z[1023-2c], high half for beats 0 to 255
+
+Beat 0 reads word 0 in both cycles and takes the low half, Z[0], as its own
+partner. The own bins are held from the first cycle, and the beat enters the
+split with its partners from the second, so the split, the FIFO and the
+rotation are those of two lanes and give the same results. The read side
+delivers at most one beat every two cycles, and the rotation, which can take
+one a cycle, waits for each beat in the FIFO. ``spec_release`` is asserted in
+the cycle in which the second read of beat 511 is presented. A read of a new
+half starts only in a first cycle, so a ``spec_last`` that arrives in a
+second cycle is kept as pending and served in the next one.
+
+Beat 0 reaches the FIFO one cycle later than in the read and split table
+below, at L+9. The unit testbench measures 52 cycles from ``spec_last`` to
+the first beat with the fit at its latest, 10 cycles from ``fit_valid``, and
+19 cycles when the fit comes first. Both lane tables serve the rotation as
+with two lanes.
+
 Exponents and alignment
 ~~~~~~~~~~~~~~~~~~~~~~~
 

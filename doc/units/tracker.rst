@@ -39,6 +39,25 @@ No pair is picked exactly eight cycles after another, because its bin would
 then reach the CORDIC in the cycle in which the earlier bin returns for its
 second pass.
 
+One lane
+~~~~~~~~
+
+With LANES = 1 the FFT writes word w with Z[w] in bits 31:0 and Z[w+512] in
+bits 63:32, one word every other cycle. Pass p (0 to 3) writes the words
+w = 4q + p, so each pass writes the bins of one residue r = k mod 4, and word
+511 is again written last. The pair store takes bin w from the low half and
+bin w+512 from the high half of each word, with the two exponents as given,
+and every later step is the same as with two lanes. Word 256 fills both
+halves of the slot of bin 256 when that bin lies in the window.
+
+The pair of window bin k holds residues r and -r mod 4. Pairs of even k are
+complete within one pass, and pairs of odd k are completed by pass 3, so the
+last words again complete only pairs of odd k, which are picked first. These
+words arrive two cycles apart, which leaves more room before the first word
+of the next sweep than with two lanes. The unit testbench runs every window
+position back to back, with the window start moving by one bin from sweep to
+sweep, and measures a latency of at most 39 cycles at L = 1.
+
 Split
 ~~~~~
 
