@@ -27,6 +27,7 @@ step() {
 step "sign-off lock, design and bench" make bench
 step "reference model checks" make model
 step "unit testbenches" make unit
+step "one-lane top-level run" make lanes
 
 # Layout through placement
 step "flow to placement" make place
