@@ -26,18 +26,6 @@ TURN           = 1 << 24
 RESET_SETTINGS = dict(enable=0, correct_en=1, update_en=1, window_start=0, update_shift=4, fit_threshold=4)
 
 
-def sweep_samples(words):
-    """The 2048 input samples of a sweep from its 512 beats."""
-    samples = []
-    for word in words:
-        samples.extend(capture.unpack_word(word))
-    return samples
-
-
-def beat_words(samples):
-    return capture.sweep_words(samples)
-
-
 class SjcModel:
     """Sweeps that the block accepts and completes, in order, with the state that links them."""
 

@@ -365,6 +365,10 @@
     period = sweep_period(4);
     $display("FIGURE sweep_cycles %0d", period);
     $display("FIGURE input_to_output_cycles %0d", latency_max);
+
+    // every unit is busy from the first output beat to the last input beat
+    $display("FIGURE power_from_ns %0d", int'(first_output_ns));
+    $display("FIGURE power_to_ns %0d", int'(last_input_ns));
     note($sformatf("last input beat to first output beat: %0d to %0d cycles", latency_min, latency_max));
     note($sformatf("widest interval between sweeps %0d cycles over %0d sweeps", sweep_period_max(4), delivered));
     if (period < 0 || period > 512) begin
@@ -374,6 +378,7 @@
     expect_counter(REG_CNT_DROPPED,  0,           "CNT_DROPPED");
     expect_counter(REG_CNT_FRAMING,  0,           "CNT_FRAMING");
     expect_counter(REG_CNT_OUTPUT,   expect_count, "CNT_OUTPUT");
+    check_fit(expect_count - 1);
   endtask
 
   // ==========================================================================
@@ -414,6 +419,7 @@
     expect_counter(REG_CNT_ACCEPTED, sweep_count - dropped_seen, "CNT_ACCEPTED");
     expect_counter(REG_CNT_OUTPUT,   delivered, "CNT_OUTPUT");
     expect_counter(REG_CNT_FRAMING,  0, "CNT_FRAMING");
+    check_fit(expect_count - 1);
   endtask
 
   // ==========================================================================
@@ -422,6 +428,7 @@
   task automatic run_framing();
     load_vectors("framing");
     init_block(header_window());
+    axil_ready_delay_max = 3;
     register_checks();
     start_traffic();
     drive_schedule(1, sweep_count);
@@ -436,6 +443,7 @@
     expect_counter(REG_CNT_FRAMING,  header_framing(), "CNT_FRAMING");
     expect_counter(REG_CNT_ACCEPTED, header_accepted() - dropped_seen, "CNT_ACCEPTED");
     expect_counter(REG_CNT_OUTPUT,   delivered, "CNT_OUTPUT");
+    check_fit(expect_count - 1);
     irq_check(4'hF);
   endtask
 
@@ -452,9 +460,11 @@
     expect_counter(REG_CNT_ACCEPTED, header_accepted(), "CNT_ACCEPTED");
     expect_counter(REG_CNT_DROPPED,  0, "CNT_DROPPED");
     expect_counter(REG_CNT_OUTPUT,   expect_count, "CNT_OUTPUT");
+    check_fit(expect_count - 1);
   endtask
 
   task automatic run_config();
+    axil_ready_delay_max = 3;
     run_straight("config");
   endtask
 
@@ -468,6 +478,7 @@
   task automatic run_resets();
     load_vectors("resets");
     init_block(header_window());
+    axil_ready_delay_max = 2;
     start_traffic();
     resets_done = 0;
     drive_schedule(1, sweep_count);
@@ -478,6 +489,8 @@
     end
     expect_counter(REG_CNT_ACCEPTED, header_accepted(), "CNT_ACCEPTED since the last rst_n");
     expect_counter(REG_CNT_OUTPUT,   header_accepted(), "CNT_OUTPUT since the last rst_n");
+    check_fit(expect_count - 1);
+    note($sformatf("%0d sweeps lost to clk resets", lost_at_reset));
 
     table_access_resets();
   endtask
@@ -599,7 +612,10 @@
     wait_drained(4000, "traffic after trst_n");
     tap_step(1'b0);
     tap_check_idcode("after trst_n with tck stopped");
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("selected by its instruction");
     checker_final();
+    check_fit(expect_count - 1);
   endtask
 
   // ==========================================================================

@@ -46,9 +46,10 @@
   longint cut_edge = -1;
   longint driver_edge;
   int     driver_index;
-  int     driver_beat;
   int     driven_last;
   longint input_end_cycle [0:MAX_SWEEPS];
+  real    first_output_ns;
+  real    last_input_ns;
   int     latency_max;
   int     latency_min;
   bit     driver_active;
@@ -154,8 +155,8 @@
                 s_axis_tuser <= {entry_dir(index), 1'b0};
               end
               driver_index = index;
-              driver_beat  = beat;
               input_end_cycle[index] = clk_cycle + 1;
+              last_input_ns          = $realtime;
               if (beat == event_beat && entry_event(index) != EVENT_NONE) begin
                 start_event(index, entry_event(index), entry_parameter(index));
               end
@@ -290,6 +291,9 @@
     latency_max    = (latency > latency_max) ? latency : latency_max;
     latency_min    = (latency < latency_min) ? latency : latency_min;
     start_cycles[delivered]  = clk_cycle;
+    if (delivered == 0) begin
+      first_output_ns = $realtime;
+    end
     start_entries[delivered] = entry;
   endfunction
 
@@ -463,6 +467,16 @@
     end else begin
       note($sformatf("%s = %0d", name, value));
     end
+  endtask
+
+  // the result registers hold the fit of the last sweep
+  task automatic check_fit(input int entry);
+    logic [127:0] fit;
+    fit = expect_fit[entry];
+    axil_expect(REG_FIT_PHASE, 32'h00FF_FFFF, fit[31:0],   $sformatf("FIT_PHASE after sweep %0d", expect_sweep(entry)));
+    axil_expect(REG_FIT_SLOPE, 32'h00FF_FFFF, fit[63:32],  $sformatf("FIT_SLOPE after sweep %0d", expect_sweep(entry)));
+    axil_expect(REG_FIT_PEAK,  32'h0001_03FF, fit[95:64],  $sformatf("FIT_PEAK after sweep %0d", expect_sweep(entry)));
+    axil_expect(REG_FIT_POWER, 32'hFFFF_FFFF, fit[127:96], $sformatf("FIT_POWER after sweep %0d", expect_sweep(entry)));
   endtask
 
   task automatic read_counter(input logic [11:0] address, output int value);

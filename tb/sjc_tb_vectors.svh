@@ -12,6 +12,7 @@
   logic [127:0] sweep_table    [0:MAX_SWEEPS];
   logic [31:0]  expect_table   [0:MAX_EXPECTED-1];
   logic [63:0]  expect_beats   [0:MAX_EXPECTED*BEATS-1];
+  logic [127:0] expect_fit     [0:MAX_EXPECTED-1];
 
   int sweep_count;
   int expect_count;
@@ -30,6 +31,7 @@
     $readmemh({vector_dir, "/", run, "_sweeps.hex"}, sweep_table);
     $readmemh({vector_dir, "/", run, "_expect.hex"}, expect_table);
     $readmemh({vector_dir, "/", run, "_out.hex"},    expect_beats);
+    $readmemh({vector_dir, "/", run, "_fit.hex"},    expect_fit);
     sweep_count  = sweep_table[0][15:0];
     expect_count = sweep_table[0][31:16];
     if (sweep_table[0][127:96] !== 32'h5343_4A31 || sweep_count == 0 || sweep_count >= MAX_SWEEPS
