@@ -141,8 +141,8 @@
     join_none
   endtask
 
-  // Started at a clk edge; rst_n is held for exactly 8 clk periods, and with
-  // all resets aresetn for 8 aclk periods and trst_n for 10 ns.
+  // Each reset is held for exactly its minimum length: 8 clk periods, 8 aclk
+  // periods and 10 ns.
   task automatic event_clk_reset(input bit all_resets, input real fraction);
     logic [31:0] status;
     logic [1:0]  response;
@@ -496,8 +496,9 @@
   endtask
 
   // A table write is cut by a reset in each half clk cycle from the
-  // request's presentation to its response. rst_n ends it with SLVERR and the word written or not;
-  // aresetn drops it without a response. The next access must work.
+  // request's presentation to its response. rst_n may end it with SLVERR,
+  // aresetn drops it without a response, and the word is written or not.
+  // The next access must work.
   task automatic table_access_resets();
     logic [63:0] old_word;
     logic [63:0] new_word;
