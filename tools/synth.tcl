@@ -44,6 +44,8 @@ set_dont_use {
   ICG*
   *_ASAP7_75t_R
 }
+# Inferred clock gates take the LVT x1 gate, with the flops' threshold.
+unset_dont_use ICGx1_ASAP7_75t_L
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 # gatesyn has no Vt budget, so SLVT is priced up: at 0.12 a fifth to a
@@ -62,12 +64,18 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Enables of eight bits and more become clock gates in place of their
+# multiplexers. Their test enable is tied low here and joined to test_mode
+# by the layout's scan swap.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
+
 read_sdc -read_dir [file dirname $sdc_file] -read_dir /opt/signoff $sdc_file
 
 # ============================================================================
 # Synthesis
 # ============================================================================
 synthesize -stages $result_dir/stages
+write_hints $result_dir/hints
 
 write_netlist $result_dir/sjc.v
 report_cell_usage > $result_dir/cell_usage.rpt

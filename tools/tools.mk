@@ -15,3 +15,4 @@ SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 PNR_THREADS  ?= 8
 PNR_RUN       = $(PNR) -threads $(PNR_THREADS) -exit
 PNR_HOOK      = tools/pnr_hook.tcl
+PNR_REPORTS   = tools/pnr_reports.tcl
