@@ -17,10 +17,16 @@ create_clock -name tck  -period 20000 -waveform {0 10000} [get_ports tck]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The BIST controller owns every macro: its bist_active register is held
-# set. The flop shows the register on QN, inverted, so QN is held at 0. The
-# name is the synthesized one and must follow the netlist.
-set_case_analysis 0 [get_pins {u_mbist.bist_active$_DFFE_PP0P_/QN}]
+# The register is found by its RTL name, whatever suffix synthesis gives
+# the flop, and the pattern must match exactly one pin.
+set bist_active_pins [get_pins -quiet {u_mbist.bist_active*/QN}]
+if {[llength $bist_active_pins] != 1} {
+  error "sjc_bist.sdc: [llength $bist_active_pins] pins match u_mbist.bist_active*/QN, not one"
+}
+
+# The BIST controller owns every macro, so bist_active is held set. The
+# register keeps its polarity and the scan flop shows it inverted on QN.
+set_case_analysis 0 $bist_active_pins
 
 set constraints_dir [file dirname [info script]]
 source [file join $constraints_dir sjc_environment.sdc]
