@@ -6,18 +6,19 @@ include tools/tools.mk
 DESIGN_JSON  ?= design.json
 FLOW_DIR     ?= build/flow
 FLOW_SDC     ?= constraints/sjc_func.sdc
+BUILD        ?= build
 PLATFORM_LEF  = $(FLOW_HOME)/platforms/asap7/lef
 
 RTL_FILES    := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 SDC_FILES    := $(wildcard constraints/*.sdc)
 CELL_LEFS     = $(addprefix $(PLATFORM_LEF)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
 MACRO_LEFS    = $(addprefix $(PLATFORM_LEF)/,fakeram_256x64.lef fakeram7_256x32.lef fakeregfile_128x64.lef fakeregfile_64x64.lef fakeregfile_32x46.lef)
-LAYOUT_TCL    = flow/setup.tcl flow/settings.tcl $(PNR_HOOK)
+LAYOUT_TCL    = flow/setup.tcl flow/settings.tcl flow/vt_share.tcl $(PNR_HOOK) $(PNR_REPORTS)
 
 STAMP         = python3 flow/stamp.py
-STAGE_ENV     = FLOW_SDC=$(FLOW_SDC) PNR_HOOK=$(PNR_HOOK)
+STAGE_ENV     = FLOW_SDC=$(FLOW_SDC) PNR_HOOK=$(PNR_HOOK) PNR_REPORTS=$(PNR_REPORTS)
 
-.PHONY: synth floorplan scan global place image check-floorplan flow-stamps
+.PHONY: synth floorplan scan global place cts image check-floorplan early
 .PHONY: FORCE
 FORCE:
 
@@ -89,6 +90,18 @@ $(FLOW_DIR)/5_place/sjc.odb: $(FLOW_DIR)/5_place/inputs.sha
 	  $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 
 # ============================================================================
+# Clock trees, setup and hold repair
+# ============================================================================
+cts: $(FLOW_DIR)/6_cts/sjc.odb
+
+$(FLOW_DIR)/6_cts/inputs.sha: $(FLOW_DIR)/5_place/sjc.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_place/sjc.def flow/cts.tcl $(LAYOUT_TCL)
+
+$(FLOW_DIR)/6_cts/sjc.odb: $(FLOW_DIR)/6_cts/inputs.sha
+	mkdir -p $(@D)
+	$(STAGE_ENV) PREVIOUS_DB=$(FLOW_DIR)/5_place/sjc.odb STAGE_DIR=$(@D) $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+
+# ============================================================================
 # Picture and floorplan check
 # ============================================================================
 image: $(FLOW_DIR)/5_place/sjc.png
@@ -99,3 +112,13 @@ $(FLOW_DIR)/5_place/sjc.png: $(FLOW_DIR)/5_place/sjc.odb flow/image.tcl
 check-floorplan: $(FLOW_DIR)/5_place/sjc.odb
 	python3 flow/check_floorplan.py --def $(FLOW_DIR)/5_place/sjc.def --plan $(FLOW_DIR)/2_floorplan/plan.tcl \
 	  --chains $(FLOW_DIR)/4_global/chains.tsv --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+
+# ============================================================================
+# Early sign-off on the placed layout
+# ============================================================================
+SIGNOFF       ?= signoff
+CONFIG        ?= signoff/sjc.toml
+SIGNOFF_CORES ?= 8
+
+early: $(FLOW_DIR)/5_place/sjc.odb
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/5_place/sjc.def --out $(BUILD)/signoff/early

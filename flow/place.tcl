@@ -20,6 +20,18 @@ global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+
+# ============================================================================
+# SLVT cap
+# ============================================================================
+source [file join [file dirname [info script]] vt_share.tcl]
+report_slvt_share "after setup repair"
+hold_slvt_cap $slvt_target $slvt_swap_slack
+report_slvt_share "placed"
+detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
@@ -31,6 +43,7 @@ report_worst_slack -min
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/setup_ends.rpt
 report_checks -path_delay max > $stage_dir/setup_path.rpt
+source $::env(PNR_REPORTS)
 check_placement
 
 write_db  $stage_dir/sjc.odb

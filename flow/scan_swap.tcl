@@ -64,6 +64,55 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Test enable of inferred clock gates
+# ============================================================================
+# Synthesis ties the test enable of the gates that it infers low, which would
+# stop the shift clock behind them, so each takes test_mode. The RTL's own
+# gates are RVT cells and get test_mode from the RTL.
+proc tied_low {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set test_mode [[$block findBTerm test_mode] getNet]
+set tie_nets {}
+set gated 0
+set rtl_tied 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "" || ![tied_low $net]} {
+    continue
+  }
+  if {[string match *_ASAP7_75t_R $master]} {
+    puts "scan: RTL clock gate [$inst getName] has its test enable tied low"
+    incr rtl_tied
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $test_mode
+  lappend tie_nets $net
+  incr gated
+}
+
+# Ties left without a load go.
+foreach net [lsort -unique $tie_nets] {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan: $gated inferred clock gates take test_mode, $rtl_tied RTL clock gates tied low"
+
+# ============================================================================
 # Checks
 # ============================================================================
 set plain 0

@@ -23,6 +23,28 @@ set clock_layers       M4-M7
 set place_density      0.70
 set hold_buffer        BUFx2_ASAP7_75t_L
 
+# The specification caps SLVT at 28% of cells: placement keeps a point in
+# hand for the cells of the clock tree and of hold repair.
+set slvt_cap           0.28
+set slvt_target        0.27
+set slvt_swap_slack    25
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# LVT buffers, on wires of M5 and above, whose resistance is well under the
+# platform's estimate for clock wires.
+set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer    BUFx16f_ASAP7_75t_L
+set cts_wire_layer     M5
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set balance_tolerance  10
+
+# ============================================================================
+# Hold
+# ============================================================================
+set hold_margin        0
+
 # ============================================================================
 # Scan
 # ============================================================================

@@ -9,18 +9,30 @@ set macros       {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_
 source [file join [file dirname [info script]] settings.tcl]
 
 # ============================================================================
-# Slow corner timing views
+# Timing views
 # ============================================================================
-foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Setup is timed at the slow corner. Stages that repair hold set corners to
+# slow and fast before this file; the memories have one view for both.
+if {![info exists corners]} {
+  set corners slow
 }
-read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-foreach macro $macros {
-  read_liberty $lib_dir/$macro.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  set process [dict get {slow SS fast FF} $corner]
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib
+  foreach macro $macros {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
 }
 
 # RVT serves only the clock gate that the RTL names, and the small x1p and
