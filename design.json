@@ -105,11 +105,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=framing",
       "+test=config",
       "+test=edges",
-      "+test=resets",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
       "+test=bist"
     ]
   },

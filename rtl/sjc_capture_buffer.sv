@@ -336,7 +336,7 @@ module sjc_capture_buffer
       drop_seen    <= 1'b0;
       ev_drop      <= 1'b0;
     end else begin
-      if (last_beat) begin
+      if (accept) begin
         cnt_accepted <= cnt_accepted + 32'd1;
       end
       if (drop) begin

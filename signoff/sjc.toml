@@ -62,3 +62,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops, chains and lockup latches are added by the layout flow"
+
+# ============================================================================
+# Power
+# ============================================================================
+# The workload's window leaves out the table loading at the start of the run.
+[power]
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"

@@ -137,8 +137,8 @@ inputs are sampled in that cycle into the sweep's descriptor, as listed in the f
 
 ``sweep_ready`` is high for one cycle, with ``sweep_half`` and ``sweep_desc``, in the cycle in which the last
 word is presented to its macro. The macro writes it at the end of that cycle, so the FFT's first read can follow
-at the next edge. ``cnt_accepted`` counts these hand-offs. A sweep ended by a framing error is
-not counted and does not use a tag.
+at the next edge. ``cnt_accepted`` counts every sweep when it is accepted, so a sweep that a framing error
+ends later is counted too. Such a sweep is not handed off and does not use a tag.
 
 Capture keeps one pending clear per direction. It is set by the clk reset and by the rising edge of
 ``cfg_clear_pulse[d]``, and it is copied into the descriptor of the next accepted sweep of direction ``d`` and

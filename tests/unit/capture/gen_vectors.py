@@ -89,6 +89,7 @@ def run_buffer(lines, arrivals, holds, total):
     clear_seen = 0
     releases = {}
     handoffs = []
+    accepted = 0
     dropped = 0
     drop_cycles = []
 
@@ -121,6 +122,7 @@ def run_buffer(lines, arrivals, holds, total):
         restore = [abort and current["clear"] and current["dir"] == d for d in (0, 1)]
         clear_available = [pending[d] or restore[d] for d in (0, 1)]
         if accept:
+            accepted += 1
             window_start = min(line["window_start"], WINDOW_LIMIT)
             current = dict(sweep=head["sweep"], dir=head["dir"], clear=clear_available[head["dir"]],
                            correct_en=line["correct_en"], update_en=line["update_en"],
@@ -161,7 +163,7 @@ def run_buffer(lines, arrivals, holds, total):
             assert ready_cycle + hold not in releases
             releases[ready_cycle + hold] = write_half
             handoffs.append(dict(current, tag=index % 8, ready_cycle=ready_cycle))
-    return handoffs, dropped, drop_cycles
+    return handoffs, accepted, dropped, drop_cycles
 
 
 def write_case(directory, stream, holds, window, tail=2000):
@@ -169,7 +171,7 @@ def write_case(directory, stream, holds, window, tail=2000):
     lines = stream.lines + [dict(stream.lines[-1], valid=0, start=0, clear=0)] * tail
     total = len(lines)
     arrivals, sweeps, framing_errors = frame(lines)
-    handoffs, dropped, drop_cycles = run_buffer(lines, arrivals, holds, total)
+    handoffs, accepted, dropped, drop_cycles = run_buffer(lines, arrivals, holds, total)
 
     with open(os.path.join(directory, "stimulus.hex"), "w") as out:
         for line in lines:
@@ -200,7 +202,8 @@ def write_case(directory, stream, holds, window, tail=2000):
             for word in capture.sweep_words(v):
                 out.write(f"{word:016x}\n")
     with open(os.path.join(directory, "summary.hex"), "w") as out:
-        out.write(f"{total:08x}\n{len(handoffs):08x}\n{dropped:08x}\n{framing_errors:08x}\n{len(holds):08x}\n")
+        out.write(f"{total:08x}\n{len(handoffs):08x}\n{dropped:08x}\n{framing_errors:08x}\n{len(holds):08x}\n"
+                  f"{accepted:08x}\n")
     return len(handoffs), dropped, framing_errors
 
 

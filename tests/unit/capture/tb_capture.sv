@@ -19,7 +19,7 @@ module tb_capture;
   logic [63:0]  window_table [512];
   logic [31:0]  holds [64];
   logic [63:0]  expected [MAX_SWEEPS * 513];
-  logic [31:0]  summary [5];
+  logic [31:0]  summary [6];
   string        directory;
 
   // ==========================================================================
@@ -261,7 +261,7 @@ module tb_capture;
     join
 
     if (handoffs != int'(summary[1])) fail($sformatf("%0d hand-offs, expected %0d", handoffs, summary[1]));
-    if (cnt_accepted != summary[1]) fail($sformatf("cnt_accepted %0d, expected %0d", cnt_accepted, summary[1]));
+    if (cnt_accepted != summary[5]) fail($sformatf("cnt_accepted %0d, expected %0d", cnt_accepted, summary[5]));
     if (cnt_dropped != summary[2]) fail($sformatf("cnt_dropped %0d, expected %0d", cnt_dropped, summary[2]));
     if (cnt_framing != summary[3]) fail($sformatf("cnt_framing %0d, expected %0d", cnt_framing, summary[3]));
     if (drop_events != int'(summary[2])) fail($sformatf("%0d drop events, expected %0d", drop_events, summary[2]));
