@@ -170,7 +170,9 @@ The test ports are used in the modes listed in the following table.
 The chains run from ``scan_in[i]`` to ``scan_out[i]``. Their lengths differ
 by at most 8 flip-flops, and their order is in the chain description. With
 ``test_mode`` at 1 the asynchronous resets are held inactive and the clock
-gates are open. The TAP's IDCODE is 0x1534C00F, and the BIST instructions are
+gates are open. The TAP's IDCODE is 0x1534C001. Its manufacturer identity
+field is left at 0, because no JEDEC code has been assigned, and must be set
+by the chip team before tape-out. The BIST instructions are
 described in the test unit section of the specification. A full BIST run
 takes well under 40,000 ``clk`` cycles.
 

@@ -543,7 +543,7 @@ instructions are listed in the following table.
    * - IDCODE
      - 0001
      - 32
-     - 0x1534C00F (version 1, part number 0x534C, bit 0 = 1)
+     - 0x1534C001 (version 1, part number 0x534C, manufacturer identity 0, bit 0 = 1)
    * - BYPASS
      - 1111
      - 1

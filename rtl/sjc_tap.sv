@@ -20,7 +20,7 @@ module sjc_tap (
   localparam logic [3:0]  IR_BIST_CTRL   = 4'b1000;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE     = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h1534_C00F;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h1534_C001;
   localparam int          STATUS_BITS    = 48;
 
   typedef enum logic [3:0] {

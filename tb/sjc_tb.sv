@@ -30,7 +30,7 @@ module sjc_tb;
   localparam logic [11:0] REG_TABLE_CMD    = 12'h04C;
 
   localparam logic [31:0] ID_VALUE         = 32'h534A_0100;
-  localparam logic [31:0] IDCODE_VALUE     = 32'h1534_C00F;
+  localparam logic [31:0] IDCODE_VALUE     = 32'h1534_C001;
 
   localparam logic [1:0]  RESP_OKAY        = 2'b00;
   localparam logic [1:0]  RESP_SLVERR      = 2'b10;

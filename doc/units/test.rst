@@ -29,7 +29,7 @@ selects the bypass register.
    * - IDCODE
      - 0001
      - 32
-     - Captures 0x1534C00F (version 1, part number 0x534C, bit 0 = 1)
+     - Captures 0x1534C001 (version 1, part number 0x534C, manufacturer identity 0, bit 0 = 1)
    * - BIST_CTRL
      - 1000
      - 1

@@ -17,7 +17,7 @@ module tb_test;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
   localparam logic [3:0]  TAP_RESET      = 4'hF;
   localparam logic [3:0]  TAP_SHIFT_DR   = 4'h2;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h1534_C00F;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h1534_C001;
   localparam logic [15:0] BIST_CYCLES    = 16'd2565;
   localparam int          POLL_LIMIT     = 20;
 
