@@ -16,3 +16,9 @@ PNR_THREADS  ?= 8
 PNR_RUN       = $(PNR) -threads $(PNR_THREADS) -exit
 PNR_HOOK      = tools/pnr_hook.tcl
 PNR_REPORTS   = tools/pnr_reports.tcl
+
+# ============================================================================
+# Simulation
+# ============================================================================
+# $(call simulate,SOURCES,TOP,SEED,PARAMETERS,ARGUMENTS,TIMESCALE)
+simulate = $(SIM) $(1) --top $(2) --seed $(3) --threads 2 $(foreach parameter,$(4),-G$(parameter)) $(if $(6),--timescale $(6)) $(5)
