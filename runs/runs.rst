@@ -1,0 +1,43 @@
+==========================
+Mayenite-SJC layout runs
+==========================
+
+1. Runs
+=======
+
+The runs that decided something are listed in the following table, oldest
+first. Each has a record of its own in this folder. Timing is taken at the
+slow corner (SS, 0.63 V, 100 C) in the functional mode, with 5% derate,
+21 ps of setup uncertainty, the scan flops and clock gates in, and the
+layout tool's sign-off aim, which reads data paths 4% slower than the
+tables. Up to placement the clocks are ideal, so hold is read on ideal
+clocks at SS. Cells are the placed standard cells without taps, and the
+area is the tool's design area with the macros.
+
+======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
+Run                     Stage       Cells    Util   WNS ps  TNS ns   Hold ps  Overflow  DRC  Area    Commit
+======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
+r01-baseline            place       173,052  69.9%  -179.8  -157.47  -11.1    n/a       n/a  37,143  fb59928
+r01-trial-repair        place       173,379  70.2%  -44.1   -11.08   n/r      n/a       n/a  37,296  fb59928
+r02-synthesis-effort    place       172,632  70.1%  -108.2  -72.21   n/r      n/a       n/a  37,121  fb59928
+r04-clock-gates         synthesis   148,989  n/a    n/a     n/a      n/a      n/a       n/a  n/a     fb59928
+r05-polarity            synthesis   148,989  n/a    n/a     n/a      n/a      n/a       n/a  n/a     fb59928
+r06-new-rtl             place       149,882  70.2%  -112.5  -68.89   -9.3     n/a       n/a  34,787  31f4011
+r07-no-clock-gates      place       165,709  70.3%  -89.7   -74.91   -9.1     n/a       n/a  35,875  31f4011
+r08-close-reachable     place       150,767  70.3%  -100.3  -7.68    -9.6     n/a       n/a  34,926  31f4011
+r09-high-effort         place       149,244  70.3%  -61.2   -4.17    -8.5     n/a       n/a  34,814  ee4052b
+r09-cts-trial           cts         182,040  n/r    -181.5  -38.65   n/r      n/a       n/a  n/r     ee4052b
+r10-clean-checkout      place       150,412  70.4%  -87.7   -27.30   -9.4     n/a       n/a  34,866  c7f0c9b
+======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
+
+The synthesis runs give the synthesized cell count in place of the placed
+one. n/r marks a figure that the run did not report.
+
+2. Equivalence
+==============
+
+The synthesized netlist of ``r09-high-effort`` (139,189 cells, 1,289
+inferred clock gates, no scan yet) was proved equal to the RTL by
+equivalence checking in 46 s, with registers free, the three clocks
+listed, pulse checks off and the synthesis hints. Scan netlists and the
+placed netlist were not checked.
