@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : layout stages from synthesis to placement
+# flow.mk : layout stages from synthesis to global routing
 # ============================================================================
 include tools/tools.mk
 
@@ -18,7 +18,7 @@ LAYOUT_TCL    = flow/setup.tcl flow/settings.tcl flow/vt_share.tcl $(PNR_HOOK) $
 STAMP         = python3 flow/stamp.py
 STAGE_ENV     = FLOW_SDC=$(FLOW_SDC) PNR_HOOK=$(PNR_HOOK) PNR_REPORTS=$(PNR_REPORTS)
 
-.PHONY: synth floorplan scan global place cts image check-floorplan early
+.PHONY: synth floorplan scan global place cts route image check-floorplan early
 .PHONY: FORCE
 FORCE:
 
@@ -100,6 +100,18 @@ $(FLOW_DIR)/6_cts/inputs.sha: $(FLOW_DIR)/5_place/sjc.odb FORCE
 $(FLOW_DIR)/6_cts/sjc.odb: $(FLOW_DIR)/6_cts/inputs.sha
 	mkdir -p $(@D)
 	$(STAGE_ENV) PREVIOUS_DB=$(FLOW_DIR)/5_place/sjc.odb STAGE_DIR=$(@D) $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+
+# ============================================================================
+# Global routing and repair
+# ============================================================================
+route: $(FLOW_DIR)/7_route/sjc.odb
+
+$(FLOW_DIR)/7_route/inputs.sha: $(FLOW_DIR)/6_cts/sjc.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/6_cts/sjc.def flow/route.tcl $(LAYOUT_TCL)
+
+$(FLOW_DIR)/7_route/sjc.odb: $(FLOW_DIR)/7_route/inputs.sha
+	mkdir -p $(@D)
+	$(STAGE_ENV) PREVIOUS_DB=$(FLOW_DIR)/6_cts/sjc.odb STAGE_DIR=$(@D) $(PNR_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 
 # ============================================================================
 # Picture and floorplan check
