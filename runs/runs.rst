@@ -28,10 +28,13 @@ r08-close-reachable     place       150,767  70.3%  -100.3  -7.68    -9.6     n/
 r09-high-effort         place       149,244  70.3%  -61.2   -4.17    -8.5     n/a       n/a  34,814  ee4052b
 r09-cts-trial           cts         182,040  n/r    -181.5  -38.65   n/r      n/a       n/a  n/r     ee4052b
 r10-clean-checkout      place       150,412  70.4%  -87.7   -27.30   -9.4     n/a       n/a  34,866  c7f0c9b
+r11-clock-tree          cts         179,779  77.0%  -189.1  -24.64   +0.08    n/a       n/a  38,189  c7f0c9b
+r11-global-route        groute      182,406  77.6%  -141.6  -20.47   +0.10    0         n/a  38,413  c7f0c9b
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
-one. n/r marks a figure that the run did not report.
+one. n/r marks a figure that the run did not report. From the clock tree on,
+clocks are propagated and hold is the worst of the slow and fast corners.
 
 2. Equivalence
 ==============
