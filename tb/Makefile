@@ -16,7 +16,7 @@ sim:
 	status=0; \
 	while read -r arguments; do \
 	  name=$$(echo "$$arguments" | tr -d '+' | tr ' =' '_-'); \
-	  if $(SIM) $(SOURCES) +incdir+tb --top sjc_tb --seed 1 --threads 2 $$arguments +period_ns=$(PERIOD) \
+	  if $(call simulate,$(SOURCES) +incdir+tb,sjc_tb,1,,$$arguments +period_ns=$(PERIOD)) \
 	       > $(BUILD)/sim/$$name.log 2>&1 \
 	     && grep -qx "BENCH PASS" $(BUILD)/sim/$$name.log && ! grep -q "BENCH FAIL" $(BUILD)/sim/$$name.log; then \
 	    echo "$$arguments: pass"; \

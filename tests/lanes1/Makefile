@@ -22,8 +22,7 @@ vectors:
 	python3 $(HERE)/gen_vectors.py --out $(BUILD)/vectors --seed $(SEED) --break-beat $(BREAK)
 
 sim: vectors
-	cd $(BUILD) && $(SIM) $(FILES) --top tb_lanes1 --timescale 1ns/1ps --seed $(SEED) --threads 2 \
-	  +vectors=$(BUILD)/vectors
+	cd $(BUILD) && $(call simulate,$(FILES),tb_lanes1,$(SEED),,+vectors=$(BUILD)/vectors,1ns/1ps)
 
 verilator: vectors
 	verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \

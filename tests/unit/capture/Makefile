@@ -32,7 +32,7 @@ $(BUILD)/files.f: vectors
 
 sim: $(BUILD)/files.f
 	cd $(BUILD) && for name in $(CASES); do \
-	  $(SIM) -f $(BUILD)/files.f --top tb_capture --seed $(SEED) +CASE=$(BUILD)/vectors/$$name || exit 1; \
+	  $(call simulate,-f $(BUILD)/files.f,tb_capture,$(SEED),,+CASE=$(BUILD)/vectors/$$name) || exit 1; \
 	done
 
 verilate: vectors

@@ -21,7 +21,7 @@ vectors:
 	python3 gen_vectors.py --out $(VECTORS) --seed $(SEED) --break-beat $(BREAK) --lanes $(LANES)
 
 sim: vectors
-	$(SIM) -F files.f --top tb_corrector -GLANES=$(LANES) --seed $(SEED) --threads 2 +vectors=$(VECTORS)
+	$(call simulate,-F files.f,tb_corrector,$(SEED),LANES=$(LANES),+vectors=$(VECTORS))
 
 verilator: vectors
 	verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-TIMESCALEMOD --top-module tb_corrector \

@@ -42,10 +42,8 @@ FORCE:
 # Simulator
 # ----------------------------------------------------------------------------
 sim: vectors
-	$(SIM) $(RTL) $(MODELS) $(BENCH) --top tb_sjc_fft -GLANES=2 --threads 2 \
-	    +vectors=$(BUILD)/vectors_2
-	$(SIM) $(RTL) $(MODELS) $(BENCH) --top tb_sjc_fft -GLANES=1 --threads 2 \
-	    +vectors=$(BUILD)/vectors_1
+	$(call simulate,$(RTL) $(MODELS) $(BENCH),tb_sjc_fft,1,LANES=2,+vectors=$(BUILD)/vectors_2)
+	$(call simulate,$(RTL) $(MODELS) $(BENCH),tb_sjc_fft,1,LANES=1,+vectors=$(BUILD)/vectors_1)
 
 # ----------------------------------------------------------------------------
 # Verilator

@@ -21,7 +21,7 @@ $(BUILD)/files.f:
 	printf '%s\n' $(SOURCES) > $@
 
 sim: $(BUILD)/files.f
-	cd $(BUILD) && $(SIM) -f $(BUILD)/files.f --top tb_regs --seed $(SEED)
+	cd $(BUILD) && $(call simulate,-f $(BUILD)/files.f,tb_regs,$(SEED))
 
 verilate:
 	mkdir -p $(BUILD)

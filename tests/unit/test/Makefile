@@ -14,7 +14,7 @@ all: sim verilate
 
 sim:
 	mkdir -p $(BUILD)
-	cd $(BUILD) && $(SIM) -F $(HERE)/files.f --timescale 1ps/1ps --top tb_test --seed $(SEED)
+	cd $(BUILD) && $(call simulate,-F $(HERE)/files.f,tb_test,$(SEED),,,1ps/1ps)
 
 verilate:
 	mkdir -p $(BUILD)

@@ -37,7 +37,7 @@ $(BUILD)/files.f: vectors
 	printf '%s\n' $(SOURCES) > $@
 
 sim: $(BUILD)/files.f
-	cd $(BUILD) && $(SIM) -f $(BUILD)/files.f --top tb_tracker -GLANES=$(LANES) --seed $(SEED) +VECTORS=$(BUILD)/vectors
+	cd $(BUILD) && $(call simulate,-f $(BUILD)/files.f,tb_tracker,$(SEED),LANES=$(LANES),+VECTORS=$(BUILD)/vectors)
 
 verilate: vectors
 	cd $(BUILD) && verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint --top-module tb_tracker \
