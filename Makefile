@@ -47,7 +47,7 @@ lanes:
 # Top-level testbench through the sign-off command
 # ============================================================================
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
 # ============================================================================
 # Continuous integration

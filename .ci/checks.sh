@@ -24,7 +24,7 @@ step() {
 }
 
 # Specification and testbench
-step "sign-off lock, design and bench" make bench
+step "sign-off lock, design, bench and mutants" make bench
 step "reference model checks" make model
 step "unit testbenches" make unit
 step "one-lane top-level run" make lanes
