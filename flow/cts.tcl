@@ -51,6 +51,11 @@ while {[mean_register_latency aclk] < [mean_register_latency clk] - $balance_tol
 puts [format "cts: %d delay buffers at the aclk root, mean latency clk %.1f, aclk %.1f" \
   $aclk_delays [mean_register_latency clk] [mean_register_latency aclk]]
 
+# ============================================================================
+# Scan chains by clock cluster
+# ============================================================================
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # The port budgets count from the mean clock arrival once the tree is built,
 # so the constraints are read again.
 set ::clock_tree_built 1

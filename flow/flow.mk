@@ -95,11 +95,11 @@ $(FLOW_DIR)/5_place/sjc.odb: $(FLOW_DIR)/5_place/inputs.sha
 cts: $(FLOW_DIR)/6_cts/sjc.odb
 
 $(FLOW_DIR)/6_cts/inputs.sha: $(FLOW_DIR)/5_place/sjc.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/5_place/sjc.def flow/cts.tcl $(LAYOUT_TCL)
+	@$(STAMP) $@ $(FLOW_DIR)/5_place/sjc.def flow/cts.tcl flow/scan_restitch.tcl $(LAYOUT_TCL)
 
 $(FLOW_DIR)/6_cts/sjc.odb: $(FLOW_DIR)/6_cts/inputs.sha
 	mkdir -p $(@D)
-	$(STAGE_ENV) PREVIOUS_DB=$(FLOW_DIR)/5_place/sjc.odb STAGE_DIR=$(@D) $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	$(STAGE_ENV) PREVIOUS_DB=$(FLOW_DIR)/5_place/sjc.odb CHAINS=$(FLOW_DIR)/4_global/chains.tsv STAGE_DIR=$(@D) $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 
 # ============================================================================
 # Global routing and repair
