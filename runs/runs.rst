@@ -30,6 +30,7 @@ r09-cts-trial           cts         182,040  n/r    -181.5  -38.65   n/r      n/
 r10-clean-checkout      place       150,412  70.4%  -87.7   -27.30   -9.4     n/a       n/a  34,866  c7f0c9b
 r11-clock-tree          cts         179,779  77.0%  -189.1  -24.64   +0.08    n/a       n/a  38,189  c7f0c9b
 r11-global-route        groute      182,406  77.6%  -141.6  -20.47   +0.10    0         n/a  38,413  c7f0c9b
+r12-chains-by-cluster   groute      168,399  75.0%  -127.5  -25.81   +0.22    0         n/a  37,113  c7f0c9b
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
