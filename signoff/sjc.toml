@@ -9,7 +9,7 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/flow/1_synth/sjc.v"
-def   = "build/flow/final/sjc.def"
+def   = "build/flow/7_route/sjc.def"
 gds   = "build/flow/final/sjc.gds"
 
 # ============================================================================
@@ -58,10 +58,15 @@ model = ["rtl/models/fakeregfile_32x46.v"]
 # Scan
 # ============================================================================
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops, chains and lockup latches are added by the layout flow"
+reason = "scan flip-flops, chains and lockup latches are added by the layout flow, and the test enable of inferred clock gates is tied to test_mode there"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between the clk, aclk and tck trees on the scan chains"
 
 # ============================================================================
 # Power
