@@ -60,31 +60,53 @@ module sjc_corrector_output (
   end
 
   // ==========================================================================
-  // Advance
+  // Occupancy and advance
   // ==========================================================================
-  // The pipeline steps on a registered advance, so a beat can leave it one
-  // cycle after the stream stops. One skid entry takes that beat, and the
-  // pipeline stands while the stream register and the skid entry are full.
-  logic             skid_valid;
-  logic             skid_valid_next;
-  logic             valid_next;
-  logic             take;
-  logic [WIDTH-1:0] skid_word;
-  logic             skid_clock;
-  logic             stream_clock;
+  // The ready input has a long way from outside the block, so it reaches only
+  // the stream register, its valid and the load flag, each through one gate.
+  // Every beat that leaves the pipeline is written into the skid buffer, and
+  // the stream register takes the oldest beat not yet presented, or the
+  // incoming one. The load flag tells one cycle late which beat was taken, so
+  // the advance comes from registers alone and keeps room for two beats.
+  localparam int ENTRIES = 2;
 
-  assign take            = !m_axis_tvalid | m_axis_tready;
-  assign valid_next      = take ? (skid_valid | incoming) : 1'b1;
-  assign skid_valid_next = take ? (skid_valid & incoming) : (skid_valid | incoming);
-  assign advance_next    = !(valid_next & skid_valid_next);
+  logic                   loaded;
+  logic [1:0]             stored;
+  logic [1:0]             pending;
+  logic [1:0]             stored_next;
+  logic                   head;
+  logic                   read_index;
+  logic                   write_index;
+  logic                   has_beat;
+  logic                   take;
+  logic                   load;
+  logic [WIDTH-1:0]       next_word;
+  logic [WIDTH-1:0]       skid_word [ENTRIES];
+
+  assign pending      = stored - 2'(loaded);
+  assign head         = read_index ^ loaded;
+  assign has_beat     = (pending != 2'd0) | incoming;
+  assign stored_next  = pending + 2'(incoming);
+  assign advance_next = (stored_next < 2'(ENTRIES));
+  assign next_word    = (pending != 2'd0) ? skid_word[head] : beat_word;
+
+  // ready path, one gate deep
+  assign take = !m_axis_tvalid | m_axis_tready;
+  assign load = take & has_beat;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      advance    <= 1'b1;
-      skid_valid <= 1'b0;
+      advance     <= 1'b1;
+      loaded      <= 1'b0;
+      stored      <= 2'd0;
+      read_index  <= 1'b0;
+      write_index <= 1'b0;
     end else begin
-      advance    <= advance_next;
-      skid_valid <= skid_valid_next;
+      advance     <= advance_next;
+      loaded      <= load;
+      stored      <= stored_next;
+      read_index  <= head;
+      write_index <= write_index ^ incoming;
     end
   end
 
@@ -94,54 +116,65 @@ module sjc_corrector_output (
     end else if (!srst_n) begin
       m_axis_tvalid <= 1'b0;
     end else begin
-      m_axis_tvalid <= valid_next;
+      m_axis_tvalid <= has_beat | (m_axis_tvalid & !m_axis_tready);
     end
   end
 
   // ==========================================================================
-  // Skid entry and stream register
+  // Skid buffer and stream register
   // ==========================================================================
-  sjc_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (incoming & (skid_valid | !take)),
-    .test_mode (test_mode),
-    .gclk      (skid_clock)
-  );
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_skid
+    logic             skid_clock;
+    logic [WIDTH-1:0] data;
+
+    sjc_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (incoming & (write_index == 1'(i))),
+      .test_mode (test_mode),
+      .gclk      (skid_clock)
+    );
+
+    always_ff @(posedge skid_clock) begin
+      data <= beat_word;
+    end
+
+    assign skid_word[i] = data;
+  end
+
+  logic stream_clock;
 
   sjc_clock_gate u_stream_gate (
     .clk       (clk),
-    .enable    (take & (skid_valid | incoming)),
+    .enable    (load),
     .test_mode (test_mode),
     .gclk      (stream_clock)
   );
 
-  always_ff @(posedge skid_clock) begin
-    skid_word <= beat_word;
-  end
-
   always_ff @(posedge stream_clock) begin
-    {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= skid_valid ? skid_word : beat_word;
+    {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= next_word;
   end
 
   // ==========================================================================
   // Sweep counter and event
   // ==========================================================================
-  logic sweep_done;
+  // The last beat is registered as accepted first, which keeps the counter
+  // off the ready path.
+  logic last_accepted;
   logic done_delay;
-
-  assign sweep_done = m_axis_tvalid & m_axis_tready & m_axis_tlast;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
+      last_accepted <= 1'b0;
       cnt_output    <= 32'd0;
       done_delay    <= 1'b0;
       ev_sweep_done <= 1'b0;
     end else begin
-      if (sweep_done) begin
+      last_accepted <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
+      if (last_accepted) begin
         cnt_output <= cnt_output + 32'd1;
       end
-      done_delay    <= sweep_done;
-      ev_sweep_done <= sweep_done | done_delay;
+      done_delay    <= last_accepted;
+      ev_sweep_done <= last_accepted | done_delay;
     end
   end
 

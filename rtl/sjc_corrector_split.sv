@@ -68,9 +68,13 @@ module sjc_corrector_split (
   // ==========================================================================
   // Sum, difference and their operand sum
   // ==========================================================================
-  // An aligned value is floor(x / 2) + x[0] for the shifted x.
-  logic signed [19:0] aligned_re [OPERANDS];
-  logic signed [19:0] aligned_im [OPERANDS];
+  // An aligned value is floor(x / 2) + x[0] for the shifted x. The rounding
+  // bits enter each sum as single-bit terms, so that every sum is one
+  // multi-operand addition instead of rounding adders ahead of it.
+  logic signed [19:0] shifted_high_re [OPERANDS];
+  logic signed [19:0] shifted_high_im [OPERANDS];
+  logic signed [19:0] round_re [OPERANDS];
+  logic signed [19:0] round_im [OPERANDS];
   logic signed [18:0] sum_re [2];
   logic signed [18:0] sum_im [2];
   logic signed [18:0] difference_re [2];
@@ -79,18 +83,21 @@ module sjc_corrector_split (
 
   always_comb begin
     for (int n = 0; n < OPERANDS; n++) begin
-      aligned_re[n] = 20'($signed(shifted_re[n][18:1])) + 20'(shifted_re[n][0]);
-      aligned_im[n] = 20'($signed(shifted_im[n][18:1])) + 20'(shifted_im[n][0]);
+      shifted_high_re[n] = 20'($signed(shifted_re[n][18:1]));
+      shifted_high_im[n] = 20'($signed(shifted_im[n][18:1]));
+      round_re[n]        = 20'(shifted_re[n][0]);
+      round_im[n]        = 20'(shifted_im[n][0]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      sum_re[l]         <= 19'(aligned_re[2*l] + aligned_re[2*l+1]);
-      sum_im[l]         <= 19'(aligned_im[2*l] - aligned_im[2*l+1]);
-      difference_re[l]  <= 19'(aligned_re[2*l] - aligned_re[2*l+1]);
-      difference_im[l]  <= 19'(aligned_im[2*l] + aligned_im[2*l+1]);
-      difference_sum[l] <= aligned_re[2*l] - aligned_re[2*l+1] + aligned_im[2*l] + aligned_im[2*l+1];
+      sum_re[l]         <= 19'(shifted_high_re[2*l] + shifted_high_re[2*l+1] + round_re[2*l] + round_re[2*l+1]);
+      sum_im[l]         <= 19'(shifted_high_im[2*l] - shifted_high_im[2*l+1] + round_im[2*l] - round_im[2*l+1]);
+      difference_re[l]  <= 19'(shifted_high_re[2*l] - shifted_high_re[2*l+1] + round_re[2*l] - round_re[2*l+1]);
+      difference_im[l]  <= 19'(shifted_high_im[2*l] + shifted_high_im[2*l+1] + round_im[2*l] + round_im[2*l+1]);
+      difference_sum[l] <= shifted_high_re[2*l] - shifted_high_re[2*l+1] + shifted_high_im[2*l] + shifted_high_im[2*l+1]
+                         + round_re[2*l] - round_re[2*l+1] + round_im[2*l] + round_im[2*l+1];
     end
   end
 
@@ -158,46 +165,68 @@ module sjc_corrector_split (
   // With D = Dr + j Di, -jWD takes three real products:
   // Wc (Dr + Di) - Dr (Wc + Ws) = Wc Di - Ws Dr and
   // Wc (Dr + Di) - Di (Wc - Ws) = Wc Dr + Ws Di.
-  // Each twiddle term splits into a signed high part and an unsigned low
-  // byte.
-  logic signed [28:0] first_high [2];
-  logic signed [28:0] first_low [2];
-  logic signed [27:0] second_high [2];
-  logic signed [27:0] second_low [2];
-  logic signed [27:0] third_high [2];
-  logic signed [27:0] third_low [2];
+  // Each twiddle term splits into a signed high part of five bits and two
+  // unsigned parts of six, to keep the products short.
+  logic signed [25:0] first_part [2][3];
+  logic signed [24:0] second_part [2][3];
+  logic signed [24:0] third_part [2][3];
   logic signed [18:0] product_sum_re [2];
   logic signed [18:0] product_sum_im [2];
 
+  function automatic logic signed [6:0] part(input logic [16:0] value, input int index);
+    if (index == 2) begin
+      return 7'($signed(value[16:12]));
+    end
+    return {1'b0, value[6*index +: 6]};
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      first_high[l]     <= difference_sum[l] * $signed(multiply_cos[l][16:8]);
-      first_low[l]      <= difference_sum[l] * $signed({1'b0, multiply_cos[l][7:0]});
-      second_high[l]    <= difference_re[l] * $signed(multiply_plus[l][16:8]);
-      second_low[l]     <= difference_re[l] * $signed({1'b0, multiply_plus[l][7:0]});
-      third_high[l]     <= difference_im[l] * $signed(multiply_minus[l][16:8]);
-      third_low[l]      <= difference_im[l] * $signed({1'b0, multiply_minus[l][7:0]});
+      for (int p = 0; p < 3; p++) begin
+        first_part[l][p]  <= difference_sum[l] * part(multiply_cos[l], p);
+        second_part[l][p] <= difference_re[l] * part(multiply_plus[l], p);
+        third_part[l][p]  <= difference_im[l] * part(multiply_minus[l], p);
+      end
       product_sum_re[l] <= sum_re[l];
       product_sum_im[l] <= sum_im[l];
     end
   end
 
   // ==========================================================================
+  // Product sums
+  // ==========================================================================
+  // The sums are kept modulo 2^36, which holds every bit of the result.
+  localparam logic signed [35:0] HALF = 36'sd65536;
+
+  logic signed [35:0] first_product [2];
+  logic signed [35:0] second_total [2];
+  logic signed [35:0] third_total [2];
+
+  function automatic logic signed [35:0] parts(input logic signed [25:0] high, input logic signed [25:0] middle,
+                                               input logic signed [25:0] low);
+    return (36'(high) <<< 12) + (36'(middle) <<< 6) + 36'(low);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      first_product[l] <= parts(first_part[l][2], first_part[l][1], first_part[l][0]);
+      second_total[l]  <= (36'(product_sum_re[l]) <<< 15) + HALF
+                        - parts(26'(second_part[l][2]), 26'(second_part[l][1]), 26'(second_part[l][0]));
+      third_total[l]   <= (36'(product_sum_im[l]) <<< 15) + HALF
+                        + parts(26'(third_part[l][2]), 26'(third_part[l][1]), 26'(third_part[l][0]));
+    end
+  end
+
+  // ==========================================================================
   // Split sums
   // ==========================================================================
-  localparam logic signed [36:0] HALF = 37'sd65536;
-
-  logic signed [36:0] first [2];
-  logic signed [36:0] total_re [2];
-  logic signed [36:0] total_im [2];
+  logic signed [35:0] total_re [2];
+  logic signed [35:0] total_im [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      first[l]    = (37'(first_high[l]) <<< 8) + 37'(first_low[l]);
-      total_re[l] = (37'(product_sum_re[l]) <<< 15) + first[l]
-                  - (37'(second_high[l]) <<< 8) - 37'(second_low[l]) + HALF;
-      total_im[l] = (37'(product_sum_im[l]) <<< 15) - first[l]
-                  + (37'(third_high[l]) <<< 8) + 37'(third_low[l]) + HALF;
+      total_re[l] = second_total[l] + first_product[l];
+      total_im[l] = third_total[l] - first_product[l];
     end
   end
 
@@ -214,19 +243,22 @@ module sjc_corrector_split (
   logic shift_valid;
   logic sum_valid;
   logic product_valid;
+  logic total_valid;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       shift_valid   <= 1'b0;
       sum_valid     <= 1'b0;
       product_valid <= 1'b0;
+      total_valid   <= 1'b0;
       split_valid   <= 1'b0;
       sweep_start   <= 1'b0;
     end else begin
       shift_valid   <= beat_valid;
       sum_valid     <= shift_valid;
       product_valid <= sum_valid;
-      split_valid   <= product_valid;
+      total_valid   <= product_valid;
+      split_valid   <= total_valid;
       sweep_start   <= beat_valid & (beat_index == 9'd0);
     end
   end

@@ -100,9 +100,9 @@ half starts only in a first cycle, so a ``spec_last`` that arrives in a
 second cycle is kept as pending and served in the next one.
 
 Beat 0 reaches the FIFO one cycle later than in the read and split table
-below, at L+9. The unit testbench measures 52 cycles from ``spec_last`` to
+below, at L+10. The unit testbench measures 52 cycles from ``spec_last`` to
 the first beat with the fit at its latest, 10 cycles from ``fit_valid``, and
-19 cycles when the fit comes first. Both lane tables serve the rotation as
+20 cycles when the fit comes first. Both lane tables serve the rotation as
 with two lanes.
 
 Exponents and alignment
@@ -158,6 +158,14 @@ four:
 Every product and sum is exact and the result is rounded once, so this form
 gives the same bits as the formula above. Re D + Im D is 20 bits wide, and
 Wc + Ws and Wc - Ws lie within 46,341 and are 17 bits wide.
+
+Each twiddle term is split into a signed high part of 5 bits and two
+unsigned parts of 6 bits, and each part gives a short product of its own. The
+parts of a product are summed in the next stage, and the rounding constant
+and 2\ :sup:`15` S are added there too. The last stage adds the first product
+to both sums. Every sum is kept modulo 2\ :sup:`36`, which holds all bits of
+the result. The rounding bits of the alignment enter S, D and Re D + Im D as
+single-bit terms of the same addition.
 
 Rate-matching FIFO
 ~~~~~~~~~~~~~~~~~~
@@ -266,20 +274,32 @@ The output signals are listed in the following table.
 
 Every register of the rotation, from the beat issue to the rounding, runs
 on one clock gate. Its enable is a registered advance, so a stall of the
-stream holds the whole rotation pipeline. A beat that leaves the pipeline
-while the stream register is full goes into one skid entry, and the advance
-drops while the stream register and the skid entry are both full. The
-stream register takes the skid entry or the rounded beat, after saturation,
-whenever it is empty or its beat is accepted, so the data never changes
-while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. The exponent
-and direction in ``m_axis_tuser`` are taken with the first beat of a sweep.
-``m_axis_tvalid`` is cleared asynchronously by the domain's asynchronous reset
-and held clear by the synchronous one. ``cnt_output`` counts the sweeps whose
-last beat has been accepted, and ``ev_sweep_done`` is a two-cycle pulse after
-that beat.
+stream holds the whole rotation pipeline.
+
+``m_axis_tready`` comes late from outside the block, so it drives only the
+stream register's clock gate, ``m_axis_tvalid``, a load flag and the
+accepted-last flag, each through one gate. Every beat that leaves the
+pipeline is written into a skid buffer of two entries, after saturation. The
+stream register takes the oldest beat of the buffer that it has not yet
+presented, or the incoming beat when there is none, whenever it is empty or
+its beat is accepted. The data therefore never changes while
+``m_axis_tvalid`` is high and ``m_axis_tready`` is low. The load flag
+records the take and is applied to the buffer's read index and count one
+cycle later, so the advance is formed from registers alone. It stays high
+while the count of beats not yet presented, with the incoming beat, is below
+two, which leaves room for the beat that the pipeline may still deliver. With
+the stream always ready the count stays at 0 or 1, so the output runs at one
+beat a cycle.
+
+The exponent and direction in ``m_axis_tuser`` are taken with the first beat
+of a sweep. ``m_axis_tvalid`` is cleared asynchronously by the domain's
+asynchronous reset and held clear by the synchronous one. ``cnt_output``
+counts the sweeps whose last beat has been accepted, one cycle after the
+acceptance, and ``ev_sweep_done`` is a two-cycle pulse starting one cycle
+after that beat.
 
 The synchronous reset clears the pending halves, the stored fits, the FIFO
-pointers, the skid entry and every valid bit of the pipelines, so the unit
+pointers, the skid buffer's count and indices and every valid bit of the pipelines, so the unit
 starts empty and waits for the next ``spec_last``. A half that was being read
 is not released, because the FFT is reset with it. Datapath registers and the
 tables keep their contents.
@@ -321,12 +341,14 @@ cycle of ``spec_last``.
    * - L+4
      - Alignment shift
    * - L+5
-     - Alignment rounding, S, D and Re D + Im D
+     - S, D and Re D + Im D with the alignment rounding
    * - L+6
-     - Split products
+     - Split products of the twiddle parts
    * - L+7
-     - Split sums
+     - Product sums
    * - L+8
+     - Split sums
+   * - L+9
      - Beat 0 written into the FIFO
 
 The rotation pipeline is listed in the following table, with F the cycle of
@@ -357,7 +379,7 @@ The rotation pipeline is listed in the following table, with F the cycle of
    * - F+8
      - Rotation sums and rounding
    * - F+9
-     - Saturation, stream register loaded
+     - Saturation, skid buffer written and stream register loaded
    * - F+10
      - ``m_axis_tvalid`` of beat 0
 
@@ -365,7 +387,7 @@ The first beat is therefore valid 10 cycles after ``fit_valid``, within the
 16 cycles allowed, when the split beats are already in the FIFO. With the fit
 at its latest, 42 cycles after ``spec_last``, the first beat is valid 52
 cycles after ``spec_last``, within the 60 cycles allowed. When the fit comes
-before beat 0 is in the FIFO, the first beat is valid 18 cycles after
+before beat 0 is in the FIFO, the first beat is valid 19 cycles after
 ``spec_last``. The unit testbench measures these figures. Consecutive sweeps
 follow each other without a gap, because the start angle of the next sweep is
 formed while the last beats of the current one are rotated.
@@ -385,29 +407,29 @@ following table.
      - Cells
      - Registers
    * - Rate-matching FIFO
-     - 6,382
+     - 6,383
      - 3,790
    * - Read schedule and exponents
-     - 2,256
+     - 2,244
      - 799
    * - Split and twiddle table
-     - 10,102
-     - 993
+     - 11,178
+     - 1,328
    * - Fits, angles and table port
-     - 1,953
+     - 1,923
      - 690
    * - Interpolation, two lanes
-     - 4,745
+     - 4,723
      - 668
    * - Rotation, two lanes
-     - 7,598
+     - 7,686
      - 624
-   * - Stream register, skid entry and rest
-     - 976
-     - 227
+   * - Stream register, skid buffer and rest
+     - 1,069
+     - 305
    * - Total
-     - 34,012
-     - 7,791
+     - 35,206
+     - 8,204
 
 Timing is met by the estimate of the synthesis. The multipliers (16 real
 products of about 19 x 18 bits) take some 14,000 cells and the FIFO storage
