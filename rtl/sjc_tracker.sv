@@ -214,6 +214,8 @@ module sjc_tracker #(
   logic [4:0]         aligned_index;
   logic signed [21:0] aligned_re;
   logic signed [21:0] aligned_im;
+  logic signed [21:0] peak_re;
+  logic signed [21:0] peak_im;
 
   sjc_tracker_split u_split (
     .clk               (clk),
@@ -230,7 +232,9 @@ module sjc_tracker #(
     .aligned_valid     (aligned_valid),
     .aligned_index     (aligned_index),
     .aligned_re        (aligned_re),
-    .aligned_im        (aligned_im)
+    .aligned_im        (aligned_im),
+    .peak_re           (peak_re),
+    .peak_im           (peak_im)
   );
 
   logic [4:0]         peak_index;
@@ -242,8 +246,8 @@ module sjc_tracker #(
     .restart       (restart),
     .aligned_valid (aligned_valid),
     .aligned_index (aligned_index),
-    .aligned_re    (aligned_re),
-    .aligned_im    (aligned_im),
+    .aligned_re    (peak_re),
+    .aligned_im    (peak_im),
     .peak_index    (peak_index),
     .peak_power    (peak_power)
   );

@@ -104,8 +104,12 @@ module sjc_tracker_fit (
     end
   end
 
+  // two copies of the pick, for the phase and the coefficient reads
+  logic [SLOTS-2:0] pick_coefficient;
+
   always_ff @(posedge clk) begin
-    pick <= chosen;
+    pick             <= chosen;
+    pick_coefficient <= chosen;
   end
 
   logic [17:0] low_phase;
@@ -119,7 +123,7 @@ module sjc_tracker_fit (
     for (int j = 0; j < SLOTS - 1; j++) begin
       low_phase   = low_phase | (phase[j] & {18{pick[j]}});
       high_phase  = high_phase | (phase[j+1] & {18{pick[j]}});
-      coefficient = coefficient | ({mean_coeff[j], slope_coeff[j]} & {47{pick[j]}});
+      coefficient = coefficient | ({mean_coeff[j], slope_coeff[j]} & {47{pick_coefficient[j]}});
     end
   end
 
@@ -128,8 +132,14 @@ module sjc_tracker_fit (
   logic [1:0]         base_valid;
   logic [1:0][17:0]   base_angle;
   logic signed [17:0] diff;
-  logic [22:0]        diff_slope_coeff;
   logic [23:0]        diff_mean_coeff;
+  logic signed [17:0] phase_step;
+  logic signed [23:0] slope_operand;
+  logic [25:0]        slope_factor;
+  logic               sum_done;
+  logic signed [23:0] slope;
+
+  assign phase_step = high_phase - low_phase;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -145,31 +155,31 @@ module sjc_tracker_fit (
 
   always_ff @(posedge clk) begin
     base_angle       <= {base_angle[0], angle};
-    diff             <= high_phase - low_phase;
-    diff_slope_coeff <= coefficient[22:0];
+    diff             <= phase_step;
     diff_mean_coeff  <= coefficient[46:23];
+  end
+
+  // Once the last term is summed, the slope operands take the slope and the
+  // centre. The choice is made here, ahead of the multiplier's own stage.
+  always_ff @(posedge clk) begin
+    slope_operand <= sum_done ? slope : 24'(phase_step);
+    slope_factor  <= sum_done ? center : 26'(coefficient[22:0]);
   end
 
   // --------------------------------------------------------------------------
   // Weighted terms
   // --------------------------------------------------------------------------
-  // The slope multiplier also forms the slope times the centre, once the last
-  // term is summed.
-  logic               center_step;
+  // Both multipliers sum three row groups, so that each stage stays short.
   logic signed [23:0] slope_held;
-  logic signed [23:0] slope_operand;
-  logic [25:0]        slope_factor;
   logic signed [49:0] slope_product;
   logic signed [40:0] slope_term;
   logic signed [41:0] mean_term;
 
-  assign slope_operand = center_step ? slope_held : 24'(diff);
-  assign slope_factor  = center_step ? center : 26'(diff_slope_coeff);
-  assign slope_term    = slope_product[40:0];
+  assign slope_term = slope_product[40:0];
 
-  sjc_tracker_mul #(.A_WIDTH(24), .B_WIDTH(26), .B_SIGNED(0)) u_mul_slope (
+  sjc_tracker_mul #(.A_WIDTH(24), .B_WIDTH(26), .B_SIGNED(0), .PARTS(3)) u_mul_slope (
     .clk(clk), .a(slope_operand), .b(slope_factor), .product(slope_product));
-  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(24), .B_SIGNED(1)) u_mul_mean (
+  sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(24), .B_SIGNED(1), .PARTS(3)) u_mul_mean (
     .clk(clk), .a(diff), .b(diff_mean_coeff), .product(mean_term));
 
   logic [1:0]         term_valid;
@@ -201,7 +211,6 @@ module sjc_tracker_fit (
   logic signed [33:0] slope_add;
   logic [29:0]        mean_add;
   logic [29:0]        mean_base;
-  logic               sum_done;
 
   assign slope_add = term_valid[1] ? 34'(slope_term >>> 10) : 34'sd0;
   assign mean_add  = term_valid[1] ? 30'(mean_term >>> 10) : 30'd0;
@@ -230,7 +239,6 @@ module sjc_tracker_fit (
   // --------------------------------------------------------------------------
   // The sums hold still until the next sweep restarts them.
   logic signed [27:0] slope_wide;
-  logic signed [23:0] slope;
   logic [2:0]         final_valid;
   logic [29:0]        phase_sum;
 
@@ -244,8 +252,6 @@ module sjc_tracker_fit (
       final_valid <= {final_valid[1:0], sum_done};
     end
   end
-
-  assign center_step = final_valid[0];
 
   always_ff @(posedge clk) begin
     if (sum_done) begin

@@ -5,7 +5,8 @@ module sjc_tracker_mul #(
   parameter int A_WIDTH    = 18,
   parameter int B_WIDTH    = 18,
   parameter bit B_SIGNED   = 1,
-  parameter bit SUM_OUTPUT = 1
+  parameter bit SUM_OUTPUT = 1,
+  parameter int PARTS      = 2
 ) (
   input  logic                         clk,
   input  logic signed [A_WIDTH-1:0]    a,
@@ -13,30 +14,38 @@ module sjc_tracker_mul #(
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
 );
 
-  localparam int LOW_WIDTH  = B_WIDTH / 2;
-  localparam int HIGH_WIDTH = B_WIDTH - LOW_WIDTH;
+  localparam int PART_WIDTH = (B_WIDTH + PARTS - 1) / PARTS;
+  localparam int LAST_WIDTH = B_WIDTH - (PARTS - 1) * PART_WIDTH;
 
-  logic signed [LOW_WIDTH:0]              b_low;
-  logic signed [HIGH_WIDTH:0]             b_high;
-  logic signed [A_WIDTH+LOW_WIDTH:0]      part_low;
-  logic signed [A_WIDTH+HIGH_WIDTH:0]     part_high;
-  logic signed [A_WIDTH+B_WIDTH:0]        high_extended;
-  logic signed [A_WIDTH+B_WIDTH:0]        low_extended;
-  logic signed [A_WIDTH+B_WIDTH:0]        sum;
+  logic signed [PARTS-1:0][A_WIDTH+B_WIDTH:0] extended;
+  logic signed [A_WIDTH+B_WIDTH:0]            sum;
 
-  // split the second operand so that each stage sums half the rows
-  assign b_low  = $signed({1'b0, b[LOW_WIDTH-1:0]});
-  assign b_high = B_SIGNED ? $signed({b[B_WIDTH-1], b[B_WIDTH-1:LOW_WIDTH]})
-                           : $signed({1'b0, b[B_WIDTH-1:LOW_WIDTH]});
+  // slices of the second operand, one row group each
+  for (genvar k = 0; k < PARTS; k++) begin : g_part
+    localparam int WIDTH = (k == PARTS - 1) ? LAST_WIDTH : PART_WIDTH;
 
-  always_ff @(posedge clk) begin
-    part_low  <= a * b_low;
-    part_high <= a * b_high;
+    logic signed [WIDTH:0]         slice;
+    logic signed [A_WIDTH+WIDTH:0] part;
+
+    if ((k == PARTS - 1) && B_SIGNED) begin : g_signed
+      assign slice = $signed({b[B_WIDTH-1], b[k*PART_WIDTH +: WIDTH]});
+    end else begin : g_unsigned
+      assign slice = $signed({1'b0, b[k*PART_WIDTH +: WIDTH]});
+    end
+
+    always_ff @(posedge clk) begin
+      part <= a * slice;
+    end
+
+    assign extended[k] = (A_WIDTH+B_WIDTH+1)'(part) <<< (k * PART_WIDTH);
   end
 
-  assign high_extended = part_high;
-  assign low_extended  = part_low;
-  assign sum           = (high_extended <<< LOW_WIDTH) + low_extended;
+  always_comb begin
+    sum = '0;
+    for (int k = 0; k < PARTS; k++) begin
+      sum = sum + extended[k];
+    end
+  end
 
   // Without the output register the sum is left to the consumer's adder.
   if (SUM_OUTPUT) begin : g_register

@@ -260,7 +260,7 @@ module sjc_tracker_prep (
     op_index <= {op_index[1:0], issue_index};
   end
 
-  sjc_tracker_mul #(.A_WIDTH(30), .B_WIDTH(25), .B_SIGNED(0)) u_mul (
+  sjc_tracker_mul #(.A_WIDTH(30), .B_WIDTH(25), .B_SIGNED(0), .PARTS(3)) u_mul (
     .clk(clk), .a(operand_a), .b(operand_b), .product(product));
 
   operation_t result_op;
@@ -327,6 +327,7 @@ module sjc_tracker_prep (
   logic        weight_valid;
   logic [4:0]  weight_index;
   logic [9:0]  weight_value;
+  logic [9:0]  weight_index_square;
 
   always_comb begin
     peak_length = 6'd0;
@@ -354,16 +355,21 @@ module sjc_tracker_prep (
 
   // the weight pass reads each stored power back into the power register
   always_ff @(posedge clk) begin
-    weight_index <= power_index;
-    weight_value <= weight_now;
+    weight_index        <= power_index;
+    weight_index_square <= 10'(power_index) * 10'(power_index);
+    weight_value        <= weight_now;
   end
 
   // --------------------------------------------------------------------------
   // Sums
   // --------------------------------------------------------------------------
+  // The weight of the next difference is read a cycle ahead of its sum,
+  // while the index holds still for the period.
   logic [9:0]  next_weight;
 
-  assign next_weight = entry[coeff_index][9:0];
+  always_ff @(posedge clk) begin
+    next_weight <= entry[coeff_index][9:0];
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -384,7 +390,7 @@ module sjc_tracker_prep (
       if (weight_valid) begin
         total  <= total + 15'(weight_value);
         moment <= moment + (20'(weight_value) * 20'(weight_index));
-        square <= square + (24'(weight_value) * 24'(weight_index) * 24'(weight_index));
+        square <= square + (24'(weight_value) * 24'(weight_index_square));
       end
     end
   end
@@ -412,13 +418,37 @@ module sjc_tracker_prep (
     end
   end
 
+  // The write is registered once, with its row decoded, before it reaches
+  // the store. Every read of an entry comes well after its write.
+  logic [SLOTS-1:0] row_low;
+  logic [SLOTS-1:0] row_high;
+  logic [22:0]      row_low_data;
+  logic [23:0]      row_high_data;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      row_low  <= '0;
+      row_high <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        row_low[i]  <= write_low & (write_index == i[4:0]);
+        row_high[i] <= write_high & (write_index == i[4:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_low_data  <= write_low_data;
+    row_high_data <= write_high_data;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (write_low && (write_index == i[4:0])) begin
-        entry[i][22:0] <= write_low_data;
+      if (row_low[i]) begin
+        entry[i][22:0] <= row_low_data;
       end
-      if (write_high && (write_index == i[4:0])) begin
-        entry[i][46:23] <= write_high_data;
+      if (row_high[i]) begin
+        entry[i][46:23] <= row_high_data;
       end
     end
   end

@@ -35,14 +35,18 @@ module sjc_tracker_product (
     normalize = wide[17:0];
   endfunction
 
-  logic [1:0][17:0]   reference_re;
-  logic [1:0][17:0]   reference_im;
+  // The waiting copy is kept once for each multiplier, to split the fan-out
+  // of the row selects.
+  logic [2:0][17:0]   reference_re;
+  logic [2:0][17:0]   reference_im;
 
   always_ff @(posedge clk) begin
     reference_re[0] <= normalize(ref_word[22:0], ref_shift);
     reference_im[0] <= normalize(ref_word[45:23], ref_shift);
     reference_re[1] <= reference_re[0];
     reference_im[1] <= reference_im[0];
+    reference_re[2] <= reference_re[0];
+    reference_im[2] <= reference_im[0];
   end
 
   // --------------------------------------------------------------------------
@@ -58,9 +62,9 @@ module sjc_tracker_product (
   sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(18), .B_SIGNED(1), .SUM_OUTPUT(0)) u_mul_im_im (
     .clk(clk), .a(bin_im), .b(reference_im[1]), .product(im_im));
   sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(18), .B_SIGNED(1), .SUM_OUTPUT(0)) u_mul_im_re (
-    .clk(clk), .a(bin_im), .b(reference_re[1]), .product(im_re));
+    .clk(clk), .a(bin_im), .b(reference_re[2]), .product(im_re));
   sjc_tracker_mul #(.A_WIDTH(18), .B_WIDTH(18), .B_SIGNED(1), .SUM_OUTPUT(0)) u_mul_re_im (
-    .clk(clk), .a(bin_re), .b(reference_im[1]), .product(re_im));
+    .clk(clk), .a(bin_re), .b(reference_im[2]), .product(re_im));
 
   // The partial products are summed in the stage after the multiplier's own.
   logic               multiply_valid;

@@ -19,7 +19,9 @@ module sjc_tracker_split (
   output logic               aligned_valid,
   output logic [4:0]         aligned_index,
   output logic signed [21:0] aligned_re,
-  output logic signed [21:0] aligned_im
+  output logic signed [21:0] aligned_im,
+  output logic signed [21:0] peak_re,
+  output logic signed [21:0] peak_im
 );
 
   // --------------------------------------------------------------------------
@@ -232,10 +234,13 @@ module sjc_tracker_split (
     end
   end
 
+  // The peak takes its own copy, apart from the bin store's wide fan-out.
   always_ff @(posedge clk) begin
     aligned_index <= bin_index;
     aligned_re    <= scaled_re;
     aligned_im    <= scaled_im;
+    peak_re       <= scaled_re;
+    peak_im       <= scaled_im;
   end
 
 endmodule

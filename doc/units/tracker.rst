@@ -162,7 +162,9 @@ centre for the phase at bin 0.
 
 The coefficients are prepared in the cycles before the sweep is fitted, with
 a single 30 x 25 multiplier for the squares, the determinant, the centre and
-the coefficients. The powers and then the weights of the bins are kept in the
+the coefficients. Writes to the coefficient store are registered once, with
+their entry decoded, and land a cycle after the product. The weight of the
+next difference is read from the store a cycle before it is summed. The powers and then the weights of the bins are kept in the
 coefficient store until the coefficients replace them. D and
 S are normalized to 24 bits by a shift (e of D, f of S) and their reciprocals
 rD = floor(2^47 / Dn) and rS = floor(2^47 / Sn) are formed by a restoring
@@ -346,7 +348,7 @@ worst case of the FFT's order over all window positions.
    * - Fit sums
      - 1
      - 36
-   * - Slope register
+   * - Slope and centre into the slope operand registers
      - 1
      - 37
    * - Slope times centre, on the slope-term multiplier
@@ -358,6 +360,14 @@ worst case of the FFT's order over all window positions.
 
 The partial products of the twiddle and conjugate multiplies are summed by
 the adders of the next stage, so each multiply takes one stage of its own.
+The fit's two multipliers and the preparation's multiplier split their
+second operand into three row groups, which are summed in the stage after.
+The slope multiplier's operands are chosen in the stage ahead of it, where
+its operand registers take either a difference and its coefficient or, once
+the last term is summed, the slope and the centre. The conjugate multipliers
+take their reference from two copies of the waiting register, and the peak
+power takes its own copy of the scaled window bin, to keep wide fan-outs out
+of the multiplier stages.
 The last CORDIC iteration is not registered in the CORDIC: the fit writes
 its phase to the store and picks differences in the same cycle.
 The reference word of a pair is requested in the cycle after the pick and
@@ -413,3 +423,10 @@ as in the following table (54,128 in all).
 Registers dominate. A stored bit takes a flop, an inverter and a hold
 multiplexer, about three cells, and the pair store, the coefficient store
 and the update's bin store hold 5,344 bits between them.
+
+The split multiplier row groups, the copied operand registers and the
+registered store write add 345 registers and change the cell count by less
+than 1,000 in a synthesis of the tracker alone at 714 ps. The same synthesis
+meets a clock of 560 ps by its estimate, against about 600 ps before, so
+every stage carries about 40 ps more margin. The figures of the table above
+are from before that change.
