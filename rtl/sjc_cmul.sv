@@ -28,7 +28,8 @@ module sjc_cmul #(
   // 2^OUT_WIDTH.
   localparam int DATA_WIDTH = A_WIDTH + 1;
   localparam int WIDTH      = SHIFT + OUT_WIDTH;
-  localparam int ROWS       = 2 * DIGITS + 3;
+  localparam int ROWS       = DIGITS + 1;
+  localparam int LAST_CARRY = 2 * DIGITS - 2;
 
   // rounding half, less the sign bits of every row
   function automatic logic [WIDTH-1:0] row_constant();
@@ -41,6 +42,11 @@ module sjc_cmul #(
   endfunction
 
   localparam logic [WIDTH-1:0] CONSTANT = row_constant();
+
+  // The +1 of the last row of k1 is placed in the constant row.
+  if (CONSTANT[LAST_CARRY]) begin : g_constant_clash
+    $error("sjc_cmul: the constant row has bit %0d set", LAST_CARRY);
+  end
 
   // ==========================================================================
   // Operands
@@ -82,60 +88,30 @@ module sjc_cmul #(
     return row;
   endfunction
 
-  logic [WIDTH-1:0] rows_re [ROWS];
-  logic [WIDTH-1:0] rows_im [ROWS];
+  // k1, k2 and -k3, with the row constant in k1
+  logic [ROWS-1:0][WIDTH-1:0] common_rows;
+  logic [ROWS-1:0][WIDTH-1:0] im_rows;
+  logic [ROWS-1:0][WIDTH-1:0] re_rows;
 
   always_comb begin
     for (int k = 0; k < DIGITS; k++) begin
-      rows_re[k]        = booth_row(x_sum, b_re[k], 1'b0, k, k > 0 && b_re[k-1][2]);
-      rows_re[DIGITS+k] = booth_row(x_im, b_sum[k], 1'b1, k, k > 0 && !b_sum[k-1][2]);
-      rows_im[k]        = rows_re[k];
-      rows_im[DIGITS+k] = booth_row(x_re, b_difference[k], 1'b0, k, k > 0 && b_difference[k-1][2]);
+      common_rows[k] = booth_row(x_sum, b_re[k], 1'b0, k, k > 0 && b_re[k-1][2]);
+      im_rows[k]     = booth_row(x_re, b_difference[k], 1'b0, k, k > 0 && b_difference[k-1][2]);
+      re_rows[k]     = booth_row(x_im, b_sum[k], 1'b1, k, k > 0 && !b_sum[k-1][2]);
     end
-    rows_re[2*DIGITS]   = CONSTANT;
-    rows_re[2*DIGITS+1] = WIDTH'(b_re[DIGITS-1][2]) << (2 * DIGITS - 2);
-    rows_re[2*DIGITS+2] = WIDTH'(!b_sum[DIGITS-1][2]) << (2 * DIGITS - 2);
-    rows_im[2*DIGITS]   = CONSTANT;
-    rows_im[2*DIGITS+1] = rows_re[2*DIGITS+1];
-    rows_im[2*DIGITS+2] = WIDTH'(b_difference[DIGITS-1][2]) << (2 * DIGITS - 2);
+    common_rows[DIGITS] = CONSTANT | (WIDTH'(b_re[DIGITS-1][2]) << LAST_CARRY);
+    im_rows[DIGITS]     = WIDTH'(b_difference[DIGITS-1][2]) << LAST_CARRY;
+    re_rows[DIGITS]     = WIDTH'(!b_sum[DIGITS-1][2]) << LAST_CARRY;
   end
 
   // ==========================================================================
   // Carry-save trees
   // ==========================================================================
-  logic [WIDTH-1:0] save_re [2];
-  logic [WIDTH-1:0] save_im [2];
-
-  always_comb begin
-    logic [WIDTH-1:0] tree_re [ROWS];
-    logic [WIDTH-1:0] tree_im [ROWS];
-    int               count;
-    int               next;
-    int               i;
-    tree_re = rows_re;
-    tree_im = rows_im;
-    count   = ROWS;
-    for (int level = 0; level < ROWS; level++) begin
-      if (count > 2) begin
-        next = 0;
-        for (i = 0; i + 2 < count; i += 3) begin
-          {tree_re[next], tree_re[next+1]} = compress(tree_re[i], tree_re[i+1], tree_re[i+2]);
-          {tree_im[next], tree_im[next+1]} = compress(tree_im[i], tree_im[i+1], tree_im[i+2]);
-          next += 2;
-        end
-        for (; i < count; i++) begin
-          tree_re[next] = tree_re[i];
-          tree_im[next] = tree_im[i];
-          next++;
-        end
-        count = next;
-      end
-    end
-    save_re = '{tree_re[0], tree_re[1]};
-    save_im = '{tree_im[0], tree_im[1]};
-  end
-
-  function automatic logic [2*WIDTH-1:0] compress(
+  // Each product is reduced on its own, so k1 is reduced once for both
+  // parts, and the trees of nine rows take four levels where one tree of
+  // nineteen rows for each part took six. The two parts join their sum and
+  // carry words in the third cycle.
+  function automatic logic [1:0][WIDTH-1:0] compress(
     input logic [WIDTH-1:0] first,
     input logic [WIDTH-1:0] second,
     input logic [WIDTH-1:0] third
@@ -144,34 +120,80 @@ module sjc_cmul #(
     logic [WIDTH-1:0] carry;
     sum   = first ^ second ^ third;
     carry = ((first & second) | (first & third) | (second & third)) << 1;
-    return {sum, carry};
+    return {carry, sum};
   endfunction
+
+  function automatic logic [1:0][WIDTH-1:0] reduce(input logic [ROWS-1:0][WIDTH-1:0] rows);
+    logic [ROWS-1:0][WIDTH-1:0] tree;
+    int                         count;
+    int                         next;
+    int                         i;
+    tree  = rows;
+    count = ROWS;
+    for (int level = 0; level < ROWS; level++) begin
+      if (count > 2) begin
+        next = 0;
+        for (i = 0; i + 2 < count; i += 3) begin
+          {tree[next+1], tree[next]} = compress(tree[i], tree[i+1], tree[i+2]);
+          next += 2;
+        end
+        for (; i < count; i++) begin
+          tree[next] = tree[i];
+          next++;
+        end
+        count = next;
+      end
+    end
+    return {tree[1], tree[0]};
+  endfunction
+
+  // The carry words are zero below bit 4, so those bits get no flops.
+  localparam int CARRY_LOW = 4;
+
+  logic [1:0][WIDTH-1:0]         common_tree;
+  logic [1:0][WIDTH-1:0]         im_tree;
+  logic [1:0][WIDTH-1:0]         re_tree;
+  logic [WIDTH-1:0]              common_sum;
+  logic [WIDTH-1:CARRY_LOW]      common_carry;
+  logic [WIDTH-1:0]              im_sum;
+  logic [WIDTH-1:CARRY_LOW]      im_carry;
+  logic [WIDTH-1:0]              re_sum;
+  logic [WIDTH-1:CARRY_LOW]      re_carry;
+
+  assign common_tree = reduce(common_rows);
+  assign im_tree     = reduce(im_rows);
+  assign re_tree     = reduce(re_rows);
+
+  always_ff @(posedge clk) begin
+    common_sum   <= common_tree[0];
+    common_carry <= common_tree[1][WIDTH-1:CARRY_LOW];
+    im_sum       <= im_tree[0];
+    im_carry     <= im_tree[1][WIDTH-1:CARRY_LOW];
+    re_sum       <= re_tree[0];
+    re_carry     <= re_tree[1][WIDTH-1:CARRY_LOW];
+  end
 
   // ==========================================================================
   // Sums and rounding
   // ==========================================================================
-  // The bits below the rounding point are added at once and leave only
-  // their carry.
-  logic [SHIFT:0]         low_re;
-  logic [SHIFT:0]         low_im;
-  logic [OUT_WIDTH-1:0]   high_re [2];
-  logic [OUT_WIDTH-1:0]   high_im [2];
-  logic                   carry_re;
-  logic                   carry_im;
+  logic [1:0][WIDTH-1:0] joined_re;
+  logic [1:0][WIDTH-1:0] joined_im;
+  logic [WIDTH-1:0]      total_re;
+  logic [WIDTH-1:0]      total_im;
 
-  assign low_re = (SHIFT+1)'(save_re[0][SHIFT-1:0]) + (SHIFT+1)'(save_re[1][SHIFT-1:0]);
-  assign low_im = (SHIFT+1)'(save_im[0][SHIFT-1:0]) + (SHIFT+1)'(save_im[1][SHIFT-1:0]);
-
-  always_ff @(posedge clk) begin
-    high_re  <= '{save_re[0][WIDTH-1:SHIFT], save_re[1][WIDTH-1:SHIFT]};
-    high_im  <= '{save_im[0][WIDTH-1:SHIFT], save_im[1][WIDTH-1:SHIFT]};
-    carry_re <= low_re[SHIFT];
-    carry_im <= low_im[SHIFT];
+  always_comb begin
+    joined_re = compress(common_sum, {common_carry, CARRY_LOW'(0)}, re_sum);
+    joined_re = compress(joined_re[0], joined_re[1], {re_carry, CARRY_LOW'(0)});
+    joined_im = compress(common_sum, {common_carry, CARRY_LOW'(0)}, im_sum);
+    joined_im = compress(joined_im[0], joined_im[1], {im_carry, CARRY_LOW'(0)});
   end
 
+  assign total_re = joined_re[0] + joined_re[1];
+  assign total_im = joined_im[0] + joined_im[1];
+
   always_ff @(posedge clk) begin
-    p_re <= high_re[0] + high_re[1] + OUT_WIDTH'(carry_re);
-    p_im <= high_im[0] + high_im[1] + OUT_WIDTH'(carry_im);
+    p_re <= total_re[WIDTH-1:SHIFT];
+    p_im <= total_im[WIDTH-1:SHIFT];
   end
 
 endmodule
