@@ -231,7 +231,7 @@ module sjc_fft
   localparam int START_W64    = 312;
   localparam int START_8      = 317;
   localparam int START_4      = 326;
-  localparam int START_W16    = 330;
+  localparam int START_W16    = 329;
   localparam int START_2      = 334;
   localparam int START_1      = 337;
   localparam int START_ROUND  = 339;
@@ -301,7 +301,7 @@ module sjc_fft
     .w_sum        (w64[2])
   );
 
-  // W16 takes only n t, which the lanes decode one cycle into the multiply
+  // W16 takes only n t, which the lanes decode in the cycle ahead of the multiply
   always_ff @(posedge gclk) begin
     rotation16 <= 4'(index_w16[1:0]) * 4'({index_w16[2], index_w16[3]});
   end

@@ -121,7 +121,8 @@ module sjc_fft_first_stage #(
   // ==========================================================================
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [1:0]         residue;
-    logic [1:0]         twiddle_residue;
+    logic [1:0]         residue_re;
+    logic [1:0]         residue_im;
     logic [9:0]         angle;
     logic signed [17:0] butterfly_re;
     logic signed [17:0] butterfly_im;
@@ -129,36 +130,36 @@ module sjc_fft_first_stage #(
     logic signed [18:0] product_re;
     logic signed [18:0] product_im;
 
+    // residue of the samples one stage ahead of the butterfly
     if (LANES == 2) begin : g_pair
-      assign residue         = {tag_index[7][8], 1'(l)};
-      assign twiddle_residue = {tag_index[6][8], 1'(l)};
+      assign residue = {tag_index[6][8], 1'(l)};
     end else begin : g_single
-      assign residue         = tag_index[7][9:8];
-      assign twiddle_residue = tag_index[6][9:8];
+      assign residue = tag_index[6][9:8];
+    end
+
+    // Each part selects its operands by a residue flop of its own, because
+    // one select for both parts drove some 70 multiplexer inputs.
+    always_ff @(posedge clk) begin
+      residue_re <= residue;
+      residue_im <= residue;
     end
 
     always_ff @(posedge clk) begin
-      case (residue)
-        2'd0 : begin
-          butterfly_re <= 18'(sum_ac_re) + 18'(sum_bd_re);
-          butterfly_im <= 18'(sum_ac_im) + 18'(sum_bd_im);
-        end
-        2'd1 : begin
-          butterfly_re <= 18'(difference_ac_re) + 18'(difference_bd_im);
-          butterfly_im <= 18'(difference_ac_im) - 18'(difference_bd_re);
-        end
-        2'd2 : begin
-          butterfly_re <= 18'(sum_ac_re) - 18'(sum_bd_re);
-          butterfly_im <= 18'(sum_ac_im) - 18'(sum_bd_im);
-        end
-        default : begin
-          butterfly_re <= 18'(difference_ac_re) - 18'(difference_bd_im);
-          butterfly_im <= 18'(difference_ac_im) + 18'(difference_bd_re);
-        end
+      case (residue_re)
+        2'd0    : butterfly_re <= 18'(sum_ac_re) + 18'(sum_bd_re);
+        2'd1    : butterfly_re <= 18'(difference_ac_re) + 18'(difference_bd_im);
+        2'd2    : butterfly_re <= 18'(sum_ac_re) - 18'(sum_bd_re);
+        default : butterfly_re <= 18'(difference_ac_re) - 18'(difference_bd_im);
+      endcase
+      case (residue_im)
+        2'd0    : butterfly_im <= 18'(sum_ac_im) + 18'(sum_bd_im);
+        2'd1    : butterfly_im <= 18'(difference_ac_im) - 18'(difference_bd_re);
+        2'd2    : butterfly_im <= 18'(sum_ac_im) - 18'(sum_bd_im);
+        default : butterfly_im <= 18'(difference_ac_im) + 18'(difference_bd_re);
       endcase
     end
 
-    assign angle = 10'(tag_index[6][7:0]) * 10'(twiddle_residue);
+    assign angle = 10'(tag_index[6][7:0]) * 10'(residue);
 
     // the twiddle meets the butterfly output one cycle into the multiply
     sjc_fft_twiddle u_twiddle (

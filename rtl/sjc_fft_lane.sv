@@ -285,22 +285,24 @@ module sjc_fft_lane (
     return ROTATE_WIDTH'(value);
   endfunction
 
-  // selection of u and v, first cycle
+  // selection of u and v, decoded a cycle ahead of the first
+  logic [3:0] rotation_ahead;
   logic [3:0] u_select_re;
   logic [3:0] u_select_im;
   logic [2:0] v_select_re;
   logic [2:0] v_select_im;
 
   // {use xr, negate xr, use xi, negate xi} and {use, take xi, negate}
-  always_comb begin
+  always_ff @(posedge clk) begin
+    rotation_ahead <= rotation16;
     case (rotation16)
-      4'd0    : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b1000, 3'b000, 4'b0010, 3'b000};
-      4'd4    : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b0010, 3'b000, 4'b1100, 3'b000};
-      4'd1    : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b1000, 3'b110, 4'b0010, 3'b101};
-      4'd9    : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b1100, 3'b111, 4'b0011, 3'b100};
-      4'd3    : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b0010, 3'b100, 4'b1100, 3'b110};
-      4'd2    : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b1010, 3'b000, 4'b1110, 3'b000};
-      default : {u_select_re, v_select_re, u_select_im, v_select_im} = {4'b1110, 3'b000, 4'b1111, 3'b000};
+      4'd0    : {u_select_re, v_select_re, u_select_im, v_select_im} <= {4'b1000, 3'b000, 4'b0010, 3'b000};
+      4'd4    : {u_select_re, v_select_re, u_select_im, v_select_im} <= {4'b0010, 3'b000, 4'b1100, 3'b000};
+      4'd1    : {u_select_re, v_select_re, u_select_im, v_select_im} <= {4'b1000, 3'b110, 4'b0010, 3'b101};
+      4'd9    : {u_select_re, v_select_re, u_select_im, v_select_im} <= {4'b1100, 3'b111, 4'b0011, 3'b100};
+      4'd3    : {u_select_re, v_select_re, u_select_im, v_select_im} <= {4'b0010, 3'b100, 4'b1100, 3'b110};
+      4'd2    : {u_select_re, v_select_re, u_select_im, v_select_im} <= {4'b1010, 3'b000, 4'b1110, 3'b000};
+      default : {u_select_re, v_select_re, u_select_im, v_select_im} <= {4'b1110, 3'b000, 4'b1111, 3'b000};
     endcase
   end
 
@@ -323,20 +325,29 @@ module sjc_fft_lane (
   logic signed [20:0] v_re;
   logic signed [20:0] v_im;
   logic [3:0]         rotation16_q;
-  logic               scaled;
   logic               eighth;
   logic               quarter;
+  logic               scaled;
 
-  // row selections come decoded from flops, ahead of the row multiplexers
+  assign eighth  = rotation_ahead == 4'd1 || rotation_ahead == 4'd3 || rotation_ahead == 4'd9;
+  assign quarter = rotation_ahead == 4'd2 || rotation_ahead == 4'd6;
+  assign scaled  = rotation_ahead != 4'd0 && rotation_ahead != 4'd4;
+
+  // Each part has its own enables of the rows 1 to 5, the sign of row 3
+  // and the shift of row 4, so that no flop drives more than one row.
+  logic [1:0][5:1] row_enable;
+  logic [1:0]      row3_negative;
+  logic [1:0]      row4_eighth;
+
   always_ff @(posedge clk) begin
-    u_re         <= u_part(span4_re, span4_im, u_select_re);
-    u_im         <= u_part(span4_re, span4_im, u_select_im);
-    v_re         <= v_part(span4_re, span4_im, v_select_re);
-    v_im         <= v_part(span4_re, span4_im, v_select_im);
-    rotation16_q <= rotation16;
-    eighth       <= rotation16 == 4'd1 || rotation16 == 4'd3 || rotation16 == 4'd9;
-    quarter      <= rotation16 == 4'd2 || rotation16 == 4'd6;
-    scaled       <= rotation16 != 4'd0 && rotation16 != 4'd4;
+    u_re          <= u_part(span4_re, span4_im, u_select_re);
+    u_im          <= u_part(span4_re, span4_im, u_select_im);
+    v_re          <= v_part(span4_re, span4_im, v_select_re);
+    v_im          <= v_part(span4_re, span4_im, v_select_im);
+    rotation16_q  <= rotation_ahead;
+    row_enable    <= {2{quarter, eighth || quarter, scaled, scaled, scaled}};
+    row3_negative <= {2{eighth}};
+    row4_eighth   <= {2{eighth}};
   end
 
   // rows and constants, second cycle
@@ -374,11 +385,11 @@ module sjc_fft_lane (
       u        = (part == 0) ? u_re : u_im;
       v        = (part == 0) ? 22'(v_re) : 22'(v_im);
       rows[0]  = shifted_row(u, 1'b0, 14);
-      rows[1]  = scaled ? shifted_row(u, 1'b1, 10) : '0;
-      rows[2]  = scaled ? shifted_row(u, 1'b0, 0) : '0;
-      rows[3]  = scaled ? shifted_row(u, eighth, 8) : '0;
-      rows[4]  = eighth ? shifted_row(u, 1'b0, 5) : (quarter ? shifted_row(u, 1'b0, 6) : '0);
-      rows[5]  = quarter ? shifted_row(u, 1'b1, 12) : '0;
+      rows[1]  = row_enable[part][1] ? shifted_row(u, 1'b1, 10) : '0;
+      rows[2]  = row_enable[part][2] ? shifted_row(u, 1'b0, 0) : '0;
+      rows[3]  = row_enable[part][3] ? shifted_row(u, row3_negative[part], 8) : '0;
+      rows[4]  = row_enable[part][4] ? shifted_row(u, 1'b0, row4_eighth[part] ? 5 : 6) : '0;
+      rows[5]  = row_enable[part][5] ? shifted_row(u, 1'b1, 12) : '0;
       rows[6]  = shifted_row(v, 1'b0, 13);
       rows[7]  = shifted_row(v, 1'b1, 11);
       rows[8]  = shifted_row(v, 1'b0, 7);
@@ -432,27 +443,29 @@ module sjc_fft_lane (
     save_im = '{tree_im[0], tree_im[1]};
   end
 
-  // low bits leave only their carry, third cycle adds and rounds
-  logic [14:0] low16_re;
-  logic [14:0] low16_im;
-  logic [20:0] high16_re [2];
-  logic [20:0] high16_im [2];
-  logic        carry16_re;
-  logic        carry16_im;
-
-  assign low16_re = 15'(save_re[0][13:0]) + 15'(save_re[1][13:0]);
-  assign low16_im = 15'(save_im[0][13:0]) + 15'(save_im[1][13:0]);
+  // Sum and carry words are kept whole, so that the third cycle, not the
+  // tree, carries the low bits into the rounded result. The carry words
+  // are zero below bit 2.
+  logic [ROTATE_WIDTH-1:0] sum16_re;
+  logic [ROTATE_WIDTH-1:2] carry16_re;
+  logic [ROTATE_WIDTH-1:0] sum16_im;
+  logic [ROTATE_WIDTH-1:2] carry16_im;
+  logic [ROTATE_WIDTH-1:0] total16_re;
+  logic [ROTATE_WIDTH-1:0] total16_im;
 
   always_ff @(posedge clk) begin
-    high16_re  <= '{save_re[0][34:14], save_re[1][34:14]};
-    high16_im  <= '{save_im[0][34:14], save_im[1][34:14]};
-    carry16_re <= low16_re[14];
-    carry16_im <= low16_im[14];
+    sum16_re   <= save_re[0];
+    carry16_re <= save_re[1][ROTATE_WIDTH-1:2];
+    sum16_im   <= save_im[0];
+    carry16_im <= save_im[1][ROTATE_WIDTH-1:2];
   end
 
+  assign total16_re = sum16_re + {carry16_re, 2'b0};
+  assign total16_im = sum16_im + {carry16_im, 2'b0};
+
   always_ff @(posedge clk) begin
-    turned16_re <= high16_re[0] + high16_re[1] + 21'(carry16_re);
-    turned16_im <= high16_im[0] + high16_im[1] + 21'(carry16_im);
+    turned16_re <= total16_re[34:14];
+    turned16_im <= total16_im[34:14];
   end
 
   // ==========================================================================
