@@ -90,11 +90,14 @@ generator forms with one adder each. The multiply forms the three products
    k1 = br (ar + ai),   k2 = ar (bi - br),   k3 = ai (br + bi),
 
 and the result re = k1 - k3, im = k1 + k2 is exactly the product of the
-four-multiply form. The first cycle forms ar + ai, the second reduces the
-Booth rows of each part to a sum and a carry word and adds the 14 bits below
-the rounding point, of which only the carry is kept, and the third adds and
-rounds. Only the bits up to the rounded result are formed, since the result
-is taken modulo its width.
+four-multiply form. The first cycle forms ar + ai. The second reduces the
+Booth rows of each product on its own to a sum and a carry word, so k1 is
+reduced once for both parts. Each tree holds eight Booth rows and one row
+with the +1 of the last negative row, and takes four levels of full adders.
+The rounding half and the sign corrections ride in the row of k1. The third
+cycle joins the words of k1 with those of -k3 and of k2 in two more levels,
+then adds and rounds. Only the bits up to the rounded result are formed,
+since the result is taken modulo its width.
 
 The W16 multiply sees only seven factors W16^k, k = n t in
 {0, 1, 2, 3, 4, 6, 9}. Each part of its result is P u + Q v, where P is
@@ -103,11 +106,16 @@ and u and v are signed sums of the input parts chosen by k. The product is
 therefore a sum of shifted rows of u and v, with one constant for each k
 that holds the rounding half, the sign corrections and the +1 of every
 negated part. These constants are the table's own values, so the results
-are those of the general multiply.
+are those of the general multiply. The lanes decode k into the selections
+of u and v in the cycle before the multiply, and each part has its own
+row enables. The second cycle keeps the whole sum and carry words of the
+eleven rows, and the third adds them and rounds.
 
 Both lanes run the same schedule, so the stage counters, butterfly controls
 and twiddles are made once for the unit. Each lane has its own copy of the
 butterfly control flops, which drive every operand multiplexer of a stage.
+In the first stage each part of each lane takes its residue from a flop of
+its own.
 
 Block floating point
 ~~~~~~~~~~~~~~~~~~~~
@@ -248,9 +256,12 @@ Size
 ~~~~
 
 The unit alone synthesizes to the sizes in the following table, at the slow
-corner with LVT and SLVT cells, a 714 ps clock and 21 ps of uncertainty. The
-macros are outside the unit. The slack is the synthesis estimate, which
-includes wires and the clock tree.
+corner with LVT and SLVT cells, a 714 ps clock and 21 ps of uncertainty,
+with every register kept. The macros are outside the unit. The slack is the
+synthesis estimate, which includes wires and the clock tree. Synthesis
+spends spare time on area, so the slack stays near zero at 714 ps. The last
+row gives the period of a build for speed instead, which shows the longest
+logic between registers.
 
 .. list-table::
    :header-rows: 1
@@ -260,21 +271,25 @@ includes wires and the clock tree.
      - L = 2
      - L = 1
    * - Cells
-     - 41,599
-     - 23,386
+     - 43,346
+     - 25,065
    * - Flip-flops
-     - 9,675
-     - 5,736
+     - 10,693
+     - 6,251
    * - Cell area (um2)
-     - 6,020
-     - 3,407
+     - 6,861
+     - 3,925
    * - Slack (ps)
-     - 2
-     - 7
+     - 1
+     - 1
+   * - Period built for speed (ps)
+     - 506
+     - 479
 
 Of the L = 2 flip-flops, 4,764 are the flip-flop delay lines of spans 32
-to 1, and about 1,040 are the first stage's read, sample and butterfly
-registers.
+to 1, and about 1,050 are the first stage's read, sample and butterfly
+registers. Each complex multiply keeps six sum and carry words between its
+second and third cycles, about 200 flip-flops.
 
 Accuracy
 ~~~~~~~~
