@@ -71,6 +71,14 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
 read_sdc -read_dir [file dirname $sdc_file] -read_dir /opt/signoff $sdc_file
 
+# Synthesis spends every spare picosecond on area, and placement then finds
+# the wires it left out. A setup margin on the functional clocks keeps some
+# of that time; the layout stages read the SDC as written.
+set setup_margin [expr {[info exists ::env(SYNTH_SETUP_MARGIN)] ? $::env(SYNTH_SETUP_MARGIN) : 40}]
+if {$setup_margin > 0} {
+  set_clock_uncertainty -setup [expr {21 + $setup_margin}] [get_clocks {clk aclk}]
+}
+
 # ============================================================================
 # Synthesis
 # ============================================================================
