@@ -31,6 +31,8 @@ r10-clean-checkout      place       150,412  70.4%  -87.7   -27.30   -9.4     n/
 r11-clock-tree          cts         179,779  77.0%  -189.1  -24.64   +0.08    n/a       n/a  38,189  c7f0c9b
 r11-global-route        groute      182,406  77.6%  -141.6  -20.47   +0.10    0         n/a  38,413  c7f0c9b
 r12-chains-by-cluster   groute      168,399  75.0%  -127.5  -25.81   +0.22    0         n/a  37,113  c7f0c9b
+r13-no-margin           place       151,699  70.1%  -24.7   -0.14    n/r      n/a       n/a  35,067  60159e8
+r13-synthesis-margin    place       152,146  70.4%  0.00    0.00     n/r      n/a       n/a  35,237  60159e8
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
