@@ -22,3 +22,9 @@ PNR_REPORTS   = tools/pnr_reports.tcl
 # ============================================================================
 # $(call simulate,SOURCES,TOP,SEED,PARAMETERS,ARGUMENTS,TIMESCALE)
 simulate = $(SIM) $(1) --top $(2) --seed $(3) --threads 2 $(foreach parameter,$(4),-G$(parameter)) $(if $(6),--timescale $(6)) $(5)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# Only exit 0 passes: no answer within the budget is a failure.
+EQUIV_RUN     = tools/equiv.sh
