@@ -126,6 +126,12 @@ check-floorplan: $(FLOW_DIR)/5_place/sjc.odb
 	  --chains $(FLOW_DIR)/4_global/chains.tsv --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
 # ============================================================================
+# Equivalence of the synthesized netlist with the RTL
+# ============================================================================
+equiv: $(FLOW_DIR)/1_synth/sjc.v
+	$(EQUIV_RUN) $(FLOW_DIR)/1_synth/sjc.v $(FLOW_DIR)/1_synth/hints $(FLOW_DIR)/equiv $(RTL_FILES)
+
+# ============================================================================
 # Early sign-off on the placed layout
 # ============================================================================
 SIGNOFF       ?= signoff
