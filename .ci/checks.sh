@@ -31,6 +31,7 @@ step "one-lane top-level run" make lanes
 
 # Layout through placement
 step "flow to placement" make place
+step "equivalence of the synthesized netlist" make equiv
 step "floorplan and scan targets" make check-floorplan
 step "sign-off early checks on the placed layout" make early
 
