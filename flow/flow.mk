@@ -18,7 +18,7 @@ LAYOUT_TCL    = flow/setup.tcl flow/settings.tcl flow/vt_share.tcl $(PNR_HOOK) $
 STAMP         = python3 flow/stamp.py
 STAGE_ENV     = FLOW_SDC=$(FLOW_SDC) PNR_HOOK=$(PNR_HOOK) PNR_REPORTS=$(PNR_REPORTS)
 
-.PHONY: synth floorplan scan global place cts route image check-floorplan early
+.PHONY: synth floorplan scan global place cts route image picture check-floorplan early equiv
 .PHONY: FORCE
 FORCE:
 
@@ -117,6 +117,10 @@ $(FLOW_DIR)/7_route/sjc.odb: $(FLOW_DIR)/7_route/inputs.sha
 # Picture and floorplan check
 # ============================================================================
 image: $(FLOW_DIR)/5_place/sjc.png
+
+# the README's picture, committed from a named run
+picture: $(FLOW_DIR)/5_place/sjc.png
+	klayout -zz -rd source=$< -rd target=doc/images/sjc_placed.png -r flow/small_image.py
 
 $(FLOW_DIR)/5_place/sjc.png: $(FLOW_DIR)/5_place/sjc.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/5_place/sjc.def IMAGE=$@ openroad -no_init -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
