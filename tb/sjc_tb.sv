@@ -39,7 +39,7 @@ module sjc_tb;
   // ==========================================================================
   // Vector limits
   // ==========================================================================
-  localparam int MAX_TEMPLATES = 40;
+  localparam int MAX_TEMPLATES = 48;
   localparam int MAX_SWEEPS    = 160;
   localparam int MAX_EXPECTED  = 96;
   localparam int BEATS         = 512;
@@ -243,6 +243,7 @@ module sjc_tb;
       "edges":    run_edges();
       "resets":   run_resets();
       "bist":     run_bist();
+      "trst":     run_trst();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -595,6 +595,7 @@
     wait_drained(4000, "bist traffic before the BIST");
 
     bist_run(header_phase_first());
+    tables_cleared_by_bist();
 
     // tables of the second window, references cleared by the first entry
     table_write_window(0, BEATS, 1);
@@ -615,6 +616,103 @@
     tap_check_idcode("after trst_n with tck stopped");
     tap_instruction(IR_IDCODE);
     tap_check_idcode("selected by its instruction");
+    checker_final();
+    check_fit(expect_count - 1);
+  endtask
+
+  // ==========================================================================
+  // trst
+  // ==========================================================================
+  // The TAP is left running a BIST and halfway through a BIST_STATUS scan,
+  // then tck stops for good and trst_n alone must return the memories to the
+  // function. tck runs again only for the final IDCODE scan.
+  localparam int TRST_STATUS_POLLS = 40;
+
+  task automatic run_trst();
+    logic [63:0] ignored;
+    logic [31:0] status;
+    int          dropped_before;
+    int          dropped_after;
+    int          polls;
+
+    load_vectors("trst");
+    init_block(header_window());
+    start_traffic();
+    drive_schedule(1, header_phase_first() - 1);
+    wait_drained(4000, "trst traffic before the BIST");
+    read_counter(REG_CNT_DROPPED, dropped_before);
+
+    tap_reset_by_tms();
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(1, 64'h1, ignored);
+    axil_expect(REG_STATUS, 32'h2, 32'h2, "STATUS.bist_active after BIST_CTRL = 1");
+    tap_instruction(IR_BIST_STATUS);
+    tap_step(1'b1);
+    tap_step(1'b0);
+    tap_step(1'b0);
+    repeat (5) begin
+      tap_step(1'b0);
+    end
+
+    // dropped while the BIST owns the memories
+    drive_schedule(header_phase_first(), header_phase_first());
+    axil_expect(REG_STATUS, 32'h2, 32'h2, "STATUS.bist_active before trst_n");
+
+    #(3.7);
+    trst_n = 1'b0;
+    note($sformatf("trst_n asserted with tck stopped in Shift-DR at cycle %0d", clk_cycle));
+    #(TRST_NS);
+    trst_n = 1'b1;
+
+    // The release of the memories has no stated latency, so it is polled.
+    polls = 0;
+    do begin
+      axil_read(REG_STATUS, status);
+      polls++;
+    end while (status[1] !== 1'b0 && polls < TRST_STATUS_POLLS);
+    if (status[1] !== 1'b0) begin
+      fail($sformatf("STATUS.bist_active still 1 after trst_n with tck stopped (STATUS 0x%08h)", status));
+    end else begin
+      note($sformatf("BIST released after trst_n, %0d STATUS reads", polls));
+    end
+
+    // tables of the second window, references cleared by the next entry
+    table_write_window(0, BEATS, 1);
+    table_write_sine();
+    table_check(1, 3);
+
+    // a second pulse in mid-sweep, tck still stopped
+    fork
+      begin
+        while (driver_index < header_phase_first() + 2) begin
+          @(posedge clk);
+        end
+        repeat ($urandom_range(400, 100)) begin
+          @(posedge clk);
+        end
+        #(0.3);
+        trst_n = 1'b0;
+        note($sformatf("trst_n asserted in mid-sweep at cycle %0d", clk_cycle));
+        #(TRST_NS);
+        trst_n = 1'b1;
+      end
+    join_none
+    drive_schedule(header_phase_first() + 1, header_phase_last());
+    wait_drained(4000, "trst traffic after trst_n");
+    read_counter(REG_CNT_DROPPED, dropped_after);
+    if (dropped_after != dropped_before + 1) begin
+      fail($sformatf("CNT_DROPPED went from %0d to %0d, expected one sweep dropped during the BIST",
+                     dropped_before, dropped_after));
+    end
+    axil_expect(REG_STATUS, 32'h3, 32'h1, "STATUS after the traffic that followed trst_n");
+
+    // the first scan after trst_n finds IDCODE selected and the BIST idle
+    tap_step(1'b0);
+    tap_check_idcode("selected after trst_n with tck stopped");
+    axil_expect(REG_STATUS, 32'h3, 32'h1, "STATUS once tck runs again");
+    drive_schedule(header_phase_last() + 1, sweep_count);
+    wait_drained(4000, "trst traffic after the IDCODE scan");
+    axil_expect(REG_STATUS, 32'h3, 32'h1, "STATUS at the end");
     checker_final();
     check_fit(expect_count - 1);
   endtask
@@ -677,6 +775,24 @@
     read_counter(REG_CNT_DROPPED, dropped_after);
     if (dropped_after != dropped_before + 1) begin
       fail($sformatf("CNT_DROPPED went from %0d to %0d over a sweep during the BIST", dropped_before, dropped_after));
+    end
+  endtask
+
+  // The last March C- element writes 0 and reads 0, so a complete run leaves
+  // every word 0.
+  task automatic tables_cleared_by_bist();
+    logic [63:0] data;
+    int          words   [3] = '{0, 318, 511};
+    int          entries [3] = '{0, 133, 255};
+    foreach (words[k]) begin
+      table_read(1'b0, words[k], data);
+      if (data !== 64'd0) begin
+        fail($sformatf("window table word %0d reads 0x%016h after the BIST, expected 0", words[k], data));
+      end
+      table_read(1'b1, entries[k], data);
+      if (data[31:0] !== 32'd0) begin
+        fail($sformatf("sine table entry %0d reads 0x%08h after the BIST, expected 0", entries[k], data[31:0]));
+      end
     end
   endtask
 

@@ -71,9 +71,11 @@
     int     event_beat;
     int     phase;
     bit     driven;
+    bit     lead_gap_done;
     int     late_index;
 
     late_index    = 0;
+    lead_gap_done = 1'b0;
     index         = first;
     phase         = 0;
     driver_active = 1'b1;
@@ -144,7 +146,12 @@
             end else if (entry_gaps(index) && beat > 0 && $urandom_range(7, 0) == 0) begin
               drive_idle_beat();
               driven = 1'b1;
+            end else if (entry_gap_lead(index) && beat > 0 && beat <= 4 && !lead_gap_done) begin
+              drive_idle_beat();
+              lead_gap_done = 1'b1;
+              driven = 1'b1;
             end else begin
+              lead_gap_done = 1'b0;
               s_axis_tvalid <= 1'b1;
               s_axis_tdata  <= template_words[entry_template(index) * BEATS + beat];
               if (beat == 0) begin

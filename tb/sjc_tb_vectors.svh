@@ -70,6 +70,7 @@
   function automatic bit entry_after_reset(input int index); return sweep_table[index][72];     endfunction
   function automatic bit entry_drain(input int index);      return sweep_table[index][73];      endfunction
   function automatic bit entry_disabled(input int index);   return sweep_table[index][74];      endfunction
+  function automatic bit entry_gap_lead(input int index);   return sweep_table[index][75];      endfunction
   function automatic int entry_parameter(input int index);  return sweep_table[index][95:80];   endfunction
 
   function automatic logic [31:0] ctrl_value(input int index);

@@ -20,7 +20,7 @@ from sjc_model import SjcModel  # noqa: E402
 # ----------------------------------------------------------------------------
 BEATS          = 512
 SAMPLES        = 2048
-MAX_TEMPLATES  = 40
+MAX_TEMPLATES  = 48
 MAX_SWEEPS     = 160
 MAX_EXPECTED   = 96
 HEADER_MAGIC   = 0x53434A31
@@ -157,6 +157,22 @@ def build_templates():
     for name, phase in (('narrow', 0.2), ('narrow+2', 0.2 + 2.0 / (2 * math.pi))):
         peaks = [Peak(500.2, 0.55, 1.1e6, phase, 0.0)]
         templates.add(name, synthesize(np.random.default_rng(13), peaks, 2.0e4, FORWARD))
+
+    # A narrow mirror that moves by more than a bin meets window bins of the
+    # reference with almost nothing in them, whose products are only a few
+    # bits wide.
+    for name, seed, width, level, noise, move, phases, slope in (
+            ('moved-a', 10899, 0.8, 0.125, 30.0, 1.872, (0.399, 0.075, 0.198), -0.0139),
+            ('moved-b', 10867, 0.6, 1.0, 0.0, -1.433, (0.037, 0.216, 0.860), 0.0045)):
+        strong, mirror, turn = phases
+        reference = [Peak(150.0, 3.0, 2.2e6, strong), Peak(620.4, width, 2.2e6 * level, mirror)]
+        moved = [Peak(150.0, 3.0, 2.2e6, strong + 0.2), Peak(620.4 + move, width, 2.2e6 * level, mirror + turn, slope)]
+        templates.add(f'{name}-ref', synthesize(np.random.default_rng(seed), reference, noise, FORWARD))
+        templates.add(name, synthesize(np.random.default_rng(seed + 7), moved, noise, FORWARD))
+
+    # a sample 256 times weaker than the others, so that its input normalization is large
+    peaks = [Peak(p.center, p.width, p.amplitude / 256.0, p.phase, p.slope) for p in tissue(rng, 0.1, 0.001)]
+    templates.add('quiet', synthesize(rng, peaks, 900.0 / 256.0, FORWARD))
     return templates
 
 
@@ -166,13 +182,13 @@ def build_templates():
 ENTRY_DEFAULTS = dict(template=0, dir=FORWARD, config=False, window=MIRROR_WINDOW, shift=3, threshold=4,
                       update_en=1, correct_en=1, clear=0, idle=0, gaps=False, dir_noise=False, abort=0,
                       outside=0, event=EVENT_NONE, after_reset=False, drain=False, disabled=False,
-                      parameter=0, optional=False)
+                      gap_lead=False, parameter=0, optional=False)
 
 FIELDS = (('template', 0, 8), ('dir', 8, 1), ('config', 9, 1), ('window', 10, 10), ('shift', 20, 4),
           ('threshold', 24, 4), ('update_en', 28, 1), ('correct_en', 29, 1), ('clear', 30, 2),
           ('idle', 32, 16), ('gaps', 48, 1), ('dir_noise', 49, 1), ('abort', 50, 10), ('outside', 60, 8),
           ('event', 68, 4), ('after_reset', 72, 1), ('drain', 73, 1), ('disabled', 74, 1),
-          ('parameter', 80, 16))
+          ('gap_lead', 75, 1), ('parameter', 80, 16))
 
 
 def entry(**fields):
@@ -341,6 +357,10 @@ def run_framing(templates):
     run.phase_last = len(run.entries)
     run.add(template=templates['f10'], dir=FORWARD, **settings(window=289), idle=5000)
     run.add(template=templates['b10'], dir=BACKWARD, gaps=True)
+
+    # gaps early in a weak sweep, right after a strong sweep cut short
+    run.add(template=templates['f11'], dir=FORWARD, abort=500)
+    run.add(template=templates['quiet'], dir=FORWARD, gap_lead=True)
     return run
 
 
@@ -374,6 +394,16 @@ def run_edges(templates):
     for threshold, correct in ((2, 1), (7, 1), (0, 0), (4, 1)):
         run.add(template=templates['narrow+2'], dir=FORWARD,
                 **settings(window=484, shift=6, threshold=threshold, correct_en=correct, update_en=0))
+
+    # pairs of window bins 510, 511, 513 and 514 complete in the last cycles of a sweep
+    run.add(template=templates['narrow'], dir=FORWARD, **settings(window=496, shift=6, clear=1))
+    run.add(template=templates['narrow+2'], dir=FORWARD, **settings(window=496, shift=6, update_en=0))
+
+    # a mirror that moved, with nearly every window bin weighted
+    for name, threshold in (('moved-a', 14), ('moved-b', 15)):
+        run.add(template=templates[f'{name}-ref'], dir=FORWARD, **settings(window=605, shift=6, clear=1))
+        run.add(template=templates[name], dir=FORWARD,
+                **settings(window=605, shift=6, threshold=threshold, update_en=0))
     run.add(template=templates['b2'], dir=BACKWARD, **settings(window=MIRROR_WINDOW, shift=6))
     return run
 
@@ -433,6 +463,24 @@ def run_bist(templates):
     return run
 
 
+def run_trst(templates):
+    run = Run('trst')
+    for i, letter in enumerate('FBFB'):
+        direction = BACKWARD if letter == 'B' else FORWARD
+        run.add(template=direction_template(templates, direction, i + 3), dir=direction,
+                **(settings(window=287) if i == 0 else {}))
+    run.bist_entry = run.add(template=templates['f9'], dir=FORWARD)
+    run.phase_first = run.bist_entry
+    run.add(template=templates['b9'], dir=BACKWARD, **settings(window=288, clear=3), idle=100)
+    for i, letter in enumerate('FBFF'):
+        direction = BACKWARD if letter == 'B' else FORWARD
+        run.add(template=direction_template(templates, direction, i + 4), dir=direction)
+    run.phase_last = len(run.entries)
+    run.add(template=templates['b11'], dir=BACKWARD)
+    run.add(template=templates['f11'], dir=FORWARD)
+    return run
+
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -489,7 +537,8 @@ def main():
               capture.window_words(windows[1]))
     write_hex(directory, 'sine.hex', 'sine table, generated by gen_cases.py', 32, corrector.standard_sine_table())
 
-    for build in (run_workload, run_stalls, run_framing, run_config, run_edges, run_resets, run_bist):
+    for build in (run_workload, run_stalls, run_framing, run_config, run_edges, run_resets, run_bist,
+                  run_trst):
         write_run(directory, build(templates), templates, windows)
     return 0
 
