@@ -8,7 +8,7 @@ BUILD    := build/bench
 SOURCES  := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 PERIOD   := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
-.PHONY: sim cases
+.PHONY: sim cases check-cases
 
 sim:
 	mkdir -p $(BUILD)/sim
@@ -29,3 +29,10 @@ sim:
 
 cases:
 	python3 tests/cases/gen_cases.py
+
+# The committed vectors must equal what the models give now.
+check-cases:
+	rm -rf build/verif/cases-check
+	mkdir -p build/verif/cases-check
+	python3 tests/cases/gen_cases.py build/verif/cases-check
+	diff -r -q -x gen_cases.py -x __pycache__ tests/cases build/verif/cases-check
