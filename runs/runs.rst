@@ -33,6 +33,9 @@ r11-global-route        groute      182,406  77.6%  -141.6  -20.47   +0.10    0 
 r12-chains-by-cluster   groute      168,399  75.0%  -127.5  -25.81   +0.22    0         n/a  37,113  c7f0c9b
 r13-no-margin           place       151,699  70.1%  -24.7   -0.14    n/r      n/a       n/a  35,067  60159e8
 r13-synthesis-margin    place       152,146  70.4%  0.00    0.00     n/r      n/a       n/a  35,237  60159e8
+r14-head                place       151,879  70.0%  0.00    0.00     n/r      n/a       n/a  35,466  7fa5e13
+r14-head                cts         162,954  73.0%  -121.1  -1.17    -0.95    n/a       n/a  36,952  7fa5e13
+r14-head                groute      166,576  73.7%  -1.0    -0.00    +0.31    0         n/a  37,291  7fa5e13
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
