@@ -140,8 +140,10 @@ function or a target, and a minor one breaks a budget or a derivation.
        a corrector budget of 16, and sizes the rate-matching FIFO from it.
      - Latency measured from the last FFT write to the first output beat in
        the tracker and corrector unit tests, for windows at both ends of the
-       spectrum and the worst case of the bit-reversed order, and in the
-       top-level testbench.
+       spectrum and the worst case of the bit-reversed order (tracker 40
+       cycles at most over every window position, corrector 10 cycles from
+       the fit, 52 with the fit at its bound). The top-level testbench sees
+       only the ports and measures input to output (904 cycles).
    * - R11
      - With one lane, Z[4k] and Z[4k+1] would share a spectrum word but
        arrive 256 cycles apart.
@@ -200,3 +202,76 @@ function or a target, and a minor one breaks a budget or a derivation.
        coefficients.
      - A window whose 2,048 coefficients all differ, compared exactly, in
        the capture unit test and in every top-level run.
+
+Findings of the design work
+===========================
+
+The design work found the following cases, which are listed in the
+following table in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - D1
+     - The first synthesis of the whole block gave 198,000 cells and 38,000
+       registers against the plan's 80,000 instances and 20,000 flops. The
+       tracker alone took 65,000 cells for 32 bins a sweep.
+     - Serious
+     - The units were rebuilt for area with their models unchanged (tracker
+       65,000 to 47,000, FFT 58,000 to 43,000, corrector 42,500 to 33,000
+       cells), and enables of eight bits and more became clock gates. The
+       block still synthesizes to 144,000 cells. L = 2 is kept, since the
+       throughput goal of 512 cycles needs it; L = 1 gives 134,000.
+     - Synthesis cell count in every layout run (``runs``).
+   * - D2
+     - Synthesis sized every path until it just met 714 ps, so stages of
+       590 to 680 ps of logic looked met and missed by 25 to 90 ps once
+       placed.
+     - Serious
+     - A 40 ps setup margin in synthesis alone, and re-pipelined stages in
+       the corrector, tracker and FFT.
+     - Runs ``r13-synthesis-margin`` and ``r14-head`` (placed WNS 0.00 ps).
+   * - D3
+     - The AXI4-Lite ready outputs were ANDed with a ``clk`` flop launched in
+       the middle of an ``aclk`` cycle, which left the 700 ps port budget
+       short by up to 332 ps.
+     - Serious
+     - The ready flops clear asynchronously on either reset and are the
+       ports themselves.
+     - Register unit test, top-level ``resets`` runs, placed timing.
+   * - D4
+     - ``CNT_ACCEPTED`` counted a sweep at its last beat, so a sweep cut
+       short by a framing error was not counted, against the interface.
+     - Minor
+     - Capture counts a sweep when it is accepted.
+     - Top-level run ``framing`` and the capture unit test.
+   * - D5
+     - The stream ready reached the sine-table controls through the
+       corrector's pipeline advance in the same cycle, 61 ps short after
+       placement with 320 ps outside the block.
+     - Serious
+     - The ready goes into registers only, behind a two-entry skid buffer.
+     - Corrector unit test with random and long stalls; placed timing.
+   * - D6
+     - With back-to-back sweeps in a word order other than the FFT's, the
+       next sweep's first word can claim a window pair slot of the previous
+       sweep before it is read, and that sweep's fit never arrives.
+     - Minor
+     - None: the FFT's write order is fixed, and every window position in
+       that order was simulated back to back.
+     - Tracker unit test over all 993 window positions at L = 2 and L = 1.
+   * - D7
+     - Capture's skid buffer drains only in input gaps, so an FFT that
+       releases a sweep-buffer half later than 512 cycles after taking it
+       delays every later sweep until one is dropped.
+     - Minor
+     - None needed: the FFT releases a half exactly 512 cycles after it
+       starts reading it, and holds only its output side.
+     - Top-level ``workload`` run (no sweep dropped at 512 cycles a sweep)
+       and the FFT unit test.
