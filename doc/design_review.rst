@@ -271,7 +271,8 @@ following table in the same form.
        releases a sweep-buffer half later than 512 cycles after taking it
        delays every later sweep until one is dropped.
      - Minor
-     - None needed: the FFT releases a half exactly 512 cycles after it
-       starts reading it, and holds only its output side.
+     - None needed: without output stalls the FFT releases a half 512
+       cycles after it starts reading it. Under stalls the later release is
+       the intended back-pressure, and capture drops whole sweeps.
      - Top-level ``workload`` run (no sweep dropped at 512 cycles a sweep)
        and the FFT unit test.
