@@ -818,6 +818,30 @@ following table.
 
 A 2:1 core of 36,390 um2 is about 270 um wide and 135 um high.
 
+The first synthesis of the whole block replaced these figures. The flow sizes
+the core from the synthesized cell area in the same way, as the following
+table shows for the run ``r14-head`` of the layout runs record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Synthesized cells (registers)
+     - 144,113 (33,993)
+   * - Cell area, macros excluded
+     - about 22,500 um2
+   * - Core at 63%
+     - 318.17 x 159.30 um
+   * - Die, with a 2.16 um margin
+     - 322.49 x 163.62 um
+   * - Utilization after placement
+     - 70.0%
+
+The cell area is 1.67 times the plan's 13,500 um2. The units were rebuilt for
+area once, and the rest is listed as open in the design review (finding D1).
+
 Regions
 -------
 
