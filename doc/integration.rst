@@ -197,3 +197,36 @@ Open items
 
 Targets that sign-off has not yet met are listed here, with their best
 figures and causes.
+
+The block is not signed off. The open items are listed in the following
+table, with the best figure so far and the run of the layout runs record that
+made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Best figure
+     - Cause or state
+   * - Size
+     - 144,113 synthesized cells, 151,879 placed (``r14-head``)
+     - About 1.8 times the planned 80,000 instances. A whole sign-off run
+       at this size may not fit the machine's memory.
+   * - Timing after global routing
+     - WNS -1.0 ps at SS, hold +0.31 ps (``r14-head``)
+     - One end, the stream ready into the output clock gate's enable.
+       Extracted timing after detailed routing is not yet reported.
+   * - Detailed routing, fill, GDS
+     - 146 router violations in a first try
+     - Violations gather at the pin edge of a south-row delay-line macro.
+   * - Scan wire length, IR drop
+     - not measured
+     - Need the routed layout.
+   * - Sign-off in the four modes
+     - not run
+     - Waits for the GDS.
+   * - Final netlist simulations
+     - not run
+     - Scan shift through every chain, BIST and gate-level runs on the
+       routed netlist wait for it.
