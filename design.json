@@ -112,7 +112,8 @@
       "+test=edges",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=bist"
+      "+test=bist",
+      "+test=trst"
     ]
   },
   "spec": "doc/specification.rst",

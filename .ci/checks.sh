@@ -26,6 +26,8 @@ step() {
 # Specification and testbench
 step "sign-off lock, design, bench and mutants" make bench
 step "reference model checks" make model
+step "test cases match the model" make -f tb/Makefile check-cases
+step "four-state reset check" make -f tests/xcheck/Makefile
 step "unit testbenches" make unit
 step "one-lane top-level run" make lanes
 

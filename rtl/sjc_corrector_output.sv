@@ -143,15 +143,27 @@ module sjc_corrector_output (
 
   logic stream_clock;
 
+  logic stream_enable;
+
+  // The gate also opens in reset, so that the sideband starts known.
+  assign stream_enable = load | ~srst_n;
+
   sjc_clock_gate u_stream_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (stream_enable),
     .test_mode (test_mode),
     .gclk      (stream_clock)
   );
 
   always_ff @(posedge stream_clock) begin
-    {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= next_word;
+    m_axis_tdata <= next_word[63:0];
+    if (!srst_n) begin
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= '0;
+    end else begin
+      m_axis_tlast <= next_word[64];
+      m_axis_tuser <= next_word[72:65];
+    end
   end
 
   // ==========================================================================
