@@ -49,9 +49,13 @@ Closed:
 - Bit-exact reference model (`model/`), checked against floating point.
 - RTL of every unit at full size, L = 2, with all 20 macros; L = 1 elaborates,
   synthesizes (134,057 cells) and passes its own short run (`tests/lanes1`).
-- Self-checking top-level testbench: nine runs pass on the RTL in the
-  sign-off command's bench check, with mutants (bars met, six survivors being
-  answered by better tests).
+- Self-checking top-level testbench: ten runs pass on the RTL in the
+  sign-off command's bench check. The mutant check meets its bars (28 of 30
+  and 20 of 20 caught); the two survivors, a delay-line pointer's reset and a
+  reset stage that only a reset shorter than the specified length shows, are
+  explained in `doc/verification.rst`.
+- A four-state reset check (`tests/xcheck`) in which no control output is
+  unknown after reset, with `tck` stopped.
 - Unit testbenches for capture, registers, FFT, tracker, corrector and the
   test logic, each in the simulator and in Verilator.
 - Constraints for the four modes (func, shift, capture, bist), early sign-off
