@@ -53,7 +53,7 @@ Closed:
   sign-off command's bench check. The mutant check meets its bars (28 of 30
   and 20 of 20 caught); the two survivors, a delay-line pointer's reset and a
   reset stage that only a reset shorter than the specified length shows, are
-  explained in `doc/verification.rst`.
+  explained in the *Mayenite-SJC Verification* document.
 - A four-state reset check (`tests/xcheck`) in which no control output is
   unknown after reset, with `tck` stopped.
 - Unit testbenches for capture, registers, FFT, tracker, corrector and the
@@ -95,7 +95,7 @@ Other targets: `make model`, `make unit`, `make bench`, `make lanes`,
 
 The project needs the machine's `signoff` command (the sign-off), the team's
 synthesis, layout, simulation and equivalence tools (versions and the step each
-runs in `tools/README.rst`), Verilator, OpenROAD (pictures), KLayout, Python 3
+runs in the Tools document of `tools/`), Verilator, OpenROAD (pictures), KLayout, Python 3
 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
