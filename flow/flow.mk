@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : layout stages from synthesis to global routing
+# flow.mk : layout stages from synthesis to the final GDS
 # ============================================================================
 include tools/tools.mk
 
@@ -18,7 +18,7 @@ LAYOUT_TCL    = flow/setup.tcl flow/settings.tcl flow/vt_share.tcl $(PNR_HOOK) $
 STAMP         = python3 flow/stamp.py
 STAGE_ENV     = FLOW_SDC=$(FLOW_SDC) PNR_HOOK=$(PNR_HOOK) PNR_REPORTS=$(PNR_REPORTS)
 
-.PHONY: synth floorplan scan global place cts route image picture check-floorplan early equiv
+.PHONY: synth floorplan scan global place cts route detail scan-wire final image picture check-floorplan early equiv
 .PHONY: FORCE
 FORCE:
 
@@ -112,6 +112,40 @@ $(FLOW_DIR)/7_route/inputs.sha: $(FLOW_DIR)/6_cts/sjc.odb FORCE
 $(FLOW_DIR)/7_route/sjc.odb: $(FLOW_DIR)/7_route/inputs.sha
 	mkdir -p $(@D)
 	$(STAGE_ENV) PREVIOUS_DB=$(FLOW_DIR)/6_cts/sjc.odb STAGE_DIR=$(@D) $(PNR_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+
+# ============================================================================
+# Detailed routing and fill
+# ============================================================================
+detail: $(FLOW_DIR)/8_detail/sjc.odb
+
+$(FLOW_DIR)/8_detail/inputs.sha: $(FLOW_DIR)/7_route/sjc.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/7_route/sjc.def flow/detail_route.tcl $(PNR_ROUTED_REPAIR) $(LAYOUT_TCL)
+
+$(FLOW_DIR)/8_detail/sjc.odb: $(FLOW_DIR)/8_detail/inputs.sha
+	mkdir -p $(@D)
+	$(STAGE_ENV) PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) PREVIOUS_DB=$(FLOW_DIR)/7_route/sjc.odb GUIDES=$(FLOW_DIR)/7_route/sjc.guide \
+	  STAGE_DIR=$(@D) $(PNR_RUN) flow/detail_route.tcl > $(@D)/detail.log 2>&1 || { tail -20 $(@D)/detail.log; exit 1; }
+
+# ============================================================================
+# Scan wire share and final layout
+# ============================================================================
+scan-wire: $(FLOW_DIR)/8_detail/sjc.odb
+	python3 flow/scan_wire.py --def $(FLOW_DIR)/8_detail/sjc.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+
+final: $(FLOW_DIR)/final/sjc.gds $(FLOW_DIR)/final/sjc.png
+
+$(FLOW_DIR)/final/sjc.def: $(FLOW_DIR)/8_detail/sjc.odb
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/8_detail/sjc.def $@
+
+# The memories have no layout in the kit and stay empty cells.
+$(FLOW_DIR)/final/sjc.gds: $(FLOW_DIR)/final/sjc.def flow/def2gds.py
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd black_boxes='fake(ram7?|regfile)_.*' -rd lefs="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -r flow/def2gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+$(FLOW_DIR)/final/sjc.png: $(FLOW_DIR)/final/sjc.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ ROUTED=1 openroad -no_init -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 
 # ============================================================================
 # Picture and floorplan check

@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl : picture of a placed layout from its DEF
+# image.tcl : picture of a placed or routed layout
 # ============================================================================
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -11,9 +11,17 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x
 }
 read_def $::env(DEF)
 
-# cells and macros only, without the grid over them
+# Cells and macros only on a placed layout, with the signal wires on a
+# routed one; the grid above M7 is left out of both.
+set hidden_layers {M8 M9}
+if {![info exists ::env(ROUTED)]} {
+  lappend hidden_layers M1 M2 M3 M4 M5 M6 M7
+}
 set hidden {}
-foreach control {Nets/* Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9} {
-  lappend hidden -display_option [list $control false]
+foreach layer $hidden_layers {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+if {![info exists ::env(ROUTED)]} {
+  lappend hidden -display_option [list Nets/* false]
 }
 save_image -resolution 0.25 {*}$hidden $::env(IMAGE)
