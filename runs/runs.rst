@@ -36,11 +36,15 @@ r13-synthesis-margin    place       152,146  70.4%  0.00    0.00     n/r      n/
 r14-head                place       151,879  70.0%  0.00    0.00     n/r      n/a       n/a  35,466  7fa5e13
 r14-head                cts         162,954  73.0%  -121.1  -1.17    -0.95    n/a       n/a  36,952  7fa5e13
 r14-head                groute      166,576  73.7%  -1.0    -0.00    +0.31    0         n/a  37,291  7fa5e13
+r15-detailed-route      droute      166,576  73.7%  n/r     n/r      n/r      n/a       146  37,291  7fa5e13
+r15-detailed-route      droute      169,448  74.0%  0.00    0.00     +0.66    n/a       0    37,522  0fa6492
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
 one. n/r marks a figure that the run did not report. From the clock tree on,
 clocks are propagated and hold is the worst of the slow and fast corners.
+After detailed routing, timing is on extracted parasitics and DRC counts
+the router's violations.
 
 2. Equivalence
 ==============
