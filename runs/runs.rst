@@ -38,6 +38,8 @@ r14-head                cts         162,954  73.0%  -121.1  -1.17    -0.95    n/
 r14-head                groute      166,576  73.7%  -1.0    -0.00    +0.31    0         n/a  37,291  7fa5e13
 r15-detailed-route      droute      166,576  73.7%  n/r     n/r      n/r      n/a       146  37,291  7fa5e13
 r15-detailed-route      droute      169,448  74.0%  0.00    0.00     +0.66    n/a       0    37,522  0fa6492
+r16-lanes, L = 1        synthesis   134,057  n/a    n/a     n/a      n/a      n/a       n/a  28,239  96ba868
+r16-lanes, L = 2        synthesis   155,309  n/a    n/a     n/a      n/a      n/a       n/a  32,180  96ba868
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
