@@ -92,11 +92,16 @@ need chains that step to an abutting flop almost everywhere.
 The merged GDS (208 MB, 230 masters) has the five memory masters as empty
 cells, since the kit has no layout for them.
 
+The sign-off placement, grid, macros and routing checks passed on the final
+DEF (the router's checker run afresh, then opens, shorts and wires inside
+the die), with 901,540 um of signal wire. The routing check noted that nets
+with a non-default rule were held to the LEF's spacing.
+
 4. Not checked
 ==============
 
 No full sign-off ran on this layout. The DRC and LVS decks were not run
-on the GDS, and the power and IR checks were not run either. Only the
+on the GDS, and neither were the antenna, power, IR and logic checks. Only the
 functional mode was timed after routing, so shift and capture hold are
 open. The M5 keep-outs are laid in the detail stage, so global routing
 did not see them. The stage reads guides that differ from the routes in
