@@ -97,13 +97,23 @@ DEF (the router's checker run afresh, then opens, shorts and wires inside
 the die), with 901,540 um of signal wire. The routing check noted that nets
 with a non-default rule were held to the LEF's spacing.
 
+Sign-off timing on the final DEF passed all 75 slack items over the four
+modes and both corners, with 53.4 ps of setup slack at the 714 ps period
+and 7.1 ps of hold slack. The memories' paths are estimates, since their
+timing views are typical only. The electrical check failed on one item,
+unrelated to routing:
+
+::
+
+  fail port_buffers: 67 ports meet logic with no buffer or pad between:
+  s_axil_araddr[11], s_axil_araddr[4], ... and 62 more
+
 4. Not checked
 ==============
 
 No full sign-off ran on this layout. The DRC and LVS decks were not run
-on the GDS, and neither were the antenna, power, IR and logic checks. Only the
-functional mode was timed after routing, so shift and capture hold are
-open. The M5 keep-outs are laid in the detail stage, so global routing
-did not see them. The stage reads guides that differ from the routes in
-44,663 places. Extraction flagged 10 nets that coupling could push past
-the sign-off limits (``RCX-0948``).
+on the GDS, and neither were the antenna, power, IR and logic checks. The
+M5 keep-outs are laid in the detail stage, so global routing did not see
+them. The stage reads guides that differ from the routes in 44,663 places.
+Extraction flagged 10 nets that coupling could push past the sign-off
+limits (``RCX-0948``), which the sign-off electrical check did not report.
