@@ -15,6 +15,13 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+# Every switching port gets its own buffer, so that the block's ports see one
+# known cell. Inputs under case analysis are skipped by buffer_ports.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# ============================================================================
 # Repair
 # ============================================================================
 estimate_parasitics -placement

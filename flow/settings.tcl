@@ -22,6 +22,7 @@ set clock_layers       M4-M7
 # ============================================================================
 set place_density      0.70
 set hold_buffer        BUFx2_ASAP7_75t_L
+set port_buffer        BUFx2_ASAP7_75t_L
 
 # The specification caps SLVT at 28% of cells: placement keeps a point in
 # hand for the cells of the clock tree and of hold repair.
