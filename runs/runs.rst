@@ -40,6 +40,10 @@ r15-detailed-route      droute      166,576  73.7%  n/r     n/r      n/r      n/
 r15-detailed-route      droute      169,448  74.0%  0.00    0.00     +0.66    n/a       0    37,522  0fa6492
 r16-lanes, L = 1        synthesis   134,057  n/a    n/a     n/a      n/a      n/a       n/a  28,239  96ba868
 r16-lanes, L = 2        synthesis   155,309  n/a    n/a     n/a      n/a      n/a       n/a  32,180  96ba868
+r17-port-buffers        place       149,942  70.0%  0.00    0.00     n/r      n/a       n/a  35,239  099ee29
+r17-port-buffers        cts         163,279  73.1%  -79.8   -42.86   -0.37    n/a       n/a  36,829  099ee29
+r17-port-buffers        groute      166,827  74.0%  -63.0   -1.09    0.00     0         n/a  37,250  099ee29
+r17-port-buffers        droute      172,661  75.0%  -19.7   -0.05    +0.14    n/a       3    37,694  099ee29
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
