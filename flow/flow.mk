@@ -153,8 +153,8 @@ $(FLOW_DIR)/final/sjc.png: $(FLOW_DIR)/final/sjc.def flow/image.tcl
 image: $(FLOW_DIR)/5_place/sjc.png
 
 # the README's picture, committed from a named run
-picture: $(FLOW_DIR)/5_place/sjc.png
-	klayout -zz -rd source=$< -rd target=doc/images/sjc_placed.png -r flow/small_image.py
+picture: $(FLOW_DIR)/final/sjc.png
+	klayout -zz -rd source=$< -rd target=doc/images/sjc_routed.png -r flow/small_image.py
 
 $(FLOW_DIR)/5_place/sjc.png: $(FLOW_DIR)/5_place/sjc.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/5_place/sjc.def IMAGE=$@ openroad -no_init -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
