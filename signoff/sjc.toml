@@ -9,7 +9,7 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/flow/1_synth/sjc.v"
-def   = "build/flow/7_route/sjc.def"
+def   = "build/flow/final/sjc.def"
 gds   = "build/flow/final/sjc.gds"
 
 # ============================================================================
@@ -67,6 +67,11 @@ reason = "scan flip-flops, chains and lockup latches are added by the layout flo
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches between the clk, aclk and tck trees on the scan chains"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset of an AXI4-Lite address is ignored"
 
 # ============================================================================
 # Power
