@@ -98,9 +98,11 @@ The test command, which continuous integration runs from a clean checkout:
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks, the
-model checks, the unit testbenches, the one-lane run, the flow to placement,
-the equivalence check of the synthesized netlist, the floorplan and scan
-target check and the early sign-off checks on the placed layout.
+model checks, a check that the committed test cases match the model, the
+four-state reset check, the unit testbenches, the one-lane run, the flow to
+placement, the equivalence check of the synthesized netlist, the floorplan
+and scan target check and the early sign-off checks on the placed layout. It
+took about 35 minutes on this machine.
 
 Other targets: `make model`, `make unit`, `make bench`, `make lanes`,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
