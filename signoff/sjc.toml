@@ -74,6 +74,30 @@ names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_aw
 reason = "registers are 32-bit words, so the byte offset of an AXI4-Lite address is ignored"
 
 # ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.done", "u_tap.bist_start"]
+reason = "BIST start level from tck into clk and done from clk into tck, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.cycles", "u_mbist.g_ram[*].u_macro.fail", "u_mbist.g_rf[*].g_macro.u_macro.fail"]
+to     = ["u_tap.status_shift"]
+reason = "BIST results are stable once done is set, and the TAP captures them only after its synchronized copy of done"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1 TRST: the TAP state, instruction, start level and done synchronizer clear asynchronously so that the TAP resets with tck stopped; at release tck is idle in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["aresetn", "rst_n"]
+reason = "each reset asserts asynchronously on its domain's synchronizer and on the port handshake flops (AXI4-Lite readies clear on either reset); those flops are released while their data input is held low by the synchronized domain reset"
+
+# ============================================================================
 # Power
 # ============================================================================
 # The workload's window leaves out the table loading at the start of the run.
