@@ -73,8 +73,11 @@ Closed:
   GDS merge, each stage saving a database and a DEF. The synthesized netlist
   is proved equal to the RTL.
 - Sign-off checks run on the routed layout of `r17-port-buffers`: size,
-  placement, grid and macros pass; structure passes once the AXI4-Lite byte
-  offset bits are allowed as unread (now listed).
+  placement, grid, macros and crossings pass (the crossings of `trst_n` and
+  of the domain resets are taken on their written reasons, not verified);
+  structure failed only on the AXI4-Lite byte-offset address bits, which are
+  unread by design and now listed. Routing was still running when this was
+  written.
 
 Open:
 
