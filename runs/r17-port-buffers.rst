@@ -47,7 +47,31 @@ on a netlist that differs in the port buffers and one clock gate's enable
 ends 20 ps worse. The repair's outcome moves by that much between runs, so
 the port buffers are not shown to be the cause.
 
-3. Next
+3. Sign-off checks
+==================
+
+The sign-off command was run on this layout by groups, since a whole run at
+this size may not fit the machine's memory. The results are given below.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   FAIL  structure    6 of 7 items passed
+         fail unread_input: 4 unread inputs not listed under [[allow]]:
+         s_axil_araddr[0], s_axil_araddr[1], s_axil_awaddr[0], s_axil_awaddr[1]
+   PASS  grid         7 of 7 items passed
+   PASS  macros       23 of 23 items passed
+   PASS  routing      6 of 6 items passed
+   N/A   antenna      the kit has no antenna rules
+
+The routing check, which runs the router's checker afresh, finds none of
+the three markers, since the keep-outs are blockages and not metal. The
+four unread inputs are the byte offset of the word-wide registers and are
+now listed. A second run of the crossings check with the crossings listed
+passed 10 of 10 items.
+
+4. Next
 =======
 
 The clock gate of the stream register needs its clock at the mean arrival

@@ -33,7 +33,7 @@ in `runs/`) and its commit.
 | Setup and hold, four modes, SS and FF | no negative slack | sign-off slack check passes, 75 of 75 items | sign-off timing group on `r15-detailed-route`, 0fa6492 |
 | Latest routed timing at SS | WNS >= 0 | WNS -19.7 ps, hold +0.14 ps (flow, extracted) | `r17-port-buffers`, 099ee29 |
 | Port buffers | a buffer at each switching port | 274 port buffers; sign-off's check was failing on 67 ports before | `r17-port-buffers`, 099ee29 |
-| Router DRC | none | 3 (strap against a pin-column keep-out) | `r17-port-buffers`, 099ee29 |
+| Routing | no marker, open or short | sign-off routing check passes (6 of 6); the router's own report has 3 markers against its pin-column keep-outs, which are blockages, not metal | `r17-port-buffers`, 099ee29 |
 | Sweep period at L = 2 | at most 512 cycles | 512 cycles (`bench_sweep_cycles`) | testbench workload run, d1318bc |
 | Latency, last FFT bin to first corrected bin | at most 60 cycles | 52 cycles with the fit at its 42-cycle bound; tracker worst 40 | tracker and corrector unit tests, d1318bc |
 | Memory BIST, March C- on 20 macros | under 40,000 cycles | 2,565 cycles, all pass (RTL) | testbench bist run, d1318bc |
@@ -73,11 +73,10 @@ Closed:
   GDS merge, each stage saving a database and a DEF. The synthesized netlist
   is proved equal to the RTL.
 - Sign-off checks run on the routed layout of `r17-port-buffers`: size,
-  placement, grid, macros and crossings pass (the crossings of `trst_n` and
-  of the domain resets are taken on their written reasons, not verified);
-  structure failed only on the AXI4-Lite byte-offset address bits, which are
-  unread by design and now listed. Routing was still running when this was
-  written.
+  placement, grid, macros, routing and crossings pass (the crossings of
+  `trst_n` and of the domain resets are taken on their written reasons, not
+  verified); structure failed only on the AXI4-Lite byte-offset address bits,
+  which are unread by design and now listed.
 
 Open:
 
@@ -87,7 +86,9 @@ Open:
   memory, so the checks have been run by group.
 - Routed timing of the latest run: the stream ready into the output register's
   clock gate, whose clock the tree delivers 146 ps early (-19.7 ps).
-- Three router markers where the pin-column keep-outs meet power straps.
+- The router reports three markers where its pin-column keep-outs meet
+  power straps; the keep-outs are blockages, and sign-off's routing check
+  passes, but the keep-outs should leave the straps out.
 - Scan wire at 9.1% against 5%: the stitch order needs shorter links.
 - Not run: the whole sign-off run, DRC and LVS of the GDS, power and IR drop,
   equivalence of the scan and routed netlists, gate-level simulation, and the
