@@ -195,9 +195,6 @@ fit.
 Open items
 ----------
 
-Targets that sign-off has not yet met are listed here, with their best
-figures and causes.
-
 The block is not signed off. The open items are listed in the following
 table, with the best figure so far and the run of the layout runs record that
 made it.
@@ -210,23 +207,26 @@ made it.
      - Best figure
      - Cause or state
    * - Size
-     - 144,113 synthesized cells, 151,879 placed (``r14-head``)
-     - About 1.8 times the planned 80,000 instances. A whole sign-off run
+     - 142,455 synthesized cells, 149,942 placed (``r17-port-buffers``)
+     - About 1.9 times the planned 80,000 instances. A whole sign-off run
        at this size may not fit the machine's memory.
-   * - Timing after global routing
-     - WNS -1.0 ps at SS, hold +0.31 ps (``r14-head``)
-     - One end, the stream ready into the output clock gate's enable.
-       Extracted timing after detailed routing is not yet reported.
-   * - Detailed routing, fill, GDS
-     - 146 router violations in a first try
-     - Violations gather at the pin edge of a south-row delay-line macro.
-   * - Scan wire length, IR drop
+   * - Routed timing
+     - Sign-off slack passes in the four modes at SS and FF
+       (``r15-detailed-route``). The latest layout ends at WNS -19.7 ps
+       (``r17-port-buffers``)
+     - The stream ready into the output register's clock gate, whose clock
+       the tree delivers 146 ps early.
+   * - Scan wire length
+     - 9.11% of the routed signal wire (``r17-port-buffers``)
+     - The limit is 5%. The chains need a shorter stitch order.
+   * - IR drop, power
      - not measured
-     - Need the routed layout.
+     - The bump positions are not yet given to the sign-off configuration.
    * - Sign-off in the four modes
-     - not run
-     - Waits for the GDS.
+     - Checks run by group on ``r17-port-buffers``: size, placement, grid,
+       macros, routing and crossings pass
+     - A whole run at this size may not fit the machine's memory.
    * - Final netlist simulations
      - not run
      - Scan shift through every chain, BIST and gate-level runs on the
-       routed netlist wait for it.
+       routed netlist are not yet written.
