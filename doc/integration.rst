@@ -224,7 +224,7 @@ made it.
      - The bump positions are not yet given to the sign-off configuration.
    * - Sign-off in the four modes
      - Checks run by group on ``r17-port-buffers``: size, placement, grid,
-       macros, routing and crossings pass
+       macros, routing, DRC, LVS and crossings pass
      - A whole run at this size may not fit the machine's memory.
    * - Final netlist simulations
      - not run
