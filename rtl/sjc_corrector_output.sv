@@ -141,28 +141,24 @@ module sjc_corrector_output (
     assign skid_word[i] = data;
   end
 
-  logic stream_clock;
-
+  // The stream register has no clock gate. Its enable comes from
+  // m_axis_tready at the port, and a gate clocked ahead of the tree's leaves
+  // would take that time from the port's budget.
   logic stream_enable;
 
-  // The gate also opens in reset, so that the sideband starts known.
+  // loaded in reset too, so that the sideband starts known
   assign stream_enable = load | ~srst_n;
 
-  sjc_clock_gate u_stream_gate (
-    .clk       (clk),
-    .enable    (stream_enable),
-    .test_mode (test_mode),
-    .gclk      (stream_clock)
-  );
-
-  always_ff @(posedge stream_clock) begin
-    m_axis_tdata <= next_word[63:0];
-    if (!srst_n) begin
-      m_axis_tlast <= 1'b0;
-      m_axis_tuser <= '0;
-    end else begin
-      m_axis_tlast <= next_word[64];
-      m_axis_tuser <= next_word[72:65];
+  always_ff @(posedge clk) begin
+    if (stream_enable) begin
+      m_axis_tdata <= next_word[63:0];
+      if (!srst_n) begin
+        m_axis_tlast <= 1'b0;
+        m_axis_tuser <= '0;
+      end else begin
+        m_axis_tlast <= next_word[64];
+        m_axis_tuser <= next_word[72:65];
+      end
     end
   end
 
