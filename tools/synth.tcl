@@ -69,6 +69,10 @@ set_design_rules -same_polarity
 # by the layout's scan swap.
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
+# The stream register's enable is m_axis_tready from the port: it keeps its
+# multiplexer, so the path ends at a leaf of the tree, not at an early gate.
+set_clock_gating -except {u_corrector.u_output.m_axis_t*}
+
 read_sdc -read_dir [file dirname $sdc_file] -read_dir /opt/signoff $sdc_file
 
 # Synthesis spends every spare picosecond on area, and placement then finds
