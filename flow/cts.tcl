@@ -14,7 +14,7 @@ set_wire_rc -clock -layer $cts_wire_layer
 # ============================================================================
 # Clock trees
 # ============================================================================
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
 # ============================================================================
@@ -52,7 +52,7 @@ puts [format "cts: %d delay buffers at the aclk root, mean latency clk %.1f, acl
   $aclk_delays [mean_register_latency clk] [mean_register_latency aclk]]
 
 # ============================================================================
-# Scan chains by clock cluster
+# Scan chains by clock cluster and distance
 # ============================================================================
 source [file join [file dirname [info script]] scan_restitch.tcl]
 

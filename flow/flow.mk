@@ -95,7 +95,7 @@ $(FLOW_DIR)/5_place/sjc.odb: $(FLOW_DIR)/5_place/inputs.sha
 cts: $(FLOW_DIR)/6_cts/sjc.odb
 
 $(FLOW_DIR)/6_cts/inputs.sha: $(FLOW_DIR)/5_place/sjc.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/5_place/sjc.def flow/cts.tcl flow/scan_restitch.tcl $(LAYOUT_TCL)
+	@$(STAMP) $@ $(FLOW_DIR)/5_place/sjc.def flow/cts.tcl flow/scan_restitch.tcl flow/scan_order.py $(LAYOUT_TCL)
 
 $(FLOW_DIR)/6_cts/sjc.odb: $(FLOW_DIR)/6_cts/inputs.sha
 	mkdir -p $(@D)

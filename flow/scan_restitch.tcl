@@ -1,10 +1,10 @@
 # ============================================================================
-# scan_restitch.tcl : chain order by clock cluster behind the tree
+# scan_restitch.tcl : chain order by clock cluster and distance
 # ============================================================================
-# Each chain keeps its flops and its clock segments, but the flops of a
-# segment are taken cluster by cluster, the clusters being the registers
-# behind one leaf net of the tree. Links inside a cluster see no skew, so
-# hold cells are only needed where the chain steps between clusters.
+# Each chain keeps its flops and its clock segments. Behind the tree the
+# flops of each segment are put in a new order that is short in wire and
+# steps seldom between the registers of different leaf nets, which see skew
+# and may need hold cells.
 set block [ord::get_db_block]
 
 proc scan_input {block pin_path} {
@@ -32,87 +32,92 @@ while {[gets $chains line] >= 0} {
 }
 close $chains
 
+# ============================================================================
+# Segment ends and flops for the ordering
+# ============================================================================
+proc inst_point {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc source_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [inst_point [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  }
+  error "scan: net [$net getName] has no driver"
+}
+
+# The last flop of each segment stays last, so its output net, which may
+# carry repair buffers to the lockup latch or scan output, is not touched.
+set segment_file $::env(STAGE_DIR)/segments.tsv
+set table [open $segment_file w]
+puts $table "segment\tkind\tname\tscan_in\tx\ty\tcluster\ttail"
+set index 0
+foreach segment $segments {
+  lassign $segment chain flops
+  set source [[scan_input $block [lindex $flops 0 1]] getNet]
+  lassign [source_point $source] start_x start_y
+  puts $table [join [list $index start - - $start_x $start_y - -] \t]
+  set tail [list [lindex $flops end 0]]
+  if {[string match *sync_stage2_reg* [lindex $tail 0]]} {
+    lappend tail [string map {sync_stage2_reg sync_stage1_reg} [lindex $tail 0]]
+  }
+  foreach flop $flops {
+    lassign $flop name scan_in
+    lassign [inst_point [$block findInst $name]] x y
+    puts $table [join [list $index flop $name $scan_in $x $y [[leaf_net $block $name] getName] [expr {$name in $tail}]] \t]
+  }
+  incr index
+}
+close $table
+
+set order_file $::env(STAGE_DIR)/segment_order.tsv
+puts [exec python3 [file join [file dirname [info script]] scan_order.py] --segments $segment_file --output $order_file]
+set new_order [dict create]
+set orders [open $order_file]
+gets $orders
+while {[gets $orders line] >= 0} {
+  lassign [split $line \t] index name scan_in
+  dict lappend new_order $index [list $name $scan_in]
+}
+close $orders
+
+# ============================================================================
+# Stitching in the new order
+# ============================================================================
 set order [open $::env(STAGE_DIR)/chains.tsv w]
 puts $order "chain\tposition\tname\tscan_in\tlockup"
 set position 0
 set previous_chain -1
-set steps 0
-set kept 0
+set index 0
 foreach segment $segments {
   lassign $segment chain flops
   if {$chain != $previous_chain} {
     set position 0
     set previous_chain $chain
   }
-
-  # The scan input of the segment and the pin that its last flop feeds.
-  set first_input [scan_input $block [lindex $flops 0 1]]
-  set source [$first_input getNet]
-  set last_output [[[$block findInst [lindex $flops end 0]] findITerm QN] getNet]
-  set next_pins {}
-  foreach iterm [$last_output getITerms] {
-    set inst_name [[$iterm getInst] getName]
-    if {[regexp "^scan_(lockup|out_buffer)_${chain}(_|$)" $inst_name] && [$iterm isInputSignal]} {
-      lappend next_pins $iterm
-    }
-  }
-  # A segment whose end the repairs have buffered keeps its order.
-  if {[llength $next_pins] != 1} {
-    foreach flop $flops {
-      lassign $flop name scan_in
-      puts $order [join [list $chain $position $name $scan_in [expr {$position > 0 && $flop eq [lindex $flops 0]}]] \t]
-      incr position
-    }
-    incr kept
-    continue
-  }
-
-  # Clusters in the order of their first flop, a synchronizer's stages together.
-  set clusters {}
-  set members [dict create]
-  foreach flop $flops {
+  set lockup [expr {$position > 0}]
+  set source [[scan_input $block [lindex $flops 0 1]] getNet]
+  foreach flop [dict get $new_order $index] {
     lassign $flop name scan_in
-    if {[string match *sync_stage2_reg* $name] && [dict exists $members pair,$name]} {
-      continue
-    }
-    set net [[leaf_net $block $name] getName]
-    if {![dict exists $members $net]} {
-      lappend clusters $net
-      dict set members $net {}
-    }
-    dict lappend members $net $flop
-    if {[string match *sync_stage1_reg* $name]} {
-      set second [string map {sync_stage1_reg sync_stage2_reg} $name]
-      foreach other $flops {
-        if {[lindex $other 0] eq $second} {
-          dict lappend members $net $other
-          dict set members pair,$second 1
-        }
-      }
-    }
-  }
-
-  # Stitch in the new order.
-  set lockup 0
-  if {$position > 0} {
-    set lockup 1
-  }
-  foreach net $clusters {
-    foreach flop [dict get $members $net] {
-      lassign $flop name scan_in
-      set sink [scan_input $block $scan_in]
+    set sink [scan_input $block $scan_in]
+    if {[$sink getNet] ne $source} {
       $sink disconnect
       $sink connect $source
-      set source [[[$block findInst $name] findITerm QN] getNet]
-      puts $order [join [list $chain $position $name $scan_in $lockup] \t]
-      set lockup 0
-      incr position
     }
-    incr steps
+    set source [[[$block findInst $name] findITerm QN] getNet]
+    puts $order [join [list $chain $position $name $scan_in $lockup] \t]
+    set lockup 0
+    incr position
   }
-  set next_pin [lindex $next_pins 0]
-  $next_pin disconnect
-  $next_pin connect $source
+  incr index
 }
 close $order
-puts "scan: [llength $segments] chain segments, $kept kept as they were, the others stitched again by $steps clock clusters"
+puts "scan: [llength $segments] chain segments stitched again by cluster and distance"
