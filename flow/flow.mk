@@ -18,7 +18,7 @@ LAYOUT_TCL    = flow/setup.tcl flow/settings.tcl flow/vt_share.tcl $(PNR_HOOK) $
 STAMP         = python3 flow/stamp.py
 STAGE_ENV     = FLOW_SDC=$(FLOW_SDC) PNR_HOOK=$(PNR_HOOK) PNR_REPORTS=$(PNR_REPORTS)
 
-.PHONY: synth floorplan scan global place cts route detail scan-wire final image picture check-floorplan early equiv
+.PHONY: synth floorplan scan global place cts route detail scan-wire final image picture check-floorplan early equiv bumps
 .PHONY: FORCE
 FORCE:
 
@@ -148,6 +148,12 @@ $(FLOW_DIR)/final/sjc.png: $(FLOW_DIR)/final/sjc.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ ROUTED=1 openroad -no_init -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 
 # ============================================================================
+# Supply bumps for the sign-off IR-drop check
+# ============================================================================
+bumps: $(FLOW_DIR)/2_floorplan/sjc.odb
+	python3 flow/bumps.py --def $(FLOW_DIR)/2_floorplan/sjc.def --output signoff/sjc.bumps.toml
+
+# ============================================================================
 # Picture and floorplan check
 # ============================================================================
 image: $(FLOW_DIR)/5_place/sjc.png
@@ -160,6 +166,7 @@ $(FLOW_DIR)/5_place/sjc.png: $(FLOW_DIR)/5_place/sjc.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/5_place/sjc.def IMAGE=$@ openroad -no_init -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 
 check-floorplan: $(FLOW_DIR)/5_place/sjc.odb
+	python3 flow/bumps.py --def $(FLOW_DIR)/2_floorplan/sjc.def --output signoff/sjc.bumps.toml --check
 	python3 flow/check_floorplan.py --def $(FLOW_DIR)/5_place/sjc.def --plan $(FLOW_DIR)/2_floorplan/plan.tcl \
 	  --chains $(FLOW_DIR)/4_global/chains.tsv --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 

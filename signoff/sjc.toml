@@ -1,7 +1,7 @@
 # ============================================================================
 # sjc.toml : sign-off configuration of the sjc block
 # ============================================================================
-include = "signoff/sjc.limits.toml"
+include = ["signoff/sjc.limits.toml", "signoff/sjc.bumps.toml"]
 design  = "design.json"
 
 # aclk is divided synchronously from the source of clk, rising edges aligned
