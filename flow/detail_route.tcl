@@ -23,6 +23,18 @@ read_guides $::env(GUIDES)
 set block       [ord::get_db_block]
 set m5          [[ord::get_db_tech] findLayer M5]
 set pin_keepout [ord::microns_to_dbu 0.1]
+set m5_width    [$m5 getWidth]
+set m5_spacing  [expr {2 * [$m5 getSpacing]}]
+set m5_straps   {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"} {
+        lappend m5_straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -45,7 +57,39 @@ foreach inst [$block getInsts] {
   } else {
     error "detail: [$inst getName] has no pins on its west or east edge"
   }
-  odb::dbObstruction_create $block $m5 $west [$box yMin] $east [$box yMax]
+
+  # The keep-out stops short of the M5 supply straps over the macro, which
+  # it would otherwise touch or overlap.
+  set pieces [list [list $west $east]]
+  foreach strap $m5_straps {
+    lassign $strap strap_west strap_south strap_east strap_north
+    if {$strap_north < [$box yMin] || $strap_south > [$box yMax]} {
+      continue
+    }
+    set clear_west [expr {$strap_west - $m5_spacing}]
+    set clear_east [expr {$strap_east + $m5_spacing}]
+    set remaining {}
+    foreach piece $pieces {
+      lassign $piece low high
+      if {$clear_east <= $low || $clear_west >= $high} {
+        lappend remaining $piece
+        continue
+      }
+      if {$clear_west > $low} {
+        lappend remaining [list $low $clear_west]
+      }
+      if {$clear_east < $high} {
+        lappend remaining [list $clear_east $high]
+      }
+    }
+    set pieces $remaining
+  }
+  foreach piece $pieces {
+    lassign $piece low high
+    if {$high - $low >= $m5_width} {
+      odb::dbObstruction_create $block $m5 $low [$box yMin] $high [$box yMax]
+    }
+  }
 }
 
 # ============================================================================
