@@ -178,8 +178,8 @@ def main():
     if len(xs) != len(order) or xs != sorted(xs):
         fail("north stream pins are not in the hub's order from the west corner")
     controls = [pins[name][1] for name in pins if name.startswith(("s_axis_t", "m_axis_t")) and "tdata" not in name]
-    if xs and controls and min(controls) < max(xs):
-        fail("north control pins do not follow bit 63")
+    if len(xs) == 128 and controls and not (xs[63] < min(controls) and max(controls) < xs[64]):
+        fail("north control pins are not between bits 31 and 32")
 
     # ========================================================================
     # Routing layers

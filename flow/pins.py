@@ -97,10 +97,14 @@ def main():
     # ========================================================================
     # North: both streams in the stream hub's order
     # ========================================================================
-    north = []
+    # The valids, ready and sideband go between bits 31 and 32, since each
+    # fans out to registers along the whole edge: m_axis_tready reached
+    # 253 um from the east end in r18.
+    data = []
     for bit in range(64):
-        north += [f"s_axis_tdata[{bit}]", f"m_axis_tdata[{bit}]"]
-    north += [port for port in ports if port.startswith(("s_axis_", "m_axis_")) and port not in north]
+        data += [f"s_axis_tdata[{bit}]", f"m_axis_tdata[{bit}]"]
+    sideband = [port for port in ports if port.startswith(("s_axis_", "m_axis_")) and port not in data]
+    north = data[:64] + sideband + data[64:]
 
     # ========================================================================
     # West: AXI4-Lite and interrupt, north to south
