@@ -895,9 +895,11 @@ The pins are placed on the edges in the order given in the following table.
      - M5
      - 142
      - From the west corner: ``s_axis_tdata[n]`` then ``m_axis_tdata[n]`` for
-       n = 0 to 63, then ``s_axis_tvalid``, ``s_axis_tuser[0]``,
+       n = 0 to 31, then ``s_axis_tvalid``, ``s_axis_tuser[0]``,
        ``s_axis_tuser[1]``, ``m_axis_tvalid``, ``m_axis_tready``,
-       ``m_axis_tlast``, ``m_axis_tuser[0]`` to ``m_axis_tuser[7]``
+       ``m_axis_tlast``, ``m_axis_tuser[0]`` to ``m_axis_tuser[7]``, then
+       the data pairs for n = 32 to 63. The valids, ready and sideband sit
+       in the middle because each reaches registers along the whole edge.
    * - West
      - M4
      - 107

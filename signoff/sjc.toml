@@ -7,10 +7,14 @@ design  = "design.json"
 # aclk is divided synchronously from the source of clk, rising edges aligned
 related_clocks = [["clk", "aclk"]]
 
+# the flow's folder; another run can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth/sjc.v"
-def   = "build/flow/final/sjc.def"
-gds   = "build/flow/final/sjc.gds"
+synth = "$flow/1_synth/sjc.v"
+def   = "$flow/final/sjc.def"
+gds   = "$flow/final/sjc.gds"
 
 # ============================================================================
 # Modes
