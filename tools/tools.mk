@@ -28,4 +28,6 @@ simulate = $(SIM) $(1) --top $(2) --seed $(3) --threads 2 $(foreach parameter,$(
 # Equivalence
 # ============================================================================
 # Only exit 0 passes: no answer within the budget is a failure.
-EQUIV_RUN     = tools/equiv.sh
+EQUIV_RUN        = tools/equiv.sh
+# Routed netlist: scan_en and test_mode held low, scan_out off both sides.
+EQUIV_ROUTED_RUN = tools/equiv_routed.sh
