@@ -14,7 +14,7 @@ set_wire_rc -clock -layer $cts_wire_layer
 # ============================================================================
 # Clock trees
 # ============================================================================
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers
 set_propagated_clock [all_clocks]
 
 # ============================================================================

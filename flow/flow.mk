@@ -18,7 +18,7 @@ LAYOUT_TCL    = flow/setup.tcl flow/settings.tcl flow/vt_share.tcl $(PNR_HOOK) $
 STAMP         = python3 flow/stamp.py
 STAGE_ENV     = FLOW_SDC=$(FLOW_SDC) PNR_HOOK=$(PNR_HOOK) PNR_REPORTS=$(PNR_REPORTS)
 
-.PHONY: synth floorplan scan global place cts route detail scan-wire final image picture check-floorplan early equiv bumps
+.PHONY: synth floorplan scan global place cts route detail scan-wire final image picture check-floorplan early equiv equiv-routed bumps
 .PHONY: FORCE
 FORCE:
 
@@ -175,6 +175,12 @@ check-floorplan: $(FLOW_DIR)/5_place/sjc.odb
 # ============================================================================
 equiv: $(FLOW_DIR)/1_synth/sjc.v
 	$(EQUIV_RUN) $(FLOW_DIR)/1_synth/sjc.v $(FLOW_DIR)/1_synth/hints $(FLOW_DIR)/equiv $(RTL_FILES)
+
+# ============================================================================
+# Equivalence of the routed netlist with the RTL
+# ============================================================================
+equiv-routed: $(FLOW_DIR)/8_detail/sjc.odb
+	$(EQUIV_ROUTED_RUN) $(FLOW_DIR)/8_detail/sjc.v $(FLOW_DIR)/1_synth/hints $(FLOW_DIR)/equiv_routed $(RTL_FILES)
 
 # ============================================================================
 # Early sign-off on the placed layout

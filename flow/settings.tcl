@@ -41,11 +41,6 @@ set cts_wire_layer     M5
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance  10
 
-# Without a bound the tree left 90 ps of skew at the registers, which the
-# derated paths of the multipliers could not absorb. At 30 ps the tree
-# came out at 17 ps, and setup TNS fell from -42.9 to -6.7 ns.
-set cts_max_skew       30
-
 # ============================================================================
 # Hold
 # ============================================================================
