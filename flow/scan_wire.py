@@ -73,9 +73,22 @@ def functional_length(segments, vias, terminals, driver):
         edges.setdefault(first, []).append((second, length))
         edges.setdefault(second, []).append((first, length))
 
+    # nodes by layer and column, and by layer and row, for the segments
+    columns = {}
+    rows = {}
+    for node in nodes:
+        columns.setdefault((node[0], node[1]), []).append(node)
+        rows.setdefault((node[0], node[2]), []).append(node)
+
     for layer, x1, y1, x2, y2 in segments:
-        inner = sorted(node for node in nodes if node[0] == layer
-                       and min(x1, x2) <= node[1] <= max(x1, x2) and min(y1, y2) <= node[2] <= max(y1, y2))
+        if x1 == x2:
+            line = columns[(layer, x1)]
+        elif y1 == y2:
+            line = rows[(layer, y1)]
+        else:
+            fail(f"a wire on layer {layer} is neither vertical nor horizontal")
+        inner = sorted(node for node in line
+                       if min(x1, x2) <= node[1] <= max(x1, x2) and min(y1, y2) <= node[2] <= max(y1, y2))
         for first, second in zip(inner, inner[1:]):
             join(first, second, abs(second[1] - first[1]) + abs(second[2] - first[2]))
     for low, high, x, y in vias:
