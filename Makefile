@@ -11,7 +11,7 @@ CONFIG      := signoff/sjc.toml
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all model unit bench lanes ci signoff clean
+.PHONY: all model unit bench lanes latency ci signoff netsim clean
 
 all: model unit bench
 
@@ -44,6 +44,12 @@ lanes:
 	$(MAKE) -C tests/lanes1
 
 # ============================================================================
+# Latency from the last FFT bin to the first output beat
+# ============================================================================
+latency:
+	$(MAKE) -f tests/latency/Makefile
+
+# ============================================================================
 # Top-level testbench through the sign-off command
 # ============================================================================
 bench:
@@ -56,10 +62,24 @@ ci:
 	bash .ci/checks.sh
 
 # ============================================================================
+# Simulations of the routed netlist
+# ============================================================================
+netsim: $(FLOW_DIR)/8_detail/sjc.odb
+	$(MAKE) -f tests/netlist/Makefile all NETLIST=$(FLOW_DIR)/8_detail/sjc.v CHAIN_TABLE=$(FLOW_DIR)/6_cts/chains.tsv
+
+# ============================================================================
 # Sign-off
 # ============================================================================
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# The whole flow to the GDS, the sign-off command on it, then the project's
+# own checks of the final layout and netlist. A whole run at this size needs
+# most of the machine's memory, so it gets three jobs.
+SIGNOFF_WHOLE_CORES ?= 3
+
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_WHOLE_CORES) -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/sjc || status=1; \
+	$(MAKE) -k targets netsim scan-wire latency || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

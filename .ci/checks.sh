@@ -30,12 +30,17 @@ step "test cases match the model" make -f tb/Makefile check-cases
 step "four-state reset check" make -f tests/xcheck/Makefile
 step "unit testbenches" make unit
 step "one-lane top-level run" make lanes
+step "top-level latency" make latency
 
-# Layout through placement
+# Layout through detailed routing
 step "flow to placement" make place
 step "equivalence of the synthesized netlist" make equiv
 step "floorplan and scan targets" make check-floorplan
 step "sign-off early checks on the placed layout" make early
+step "flow to detailed routing" make detail
+step "routed layout against the pending list" make check-routed
+step "equivalence of the routed netlist" make equiv-routed
+step "scan shift, BIST and reset simulations of the routed netlist" make netsim
 
 for name in "${failures[@]}"; do
   echo "failed: ${name}"

@@ -191,3 +191,5 @@ SIGNOFF_CORES ?= 8
 
 early: $(FLOW_DIR)/5_place/sjc.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/5_place/sjc.def --out $(BUILD)/signoff/early
+
+include flow/checks.mk
