@@ -19,11 +19,13 @@ report_tns
 # ============================================================================
 # Scan flops by place and clock tree
 # ============================================================================
-# A flop's tree is the clock port reached back through gates and buffers.
+# A flop's tree is the clock port reached back through gates and buffers,
+# and its edge that of the cell, turned by each inverter on the way.
 proc clock_root {net} {
+  set inversions 0
   for {set depth 0} {$depth < 16} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] [expr {$inversions % 2}]]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -32,18 +34,21 @@ proc clock_root {net} {
       }
     }
     if {$driver eq ""} {
-      return unclocked
+      return {unclocked 0}
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$driver findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      if {[string match *INV* $master]} {
+        incr inversions
+      }
       set net [[$driver findITerm A] getNet]
     } else {
-      return $master
+      return [list $master 0]
     }
   }
-  return unclocked
+  return {unclocked 0}
 }
 
 set block [ord::get_db_block]
@@ -60,7 +65,10 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  set clock [clock_root [[$inst findITerm CLK] getNet]]
+  lassign [clock_root [[$inst findITerm CLK] getNet]] clock inverted
+  if {$inverted} {
+    set edge [string map {H L L H} $edge]
+  }
   set sync_first [string match *sync_stage1_reg* [$inst getName]]
   puts $table [join [list [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $clock $edge $scan_in $sync_first] \t]
 }

@@ -20,6 +20,10 @@ def read_flops(path):
         return list(csv.DictReader(table, delimiter="\t"))
 
 
+def tree_of(flop):
+    return (flop["clock"], flop["edge"])
+
+
 def units_of(flops):
     # A synchronizer's first stage is always followed by its second, so no
     # chain ends on it and its output feeds the next stage alone.
@@ -90,20 +94,24 @@ def main():
     with open(args.output, "w") as output:
         output.write("chain\tposition\tname\tscan_in\tlockup\n")
         for chain, strip in enumerate(strips):
-            previous_clock = None
+            previous_tree = None
             position = 0
-            # Each clock tree is snaked on its own, so a chain crosses
-            # between trees at most once per tree it holds.
-            trees = sorted({unit[0]["clock"] for unit in strip}, key=lambda clock: CLOCK_ORDER.index(clock))
+            # Each clock tree and edge is snaked on its own, so a chain
+            # crosses between them at most once per tree it holds. Falling
+            # edge flops come after the rising ones of their tree, behind a
+            # lockup latch, so that none of them loads the same bit as the
+            # flop before it.
+            trees = sorted({tree_of(unit[0]) for unit in strip},
+                           key=lambda tree: (CLOCK_ORDER.index(tree[0]), tree[1] != "H"))
             ordered = []
-            for clock in trees:
-                ordered += snake([unit for unit in strip if unit[0]["clock"] == clock])
+            for tree in trees:
+                ordered += snake([unit for unit in strip if tree_of(unit[0]) == tree])
             for unit in ordered:
                 for flop in unit:
-                    lockup = int(previous_clock is not None and flop["clock"] != previous_clock)
+                    lockup = int(previous_tree is not None and tree_of(flop) != previous_tree)
                     lockups += lockup
                     output.write(f"{chain}\t{position}\t{flop['name']}\t{flop['scan_in']}\t{lockup}\n")
-                    previous_clock = flop["clock"]
+                    previous_tree = tree_of(flop)
                     position += 1
     print(f"scan_chains: {total} flops in {CHAINS} chains of {min(lengths)} to {max(lengths)}, {lockups} lockup latches")
 
