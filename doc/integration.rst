@@ -25,7 +25,7 @@ following table.
    * - View
      - Content
    * - GDS
-     - Final layout, with the macros merged
+     - Final layout, with the standard cells merged
    * - LEF
      - Abstract with the outline, pins, and obstructions on M1 to M9
    * - Liberty
@@ -37,9 +37,17 @@ following table.
      - Parasitics of the final layout
    * - SDC
      - One file for each mode: func, shift, capture and bist
-   * - Chain and TAP description
-     - The 16 scan chains in order, with their lockup latches, and the TAP
-       instructions and data registers
+   * - Chain description
+     - The 16 scan chains in order, with their lockup latches
+
+``make views`` writes them to ``views/`` in the flow folder as ``sjc.gds``,
+``sjc.lef``, ``sjc_slow.lib``, ``sjc_fast.lib``, ``sjc.v``, ``sjc.spef``,
+``chains.tsv`` with its summary ``sjc_chains.txt``, and the four mode files
+``sjc_func.sdc``, ``sjc_shift.sdc``, ``sjc_capture.sdc`` and ``sjc_bist.sdc``
+with the two files that they read. The SPEF is the single extraction with the
+kit's one set of RC rules, which the flow times at both corners, and the
+memories are empty cells in the GDS. The TAP instructions are not repeated in
+the views and are given in the *Mayenite-SJC Interface*, section Test access.
 
 The macro timing inside every view comes from a typical-only SRAM model, so
 the block's timing near the macros is an estimate until a characterized model
