@@ -193,3 +193,4 @@ early: $(FLOW_DIR)/5_place/sjc.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/5_place/sjc.def --out $(BUILD)/signoff/early
 
 include flow/checks.mk
+include flow/views.mk
