@@ -53,7 +53,7 @@ latency:
 # Top-level testbench through the sign-off command
 # ============================================================================
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 # ============================================================================
 # Continuous integration

@@ -24,7 +24,7 @@ step() {
 }
 
 # Specification and testbench
-step "sign-off lock, design, bench and mutants" make bench
+step "sign-off lock, design, bench, mutants and coverage" make bench
 step "reference model checks" make model
 step "test cases match the model" make -f tb/Makefile check-cases
 step "four-state reset check" make -f tests/xcheck/Makefile
