@@ -168,6 +168,85 @@ under ``build/``. The flow itself times only func, where the arc stays.
 port delays, which move no clock pin and take about three minutes a mode to
 find on this layout.
 
+Results on r20
+==============
+
+Both targets were run on the layout of run ``r20-falling-edge`` (flow commit
+389a4fd), with two sessions at a time beside the sign-off command.
+``make targets`` took 8 min 51 s and passed. Its figures are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Synthesized cells and macros over the core
+     - 62.99%
+     - 63%, within 1 point
+   * - Core
+     - 317.952 x 159.300 um, 1.996 to 1
+     - 2.0 to 1, within 0.02
+   * - SLVT share of the 170,677 logic cells
+     - 22.71%
+     - at most 28%
+   * - LVT and RVT share
+     - 77.26% and 0.04%
+     -
+   * - Routed logic cells, with macros, with fill, decap and taps
+     - 55.1%, 73.7%, 91.4%
+     -
+   * - Worst clock-tree slew, SS and FF (any mode)
+     - 47.1 ps and 33.1 ps
+     - not limited by the SDC
+
+The clock latencies at SS, the same in all four modes, are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 15 15 15
+
+   * - Clock and sinks
+     - Count
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - ``clk`` registers
+     - 33,496
+     - 284.0
+     - 298.7
+     - 315.5
+     - 31.5
+   * - ``clk`` macros
+     - 20
+     - 227.9
+     - 245.4
+     - 254.9
+     - 27.0
+   * - ``aclk`` registers
+     - 403
+     - 307.2
+     - 310.6
+     - 313.0
+     - 5.8
+   * - ``tck`` registers
+     - 99
+     - 91.4
+     - 92.5
+     - 97.0
+     - 5.6
+
+At FF the ``clk`` registers lie between 168.1 and 192.0 ps (skew 23.9 ps)
+and the macros between 140.2 and 156.3 ps. ``make check-routed`` took
+3 min 15 s and passed with no failure: no router marker, setup +7.82 ps at
+SS and +165.84 ps at FF, hold +11.49 ps at SS and +0.15 ps at FF, no
+unconstrained endpoint in any mode, 20 macros against the plan, 596,582
+supply pins on ``VDD`` or ``VSS`` and 181,971 routed signal nets.
+
 Results on r17
 ==============
 

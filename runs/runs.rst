@@ -44,6 +44,18 @@ r17-port-buffers        place       149,942  70.0%  0.00    0.00     n/r      n/
 r17-port-buffers        cts         163,279  73.1%  -79.8   -42.86   -0.37    n/a       n/a  36,829  099ee29
 r17-port-buffers        groute      166,827  74.0%  -63.0   -1.09    0.00     0         n/a  37,250  099ee29
 r17-port-buffers        droute      172,661  75.0%  -19.7   -0.05    +0.14    n/a       3    37,694  099ee29
+r18-stream-enable       place       151,938  70%    0.00    0.00     n/r      n/a       n/a  n/r     15ce488
+r18-stream-enable       cts         170,159  n/r    -71.4   -7.46    -12.10   n/a       n/a  n/r     15ce488
+r18-stream-enable       groute      171,719  n/r    -50.6   -3.94    -0.07    0         n/a  n/r     15ce488
+r18-stream-enable       droute      171,859  n/r    -12.1   -0.13    +0.04    n/a       0    n/r     15ce488
+r19-control-pins        place       151,141  70%    0.00    0.00     n/r      n/a       n/a  35,457  bd62233
+r19-control-pins        cts         162,725  74%    0.00    0.00     -2.67    n/a       n/a  37,245  bd62233
+r19-control-pins        groute      164,858  74%    0.00    0.00     -0.03    0         n/a  37,330  bd62233
+r19-control-pins        droute      168,238  74%    0.00    0.00     +0.12    n/a       0    37,622  bd62233
+r20-falling-edge        place       151,998  70%    0.00    0.00     n/r      n/a       n/a  35,534  389a4fd
+r20-falling-edge        cts         166,146  73%    0.00    0.00     -0.02    n/a       n/a  37,227  389a4fd
+r20-falling-edge        groute      167,304  74%    0.00    0.00     0.00     0         n/a  37,272  389a4fd
+r20-falling-edge        droute      170,677  74%    0.00    0.00     +0.15    n/a       0    37,558  389a4fd
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
