@@ -115,8 +115,15 @@ proc write_sources {net text voltage path} {
 # ============================================================================
 # Analysis
 # ============================================================================
+array set is_macro {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set is_macro([string map {\\ {}} [$inst getName]]) 1
+  }
+}
+
 set summary [open $output/summary.tsv w]
-puts $summary "net\tsources\tworst_mv\tworst_pct\tworst_instance\tx_um\ty_um"
+puts $summary "net\tsources\tworst_mv\tworst_pct\tworst_instance\tx_um\ty_um\tcell_worst_mv\tcell_worst_pct"
 foreach {net voltage} [list VDD $supply VSS 0.0] {
   set points [write_sources $net $bumps_text $voltage $output/$net.vsrc]
   set_pdnsim_net_voltage -net $net -voltage $voltage
@@ -126,6 +133,7 @@ foreach {net voltage} [list VDD $supply VSS 0.0] {
   set voltages [open $output/$net.voltage.csv]
   gets $voltages
   set worst -1.0
+  set cell_worst 0.0
   while {[gets $voltages line] >= 0} {
     lassign [split $line ,] inst terminal layer x y volts
     set drop [expr {abs($voltage - $volts)}]
@@ -133,14 +141,17 @@ foreach {net voltage} [list VDD $supply VSS 0.0] {
       set worst $drop
       set worst_at [list $inst $x $y]
     }
+    if {$drop > $cell_worst && ![info exists is_macro([string map {\\ {}} $inst])]} {
+      set cell_worst $drop
+    }
   }
   close $voltages
   if {$worst < 0} {
     error "ir: no voltages written for $net"
   }
   lassign $worst_at inst x y
-  puts $summary [format "%s\t%d\t%.2f\t%.2f\t%s\t%s\t%s" $net $points [expr {$worst * 1e3}] \
-    [expr {$worst / $supply * 100}] $inst $x $y]
+  puts $summary [format "%s\t%d\t%.2f\t%.2f\t%s\t%s\t%s\t%.2f\t%.2f" $net $points [expr {$worst * 1e3}] \
+    [expr {$worst / $supply * 100}] $inst $x $y [expr {$cell_worst * 1e3}] [expr {$cell_worst / $supply * 100}]]
   puts [format "ir: %s worst drop %.1f mV (%.2f %%) at %s" $net [expr {$worst * 1e3}] [expr {$worst / $supply * 100}] $inst]
 }
 close $summary
