@@ -49,6 +49,8 @@ def parse_args():
     parser.add_argument("--m9", type=float, required=True, help="width of the straps under the bumps")
     parser.add_argument("--m9-edge", type=float, default=0.0,
                         help="width of a strap of the other supply beyond each outer bump strap")
+    parser.add_argument("--m9-extra", nargs=3, action="append", default=[], metavar=("NET", "X", "WIDTH"),
+                        help="a further M9 strap without bumps, as add_pdn_stripe -nets draws it")
     parser.add_argument("--m7", nargs=3, type=float, metavar=("WIDTH", "PITCH", "OFFSET"),
                         help="per supply, offset from the first routed strap; default keeps the routed M7 straps")
     parser.add_argument("--bump-columns", nargs=2, type=float, default=(39.16, 14.16), metavar=("VDD", "VSS"),
@@ -103,6 +105,12 @@ def m9_straps(args, die, scale):
                     straps[other][-1][1] -= shift
                     strap = [width - 0.5 - args.m9_edge, width - 0.5, None]
                 straps[inner].append(strap)
+    for net, centre, strap_width in args.m9_extra:
+        if net not in NETS:
+            sys.exit(f"grid_variant: unknown supply {net}")
+        centre, strap_width = float(centre), float(strap_width)
+        straps[net].append([centre - strap_width / 2, centre + strap_width / 2, None])
+        straps[net].sort(key=lambda strap: strap[0])
     for net in NETS:
         for low, high, column in straps[net]:
             if column is not None and not low < column < high:

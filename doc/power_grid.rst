@@ -1,0 +1,456 @@
+==========================
+Mayenite-SJC Power Grid
+==========================
+
+.. sectnum::
+   :suffix: .
+
+The supply grid of ``sjc`` is drawn by ``flow/pdn.tcl``. Rails run on M1 and
+M2 under every cell row, straps on M5, M6 and M7 carry the current across the
+core, and a mesh on M8 and M9 spreads it from the bumps. Bumps stand on the M9
+straps, 50 um apart along and across each supply, in a checkerboard of VDD and
+VSS. The memories bring their supplies on M4 and take the M5 straps above
+them. The static IR-drop limit of the sign-off configuration is 2.4% of the
+0.7 V supply on each net, at the typical corner and the workload's power.
+
+Run r20
+=======
+
+The sign-off failed the static IR-drop check on the final layout of run r20
+with the figures in the following table. The worst point of both supplies is
+the register file ``u_ref_1`` (``fakeregfile_32x46``, 6.08 x 16.8 um) at the
+east edge of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Supply
+     - Worst drop
+     - Share of 0.7 V
+     - Worst standard cell
+   * - VDD
+     - 98.4 mV
+     - 14.06%
+     - 10.24%
+   * - VSS
+     - 62.8 mV
+     - 8.97%
+     - 5.91%
+
+The sign-off reports a total power of 289 mW. Its per-instance power report
+sums to 241.5 mW, and the remaining 48.0 mW equals the memory array power of
+the limits file (``macro_mw``) added once per memory: 3.0 mW for each of the
+twelve RAMs and 1.5 mW for each of the eight register files. The estimate
+adds the same figures. A register file then draws 9.2 mW (13 mA) through an
+area of about 100 um², some 17 times the mean current density of the core.
+
+Estimate
+========
+
+``flow/ir_estimate.tcl`` reads a routed DEF into OpenROAD and runs
+``analyze_power_grid`` once for each supply. The make target ``ir-estimate``
+of ``flow/ir.mk`` runs it with the variables below, in about 4 minutes and
+2.6 GB for r20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Variable
+     - Meaning
+     - Default
+   * - ``IR_DEF``
+     - Routed layout
+     - ``$(FLOW_DIR)/final/sjc.def``
+   * - ``IR_POWER``
+     - Power per instance (TSV, instance first, watts last)
+     - the sign-off's instance power report
+   * - ``IR_LIMITS``
+     - File with the memory array power (empty: none)
+     - ``signoff/sjc.limits.toml``
+   * - ``IR_BUMPS``
+     - Bump points on M9
+     - ``signoff/sjc.bumps.toml``
+   * - ``IR_SOURCE_SIZE``
+     - Side of the square source at each point (um)
+     - 1.6
+   * - ``IR_DIR``
+     - Output folder (``summary.tsv``, voltage of every supply pin)
+     - ``$(FLOW_DIR)/ir``
+
+The sheet resistance of each metal and the resistance of each via cut are set
+on the technology layers before the analysis, because the kit's LEF carries
+none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Layers
+     - Resistance
+   * - M1, M2, M3, M4, M5, M6
+     - 1.268, 0.832, 0.654, 0.487, 0.463, 0.38 ohm/sq
+   * - M7, M8, M9
+     - 0.401 ohm/sq
+   * - V1 to V3, V4 and V5, V6 and V7, V8 and V9
+     - 17.2, 11.8, 8.2, 6.3 ohm per cut
+
+Every instance of the layout must have a line in the power file, or the run
+fails. The summary gives the worst drop of each supply, where it lies, and the
+worst drop among standard cells.
+
+Calibration
+-----------
+
+On the final layout of r20, with the sign-off's power report and bump file,
+the estimate lands within 0.4 mV of the sign-off on VDD and within 2.8 mV on
+VSS, as the following table shows. The per-pin comparison covers all 298,291
+instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - VDD sign-off
+     - VDD estimate
+     - VSS sign-off
+     - VSS estimate
+   * - Worst drop
+     - 14.06%
+     - 14.00%
+     - 8.97%
+     - 8.58%
+   * - Worst standard cell
+     - 10.24%
+     - 10.18%
+     - 5.91%
+     - 5.76%
+   * - Mean drop over all pins
+     - 27.3 mV
+     - 27.1 mV
+     - 17.1 mV
+     - 16.5 mV
+   * - Largest difference at one pin
+     - 
+     - 0.6 mV
+     - 
+     - 2.8 mV
+
+Where the drop arises
+=====================
+
+The share of each layer was found by setting the resistance of a layer and
+all above it, with their vias, close to zero on the r20 layout. The following
+table gives the worst drop that remains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Layers made ideal
+     - VDD worst
+     - VSS worst
+     - VDD cells
+     - VSS cells
+   * - none (r20)
+     - 14.00%
+     - 8.58%
+     - 10.18%
+     - 5.76%
+   * - M9 and V7 to V9
+     - 11.20%
+     - 6.41%
+     - 7.48%
+     - 3.61%
+   * - M8, M9 and V7 to V9
+     - 6.26%
+     - 5.61%
+     - 3.37%
+     - 2.46%
+   * - M7 to M9 and V6 to V9
+     - 4.22%
+     - 3.88%
+     - 1.25%
+     - 1.15%
+   * - M6 to M9 and V5 to V9
+     - 3.01%
+     - 3.09%
+     - 1.05%
+     - 1.03%
+   * - M5 to M9 and V4 to V9
+     - 1.17%
+     - 1.20%
+     - 0.89%
+     - 0.89%
+
+Even a perfect grid from M6 up leaves 3.0% at ``u_ref_1``, so no change of
+M7, M8, M9 or their vias can bring the register files under 2.4%. Their
+current leaves through the one or two M5 straps of each supply that cross a
+6 um wide macro, and M5 with its vias accounts for 1.8 points of the 3.0.
+
+Grid variants
+=============
+
+Each variant is drawn on a copy of the r20 routed DEF by
+``flow/grid_variant.py``. It removes the VDD and VSS wires on M8 and M9 (and
+on M7 when M7 changes), the via arrays V7 and V8 (and V6), and redraws them
+with the supply pins on M9, from the widths and pitches given. Signal wires
+are left as they are. Via arrays fill each crossing of two straps of one
+supply at the pitches of ``flow/pdn.tcl`` (V6 and V7 cuts at 0.078 um, V8 cuts
+at 0.114 um). The bump points are written for the variant with the bumps on
+the same 50 um columns and rows as in r20. Redrawn with r20's own widths and
+pitches, the script gives the sign-off's bump file point for point and the
+estimate's r20 figures to the last digit.
+
+``flow/grid_check.py`` reads each variant into OpenROAD and fails on a signal
+shape on M8, M9, V7 or V8, on a signal wire that overlaps a supply strap on
+M7, M8 or M9, on an M8 strap wider than 2.0 um, and on two M8 or M9 straps
+closer than 1.0 um. These are the rules of the technology LEF for the mesh:
+``MAXWIDTH 2.0`` on M8, and the spacing tables of M8 and M9, which ask for
+1.0 um between wires at least 1.0 um wide over a parallel run of 1.8 um. M7
+widths are taken from its width table (0.544 um at most) at the 0.072 um
+spacing of wide M7 wires. Via arrays keep the cut sizes and spacings of the
+kit's via rules, with V8 cuts 0.02 um inside both straps. The ``MINIMUMCUT``
+rule of M8 and M9 (two cuts for wires 1.805 um wide) is met by arrays of
+hundreds of cuts. The check was seen to fail on a variant with an M9 strap
+widened to 0.5 um from the other supply. The r20 layout has no signal shape on
+M8, M9, V7 or V8, so the new mesh on those layers overlaps no signal. A new M7
+strap set does overlap routed M7 signal wires (739 overlaps for a 5.4 um
+pitch), so an M7 change needs the design to be routed again.
+
+Each pad is modelled as 1.6 um source squares at 4 um steps over the part of
+its 16 um square that lies on the strap (up to 5 x 5 points on a strap 16 um
+wide or wider), except for variant G, which keeps r20's five points along the
+strap axis. The following table lists the variants, with widths, pitches per
+supply and metal density of M8 and M9 over the die. The edge straps are VDD
+M9 straps without bumps beyond the outer bump columns (the VSS columns stand
+nearer the edges).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 12 18 12 11 11 10 10
+
+   * - Name
+     - M7
+     - M8
+     - M9
+     - Density M8/M9
+     - Worst VDD/VSS
+     - Cells VDD/VSS
+     - Other memories VDD/VSS
+     - ``u_ref_1`` VDD/VSS
+   * - r20
+     - 0.544/10.8
+     - 1.6/25
+     - 1.6/50
+     - 12%/6%
+     - 14.00/8.58
+     - 10.18/5.76
+     - 7.64/6.86
+     - 14.00/8.58
+   * - A
+     - 0.544/10.8
+     - 2.0/10
+     - 1.6/50
+     - 37%/6%
+     - 8.34/6.19
+     - 4.77/5.07
+     - 3.99/5.81
+     - 8.34/6.19
+   * - B
+     - 0.544/10.8
+     - 1.6/25
+     - 12/50, edge 6
+     - 13%/49%
+     - 9.27/7.04
+     - 5.88/3.89
+     - 5.03/4.63
+     - 9.27/7.04
+   * - F
+     - 0.544/10.8
+     - 2.0/15
+     - 8/50, edge 4
+     - 25%/33%
+     - 7.55/5.48
+     - 4.13/3.29
+     - 3.78/4.55
+     - 7.55/5.48
+   * - C
+     - 0.544/10.8
+     - 2.0/10
+     - 12/50, edge 6
+     - 38%/49%
+     - 6.26/5.04
+     - 2.97/2.23
+     - 3.06/3.51
+     - 6.26/5.04
+   * - G
+     - 0.544/10.8
+     - 2.0/10
+     - 12/50, edge 6, pad on axis
+     - 38%/49%
+     - 6.33/5.08
+     - 3.04/2.81
+     - 3.12/4.03
+     - 6.33/5.08
+   * - S
+     - 0.544/10.8
+     - 2.0/10
+     - 12/50, extra 5
+     - 37%/50%
+     - 6.72/4.68
+     - 3.18/2.15
+     - 3.41/3.47
+     - 6.72/4.68
+   * - N
+     - 0.544/10.8
+     - 2.0/6
+     - 16/50, extra 3
+     - 63%/65%
+     - 5.94/4.44
+     - 2.58/1.77
+     - 2.78/2.99
+     - 5.94/4.44
+   * - L
+     - 0.544/5.4
+     - 2.0/12
+     - 10/50, edge 5
+     - 31%/41%
+     - 6.61/4.97
+     - 2.99/2.11
+     - 2.93/3.58
+     - 6.61/4.97
+   * - D
+     - 0.544/5.4
+     - 2.0/10
+     - 12/50, edge 6
+     - 38%/49%
+     - 5.99/4.77
+     - 2.48/1.87
+     - 2.81/3.31
+     - 5.99/4.77
+   * - R
+     - 0.544/5.4
+     - 2.0/10
+     - 12/50, extra 5
+     - 37%/50%
+     - 6.34/4.50
+     - 2.59/1.94
+     - 3.03/3.25
+     - 6.34/4.50
+   * - H
+     - 0.544/5.4
+     - 2.0/6
+     - 16/50, edge 6
+     - 63%/64%
+     - 5.43/4.47
+     - 1.93/1.52
+     - 2.59/2.67
+     - 5.43/4.47
+   * - M
+     - 0.544/5.4
+     - 2.0/6
+     - 16/50, extra 3
+     - 63%/65%
+     - 5.66/4.33
+     - 2.06/1.65
+     - 2.60/2.85
+     - 5.66/4.33
+
+Widths and pitches are in um and drops in percent of 0.7 V. An edge strap
+(variants B to H) takes the space between the outer VSS strap and the die
+edge, the VSS strap at the east edge being trimmed on its outer side to make
+room. An extra strap (variants M, N, R and S) is one that ``add_pdn_stripe
+-nets VDD`` can draw: one at the west edge of the core and one between the
+last VDD and VSS columns in the east, with every bump strap kept whole.
+
+M8 is at its widest (2.0 um), so its resistance falls only with its pitch, and
+at a 6 um pitch the spacing of 1.0 um is the kit's minimum. M9 has no width
+limit, and a strap 16 um wide leaves 9 um between the supplies. With M8 and M9
+this dense, the standard cells and the RAMs come close to the layers below.
+The eight register files stay above the limit on every variant.
+
+Recommended grid
+================
+
+Variant M is recommended. It is the densest mesh that ``add_pdn_stripe``
+can draw, with M7 at half its r20 pitch, and gives the figures in the
+following table. Without the M7 change (variant N) the standard cells reach
+2.58% on VDD, so M7 is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Instances
+     - VDD
+     - VSS
+   * - Standard cells, worst
+     - 2.06%
+     - 1.65%
+   * - Standard cells away from ``u_ref_0`` and ``u_ref_1``, worst
+     - 1.59%
+     - 1.65%
+   * - Standard cells above 1.8%
+     - 25
+     - 0
+   * - RAMs and lane register files, worst
+     - 2.60%
+     - 2.85%
+   * - ``u_ref_1``
+     - 5.66%
+     - 4.33%
+
+The 25 cells above 1.8% stand between ``u_ref_0`` and ``u_ref_1`` and share
+their M5 and M6 straps. The lines below replace the M7, M8 and M9 stripes of
+``flow/pdn.tcl``, and the connections stay as they are.
+
+.. code-block:: tcl
+
+   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4  -offset 1.0
+   add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0  -pitch 6.0  -offset 3.5 -starts_with POWER
+   add_pdn_stripe -grid core -layer M9 -width 16.0  -spacing 9.0  -pitch 50.0 -offset 12.0
+   add_pdn_stripe -grid core -layer M9 -width 3.0   -pitch 298.0 -offset 1.5 -nets VDD
+
+   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+   add_pdn_connect -grid core -layers {M7 M8}
+   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+The offsets are read as the distance from the core origin to the centre of
+the first strap, which is how r20's grid was drawn (VSS first unless
+``-starts_with`` says otherwise). The east VSS strap (306.16 to 322.16 um)
+reaches beyond the core, so the first run must show that it is drawn whole,
+with ``-allow_out_of_core`` if needed.
+
+The bump file must follow the grid. ``flow/bumps.py`` puts a bump on every M9
+strap of a supply, at the strap's centre, so it would place bumps on the two
+extra VDD straps. It should take the bump columns from the 50 um plan (VSS at
+14.16 um, VDD at 39.16 um, then every 50 um) and model each pad as points at
+4 um steps over its whole 16 um square, which fits on a 16 um strap as 5 x 5
+points. With five points along the axis alone, the drops of variant C rise by 0.04
+to 0.58 points (variant G).
+
+The eight register files remain above 2.4% on both supplies with any grid
+from M7 up. Bringing them under the limit needs a change below M7, such as
+denser M5 and M6 straps in the memory grid over the register files, which
+now cross a 6 um wide macro with one or two M5 straps of each supply, or a placement
+that spreads them under the bumps. A perfect grid from M5 up would leave
+1.2% (previous section).
+
+Limits of the estimate
+======================
+
+The estimate is static and uses one power file, so it says nothing of dynamic
+drop or of a workload with more activity. It takes the sign-off's sheet and
+via resistances as given, with no temperature or width dependence, and
+treats each bump as ideal sources on M9, without the bump, pad via or package
+resistance. The memory array power is assumed to be added per instance as the
+reported total suggests; the way the sign-off spreads it over the memory pins
+is not known. The variants keep the r20 placement and its M1 to M6 grid.
+They were drawn on a routed DEF, so the effect of denser M7 straps on routing
+and timing, and of a larger M8 and M9 area on the router's pin access, is not
+measured. The electromigration of the mesh was not checked, and the via
+arrays were not checked by a DRC deck, only against the cut sizes and
+spacings of the kit's via rules.
