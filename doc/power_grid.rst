@@ -75,6 +75,9 @@ of ``flow/ir.mk`` runs it with the variables below, in about 4 minutes and
    * - ``IR_SOURCE_SIZE``
      - Side of the square source at each point (um)
      - 1.6
+   * - ``IR_THREADS``
+     - Threads of the analysis
+     - 4
    * - ``IR_DIR``
      - Output folder (``summary.tsv``, voltage of every supply pin)
      - ``$(FLOW_DIR)/ir``

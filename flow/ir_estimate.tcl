@@ -53,8 +53,8 @@ while {[gets $power_file line] >= 0} {
 }
 close $power_file
 
-# Array power of each memory, which its timing view leaves out, added per
-# instance from the limits file (macro_mw.CELL = milliwatts).
+# Memory array power from the limits file (macro_mw.CELL, in mW), added to
+# each memory. The sign-off's reported total includes it.
 array set array_mw {}
 if {$::env(IR_LIMITS) ne ""} {
   set limits [open $::env(IR_LIMITS)]
