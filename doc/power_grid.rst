@@ -233,17 +233,16 @@ nearer the edges).
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 10 12 18 12 11 11 10 10
+   :widths: 7 11 11 19 13 13 13 13
 
    * - Name
      - M7
      - M8
      - M9
      - Density M8/M9
-     - Worst VDD/VSS
+     - Worst VDD/VSS (register file)
      - Cells VDD/VSS
      - Other memories VDD/VSS
-     - ``u_ref_1`` VDD/VSS
    * - r20
      - 0.544/10.8
      - 1.6/25
@@ -252,7 +251,6 @@ nearer the edges).
      - 14.00/8.58
      - 10.18/5.76
      - 7.64/6.86
-     - 14.00/8.58
    * - A
      - 0.544/10.8
      - 2.0/10
@@ -261,7 +259,6 @@ nearer the edges).
      - 8.34/6.19
      - 4.77/5.07
      - 3.99/5.81
-     - 8.34/6.19
    * - B
      - 0.544/10.8
      - 1.6/25
@@ -270,7 +267,6 @@ nearer the edges).
      - 9.27/7.04
      - 5.88/3.89
      - 5.03/4.63
-     - 9.27/7.04
    * - F
      - 0.544/10.8
      - 2.0/15
@@ -279,7 +275,6 @@ nearer the edges).
      - 7.55/5.48
      - 4.13/3.29
      - 3.78/4.55
-     - 7.55/5.48
    * - C
      - 0.544/10.8
      - 2.0/10
@@ -288,7 +283,6 @@ nearer the edges).
      - 6.26/5.04
      - 2.97/2.23
      - 3.06/3.51
-     - 6.26/5.04
    * - G
      - 0.544/10.8
      - 2.0/10
@@ -297,7 +291,6 @@ nearer the edges).
      - 6.33/5.08
      - 3.04/2.81
      - 3.12/4.03
-     - 6.33/5.08
    * - S
      - 0.544/10.8
      - 2.0/10
@@ -306,7 +299,6 @@ nearer the edges).
      - 6.72/4.68
      - 3.18/2.15
      - 3.41/3.47
-     - 6.72/4.68
    * - N
      - 0.544/10.8
      - 2.0/6
@@ -315,7 +307,6 @@ nearer the edges).
      - 5.94/4.44
      - 2.58/1.77
      - 2.78/2.99
-     - 5.94/4.44
    * - L
      - 0.544/5.4
      - 2.0/12
@@ -324,7 +315,6 @@ nearer the edges).
      - 6.61/4.97
      - 2.99/2.11
      - 2.93/3.58
-     - 6.61/4.97
    * - D
      - 0.544/5.4
      - 2.0/10
@@ -333,7 +323,6 @@ nearer the edges).
      - 5.99/4.77
      - 2.48/1.87
      - 2.81/3.31
-     - 5.99/4.77
    * - R
      - 0.544/5.4
      - 2.0/10
@@ -342,7 +331,6 @@ nearer the edges).
      - 6.34/4.50
      - 2.59/1.94
      - 3.03/3.25
-     - 6.34/4.50
    * - H
      - 0.544/5.4
      - 2.0/6
@@ -351,7 +339,6 @@ nearer the edges).
      - 5.43/4.47
      - 1.93/1.52
      - 2.59/2.67
-     - 5.43/4.47
    * - M
      - 0.544/5.4
      - 2.0/6
@@ -360,7 +347,6 @@ nearer the edges).
      - 5.66/4.33
      - 2.06/1.65
      - 2.60/2.85
-     - 5.66/4.33
 
 Widths and pitches are in um and drops in percent of 0.7 V. An edge strap
 (variants B to H) takes the space between the outer VSS strap and the die
@@ -399,7 +385,10 @@ following table. Without the M7 change (variant N) the standard cells reach
    * - Standard cells above 1.8%
      - 25
      - 0
-   * - RAMs and lane register files, worst
+   * - RAMs, worst
+     - 1.27%
+     - 0.93%
+   * - Lane register files, worst
      - 2.60%
      - 2.85%
    * - ``u_ref_1``
@@ -439,8 +428,11 @@ The eight register files remain above 2.4% on both supplies with any grid
 from M7 up. Bringing them under the limit needs a change below M7, such as
 denser M5 and M6 straps in the memory grid over the register files, which
 now cross a 6 um wide macro with one or two M5 straps of each supply, or a placement
-that spreads them under the bumps. A perfect grid from M5 up would leave
-1.2% (previous section).
+that spreads them under the bumps. On variant M, setting the resistance of
+M5, V4 and V5 close to zero brings the worst drop to 1.77% on VDD and 1.43%
+on VSS (standard cells 1.22% and 1.06%), so variant M with a much stronger M5
+over the memories would meet the limit with margin. That figure is a bound,
+because no real M5 grid is ideal.
 
 Limits of the estimate
 ======================
@@ -451,7 +443,9 @@ via resistances as given, with no temperature or width dependence, and
 treats each bump as ideal sources on M9, without the bump, pad via or package
 resistance. The memory array power is assumed to be added per instance as the
 reported total suggests; the way the sign-off spreads it over the memory pins
-is not known. The variants keep the r20 placement and its M1 to M6 grid.
+is not known. The variants keep the r20 placement and its M1 to M6 grid. Their M8 straps
+run out to the outer M9 straps, up to 4.5 um further east than the grid
+script draws them in r20, which favours ``u_ref_1`` slightly.
 They were drawn on a routed DEF, so the effect of denser M7 straps on routing
 and timing, and of a larger M8 and M9 area on the router's pin access, is not
 measured. The electromigration of the mesh was not checked, and the via
