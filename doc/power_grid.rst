@@ -364,8 +364,9 @@ The eight register files stay above the limit on every variant.
 Recommended grid
 ================
 
-Variant M is recommended. It is the densest mesh that ``add_pdn_stripe``
-can draw, with M7 at half its r20 pitch, and gives the figures in the
+Variant M is recommended. It has the densest M8 that the kit allows (2.0 um
+at a 6 um pitch), M9 straps 16 um wide, M7 at half its r20 pitch, and only
+straps that ``add_pdn_stripe`` can draw. It gives the figures in the
 following table. Without the M7 change (variant N) the standard cells reach
 2.58% on VDD, so M7 is needed.
 
@@ -441,9 +442,9 @@ The estimate is static and uses one power file, so it says nothing of dynamic
 drop or of a workload with more activity. It takes the sign-off's sheet and
 via resistances as given, with no temperature or width dependence, and
 treats each bump as ideal sources on M9, without the bump, pad via or package
-resistance. The memory array power is assumed to be added per instance as the
-reported total suggests; the way the sign-off spreads it over the memory pins
-is not known. The variants keep the r20 placement and its M1 to M6 grid. Their M8 straps
+resistance. The memory array power is assumed to be added per instance, as the
+reported total suggests, and the way the sign-off spreads it over the memory
+pins is not known. The variants keep the r20 placement and its M1 to M6 grid. Their M8 straps
 run out to the outer M9 straps, up to 4.5 um further east than the grid
 script draws them in r20, which favours ``u_ref_1`` slightly.
 They were drawn on a routed DEF, so the effect of denser M7 straps on routing
