@@ -194,3 +194,4 @@ early: $(FLOW_DIR)/5_place/sjc.odb
 
 include flow/checks.mk
 include flow/views.mk
+include flow/ir.mk
