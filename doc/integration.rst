@@ -5,8 +5,8 @@ Mayenite-SJC Integration Notes
 .. sectnum::
    :suffix: .
 
-Mayenite-SJC is delivered as one flat hard block, ``sjc``, of about 270 x 135
-um with 20 SRAM macros inside. The imaging processor places two instances, one
+Mayenite-SJC is delivered as one flat hard block, ``sjc``, of 322.272 x
+163.620 um with 20 SRAM macros inside. The imaging processor places two instances, one
 for each detection channel, each next to its stream hub. These notes give
 what the chip needs to place, connect, time and bring up the block. The ports
 and registers are specified in the *Mayenite-SJC Interface*, and the design in
@@ -100,14 +100,18 @@ Power
 =====
 
 The supply nets are ``VDD`` and ``VSS``. M8 and M9 carry only power. The
-supply comes from bumps at 50 um pitch on M9 across the block, about ten
-sites, which the chip's bump plan must match. The chip must not route signals
-on M8 or M9 over the block.
+supply comes from bumps on the block's M9 straps, 50 um apart along and
+across the straps of each supply, with the two supplies in a checkerboard
+centred on the die: 24 ``VDD`` and 21 ``VSS`` bumps. The chip's bump plan
+must match these sites, which the sign-off configuration lists. The chip
+must not route signals on M8 or M9 over the block.
 
 The block's static IR-drop budget is 2.4% at the power of sustained full-rate
 sweeps (3% at 1.25 times that power), and the block uses all of it, so the
-bumps must connect to it with no added drop. The estimated power at that
-workload is 108 to 138 mW (about 200 mA at most).
+bumps must connect to it with no added drop. The sign-off power of that
+workload on the final layout is 289 mW at the typical corner (about 410 mA),
+with the memories at the specification's figures. The block does not meet
+its budget yet (see Open items).
 
 Pins
 ====
@@ -115,7 +119,8 @@ Pins
 The pins lie on three edges, on M5 on the north and south edges and on M4 on
 the west edge. The order on each edge is given in the specification, section
 Floorplan. The north edge carries both streams in the stream hub's pin order,
-so the hub must sit directly north of the block. The stream ports are
+with the valids, ready and sideband between data bits 31 and 32, so the hub
+must sit directly north of the block. The stream ports are
 registered at the pins and are budgeted with 320 ps of external delay, which
 the hub's own paths must meet. The west edge carries AXI4-Lite and ``irq``
 (700 ps external delay), and the south edge the TAP, test, scan, clock and
@@ -203,9 +208,8 @@ fit.
 Open items
 ----------
 
-The block is not signed off. The open items are listed in the following
-table, with the best figure so far and the run of the layout runs record that
-made it.
+The open items are listed in the following table, with the best figure so
+far and the run of the layout runs record that made it.
 
 .. list-table::
    :header-rows: 1
@@ -215,26 +219,17 @@ made it.
      - Best figure
      - Cause or state
    * - Size
-     - 142,455 synthesized cells, 149,942 placed (``r17-port-buffers``)
-     - About 1.9 times the planned 80,000 instances. A whole sign-off run
-       at this size may not fit the machine's memory.
-   * - Routed timing
-     - Sign-off slack passes in the four modes at SS and FF
-       (``r15-detailed-route``). The latest layout ends at WNS -19.7 ps
-       (``r17-port-buffers``)
-     - The stream ready into the output register's clock gate, whose clock
-       the tree delivers 146 ps early.
-   * - Scan wire length
-     - 9.11% of the routed signal wire (``r17-port-buffers``)
-     - The limit is 5%. The chains need a shorter stitch order.
-   * - IR drop, power
-     - not measured
-     - The bump positions are not yet given to the sign-off configuration.
-   * - Sign-off in the four modes
-     - Checks run by group on ``r17-port-buffers``: size, placement, grid,
-       macros, routing, DRC, LVS and crossings pass
-     - A whole run at this size may not fit the machine's memory.
-   * - Final netlist simulations
-     - not run
-     - Scan shift through every chain, BIST and gate-level runs on the
-       routed netlist are not yet written.
+     - 143,751 synthesized cells, 170,677 routed logic cells
+       (``r20-falling-edge``)
+     - About twice the planned 80,000 instances. A whole sign-off run needs
+       most of the machine's memory and runs with three jobs.
+   * - Sign-off
+     - Whole run on ``r20-falling-edge``: every check passes but the
+       static IR drop, VDD 14.06% and VSS 8.97% against 2.4%
+     - The grid's M8 and M9 straps are too thin and sparse, and each
+       register file is fed through one M5 strap per supply. The *Mayenite-SJC
+       Power Grid* document gives the estimate and the next grid.
+   * - Memory timing
+     - typical-only views of the SRAM macros
+     - Every figure at the macros is an estimate until characterized views
+       are available. The macros are empty cells in the GDS.

@@ -12,88 +12,108 @@ registers, scan and a memory BIST reached through an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/images/sjc_routed.png)
 
-The picture shows the routed layout of run `r17-port-buffers` (commit
-099ee29): the window, sweep-buffer, spectrum and sine macros in the north
+The picture shows the routed layout of run `r20-falling-edge` (flow commit
+389a4fd): the window, sweep-buffer, spectrum and sine macros in the north
 row, the FFT delay lines in the south row and the running references on the
 east side, with the stream pins on the north edge and AXI4-Lite on the west.
 
-The block is **not signed off**. The RTL, testbench, constraints and the flow
-to a routed GDS are in place, and the sign-off command's checks that have been
-run pass except where the Status section says otherwise. No whole sign-off run
-has been made.
+The block is **not signed off**. The whole sign-off run on the layout of
+`r20-falling-edge` ended SIGNOFF FAIL with 27 checks passed and one failed:
+the static IR drop (VDD 14.06% and VSS 8.97% against 2.4%, at the
+workload's 289 mW), which now stands in `signoff/pending`, so the block is
+open on that one item. Its figures are in `runs/signoff.csv`. The run record
+`runs/r20-falling-edge.rst` has the report's lines.
+
+## RTL freeze
+
+The RTL is frozen at commit ff7b7d3. From there the synthesized netlist has
+143,751 cells (33,993 registers, 31,677.5 um2 with the macros), and the
+outline is a die of 322.272 x 163.620 um (0.0527 mm2) around a core of
+317.952 x 159.300 um, at 63.0% utilization of the synthesized cells and
+macros, 2:1, long side north. An RTL change after freeze needs a reason from
+a report, a review finding or a failing test, written in its commit.
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results in
-the following table. Each figure names the run that made it (the runs record
-in `runs/`) and its commit.
+the following table. Each figure names the run that made it (the run record
+in `runs/`) and its commit. The layout figures are those of
+`r20-falling-edge` (RTL ff7b7d3, flow 389a4fd).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup and hold, four modes, SS and FF | no negative slack | sign-off slack check passes, 75 of 75 items | sign-off timing group on `r15-detailed-route`, 0fa6492 |
-| Latest routed timing at SS | WNS >= 0 | WNS -19.7 ps, hold +0.14 ps (flow, extracted) | `r17-port-buffers`, 099ee29 |
-| Port buffers | a buffer at each switching port | 274 port buffers; sign-off's check was failing on 67 ports before | `r17-port-buffers`, 099ee29 |
-| Routing | no marker, open or short | sign-off routing check passes (6 of 6); the router's own report has 3 markers against its pin-column keep-outs, which are blockages, not metal | `r17-port-buffers`, 099ee29 |
-| Sweep period at L = 2 | at most 512 cycles | 512 cycles (`bench_sweep_cycles`) | testbench workload run, d1318bc |
-| Latency, last FFT bin to first corrected bin | at most 60 cycles | 52 cycles with the fit at its 42-cycle bound; tracker worst 40 | tracker and corrector unit tests, d1318bc |
-| Memory BIST, March C- on 20 macros | under 40,000 cycles | 2,565 cycles, all pass (RTL) | testbench bist run, d1318bc |
-| SLVT share | at most 28% of cells | 25.3% | `r17-port-buffers`, 099ee29 |
-| Utilization at RTL freeze | 63%, 2:1, long side north | 63.0% synthesized, 70.0% placed; core 317.03 x 159.03 um | `r17-port-buffers`, 099ee29 |
-| Scan | 16 chains within 8 flops | 16 chains of 2,124 to 2,125 flops | `r17-port-buffers`, 099ee29 |
-| Scan wiring | under 5% of signal wire | 9.11% | `r17-port-buffers`, 099ee29 |
-| Placed instances | about 80,000 | 149,942 placed, 142,455 synthesized (33,993 registers) | `r17-port-buffers`, 099ee29 |
-| Coverage | 90% of lines and branches | 95.1% lines, 90.5% branches | sign-off coverage check, d1318bc |
-| Mutants | 85% and 70% caught | 28 of 30 and 20 of 20 | sign-off mutant check, afed975 |
-| Static IR drop | 2.4% at the workload's power | not measured | |
-| DRC and LVS of the GDS | no marker | sign-off drc (3 of 3, on 113 of 561 windows) and lvs (7 of 7) pass; the macros are black boxes | `r17-port-buffers`, 099ee29 |
+| Setup and hold, four modes, SS and FF | no negative slack | sign-off slack passes, 75 of 75 items (setup, hold, recovery, removal, gating, pulse width) | whole sign-off run on `r20-falling-edge`, 389a4fd |
+| Routed timing in the flow, func, SS and FF | WNS >= 0 | WNS 0.00 ps, TNS 0; OpenROAD reads setup +7.82 ps (SS), hold +0.15 ps (FF); 0 router violations | `r20-falling-edge`, 389a4fd |
+| Sweep period at L = 2 | at most 512 cycles | 512 cycles (`bench_sweep_cycles`) | sign-off bench check, ff7b7d3 |
+| Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst (window start 496), 48 elsewhere | top-level latency run (`make latency`), ff7b7d3 |
+| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, 2,565 BIST cycles, 4,734 `clk` cycles to the done read at `tdo` | `make netsim` on `r20-falling-edge`, 389a4fd |
+| SLVT share | at most 28% of cells | 22.71% of 170,677 logic cells | `make targets` on `r20-falling-edge` |
+| Utilization at RTL freeze | 63%, 2:1, long side north | 62.99% of the core by synthesized cells and macros; core 317.952 x 159.300 um (1.996 to 1) | `make targets` on `r20-falling-edge` |
+| Scan chains | 16, within 8 flops | 16 chains of 2,124 and 2,125 flops, 5 lockup latches, every chain shifts on the routed netlist | `make netsim` on `r20-falling-edge` |
+| Scan wiring | under 5% of routed signal wire | 4.86% (41,816 of 860,670 um) | `make scan-wire` on `r20-falling-edge` |
+| Lockup latch at each clk and aclk step | every step | 5 lockup latches, one at each step between trees and before the falling-edge `tdo` flop | chain trace of `make netsim` |
+| Static IR drop | 2.4% per rail at the workload's power | **missed**: VDD 14.06% (98.4 mV), VSS 8.97% (62.8 mV) at 289 mW, worst at `u_ref_1` on the east edge; listed in `signoff/pending` | whole sign-off run on `r20-falling-edge` |
+| Placed instances | about 80,000 | 151,998 placed, 170,677 routed logic cells; 143,751 synthesized (33,993 registers) | `r20-falling-edge` |
+| Coverage | 90% of lines and branches | 95.06% lines, 90.48% branches, no exclusion | sign-off coverage check, ff7b7d3 |
+| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20 | sign-off mutant check, ff7b7d3 |
+| Clock skew and insertion | reported | `clk` registers 284.0 to 315.5 ps at SS (skew 31.5 ps), macros 245 ps mean, `aclk` 307 to 313 ps | `make targets` on `r20-falling-edge` |
+| Equivalence of the final netlist | proved | routed netlist equal to the RTL (scan_en and test_mode at 0), 2,213 compare points | `make equiv-routed` on `r20-falling-edge` |
+| DRC and LVS of the GDS | no marker | sign-off DRC passes (3 of 3, deck on 113 of 561 windows) and LVS passes (7 of 7, metal traced to pins); the macros are black boxes | whole sign-off run on `r20-falling-edge` |
 
 ## Status
 
 Closed:
 
-- Specification, interface, design review, integration notes and
-  verification plan in `doc/`.
-- Bit-exact reference model (`model/`), checked against floating point.
-- RTL of every unit at full size, L = 2, with all 20 macros; L = 1
-  elaborates, synthesizes (134,057 cells) and passes its own short run
-  (`tests/lanes1`).
-- Self-checking top-level testbench: ten runs pass on the RTL in the sign-off
-  command's bench check. The mutant check meets its bars; the two survivors,
-  a delay-line pointer's reset and a reset stage that only a reset shorter
-  than the specified length shows, are explained in the *Mayenite-SJC
-  Verification* document.
-- A four-state reset check (`tests/xcheck`) in which no control output is
-  unknown after reset, with `tck` stopped.
-- Unit testbenches for capture, registers, FFT, tracker, corrector and the
-  test logic, each in the simulator and in Verilator.
-- Constraints for the four modes (func, shift, capture, bist); the early
-  sign-off checks pass on the placed layout.
-- Flow: synthesis, floorplan, power grid, scan swap, chain stitching by
-  placement, placement, clock tree, global and detailed routing, fill and the
-  GDS merge, each stage saving a database and a DEF. The synthesized netlist
-  is proved equal to the RTL.
-- Sign-off checks run on the routed layout and GDS of `r17-port-buffers`:
-  size, placement, grid, macros, routing, DRC, LVS and crossings pass (the crossings of
-  `trst_n` and of the domain resets are taken on their written reasons, not
-  verified); structure failed only on the AXI4-Lite byte-offset address bits,
-  which are unread by design and now listed.
+- Specification, interface, design review, integration notes, verification
+  plan and target checks in `doc/`; bit-exact reference model in `model/`.
+- RTL of every unit at full size, L = 2, with all 20 macros, frozen at
+  ff7b7d3. L = 1 elaborates, synthesizes and passes its own short run.
+- Self-checking top-level testbench (ten runs), unit testbenches, the
+  four-state reset check with `tck` stopped, and the top-level latency run.
+  Coverage and mutants meet their bars; the two mutant survivors are
+  explained in the *Mayenite-SJC Verification* document.
+- Constraints for func, shift, capture and bist.
+- Flow from synthesis to the GDS under make, each stage saving a database:
+  synthesis, floorplan, power grid to the M9 bump straps, scan swap, chain
+  stitching by placement and again by distance behind the clock tree,
+  clock trees with `aclk` balanced to `clk`, repair at SS and FF, global
+  and detailed routing on M2 to M7, fill and the KLayout GDS merge.
+- On `r20-falling-edge`: no failing end in the flow at any stage after
+  placement, no router violation, scan wire 4.86%, SLVT 22.7%, every chain
+  shifts and the BIST passes through the TAP on the routed netlist, the
+  reset check passes on it, and it is proved equal to the RTL.
+- Hand-off views (`make views`): GDS, LEF, Liberty at SS and FF, netlist,
+  SPEF, SDC by mode and the chain description, checked against each other.
+- Continuous integration through detailed routing, with the routed-stage
+  gate and the equivalence check of the routed netlist.
 
 Open:
 
-- Size: the design has about 1.9 times the planned 80,000 instances. L = 2 is
-  kept because the throughput goal of 512 cycles a sweep needs it, and L = 1
-  saves only 14%. At this size a whole sign-off run may exceed the machine's
-  memory, so the checks have been run by group.
-- Routed timing of the latest run: the stream ready into the output register's
-  clock gate, whose clock the tree delivers 146 ps early (-19.7 ps).
-- The router reports three markers where its pin-column keep-outs meet
-  power straps; the keep-outs are blockages, and sign-off's routing check
-  passes, but the keep-outs should leave the straps out.
-- Scan wire at 9.1% against 5%: the stitch order needs shorter links.
-- Not run: the whole sign-off run, power and IR drop,
-  equivalence of the scan and routed netlists, gate-level simulation, and the
-  scan shift and BIST simulations on the final netlist.
-- RTL freeze is not declared.
+- Static IR drop: 14.06% on VDD and 8.97% on VSS against 2.4%, at the
+  workload's 289 mW, about twice the early estimate. The M8 and M9 straps
+  are 1.6 um wide, 25 and 50 um apart per supply, and each register file
+  draws its power through a single M5 strap of each supply. The project's
+  own estimate (`make ir-estimate`, *Mayenite-SJC Power Grid*) matches the
+  sign-off's figure within 0.4 points and finds that the best M7 to M9 grid
+  tried still leaves 5.7% and 4.3% at `u_ref_1`: the next grid needs
+  denser M5 and M6 straps over the register files as well.
+- The block is not signed off while the IR drop stands in `signoff/pending`.
+
+Weaknesses that stay, each described where named:
+
+- Size: 143,751 synthesized cells and 170,677 routed logic cells against
+  the planned 80,000 instances. The tracker is the largest unit, and about
+  26,000 inverters keep register polarity with QN-only scan flops.
+- The flow's own timing aims about 4% over the tables, so its margin at the
+  slow corner is small (+7.8 ps setup read by OpenROAD on the final layout).
+- The memories have typical-only timing views, so the figures near them are
+  estimates, and the memories are empty cells in the GDS.
+- The netlist simulations run at zero delay; they show function, not
+  timing, of shift and capture.
+- The equivalence proof of the routed netlist holds `scan_en` and
+  `test_mode` at 0, so scan mode is shown only by simulation.
+- The TAP has no boundary-scan register and `tdo` no output enable, and the
+  IDCODE manufacturer field is left at 0 for the chip team.
 
 ## Use
 
@@ -101,18 +121,31 @@ The test command, which continuous integration runs from a clean checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-model checks, a check that the committed test cases match the model, the
-four-state reset check, the unit testbenches, the one-lane run, the flow to
-placement, the equivalence check of the synthesized netlist, the floorplan
-and scan target check and the early sign-off checks on the placed layout. It
-took about 35 minutes on this machine.
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks, the model checks, a check that the committed test cases match the
+model, the four-state reset check, the unit testbenches, the one-lane run,
+the top-level latency run, the flow to placement with the equivalence check
+of the synthesized netlist, the floorplan and scan target check and the
+early sign-off checks, then the flow to detailed routing, the routed-stage
+gate against `signoff/pending`, the equivalence check of the routed netlist
+and the scan shift, BIST and reset simulations of the routed netlist. A
+dry run from a fresh clone with an empty `HOME` passed all 15 steps in about
+35 minutes.
+
+`make signoff` builds every stage from a clean checkout to the GDS, runs the
+whole sign-off command with three jobs, and then the project's own checks
+of the final layout and netlist: `make targets` (utilization, Vt mix, clock
+latency, skew and slew), `make netsim`, `make scan-wire` and `make latency`.
+`make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF,
+netlist, SPEF, SDC by mode and the chain description) to `build/flow/views`.
 
 Other targets: `make model`, `make unit`, `make bench`, `make lanes`,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make detail`, `make final` (fill, GDS and picture), `make scan-wire`,
-`make equiv`, `make picture`, `make signoff`. Results go to
-`build/`, which a fresh checkout does not have.
+`make detail`, `make final` (fill, GDS and picture), `make equiv`,
+`make equiv-routed`, `make check-routed`, `make check-floorplan`,
+`make bumps`, `make picture`. Results go to `build/`, which a fresh checkout
+does not have. `FLOW_DIR` names another flow folder, and the sign-off
+configuration takes the same folder with `-D flow=FOLDER`.
 
 ## Tools
 
