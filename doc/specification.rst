@@ -819,8 +819,9 @@ following table.
 A 2:1 core of 36,390 um2 is about 270 um wide and 135 um high.
 
 The first synthesis of the whole block replaced these figures. The flow sizes
-the core from the synthesized cell area in the same way, as the following
-table shows for the run ``r14-head`` of the layout runs record.
+the core from the synthesized cell area in the same way. The outline at RTL
+freeze (RTL ff7b7d3, run ``r20-falling-edge`` of the layout runs record) is
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -829,15 +830,15 @@ table shows for the run ``r14-head`` of the layout runs record.
    * - Item
      - Value
    * - Synthesized cells (registers)
-     - 144,113 (33,993)
+     - 143,751 (33,993)
    * - Cell area, macros excluded
      - about 22,500 um2
    * - Core at 63%
-     - 318.17 x 159.30 um
+     - 317.952 x 159.300 um
    * - Die, with a 2.16 um margin
-     - 322.49 x 163.62 um
+     - 322.272 x 163.620 um (0.0527 mm2)
    * - Utilization after placement
-     - 70.0%
+     - 70%
 
 The cell area is 1.67 times the plan's 13,500 um2. The units were rebuilt for
 area once, and the rest is listed as open in the design review (finding D1).
@@ -1026,6 +1027,9 @@ hardest power target. The specification's limit is a drop of 3% per rail at
 1.25 times the workload's power. The drop scales with the current, so the
 limit is 3% / 1.25 = 2.4% at the workload's power, about 17 mV of the 0.7 V
 supply. The block is flat and its bumps sit on its own M9, so no other level
-shares this budget. At 138 mW the block draws about 200 mA from about ten
-bump sites, five on each net, which is about 40 mA a bump. The grid is
-designed for the limit from the floorplan stage.
+shares this budget. The bumps stand 50 um apart along and across the M9
+straps of each supply, in a checkerboard centred on the die: 24 on ``VDD``
+and 21 on ``VSS`` over the frozen outline. The sign-off power of the
+workload on the final layout is 289 mW, about twice this estimate, and the
+grid does not yet hold the drop to the limit (see the *Mayenite-SJC Power
+Grid* document).
