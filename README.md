@@ -161,10 +161,10 @@ with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` simulation models of the macros |
 | `model/` | bit-exact reference model in Python |
 | `tb/` | top-level testbench |
-| `tests/` | unit testbenches, the one-lane run, generated test cases |
+| `tests/` | unit testbenches, the one-lane run, netlist simulations, the latency run, generated test cases |
 | `constraints/` | SDC by mode |
 | `flow/` | layout stages and their scripts |
 | `tools/` | tool-specific scripts and the make include |
 | `signoff/` | sign-off configuration and locked limits |
-| `doc/` | specification, interface, design review, integration notes, verification plan |
+| `doc/` | specification, interface, design review, integration notes, verification plan, target checks, power grid |
 | `runs/` | table and records of the layout runs |
