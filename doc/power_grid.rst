@@ -45,6 +45,155 @@ twelve RAMs and 1.5 mW for each of the eight register files. The estimate
 adds the same figures. A register file then draws 9.2 mW (13 mA) through an
 area of about 100 um², some 17 times the mean current density of the core.
 
+Where the power goes
+--------------------
+
+The following table sums the sign-off's per-instance power report of run r20
+by unit and by cell class, with the memory array power of the limits added
+to each memory. It is written by ``flow/power_table.py`` from that report and
+the routed netlist. A cell without a hierarchical name (repair buffers,
+mapped logic) is counted in the unit of the first named cell that its output
+reaches, and the clock tree is a unit of its own. Figures are in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12 12
+
+   * - Unit
+     - Memories
+     - Clock tree
+     - Clock gates
+     - Registers
+     - Register output inverters
+     - Hold buffers
+     - Other logic
+     - Total
+   * - u_fft
+     - 55.2
+     - 0.0
+     - 0.1
+     - 30.8
+     - 2.9
+     - 0.3
+     - 16.0
+     - 105.4
+   * - u_corrector
+     - 41.6
+     - 0.0
+     - 0.1
+     - 13.3
+     - 1.2
+     - 0.7
+     - 14.3
+     - 71.3
+   * - u_capture
+     - 41.6
+     - 0.0
+     - 0.1
+     - 4.5
+     - 0.4
+     - 0.5
+     - 2.7
+     - 49.7
+   * - u_tracker
+     - 18.3
+     - 0.0
+     - 0.5
+     - 9.6
+     - 0.4
+     - 0.2
+     - 4.7
+     - 33.8
+   * - clock tree
+     - 0.0
+     - 24.1
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 24.1
+   * - ports
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.1
+     - 1.6
+     - 1.8
+     - 3.5
+   * - u_mbist
+     - 0.0
+     - 0.0
+     - 0.1
+     - 1.1
+     - 0.0
+     - 0.1
+     - 0.0
+     - 1.3
+   * - u_regs
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.4
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.4
+   * - u_clk_reset
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - u_aclk_reset
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - u_tap
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - Total
+     - 156.8
+     - 24.1
+     - 1.0
+     - 59.8
+     - 4.9
+     - 3.4
+     - 39.6
+     - 289.5
+
+The memories carry 156.8 mW, more than half of the total. In the check each
+memory's power is the Liberty energy of its clock pins (1.345 pJ on every
+rising edge, about 3.8 mW a pin at 1.4 GHz) plus the array power of the
+limits, whatever the memory does in that cycle. A RAM has one clock pin and
+draws 6.9 mW, and a register file has two and draws 9.2 mW. In r20 every
+memory clock pin toggled in every cycle, so the two running references drew
+9.2 mW each although they are read and written only while their direction's
+window is processed. The registers follow with 59.8 mW on 33,998 flip-flops,
+of which the FFT lanes take 30.8 mW, and the clock tree with 24.1 mW. The
+10,693 inverters driven directly by a register output (ASAP7's scan flip-flop
+has only an inverted output) draw 4.9 mW, and the 12,843 hold buffers
+3.4 mW, so neither is a useful target. The large register stores of the
+tracker (``partner_store``, ``bin_store``, 2,432 flip-flops) already sit
+behind clock gates inferred by synthesis and draw 0.3 uW a flip-flop,
+against about 3 uW for a flip-flop clocked in every cycle, so the register
+power is spent where the data moves.
+
 Estimate
 ========
 

@@ -82,8 +82,12 @@ so the run counts them as failed. The figures were recorded in
 ``runs/signoff.csv``.
 
 The notes that limit what was shown are these. The memories have typical
-timing views only, so the paths at them are estimates, and their power is
-the specification's figure, so power and IR drop are estimates too. The
+timing views only, so the paths at them are estimates. Their power in the
+check is the Liberty clock energy of each clock pin (1.345 pJ on every edge,
+about 3.8 mW a pin at 1.4 GHz) plus the array power of the limits (3.0 mW a
+RAM, 1.5 mW a register file), about 6.8 mW a RAM and 9.2 mW a register
+file, whatever the memory's activity. An earlier version of this record
+called it the specification's figure, which was wrong. The
 RTL comparison is a proof except for 2,183 of 104,014 compare points, which
 rest on 20,000 random cycles. The DRC deck ran on 113 of the die's 561
 windows, with the macros as black boxes, and 68,739 markers in 17 rules
