@@ -51,9 +51,10 @@ Where the power goes
 The following table sums the sign-off's per-instance power report of run r20
 by unit and by cell class, with the memory array power of the limits added
 to each memory. It is written by ``flow/power_table.py`` from that report and
-the routed netlist. A cell without a hierarchical name (repair buffers,
-mapped logic) is counted in the unit of the first named cell that its output
-reaches, and the clock tree is a unit of its own. Figures are in mW.
+the routed netlist, with the cell classes and units of ``flow/size_table.py``.
+A cell without a hierarchical name (repair buffers, mapped logic) is counted
+in the unit that most of its neighbours have, each memory group is a unit of
+its own, and so is the clock tree. Figures are in mW.
 
 .. list-table::
    :header-rows: 1
@@ -65,45 +66,45 @@ reaches, and the clock tree is a unit of its own. Figures are in mW.
      - Clock gates
      - Registers
      - Register output inverters
-     - Hold buffers
+     - Hold cells
      - Other logic
      - Total
    * - u_fft
-     - 55.2
      - 0.0
-     - 0.1
+     - 0.0
+     - 0.2
      - 30.8
      - 2.9
-     - 0.3
-     - 16.0
-     - 105.4
+     - 1.3
+     - 15.8
+     - 51.0
    * - u_corrector
-     - 41.6
+     - 0.0
      - 0.0
      - 0.1
      - 13.3
      - 1.2
-     - 0.7
-     - 14.3
-     - 71.3
-   * - u_capture
-     - 41.6
+     - 0.8
+     - 14.1
+     - 29.6
+   * - u_spb
+     - 27.8
+     - 0.0
+     - 0.0
+     - 0.0
      - 0.0
      - 0.1
-     - 4.5
-     - 0.4
-     - 0.5
-     - 2.7
-     - 49.7
-   * - u_tracker
-     - 18.3
+     - 0.7
+     - 28.5
+   * - u_swb
+     - 27.8
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
      - 0.0
      - 0.5
-     - 9.6
-     - 0.4
-     - 0.2
-     - 4.7
-     - 33.8
+     - 28.3
    * - clock tree
      - 0.0
      - 24.1
@@ -113,15 +114,78 @@ reaches, and the clock tree is a unit of its own. Figures are in mW.
      - 0.0
      - 0.0
      - 24.1
-   * - ports
+   * - g_lane_macros.u_d128
+     - 18.4
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.2
+     - 0.2
+     - 18.8
+   * - g_lane_macros.u_d64
+     - 18.4
      - 0.0
      - 0.0
      - 0.0
      - 0.0
      - 0.1
-     - 1.6
-     - 1.8
-     - 3.5
+     - 0.2
+     - 18.7
+   * - g_lane_macros.u_dsb
+     - 18.4
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.2
+     - 18.6
+   * - u_ref
+     - 18.3
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 18.4
+   * - u_tracker
+     - 0.0
+     - 0.0
+     - 0.5
+     - 9.6
+     - 0.4
+     - 0.2
+     - 4.7
+     - 15.4
+   * - u_sin
+     - 13.8
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.3
+     - 14.1
+   * - u_win
+     - 13.8
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 13.8
+   * - u_capture
+     - 0.0
+     - 0.0
+     - 0.1
+     - 4.5
+     - 0.5
+     - 0.6
+     - 2.7
+     - 8.3
    * - u_mbist
      - 0.0
      - 0.0
@@ -129,8 +193,8 @@ reaches, and the clock tree is a unit of its own. Figures are in mW.
      - 1.1
      - 0.0
      - 0.1
-     - 0.0
-     - 1.3
+     - 0.2
+     - 1.5
    * - u_regs
      - 0.0
      - 0.0
@@ -140,6 +204,15 @@ reaches, and the clock tree is a unit of its own. Figures are in mW.
      - 0.0
      - 0.0
      - 0.4
+   * - not assigned
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.1
+     - 0.1
    * - u_clk_reset
      - 0.0
      - 0.0
@@ -150,6 +223,15 @@ reaches, and the clock tree is a unit of its own. Figures are in mW.
      - 0.0
      - 0.0
    * - u_aclk_reset
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - top level
      - 0.0
      - 0.0
      - 0.0
@@ -174,7 +256,7 @@ reaches, and the clock tree is a unit of its own. Figures are in mW.
      - 59.8
      - 4.9
      - 3.4
-     - 39.6
+     - 39.5
      - 289.5
 
 The memories carry 156.8 mW, more than half of the total. In the check each
@@ -184,10 +266,10 @@ limits, whatever the memory does in that cycle. A RAM has one clock pin and
 draws 6.9 mW, and a register file has two and draws 9.2 mW. In r20 every
 memory clock pin toggled in every cycle, so the two running references drew
 9.2 mW each although they are read and written only while their direction's
-window is processed. The registers follow with 59.8 mW on 33,998 flip-flops,
+window is processed. The registers follow with 59.8 mW on 33,993 flip-flops,
 of which the FFT lanes take 30.8 mW, and the clock tree with 24.1 mW. The
 10,693 inverters driven directly by a register output (ASAP7's scan flip-flop
-has only an inverted output) draw 4.9 mW, and the 12,843 hold buffers
+has only an inverted output) draw 4.9 mW, and the 12,843 hold cells
 3.4 mW, so neither is a useful target. The large register stores of the
 tracker (``partner_store``, ``bin_store``, 2,432 flip-flops) already sit
 behind clock gates inferred by synthesis and draw 0.3 uW a flip-flop,
