@@ -67,3 +67,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 512
+
+# Outline at RTL freeze: 63% utilization, 2:1, long side north
+[[goal]]
+figure = "die_area_um2"
+max = 52731
