@@ -8,9 +8,10 @@ Mayenite-SJC Integration Notes
 Mayenite-SJC is delivered as one flat hard block, ``sjc``, of 322.272 x
 163.620 um with 20 SRAM macros inside. The imaging processor places two instances, one
 for each detection channel, each next to its stream hub. These notes give
-what the chip needs to place, connect, time and bring up the block. The ports
-and registers are specified in the *Mayenite-SJC Interface*, and the design in
-the *Mayenite-SJC Specification*.
+what the chip needs to place, connect, time, power and bring up the block.
+The ports and registers are specified in the *Mayenite-SJC Interface*, the
+design in the *Mayenite-SJC Specification*, and the scan chains, TAP and
+BIST in the *Mayenite-SJC Test Access* datasheet.
 
 Views
 =====
@@ -25,12 +26,13 @@ following table.
    * - View
      - Content
    * - GDS
-     - Final layout, with the standard cells merged
+     - Final layout, with the standard cells merged and the macros as empty
+       cells
    * - LEF
      - Abstract with the outline, pins, and obstructions on M1 to M9
    * - Liberty
      - Timing model of the block at the slow corner (SS, 0.63 V, 100 C) and
-       the fast corner (FF)
+       the fast corner (FF), in functional mode
    * - Netlist
      - Final routed netlist with the scan chains stitched
    * - SPEF
@@ -38,20 +40,69 @@ following table.
    * - SDC
      - One file for each mode: func, shift, capture and bist
    * - Chain description
-     - The 16 scan chains in order, with their lockup latches
+     - The 16 scan chains in order, with the clock of every flip-flop, the
+       lockup latches and the inversion of each chain
 
 ``make views`` writes them to ``views/`` in the flow folder as ``sjc.gds``,
 ``sjc.lef``, ``sjc_slow.lib``, ``sjc_fast.lib``, ``sjc.v``, ``sjc.spef``,
-``chains.tsv`` with its summary ``sjc_chains.txt``, and the four mode files
+``chains.tsv`` with its description ``sjc_chains.txt``, and the four mode files
 ``sjc_func.sdc``, ``sjc_shift.sdc``, ``sjc_capture.sdc`` and ``sjc_bist.sdc``
 with the two files that they read. The SPEF is the single extraction with the
-kit's one set of RC rules, which the flow times at both corners, and the
-memories are empty cells in the GDS. The TAP instructions are not repeated in
-the views and are given in the *Mayenite-SJC Interface*, section Test access.
+kit's one set of RC rules, which the flow times at both corners.
 
-The macro timing inside every view comes from a typical-only SRAM model, so
-the block's timing near the macros is an estimate until a characterized model
-is available.
+``sjc_interfaces.sdc`` takes the procedure ``at_mean_arrival`` from the
+SDC library of the sign-off tool, which it sources by its installed path.
+The procedure sets each port budget against the mean clock arrival at the
+block's registers, so a chip flow that reads the mode files must provide an
+equivalent procedure.
+
+Ports and pins
+==============
+
+The ports are grouped on three edges as listed in the following table. The
+order on each edge is given in the *Mayenite-SJC Specification*, section
+Pins, and every port in the *Mayenite-SJC Interface*, section Ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - External budget
+   * - Input and output streams
+     - North
+     - M5
+     - 142
+     - 320 ps at ``clk`` (714 ps)
+   * - AXI4-Lite and ``irq``
+     - West
+     - M4
+     - 107
+     - 700 ps at ``aclk`` (1,428 ps)
+   * - TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``)
+     - South
+     - M5
+     - 5
+     - 8 ns at ``tck`` (20 ns), ``tdo`` from the falling edge
+   * - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - South
+     - M5
+     - 34
+     - shift only, see Timing models
+   * - ``clk``, ``aclk``, ``rst_n``, ``aresetn``
+     - South
+     - M5
+     - 4
+     -
+
+The north edge carries both streams in the stream hub's pin order, with the
+valids, ready and sideband between data bits 31 and 32, so the hub must sit
+directly north of the block. The stream ports are registered at the pins,
+and the hub's own paths must meet the 320 ps left outside the block. The
+clocks enter near the middle of the south edge.
 
 Clocks
 ======
@@ -64,8 +115,8 @@ insertion delays to the two pins, and the chip's constraints must define
 ``aclk`` as a clock generated from the source of ``clk``, or at its phase.
 ``tck`` runs at up to 50 MHz and is asynchronous to both.
 
-In scan shift all three clock pins must carry the tester clock at 200 MHz. In
-scan capture they carry the functional clocks.
+In scan shift all three clock pins must carry the tester clock at up to
+200 MHz, in phase. In scan capture and BIST they carry the functional clocks.
 
 Resets
 ======
@@ -93,38 +144,204 @@ must be asserted. Their minimum lengths are listed in the following table.
 
 The ``clk`` and ``aclk`` domains leave reset four edges of their own clock
 after their reset rises. The AXI4-Lite slave accepts no transfer until both
-domains are out of reset. ``trst_n`` should be held low in functional use if the chip does
-not drive the TAP, so that the TAP stays in Test-Logic-Reset.
+domains are out of reset. ``trst_n`` should be held low in functional use if
+the chip does not drive the TAP, so that the TAP stays in Test-Logic-Reset.
+With ``test_mode`` at 1 all three resets are held inactive inside the block.
 
-Power
-=====
+Power and bumps
+===============
 
-The supply nets are ``VDD`` and ``VSS``. M8 and M9 carry only power. The
-supply comes from bumps on the block's M9 straps, 50 um apart along and
-across the straps of each supply, with the two supplies in a checkerboard
-centred on the die: 24 ``VDD`` and 21 ``VSS`` bumps. The chip's bump plan
-must match these sites, which the sign-off configuration lists. The chip
-must not route signals on M8 or M9 over the block.
+The supply nets are ``VDD`` and ``VSS`` at 0.7 V. M8 and M9 carry only
+power, and the chip must not route signals on M8 or M9 over the block. The
+power of the heaviest workload, sustained full-rate sweeps, is listed in the
+following table with the static IR drop of the final layout of run
+``r20-falling-edge``. The memories are counted at the specification's
+figures (3 mW for each 256-word macro and 1.5 mW for each other macro).
 
-The block's static IR-drop budget is 2.4% at the power of sustained full-rate
-sweeps (3% at 1.25 times that power), and the block uses all of it, so the
-bumps must connect to it with no added drop. The sign-off power of that
-workload on the final layout is 289 mW at the typical corner (about 410 mA),
-with the memories at the specification's figures. The block does not meet
-its budget yet (see Open items).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-Pins
-====
+   * - Figure
+     - At the workload
+     - At 1.25 times the workload
+   * - Power, typical corner
+     - 289 mW
+     - 361 mW
+   * - Supply current
+     - about 413 mA
+     - about 516 mA
+   * - IR-drop limit per rail
+     - 2.4%
+     - 3%
+   * - Static IR drop, ``VDD``
+     - 14.06% (98.4 mV)
+     - about 17.6%
+   * - Static IR drop, ``VSS``
+     - 8.97% (62.8 mV)
+     - about 11.2%
 
-The pins lie on three edges, on M5 on the north and south edges and on M4 on
-the west edge. The order on each edge is given in the specification, section
-Floorplan. The north edge carries both streams in the stream hub's pin order,
-with the valids, ready and sideband between data bits 31 and 32, so the hub
-must sit directly north of the block. The stream ports are
-registered at the pins and are budgeted with 320 ps of external delay, which
-the hub's own paths must meet. The west edge carries AXI4-Lite and ``irq``
-(700 ps external delay), and the south edge the TAP, test, scan, clock and
-reset pins.
+The drop scales with the current, so the 3% limit at 1.25 times the power is
+the 2.4% at the workload. The block uses the whole budget, so the bumps must
+connect to it with no added drop, and it does not meet the budget yet (see
+Open items). The worst drop is at the register file ``u_ref_1`` on the east
+edge.
+
+The supply comes from bumps on the block's M9 straps, 50 um apart along and
+across the straps of each supply, in a checkerboard centred on the die. Each
+bump has a 16 um pad. The bump centres are listed in the following table, in
+block coordinates, and the sign-off configuration lists the feed points that
+model them. The chip's bump plan must match these sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 48 30
+
+   * - Supply
+     - Bumps
+     - Columns, x (um)
+     - Rows, y (um)
+   * - ``VDD``
+     - 24
+     - 39.16, 89.16, 139.16, 189.16, 239.16, 289.16
+     - 6.81, 56.81, 106.81, 156.81
+   * - ``VSS``
+     - 21
+     - 14.16, 64.16, 114.16, 164.16, 214.16, 264.16, 314.16
+     - 31.81, 81.81, 131.81
+
+The ``VDD`` pads of the first and last rows overhang the die edges and feed
+only the part of the strap inside the die.
+
+Memories
+========
+
+The 20 macros come from the kit's example set (fakeram and fakeregfile). Their
+timing views are typical-only, so every figure at a macro pin is an estimate
+until characterized views are available. The flow applies a 10% derate either
+way to the macro arcs at both corners to cover this. The kit gives no layout
+of these macros, so they are empty cells in the GDS and the chip must merge
+the real macro layouts before its own checks. The kit also ships no usable
+simulation model of the register files, so the project simulates its own
+model of each macro type with the macro's pins.
+
+Timing models
+=============
+
+The Liberty models are written in functional mode from the func
+constraints, one session for each corner, on the routed netlist with its
+SPEF and the propagated clock trees. Each clock pin carries the tree's
+insertion delay, so the chip must balance its clock to the pin against the
+model's tree delays. A Liberty model holds arcs only, so some constraints of
+the block are folded into the arcs and others are dropped. Each constraint
+of ``constraints/*.sdc`` and how the chip must apply it are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Constraint
+     - In the models
+     - Chip constraints
+   * - Clocks ``clk`` 714 ps, ``aclk`` 1,428 ps, ``tck`` 20 ns
+     - clock pins only
+     - Create the clocks at their sources, ``aclk`` generated from the
+       source of ``clk`` by two with rising edges aligned, and ``tck``
+       asynchronous to both.
+   * - ``test_mode`` and ``scan_en`` at 0 (case analysis)
+     - folded
+     - The models have no arcs on these pins and are valid only with both
+       held at 0. Shift, capture and BIST at the chip level must be timed
+       with the netlist, the SPEF and the mode's own SDC.
+   * - Uncertainty, 21 ps setup and 8 ps hold
+     - folded
+     - The setup and hold arcs include it. The chip's own uncertainty on the
+       same clocks comes on top, which is pessimistic but safe.
+   * - Derates 0.95 and 1.05 on cells and nets, 0.90 and 1.10 on macros
+     - folded
+     - The arcs are derated already. The chip must set a derate of 1.0 on
+       the block's instances so that they are not derated twice.
+   * - Driving cell BUFx2 on every input
+     - dropped
+     - Left out when the models are written. The chip's real drivers apply.
+   * - Load of 4 fF on every output
+     - dropped
+     - The output arcs are tables over the load. The chip's real loads apply.
+   * - Input and output delays of the streams (320 ps), AXI4-Lite and
+       ``irq`` (700 ps) and TAP (8 ns)
+     - dropped
+     - The chip times the whole path through the model's arcs. Its own
+       logic must fit in these budgets, or the path fails at the chip.
+   * - ``set_max_delay 714`` and no hold from ``scan_in``
+     - folded
+     - The models have a setup arc to ``clk`` and no hold arc at
+       ``scan_in``. In functional timing the chip sets the paths to
+       ``scan_in`` false.
+   * - ``set_max_delay 714`` and no hold to ``scan_out``
+     - dropped
+     - The models give an ordinary clock-to-output arc. In functional
+       timing the chip must set the paths from the block's ``scan_out``
+       pins false, or bound them with ``set_max_delay 714
+       -ignore_clock_latency -through`` those pins and no hold check.
+   * - ``set_max_delay`` of one period and no hold from ``rst_n`` (714 ps),
+       ``aresetn`` (1,428 ps) and ``trst_n`` (20 ns)
+     - folded
+     - The models have setup arcs and no hold arc at the reset pins. The
+       chip's reset paths to the pins must meet these bounds, measured
+       without clock latency.
+   * - ``set_max_delay 714`` and no hold between ``tck`` and ``clk`` or
+       ``aclk``
+     - inside the block
+     - No port is involved. The chip must keep ``tck`` asynchronous to
+       ``clk`` and ``aclk`` for its own paths to the TAP pins.
+
+In the shift constraints the block's part of every port path is bounded to
+4 ns of the 5 ns shift period, so the chip's path from a test pad to
+``scan_in`` or from ``scan_out`` to a test pad has 1 ns.
+
+Test access
+===========
+
+The test ports are used in the modes listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - func
+     - 0
+     - 0
+     - Functional operation
+   * - shift
+     - 1
+     - 1
+     - Load and unload of the 16 chains at up to 200 MHz on all three clock pins
+   * - capture
+     - 1
+     - 0
+     - Capture on the functional clocks
+   * - bist
+     - 0
+     - 0
+     - March C- on all 20 macros, started and read through the TAP
+
+The chains run from ``scan_in[i]`` to ``scan_out[i]``, 2,124 or 2,125
+flip-flops each (33,993 in all), with 5 lockup latches, and a chain of odd
+length delivers its bits inverted. With ``test_mode`` at 1 the asynchronous
+resets are held inactive and the clock gates are open. The TAP has a 4-bit
+instruction register with IDCODE (0001), BIST_CTRL (1000), BIST_STATUS
+(1001) and BYPASS (1111 and every unused code), and its IDCODE is
+0x1534C001. The manufacturer identity field is left at 0, because no JEDEC
+code has been assigned, and must be set by the chip team before tape-out. A
+BIST run takes 2,565 ``clk`` cycles and reads 0x000281400003 from
+BIST_STATUS when every macro passes. The registers, the exact ``tms`` and
+``tdi`` sequence of a run and the order of the fail bits are given in the
+*Mayenite-SJC Test Access* datasheet.
 
 Bring-up
 ========
@@ -149,45 +366,6 @@ A BIST run overwrites every macro. After it, the ``clk`` domain should be
 reset (which also clears both references) and both tables loaded again as
 above. Without a reset, both bits of ``CLEAR`` must be written after the
 tables are loaded.
-
-Test
-====
-
-The test ports are used in the modes listed in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 15 15 55
-
-   * - Mode
-     - ``test_mode``
-     - ``scan_en``
-     - Use
-   * - func
-     - 0
-     - 0
-     - Functional operation
-   * - shift
-     - 1
-     - 1
-     - Load and unload the 16 chains at 200 MHz on all three clock pins
-   * - capture
-     - 1
-     - 0
-     - One capture on the functional clocks
-   * - bist
-     - 0
-     - 0
-     - March C- on all 20 macros, started and read through the TAP
-
-The chains run from ``scan_in[i]`` to ``scan_out[i]``. Their lengths differ
-by at most 8 flip-flops, and their order is in the chain description. With
-``test_mode`` at 1 the asynchronous resets are held inactive and the clock
-gates are open. The TAP's IDCODE is 0x1534C001. Its manufacturer identity
-field is left at 0, because no JEDEC code has been assigned, and must be set
-by the chip team before tape-out. The BIST instructions are
-described in the test unit section of the specification. A full BIST run
-takes well under 40,000 ``clk`` cycles.
 
 Known limitations
 =================
@@ -233,3 +411,16 @@ far and the run of the layout runs record that made it.
      - typical-only views of the SRAM macros
      - Every figure at the macros is an estimate until characterized views
        are available. The macros are empty cells in the GDS.
+
+Not checked
+-----------
+
+The following were not checked for the hand-off. The timing models were
+compared with the netlist's ports and between the corners, but not with a
+chip-level timing run of the netlist and SPEF. The block was not timed in a
+chip context with real drivers, loads or clock insertion. The IR drop was
+computed with ideal sources at the bump sites, without the bumps, pad vias or
+package. The simulations of the routed netlist carry no SDF, so hold in
+shift, the lockup latches and the crossings rest on static timing alone.
+Capture cycles and the BIST's address decoder and coupling faults were not
+simulated on the netlist, and the macros are the project's own models there.

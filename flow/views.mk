@@ -82,8 +82,9 @@ $(VIEWS_LIBS): $(VIEWS_DIR)/sjc_%.lib: $(VIEWS_WORK)/inputs.sha $(VIEWS_SDC) flo
 # ============================================================================
 # Chain description
 # ============================================================================
-$(VIEWS_DIR)/sjc_chains.txt: $(VIEWS_DIR)/chains.tsv flow/views.py
-	python3 flow/views.py chains --chains $< --output $@ || { rm -f $@; exit 1; }
+# The netlist gives each flop's clock and edge and the inversion of each chain.
+$(VIEWS_DIR)/sjc_chains.txt: $(VIEWS_DIR)/chains.tsv $(VIEWS_DIR)/sjc.v flow/views.py
+	python3 flow/views.py chains --chains $< --netlist $(VIEWS_DIR)/sjc.v --output $@ || { rm -f $@; exit 1; }
 
 # ============================================================================
 # Check

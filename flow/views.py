@@ -271,25 +271,163 @@ def read_chains(path):
 # ============================================================================
 # Chain description
 # ============================================================================
+CLOCK_PORTS  = ("clk", "aclk", "tck")
+OUTPUT_PINS  = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
+SCAN_FLOP    = re.compile(r"^SDF[HL]x")
+RESET_FLOP   = re.compile(r"^DFFASRHQNx")
+LOCKUP       = re.compile(r"^DLLx")
+BUFFER       = re.compile(r"^(BUF|HB)")
+INVERTER     = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE   = re.compile(r"^ICGx")
+
+
+def function(master):
+    return re.sub(r"_ASAP7_75t_(R|L|SL)$", "", master)
+
+
+def netlist_connections(path):
+    source = open(path).read()
+    start = source.index("module ")
+    body = source[source.index(";", start) + 1:source.rindex("endmodule")]
+    statement = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[^\s(]+)\s*\((.*)\)\s*$", re.S)
+    connection = re.compile(r"\.(\w+)\s*\(((?:\{[^}]*\})|[^()]*)\)", re.S)
+    instances = {}
+    for text in body.split(";"):
+        found = statement.match(text)
+        if found and found.group(1) not in ("input", "output", "inout", "wire", "assign"):
+            pins = {pin: [net.strip() for net in nets.strip("{} \n").split(",") if net.strip()]
+                    for pin, nets in connection.findall(found.group(3))}
+            instances[found.group(2).lstrip("\\")] = (function(found.group(1)), pins)
+    drivers = {}
+    loads = collections.defaultdict(list)
+    for name, (kind, pins) in instances.items():
+        for pin, nets in pins.items():
+            for net in nets:
+                if pin in OUTPUT_PINS:
+                    drivers[net] = (name, pin)
+                else:
+                    loads[net].append((name, pin))
+    return instances, drivers, loads
+
+
+# The clock port and active edge of a flop or latch, traced back through
+# the tree's buffers, inverters and clock gates.
+def clock_of(name, instances, drivers):
+    kind, pins = instances[name]
+    net = pins["CLK"][0]
+    inverted = kind.startswith(("DFFL", "SDFL"))
+    while net not in CLOCK_PORTS:
+        if net not in drivers:
+            return "?", ""
+        driver, _ = drivers[net]
+        kind, pins = instances[driver]
+        if INVERTER.match(kind):
+            inverted = not inverted
+        elif not (BUFFER.match(kind) or CLOCK_GATE.match(kind)):
+            return "?", ""
+        net = (pins.get("A") or pins.get("CLK"))[0]
+    return net, "fall" if inverted else "rise"
+
+
+# Parity of every link from scan_in through the flops to scan_out: each
+# flop's QN inverts, and so does every inverter on the way.
+def chain_parity(chain, links, instances, loads):
+    inverted = 0
+    net = f"scan_in[{chain}]"
+    targets = [flop for flop, _ in links] + [f"scan_out[{chain}]"]
+    for target in targets:
+        pending = [(net, 0)]
+        seen = set()
+        parity = None
+        while pending and parity is None:
+            current, flips = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current == target:
+                parity = flips
+                break
+            for name, pin in loads.get(current, []):
+                kind, pins = instances[name]
+                if name == target and (SCAN_FLOP.match(kind) and pin == "SI" or RESET_FLOP.match(kind) and pin == "D"):
+                    parity = flips
+                    break
+                if pin == "A" and BUFFER.match(kind):
+                    pending.append((pins["Y"][0], flips))
+                elif pin == "A" and INVERTER.match(kind):
+                    pending.append((pins["Y"][0], flips ^ 1))
+                elif pin == "D" and LOCKUP.match(kind):
+                    pending.append((pins["Q"][0], flips))
+                elif pin == "B1" and name.endswith(".scan_mux"):
+                    pending.append((pins["Y"][0], flips))
+        if parity is None:
+            raise ViewError(f"chain {chain}: no scan path from {net} to {target}")
+        inverted ^= parity
+        if target in instances:
+            inverted ^= 1
+            net = instances[target][1]["QN"][0]
+    return inverted
+
+
 def describe(arguments):
     chains = read_chains(arguments.chains)
+    instances, drivers, loads = netlist_connections(arguments.netlist)
+    missing = [flop for links in chains.values() for flop, _ in links if flop not in instances]
+    if missing:
+        raise ViewError(f"{len(missing)} flip-flops of the chain table are not in the netlist, first {missing[0]}")
     flops = sum(len(links) for links in chains.values())
     lockups = sum(lockup for links in chains.values() for _, lockup in links)
     lengths = [len(links) for links in chains.values()]
+    clocks = {flop: clock_of(flop, instances, drivers) for links in chains.values() for flop, _ in links}
+
     lines = [
-        f"Scan chains of {DESIGN}, written by flow/views.py from the chain table (chains.tsv) of the clock-tree stage.",
+        f"Scan chains of {DESIGN}",
         "",
+        f"Written by flow/views.py from the chain table of the clock-tree stage (chains.tsv) and the routed netlist.",
         f"{len(chains)} chains hold {flops} flip-flops ({min(lengths)} to {max(lengths)} a chain) and {lockups} "
-        "lockup latches. Chain i shifts from scan_in[i] to scan_out[i] with test_mode and scan_en at 1.",
-        "chains.tsv lists each chain from scan_in (position 0) to scan_out: the flip-flop, the scan input that",
-        "the link drives, and lockup 1 where a lockup latch (scan_lockup_CHAIN_POSITION) comes before it.",
-        "The TAP instructions and data registers are given in the Mayenite-SJC Interface, section Test access.",
+        "lockup latches.",
         "",
-        f"{'chain':>5}  {'length':>6}  {'lockups':>7}  first and last flip-flop",
+        "Shift",
+        "  test_mode = 1 and scan_en = 1. clk, aclk and tck carry one tester clock of at most 200 MHz (5 ns),",
+        "  in phase. test_mode holds the asynchronous resets inactive and every clock gate open. Each rising",
+        "  edge moves chain i one place from scan_in[i] towards scan_out[i], so a chain of N flip-flops is",
+        "  loaded in N cycles while the previous contents leave at scan_out[i]. A lockup latch (open while its",
+        "  clock is low) holds the bit between two clock trees for half a cycle.",
+        "Capture",
+        "  test_mode = 1 and scan_en = 0. The clocks give the capture pulses at their functional periods",
+        "  (clk 0.714 ns, aclk 1.428 ns with rising edges on rising edges of clk, tck 20 ns), and scan_en is",
+        "  raised again to unload. The memories are not scanned.",
+        "Inversion",
+        "  Every flip-flop passes its QN to the next scan input, so the bit seen at scan_out[i] is the",
+        "  complement of the bit shifted in when the chain's inversion below is 1.",
+        "",
+        f"{'chain':>5}  {'scan in':<12}  {'scan out':<12}  {'length':>6}  {'lockups':>7}  {'inversion':>9}  clocks",
     ]
     for chain, links in sorted(chains.items()):
-        lines.append(f"{chain:>5}  {len(links):>6}  {sum(lockup for _, lockup in links):>7}  {links[0][0]}")
-        lines.append(f"{'':>22}  {links[-1][0]}")
+        domains = sorted({f"{port} {edge}" for port, edge in (clocks[flop] for flop, _ in links)})
+        lines.append(f"{chain:>5}  {f'scan_in[{chain}]':<12}  {f'scan_out[{chain}]':<12}  {len(links):>6}  "
+                     f"{sum(lockup for _, lockup in links):>7}  {chain_parity(chain, links, instances, loads):>9}  "
+                     f"{', '.join(domains)}")
+
+    lines += ["", "Lockup latches", f"{'latch':<24}  {'chain':>5}  {'position':>8}  {'open while':<10}  between"]
+    for chain, links in sorted(chains.items()):
+        for position, (flop, lockup) in enumerate(links):
+            if lockup:
+                latch = f"scan_lockup_{chain}_{position}"
+                if latch not in instances:
+                    raise ViewError(f"chain {chain} position {position}: no {latch} in the netlist")
+                before = links[position - 1][0] if position else f"scan_in[{chain}]"
+                port, edge = clock_of(latch, instances, drivers)
+                edge = f"{port} {'high' if edge == 'fall' else 'low'}"
+                lines.append(f"{latch:<24}  {chain:>5}  {position:>8}  {edge:<10}  {before} ({' '.join(clocks.get(before, ('port',)))})"
+                             f" and {flop} ({' '.join(clocks[flop])})")
+
+    lines += ["", "Flip-flop order, from scan_in (position 0) to scan_out. A lockup latch marked L sits before its flip-flop."]
+    for chain, links in sorted(chains.items()):
+        lines += ["", f"chain {chain}: scan_in[{chain}] to scan_out[{chain}], {len(links)} flip-flops"]
+        for position, (flop, lockup) in enumerate(links):
+            port, edge = clocks[flop]
+            lines.append(f"{position:>6}  {'L' if lockup else ' '}  {port:<4} {edge:<4}  {flop}")
     with open(arguments.output, "w") as output:
         output.write("\n".join(lines) + "\n")
     print(f"views: {len(chains)} chains, {flops} flip-flops, {lockups} lockup latches")
@@ -484,6 +622,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     chains = commands.add_parser("chains")
     chains.add_argument("--chains", required=True)
+    chains.add_argument("--netlist", required=True)
     chains.add_argument("--output", required=True)
     views = commands.add_parser("check")
     views.add_argument("--netlist", required=True)

@@ -109,3 +109,63 @@ reason = "each reset asserts asynchronously on its domain's synchronizer and on 
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+
+# ============================================================================
+# Faults
+# ============================================================================
+# Each fault damages one built file or patches the RTL in the copy, whose
+# build is reached by relative paths. The build is far over 3 GB, so every
+# large file that a check reads is listed under needs.
+[[fault]]
+name    = "chain_scan_enable"
+build   = "python3 tests/faults/plant.py scan-enable build/flow/8_detail/sjc.v build/flow/6_cts/chains.tsv --chain 5 --position 1000"
+command = "make -f tests/netlist/Makefile chains"
+says    = "SHIFT FAIL 1 of 16 chains"
+needs   = ["build/flow/8_detail/sjc.v", "build/flow/6_cts/chains.tsv"]
+release = true
+
+[[fault]]
+name    = "bist_write_bit"
+build   = "python3 tests/faults/plant.py write-data build/flow/8_detail/sjc.v --macro u_swb_2 --bit 5"
+command = "make -f tests/netlist/Makefile bist"
+says    = "BIST FAIL macro 4 (u_swb_2) fail bit 1"
+needs   = ["build/flow/8_detail/sjc.v"]
+release = true
+
+[[fault]]
+name    = "netlist_aresetn_open"
+build   = "python3 tests/faults/plant.py open-input build/flow/8_detail/sjc.v --port aresetn"
+command = "make -f tests/netlist/Makefile xcheck"
+says    = "s_axil_awready unknown"
+needs   = ["build/flow/8_detail/sjc.v"]
+release = true
+
+[[fault]]
+patch   = "tests/faults/stream_sideband_reset.patch"
+command = "make -f tests/xcheck/Makefile"
+says    = "m_axis_tlast unknown"
+release = true
+
+[[fault]]
+patch   = "tests/faults/late_fit.patch"
+command = "make latency"
+says    = "sweep 0: latency"
+release = true
+
+# make -o keeps the routed stage from being rebuilt. Its stamp would change
+# in the copy, which lacks the inputs of detailed routing.
+[[fault]]
+name    = "scan_link_spurs"
+build   = "python3 tests/faults/plant.py scan-spur build/flow/8_detail/sjc.def --length-um 1"
+command = "make scan-wire -o build/flow/8_detail/sjc.odb"
+says    = "scan wire is"
+needs   = ["build/flow/8_detail/sjc.def"]
+release = true
+
+[[fault]]
+name    = "floorplan_cell_area"
+build   = "python3 tests/faults/plant.py plan-area build/flow/2_floorplan/plan.tcl --scale 0.9"
+command = "make targets CHECK_JOBS=2"
+says    = "FAIL utilization: synthesized cells and macros"
+needs   = ["build/flow/final/sjc.def", "build/flow/8_detail/sjc.spef", "build/flow/8_detail/sjc.v"]
+release = true
