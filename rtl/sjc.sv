@@ -105,12 +105,14 @@ module sjc
   logic [8:0]  win_addr;
   logic [63:0] win_wdata;
   logic        win_ack;
+  logic        win_error;
   logic [63:0] win_rdata;
   logic        sin_req;
   logic        sin_write;
   logic [7:0]  sin_addr;
   logic [31:0] sin_wdata;
   logic        sin_ack;
+  logic        sin_error;
   logic [31:0] sin_rdata;
 
   logic [31:0] cnt_accepted;
@@ -164,12 +166,14 @@ module sjc
     .win_addr          (win_addr),
     .win_wdata         (win_wdata),
     .win_ack           (win_ack),
+    .win_error         (win_error),
     .win_rdata         (win_rdata),
     .sin_req           (sin_req),
     .sin_write         (sin_write),
     .sin_addr          (sin_addr),
     .sin_wdata         (sin_wdata),
     .sin_ack           (sin_ack),
+    .sin_error         (sin_error),
     .sin_rdata         (sin_rdata),
     .cnt_accepted      (cnt_accepted),
     .cnt_dropped       (cnt_dropped),
@@ -291,6 +295,7 @@ module sjc
     .win_addr          (win_addr),
     .win_wdata         (win_wdata),
     .win_ack           (win_ack),
+    .win_error         (win_error),
     .win_rdata         (win_rdata),
     .win_ce            (win_ce),
     .win_we            (win_we),
@@ -439,6 +444,7 @@ module sjc
     .sin_addr          (sin_addr),
     .sin_wdata         (sin_wdata),
     .sin_ack           (sin_ack),
+    .sin_error         (sin_error),
     .sin_rdata         (sin_rdata),
     .m_axis_tvalid     (m_axis_tvalid),
     .m_axis_tready     (m_axis_tready),
@@ -532,30 +538,30 @@ module sjc
   // BIST order: win 0-1, swb 0-3, spb 0-3, sin 0-1 (1RW index 0-11),
   // d128 0-1, d64 0-1, dsb 0-1, ref 0-1 (1R1W index 0-7)
   sjc_sram_1rw #(.WORDS(256), .BITS(64)) u_win_0 (
-    .clk (clk), .ce (win_ce[0]), .we (win_we[0]), .addr (win_mem_addr[0]), .wdata (win_mem_wdata[0]), .rdata (win_mem_rdata[0]),
+    .clk (clk), .test_mode (test_mode), .ce (win_ce[0]), .we (win_we[0]), .addr (win_mem_addr[0]), .wdata (win_mem_wdata[0]), .rdata (win_mem_rdata[0]),
     .bist_sel (bist_active), .bist_ce (bist_1rw_ce[0]), .bist_we (bist_1rw_we[0]), .bist_addr (bist_1rw_addr[0]), .bist_wdata (bist_1rw_wdata[0])
   );
   sjc_sram_1rw #(.WORDS(256), .BITS(64)) u_win_1 (
-    .clk (clk), .ce (win_ce[1]), .we (win_we[1]), .addr (win_mem_addr[1]), .wdata (win_mem_wdata[1]), .rdata (win_mem_rdata[1]),
+    .clk (clk), .test_mode (test_mode), .ce (win_ce[1]), .we (win_we[1]), .addr (win_mem_addr[1]), .wdata (win_mem_wdata[1]), .rdata (win_mem_rdata[1]),
     .bist_sel (bist_active), .bist_ce (bist_1rw_ce[1]), .bist_we (bist_1rw_we[1]), .bist_addr (bist_1rw_addr[1]), .bist_wdata (bist_1rw_wdata[1])
   );
   assign bist_1rw_rdata[0] = win_mem_rdata[0];
   assign bist_1rw_rdata[1] = win_mem_rdata[1];
 
   sjc_sram_1rw #(.WORDS(256), .BITS(64)) u_swb_0 (
-    .clk (clk), .ce (swb_ce[0]), .we (cap_swb_we[0]), .addr (swb_addr[0]), .wdata (cap_swb_wdata[0]), .rdata (swb_rdata[0]),
+    .clk (clk), .test_mode (test_mode), .ce (swb_ce[0]), .we (cap_swb_we[0]), .addr (swb_addr[0]), .wdata (cap_swb_wdata[0]), .rdata (swb_rdata[0]),
     .bist_sel (bist_active), .bist_ce (bist_1rw_ce[2]), .bist_we (bist_1rw_we[2]), .bist_addr (bist_1rw_addr[2]), .bist_wdata (bist_1rw_wdata[2])
   );
   sjc_sram_1rw #(.WORDS(256), .BITS(64)) u_swb_1 (
-    .clk (clk), .ce (swb_ce[1]), .we (cap_swb_we[1]), .addr (swb_addr[1]), .wdata (cap_swb_wdata[1]), .rdata (swb_rdata[1]),
+    .clk (clk), .test_mode (test_mode), .ce (swb_ce[1]), .we (cap_swb_we[1]), .addr (swb_addr[1]), .wdata (cap_swb_wdata[1]), .rdata (swb_rdata[1]),
     .bist_sel (bist_active), .bist_ce (bist_1rw_ce[3]), .bist_we (bist_1rw_we[3]), .bist_addr (bist_1rw_addr[3]), .bist_wdata (bist_1rw_wdata[3])
   );
   sjc_sram_1rw #(.WORDS(256), .BITS(64)) u_swb_2 (
-    .clk (clk), .ce (swb_ce[2]), .we (cap_swb_we[2]), .addr (swb_addr[2]), .wdata (cap_swb_wdata[2]), .rdata (swb_rdata[2]),
+    .clk (clk), .test_mode (test_mode), .ce (swb_ce[2]), .we (cap_swb_we[2]), .addr (swb_addr[2]), .wdata (cap_swb_wdata[2]), .rdata (swb_rdata[2]),
     .bist_sel (bist_active), .bist_ce (bist_1rw_ce[4]), .bist_we (bist_1rw_we[4]), .bist_addr (bist_1rw_addr[4]), .bist_wdata (bist_1rw_wdata[4])
   );
   sjc_sram_1rw #(.WORDS(256), .BITS(64)) u_swb_3 (
-    .clk (clk), .ce (swb_ce[3]), .we (cap_swb_we[3]), .addr (swb_addr[3]), .wdata (cap_swb_wdata[3]), .rdata (swb_rdata[3]),
+    .clk (clk), .test_mode (test_mode), .ce (swb_ce[3]), .we (cap_swb_we[3]), .addr (swb_addr[3]), .wdata (cap_swb_wdata[3]), .rdata (swb_rdata[3]),
     .bist_sel (bist_active), .bist_ce (bist_1rw_ce[5]), .bist_we (bist_1rw_we[5]), .bist_addr (bist_1rw_addr[5]), .bist_wdata (bist_1rw_wdata[5])
   );
   assign bist_1rw_rdata[2] = swb_rdata[0];
@@ -564,19 +570,19 @@ module sjc
   assign bist_1rw_rdata[5] = swb_rdata[3];
 
   sjc_sram_1rw #(.WORDS(256), .BITS(64)) u_spb_0 (
-    .clk (clk), .ce (spb_ce[0]), .we (spb_we[0]), .addr (spb_addr[0]), .wdata (spec_wdata), .rdata (spb_rdata[0]),
+    .clk (clk), .test_mode (test_mode), .ce (spb_ce[0]), .we (spb_we[0]), .addr (spb_addr[0]), .wdata (spec_wdata), .rdata (spb_rdata[0]),
     .bist_sel (bist_active), .bist_ce (bist_1rw_ce[6]), .bist_we (bist_1rw_we[6]), .bist_addr (bist_1rw_addr[6]), .bist_wdata (bist_1rw_wdata[6])
   );
   sjc_sram_1rw #(.WORDS(256), .BITS(64)) u_spb_1 (
-    .clk (clk), .ce (spb_ce[1]), .we (spb_we[1]), .addr (spb_addr[1]), .wdata (spec_wdata), .rdata (spb_rdata[1]),
+    .clk (clk), .test_mode (test_mode), .ce (spb_ce[1]), .we (spb_we[1]), .addr (spb_addr[1]), .wdata (spec_wdata), .rdata (spb_rdata[1]),
     .bist_sel (bist_active), .bist_ce (bist_1rw_ce[7]), .bist_we (bist_1rw_we[7]), .bist_addr (bist_1rw_addr[7]), .bist_wdata (bist_1rw_wdata[7])
   );
   sjc_sram_1rw #(.WORDS(256), .BITS(64)) u_spb_2 (
-    .clk (clk), .ce (spb_ce[2]), .we (spb_we[2]), .addr (spb_addr[2]), .wdata (spec_wdata), .rdata (spb_rdata[2]),
+    .clk (clk), .test_mode (test_mode), .ce (spb_ce[2]), .we (spb_we[2]), .addr (spb_addr[2]), .wdata (spec_wdata), .rdata (spb_rdata[2]),
     .bist_sel (bist_active), .bist_ce (bist_1rw_ce[8]), .bist_we (bist_1rw_we[8]), .bist_addr (bist_1rw_addr[8]), .bist_wdata (bist_1rw_wdata[8])
   );
   sjc_sram_1rw #(.WORDS(256), .BITS(64)) u_spb_3 (
-    .clk (clk), .ce (spb_ce[3]), .we (spb_we[3]), .addr (spb_addr[3]), .wdata (spec_wdata), .rdata (spb_rdata[3]),
+    .clk (clk), .test_mode (test_mode), .ce (spb_ce[3]), .we (spb_we[3]), .addr (spb_addr[3]), .wdata (spec_wdata), .rdata (spb_rdata[3]),
     .bist_sel (bist_active), .bist_ce (bist_1rw_ce[9]), .bist_we (bist_1rw_we[9]), .bist_addr (bist_1rw_addr[9]), .bist_wdata (bist_1rw_wdata[9])
   );
   assign bist_1rw_rdata[6] = spb_rdata[0];
@@ -585,11 +591,11 @@ module sjc
   assign bist_1rw_rdata[9] = spb_rdata[3];
 
   sjc_sram_1rw #(.WORDS(256), .BITS(32)) u_sin_0 (
-    .clk (clk), .ce (sin_ce[0]), .we (sin_we[0]), .addr (sin_mem_addr[0]), .wdata (sin_mem_wdata[0]), .rdata (sin_mem_rdata[0]),
+    .clk (clk), .test_mode (test_mode), .ce (sin_ce[0]), .we (sin_we[0]), .addr (sin_mem_addr[0]), .wdata (sin_mem_wdata[0]), .rdata (sin_mem_rdata[0]),
     .bist_sel (bist_active), .bist_ce (bist_1rw_ce[10]), .bist_we (bist_1rw_we[10]), .bist_addr (bist_1rw_addr[10]), .bist_wdata (bist_1rw_wdata[10][31:0])
   );
   sjc_sram_1rw #(.WORDS(256), .BITS(32)) u_sin_1 (
-    .clk (clk), .ce (sin_ce[1]), .we (sin_we[1]), .addr (sin_mem_addr[1]), .wdata (sin_mem_wdata[1]), .rdata (sin_mem_rdata[1]),
+    .clk (clk), .test_mode (test_mode), .ce (sin_ce[1]), .we (sin_we[1]), .addr (sin_mem_addr[1]), .wdata (sin_mem_wdata[1]), .rdata (sin_mem_rdata[1]),
     .bist_sel (bist_active), .bist_ce (bist_1rw_ce[11]), .bist_we (bist_1rw_we[11]), .bist_addr (bist_1rw_addr[11]), .bist_wdata (bist_1rw_wdata[11][31:0])
   );
   assign bist_1rw_rdata[10] = {32'd0, sin_mem_rdata[0]};
@@ -597,19 +603,19 @@ module sjc
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_macros
     sjc_rf_1r1w #(.WORDS(128), .BITS(64)) u_d128 (
-      .clk (clk), .ren (d128_ren[lane]), .raddr (d128_raddr[lane]), .rdata (d128_rdata[lane]),
+      .clk (clk), .test_mode (test_mode), .ren (d128_ren[lane]), .raddr (d128_raddr[lane]), .rdata (d128_rdata[lane]),
       .wen (d128_wen[lane]), .waddr (d128_waddr[lane]), .wdata (d128_wdata[lane]),
       .bist_sel (bist_active), .bist_ren (bist_rf_ren[lane]), .bist_raddr (bist_rf_raddr[lane]),
       .bist_wen (bist_rf_wen[lane]), .bist_waddr (bist_rf_waddr[lane]), .bist_wdata (bist_rf_wdata[lane])
     );
     sjc_rf_1r1w #(.WORDS(64), .BITS(64)) u_d64 (
-      .clk (clk), .ren (d64_ren[lane]), .raddr (d64_raddr[lane]), .rdata (d64_rdata[lane]),
+      .clk (clk), .test_mode (test_mode), .ren (d64_ren[lane]), .raddr (d64_raddr[lane]), .rdata (d64_rdata[lane]),
       .wen (d64_wen[lane]), .waddr (d64_waddr[lane]), .wdata (d64_wdata[lane]),
       .bist_sel (bist_active), .bist_ren (bist_rf_ren[2 + lane]), .bist_raddr (bist_rf_raddr[2 + lane][5:0]),
       .bist_wen (bist_rf_wen[2 + lane]), .bist_waddr (bist_rf_waddr[2 + lane][5:0]), .bist_wdata (bist_rf_wdata[2 + lane])
     );
     sjc_rf_1r1w #(.WORDS(64), .BITS(64)) u_dsb (
-      .clk (clk), .ren (dsb_ren[lane]), .raddr (dsb_raddr[lane]), .rdata (dsb_rdata[lane]),
+      .clk (clk), .test_mode (test_mode), .ren (dsb_ren[lane]), .raddr (dsb_raddr[lane]), .rdata (dsb_rdata[lane]),
       .wen (dsb_wen[lane]), .waddr (dsb_waddr[lane]), .wdata (dsb_wdata[lane]),
       .bist_sel (bist_active), .bist_ren (bist_rf_ren[4 + lane]), .bist_raddr (bist_rf_raddr[4 + lane][5:0]),
       .bist_wen (bist_rf_wen[4 + lane]), .bist_waddr (bist_rf_waddr[4 + lane][5:0]), .bist_wdata (bist_rf_wdata[4 + lane])
@@ -626,13 +632,13 @@ module sjc
   end
 
   sjc_rf_1r1w #(.WORDS(32), .BITS(46)) u_ref_0 (
-    .clk (clk), .ren (ref_ren[0]), .raddr (ref_raddr[0]), .rdata (ref_rdata[0]),
+    .clk (clk), .test_mode (test_mode), .ren (ref_ren[0]), .raddr (ref_raddr[0]), .rdata (ref_rdata[0]),
     .wen (ref_wen[0]), .waddr (ref_waddr[0]), .wdata (ref_wdata[0]),
     .bist_sel (bist_active), .bist_ren (bist_rf_ren[6]), .bist_raddr (bist_rf_raddr[6][4:0]),
     .bist_wen (bist_rf_wen[6]), .bist_waddr (bist_rf_waddr[6][4:0]), .bist_wdata (bist_rf_wdata[6][45:0])
   );
   sjc_rf_1r1w #(.WORDS(32), .BITS(46)) u_ref_1 (
-    .clk (clk), .ren (ref_ren[1]), .raddr (ref_raddr[1]), .rdata (ref_rdata[1]),
+    .clk (clk), .test_mode (test_mode), .ren (ref_ren[1]), .raddr (ref_raddr[1]), .rdata (ref_rdata[1]),
     .wen (ref_wen[1]), .waddr (ref_waddr[1]), .wdata (ref_wdata[1]),
     .bist_sel (bist_active), .bist_ren (bist_rf_ren[7]), .bist_raddr (bist_rf_raddr[7][4:0]),
     .bist_wen (bist_rf_wen[7]), .bist_waddr (bist_rf_waddr[7][4:0]), .bist_wdata (bist_rf_wdata[7][45:0])

@@ -25,6 +25,7 @@ module sjc_capture
   input  logic [8:0]        win_addr,
   input  logic [63:0]       win_wdata,
   output logic              win_ack,
+  output logic              win_error,
   output logic [63:0]       win_rdata,
 
   output logic [1:0]        win_ce,
@@ -132,6 +133,7 @@ module sjc_capture
     .win_addr      (win_addr),
     .win_wdata     (win_wdata),
     .win_ack       (win_ack),
+    .win_error     (win_error),
     .win_rdata     (win_rdata),
     .win_ce        (win_ce),
     .win_we        (win_we),

@@ -18,6 +18,7 @@ module sjc_capture_window (
   input  logic [8:0]        win_addr,
   input  logic [63:0]       win_wdata,
   output logic              win_ack,
+  output logic              win_error,
   output logic [63:0]       win_rdata,
 
   // window macros
@@ -38,14 +39,16 @@ module sjc_capture_window (
   // Macro access
   // ==========================================================================
   logic       load_busy;
+  logic       load_pending;
   logic       load_issue;
   logic [2:0] load_pipe;
   logic       load_macro;
 
   // Capture has priority, so a table access waits for a cycle in which the
   // sweep does not read the addressed macro.
-  assign load_busy  = |load_pipe | win_ack;
-  assign load_issue = win_req & ~load_busy & ~(beat_valid & (beat_word[8] == win_addr[8]));
+  assign load_busy    = |load_pipe | win_ack;
+  assign load_pending = win_req & ~load_busy;
+  assign load_issue   = load_pending & ~(beat_valid & (beat_word[8] == win_addr[8]));
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
@@ -73,16 +76,36 @@ module sjc_capture_window (
   // ==========================================================================
   // Table load handshake
   // ==========================================================================
+  // Complete sweeps keep one macro busy for at most 512 cycles in a row, but
+  // start beats repeated within 256 beats in one direction keep it busy for
+  // good. A request that has waited 1024 cycles is therefore acknowledged
+  // with win_error set and no access.
+  logic [9:0] load_wait;
+  logic       load_abandon;
+
+  assign load_abandon = load_pending & ~load_issue & (load_wait == 10'd1023);
+
+  always_ff @(posedge clk) begin
+    if (!srst_n | !load_pending) begin
+      load_wait <= 10'd0;
+    end else begin
+      load_wait <= load_wait + 10'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       load_pipe <= '0;
       win_ack   <= 1'b0;
+      win_error <= 1'b0;
     end else begin
       load_pipe <= {load_pipe[1:0], load_issue};
-      if (load_pipe[2]) begin
-        win_ack <= 1'b1;
+      if (load_pipe[2] | load_abandon) begin
+        win_ack   <= 1'b1;
+        win_error <= load_abandon;
       end else if (!win_req) begin
-        win_ack <= 1'b0;
+        win_ack   <= 1'b0;
+        win_error <= 1'b0;
       end
     end
   end
@@ -162,8 +185,12 @@ module sjc_capture_window (
     read_coefficients <= win_mem_rdata;
   end
 
+  // Taken once, in the access's own cycle. Capture can read the macro again
+  // before the register block samples the word.
   always_ff @(posedge clk) begin
-    win_rdata <= load_macro ? read_coefficients[1] : read_coefficients[0];
+    if (load_pipe[2]) begin
+      win_rdata <= load_macro ? read_coefficients[1] : read_coefficients[0];
+    end
   end
 
   // A backward sweep reads word 511 - b and also reverses the four lanes.

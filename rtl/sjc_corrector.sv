@@ -40,6 +40,7 @@ module sjc_corrector
   input  logic [7:0]        sin_addr,
   input  logic [31:0]       sin_wdata,
   output logic              sin_ack,
+  output logic              sin_error,
   output logic [31:0]       sin_rdata,
 
   output logic              m_axis_tvalid,
@@ -227,6 +228,7 @@ module sjc_corrector
     .sin_addr       (sin_addr),
     .sin_wdata      (sin_wdata),
     .sin_ack        (sin_ack),
+    .sin_error      (sin_error),
     .sin_rdata      (sin_rdata)
   );
 

@@ -46,6 +46,7 @@ module sjc_corrector_angle (
   input  logic [7:0]            sin_addr,
   input  logic [31:0]           sin_wdata,
   output logic                  sin_ack,
+  output logic                  sin_error,
   output logic [31:0]           sin_rdata
 );
 
@@ -255,16 +256,31 @@ module sjc_corrector_angle (
   // ==========================================================================
   // Load handshake
   // ==========================================================================
+  // Back-to-back sweeps with the output always ready leave the port no free
+  // cycle, so a request that has waited 64 cycles is acknowledged with
+  // sin_error set and no access. This bounds the wait of the register bus.
   logic       load_busy;
   logic [2:0] load_stage;
+  logic [5:0] load_wait;
+  logic       load_abandon;
 
   assign load_pending = sin_req & !sin_ack & !load_busy;
+  assign load_abandon = load_pending & !load_go & (load_wait == 6'd63);
+
+  always_ff @(posedge clk) begin
+    if (!srst_n | !load_pending) begin
+      load_wait <= 6'd0;
+    end else begin
+      load_wait <= load_wait + 6'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       load_busy  <= 1'b0;
       load_stage <= 3'd0;
       sin_ack    <= 1'b0;
+      sin_error  <= 1'b0;
     end else begin
       load_stage <= {load_stage[1:0], load_go};
       if (load_go) begin
@@ -272,10 +288,12 @@ module sjc_corrector_angle (
       end else if (load_stage[2]) begin
         load_busy <= 1'b0;
       end
-      if (load_stage[2]) begin
-        sin_ack <= 1'b1;
+      if (load_stage[2] | load_abandon) begin
+        sin_ack   <= 1'b1;
+        sin_error <= load_abandon;
       end else if (!sin_req) begin
-        sin_ack <= 1'b0;
+        sin_ack   <= 1'b0;
+        sin_error <= 1'b0;
       end
     end
   end

@@ -41,12 +41,14 @@ module sjc_regs (
   output logic [8:0]  win_addr,
   output logic [63:0] win_wdata,
   input  logic        win_ack,
+  input  logic        win_error,
   input  logic [63:0] win_rdata,
   output logic        sin_req,
   output logic        sin_write,
   output logic [7:0]  sin_addr,
   output logic [31:0] sin_wdata,
   input  logic        sin_ack,
+  input  logic        sin_error,
   input  logic [31:0] sin_rdata,
 
   input  logic [31:0] cnt_accepted,
@@ -117,6 +119,7 @@ module sjc_regs (
   logic        write_execute;
   logic        table_wait;
   logic        table_done;
+  logic        table_made;
   logic        table_error;
   logic        b_accept;
   logic        write_open;
@@ -253,7 +256,7 @@ module sjc_regs (
         endcase
       end
 
-      if (table_done) begin
+      if (table_made) begin
         table_address <= table_address + 9'd1;
       end
     end
@@ -268,10 +271,10 @@ module sjc_regs (
       table_data_lo <= merge(table_data_lo, write_data, write_strobe);
     end else if (write_execute & (write_address == ADDR_TABLE_DATA_HI)) begin
       table_data_hi <= merge(table_data_hi, write_data, write_strobe);
-    end else if (table_done & ~win_write & ~table_select) begin
+    end else if (table_made & ~win_write & ~table_select) begin
       table_data_lo <= win_rdata[31:0];
       table_data_hi <= win_rdata[63:32];
-    end else if (table_done & ~sin_write & table_select) begin
+    end else if (table_made & ~sin_write & table_select) begin
       table_data_lo <= sin_rdata;
     end
   end
@@ -287,13 +290,18 @@ module sjc_regs (
   // Table requests
   // ==========================================================================
   logic table_ack;
+  logic table_refused;
   logic table_start;
 
-  // A clk reset ends a table access with SLVERR.
-  assign table_ack   = table_select ? sin_ack : win_ack;
-  assign table_start = table_command & clk_ready;
-  assign table_done  = table_wait & table_ack & clk_ready;
-  assign table_error = (table_wait | table_command) & ~clk_ready;
+  // A clk reset ends a table access with SLVERR, and so does an access that
+  // the clk side gave up for want of a free cycle. The error bit is read
+  // only together with its acknowledge.
+  assign table_ack     = table_select ? sin_ack : win_ack;
+  assign table_refused = table_select ? sin_error : win_error;
+  assign table_start   = table_command & clk_ready;
+  assign table_done    = table_wait & table_ack & clk_ready;
+  assign table_made    = table_done & ~table_refused;
+  assign table_error   = (table_wait | table_command) & ~clk_ready;
 
   always_ff @(posedge aclk) begin
     if (!srst_n) begin
@@ -343,7 +351,7 @@ module sjc_regs (
     end else if (write_execute & ~table_command) begin
       s_axil_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
     end else if (table_done) begin
-      s_axil_bresp <= RESP_OKAY;
+      s_axil_bresp <= table_refused ? RESP_SLVERR : RESP_OKAY;
     end else if (table_error) begin
       s_axil_bresp <= RESP_SLVERR;
     end

@@ -6,6 +6,7 @@ module sjc_sram_1rw #(
   parameter int BITS  = 64
 ) (
   input  logic                     clk,
+  input  logic                     test_mode,
   input  logic                     ce,
   input  logic                     we,
   input  logic [$clog2(WORDS)-1:0] addr,
@@ -22,12 +23,21 @@ module sjc_sram_1rw #(
   logic                     macro_we;
   logic [$clog2(WORDS)-1:0] macro_addr;
   logic [BITS-1:0]          macro_wdata;
+  logic                     macro_clock;
 
   // BIST multiplexer
   assign macro_ce    = bist_sel ? bist_ce    : ce;
   assign macro_we    = bist_sel ? bist_we    : we;
   assign macro_addr  = bist_sel ? bist_addr  : addr;
   assign macro_wdata = bist_sel ? bist_wdata : wdata;
+
+  // clock only in cycles with an access
+  sjc_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (macro_ce),
+    .test_mode (test_mode),
+    .gclk      (macro_clock)
+  );
 
   // macro by shape
   generate
@@ -37,7 +47,7 @@ module sjc_sram_1rw #(
       end
       {32'd256, 32'd64}: begin : g_macro
         fakeram_256x64 u_macro (
-          .clk     (clk),
+          .clk     (macro_clock),
           .ce_in   (macro_ce),
           .we_in   (macro_we),
           .addr_in (macro_addr),
@@ -47,7 +57,7 @@ module sjc_sram_1rw #(
       end
       {32'd256, 32'd32}: begin : g_macro
         fakeram7_256x32 u_macro (
-          .clk     (clk),
+          .clk     (macro_clock),
           .ce_in   (macro_ce),
           .we_in   (macro_we),
           .addr_in (macro_addr),

@@ -5,17 +5,18 @@ ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 include $(ROOT)/tools/tools.mk
 
 BUILD  ?= $(ROOT)/build/capture/unit
-CASES  := window framing drops
+RTL    ?= $(ROOT)/rtl
+CASES  ?= window framing drops read_gap
 SEED   ?= 1
 
 # macro model, from the repository once it exists
 MACRO_MODEL := $(firstword $(wildcard $(ROOT)/rtl/models/fakeram_256x64.v) $(ROOT)/build/capture/fakeram_256x64.v)
 
-SOURCES := $(ROOT)/rtl/sjc_pkg.sv \
-           $(ROOT)/rtl/sjc_capture_multiply.sv \
-           $(ROOT)/rtl/sjc_capture_window.sv \
-           $(ROOT)/rtl/sjc_capture_buffer.sv \
-           $(ROOT)/rtl/sjc_capture.sv \
+SOURCES := $(RTL)/sjc_pkg.sv \
+           $(RTL)/sjc_capture_multiply.sv \
+           $(RTL)/sjc_capture_window.sv \
+           $(RTL)/sjc_capture_buffer.sv \
+           $(RTL)/sjc_capture.sv \
            $(MACRO_MODEL) \
            $(ROOT)/tests/unit/capture/tb_capture.sv
 

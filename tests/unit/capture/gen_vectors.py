@@ -16,13 +16,16 @@ SKID_ARRIVAL = 7
 SKID_DEPTH   = 8
 WINDOW_LIMIT = 992
 
+# a table read made in the gap of line t is acknowledged in cycle t + 5
+READ_ACK_AFTER_GAP = 5
+
 
 class Stream:
     def __init__(self, generator):
         self.generator = generator
         self.lines = []
         self.config = dict(enable=1, bist=0, clear=0, window_start=0, update_shift=4,
-                           update_en=1, correct_en=1, fit_threshold=4)
+                           update_en=1, correct_en=1, fit_threshold=4, read=0, read_word=0, read_delay=0)
 
     def idle(self, cycles):
         for _ in range(cycles):
@@ -33,11 +36,13 @@ class Stream:
         line.update(valid=valid, start=start, dir=direction, data=data)
         self.lines.append(line)
 
-    def sweep(self, direction, beats=512, gap_rate=0.0, samples=None):
+    def sweep(self, direction, beats=512, gap_rate=0.0, samples=None, gap_before=None):
         if samples is None:
             samples = [self.generator.randint(-32768, 32767) for _ in range(4 * beats)]
         for b in range(beats):
             while self.generator.random() < gap_rate:
+                self.beat(0, 0, 0, self.generator.getrandbits(64))
+            if b == gap_before:
                 self.beat(0, 0, 0, self.generator.getrandbits(64))
             word = capture.pack_word(samples[4 * b:4 * b + 4])
             self.beat(1, 1 if b == 0 else 0, direction, word)
@@ -168,7 +173,7 @@ def run_buffer(lines, arrivals, holds, total):
 
 def write_case(directory, stream, holds, window, tail=2000):
     os.makedirs(directory, exist_ok=True)
-    lines = stream.lines + [dict(stream.lines[-1], valid=0, start=0, clear=0)] * tail
+    lines = stream.lines + [dict(stream.lines[-1], valid=0, start=0, clear=0, read=0)] * tail
     total = len(lines)
     arrivals, sweeps, framing_errors = frame(lines)
     handoffs, accepted, dropped, drop_cycles = run_buffer(lines, arrivals, holds, total)
@@ -178,7 +183,8 @@ def write_case(directory, stream, holds, window, tail=2000):
             packed = (line["data"] | line["valid"] << 64 | line["start"] << 65 | line["dir"] << 66
                       | line["enable"] << 67 | line["bist"] << 68 | line["clear"] << 69
                       | line["window_start"] << 71 | line["update_shift"] << 81 | line["update_en"] << 85
-                      | line["correct_en"] << 86 | line["fit_threshold"] << 87)
+                      | line["correct_en"] << 86 | line["fit_threshold"] << 87 | line["read"] << 91
+                      | line["read_word"] << 92 | line["read_delay"] << 101)
             out.write(f"{packed:032x}\n")
     with open(os.path.join(directory, "window.hex"), "w") as out:
         for word in capture.window_words(window):
@@ -202,8 +208,9 @@ def write_case(directory, stream, holds, window, tail=2000):
             for word in capture.sweep_words(v):
                 out.write(f"{word:016x}\n")
     with open(os.path.join(directory, "summary.hex"), "w") as out:
+        reads = sum(line["read"] for line in lines)
         out.write(f"{total:08x}\n{len(handoffs):08x}\n{dropped:08x}\n{framing_errors:08x}\n{len(holds):08x}\n"
-                  f"{accepted:08x}\n")
+                  f"{accepted:08x}\n{reads:08x}\n")
     return len(handoffs), dropped, framing_errors
 
 
@@ -283,7 +290,25 @@ def case_drops(generator):
     return stream, holds, window
 
 
-CASES = {"window": case_window, "framing": case_framing, "drops": case_drops}
+def case_read_gap(generator):
+    window = generator.sample(range(1, 65536), 2048)
+    stream = Stream(generator)
+    stream.idle(20)
+    # A read of word 200 (macro 0) waits through the first beats of a forward sweep and is made in the
+    # one-cycle gap, and the next beat reads macro 0 in the following cycle. Sweeps start an even number of
+    # cycles apart, so the gap position alone sets the aclk phase of the acknowledge.
+    for gap in range(12, 44):
+        first = len(stream.lines)
+        stream.sweep(0, gap_before=gap)
+        request = first + 2
+        stream.lines[request].update(read=1, read_word=200,
+                                     read_delay=first + gap + READ_ACK_AFTER_GAP - request)
+        stream.idle(11)
+    stream.idle(50)
+    return stream, [512], window
+
+
+CASES = {"window": case_window, "framing": case_framing, "drops": case_drops, "read_gap": case_read_gap}
 
 
 def main():

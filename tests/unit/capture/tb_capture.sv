@@ -19,7 +19,7 @@ module tb_capture;
   logic [63:0]  window_table [512];
   logic [31:0]  holds [64];
   logic [63:0]  expected [MAX_SWEEPS * 513];
-  logic [31:0]  summary [6];
+  logic [31:0]  summary [7];
   string        directory;
 
   // ==========================================================================
@@ -41,6 +41,7 @@ module tb_capture;
   logic [8:0]        win_addr;
   logic [63:0]       win_wdata;
   logic              win_ack;
+  logic              win_error;
   logic [63:0]       win_rdata;
   logic [1:0]        win_ce;
   logic [1:0]        win_we;
@@ -170,6 +171,65 @@ module tb_capture;
     do @(negedge clk); while (win_ack);
   endtask
 
+  // ==========================================================================
+  // Table reads in an input gap
+  // ==========================================================================
+  int gapped_reads = 0;
+  int gapped_acks [2] = '{0, 0};
+
+  function automatic string table_word_name(input logic [63:0] data);
+    for (int w = 0; w < 512; w++) begin
+      if (window_table[w] === data) return $sformatf("table word %0d", w);
+    end
+    return "no table word";
+  endfunction
+
+  // The register block samples win_rdata at the first aclk edge after win_ack
+  // rises, which is in the first or the second cycle of win_ack, so both are
+  // checked. The acknowledge cycle proves the access was made in the gap.
+  task automatic gapped_read(input int request_cycle, input logic [8:0] word, input int delay);
+    logic [63:0] at_ack;
+    logic [63:0] after_ack;
+    int          waited;
+
+    win_req   = 1'b1;
+    win_write = 1'b0;
+    win_addr  = word;
+    waited    = 0;
+
+    // bounded past the 1024-cycle wait limit of the window table
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!win_ack && waited < delay + 1100);
+    if (!win_ack) begin
+      fail($sformatf("read of word %0d from cycle %0d not acknowledged", word, request_cycle));
+      win_req = 1'b0;
+      return;
+    end
+    if (waited != delay) begin
+      fail($sformatf("read of word %0d from cycle %0d acknowledged after %0d cycles, expected %0d", word,
+                     request_cycle, waited, delay));
+    end
+
+    at_ack = win_rdata;
+    @(negedge clk);
+    after_ack = win_rdata;
+    win_req = 1'b0;
+    if (at_ack !== window_table[word]) begin
+      fail($sformatf("read of word %0d, win_rdata in the first cycle of win_ack is %h (%s), expected %h", word,
+                     at_ack, table_word_name(at_ack), window_table[word]));
+    end
+    if (after_ack !== window_table[word]) begin
+      fail($sformatf("read of word %0d, win_rdata one cycle after win_ack rose is %h (%s), expected %h", word,
+                     after_ack, table_word_name(after_ack), window_table[word]));
+    end
+
+    do @(negedge clk); while (win_ack);
+    gapped_reads++;
+    gapped_acks[(request_cycle + waited) % 2]++;
+  endtask
+
   logic table_busy = 1'b0;
 
   // ==========================================================================
@@ -187,6 +247,9 @@ module tb_capture;
     $readmemh({directory, "/holds.hex"}, holds);
     $readmemh({directory, "/expected.hex"}, expected);
     $readmemh({directory, "/summary.hex"}, summary);
+    foreach (summary[i]) begin
+      if ($isunknown(summary[i])) $fatal(1, "%s/summary.hex is missing or short", directory);
+    end
     lines = int'(summary[0]);
 
     s_axis_tvalid   = 1'b0;
@@ -238,6 +301,14 @@ module tb_capture;
           cfg_update_en     = line[85];
           cfg_correct_en    = line[86];
           cfg_fit_threshold = line[90:87];
+          if (line[91]) begin
+            fork
+              automatic int          request_cycle = c;
+              automatic logic [8:0]  word          = line[100:92];
+              automatic int          delay         = int'(line[111:101]);
+              gapped_read(request_cycle, word, delay);
+            join_none
+          end
           sweep_release     = 1'b0;
           for (int h = 0; h < 2; h++) begin
             if (release_cycle[h] == c) begin
@@ -248,7 +319,7 @@ module tb_capture;
         end
       end
       begin
-        for (int k = 0; k < 60; k++) begin
+        for (int k = 0; k < 60 && summary[6] == 0; k++) begin
           int word;
           repeat (97) @(posedge clk);
           word = (k * 53) % 512;
@@ -266,6 +337,16 @@ module tb_capture;
     if (cnt_framing != summary[3]) fail($sformatf("cnt_framing %0d, expected %0d", cnt_framing, summary[3]));
     if (drop_events != int'(summary[2])) fail($sformatf("%0d drop events, expected %0d", drop_events, summary[2]));
     if (framing_events != int'(summary[3])) fail($sformatf("%0d framing events", framing_events));
+    if (gapped_reads != int'(summary[6])) begin
+      fail($sformatf("%0d gapped reads ended, expected %0d", gapped_reads, summary[6]));
+    end
+    if (gapped_reads > 1 && (gapped_acks[0] == 0 || gapped_acks[1] == 0)) begin
+      fail("every gapped read was acknowledged at the same aclk phase");
+    end
+    if (summary[6] != 0) begin
+      $display("%0d gapped reads, %0d acknowledged in even and %0d in odd cycles", gapped_reads, gapped_acks[0],
+               gapped_acks[1]);
+    end
 
     if (errors == 0) begin
       $display("PASS %s: %0d sweeps, %0d dropped, %0d framing errors", directory, handoffs, cnt_dropped,

@@ -70,6 +70,7 @@ module tb_corrector
   logic [7:0]        sin_addr;
   logic [31:0]       sin_wdata;
   logic              sin_ack;
+  logic              sin_error;
   logic [31:0]       sin_rdata;
   logic              m_axis_tvalid;
   logic              m_axis_tready;
@@ -110,6 +111,7 @@ module tb_corrector
     .sin_addr          (sin_addr),
     .sin_wdata         (sin_wdata),
     .sin_ack           (sin_ack),
+    .sin_error         (sin_error),
     .sin_rdata         (sin_rdata),
     .m_axis_tvalid     (m_axis_tvalid),
     .m_axis_tready     (m_axis_tready),
@@ -178,6 +180,13 @@ module tb_corrector
   int load_state    = 0;
   int check_index   = 0;
   int check_table   = 0;
+  int request_cycle = 0;
+  int refused       = 0;
+
+  // A request is served within LOAD_WAIT cycles, acknowledged four cycles
+  // after its access, or refused with sin_error exactly LOAD_WAIT cycles
+  // after it was raised. A refused access is repeated.
+  localparam int LOAD_WAIT = 64;
 
   localparam int CHECKS = 4;
   int check_address [CHECKS] = '{0, 37, 128, 255};
@@ -204,6 +213,7 @@ module tb_corrector
           end
         end
         1: begin
+          request_cycle <= cycle;
           sin_req    <= 1'b1;
           sin_write  <= (load_index < 256);
           sin_addr   <= (load_index < 256) ? 8'(load_index) : 8'(check_address[check_index]);
@@ -211,7 +221,17 @@ module tb_corrector
           load_state <= 2;
         end
         2: begin
-          if (sin_ack) begin
+          if (sin_ack && sin_error) begin
+            if (cycle - request_cycle != LOAD_WAIT) begin
+              fail($sformatf("table access refused after %0d cycles", cycle - request_cycle));
+            end
+            refused    <= refused + 1;
+            sin_req    <= 1'b0;
+            load_state <= 4;
+          end else if (sin_ack) begin
+            if (cycle - request_cycle > LOAD_WAIT + 4) begin
+              fail($sformatf("table access acknowledged after %0d cycles", cycle - request_cycle));
+            end
             if (!sin_write && sin_rdata != table_words[check_table * 256 + int'(sin_addr)]) begin
               fail($sformatf("table read of entry %0d gave %h", sin_addr, sin_rdata));
             end
@@ -231,6 +251,11 @@ module tb_corrector
               table_loaded <= check_table;
               load_state   <= 0;
             end
+          end
+        end
+        4: begin
+          if (!sin_ack) begin
+            load_state <= 1;
           end
         end
         default: begin
@@ -521,6 +546,7 @@ module tb_corrector
     end
     $display("FIGURE corrector_latency_spectrum %0d", worst_spectrum);
     $display("FIGURE corrector_latency_fit %0d", worst_fit);
+    $display("table accesses refused %0d", refused);
 
     if (errors == 0) begin
       $display("1 passed, 0 failed");

@@ -134,6 +134,7 @@ module tb_test;
       .BITS  (BITS)
     ) u_sram (
       .clk        (clk),
+      .test_mode  (test_mode),
       .ce         (func_ram_ce[m]),
       .we         (func_ram_we[m]),
       .addr       (func_ram_addr[m]),
@@ -162,6 +163,7 @@ module tb_test;
       .BITS  (BITS)
     ) u_rf (
       .clk        (clk),
+      .test_mode  (test_mode),
       .ren        (func_rf_ren[m]),
       .raddr      (func_rf_raddr[m][ADDR_BITS-1:0]),
       .rdata      (rf_rdata[m][BITS-1:0]),
