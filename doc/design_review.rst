@@ -276,3 +276,120 @@ following table in the same form.
        the intended back-pressure, and capture drops whole sweeps.
      - Top-level ``workload`` run (no sweep dropped at 512 cycles a sweep)
        and the FFT unit test.
+
+Review of the memory clock gates and the table access bound
+===========================================================
+
+The change after RTL freeze that drives every macro clock pin through a clock
+gate and bounds the wait of a table access was reviewed in the same way, from
+the requirements, the *Mayenite-SJC Specification*, the *Mayenite-SJC
+Interface* and the changed RTL. Its findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - G1
+     - A window table read of word 200 waits while a forward sweep reads
+       macro 0 and is issued in a one-cycle input gap before beat 13, so
+       capture reads word 13 of the same macro in the next cycle.
+       ``win_rdata`` is reloaded from the macro output in every cycle. When
+       ``win_ack`` rises on a ``clk`` edge that is also an ``aclk`` edge, the
+       register block takes ``win_rdata`` one ``clk`` cycle later, and
+       ``TABLE_DATA`` gets word 13 (0xC0DE000DBEEF000D) instead of word 200,
+       answered OKAY, with ``TABLE_ADDR`` at 201. With the gap before beats
+       12 to 43, every odd position fails (16 of 32). The RTL before the
+       change fails in the same way.
+     - Serious
+     - Load ``win_rdata`` only with ``load_pipe[2]`` and hold it while
+       ``win_ack`` is high, as the sine port holds ``sin_rdata``.
+     - A capture unit case that samples ``win_rdata`` one cycle after
+       ``win_ack`` rises, with a gap before a beat to the same macro, and a
+       top-level window read during gapped input at both ``aclk`` phases.
+   * - G2
+     - The *Mayenite-SJC Interface*, section Table access, now says that a
+       SLVERR response means that no access was made and the table is
+       unchanged. Section Resets says that an access cut by ``rst_n`` ends
+       with SLVERR and the word written or unchanged. A window write to word
+       9 with a free port, cut by an 8-cycle ``rst_n`` half a cycle after its
+       macro write, is answered SLVERR, and word 9 holds the new data.
+     - Minor
+     - Section Table access says that a SLVERR caused by ``rst_n`` can leave
+       the addressed word written, and that repeating the command is correct
+       in either case.
+     - Top-level run ``resets``, which already accepts both outcomes after
+       ``rst_n``.
+   * - G3
+     - Two rows of the *Mayenite-SJC Interface*, section Concurrent
+       requests, contradict the RTL. The row for a BIST started during
+       traffic says that table accesses complete with OKAY, but the
+       corrector's table port does not see the BIST, and sweeps accepted
+       before it still leave the output. A sine write made during an output
+       stall with ``bist_active`` held at 1 is answered SLVERR 34 ``aclk``
+       cycles after its acceptance. The row for a window write during capture
+       leaves out the refusal. With a start beat every 100 beats, a window
+       write and a window read are each answered SLVERR after 514 ``aclk``
+       cycles.
+     - Minor
+     - Both rows state that the access can be refused, with the limits given
+       in section Table access.
+     - Top-level cases for a sine access during a BIST with the output
+       stalled, and for a window access under a start beat every 100 beats.
+   * - G4
+     - The unit sections of the *Mayenite-SJC Specification* still describe
+       an unbounded wait. Capture, section Table access, gives at most 256
+       cycles plus gaps and no error, but a backward sweep followed at once
+       by a forward sweep keeps window macro 0 busy for 512 cycles, and
+       repeated start beats keep it busy until the access is refused.
+       Corrector, section Sine table load, says that a request waits for a
+       pause in the input, where the RTL refuses it after 64 cycles. Register
+       block, sections Decoding and byte strobes and Table access, lists no
+       SLVERR for a refused command and says that every command increments
+       the address. The Known limitations of the *Mayenite-SJC Integration
+       Notes* leave out the refusal as well.
+     - Minor
+     - The four sections give the wait limits, the error bit and the
+       unchanged ``TABLE_ADDR`` and ``TABLE_DATA``, and refer to the
+       *Mayenite-SJC Interface*, section Table access, for the bounds.
+     - Review of the updated sections against the RTL.
+   * - G5
+     - No test reaches the new behaviour. The register unit testbench holds
+       ``win_error`` and ``sin_error`` at 0, the capture unit testbench never
+       keeps a macro busy for 1,024 cycles, and no top-level run meets
+       either limit. A mutant with ``table_made = table_done`` (a refused
+       command increments ``TABLE_ADDR`` and loads ``TABLE_DATA``) passes the
+       register unit test and all ten top-level runs. Under a start beat
+       every 100 beats it leaves ``TABLE_ADDR`` at 8 after a refused write of
+       word 7, and a refused read fills ``TABLE_DATA`` with unknown bits.
+     - Minor
+     - A register unit case that raises each error bit with its acknowledge
+       and checks the response, ``TABLE_ADDR`` and ``TABLE_DATA``, a capture
+       unit case with repeated start beats, and a top-level case for each
+       table.
+     - The new cases, and a mutant run with ``table_made = table_done`` and
+       one with the window limit at 512 cycles.
+   * - G6
+     - The gates cannot bring the static IR drop to its limit. In the
+       workload run, over the power window from 16,237 to 24,000 ns, the
+       macro clock pins toggle in the following share of cycles: every
+       delay-line port 100% (``run`` stays 1), both sine tables 100%, the
+       sweep and spectrum buffers 74 to 77%, the window 49 to 51% and the
+       references 3 to 13%. Scaling the macro clock power of the r20
+       sign-off power report by these shares removes 25.2 mW of 289 mW. The
+       IR-drop estimate of the *Mayenite-SJC Power Grid* document on the r20
+       layout then falls from 14.00% (VDD) and 8.58% (VSS) at ``u_ref_1`` to
+       7.63% and 6.85% at the lane delay lines ``u_d64``, still three times
+       the 2.4% limit. The delay lines are clocked in every cycle of the
+       heaviest workload, so no gate lowers their power.
+     - Minor
+     - The denser M5 and M6 grid over the register files stays needed. The
+       gates are kept only for the clock power that they save at lower
+       rates, and the IR-drop item stays open until a layout passes.
+     - Sign-off IR-drop check on the next layout, and the IR-drop estimate
+       on it.

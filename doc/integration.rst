@@ -373,10 +373,20 @@ Known limitations
 The block is implemented at ``LANES`` = 2 only. At L = 1 it elaborates and
 passes a short test, but it is not laid out.
 
-A sine table access waits for a cycle in which the corrector does not read the
-tables. Under sweeps arriving back to back at the full rate with the output
-always ready there is no such cycle, so the sine table should be loaded
-before traffic starts, or while the input pauses.
+A table access waits for a cycle in which the datapath does not use the
+addressed macro, for at most 64 ``clk`` cycles for the sine table and 1,024
+for the window table. An access that finds no such cycle is refused. Its
+``TABLE_CMD`` write is answered SLVERR, no access is made, and
+``TABLE_ADDR``, ``TABLE_DATA_LO`` and ``TABLE_DATA_HI`` are unchanged, so
+the command can be repeated as it is. The bound on the write response is
+given in the *Mayenite-SJC Interface*, section Table access.
+
+The corrector reads the sine table in every cycle of a sweep's output, so
+under sweeps arriving back to back at the full rate with the output always
+ready every sine table access is refused. The sine table should be loaded
+before traffic starts, or while the input pauses. A window table access is
+refused only when start beats of one direction keep cutting sweeps short
+within 256 beats.
 
 ``tdo`` has no output enable, and the TAP has no boundary-scan register.
 

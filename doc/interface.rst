@@ -508,21 +508,69 @@ write goes to the tables of both lanes, and a read returns the table of lane
 bit 8 is ignored.
 
 The write response of ``TABLE_CMD`` is sent only after the ``clk`` side has
-made the access, so a response means that the word has been written or read.
-The access is then complete, and ``TABLE_ADDR`` has been incremented by one,
-modulo 512, so a table can be loaded by repeated data and command writes. A
-``TABLE_CMD`` write with both bits 1 performs the write only. A write with
-neither bit set, or with ``s_axil_wstrb[0]`` = 0, makes no access, leaves
-``TABLE_ADDR`` unchanged and is answered at once.
+made the access or given it up. An OKAY response means that the word has been
+written or read, and ``TABLE_ADDR`` has then been incremented by one, modulo
+512, so a table can be loaded by repeated data and command writes. A SLVERR
+response leaves ``TABLE_ADDR``, ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``
+unchanged, and it has one of two causes. After an access given up at the wait
+limit described below, no access was made and the table is unchanged. After an
+access interrupted by ``rst_n``, as described in the Resets section, the
+addressed word can already have been written. Repeating the command is
+correct in either case, because it addresses the same word with the same
+data. A ``TABLE_CMD`` write with both bits 1 performs the write only. A
+write with neither bit set, or with ``s_axil_wstrb[0]`` = 0, makes no access,
+leaves ``TABLE_ADDR`` unchanged and is answered at once.
 
 The datapath has priority over the table port. The ``clk`` side makes the
 access in the first cycle in which the datapath does not use the addressed
-macro. For the window table this is within about one sweep (512 cycles) of the
-request under continuous input. The sine table is read in every cycle in
-which the corrector outputs a sweep, so under sweeps arriving back to back at
-the full rate with the output always ready, a sine table access waits until
-the input pauses. At the laser's rate of one sweep every 700 cycles each sweep
-leaves about 188 free cycles.
+macro. If no such cycle comes within the wait limit of the table, counted in
+``clk`` cycles from the cycle in which the request reaches the ``clk`` side,
+the access is given up and answered SLVERR. Reads and writes are treated
+alike. The limits and the resulting bound on the write response are listed in
+the following table. The bound is counted in ``aclk`` cycles from the edge at
+which both the address and the data of the ``TABLE_CMD`` write have been
+accepted to the edge at which ``s_axil_bvalid`` is set, and it holds under any
+traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Table
+     - Wait limit
+     - Write response within
+     - With a free port
+   * - Sine
+     - 64 ``clk`` cycles
+     - 35 ``aclk`` cycles
+     - 4 ``aclk`` cycles
+   * - Window
+     - 1,024 ``clk`` cycles
+     - 515 ``aclk`` cycles
+     - 4 ``aclk`` cycles
+
+The bound is made up of one ``aclk`` cycle for the request to reach the
+``clk`` side, the wait limit (32 or 512 ``aclk`` cycles), and two ``aclk``
+cycles in which an access made in the last cycle of the wait is acknowledged
+and answered. An access that is given up is answered one ``aclk`` cycle
+earlier (34 and 514).
+
+The sine table is read in every cycle in which the corrector issues an output
+beat. Under sweeps arriving back to back at the full rate with the output
+always ready, every sine table access is therefore answered SLVERR. An output
+stall in the middle of a sweep holds the tables as well, so an access that
+meets such a stall of more than 64 cycles is also answered SLVERR. At the
+laser's rate of one sweep every 700 cycles each sweep leaves about 188 free
+cycles, and an access requested at a random time succeeds with a probability
+of about (188 + 64) / 700, or one in three. The sine table should be loaded
+before traffic starts or while the input pauses.
+
+Complete sweeps keep a window macro busy for at most 512 cycles in a row
+(the second half of a backward sweep followed by the first half of a forward
+sweep), so a window table access is made under any sequence of complete
+sweeps. Its wait limit can be reached only when framing errors cut sweeps
+short again and again while they read the same macro, as with start beats of
+one direction that follow each other within 256 beats.
 
 Test access
 ===========
@@ -580,14 +628,19 @@ correct.
      - Outcome
    * - Window table write while sweeps are captured
      - The write waits for a cycle in which capture does not read that macro,
-       so no input beat is lost. A sweep accepted after the write response
-       uses the new word. For a sweep in capture at that time the order is
-       free, beat by beat.
+       so no input beat is lost. Framing errors that cut sweeps short again
+       and again, as under start beats of one direction repeated within 256
+       beats, can keep the macro busy past the wait limit. The access is then
+       not made and is answered SLVERR, as described in the Table access
+       section. A sweep accepted after an OKAY response uses the new word.
+       For a sweep in capture at that time the order is free, beat by beat.
    * - Sine table write while sweeps are rotated
      - The write waits for a cycle in which the corrector does not read the
-       tables, and changes both lanes in one cycle. A sweep accepted after
-       the write response uses the new word. For sweeps in flight at that time
-       the order is free, bin by bin.
+       tables, and changes both lanes in one cycle. If no such cycle comes
+       within the wait limit, the write is not made and is answered SLVERR,
+       as described in the Table access section. A sweep accepted after an
+       OKAY response uses the new word. For sweeps in flight at that time the
+       order is free, bin by bin.
    * - Configuration write while up to six sweeps are in flight
      - Sweeps already accepted keep their settings. A sweep accepted after the
        write response uses the new value. For a sweep accepted between the
@@ -618,9 +671,12 @@ correct.
      - New sweeps are dropped and counted. Sweeps already accepted still leave
        the output as whole sweeps (512 beats ending with ``m_axis_tlast``),
        but their data, exponents and fit results are undefined and the
-       references are corrupted. Table accesses during the BIST complete
-       with OKAY, but a write has no lasting effect and a read returns
-       undefined data.
+       references are corrupted. The table ports do not see the BIST and
+       still give way to the datapath, so a table access can be refused with
+       SLVERR as described in the Table access section, for example a sine
+       table access while those sweeps are stalled at the output. An access
+       answered OKAY during the BIST has no lasting effect if it is a write,
+       and returns undefined data if it is a read.
    * - Read and write in the same ``aclk`` cycle
      - The write takes effect first, as described in the Access rules
        section.
@@ -677,9 +733,11 @@ falls is not withdrawn.
 
 A table access that ``rst_n`` interrupts ends with SLVERR. The addressed
 table word is then either written or unchanged, and no other word is
-touched. A table access that ``aresetn`` interrupts has no response, and the
-addressed word is either written or unchanged. The first table access after
-either reset is performed correctly.
+touched. ``TABLE_ADDR``, ``TABLE_DATA_LO`` and ``TABLE_DATA_HI`` keep their
+values, so the command can be repeated as it is. A table access that
+``aresetn`` interrupts has no response, and the addressed word is either
+written or unchanged. The first table access after either reset is performed
+correctly.
 
 The domains leave reset at known edges, which gives what an access in the
 first cycles after a reset sees.

@@ -216,7 +216,11 @@ paths. The worst of them has one ``clk`` period.
      - Four-phase level handshake. The ``aclk`` side raises the request with
        address and data stable. The ``clk`` side makes the access when the
        macro is free and raises the acknowledge with the read data stable.
-       Each side's reset clears its own half.
+       When the macro stays busy past the wait limit of its table
+       (*Mayenite-SJC Interface*, section Table access), the ``clk`` side
+       makes no access and raises the acknowledge together with an error
+       bit, which holds while the acknowledge is high and is read only with
+       it. Each side's reset clears its own half.
    * - tck to clk
      - BIST start request
      - Two-stage synchronizer in ``clk``
@@ -305,8 +309,9 @@ through them.
      -
 
 Macros, clock gates and synchronizers sit behind wrappers (``sjc_sram_1rw``,
-``sjc_rf_1r1w``, ``sjc_clock_gate``, ``sjc_sync``), each holding its BIST
-multiplexer or test enable.
+``sjc_rf_1r1w``, ``sjc_clock_gate``, ``sjc_sync``). The memory wrappers hold
+the BIST multiplexer and the clock gates of their macro, and the clock gate
+wrapper holds the test enable.
 
 Every sweep carries a descriptor, sampled when capture accepts the sweep,
 which holds its tag (sweep number modulo 8), direction, clear flag, correction
@@ -529,6 +534,15 @@ go straight into a register. The write masks of the register files are tied
 to all ones. The platform ships no usable simulation model for the register
 files, so the project keeps its own model of each macro type with the macro's
 pins.
+
+Every macro clock pin is driven through a clock gate of its own, because the
+static IR drop charges each pin for every clock edge. The gate of a
+single-port macro is enabled by its chip enable, and the write and read clocks
+of a register file by its write and read enables, each taken after the BIST
+multiplexer. A pin therefore toggles only in the cycles in which its port is
+used, by the datapath or by the BIST, and read data hold their value when the
+clock stops, as they do with the enable low. The gates are open with
+``test_mode`` = 1.
 
 The BIST overwrites every macro, so after a BIST run the window and sine
 tables must be loaded again and both references cleared.

@@ -149,10 +149,19 @@ back. A clear pulse seen in the cycle a sweep takes the pending clear stays pend
 ~~~~~~~~~~~~~~
 
 The register block reads and writes the window table through a four-phase handshake (``win_req``,
-``win_ack``). Each window macro has one port, and capture's reads have priority. An access is issued in the
-first cycle in which no sweep beat reads the macro that holds the addressed word, and ``win_ack`` rises four
-cycles later with ``win_rdata``. It falls in the cycle after ``win_req`` is seen low. During a sweep a macro is
-busy for at most 256 consecutive beats, so an access waits at most 256 cycles plus the gaps in that time.
+``win_ack``, ``win_error``). Each window macro has one port, and capture's reads have priority. An access is
+issued in the first cycle in which no framed beat reads the macro that holds the addressed word, and ``win_ack``
+rises four cycles later. ``win_rdata`` is loaded at that edge and held until the next access, because capture
+can read the macro again before the register block samples the word. ``win_ack`` falls in the cycle after
+``win_req`` is seen low.
+
+A sweep reads each macro for 256 consecutive beats, but a backward sweep followed at once by a forward sweep
+keeps macro 0 busy for 512 cycles, and start beats of one direction repeated within 256 beats keep one macro
+busy for as long as they come. A request that finds no free cycle in 1,024 cycles is therefore given up.
+``win_ack`` and ``win_error`` rise together at the end of the last of these cycles, and no access is made.
+``win_error`` holds while ``win_ack`` is high and falls with it. The register block answers the command with
+SLVERR and leaves ``TABLE_ADDR``, ``TABLE_DATA_LO`` and ``TABLE_DATA_HI`` unchanged. The bound on the write
+response is given in the *Mayenite-SJC Interface*, section Table access.
 
 A table written while a sweep is being captured windows that sweep partly with the old and partly with the new
 coefficients. The table must be loaded while the input is idle or capture is disabled.

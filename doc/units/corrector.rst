@@ -312,11 +312,22 @@ beat waits to read the tables and no stalled beat waits on the table output,
 because the rotation has priority. A write goes to both lane tables in that
 cycle, and a read takes lane 0. ``sin_ack`` rises four cycles later, with the
 read word held in ``sin_rdata``, and falls in the cycle after ``sin_req``
-falls. While sweeps arrive back to back at the full rate the rotation reads
-the tables in every cycle, so a request waits for a pause in the input.
+falls.
+
+While sweeps arrive back to back at the full rate with the output ready, the
+rotation reads the tables in every cycle, and an output stall in the middle
+of a sweep holds them as well. A request that finds no free cycle in 64
+cycles is therefore given up. ``sin_ack`` and ``sin_error`` rise together at
+the end of the last of these cycles, and no access is made. ``sin_error``
+holds while ``sin_ack`` is high and falls with it. The register block answers
+the command with SLVERR and leaves ``TABLE_ADDR``, ``TABLE_DATA_LO`` and
+``TABLE_DATA_HI`` unchanged. The bound on the write response is given in the
+*Mayenite-SJC Interface*, section Table access.
+
 Beats looked up before the access use the old entry and beats after it the
-new one, so a sweep in rotation during a write can mix both. Tables must be loaded while no sweep is in flight when every bin has to
-use the same table.
+new one, so a sweep in rotation during a write can mix both. The tables must
+be loaded while no sweep is in flight when every bin has to use the same
+table.
 
 Latency
 ~~~~~~~

@@ -34,11 +34,17 @@ its byte is set. The responses are listed in the following table.
    * - Read of CLEAR or TABLE_CMD
      - Read data 0
      - OKAY
+   * - TABLE_CMD without a command bit in an enabled byte
+     - None
+     - OKAY
    * - TABLE_CMD that completes
      - Table access, TABLE_ADDR incremented
      - OKAY, after the access
+   * - TABLE_CMD refused at the wait limit
+     - None, TABLE_ADDR and TABLE_DATA unchanged
+     - SLVERR, after the refusal
    * - TABLE_CMD cut off by the clk reset
-     - None, TABLE_ADDR unchanged
+     - Addressed word written or unchanged, TABLE_ADDR and TABLE_DATA unchanged
      - SLVERR
 
 FIT_PHASE and FIT_SLOPE return their 24-bit fields with bits 31:24 at 0, so software sign-extends the slope.
@@ -59,12 +65,19 @@ turns into one pending clear.
 TABLE_ADDR bit 16 selects the window table (0, 512 words of 64 bits) or the sine table (1, 256 words of 32 bits,
 address bits 7:0). A write of 1 to TABLE_CMD bit 0 writes {TABLE_DATA_HI, TABLE_DATA_LO} to the window table, or
 TABLE_DATA_LO to both sine tables. A write of 1 to bit 1 reads the word into TABLE_DATA_LO and TABLE_DATA_HI, or
-into TABLE_DATA_LO alone for the sine table. If both bits are set, only the write is done. Either command then
-increments address bits 8:0, which wrap from 511 to 0, and leaves the select bit as it is.
+into TABLE_DATA_LO alone for the sine table. If both bits are set, only the write is done.
 
 The command raises the request of the selected table and holds the write response until the clk side
-acknowledges it. A new command waits until the previous acknowledge has fallen. No other write is accepted
-while a command is in flight.
+acknowledges it. The clk side waits for a cycle in which the datapath leaves the addressed macro free, for at
+most 1,024 ``clk`` cycles for the window table and 64 for the sine table. An access made within that time is
+acknowledged with its error bit (``win_error`` or ``sin_error``) low. The command is then answered OKAY, and it
+increments address bits 8:0, which wrap from 511 to 0, and leaves the select bit as it is. An access given up
+at the limit is acknowledged with the error bit high. The command is then answered SLVERR, and TABLE_ADDR,
+TABLE_DATA_LO and TABLE_DATA_HI keep their values. The error bit is sampled only together with its
+acknowledge. The bound on the write response is given in the *Mayenite-SJC Interface*, section Table access.
+
+A new command waits until the previous acknowledge has fallen. No other write is accepted while a command is in
+flight.
 
 5 Collisions
 ~~~~~~~~~~~~
