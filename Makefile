@@ -11,7 +11,7 @@ CONFIG      := signoff/sjc.toml
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all model unit bench lanes latency ci signoff netsim clean
+.PHONY: all model unit bench lanes latency ci signoff release netsim clean
 
 all: model unit bench
 
@@ -74,12 +74,18 @@ netsim: $(FLOW_DIR)/8_detail/sjc.odb
 # own checks of the final layout and netlist. A whole run at this size needs
 # most of the machine's memory, so it gets three jobs.
 SIGNOFF_WHOLE_CORES ?= 3
+SIGNOFF_FLAGS       ?=
 
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_WHOLE_CORES) -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/sjc || status=1; \
-	$(MAKE) -k targets netsim scan-wire latency || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_WHOLE_CORES) -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/sjc $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k targets netsim scan-wire latency views || status=1; \
 	exit $$status
+
+# The release run applies the release bars, which also plant the project's
+# faults, and records its figures in runs/signoff.csv.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -13,6 +13,7 @@ UTILIZATION     = 0.63      # synthesized cells and macros over the core
 UTILIZATION_TOL = 0.01
 PLACED_CEILING  = 0.80      # after scan, taps and repair
 ASPECT          = 2.0
+FREEZE_DIE      = (322.272, 163.62)   # outline of RTL freeze
 ASPECT_TOL      = 0.02
 MACRO_HALO      = 2.16      # no standard cell this close to a macro
 CHAINS          = 16
@@ -86,6 +87,8 @@ def main():
     # ========================================================================
     # Outline and utilization
     # ========================================================================
+    if abs(die[2] - die[0] - FREEZE_DIE[0]) > 1e-3 or abs(die[3] - die[1] - FREEZE_DIE[1]) > 1e-3:
+        fail(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is not the outline of RTL freeze")
     if abs(core_width / core_height - ASPECT) > ASPECT_TOL:
         fail(f"core {core_width:.1f} x {core_height:.1f} um is not {ASPECT}:1")
     planned = (planned_cells + planned_macros) / (core_width * core_height)

@@ -24,7 +24,9 @@ set block       [ord::get_db_block]
 set m5          [[ord::get_db_tech] findLayer M5]
 set pin_keepout [ord::microns_to_dbu 0.1]
 set m5_width    [$m5 getWidth]
-set m5_spacing  [expr {2 * [$m5 getSpacing]}]
+# Straps wider than 0.025 um keep 0.072 um to other M5 shapes, by the kit's
+# spacing table, and those over the register files are 0.312 um wide.
+set m5_spacing  [ord::microns_to_dbu 0.072]
 set m5_straps   {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {

@@ -10,8 +10,8 @@ import sys
 # ============================================================================
 # Floorplan targets
 # ============================================================================
-UTILIZATION  = 0.63     # cells and macros over the core
-ASPECT       = 2.0      # width over height, long side north
+CORE_WIDTH   = 317.952  # outline of RTL freeze: 63% of the core, 2:1
+CORE_HEIGHT  = 159.3
 SITE_WIDTH   = 0.054
 ROW_HEIGHT   = 0.27
 MACRO_GRID   = 2.16     # rows and M4 tracks both fall on it
@@ -20,6 +20,8 @@ NORTH_BAND   = 21.6     # stream registers between the north pins and macros
 PIN_CHANNEL  = 8.64     # between the pin edges of a mirrored pair
 BACK_GAP     = 4.32     # between the pinless edges of two pairs
 CENTRE_GAP   = 4.32     # each side of the vertical centre line
+VDD_COLUMN   = 39.16    # first VDD bump column, then every BUMP_PITCH
+BUMP_PITCH   = 50.0
 
 MACRO_PATTERN = re.compile(r"(?:g_lane_macros\[(\d)\]\.)?u_(win|swb|spb|sin|d128|d64|dsb|ref)(?:_(\d))?\.")
 
@@ -115,9 +117,10 @@ def main():
     if len(macros) != 20:
         sys.exit(f"floorplan: expected 20 macros, found {len(macros)}")
 
-    core_area = (cell_area + macro_area) / UTILIZATION
-    core_height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT, up=True)
-    core_width = snap(core_area / core_height, SITE_WIDTH, up=True)
+    # The outline was sized at RTL freeze and stays fixed, so that a later
+    # netlist changes the utilization and never the die.
+    core_width = CORE_WIDTH
+    core_height = CORE_HEIGHT
     die_width = round(core_width + 2 * CORE_MARGIN, 4)
     die_height = round(core_height + 2 * CORE_MARGIN, 4)
     core_top = CORE_MARGIN + core_height
@@ -159,12 +162,15 @@ def main():
     # ========================================================================
     # Reference macros
     # ========================================================================
-    # East centre beside the tracker, midway between the macro rows and
-    # flush with the east edge so that no narrow row is left beyond them.
+    # East centre beside the tracker, midway between the macro rows, centred
+    # under the easternmost VDD bump column that the pair fits beside, where
+    # a VDD bump row crosses it and VSS bumps stand 25 um to either side.
     pair = pairs((("ref", 0), ("ref", 1)))
     reference_height = sizes[pair[0][0][0]][1]
+    reference_width = row_width(pair, sizes)
     reference_y = snap((CORE_MARGIN + north_y - reference_height) / 2, MACRO_GRID)
-    reference_x = snap(CORE_MARGIN + core_width - row_width(pair, sizes), SITE_WIDTH)
+    column = VDD_COLUMN + BUMP_PITCH * math.floor((CORE_MARGIN + core_width - reference_width / 2 - VDD_COLUMN) / BUMP_PITCH)
+    reference_x = snap(column - reference_width / 2, SITE_WIDTH)
     reference_places, _ = pair_row(pair, sizes, reference_x, reference_y)
     places += reference_places
 
@@ -186,8 +192,9 @@ def main():
             width, height = sizes[instance_cells[name]]
             plan.write(f"  {{{name}}} {x:.3f} {y:.3f} {orientation} {width:.3f} {height:.3f}\n")
         plan.write("}\n")
+    utilization = (cell_area + macro_area) / (core_width * core_height)
     print(f"floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-          f"core {core_width:.2f} x {core_height:.2f} um at {UTILIZATION:.0%}")
+          f"core {core_width:.2f} x {core_height:.2f} um at {utilization:.2%}")
 
 
 if __name__ == "__main__":

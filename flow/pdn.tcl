@@ -14,15 +14,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 # Rails on M1 and M2, straps on M5 to M7, and an M8 and M9 mesh for the
-# bumps, which stand 50 um apart on each supply.
+# bumps, which stand 50 um apart on each supply. M8 is at the kit's widest
+# wire and its minimum spacing for wide wires. The M9 straps carry the 16 um
+# pads, and a narrow VDD strap without bumps runs between the easternmost VDD
+# and VSS columns.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 12.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 3.5 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 16.0  -spacing 9.0   -pitch 50.0 -offset 12.0
+add_pdn_stripe -grid core -layer M9 -width 3.0   -pitch 50.0    -offset 299.5 -nets VDD
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -33,11 +37,28 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ============================================================================
-# Macro grid
+# Memory grids
 # ============================================================================
-# The memories bring their supplies on M4 and take the M5 straps above them.
+# The memories bring their supplies on M4 as full-width strips. Their own
+# M5 and M6 straps land a via on every strip and carry the current up to the
+# core's M7. The register files draw the most current per area, so their
+# straps are the denser. The core straps stop 0.2 um short of a memory's
+# north and south edges, so that the rows along them keep their M5.
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} \
+  -orient {R0 R180 MX MY} -halo {2.16 0.2 2.16 0.2}
+add_pdn_stripe -grid register_files -layer M5 -width 0.312 -spacing 0.168 -pitch 1.44 -offset 0.3
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
+
 define_pdn_grid -name memories -voltage_domains CORE -macro -default \
-  -orient {R0 R180 MX MY} -halo {2.16 2.16 2.16 2.16}
+  -orient {R0 R180 MX MY} -halo {2.16 0.2 2.16 0.2}
+add_pdn_stripe -grid memories -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
