@@ -9,9 +9,34 @@ The supply grid of ``sjc`` is drawn by ``flow/pdn.tcl``. Rails run on M1 and
 M2 under every cell row, straps on M5, M6 and M7 carry the current across the
 core, and a mesh on M8 and M9 spreads it from the bumps. Bumps stand on the M9
 straps, 50 um apart along and across each supply, in a checkerboard of VDD and
-VSS. The memories bring their supplies on M4 and take the M5 straps above
-them. The static IR-drop limit of the sign-off configuration is 2.4% of the
-0.7 V supply on each net, at the typical corner and the workload's power.
+VSS. The memories bring their supplies on M4 as strips across their whole
+width, and each memory has its own M5 and M6 straps, which land a via on every
+strip and join the core's M7. The static IR-drop limit of the sign-off
+configuration is 2.4% of the 0.7 V supply on each net, at the typical corner
+and the workload's power.
+
+The grid and the memory clocks were changed after run r20, whose drop was six
+times the limit. Run r21 meets it with the figures in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run
+     - Power
+     - VDD drop
+     - VSS drop
+     - Worst point
+   * - r20
+     - 289.5 mW
+     - 14.06% (98.4 mV)
+     - 8.97% (62.8 mV)
+     - ``u_ref_1``
+   * - r21
+     - 263.6 mW
+     - 1.35% (9.45 mV)
+     - 1.24% (8.67 mV)
+     - clock buffers beside the delay lines
 
 Run r20
 =======
@@ -275,6 +300,315 @@ tracker (``partner_store``, ``bin_store``, 2,432 flip-flops) already sit
 behind clock gates inferred by synthesis and draw 0.3 uW a flip-flop,
 against about 3 uW for a flip-flop clocked in every cycle, so the register
 power is spent where the data moves.
+
+Run r21
+=======
+
+Two changes followed from the r20 table and the estimate below. The first
+cuts the power at its cause: every memory clock pin is now driven by a clock
+gate that is open only in cycles in which that port is used, so an idle
+memory draws its array power and nothing more. The second is the grid of
+variant M from M7 up, with memory grids on M5 and M6 beneath it, and the
+references moved under a bump column.
+
+Memory clock gates
+------------------
+
+The following table sums the sign-off's power report of r21 in the same way
+as for r20. Figures are in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12 12
+
+   * - Unit
+     - Memories
+     - Clock tree
+     - Clock gates
+     - Registers
+     - Register output inverters
+     - Hold cells
+     - Other logic
+     - Total
+   * - u_fft
+     - 0.0
+     - 0.0
+     - 0.2
+     - 30.8
+     - 2.8
+     - 0.9
+     - 16.0
+     - 50.7
+   * - u_corrector
+     - 0.0
+     - 0.0
+     - 0.2
+     - 13.3
+     - 1.3
+     - 0.5
+     - 14.0
+     - 29.2
+   * - u_spb
+     - 23.9
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.1
+     - 0.6
+     - 24.6
+   * - u_swb
+     - 24.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.5
+     - 24.5
+   * - clock tree
+     - 0.0
+     - 23.6
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 23.6
+   * - g_lane_macros.u_d128
+     - 18.4
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.1
+     - 18.6
+   * - g_lane_macros.u_dsb
+     - 18.4
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.2
+     - 18.6
+   * - g_lane_macros.u_d64
+     - 18.4
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.1
+     - 18.6
+   * - u_tracker
+     - 0.0
+     - 0.0
+     - 0.5
+     - 9.8
+     - 0.4
+     - 0.2
+     - 5.1
+     - 16.0
+   * - u_sin
+     - 13.8
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.1
+     - 14.0
+   * - u_win
+     - 10.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 10.1
+   * - u_capture
+     - 0.0
+     - 0.0
+     - 0.1
+     - 4.5
+     - 0.4
+     - 0.4
+     - 3.1
+     - 8.5
+   * - u_ref
+     - 4.4
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.1
+     - 4.5
+   * - u_mbist
+     - 0.0
+     - 0.0
+     - 0.0
+     - 1.1
+     - 0.0
+     - 0.1
+     - 0.3
+     - 1.5
+   * - u_regs
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.4
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.4
+   * - not assigned
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.1
+     - 0.1
+   * - u_clk_reset
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - top level
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - u_aclk_reset
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - u_tap
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - Total
+     - 131.5
+     - 23.6
+     - 1.1
+     - 59.9
+     - 4.8
+     - 2.4
+     - 40.3
+     - 263.6
+
+The memories now draw 131.5 mW, 25.3 mW less than in r20. The references
+draw 0.65 and 0.76 mW each from their clock pins (7.7 mW in r20), the window
+table 2.0 mW a macro (3.9) and the sweep and spectrum buffers about 3.0 mW a
+macro (3.9). The delay lines and the sine tables are used in every cycle of
+the workload, so their clock pins still toggle in every cycle and they draw
+what they drew in r20. The total is 263.6 mW.
+
+Grid
+----
+
+The grid of r21 is drawn by the following parts of ``flow/pdn.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Layer
+     - Core
+     - Register files
+     - RAMs
+   * - M5
+     - 0.12 um at 5.4 um
+     - 0.312 um at 1.44 um
+     - 0.12 um at 2.7 um
+   * - M6
+     - 0.288 um at 5.4 um
+     - 0.288 um at 2.16 um
+     - 0.288 um at 2.7 um
+   * - M7
+     - 0.544 um at 5.4 um
+     - core's
+     - core's
+   * - M8
+     - 2.0 um at 6.0 um
+     - core's
+     - core's
+   * - M9
+     - 16 um at 50 um, and a 3 um VDD strap in the east
+     - core's
+     - core's
+
+Pitches are per supply. The memory grids own M5 and M6 over each memory.
+Their keep-out for the core grid is 2.16 um on the east and west and 0.2 um
+on the north and south. The core's M5 straps then end at 95.0 um under the
+north macro row, one row closer than with 2.16 um on all four sides, and the
+cells in the 2.16 um band along the macro edge are fed through their rails
+from the straps beside the macros. With 2.16 um on all four sides, the
+estimate's worst VSS point was a cell in that band under the spectrum buffer
+(2.43%); with 0.2 um it moved to the references (2.34%, before their clock
+gates).
+
+The references stand centred under the easternmost VDD bump column
+(289.16 um), in place of flush with the east edge, which was 28 um from the
+nearest VDD strap. A placement midway between a VDD and a VSS column was
+tried in the estimate, and the core grid then left a short rail without an
+M5 strap below one reference, which pdngen refuses. ``flow/bumps.py`` models
+each 16 um pad as points 4 um apart over its square on the strap, kept
+0.8 um inside the strap's edges, 15 to 25 points a bump.
+
+Result
+------
+
+The sign-off ``ir`` check (``signoff run --only power,ir`` on the final layout
+of r21) gives the figures in the following table, with the estimate on the
+same layout and power report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Supply
+     - Sign-off
+     - Estimate
+     - Worst point
+   * - VDD
+     - 1.35%
+     - 1.42%
+     - clock buffer at (124.4, 27.8) um, between the two 64-word delay lines
+   * - VSS
+     - 1.24%
+     - 1.47%
+     - clock buffer at (232.6, 14.6) um, beside the sub-block delay lines
+
+Both supplies have more than 1.0 point of margin to the limit, and the
+worst points now lie in the channels between the delay lines, which draw
+9.2 mW each in every cycle. Before the layout of r21 was built, the same
+grid was judged on the r20 placement with the r20 power, the references
+moved and their clock power scaled by 0.12, and read 1.61% on VDD and
+1.90% on VSS.
 
 Estimate
 ========
@@ -592,8 +926,8 @@ limit, and a strap 16 um wide leaves 9 um between the supplies. With M8 and M9
 this dense, the standard cells and the RAMs come close to the layers below.
 The eight register files stay above the limit on every variant.
 
-Recommended grid
-================
+Recommended grid after r20
+==========================
 
 Variant M is recommended. It has the densest M8 that the kit allows (2.0 um
 at a 6 um pitch), M9 straps 16 um wide, M7 at half its r20 pitch, and only

@@ -42,8 +42,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The memories bring their supplies on M4 as full-width strips. Their own
 # M5 and M6 straps land a via on every strip and carry the current up to the
 # core's M7. The register files draw the most current per area, so their
-# straps are the denser. The core straps stop 0.2 um short of a memory's
-# north and south edges, so that the rows along them keep their M5.
+# straps are the denser. A keep-out of 0.2 um on the north and south lets
+# the core's M5 reach one row closer to the macro rows than 2.16 um does.
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} \
   -orient {R0 R180 MX MY} -halo {2.16 0.2 2.16 0.2}

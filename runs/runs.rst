@@ -56,6 +56,10 @@ r20-falling-edge        place       151,998  70%    0.00    0.00     n/r      n/
 r20-falling-edge        cts         166,146  73%    0.00    0.00     -0.02    n/a       n/a  37,227  389a4fd
 r20-falling-edge        groute      167,304  74%    0.00    0.00     0.00     0         n/a  37,272  389a4fd
 r20-falling-edge        droute      170,677  74%    0.00    0.00     +0.15    n/a       0    37,558  389a4fd
+r21-memory-gates        place       152,582  70%    0.00    0.00     -9.42    n/a       n/a  35,577  ab1bd92
+r21-memory-gates        cts         166,852  74%    -55.0   -2.13    -0.52    n/a       n/a  37,488  ab1bd92
+r21-memory-gates        groute      168,328  74%    -6.9    -0.07    -0.70    0         n/a  37,572  ab1bd92
+r21-memory-gates        droute      171,670  75%    0.00    0.00     +0.16    n/a       0    37,846  ab1bd92
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
