@@ -856,6 +856,137 @@ given in the following table.
 
 The cell area is 1.67 times the plan's 13,500 um2. The units were rebuilt for
 area once, and the rest is listed as open in the design review (finding D1).
+The outline above is that of RTL freeze and stays fixed. The floorplan takes
+it as given, so a later netlist changes the utilization and never the die.
+
+Measured size
+-------------
+
+The block was counted on the synthesized and the routed netlist of run
+``r22-window-read`` by ``flow/size_table.py``, which sorts every cell into a
+class and takes the areas from the cell and macro LEFs. Fill, tap and decap
+cells are left out. The counts are compared with the first estimate in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - Estimate
+     - Synthesis
+     - Routed
+     - Routed area (um2)
+   * - Registers
+     - 20,000
+     - 34,011
+     - 34,011
+     - 12,526
+   * - Inverters at register outputs
+     - 0
+     - 10,638
+     - 10,263
+     - 503
+   * - Clock gates
+     - 0
+     - 1,380
+     - 1,380
+     - 362
+   * - Clock tree buffers and inverters
+     - 0
+     - 1
+     - 4,184
+     - 739
+   * - Hold and delay cells
+     - 1,600
+     - 0
+     - 15,836
+     - 1,260
+   * - Lockup latches and scan multiplexers
+     - 0
+     - 0
+     - 36
+     - 5
+   * - Other logic
+     - 60,000
+     - 98,038
+     - 110,422
+     - 13,024
+   * - Cells, total
+     - 81,600
+     - 144,068
+     - 176,132
+     - 28,420
+   * - Macros
+     - 20
+     - 20
+     - 20
+     - 9,427
+
+The units take the shares in the following table of the routed netlist,
+macros included. A cell without a unit in its name is counted in the unit
+that most of its neighbours have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area (um2)
+   * - Tracker (``u_tracker``)
+     - 58,399
+     - 10,875
+     - 9,500
+   * - FFT (``u_fft``)
+     - 50,083
+     - 10,689
+     - 8,341
+   * - Corrector (``u_corrector``)
+     - 44,901
+     - 8,290
+     - 7,098
+   * - Capture (``u_capture``)
+     - 10,313
+     - 2,031
+     - 1,578
+   * - Memory BIST (``u_mbist``)
+     - 4,880
+     - 1,620
+     - 921
+   * - Registers, TAP and resets
+     - 2,828
+     - 506
+     - 403
+   * - Memory wrappers with their 20 macros
+     - 4,084
+     - 0
+     - 9,838
+   * - Not assigned
+     - 664
+     - 0
+     - 168
+
+The routed block holds 176,132 cells besides its 20 macros, about twice the
+estimate of 81,600. The difference has four main sources.
+
+- The kit's scan flip-flops have an inverted output only, and synthesis keeps
+  the RTL's register polarity, so about 10,300 inverters follow register
+  outputs. The estimate counted none.
+- The tracker keeps its pair store, coefficient store, bin store and phase
+  store in flip-flops (about 5,900 of its 10,875 registers), and the
+  corrector's 48-entry rate-matching FIFO takes another 3,648. With the hold
+  multiplexer of each stored bit, a stored bit costs about three cells.
+- The clock trees add 4,184 buffers and inverters, which the estimate did
+  not count.
+- Hold repair adds 15,836 cells against the 1,600 estimated at the macro
+  inputs. In r20 about half of its 12,843 led to scan inputs, where
+  neighbouring flip-flops of a chain give the shortest paths in shift, and
+  only 328 to macro inputs.
+
+The rest of the logic, 98,038 cells after synthesis against 60,000
+estimated, lies mainly in the three large units.
 
 Regions
 -------
@@ -999,8 +1130,9 @@ Hold
 The macro inputs need about 50 ps of hold at every corner (an estimate, from
 the typical-only SRAM model), against about 34 ps of clock-to-output of a
 scan flip-flop at FF and 8 ps of hold uncertainty. Without a clock plan for
-the macros that costs about 1,600 hold cells, so the macros' clock pins are
-placed early on the tree, and room for the rest is kept in the outline.
+the macros that costs about 1,600 hold cells, so the macros' clock pins, each
+behind its clock gate, are placed early on the tree, and room for the rest is
+kept in the outline.
 
 Threshold voltage
 -----------------
@@ -1011,10 +1143,14 @@ SLVT cells may make up at most 28% of all cells, about 23,000 of the planned
 Power and IR drop
 -----------------
 
-The power at sustained full-rate sweeps, the heaviest workload, is estimated
-in the following table. The macro figures are those that the specification
-assumes for IR (3 mW for each 256-word macro and 1.5 mW for each other
-macro, accessed in every cycle), not figures of the typical-only SRAM model.
+The power at sustained full-rate sweeps, the heaviest workload, was first
+estimated at 108 to 138 mW, with 3 mW for each 256-word macro and 1.5 mW for
+each other macro. The sign-off measures it on the routed netlist, with the
+activity of the workload run, and gives each memory the Liberty energy of its
+clock pins (1.345 pJ on every rising edge, about 3.8 mW a pin at 1.4 GHz)
+plus that array power. A memory clock pin is therefore driven through a
+clock gate that is open only in cycles in which its port is used (section
+Memories). The measured figures of run r21 are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1023,27 +1159,29 @@ macro, accessed in every cycle), not figures of the typical-only SRAM model.
    * - Item
      - Count
      - mW
-   * - 256-word macros at 3 mW
-     - 12
-     - 36
-   * - Other macros at 1.5 mW
-     - 8
-     - 12
-   * - Logic and clock (estimate)
-     -
-     - 60 to 90
+   * - Memories (clock pins and array power)
+     - 20
+     - 131.5
+   * - Registers
+     - 34,011
+     - 59.9
+   * - Clock tree
+     - 3,414
+     - 23.6
+   * - Other cells
+     - 134,245
+     - 48.6
    * - Total
      -
-     - 108 to 138
+     - 263.6
 
-Over the 0.0364 mm2 core this is 3.0 to 3.8 W/mm2, so static IR drop is the
-hardest power target. The specification's limit is a drop of 3% per rail at
-1.25 times the workload's power. The drop scales with the current, so the
-limit is 3% / 1.25 = 2.4% at the workload's power, about 17 mV of the 0.7 V
-supply. The block is flat and its bumps sit on its own M9, so no other level
-shares this budget. The bumps stand 50 um apart along and across the M9
-straps of each supply, in a checkerboard centred on the die: 24 on ``VDD``
-and 21 on ``VSS`` over the frozen outline. The sign-off power of the
-workload on the final layout is 289 mW, about twice this estimate, and the
-grid does not yet hold the drop to the limit (see the *Mayenite-SJC Power
-Grid* document).
+Over the 0.0506 mm2 core this is 5.2 W/mm2, so static IR drop is the hardest
+power target. The specification's limit is a drop of 3% per rail at 1.25
+times the workload's power. The drop scales with the current, so the limit is
+3% / 1.25 = 2.4% at the workload's power, about 17 mV of the 0.7 V supply.
+The block is flat and its bumps sit on its own M9, so no other level shares
+this budget. The bumps stand 50 um apart along and across the M9 straps of
+each supply, in a checkerboard centred on the die: 24 on ``VDD`` and 21 on
+``VSS`` over the frozen outline. The grid and the measured drop (1.35% on
+``VDD`` and 1.24% on ``VSS`` in r21) are given in the *Mayenite-SJC Power
+Grid* document.
