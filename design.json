@@ -113,7 +113,9 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=bist",
-      "+test=trst"
+      "+test=trst",
+      "+test=tables",
+      "+test=concurrent"
     ]
   },
   "spec": "doc/specification.rst",

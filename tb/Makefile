@@ -8,7 +8,7 @@ BUILD    := build/bench
 SOURCES  := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 PERIOD   := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
-.PHONY: sim cases check-cases
+.PHONY: sim cases check-cases formal
 
 sim:
 	mkdir -p $(BUILD)/sim
@@ -36,3 +36,9 @@ check-cases:
 	mkdir -p build/verif/cases-check
 	python3 tests/cases/gen_cases.py build/verif/cases-check
 	diff -r -q -x gen_cases.py -x __pycache__ tests/cases build/verif/cases-check
+
+# Mutant 26 of the sign-off draw against the span-128 stage: an unbounded
+# proof (10 to 15 minutes) and a cover of the settled state.
+formal:
+	sby -f -d build/formal/delay_line_prove tb/formal/delay_line.sby prove
+	sby -f -d build/formal/delay_line_settle tb/formal/delay_line.sby settle

@@ -42,6 +42,7 @@ module sjc_tb;
   localparam int MAX_TEMPLATES = 48;
   localparam int MAX_SWEEPS    = 160;
   localparam int MAX_EXPECTED  = 96;
+  localparam int MAX_CHANGES   = 4;
   localparam int BEATS         = 512;
 
   // minimum reset lengths
@@ -236,15 +237,17 @@ module sjc_tb;
     note($sformatf("run %s seed %0d period %0.3f ns", test_name, seed, period_ns));
 
     case (test_name)
-      "workload": run_workload();
-      "stalls":   run_stalls();
-      "framing":  run_framing();
-      "config":   run_config();
-      "edges":    run_edges();
-      "resets":   run_resets();
-      "bist":     run_bist();
-      "trst":     run_trst();
-      default:    fail($sformatf("unknown run %s", test_name));
+      "workload":   run_workload();
+      "stalls":     run_stalls();
+      "framing":    run_framing();
+      "config":     run_config();
+      "edges":      run_edges();
+      "resets":     run_resets();
+      "bist":       run_bist();
+      "trst":       run_trst();
+      "tables":     run_tables();
+      "concurrent": run_concurrent();
+      default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
     finish_run();

@@ -43,7 +43,24 @@
   logic [1:0]  r_taken_resp;
   logic [31:0] r_taken_data;
 
+  // Edges are numbered as clk_cycle after them. The response is timed in
+  // aclk cycles to the edge that sets BVALID, and in clk cycles to the first
+  // edge that sees it.
+  longint      aclk_edges;
+  longint      write_accept_edge;
+  longint      write_accept_aclk;
+  longint      write_accept_idle;
+  longint      write_response_edge;
+  longint      write_response_aclk;
+  bit          bvalid_seen;
+
   always @(posedge aclk) begin
+    aclk_edges  <= aclk_edges + 1;
+    bvalid_seen <= s_axil_bvalid;
+    if (s_axil_bvalid && !bvalid_seen) begin
+      write_response_edge <= clk_cycle + 1;
+      write_response_aclk <= aclk_edges;
+    end
     if (s_axil_awvalid && s_axil_awready) begin
       aw_accepts <= aw_accepts + 1;
     end
@@ -240,6 +257,105 @@
   endtask
 
   // ==========================================================================
+  // Write and read presented together
+  // ==========================================================================
+  // All three requests go out in one aclk cycle, and same_cycle tells whether
+  // the slave took the write and the read at one edge.
+  task automatic axil_write_read(input logic [11:0] write_address, input logic [31:0] data,
+                                 input logic [11:0] read_address, output logic [1:0] write_response,
+                                 output logic [31:0] read_data, output logic [1:0] read_response,
+                                 output bit same_cycle);
+    int address_count;
+    int data_count;
+    int read_count;
+    int write_response_count;
+    int read_response_count;
+    int address_step;
+    int data_step;
+    int read_step;
+    int step;
+
+    axil_lock();
+    aclk_drive_point();
+    while (!aresetn) begin
+      aclk_drive_point();
+    end
+    address_count  = aw_accepts;
+    data_count     = w_accepts;
+    read_count     = ar_accepts;
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr  = write_address;
+    s_axil_wvalid  = 1'b1;
+    s_axil_wdata   = data;
+    s_axil_wstrb   = 4'hF;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr  = read_address;
+    write_response = RESP_ABORTED;
+    read_response  = RESP_ABORTED;
+    read_data      = '0;
+    same_cycle     = 1'b0;
+    step           = 0;
+
+    while (s_axil_awvalid || s_axil_wvalid || s_axil_arvalid) begin
+      aclk_drive_point();
+      step++;
+      if (!aresetn) begin
+        axil_abort();
+        return;
+      end
+      if (s_axil_awvalid && aw_accepts != address_count) begin
+        s_axil_awvalid = 1'b0;
+        address_step   = step;
+      end
+      if (s_axil_wvalid && w_accepts != data_count) begin
+        s_axil_wvalid = 1'b0;
+        data_step     = step;
+      end
+      if (s_axil_arvalid && ar_accepts != read_count) begin
+        s_axil_arvalid = 1'b0;
+        read_step      = step;
+      end
+      if (step > axil_timeout_cycles) begin
+        fail($sformatf("AXI4-Lite write 0x%03h with read 0x%03h: not accepted in %0d aclk cycles",
+                       write_address, read_address, step));
+        axil_abort();
+        return;
+      end
+    end
+    same_cycle = address_step == read_step && data_step == read_step;
+
+    write_response_count = b_accepts;
+    read_response_count  = r_accepts;
+    s_axil_bready        = 1'b1;
+    s_axil_rready        = 1'b1;
+    step                 = 0;
+    while (s_axil_bready || s_axil_rready) begin
+      aclk_drive_point();
+      step++;
+      if (!aresetn) begin
+        axil_abort();
+        return;
+      end
+      if (s_axil_bready && b_accepts != write_response_count) begin
+        s_axil_bready  = 1'b0;
+        write_response = b_taken_resp;
+      end
+      if (s_axil_rready && r_accepts != read_response_count) begin
+        s_axil_rready = 1'b0;
+        read_data     = r_taken_data;
+        read_response = r_taken_resp;
+      end
+      if (step > axil_timeout_cycles) begin
+        fail($sformatf("AXI4-Lite write 0x%03h with read 0x%03h: no response in %0d aclk cycles",
+                       write_address, read_address, step));
+        axil_abort();
+        return;
+      end
+    end
+    axil_unlock();
+  endtask
+
+  // ==========================================================================
   // Tables
   // ==========================================================================
   task automatic table_write_window(input int first, input int count, input int source);
@@ -393,6 +509,9 @@
         writes++;
         write_address_seen <= 1'b0;
         write_data_seen    <= 1'b0;
+        write_accept_edge  <= clk_cycle + 1;
+        write_accept_aclk  <= aclk_edges + 1;
+        write_accept_idle  <= output_idle_edges;
       end else begin
         write_address_seen <= address_now;
         write_data_seen    <= data_now;

@@ -61,6 +61,24 @@
     driven_last        = 0;
     latency_max        = 0;
     latency_min        = 1 << 30;
+    aclk_edges          = 0;
+    bvalid_seen         = 1'b0;
+    write_accept_edge   = -1;
+    write_accept_aclk   = -1;
+    write_accept_idle   = 0;
+    write_response_edge = -1;
+    write_response_aclk = -1;
+    output_idle_edges   = 0;
+    changes_judged      = 1'b0;
+    for (int c = 1; c <= MAX_CHANGES; c++) begin
+      change_accept_edge[c]   = -1;
+      change_response_edge[c] = -1;
+    end
+    for (int e = 0; e < MAX_EXPECTED; e++) begin
+      bins_old[e]        = 0;
+      bins_new[e]        = 0;
+      output_end_edge[e] = -1;
+    end
     s_axil_awvalid = 1'b0;
     s_axil_awaddr  = '0;
     s_axil_wvalid  = 1'b0;
@@ -811,3 +829,351 @@
   function automatic int bist_cycles(input logic [63:0] status);
     return status[37:22];
   endfunction
+
+  // ==========================================================================
+  // Table accesses during traffic
+  // ==========================================================================
+  // A sine table access under full-rate traffic must be answered within this
+  // many aclk cycles of the TABLE_CMD write's acceptance.
+  localparam int TABLE_WAIT_ACLK = 35;
+
+  // The corrector reads the sine tables a few cycles before the bins leave,
+  // so the output must stay busy this much longer to show that the tables
+  // were busy during the whole wait.
+  localparam int TABLE_BUSY_MARGIN = 32;
+
+  localparam logic [31:0] DATA_LO_MARK = 32'hA5C3_0F1E;
+  localparam logic [31:0] DATA_HI_MARK = 32'h5A3C_F0E1;
+
+  function automatic logic [31:0] table_address(input bit select_sine, input int address);
+    return {15'd0, select_sine, 7'd0, 9'(address)};
+  endfunction
+
+  task automatic wait_for_sweep(input int index, input int beats);
+    while (driver_index < index) begin
+      @(posedge clk);
+    end
+    while (clk_cycle < input_start_cycle[index] + beats) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic record_change(input int change);
+    change_accept_edge[change]   = write_accept_edge;
+    change_response_edge[change] = write_response_edge;
+    note($sformatf("table change %0d accepted at cycle %0d, answered at cycle %0d", change,
+                   write_accept_edge, write_response_edge));
+  endtask
+
+  // A TABLE_CMD write whose response time is measured. A missing response
+  // ends the run, because every later access would wait behind it.
+  task automatic table_command_timed(input logic [31:0] command, input string what,
+                                     output logic [1:0] response, output int wait_aclk, output longint idle);
+    longint idle_at_accept;
+    axil_write_strobe(REG_TABLE_CMD, command, 4'hF, response);
+    if (response === RESP_ABORTED) begin
+      fail($sformatf("%s: no response", what));
+      finish_run();
+    end
+    wait_aclk      = int'(write_response_aclk - write_accept_aclk);
+    idle_at_accept = write_accept_idle;
+    repeat (TABLE_BUSY_MARGIN) begin
+      @(posedge clk);
+    end
+    idle = output_idle_edges - idle_at_accept;
+    note($sformatf("%s: response %0d after %0d aclk cycles, output idle in %0d cycles", what, response,
+                   wait_aclk, idle));
+    if (response !== RESP_OKAY && response !== RESP_SLVERR) begin
+      fail($sformatf("%s answered %0d", what, response));
+    end
+  endtask
+
+  // ==========================================================================
+  // tables
+  // ==========================================================================
+  // A sine table write and a read under full-rate traffic, each answered
+  // within the bound, then checked in a pause.
+  task automatic run_tables();
+    load_vectors("tables");
+    load_changes("tables");
+    init_block(header_window());
+    axil_timeout_cycles = 20000;
+    start_traffic();
+    fork
+      drive_schedule(1, header_phase_first() - 1);
+      sine_accesses_under_traffic(1);
+    join
+    wait_drained(4000, "tables traffic");
+    sine_access_in_pause(1);
+
+    drive_schedule(header_phase_first(), sweep_count);
+    wait_drained(4000, "tables traffic after the pause");
+    checker_final();
+    expect_counter(REG_CNT_ACCEPTED, header_accepted(), "CNT_ACCEPTED");
+    expect_counter(REG_CNT_DROPPED,  0, "CNT_DROPPED");
+    expect_counter(REG_CNT_OUTPUT,   expect_count, "CNT_OUTPUT");
+    check_fit(expect_count - 1);
+  endtask
+
+  bit sine_write_made;
+
+  task automatic sine_accesses_under_traffic(input int change);
+    int          entry;
+    int          wait_aclk;
+    longint      idle;
+    logic [1:0]  response;
+    logic [31:0] value;
+
+    entry = change_address(change);
+    value = change_value(change);
+    sine_write_made = 1'b0;
+
+    // write
+    wait_for_sweep(change_first(change) + 3, 100);
+    axil_write(REG_TABLE_ADDR, table_address(1'b1, entry));
+    axil_write(REG_TABLE_LO, value);
+    table_command_timed(32'h1, "sine table write under full-rate traffic", response, wait_aclk, idle);
+    $display("FIGURE sine_write_aclk %0d", wait_aclk);
+    sine_outcome_checks("sine table write", response, wait_aclk, idle);
+    if (response === RESP_OKAY) begin
+      sine_write_made = 1'b1;
+      record_change(change);
+    end
+    axil_expect(REG_TABLE_ADDR, 32'hFFFF_FFFF, table_address(1'b1, entry + (response === RESP_OKAY)),
+                "TABLE_ADDR after the sine table write");
+    axil_expect(REG_TABLE_LO, 32'hFFFF_FFFF, value, "TABLE_DATA_LO after the sine table write");
+
+    // read
+    wait_for_sweep(change_first(change) + 6, 100);
+    axil_write(REG_TABLE_ADDR, table_address(1'b1, entry));
+    axil_write(REG_TABLE_LO, DATA_LO_MARK);
+    axil_write(REG_TABLE_HI, DATA_HI_MARK);
+    table_command_timed(32'h2, "sine table read under full-rate traffic", response, wait_aclk, idle);
+    $display("FIGURE sine_read_aclk %0d", wait_aclk);
+    sine_outcome_checks("sine table read", response, wait_aclk, idle);
+    axil_expect(REG_TABLE_ADDR, 32'hFFFF_FFFF, table_address(1'b1, entry + (response === RESP_OKAY)),
+                "TABLE_ADDR after the sine table read");
+    if (response === RESP_OKAY) begin
+      axil_expect(REG_TABLE_LO, 32'hFFFF_FFFF, sine_write_made ? value : sine_words[entry],
+                  "TABLE_DATA_LO after the sine table read");
+    end else begin
+      axil_expect(REG_TABLE_LO, 32'hFFFF_FFFF, DATA_LO_MARK, "TABLE_DATA_LO after an abandoned sine table read");
+    end
+    axil_expect(REG_TABLE_HI, 32'hFFFF_FFFF, DATA_HI_MARK, "TABLE_DATA_HI after the sine table read");
+  endtask
+
+  // With the output busy in every cycle of the wait, the corrector had no
+  // free cycle, so the access must have been abandoned.
+  task automatic sine_outcome_checks(input string what, input logic [1:0] response, input int wait_aclk,
+                                     input longint idle);
+    if (wait_aclk > TABLE_WAIT_ACLK) begin
+      fail($sformatf("%s answered %0d aclk cycles after its acceptance, bound %0d", what, wait_aclk,
+                     TABLE_WAIT_ACLK));
+    end else if (idle != 0) begin
+      fail($sformatf("%s met no full-rate traffic: the output was idle in %0d cycles of its wait", what, idle));
+    end else if (response === RESP_OKAY) begin
+      fail($sformatf("%s answered OKAY although the output was busy in every cycle of the wait", what));
+    end
+  endtask
+
+  // In the pause the entry must hold what the responses said. An abandoned
+  // write is then made again, now with the tables free.
+  task automatic sine_access_in_pause(input int change);
+    int          entry;
+    int          wait_aclk;
+    longint      idle;
+    logic [1:0]  response;
+    logic [31:0] value;
+    logic [63:0] data;
+
+    entry = change_address(change);
+    value = change_value(change);
+    table_read(1'b1, entry, data);
+    if (data[31:0] !== (sine_write_made ? value : sine_words[entry])) begin
+      fail($sformatf("sine entry %0d reads 0x%08h in the pause, expected 0x%08h", entry, data[31:0],
+                     sine_write_made ? value : sine_words[entry]));
+    end
+    if (!sine_write_made) begin
+      axil_write(REG_TABLE_ADDR, table_address(1'b1, entry));
+      axil_write(REG_TABLE_LO, value);
+      table_command_timed(32'h1, "sine table write in a pause", response, wait_aclk, idle);
+      if (response !== RESP_OKAY) begin
+        fail($sformatf("sine table write in a pause answered %0d", response));
+      end else begin
+        record_change(change);
+      end
+      table_read(1'b1, entry, data);
+      if (data[31:0] !== value) begin
+        fail($sformatf("sine entry %0d reads 0x%08h after the write in the pause, expected 0x%08h", entry,
+                       data[31:0], value));
+      end
+    end
+    for (int neighbour = entry - 1; neighbour <= entry + 1; neighbour += 2) begin
+      if (neighbour >= 0 && neighbour < 256) begin
+        table_read(1'b1, neighbour, data);
+        if (data[31:0] !== sine_words[neighbour]) begin
+          fail($sformatf("sine entry %0d reads 0x%08h, expected 0x%08h", neighbour, data[31:0],
+                         sine_words[neighbour]));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // concurrent
+  // ==========================================================================
+  // A window word written while capture runs at the full rate, a sine entry
+  // written while sweeps with input gaps are rotated, then writes and reads
+  // accepted in one aclk cycle in a pause.
+  localparam int SINE_ATTEMPTS = 16;
+
+  task automatic run_concurrent();
+    load_vectors("concurrent");
+    load_changes("concurrent");
+    init_block(header_window());
+    start_traffic();
+    fork
+      drive_schedule(1, header_phase_first() - 1);
+      begin
+        window_write_in_capture(1);
+        sine_write_in_rotation(2);
+      end
+    join
+    wait_drained(4000, "concurrent traffic");
+    same_cycle_accesses(1, 2);
+
+    drive_schedule(header_phase_first(), sweep_count);
+    wait_drained(4000, "concurrent traffic after the pause");
+    checker_final();
+    expect_counter(REG_CNT_ACCEPTED, header_accepted(), "CNT_ACCEPTED");
+    expect_counter(REG_CNT_DROPPED,  0, "CNT_DROPPED");
+    expect_counter(REG_CNT_OUTPUT,   expect_count, "CNT_OUTPUT");
+    check_fit(expect_count - 1);
+  endtask
+
+  // Issued at beat 200 of a forward sweep, which reads window macro 0 up to
+  // beat 255, so the write has to wait for the macro.
+  task automatic window_write_in_capture(input int change);
+    int          word;
+    logic [63:0] value;
+    logic [1:0]  response;
+
+    word  = change_address(change);
+    value = change_value(change);
+    wait_for_sweep(change_first(change) + 1, 0);
+    axil_write(REG_TABLE_ADDR, table_address(1'b0, word));
+    axil_write(REG_TABLE_LO, value[31:0]);
+    axil_write(REG_TABLE_HI, value[63:32]);
+    wait_for_sweep(change_first(change) + 1, 200);
+    axil_write_strobe(REG_TABLE_CMD, 32'h1, 4'hF, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("window table write during capture answered %0d", response));
+    end else begin
+      record_change(change);
+    end
+    axil_expect(REG_TABLE_ADDR, 32'hFFFF_FFFF, table_address(1'b0, word + 1), "TABLE_ADDR after the window write");
+  endtask
+
+  // The write may be abandoned while the corrector is busy, and is then
+  // repeated until it is made.
+  task automatic sine_write_in_rotation(input int change);
+    int          entry;
+    int          attempts;
+    logic [31:0] value;
+    logic [1:0]  response;
+
+    entry = change_address(change);
+    value = change_value(change);
+    wait_for_sweep(change_first(change) + 2, 300);
+    axil_write(REG_TABLE_ADDR, table_address(1'b1, entry));
+    axil_write(REG_TABLE_LO, value);
+    attempts = 0;
+    do begin
+      axil_write_strobe(REG_TABLE_CMD, 32'h1, 4'hF, response);
+      attempts++;
+      if (response === RESP_SLVERR) begin
+        axil_expect(REG_TABLE_ADDR, 32'hFFFF_FFFF, table_address(1'b1, entry),
+                    "TABLE_ADDR after an abandoned sine table write");
+      end else if (response !== RESP_OKAY) begin
+        fail($sformatf("sine table write during rotation answered %0d", response));
+        return;
+      end
+    end while (response !== RESP_OKAY && attempts < SINE_ATTEMPTS);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("sine table write during rotation abandoned %0d times", attempts));
+      return;
+    end
+    record_change(change);
+    note($sformatf("sine table write made at attempt %0d", attempts));
+    axil_expect(REG_TABLE_ADDR, 32'hFFFF_FFFF, table_address(1'b1, entry + 1), "TABLE_ADDR after the sine write");
+  endtask
+
+  // A write and a read presented in one aclk cycle must be accepted together
+  // and the read must see the write.
+  task automatic write_with_read(input logic [11:0] write_address, input logic [31:0] data,
+                                 input logic [11:0] read_address, input logic [31:0] expected,
+                                 input string what);
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] read_data;
+    bit          same_cycle;
+
+    axil_write_read(write_address, data, read_address, write_response, read_data, read_response, same_cycle);
+    if (!same_cycle) begin
+      fail($sformatf("%s: write and read not accepted in the same aclk cycle", what));
+    end
+    if (write_response !== RESP_OKAY || read_response !== RESP_OKAY) begin
+      fail($sformatf("%s: responses %0d and %0d", what, write_response, read_response));
+    end
+    if (read_data !== expected) begin
+      fail($sformatf("%s: read returns 0x%08h, expected 0x%08h", what, read_data, expected));
+    end
+  endtask
+
+  task automatic same_cycle_accesses(input int window_change, input int sine_change);
+    int          word;
+    int          entry;
+    logic [31:0] status;
+    logic [63:0] data;
+
+    word  = change_address(window_change);
+    entry = change_address(sine_change);
+
+    // configuration
+    axil_expect(REG_WINDOW, 32'hFFFF_FFFF, entry_window(1), "WINDOW before the write with a read");
+    write_with_read(REG_WINDOW, 32'h2A5, REG_WINDOW, 32'h2A5, "WINDOW written and read");
+    write_with_read(REG_UPDATE, 32'h705, REG_UPDATE, 32'h705, "UPDATE written and read");
+    write_with_read(REG_CTRL, 32'h5, REG_CTRL, 32'h5, "CTRL written and read");
+
+    // interrupt status cleared by the write
+    axil_read(REG_IRQ_STATUS, status);
+    if (status[1:0] !== 2'b11) begin
+      fail($sformatf("IRQ_STATUS 0x%01h after the traffic, expected bits 0 and 1 set", status[3:0]));
+    end
+    write_with_read(REG_IRQ_STATUS, 32'hF, REG_IRQ_STATUS, 32'h0, "IRQ_STATUS cleared and read");
+
+    // table registers, and a read that waits for the table access
+    write_with_read(REG_TABLE_ADDR, table_address(1'b1, entry), REG_TABLE_ADDR, table_address(1'b1, entry),
+                    "TABLE_ADDR written and read");
+    axil_write(REG_TABLE_LO, DATA_LO_MARK);
+    write_with_read(REG_TABLE_CMD, 32'h2, REG_TABLE_LO, change_value(sine_change),
+                    "sine table read command with a read of TABLE_DATA_LO");
+    axil_expect(REG_TABLE_ADDR, 32'hFFFF_FFFF, table_address(1'b1, entry + 1), "TABLE_ADDR after the read command");
+    axil_write(REG_TABLE_ADDR, table_address(1'b0, word));
+    axil_write(REG_TABLE_LO, change_value(window_change) & 64'hFFFF_FFFF);
+    axil_write(REG_TABLE_HI, change_value(window_change) >> 32);
+    write_with_read(REG_TABLE_CMD, 32'h1, REG_TABLE_ADDR, table_address(1'b0, word + 1),
+                    "window table write command with a read of TABLE_ADDR");
+
+    // both words as changed
+    table_read(1'b0, word, data);
+    if (data !== change_value(window_change)) begin
+      fail($sformatf("window word %0d reads 0x%016h, expected 0x%016h", word, data, change_value(window_change)));
+    end
+    table_read(1'b1, entry, data);
+    if (data[31:0] !== change_value(sine_change)[31:0]) begin
+      fail($sformatf("sine entry %0d reads 0x%08h, expected 0x%08h", entry, data[31:0],
+                     change_value(sine_change)[31:0]));
+    end
+    note("writes with reads in one cycle done");
+  endtask

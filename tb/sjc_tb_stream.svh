@@ -47,6 +47,7 @@
   longint driver_edge;
   int     driver_index;
   int     driven_last;
+  longint input_start_cycle [0:MAX_SWEEPS];
   longint input_end_cycle [0:MAX_SWEEPS];
   real    first_output_ns;
   real    last_input_ns;
@@ -162,6 +163,9 @@
                 s_axis_tuser <= {entry_dir(index), 1'b0};
               end
               driver_index = index;
+              if (beat == 0) begin
+                input_start_cycle[index] = clk_cycle + 1;
+              end
               input_end_cycle[index] = clk_cycle + 1;
               last_input_ns          = $realtime;
               if (beat == event_beat && entry_event(index) != EVENT_NONE) begin
@@ -304,6 +308,124 @@
     start_entries[delivered] = entry;
   endfunction
 
+  // ==========================================================================
+  // Sweeps beside a table change
+  // ==========================================================================
+  // Each bin is matched against both outputs of its sweep. Which of them the
+  // sweep may show is decided at the end of the run, when the cycles of the
+  // change's acceptance and response are known.
+  longint change_accept_edge   [1:MAX_CHANGES];
+  longint change_response_edge [1:MAX_CHANGES];
+  int     bins_old             [0:MAX_EXPECTED-1];
+  int     bins_new             [0:MAX_EXPECTED-1];
+  longint output_end_edge      [0:MAX_EXPECTED-1];
+  bit     changes_judged;
+
+  function automatic void check_beat_changed(input int entry);
+    logic [63:0] old_beat;
+    logic [63:0] new_beat;
+    logic [31:0] got;
+    logic [31:0] old_bin;
+    logic [31:0] new_bin;
+    logic [7:0]  old_user;
+    logic [7:0]  new_user;
+
+    old_beat = expect_beats[entry * BEATS + out_beat];
+    new_beat = alt_beats[entry * BEATS + out_beat];
+    old_user = {expect_eout(entry), expect_dir(entry), out_beat == 0};
+    new_user = {alt_eout(entry), expect_dir(entry), out_beat == 0};
+    if ((m_axis_tuser !== old_user && m_axis_tuser !== new_user) || m_axis_tlast !== (out_beat == BEATS - 1)) begin
+      sweep_errors++;
+      if (sweep_errors <= 4) begin
+        fail($sformatf("sweep %0d beat %0d: user 0x%02h last %0b, expected 0x%02h or 0x%02h and %0b",
+                       expect_sweep(entry), out_beat, m_axis_tuser, m_axis_tlast, old_user, new_user,
+                       out_beat == BEATS - 1));
+      end
+    end
+    if (old_user != new_user) begin
+      bins_old[entry] += (m_axis_tuser === old_user);
+      bins_new[entry] += (m_axis_tuser === new_user);
+    end
+
+    for (int lane = 0; lane < 2; lane++) begin
+      got     = m_axis_tdata[32 * lane +: 32];
+      old_bin = old_beat[32 * lane +: 32];
+      new_bin = new_beat[32 * lane +: 32];
+      if (got === old_bin && got !== new_bin) begin
+        bins_old[entry]++;
+      end else if (got === new_bin && got !== old_bin) begin
+        bins_new[entry]++;
+      end else if (got !== old_bin) begin
+        sweep_errors++;
+        if (sweep_errors <= 4) begin
+          fail($sformatf("sweep %0d bin %0d: got 0x%08h, expected 0x%08h or, under the changed table, 0x%08h",
+                         expect_sweep(entry), 2 * out_beat + lane, got, old_bin, new_bin));
+        end
+      end
+    end
+  endfunction
+
+  // A sweep shows the old word if the change was never made, or if it had
+  // left (sine) or finished capture (window) before the change was
+  // accepted. It shows the new one if it started after the response. A sweep
+  // in between may mix the two bin by bin for the sine table, while one
+  // window word enters a sweep at one beat only, so a sweep is old or new as
+  // a whole.
+  function automatic void judge_changes();
+    int     change;
+    int     sweep;
+    bit     made;
+    bit     old_only;
+    bit     new_only;
+    int     counts [3];
+    string  word;
+
+    if (changes_judged || change_count == 0) begin
+      return;
+    end
+    changes_judged = 1'b1;
+    for (int c = 1; c <= change_count; c++) begin
+      made = change_response_edge[c] >= 0;
+      if (!made) begin
+        note($sformatf("table change %0d was not made during the traffic", c));
+      end else if (input_start_cycle[change_after(c)] <= change_response_edge[c]) begin
+        fail($sformatf("sweep %0d started at cycle %0d, before the response of table change %0d at cycle %0d",
+                       change_after(c), input_start_cycle[change_after(c)], c, change_response_edge[c]));
+      end
+      counts = '{0, 0, 0};
+      for (int e = 0; e < next_expect; e++) begin
+        change = expect_change(e);
+        if (change != c) begin
+          continue;
+        end
+        sweep    = expect_sweep(e);
+        word     = change_sine(c) ? "sine entry" : "window word";
+        old_only = !made || output_end_edge[e] < change_accept_edge[c]
+                   || (!change_sine(c) && input_end_cycle[sweep] < change_accept_edge[c]);
+        new_only = made && input_start_cycle[sweep] > change_response_edge[c];
+        if (old_only && bins_new[e] > 0) begin
+          fail($sformatf("sweep %0d shows the new %s in %0d bins, but the change %s", sweep, word, bins_new[e],
+                         made ? "was accepted after the sweep" : "was not made"));
+        end
+        if (new_only && bins_old[e] > 0) begin
+          fail($sformatf("sweep %0d started after the table response but shows the old %s in %0d bins",
+                         sweep, word, bins_old[e]));
+        end
+        if (!change_sine(c) && bins_old[e] > 0 && bins_new[e] > 0) begin
+          fail($sformatf("sweep %0d mixes the old and the new window word (%0d and %0d bins)",
+                         sweep, bins_old[e], bins_new[e]));
+        end
+        counts[old_only ? 0 : new_only ? 2 : 1]++;
+        if (!old_only && !new_only) begin
+          note($sformatf("sweep %0d in flight at table change %0d: %0d bins old, %0d new",
+                         sweep, c, bins_old[e], bins_new[e]));
+        end
+      end
+      note($sformatf("table change %0d: %0d sweeps before it, %0d in flight, %0d after it",
+                     c, counts[0], counts[1], counts[2]));
+    end
+  endfunction
+
   function automatic void check_beat();
     logic [63:0] expected;
     logic [7:0]  user;
@@ -316,7 +438,9 @@
     end else if (m_axis_tuser[0] !== 1'b0) begin
       fail($sformatf("output sweep %0d: start flag on beat %0d", expect_sweep_safe(current_expect), out_beat));
     end
-    if (current_expect >= 0) begin
+    if (current_expect >= 0 && expect_change(current_expect) != 0) begin
+      check_beat_changed(current_expect);
+    end else if (current_expect >= 0) begin
       expected = expect_beats[current_expect * BEATS + out_beat];
       user     = {expect_eout(current_expect), expect_dir(current_expect), out_beat == 0};
       if (m_axis_tdata !== expected || m_axis_tuser !== user || m_axis_tlast !== (out_beat == BEATS - 1)) begin
@@ -335,6 +459,7 @@
       end
       if (current_expect >= 0) begin
         next_expect = current_expect + 1;
+        output_end_edge[current_expect] = clk_cycle + 1;
       end
       delivered++;
       in_sweep = 1'b0;
@@ -369,6 +494,7 @@
   endfunction
 
   function automatic void checker_final();
+    judge_changes();
     if (in_sweep) begin
       fail($sformatf("output sweep %0d incomplete at the end: %0d beats", expect_sweep_safe(current_expect), out_beat));
     end
@@ -401,6 +527,15 @@
   logic [63:0] held_data;
   logic [7:0]  held_user;
   logic        held_last;
+
+  // cycles in which no output beat is transferred
+  longint output_idle_edges;
+
+  always @(posedge clk) begin
+    if (!(m_axis_tvalid && m_axis_tready)) begin
+      output_idle_edges <= output_idle_edges + 1;
+    end
+  end
 
   always @(posedge clk) begin
     if (clk_released_edges < 4 && m_axis_tvalid) begin

@@ -17,6 +17,13 @@
   int sweep_count;
   int expect_count;
 
+  // table changes during traffic, with each sweep's output under the new word
+  logic [127:0] change_table [0:MAX_CHANGES];
+  logic [31:0]  alt_table    [0:MAX_EXPECTED-1];
+  logic [63:0]  alt_beats    [0:MAX_EXPECTED*BEATS-1];
+
+  int change_count = 0;
+
   function automatic logic [63:0] window_word(input int source, input int word);
     return (source == 0) ? window_words_a[word] : window_words_b[word];
   endfunction
@@ -41,6 +48,33 @@
     end
     note($sformatf("vectors: %0d sweeps, %0d expected outputs", sweep_count, expect_count));
   endtask
+
+  task automatic load_changes(input string run);
+    change_table[0] = '0;
+    $readmemh({vector_dir, "/", run, "_changes.hex"},    change_table);
+    $readmemh({vector_dir, "/", run, "_alt_expect.hex"}, alt_table);
+    $readmemh({vector_dir, "/", run, "_alt_out.hex"},    alt_beats);
+    change_count = change_table[0][7:0];
+    if (change_table[0][127:96] !== 32'h5343_4A43 || change_count == 0 || change_count > MAX_CHANGES) begin
+      change_count = 0;
+      fail($sformatf("table changes of run %s missing or malformed in %s", run, vector_dir));
+      finish_run();
+    end
+  endtask
+
+  function automatic logic [63:0] change_value(input int change);  return change_table[change][63:0];   endfunction
+  function automatic int          change_address(input int change); return change_table[change][72:64]; endfunction
+  function automatic bit          change_sine(input int change);    return change_table[change][80];    endfunction
+  function automatic int          change_first(input int change);   return change_table[change][95:88]; endfunction
+  function automatic int          change_after(input int change);   return change_table[change][103:96]; endfunction
+
+  function automatic int expect_change(input int entry);
+    return (change_count > 0) ? int'(alt_table[entry][11:8]) : 0;
+  endfunction
+
+  function automatic logic [5:0] alt_eout(input int entry);
+    return alt_table[entry][5:0];
+  endfunction
 
   // ==========================================================================
   // Sweep entry fields

@@ -2,6 +2,7 @@
 # ============================================================================
 # gen_cases.py : vectors of the top-level testbench runs
 # ============================================================================
+import copy
 import math
 import os
 import sys
@@ -24,6 +25,8 @@ MAX_TEMPLATES  = 48
 MAX_SWEEPS     = 160
 MAX_EXPECTED   = 96
 HEADER_MAGIC   = 0x53434A31
+CHANGE_MAGIC   = 0x53434A43
+MAX_CHANGES    = 4
 
 EVENT_NONE     = 0
 EVENT_RST      = 1
@@ -36,6 +39,9 @@ FORWARD        = 0
 BACKWARD       = 1
 MIRROR_BIN     = 300.4
 MIRROR_WINDOW  = 285
+
+# Capture reads this word in beat 140 of a forward sweep, from window macro 0.
+CHANGED_WORD   = 140
 
 
 # ----------------------------------------------------------------------------
@@ -182,7 +188,7 @@ def build_templates():
 ENTRY_DEFAULTS = dict(template=0, dir=FORWARD, config=False, window=MIRROR_WINDOW, shift=3, threshold=4,
                       update_en=1, correct_en=1, clear=0, idle=0, gaps=False, dir_noise=False, abort=0,
                       outside=0, event=EVENT_NONE, after_reset=False, drain=False, disabled=False,
-                      gap_lead=False, parameter=0, optional=False)
+                      gap_lead=False, parameter=0, optional=False, change=0)
 
 FIELDS = (('template', 0, 8), ('dir', 8, 1), ('config', 9, 1), ('window', 10, 10), ('shift', 20, 4),
           ('threshold', 24, 4), ('update_en', 28, 1), ('correct_en', 29, 1), ('clear', 30, 2),
@@ -218,10 +224,72 @@ class Run:
         self.phase_first = 0
         self.phase_last = 0
         self.bist_entry = 0
+        self.changes = []
 
     def add(self, **fields):
         self.entries.append(entry(**fields))
         return len(self.entries)
+
+    def change(self, kind, address=None):
+        """A table word written during traffic; its sweeps are marked with the number returned."""
+        self.changes.append(dict(kind=kind, address=address, value=None))
+        return len(self.changes)
+
+
+# ----------------------------------------------------------------------------
+# Table changes
+# ----------------------------------------------------------------------------
+def changed_value(change, model):
+    """Window: each coefficient mirrored about full scale. Sine: the entry turned by a quarter wave."""
+    if change['kind'] == 'window':
+        first = 4 * change['address']
+        return capture.pack_word([65535 - c for c in model.window[first:first + 4]])
+    word = model.sine_table[change['address']]
+    cosine = word & 0xFFFF
+    sine = capture.to_signed(word >> 16, 16)
+    return (cosine << 16) | (-sine & 0xFFFF)
+
+
+def tables_after(change, window, sine_table):
+    window = list(window)
+    sine_table = list(sine_table)
+    if change['kind'] == 'window':
+        first = 4 * change['address']
+        window[first:first + 4] = capture.unpack_word(change['value'], signed=False)
+    else:
+        sine_table[change['address']] = change['value']
+    return window, sine_table
+
+
+def complete_with(model, samples, desc, window, sine_table):
+    """A sweep's result under other tables, leaving the model as it was."""
+    saved = (model.window, model.sine_table, model.tracker)
+    model.window, model.sine_table, model.tracker = window, sine_table, copy.deepcopy(model.tracker)
+    try:
+        return model.complete(samples, desc)
+    finally:
+        model.window, model.sine_table, model.tracker = saved
+
+
+def sine_entry_uses(result):
+    """Sine table entry read for each bin, by lane."""
+    angles = corrector.rotation_angles(result['desc'], result['fit'])
+    entries = (angles >> 14) & 255
+    return [entries[0::2], entries[1::2]]
+
+
+def choose_sine_entry(run, templates, windows, number):
+    """The entry that the fewest-hit sweep and lane of the change read most often."""
+    run.changes[number - 1]['address'] = 0
+    expected, _, _ = simulate(run, templates, windows)
+    counts = []
+    for item in expected:
+        if item['change'] == number or item['index'] == run.changes[number - 1]['first_plain']:
+            for lane in sine_entry_uses(item):
+                counts.append(np.bincount(lane, minlength=256))
+    counts = np.array(counts)
+    score = counts.min(axis=0) * 4096 + counts.sum(axis=0)
+    return int(np.argmax(score))
 
 
 # ----------------------------------------------------------------------------
@@ -235,7 +303,22 @@ def simulate(run, templates, windows):
     accepted = 0
     framing = 0
 
+    # a change applies from the first sweep after its own
+    for number, change in enumerate(run.changes, start=1):
+        marked = [i for i, item in enumerate(run.entries, start=1) if item['change'] == number]
+        if not marked or marked != list(range(marked[0], marked[-1] + 1)) or marked[-1] >= len(run.entries):
+            raise ValueError(f"{run.name}: change {number} needs consecutive sweeps and one after them")
+        change['first'] = marked[0]
+        change['first_plain'] = marked[-1] + 1
+        change['value'] = None
+
     for index, item in enumerate(run.entries, start=1):
+        for change in run.changes:
+            if index == change['first']:
+                change['value'] = changed_value(change, model)
+                change['before'] = (model.window, model.sine_table)
+            if index == change['first_plain']:
+                model.window, model.sine_table = tables_after(change, model.window, model.sine_table)
         if index == run.bist_entry:
             model.corrupt_references()
             model.load_window(windows[1 - run.window_source])
@@ -272,8 +355,22 @@ def simulate(run, templates, windows):
             result = model.complete(samples, desc)
             if item['optional'] and (desc['clear'] or desc['update_en']):
                 raise ValueError(f"{run.name} sweep {index}: a sweep that may drop must leave the references alone")
+            alternate = result
+            if item['change']:
+                if desc['clear'] or desc['update_en']:
+                    raise ValueError(f"{run.name} sweep {index}: a sweep beside a table change must leave the "
+                                     "references alone")
+                change = run.changes[item['change'] - 1]
+                alternate = complete_with(model, samples, desc,
+                                          *tables_after(change, model.window, model.sine_table))
             expected.append(dict(index=index, dir=item['dir'], eout=result['eout'], beats=result['beats'],
-                                 optional=item['optional'], segment=segment, fit=result['fit']))
+                                 optional=item['optional'], segment=segment, fit=result['fit'],
+                                 desc=result['desc'], change=item['change'], alt_eout=alternate['eout'],
+                                 alt_beats=alternate['beats'], alt_fit=alternate['fit']))
+            for change in run.changes:
+                if index == change['first_plain']:
+                    before = complete_with(model, samples, desc, *change['before'])
+                    expected[-1]['before_beats'] = before['beats']
         if item['event'] == EVENT_ARESET:
             model.reset_aclk()
             if not run.entries[index]['config']:
@@ -481,6 +578,56 @@ def run_trst(templates):
     return run
 
 
+def run_tables(templates):
+    run = Run('tables')
+    run.add(template=templates['f2'], dir=FORWARD, **settings())
+    run.add(template=templates['b2'], dir=BACKWARD)
+
+    # full rate, so the corrector reads the sine tables in every cycle
+    change = run.change('sine')
+    for i, letter in enumerate('FBFFBFBBFB'):
+        direction = BACKWARD if letter == 'B' else FORWARD
+        fields = settings(update_en=0) if i == 0 else {}
+        run.add(template=direction_template(templates, direction, i + 3), dir=direction, change=change, **fields)
+
+    # after a pause for the table checks
+    run.phase_first = len(run.entries) + 1
+    run.add(template=templates['f9'], dir=FORWARD)
+    run.add(template=templates['b9'], dir=BACKWARD)
+    return run
+
+
+def run_concurrent(templates):
+    run = Run('concurrent')
+    run.add(template=templates['f1'], dir=FORWARD, **settings())
+    run.add(template=templates['b1'], dir=BACKWARD)
+
+    # window word written while capture runs back to back
+    change = run.change('window', CHANGED_WORD)
+    for i, letter in enumerate('FFBFBF'):
+        direction = BACKWARD if letter == 'B' else FORWARD
+        fields = settings(update_en=0) if i == 0 else {}
+        run.add(template=direction_template(templates, direction, i + 2), dir=direction, change=change, **fields)
+    for i, letter in enumerate('BF'):
+        direction = BACKWARD if letter == 'B' else FORWARD
+        run.add(template=direction_template(templates, direction, i + 8), dir=direction)
+
+    # sine entry written while sweeps are rotated, one sweep every 700 cycles
+    change = run.change('sine')
+    for i, letter in enumerate('FBFBFB'):
+        direction = BACKWARD if letter == 'B' else FORWARD
+        run.add(template=direction_template(templates, direction, i + 10), dir=direction, change=change, idle=188)
+    for i, letter in enumerate('FB'):
+        direction = BACKWARD if letter == 'B' else FORWARD
+        run.add(template=direction_template(templates, direction, i + 4), dir=direction, idle=188)
+
+    # after a pause for reads and writes in one cycle, which change the settings
+    run.phase_first = len(run.entries) + 1
+    run.add(template=templates['f7'], dir=FORWARD, **settings(update_en=0))
+    run.add(template=templates['b7'], dir=BACKWARD)
+    return run
+
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -498,6 +645,9 @@ def write_hex(directory, name, description, width, values):
 
 
 def write_run(directory, run, templates, windows):
+    for number, change in enumerate(run.changes, start=1):
+        if change['address'] is None:
+            change['address'] = choose_sine_entry(run, templates, windows, number)
     expected, accepted, framing = simulate(run, templates, windows)
     header = (len(run.entries) | (len(expected) << 16) | (run.phase_first << 32) | (run.phase_last << 48)
               | (accepted << 64) | (framing << 80) | (run.window_source << 88) | (HEADER_MAGIC << 96))
@@ -522,6 +672,50 @@ def write_run(directory, run, templates, windows):
     optional = sum(item['optional'] for item in expected)
     print(f"{run.name:9s} {len(run.entries):3d} sweeps  {len(expected):3d} expected  {optional:2d} optional  "
           f"{accepted:3d} accepted  {framing} framing")
+    if run.changes:
+        write_changes(directory, run, expected)
+
+
+def bins_changed(beats, other):
+    """Bins that differ between two outputs of one sweep, by lane."""
+    lanes = [0, 0]
+    for word, old in zip(beats, other):
+        for lane in range(2):
+            lanes[lane] += int((word >> (32 * lane)) & 0xFFFFFFFF != (old >> (32 * lane)) & 0xFFFFFFFF)
+    return lanes
+
+
+def write_changes(directory, run, expected):
+    """Table changes during traffic, with the output of each sweep beside one under the new word."""
+    if len(run.changes) > MAX_CHANGES:
+        raise ValueError(f"{run.name}: too many table changes")
+    for number, change in enumerate(run.changes, start=1):
+        marked = [item for item in expected if item['change'] == number]
+        plain = [item for item in expected if item['index'] == change['first_plain']]
+        counts = [bins_changed(item['alt_beats'], item['beats']) for item in marked]
+        counts += [bins_changed(item['beats'], item['before_beats']) for item in plain]
+        if change['kind'] == 'sine':
+            if any(item['alt_eout'] != item['eout'] or item['alt_fit'] != item['fit'] for item in marked):
+                raise ValueError(f"{run.name}: a sine entry changed an exponent or a fit")
+        if len(plain) != 1 or min(min(lanes) for lanes in counts) == 0:
+            raise ValueError(f"{run.name}: change {number} leaves a sweep or a lane unchanged, {counts}")
+        print(f"{'':9s} change {number}: {change['kind']} {change['address']} = 0x{change['value']:x}, "
+              f"bins changed per sweep and lane {counts}")
+
+    header = len(run.changes) | (CHANGE_MAGIC << 96)
+    words = [header]
+    for change in run.changes:
+        words.append(change['value'] | (change['address'] << 64) | (int(change['kind'] == 'sine') << 80)
+                     | (change['first'] << 88) | (change['first_plain'] << 96))
+    write_hex(directory, f'{run.name}_changes.hex', f'{run.name} table changes, generated by gen_cases.py',
+              128, words)
+
+    table = [(item['alt_eout'] & 0x3F) | (item['change'] << 8) for item in expected]
+    write_hex(directory, f'{run.name}_alt_expect.hex',
+              f'{run.name} exponents under the changed tables, generated by gen_cases.py', 32, table)
+    beats = [word for item in expected for word in item['alt_beats']]
+    write_hex(directory, f'{run.name}_alt_out.hex',
+              f'{run.name} beats under the changed tables, generated by gen_cases.py', 64, beats)
 
 
 def main():
@@ -538,7 +732,7 @@ def main():
     write_hex(directory, 'sine.hex', 'sine table, generated by gen_cases.py', 32, corrector.standard_sine_table())
 
     for build in (run_workload, run_stalls, run_framing, run_config, run_edges, run_resets, run_bist,
-                  run_trst):
+                  run_trst, run_tables, run_concurrent):
         write_run(directory, build(templates), templates, windows)
     return 0
 
