@@ -307,11 +307,12 @@ table.
        12 to 43, every odd position fails (16 of 32). The RTL before the
        change fails in the same way.
      - Serious
-     - Load ``win_rdata`` only with ``load_pipe[2]`` and hold it while
-       ``win_ack`` is high, as the sine port holds ``sin_rdata``.
-     - A capture unit case that samples ``win_rdata`` one cycle after
-       ``win_ack`` rises, with a gap before a beat to the same macro, and a
-       top-level window read during gapped input at both ``aclk`` phases.
+     - Done: ``win_rdata`` is loaded only with ``load_pipe[2]`` and held until
+       the next access (51be496).
+     - Capture unit case ``read_gap`` (32 gap positions), which fails on the
+       old RTL with 32 errors and passes now. A top-level window read during
+       gapped input was not added.
+
    * - G2
      - The *Mayenite-SJC Interface*, section Table access, now says that a
        SLVERR response means that no access was made and the table is
@@ -320,11 +321,12 @@ table.
        9 with a free port, cut by an 8-cycle ``rst_n`` half a cycle after its
        macro write, is answered SLVERR, and word 9 holds the new data.
      - Minor
-     - Section Table access says that a SLVERR caused by ``rst_n`` can leave
-       the addressed word written, and that repeating the command is correct
-       in either case.
-     - Top-level run ``resets``, which already accepts both outcomes after
-       ``rst_n``.
+     - Done: the *Mayenite-SJC Interface*, sections Table access and Resets,
+       say that a refusal at the wait limit makes no access, that a SLVERR
+       caused by ``rst_n`` can leave the word written, and that repeating the
+       command is correct in either case.
+     - Top-level runs ``resets``, which accept both outcomes after ``rst_n``.
+
    * - G3
      - Two rows of the *Mayenite-SJC Interface*, section Concurrent
        requests, contradict the RTL. The row for a BIST started during
@@ -337,10 +339,13 @@ table.
        write and a window read are each answered SLVERR after 514 ``aclk``
        cycles.
      - Minor
-     - Both rows state that the access can be refused, with the limits given
-       in section Table access.
-     - Top-level cases for a sine access during a BIST with the output
-       stalled, and for a window access under a start beat every 100 beats.
+     - Done: both rows of the *Mayenite-SJC Interface*, section Concurrent
+       requests, state that the access can be refused, with the limits of
+       section Table access.
+     - Top-level run ``tables`` for a sine refusal under full-rate traffic. A
+       sine access during a BIST and a window access under a start beat
+       every 100 beats have no run (open).
+
    * - G4
      - The unit sections of the *Mayenite-SJC Specification* still describe
        an unbounded wait. Capture, section Table access, gives at most 256
@@ -354,10 +359,13 @@ table.
        the address. The Known limitations of the *Mayenite-SJC Integration
        Notes* leave out the refusal as well.
      - Minor
-     - The four sections give the wait limits, the error bit and the
-       unchanged ``TABLE_ADDR`` and ``TABLE_DATA``, and refer to the
-       *Mayenite-SJC Interface*, section Table access, for the bounds.
-     - Review of the updated sections against the RTL.
+     - Done: the capture, corrector and register sections of the
+       specification and the Known limitations of the *Mayenite-SJC
+       Integration Notes* give the limits, the error bits and the unchanged
+       ``TABLE_ADDR`` and ``TABLE_DATA``, and refer to the *Mayenite-SJC
+       Interface* for the bounds.
+     - Reading of the documents against the RTL; no run.
+
    * - G5
      - No test reaches the new behaviour. The register unit testbench holds
        ``win_error`` and ``sin_error`` at 0, the capture unit testbench never
@@ -368,12 +376,15 @@ table.
        every 100 beats it leaves ``TABLE_ADDR`` at 8 after a refused write of
        word 7, and a refused read fills ``TABLE_DATA`` with unknown bits.
      - Minor
-     - A register unit case that raises each error bit with its acknowledge
-       and checks the response, ``TABLE_ADDR`` and ``TABLE_DATA``, a capture
-       unit case with repeated start beats, and a top-level case for each
-       table.
-     - The new cases, and a mutant run with ``table_made = table_done`` and
-       one with the window limit at 512 cycles.
+     - Partly done: the top-level run ``tables`` reaches the sine limit. The
+       register unit case and a capture unit case with repeated start beats
+       were not added, and the window limit is reached by no test (open).
+     - Top-level run ``tables``: a sine write and a sine read under
+       back-to-back sweeps are answered SLVERR within 35 ``aclk`` cycles,
+       with ``TABLE_ADDR`` and ``TABLE_DATA`` unchanged, and the run fails
+       on the RTL before the change. The mutant ``table_made = table_done``
+       was not run.
+
    * - G6
      - The gates cannot bring the static IR drop to its limit. In the
        workload run, over the power window from 16,237 to 24,000 ns, the
@@ -388,8 +399,67 @@ table.
        the 2.4% limit. The delay lines are clocked in every cycle of the
        heaviest workload, so no gate lowers their power.
      - Minor
-     - The denser M5 and M6 grid over the register files stays needed. The
-       gates are kept only for the clock power that they save at lower
-       rates, and the IR-drop item stays open until a layout passes.
-     - Sign-off IR-drop check on the next layout, and the IR-drop estimate
-       on it.
+     - Done: the denser M5 and M6 grid over every memory, M7 to M9 of
+       variant M and the references under a bump column (ab1bd92). The gates
+       cut the workload's power from 289.5 to 263.6 mW.
+     - Sign-off ``power`` and ``ir`` checks on run ``r21-memory-gates``
+       (VDD 1.35%, VSS 1.24% against 2.4%), and the IR-drop estimate on
+       it.
+
+Review of the frozen design and its first full pass
+===================================================
+
+The frozen design (RTL ff7b7d3, layout ``r20-falling-edge``) was reviewed
+from that layout, its whole sign-off run and the documents. Its findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - F1
+     - The memories' power in the IR-drop check is the Liberty energy of
+       their clock pins plus the array power of the limits, not the
+       specification's figure as the records said. ``u_ref_1`` draws 9.2 mW
+       in the check, six times 1.5 mW, while idle for most of each sweep.
+     - Serious
+     - The records and documents were corrected, every memory clock pin is
+       gated by its port's enable, and the grid was sized for the check's
+       figure.
+     - The power table of the *Mayenite-SJC Power Grid* document (r20 and
+       r21), and the sign-off ``power`` and ``ir`` checks of r21 (263.6 mW,
+       1.35% and 1.24%).
+   * - F2
+     - The floorplan placed the densest current of the block farthest from
+       the VDD bumps. ``u_ref_1`` was 28 um from the nearest VDD strap and
+       had the worst drop on both supplies.
+     - Serious
+     - The references stand centred under the easternmost VDD bump column,
+       and every memory has its own M5 and M6 straps.
+     - ``make ir-estimate`` and the sign-off ``ir`` check of r21, whose
+       worst points lie between the delay lines.
+   * - F3
+     - A sine table access could wait forever: with sweeps back to back at
+       512 cycles and ``m_axis_tready`` at 1, the corrector reads the tables
+       in every cycle, so a ``TABLE_CMD`` write was never answered and the
+       AXI4-Lite bus hung.
+     - Minor
+     - A sine access that finds no free cycle in 64 ``clk`` cycles, and a
+       window access in 1,024, ends with SLVERR and no effect. The bounds
+       (35 and 515 ``aclk`` cycles to the response) are stated in the
+       *Mayenite-SJC Interface*, section Table access.
+     - Top-level run ``tables``, which fails on the RTL before the change
+       (no response after 2,437 ``aclk`` cycles) and passes now.
+   * - F4
+     - The floorplan derived the die from each netlist, so a change after
+       freeze that added cells would move the outline.
+     - Minor
+     - The floorplan takes the freeze outline (die 322.272 x 163.620 um) as
+       given.
+     - The floorplan check, which fails on another outline, and the goal
+       ``die_area_um2`` of at most 52,731 um2.
