@@ -12,106 +12,109 @@ registers, scan and a memory BIST reached through an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/images/sjc_routed.png)
 
-The picture shows the routed layout of run `r20-falling-edge` (flow commit
-389a4fd): the window, sweep-buffer, spectrum and sine macros in the north
-row, the FFT delay lines in the south row and the running references on the
-east side, with the stream pins on the north edge and AXI4-Lite on the west.
+The picture shows the routed layout of run `r22-window-read` (commit
+51be496 of the RTL, ab1bd92 of the flow), which the release run rebuilds
+from a clean checkout: the window, sweep-buffer, spectrum and sine macros in
+the north row, the FFT delay lines in the south row and the running
+references east of centre, with the stream pins on the north edge and
+AXI4-Lite on the west.
 
-The block is **not signed off**. The whole sign-off run on the layout of
-`r20-falling-edge` ended SIGNOFF FAIL with 27 checks passed and one failed:
-the static IR drop (VDD 14.06% and VSS 8.97% against 2.4%, at the
-workload's 289 mW), which now stands in `signoff/pending`, so the block is
-open on that one item. Its figures are in `runs/signoff.csv`. The run record
-`runs/r20-falling-edge.rst` has the report's lines.
+## Release 1.0
+
+Release 1.0 is commit df12db5. Its release run (`make release` from a clean
+checkout: the flow to the GDS, `signoff run signoff/sjc.toml --release
+--record`, and the project's own checks) was started on that commit and had
+not ended when this README was written, so **the block is not yet signed
+off**. `signoff/pending` is empty. Every check of the sign-off that ran on
+the layout of this RTL and flow passed: `power` and `ir` on r21, the timing
+group on r22 (slack 75 of 75, electrical, corners, parasitics), and lock,
+design, bench and coverage on the RTL.
 
 ## RTL freeze
 
-The RTL is frozen at commit ff7b7d3. From there the synthesized netlist has
-143,751 cells (33,993 registers, 31,677.5 um2 with the macros), and the
-outline is a die of 322.272 x 163.620 um (0.0527 mm2) around a core of
-317.952 x 159.300 um, at 63.0% utilization of the synthesized cells and
-macros, 2:1, long side north. An RTL change after freeze needs a reason from
-a report, a review finding or a failing test, written in its commit.
+The RTL was frozen at commit ff7b7d3. From there the synthesized netlist has
+143,751 cells (33,993 registers), and the outline is a die of 322.272 x
+163.620 um (0.0527 mm2) around a core of 317.952 x 159.300 um, at 63.0%
+utilization of the synthesized cells and macros, 2:1, long side north. The
+outline stays fixed, and the floorplan takes it as given. Three changes
+followed, each with its reason in its commit (51be496): a clock gate on
+every memory clock pin (the static IR-drop report), a bound on the wait of
+a table access (review finding F3), and the window read word held after its
+access (review finding G1). The synthesized netlist now has 144,068 cells
+and 34,011 registers, at 63.1%.
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results in
 the following table. Each figure names the run that made it (the run record
-in `runs/`) and its commit. The layout figures are those of
-`r20-falling-edge` (RTL ff7b7d3, flow 389a4fd).
+in `runs/`) and its commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup and hold, four modes, SS and FF | no negative slack | sign-off slack passes, 75 of 75 items (setup, hold, recovery, removal, gating, pulse width) | whole sign-off run on `r20-falling-edge`, 389a4fd |
-| Routed timing in the flow, func, SS and FF | WNS >= 0 | WNS 0.00 ps, TNS 0; OpenROAD reads setup +7.82 ps (SS), hold +0.15 ps (FF); 0 router violations | `r20-falling-edge`, 389a4fd |
-| Sweep period at L = 2 | at most 512 cycles | 512 cycles (`bench_sweep_cycles`) | sign-off bench check, ff7b7d3 |
-| Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst (window start 496), 48 elsewhere | top-level latency run (`make latency`), ff7b7d3 |
-| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, 2,565 BIST cycles, 4,734 `clk` cycles to the done read at `tdo` | `make netsim` on `r20-falling-edge`, 389a4fd |
-| SLVT share | at most 28% of cells | 22.71% of 170,677 logic cells | `make targets` on `r20-falling-edge` |
-| Utilization at RTL freeze | 63%, 2:1, long side north | 62.99% of the core by synthesized cells and macros; core 317.952 x 159.300 um (1.996 to 1) | `make targets` on `r20-falling-edge` |
-| Scan chains | 16, within 8 flops | 16 chains of 2,124 and 2,125 flops, 5 lockup latches, every chain shifts on the routed netlist | `make netsim` on `r20-falling-edge` |
-| Scan wiring | under 5% of routed signal wire | 4.86% (41,816 of 860,670 um) | `make scan-wire` on `r20-falling-edge` |
-| Lockup latch at each clk and aclk step | every step | 5 lockup latches, one at each step between trees and before the falling-edge `tdo` flop | chain trace of `make netsim` |
-| Static IR drop | 2.4% per rail at the workload's power | **missed**: VDD 14.06% (98.4 mV), VSS 8.97% (62.8 mV) at 289 mW, worst at `u_ref_1` on the east edge; listed in `signoff/pending` | whole sign-off run on `r20-falling-edge` |
-| Placed instances | about 80,000 | 151,998 placed, 170,677 routed logic cells; 143,751 synthesized (33,993 registers) | `r20-falling-edge` |
-| Coverage | 90% of lines and branches | 95.06% lines, 90.48% branches, no exclusion | sign-off coverage check, ff7b7d3 |
-| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20 | sign-off mutant check, ff7b7d3 |
-| Clock skew and insertion | reported | `clk` registers 284.0 to 315.5 ps at SS (skew 31.5 ps), macros 245 ps mean, `aclk` 307 to 313 ps | `make targets` on `r20-falling-edge` |
-| Equivalence of the final netlist | proved | routed netlist equal to the RTL (scan_en and test_mode at 0), 2,213 compare points | `make equiv-routed` on `r20-falling-edge` |
-| DRC and LVS of the GDS | no marker | sign-off DRC passes (3 of 3, deck on 113 of 561 windows) and LVS passes (7 of 7, metal traced to pins); the macros are black boxes | whole sign-off run on `r20-falling-edge` |
+| Setup and hold, four modes, SS and FF | no negative slack | sign-off slack passes, 75 of 75 items (setup, hold, recovery, removal, gating, pulse width) | sign-off timing group on `r22-window-read`, df12db5 |
+| Routed timing in the flow, func, SS and FF | WNS >= 0 | WNS 0.00 ps, TNS 0; OpenROAD reads setup +16.25 ps (SS), hold +0.12 ps (FF); 0 router violations | `r22-window-read`, df12db5 |
+| Sweep period at L = 2 | at most 512 cycles | 512 cycles (`bench_sweep_cycles`) | sign-off bench check, df12db5 |
+| Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst (window start 496), 48 elsewhere | `make latency`, df12db5 |
+| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, 2,565 BIST cycles, 4,734 `clk` cycles to the done read at `tdo` | `make netsim` on `r22-window-read` |
+| SLVT share | at most 28% of cells | 26.3% of 176,132 logic cells | flow of `r22-window-read` |
+| Utilization at RTL freeze | 63%, 2:1, long side north | 62.99% at freeze (r20), 63.1% now on the fixed outline; core 317.952 x 159.300 um (1.996 to 1) | floorplan check on `r22-window-read` |
+| Scan chains | 16, within 8 flops | 16 chains of 2,125 and 2,126 flops, 6 lockup latches, every chain shifts on the routed netlist | `make netsim` on `r22-window-read` |
+| Scan wiring | under 5% of routed signal wire | 4.86% on `r20-falling-edge`; not yet measured on the new layout | `make scan-wire` on `r20-falling-edge` |
+| Lockup latch at each clk and aclk step | every step | 6 lockup latches, one at each step between trees and before the falling-edge `tdo` flop | chain trace of `make netsim` on `r22-window-read` |
+| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | VDD 1.35% (9.45 mV), VSS 1.24% (8.67 mV) at 263.6 mW | sign-off `power` and `ir` on `r21-memory-gates` |
+| Placed instances | about 80,000 | 153,214 placed, 176,132 routed logic cells; 144,068 synthesized (34,011 registers) | `r22-window-read` |
+| Coverage | 90% of lines and branches | 95.09% lines, 90.54% branches, no exclusion | sign-off coverage check, df12db5 |
+| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20 | sign-off mutant check, a321c6f (testbench) on the RTL before the wait limit |
+| Equivalence of the final netlist | proved | see the release run | `make equiv-routed` |
 
 ## Status
 
 Closed:
 
-- Specification, interface, design review, integration notes, verification
-  plan and target checks in `doc/`; bit-exact reference model in `model/`.
-- RTL of every unit at full size, L = 2, with all 20 macros, frozen at
-  ff7b7d3. L = 1 elaborates, synthesizes and passes its own short run.
-- Self-checking top-level testbench (ten runs), unit testbenches, the
-  four-state reset check with `tck` stopped, and the top-level latency run.
-  Coverage and mutants meet their bars; the two mutant survivors are
-  explained in the *Mayenite-SJC Verification* document.
+- Specification, interface, design review (with the findings of the review
+  of the frozen design and of the change after freeze), integration notes,
+  test access, verification plan, power grid and target checks in `doc/`;
+  bit-exact reference model in `model/`.
+- RTL of every unit at full size, L = 2, with all 20 macros; the memory
+  clocks gated by their ports' enables; table accesses bounded.
+- Self-checking top-level testbench (twelve runs), unit testbenches, the
+  four-state reset check with `tck` stopped, the top-level latency run, and
+  a proof that mutant 26 is unobservable at its stage's output.
 - Constraints for func, shift, capture and bist.
-- Flow from synthesis to the GDS under make, each stage saving a database:
-  synthesis, floorplan, power grid to the M9 bump straps, scan swap, chain
-  stitching by placement and again by distance behind the clock tree,
-  clock trees with `aclk` balanced to `clk`, repair at SS and FF, global
-  and detailed routing on M2 to M7, fill and the KLayout GDS merge.
-- On `r20-falling-edge`: no failing end in the flow at any stage after
-  placement, no router violation, scan wire 4.86%, SLVT 22.7%, every chain
-  shifts and the BIST passes through the TAP on the routed netlist, the
-  reset check passes on it, and it is proved equal to the RTL.
+- Flow from synthesis to the GDS under make, each stage saving a database,
+  with the grid designed from the IR-drop map: M5 and M6 over every memory,
+  M7 to M9 sized for the bump plan, references under a bump column.
+- Static IR drop: met with 1.0 point of margin on both supplies (r21).
+- Project faults for the own checks (seven, release only), seen caught.
 - Hand-off views (`make views`): GDS, LEF, Liberty at SS and FF, netlist,
-  SPEF, SDC by mode and the chain description, checked against each other.
+  SPEF, SDC by mode, the chain description and the Test Access document.
 - Continuous integration through detailed routing, with the routed-stage
   gate and the equivalence check of the routed netlist.
 
 Open:
 
-- Static IR drop: 14.06% on VDD and 8.97% on VSS against 2.4%, at the
-  workload's 289 mW, about twice the early estimate. The M8 and M9 straps
-  are 1.6 um wide, 25 and 50 um apart per supply, and each register file
-  draws its power through a single M5 strap of each supply. The project's
-  own estimate (`make ir-estimate`, *Mayenite-SJC Power Grid*) matches the
-  sign-off's figure within 0.4 points and finds that the best M7 to M9 grid
-  tried still leaves 5.7% and 4.3% at `u_ref_1`: the next grid needs
-  denser M5 and M6 straps over the register files as well.
-- The block is not signed off while the IR drop stands in `signoff/pending`.
+- The release run's verdict (see Release 1.0).
 
 Weaknesses that stay, each described where named:
 
-- Size: 143,751 synthesized cells and 170,677 routed logic cells against
-  the planned 80,000 instances. The tracker is the largest unit, and about
-  26,000 inverters keep register polarity with QN-only scan flops.
-- The flow's own timing aims about 4% over the tables, so its margin at the
-  slow corner is small (+7.8 ps setup read by OpenROAD on the final layout).
+- Size: 144,068 synthesized cells and 176,132 routed logic cells against
+  the planned 80,000 instances (*Mayenite-SJC Specification*, section
+  Measured size). A whole sign-off run takes about three hours.
+- The flow's own timing margin at the slow corner is small (+16.25 ps setup
+  read by OpenROAD on r22), and the SLVT share reaches the 28% cap during
+  repair at the clock tree.
 - The memories have typical-only timing views, so the figures near them are
-  estimates, and the memories are empty cells in the GDS.
-- The netlist simulations run at zero delay; they show function, not
-  timing, of shift and capture.
-- The equivalence proof of the routed netlist holds `scan_en` and
-  `test_mode` at 0, so scan mode is shown only by simulation.
+  estimates; the memories are empty cells in the GDS, and their power in the
+  IR check is the Liberty clock energy plus the limits' array power.
+- The delay lines and sine tables are clocked in every cycle of the
+  workload, and the worst IR-drop points lie between the delay lines.
+- Under back-to-back sweeps every sine-table access is refused with SLVERR;
+  software must load the tables while the input pauses.
+- The netlist simulations run at zero delay unless stated; the equivalence
+  proof of the routed netlist holds `scan_en` and `test_mode` at 0.
+- Mutant survivors 26 (proved unobservable at its stage, argued at the
+  ports) and 27 (seen only with an `aresetn` pulse shorter than one `aclk`
+  period) stay.
 - The TAP has no boundary-scan register and `tdo` no output enable, and the
   IDCODE manufacturer field is left at 0 for the chip team.
 
@@ -135,9 +138,15 @@ in about 40 minutes.
 `make signoff` builds every stage from a clean checkout to the GDS, runs the
 whole sign-off command with three jobs, and then the project's own checks
 of the final layout and netlist: `make targets` (utilization, Vt mix, clock
-latency, skew and slew), `make netsim`, `make scan-wire` and `make latency`.
+latency, skew and slew), `make netsim`, `make scan-wire`, `make latency` and
+`make views`. `make release` does the same with the sign-off's release bars,
+which also plant the project's faults in a copy and need an empty
+`signoff/pending`, and records the figures in `runs/signoff.csv`.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC by mode and the chain description) to `build/flow/views`.
+`make ir-estimate` runs the project's own static IR-drop estimate, and
+`flow/power_table.py` and `flow/size_table.py` sum power and cells by unit
+and cell class.
 
 Other targets: `make model`, `make unit`, `make bench`, `make lanes`,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
