@@ -31,3 +31,16 @@ simulate = $(SIM) $(1) --top $(2) --seed $(3) --threads 2 $(foreach parameter,$(
 EQUIV_RUN        = tools/equiv.sh
 # Routed netlist: scan_en and test_mode held low, scan_out off both sides.
 EQUIV_ROUTED_RUN = tools/equiv_routed.sh
+
+# ============================================================================
+# Timed netlist simulation
+# ============================================================================
+# $(call sdf_timing,SCOPE,SDF,MACROS,REPORT,min|max): one value set of an SDF
+# file annotated at SCOPE, the macros timed at their pins, negative limits
+# kept, X on a violation, and every violation written to REPORT.
+empty :=
+comma := ,
+space := $(empty) $(empty)
+sdf_timing = -sdf $(5):$(1)=$(2) -sdf_mtm $(5) -sdf_macro $(subst $(space),$(comma),$(strip $(3))) +neg_tchk -tchk_xgen -tchk_report $(4)
+# Violations of a timed run, read from the simulator's report.
+TIMING_CHECKS = python3 tools/timing_checks.py
