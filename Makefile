@@ -11,7 +11,7 @@ CONFIG      := signoff/sjc.toml
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all model unit bench lanes latency ci signoff release netsim clean
+.PHONY: all model unit bench lanes latency ci signoff release netsim netsim-timed clean
 
 all: model unit bench
 
@@ -67,6 +67,14 @@ ci:
 netsim: $(FLOW_DIR)/8_detail/sjc.odb
 	$(MAKE) -f tests/netlist/Makefile all NETLIST=$(FLOW_DIR)/8_detail/sjc.v CHAIN_TABLE=$(FLOW_DIR)/6_cts/chains.tsv
 
+# Chain shift, capture and BIST with routed delays at SS and FF, from the
+# sign-off's extraction where a whole run has left it.
+NETSIM_SPEF_DIR ?= $(BUILD)/signoff/sjc/parasitics
+
+netsim-timed: $(FLOW_DIR)/8_detail/sjc.odb
+	$(MAKE) -f tests/netlist/Makefile timed NETLIST=$(FLOW_DIR)/8_detail/sjc.v CHAIN_TABLE=$(FLOW_DIR)/6_cts/chains.tsv \
+	  $(if $(wildcard $(NETSIM_SPEF_DIR)/SS.spef),SPEF_SS=$(NETSIM_SPEF_DIR)/SS.spef SPEF_FF=$(NETSIM_SPEF_DIR)/FF.spef)
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -79,7 +87,7 @@ SIGNOFF_FLAGS       ?=
 signoff: final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_WHOLE_CORES) -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/sjc $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k targets netsim scan-wire latency views || status=1; \
+	$(MAKE) -k targets netsim netsim-timed scan-wire latency views || status=1; \
 	exit $$status
 
 # The release run applies the release bars, which also plant the project's

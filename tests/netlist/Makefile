@@ -2,6 +2,8 @@
 # Makefile : simulations of the routed netlist
 # ============================================================================
 # Run from the project root: make -f tests/netlist/Makefile chains bist xcheck
+# SDF writing on four threads
+PNR_THREADS ?= 4
 include tools/tools.mk
 
 # ============================================================================
@@ -33,11 +35,12 @@ RANDOM_START     := +verilator+rand+reset+2 +verilator+seed+$(SEED)
 # A run passes on exit 0 with its pass line and no fail line.
 passed = grep -qx "$(1) PASS" $(2) && ! grep -q "$(1) FAIL" $(2)
 
-.PHONY: cells netlist trace chains bist xcheck chains-bad bist-bad xcheck-bad all bad
+.PHONY: cells netlist trace chains bist xcheck capture chains-bad bist-bad xcheck-bad capture-bad all bad
+.PHONY: capture-points sdf timed-tools chains-sdf bist-sdf capture-sdf timed timed-bad
 
-all: chains bist xcheck
+all: chains bist xcheck capture
 
-bad: chains-bad bist-bad xcheck-bad
+bad: chains-bad bist-bad xcheck-bad capture-bad timed-bad
 
 netlist:
 	@test -f $(NETLIST) || (echo "no netlist $(NETLIST)"; exit 1)
@@ -135,3 +138,120 @@ xcheck-bad: netlist $(CELLS)
 	! $(call simulate,$(MODELS) $(NETLIST) $(XCHECK_BENCH),sjc_xcheck_netlist_tb,$(SEED),,+fault=bready_unknown,$(TIMESCALE)) \
 	  > $(BUILD)/bad/xcheck_bready.log 2>&1
 	grep "XCHECK FAIL s_axil_bresp unknown" $(BUILD)/bad/xcheck_bready.log
+
+# ============================================================================
+# Capture
+# ============================================================================
+# Functions of the cells come from the Liberty views that the layout reads.
+LIB_DIR       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FUNCTION_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                 $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+CAPTURE_BENCH := $(MODELS) $(HERE)/sjc_capture_tb.sv +incdir+$(BUILD)/chains +incdir+$(BUILD)/capture
+ROUNDS        ?= 4
+
+capture-points: trace
+	mkdir -p $(BUILD)/capture
+	python3 $(HERE)/capture_points.py $(NETLIST) --liberty $(FUNCTION_LIBS) \
+	  --include $(BUILD)/capture/capture.svh --table $(BUILD)/capture/capture.tsv
+
+capture: capture-points $(CELLS)
+	$(call simulate,$(CAPTURE_BENCH) $(NETLIST),sjc_capture_tb,$(SEED),,+seed=$(SEED) +rounds=$(ROUNDS),$(TIMESCALE)) \
+	  > $(BUILD)/capture/capture.log 2>&1; \
+	status=$$?; \
+	grep -E "^([0-9]+ rounds|check|CAPTURE)" $(BUILD)/capture/capture.log; \
+	test $$status -eq 0 && $(call passed,CAPTURE,$(BUILD)/capture/capture.log)
+
+# Check 0 predicted inverted on the good netlist, then the D input of its
+# flop left open in a copy.
+capture-bad: capture-points $(CELLS)
+	mkdir -p $(BUILD)/bad
+	! $(call simulate,$(CAPTURE_BENCH) $(NETLIST),sjc_capture_tb,$(SEED),,+seed=$(SEED) +rounds=$(ROUNDS) +flip=0,$(TIMESCALE)) \
+	  > $(BUILD)/bad/capture_flip.log 2>&1
+	grep -E "^check  0 .* FAIL" $(BUILD)/bad/capture_flip.log
+	grep "CAPTURE FAIL 1 of" $(BUILD)/bad/capture_flip.log
+	python3 $(HERE)/damage_netlist.py open-data $(NETLIST) $(BUILD)/bad/sjc_open_data.v \
+	  --flop "$$(awk -F'\t' 'NR == 2 {print $$4}' $(BUILD)/capture/capture.tsv)"
+	! $(call simulate,$(CAPTURE_BENCH) $(BUILD)/bad/sjc_open_data.v,sjc_capture_tb,$(SEED),,+seed=$(SEED) +rounds=$(ROUNDS),$(TIMESCALE)) \
+	  > $(BUILD)/bad/capture_open.log 2>&1
+	grep -E "^round 0 check 0 expected . read x" $(BUILD)/bad/capture_open.log
+	grep "CAPTURE FAIL 1 of" $(BUILD)/bad/capture_open.log
+
+# ============================================================================
+# Routed delays
+# ============================================================================
+# CORNER=SS or FF picks the Liberty corner of the SDF and the SPEF of that
+# corner, by default the flow's own extraction beside the netlist. The slow
+# corner runs on the larger value of each SDF pair and the fast corner on
+# the smaller, so that setup is tried at its worst in one and hold in the
+# other.
+CORNER         ?= SS
+TIMED_CORNERS  ?= SS FF
+DEF            ?= $(dir $(NETLIST))sjc.def
+SPEF_SS        ?= $(dir $(NETLIST))sjc.spef
+SPEF_FF        ?= $(dir $(NETLIST))sjc.spef
+SPEF           ?= $(SPEF_$(CORNER))
+SDF            := $(BUILD)/sdf/sjc_$(CORNER).sdf
+VALUES_SS      := max
+VALUES_FF      := min
+VALUES         ?= $(VALUES_$(CORNER))
+TIMED_MACROS   := $(basename $(notdir $(wildcard rtl/models/*.v)))
+TIMED          := $(BUILD)/timed
+
+# One capture round keeps a timed capture run near the length of the shift.
+TIMED_ROUNDS   ?= 1
+
+# Violations before 1 ns are counted apart. They come from the first clock
+# edge after time zero, while every net is still leaving X.
+STARTUP_NS     ?= 1
+
+sdf: $(SDF)
+
+$(SDF): $(DEF) $(SPEF) flow/write_sdf.tcl
+	mkdir -p $(@D)
+	CORNER=$(CORNER) DEF=$(DEF) SPEF=$(SPEF) ENVIRONMENT_SDC=constraints/sjc_environment.sdc SDF=$@ \
+	  $(PNR_RUN) flow/write_sdf.tcl > $(@:.sdf=.log) 2>&1 || { tail -20 $(@:.sdf=.log); exit 1; }
+
+timed-tools:
+	@test -n '$(value sdf_timing)' || { echo "TIMING FAIL tools/tools.mk defines no sdf_timing"; exit 1; }
+
+# $(call timed_run,NAME,TOP,SOURCES,ARGUMENTS,PASS WORD,LOG LINES)
+# The run passes on its own pass line and no violation after start-up.
+define timed_run
+mkdir -p $(TIMED); \
+start=$$(date +%s); \
+$(call simulate,$(3),$(2),$(SEED),,$(4) $(call sdf_timing,$(2).dut,$(SDF),$(TIMED_MACROS),$(TIMED)/$(1)_$(CORNER).tsv,$(VALUES)),$(TIMESCALE)) \
+  > $(TIMED)/$(1)_$(CORNER).log 2>&1; \
+status=$$?; \
+echo "$(1) with $(CORNER) $(VALUES) delays: exit $$status, wall $$(( $$(date +%s) - start )) s"; \
+grep -E "$(6)" $(TIMED)/$(1)_$(CORNER).log; \
+$(TIMING_CHECKS) $(TIMED)/$(1)_$(CORNER).tsv --from-ns $(STARTUP_NS) > $(TIMED)/$(1)_$(CORNER).checks; \
+checks=$$?; \
+cat $(TIMED)/$(1)_$(CORNER).checks; \
+test $$status -eq 0 && $(call passed,$(5),$(TIMED)/$(1)_$(CORNER).log) && test $$checks -eq 0
+endef
+
+chains-sdf: trace $(CELLS) $(SDF) timed-tools
+	$(call timed_run,chains,sjc_chains_tb,$(MODELS) $(NETLIST) $(HERE)/sjc_chains_tb.sv +incdir+$(BUILD)/chains,+seed=$(SEED),SHIFT,^(chain|shifting|SHIFT)|FAIL)
+
+bist-sdf: netlist $(CELLS) $(SDF) timed-tools
+	$(call timed_run,bist,sjc_bist_tb,$(MODELS) $(NETLIST) $(HERE)/sjc_bist_tb.sv +incdir+tests/unit/test,+stuck=$(STUCK),BIST,^(BIST|read data))
+
+capture-sdf: capture-points $(CELLS) $(SDF) timed-tools
+	$(call timed_run,capture,sjc_capture_tb,$(CAPTURE_BENCH) $(NETLIST),+seed=$(SEED) +rounds=$(TIMED_ROUNDS),CAPTURE,^([0-9]+ rounds|check|CAPTURE))
+
+# clk at a period that the slow corner cannot meet, so the timing checks
+# must fire after start-up.
+BAD_CLK_PS ?= 400
+
+timed-bad: netlist $(CELLS) $(SDF) timed-tools
+	! ( $(call timed_run,bist_fast,sjc_bist_tb,$(MODELS) $(NETLIST) $(HERE)/sjc_bist_tb.sv +incdir+tests/unit/test,+stuck=-1 +clk_ps=$(BAD_CLK_PS),BIST,^(BIST|read data)) )
+	grep "TIMING FAIL" $(TIMED)/bist_fast_$(CORNER).checks
+
+timed:
+	for corner in $(TIMED_CORNERS); do \
+	  $(MAKE) -f $(HERE)/Makefile chains-sdf bist-sdf capture-sdf CORNER=$$corner || exit 1; \
+	done

@@ -26,13 +26,15 @@ def open_pin(source, master, name, pin):
 # ============================================================================
 # cut-chain opens the scan input of one flop in the middle of a chain.
 # open-reset opens the input of the buffer behind the rst_n port.
+# open-data opens the functional input of a named flop.
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("damage", choices=["cut-chain", "open-reset"])
+    parser.add_argument("damage", choices=["cut-chain", "open-reset", "open-data"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chain", type=int, default=5)
     parser.add_argument("--position", type=int, default=1000)
+    parser.add_argument("--flop", help="flop of open-data, as in the netlist without its escape")
     arguments = parser.parse_args()
 
     ports, instances = read_netlist(arguments.netlist)
@@ -48,6 +50,12 @@ def main():
         if RESET_FLOP.match(cell_function(master)):
             raise SystemExit(f"damage: flop {arguments.position} of chain {arguments.chain} has a scan mux")
         pin = "SI"
+    elif arguments.damage == "open-data":
+        name = arguments.flop if arguments.flop in instances else "\\" + arguments.flop
+        if name not in instances:
+            raise SystemExit(f"damage: no flop {arguments.flop}")
+        master = instances[name][0]
+        pin = "D"
     else:
         port_loads = loads.get("rst_n", [])
         if len(port_loads) != 1:

@@ -77,18 +77,25 @@ module sjc_bist_tb;
   // Clocks
   // ==========================================================================
   // aclk is toggled in the process of clk so that the rising edges coincide.
+  // +clk_ps=N changes the clk period, for runs with routed delays.
   longint clk_cycles;
+  real    clk_period_ns;
 
   initial begin
+    int clk_ps;
+    clk_period_ns = CLK_PERIOD_NS;
+    if ($value$plusargs("clk_ps=%d", clk_ps)) begin
+      clk_period_ns = clk_ps / 1000.0;
+    end
     clk        = 1'b0;
     aclk       = 1'b0;
     clk_cycles = 0;
     forever begin
-      #(CLK_PERIOD_NS / 2.0);
+      #(clk_period_ns / 2.0);
       clk  = 1'b1;
       aclk = ~aclk;
       clk_cycles++;
-      #(CLK_PERIOD_NS / 2.0);
+      #(clk_period_ns / 2.0);
       clk  = 1'b0;
     end
   end

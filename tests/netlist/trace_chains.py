@@ -146,6 +146,7 @@ def trace(chain, ports, instances, loads, port_outputs):
     seen = set()
     inverters = 0
     link_lockups = []
+    link_parity = []
     while True:
         found, latches = scan_sinks(net, loads, instances, port_outputs)
         link_lockups.append(len(latches))
@@ -156,6 +157,7 @@ def trace(chain, ports, instances, loads, port_outputs):
             break
         kind, name, parity = found[0]
         inverters += parity
+        link_parity.append(parity)
         if kind == "port":
             if name != f"scan_out[{chain}]":
                 errors.append(f"chain {chain}: ends at {name}")
@@ -173,6 +175,7 @@ def trace(chain, ports, instances, loads, port_outputs):
         "inverted": (inverters + length) % 2,
         "lockups": sum(link_lockups),
         "link_lockups": link_lockups,
+        "link_parity": link_parity,
         "first": flops[0] if flops else "",
         "last": flops[-1] if flops else "",
         "flops": flops,
