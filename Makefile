@@ -11,7 +11,7 @@ CONFIG      := signoff/sjc.toml
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all model unit bench lanes latency ci signoff release netsim netsim-timed clean
+.PHONY: all model unit bench lanes latency ci signoff record release netsim netsim-timed clean
 
 all: model unit bench
 
@@ -90,10 +90,14 @@ signoff: final
 	$(MAKE) -k targets netsim netsim-timed scan-wire latency views || status=1; \
 	exit $$status
 
-# The release run applies the release bars, which also plant the project's
-# faults, and records its figures in runs/signoff.csv.
+# A release compares its figures with runs/signoff.csv, so the figures of
+# a changed layout are first written by a whole run of their own
+# (make record). The release bars also plant the project's faults.
+record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
+
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf $(BUILD)/*

@@ -48,7 +48,47 @@ The checks on this layout gave the following lines.
 The BIST runs through the new memory clock gates: its enables pass the BIST
 multiplexer ahead of the gates, so every macro is reached.
 
-3. Not checked
+3. Scan wire
+============
+
+``make scan-wire`` fails on this layout: 45,040 um of scan wire in 851,781
+um of routed signal wire, 5.29% against 5% (r20: 41,816 of 860,670 um,
+4.86%). The ordering behind the tree gave links of 36,308 um (r20: 36,002),
+so the rise comes from the routing. Hold cells on scan inputs rose from
+6,448 to 7,636, and the skew of the ``clk`` registers from 31.5 to 38.2 ps
+at SS. The links of r22 were sorted by how far apart their two flip-flops
+sit in the clock tree, as in the following table.
+
+=========================  ======  ==========  ========
+Launch and capture clock   Links   Hold cells  Per link
+=========================  ======  ==========  ========
+Same leaf net              23,492  9           0.00
+Same parent                2,527   140         0.06
+Same grandparent           2,573   813         0.32
+Farther apart              5,372   6,674       1.24
+=========================  ======  ==========  ========
+
+Two other orderings were routed from the same placement (six threads),
+with a larger price on every step between leaf nets. They halved the hold
+cells on scan inputs but lengthened the links more.
+
+==============  =========  ============  ==========  ===========
+Step price      Links um   Cross steps   Hold cells  Scan wire
+==============  =========  ============  ==========  ===========
+1 um (r22)      36,308     10,477        7,636       5.29%
+5 um            46,072     5,144         3,615       5.75%
+20 um           51,226     4,552         3,724       6.11%
+==============  =========  ============  ==========  ===========
+
+A fit of the three routes gives about 0.70 um of scan wire for each um of
+link and 0.81 um for each hold cell. An ordering priced by the level of the
+tree that a link crosses, with single points moved as well, was tried on
+the link table alone: it predicts 5.1%. About 0.13 hold cells a link are
+needed even between flip-flops of equal clock arrival, so ordering alone
+cannot bring the share well under 5%. The miss stands in
+``signoff/pending``.
+
+4. Not checked
 ==============
 
 The remaining sign-off checks were left to the release run, which builds

@@ -139,9 +139,11 @@ in about 40 minutes.
 whole sign-off command with three jobs, and then the project's own checks
 of the final layout and netlist: `make targets` (utilization, Vt mix, clock
 latency, skew and slew), `make netsim`, `make scan-wire`, `make latency` and
-`make views`. `make release` does the same with the sign-off's release bars,
-which also plant the project's faults in a copy and need an empty
-`signoff/pending`, and records the figures in `runs/signoff.csv`.
+`make views`. `make record` does the same and writes the run's figures to
+`runs/signoff.csv`. `make release` applies the sign-off's release bars,
+which plant the project's faults in a copy, need an empty `signoff/pending`
+and compare the figures with `runs/signoff.csv`, so a changed layout needs a
+recorded run before its release run.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC by mode and the chain description) to `build/flow/views`.
 `make ir-estimate` runs the project's own static IR-drop estimate, and
