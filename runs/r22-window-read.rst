@@ -78,15 +78,22 @@ Step price      Links um   Cross steps   Hold cells  Scan wire
 1 um (r22)      36,308     10,477        7,636       5.29%
 5 um            46,072     5,144         3,615       5.75%
 20 um           51,226     4,552         3,724       6.11%
+By tree level   36,110     12,363        7,902       5.25%
 ==============  =========  ============  ==========  ===========
 
-A fit of the three routes gives about 0.70 um of scan wire for each um of
-link and 0.81 um for each hold cell. An ordering priced by the level of the
-tree that a link crosses, with single points moved as well, was tried on
-the link table alone: it predicts 5.1%. About 0.13 hold cells a link are
-needed even between flip-flops of equal clock arrival, so ordering alone
-cannot bring the share well under 5%. The miss stands in
-``signoff/pending``.
+A fit of the first three routes gives about 0.70 um of scan wire for each
+um of link and 0.81 um for each hold cell. The last row prices a step by the
+level of the tree that it leaves (0.07, 0.3 and 1.06 um for the leaf net,
+its parent and its grandparent, from the table above) and moves single
+points after the reversals (eight threads). The fit predicted 5.1% for it,
+but the routed layout needed more hold cells, not fewer, and gave 5.25%,
+so the clock arrivals behind the repaired tree differ from those that the
+ordering sees. The latencies of r22 also show about 0.13 hold cells a link
+between flip-flops of equal clock arrival (within 5 ps), which sets a floor
+near 4,400 hold cells whatever the order. That ordering was not adopted,
+and the miss stands in ``signoff/pending``. A lower skew between the
+subtrees of the ``clk`` tree, or a hold repair that needs fewer cells on
+scan inputs, is the next step.
 
 4. Not checked
 ==============
