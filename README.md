@@ -21,14 +21,14 @@ AXI4-Lite on the west.
 
 ## Release 1.0
 
-Release 1.0 is commit df12db5. Its release run (`make release` from a clean
-checkout: the flow to the GDS, `signoff run signoff/sjc.toml --release
---record`, and the project's own checks) was started on that commit and had
-not ended when this README was written, so **the block is not yet signed
-off**. `signoff/pending` is empty. Every check of the sign-off that ran on
-the layout of this RTL and flow passed: `power` and `ir` on r21, the timing
-group on r22 (slack 75 of 75, electrical, corners, parasitics), and lock,
-design, bench and coverage on the RTL.
+**The block is not signed off.** One target is missed: the scan wiring is
+5.29% of the routed signal wire against 5% (listed in `signoff/pending`
+with its cause, and analysed in the run record `r22-window-read`). Every
+other target is met on the layout of `r22-window-read`, which a clean
+checkout of ddffed1 rebuilds exactly. A whole sign-off run that records its
+figures (`make record`) was started on that checkout; a release run
+(`make release`) compares its figures with that record, so it follows the
+recorded run and was not made yet. Release 1.0 is therefore not cut.
 
 ## RTL freeze
 
@@ -59,13 +59,13 @@ in `runs/`) and its commit.
 | SLVT share | at most 28% of cells | 26.3% of 176,132 logic cells | flow of `r22-window-read` |
 | Utilization at RTL freeze | 63%, 2:1, long side north | 62.99% at freeze (r20), 63.1% now on the fixed outline; core 317.952 x 159.300 um (1.996 to 1) | floorplan check on `r22-window-read` |
 | Scan chains | 16, within 8 flops | 16 chains of 2,125 and 2,126 flops, 6 lockup latches, every chain shifts on the routed netlist | `make netsim` on `r22-window-read` |
-| Scan wiring | under 5% of routed signal wire | 4.86% on `r20-falling-edge`; not yet measured on the new layout | `make scan-wire` on `r20-falling-edge` |
+| Scan wiring | under 5% of routed signal wire | **missed**: 5.29% (45,040 of 851,781 um); listed in `signoff/pending` | `make scan-wire` on `r22-window-read` |
 | Lockup latch at each clk and aclk step | every step | 6 lockup latches, one at each step between trees and before the falling-edge `tdo` flop | chain trace of `make netsim` on `r22-window-read` |
 | Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | VDD 1.35% (9.45 mV), VSS 1.24% (8.67 mV) at 263.6 mW | sign-off `power` and `ir` on `r21-memory-gates` |
 | Placed instances | about 80,000 | 153,214 placed, 176,132 routed logic cells; 144,068 synthesized (34,011 registers) | `r22-window-read` |
 | Coverage | 90% of lines and branches | 95.09% lines, 90.54% branches, no exclusion | sign-off coverage check, df12db5 |
 | Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20 | sign-off mutant check, a321c6f (testbench) on the RTL before the wait limit |
-| Equivalence of the final netlist | proved | see the release run | `make equiv-routed` |
+| Equivalence of the final netlist | proved | routed netlist equal to the RTL (scan_en and test_mode at 0), 2,297 compare points | `make equiv-routed` on `r22-window-read` |
 
 ## Status
 
@@ -93,7 +93,12 @@ Closed:
 
 Open:
 
-- The release run's verdict (see Release 1.0).
+- Scan wiring 5.29% against 5% (`signoff/pending`). The hold cells on
+  scan inputs between distant subtrees of the `clk` tree rose with its skew
+  (31.5 to 38.2 ps) after the memory clock gates; orderings priced for the
+  tree did not bring the share under 5%.
+- The recorded whole run's verdict, and release 1.0 after it (see Release
+  1.0).
 
 Weaknesses that stay, each described where named:
 
