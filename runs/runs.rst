@@ -60,6 +60,10 @@ r21-memory-gates        place       152,582  70%    0.00    0.00     -9.42    n/
 r21-memory-gates        cts         166,852  74%    -55.0   -2.13    -0.52    n/a       n/a  37,488  ab1bd92
 r21-memory-gates        groute      168,328  74%    -6.9    -0.07    -0.70    0         n/a  37,572  ab1bd92
 r21-memory-gates        droute      171,670  75%    0.00    0.00     +0.16    n/a       0    37,846  ab1bd92
+r22-window-read         place       153,214  70%    -2.2    -0.00    -9.48    n/a       n/a  35,622  51be496
+r22-window-read         cts         170,217  74%    -9.0    -0.03    -12.88   n/a       n/a  37,689  51be496
+r22-window-read         groute      172,732  75%    0.00    0.00     0.00     0         n/a  37,807  51be496
+r22-window-read         droute      176,132  75%    0.00    0.00     +0.12    n/a       0    38,079  51be496
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
