@@ -154,9 +154,12 @@ Power and bumps
 The supply nets are ``VDD`` and ``VSS`` at 0.7 V. M8 and M9 carry only
 power, and the chip must not route signals on M8 or M9 over the block. The
 power of the heaviest workload, sustained full-rate sweeps, is listed in the
-following table with the static IR drop of the final layout of run
-``r20-falling-edge``. The memories are counted at the specification's
-figures (3 mW for each 256-word macro and 1.5 mW for each other macro).
+following table with the static IR drop, both from the sign-off checks on
+the final layout of run ``r21-memory-gates``. The memories are counted at
+their Liberty clock energy plus the array power of the specification (3 mW
+for each 256-word macro and 1.5 mW for each other macro), and their clocks
+are gated by their ports' enables. The figures at 1.25 times the workload
+are the workload's scaled, not a run of their own.
 
 .. list-table::
    :header-rows: 1
@@ -166,26 +169,27 @@ figures (3 mW for each 256-word macro and 1.5 mW for each other macro).
      - At the workload
      - At 1.25 times the workload
    * - Power, typical corner
-     - 289 mW
-     - 361 mW
+     - 263.6 mW
+     - 329.5 mW
    * - Supply current
-     - about 413 mA
-     - about 516 mA
+     - about 377 mA
+     - about 471 mA
    * - IR-drop limit per rail
      - 2.4%
      - 3%
    * - Static IR drop, ``VDD``
-     - 14.06% (98.4 mV)
-     - about 17.6%
+     - 1.35% (9.45 mV)
+     - about 1.69%
    * - Static IR drop, ``VSS``
-     - 8.97% (62.8 mV)
-     - about 11.2%
+     - 1.24% (8.67 mV)
+     - about 1.55%
 
 The drop scales with the current, so the 3% limit at 1.25 times the power is
-the 2.4% at the workload. The block uses the whole budget, so the bumps must
-connect to it with no added drop, and it does not meet the budget yet (see
-Open items). The worst drop is at the register file ``u_ref_1`` on the east
-edge.
+the 2.4% at the workload. The block uses 1.35% of it, so 1.05% remains for
+the bumps, the package and the chip's own grid. The worst points lie
+between the FFT delay lines on the south edge, which are clocked in every
+cycle of the workload. The *Mayenite-SJC Power Grid* document describes the
+grid.
 
 The supply comes from bumps on the block's M9 straps, 50 um apart along and
 across the straps of each supply, in a checkerboard centred on the die. Each
@@ -330,8 +334,8 @@ The test ports are used in the modes listed in the following table.
      - 0
      - March C- on all 20 macros, started and read through the TAP
 
-The chains run from ``scan_in[i]`` to ``scan_out[i]``, 2,124 or 2,125
-flip-flops each (33,993 in all), with 5 lockup latches, and a chain of odd
+The chains run from ``scan_in[i]`` to ``scan_out[i]``, 2,125 or 2,126
+flip-flops each (34,011 in all), with 6 lockup latches, and a chain of odd
 length delivers its bits inverted. With ``test_mode`` at 1 the asynchronous
 resets are held inactive and the clock gates are open. The TAP has a 4-bit
 instruction register with IDCODE (0001), BIST_CTRL (1000), BIST_STATUS
@@ -407,16 +411,15 @@ far and the run of the layout runs record that made it.
      - Best figure
      - Cause or state
    * - Size
-     - 143,751 synthesized cells, 170,677 routed logic cells
-       (``r20-falling-edge``)
+     - 144,068 synthesized cells, 176,132 routed logic cells
+       (``r22-window-read``)
      - About twice the planned 80,000 instances. A whole sign-off run needs
        most of the machine's memory and runs with three jobs.
-   * - Sign-off
-     - Whole run on ``r20-falling-edge``: every check passes but the
-       static IR drop, VDD 14.06% and VSS 8.97% against 2.4%
-     - The grid's M8 and M9 straps are too thin and sparse, and each
-       register file is fed through one M5 strap per supply. The *Mayenite-SJC
-       Power Grid* document gives the estimate and the next grid.
+   * - Scan wiring
+     - 5.29% of the routed signal wire against 5% (``r22-window-read``)
+     - Hold cells on scan inputs between distant subtrees of the ``clk``
+       tree. The specification's target is missed, and the block
+       is not signed off.
    * - Memory timing
      - typical-only views of the SRAM macros
      - Every figure at the macros is an estimate until characterized views
