@@ -32,6 +32,7 @@ module sjc_latency_tb;
   localparam int MAX_TEMPLATES = 1;
   localparam int MAX_SWEEPS    = 1;
   localparam int MAX_EXPECTED  = 1;
+  localparam int MAX_CHANGES   = 1;
   localparam int BEATS         = 512;
 
   // ==========================================================================
@@ -229,6 +230,10 @@ module sjc_latency_tb;
   // ==========================================================================
   // Shared testbench parts
   // ==========================================================================
+  // The register tasks note the output's idle cycles at each write, which
+  // only the table runs of the top-level testbench read.
+  longint output_idle_edges = 0;
+
   `include "sjc_tb_vectors.svh"
   `include "sjc_tb_axil.svh"
 
