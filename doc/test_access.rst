@@ -56,78 +56,52 @@ Chains
 
 Every flip-flop of the block is a mux-scan flip-flop on one of 16 chains.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of run
-``r20-falling-edge`` are listed in the following table. The chain
+``r22-window-read`` are listed in the following table. The chain
 description of each build (``sjc_chains.txt`` among the views) gives the
 same columns, the clock and edge of every flip-flop in chain order, and the
 lockup latches with the flip-flops on either side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 15 15 12 12 12 24
+   :widths: 14 12 12 12 50
 
-   * - Chain
-     - Scan in
-     - Scan out
+   * - Chains
      - Length
      - Lockups
      - Inversion
      - Clocks
-   * - 0
-     - ``scan_in[0]``
-     - ``scan_out[0]``
-     - 2,125
-     - 1
-     - 1
-     - ``clk``, ``aclk``
-   * - 1
-     - ``scan_in[1]``
-     - ``scan_out[1]``
-     - 2,125
-     - 0
-     - 1
-     - ``clk``
-   * - 2
-     - ``scan_in[2]``
-     - ``scan_out[2]``
-     - 2,124
+   * - 0, 1, 2
+     - 2,126
      - 1
      - 0
-     - ``clk``, ``aclk``
+     - ``clk``, then ``aclk``
    * - 3
-     - ``scan_in[3]``
-     - ``scan_out[3]``
      - 2,125
      - 1
      - 1
-     - ``clk``, ``aclk``
-   * - 4, 9, 11, 13, 15
-     - ``scan_in[i]``
-     - ``scan_out[i]``
-     - 2,124
+     - ``clk``, then ``aclk``
+   * - 4, 5, 8, 10, 11, 13, 14
+     - 2,126
      - 0
      - 0
      - ``clk``
-   * - 5, 7, 8, 10, 12, 14
-     - ``scan_in[i]``
-     - ``scan_out[i]``
+   * - 6, 9, 12, 15
      - 2,125
      - 0
      - 1
      - ``clk``
-   * - 6
-     - ``scan_in[6]``
-     - ``scan_out[6]``
-     - 2,124
+   * - 7
+     - 2,126
      - 2
      - 0
-     - ``clk``, ``tck`` (last flip-flop on the falling edge)
+     - ``clk``, then ``tck``; the last flip-flop on the falling edge
 
-The 16 chains hold 33,993 flip-flops and 5 lockup latches. Every flip-flop
+The 16 chains hold 34,011 flip-flops and 6 lockup latches. Every flip-flop
 passes its inverted output (QN) to the next scan input and no scan path holds
 an inverter, so a chain of odd length delivers the complement of the bits
 shifted in (inversion 1). A lockup latch (DLLx1, open while its clock is low)
 sits where a chain passes from one clock tree to another. The last flip-flop
-of chain 6 is the ``tdo`` flip-flop of the TAP, which is clocked on the
+of chain 7 is the ``tdo`` flip-flop of the TAP, which is clocked on the
 falling edge of ``tck``.
 
 Shift and capture
@@ -141,7 +115,7 @@ A scan test follows these steps.
 2. Set ``scan_en`` to 1 and drive one tester clock of up to 200 MHz (5 ns)
    into ``clk``, ``aclk`` and ``tck``, in phase. Each rising edge moves every
    chain one place. Apply ``scan_in[i]`` and strobe ``scan_out[i]`` before
-   the rising edge, so that 2,125 cycles load the longest chain while the
+   the rising edge, so that 2,126 cycles load the longest chain while the
    previous contents are unloaded.
 3. Set ``scan_en`` to 0 and apply the capture pulses on the functional clocks
    (``clk`` 0.714 ns, ``aclk`` 1.428 ns with its rising edges on rising edges
