@@ -137,8 +137,8 @@ of the synthesized netlist, the floorplan and scan target check and the
 early sign-off checks, then the flow to detailed routing, the routed-stage
 gate against `signoff/pending`, the equivalence check of the routed netlist
 and the scan shift, BIST and reset simulations of the routed netlist. A
-dry run from a fresh clone of 54793a3 with an empty `HOME` passed all 15 steps
-in about 40 minutes.
+dry run from a fresh clone of 339af14 with an empty `HOME` passed all 15 steps
+in about an hour, beside a whole sign-off run on the same machine.
 
 `make signoff` builds every stage from a clean checkout to the GDS, runs the
 whole sign-off command with three jobs, and then the project's own checks
