@@ -80,11 +80,13 @@ Step price      Links um   Cross steps   Hold cells  Scan wire
 20 um           51,226     4,552         3,724       6.11%
 By tree level   36,110     12,363        7,902       5.25%
 1 um, HB cells  36,308     10,477        8,383       5.23%
+Both            36,110     12,363        n/r         5.21%
 ==============  =========  ============  ==========  ===========
 
 The last row frees the kit's HB delay cells for hold repair (six threads).
 Repair then used 16,256 of them and the scan wire fell to 43,779 um, but the
 other signal wire fell as well (837,610 um), so the share moved little.
+Both changes together (eight threads) gave 43,523 of 834,955 um, 5.21%.
 
 A fit of the first three routes gives about 0.70 um of scan wire for each
 um of link and 0.81 um for each hold cell. The last row prices a step by the
