@@ -13,8 +13,8 @@ registers, scan and a memory BIST reached through an IEEE 1149.1 TAP.
 ![Routed layout](doc/images/sjc_routed.png)
 
 The picture shows the routed layout of run `r22-window-read` (commit
-51be496 of the RTL, ab1bd92 of the flow), which the release run rebuilds
-from a clean checkout: the window, sweep-buffer, spectrum and sine macros in
+51be496 of the RTL, ab1bd92 of the flow), which a clean checkout of
+ddffed1 rebuilds exactly: the window, sweep-buffer, spectrum and sine macros in
 the north row, the FFT delay lines in the south row and the running
 references east of centre, with the stream pins on the north edge and
 AXI4-Lite on the west.
@@ -63,8 +63,8 @@ in `runs/`) and its commit.
 | Lockup latch at each clk and aclk step | every step | 6 lockup latches, one at each step between trees and before the falling-edge `tdo` flop | chain trace of `make netsim` on `r22-window-read` |
 | Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | VDD 1.35% (9.45 mV), VSS 1.24% (8.67 mV) at 263.6 mW | sign-off `power` and `ir` on `r21-memory-gates` |
 | Placed instances | about 80,000 | 153,214 placed, 176,132 routed logic cells; 144,068 synthesized (34,011 registers) | `r22-window-read` |
-| Coverage | 90% of lines and branches | 95.09% lines, 90.54% branches, no exclusion | sign-off coverage check, df12db5 |
-| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20 | sign-off mutant check, a321c6f (testbench) on the RTL before the wait limit |
+| Coverage | 90% of lines and branches | 95.09% lines, 90.54% branches, no exclusion | sign-off coverage check in the continuous integration dry run of 339af14 |
+| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20; survivors 26 and 27 (see the *Mayenite-SJC Verification* document) | sign-off mutant check in the continuous integration dry run of 339af14 |
 | Equivalence of the final netlist | proved | routed netlist equal to the RTL (scan_en and test_mode at 0), 2,297 compare points | `make equiv-routed` on `r22-window-read` |
 
 ## Status
