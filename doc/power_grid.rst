@@ -921,8 +921,12 @@ room. An extra strap (variants M, N, R and S) is one that ``add_pdn_stripe
 last VDD and VSS columns in the east, with every bump strap kept whole.
 
 M8 is at its widest (2.0 um), so its resistance falls only with its pitch, and
-at a 6 um pitch the spacing of 1.0 um is the kit's minimum. M9 has no width
-limit, and a strap 16 um wide leaves 9 um between the supplies. With M8 and M9
+at a 6 um pitch the spacing of 1.0 um is the kit's minimum. The technology
+LEF gives M9 no width limit, and a strap 16 um wide leaves 9 um between the
+supplies. The sign-off DRC deck, however, limits M9 to 2.0 um as well (rule
+M9.W.5), which the whole run ``r23-recorded-run`` found on every strap of
+the grid of r21, so a 16 um strap must be drawn as a group of 2.0 um
+straps. With M8 and M9
 this dense, the standard cells and the RAMs come close to the layers below.
 The eight register files stay above the limit on every variant.
 

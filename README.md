@@ -21,14 +21,16 @@ AXI4-Lite on the west.
 
 ## Release 1.0
 
-**The block is not signed off.** One target is missed: the scan wiring is
-5.29% of the routed signal wire against 5% (listed in `signoff/pending`
-with its cause, and analysed in the run record `r22-window-read`). Every
-other target is met on the layout of `r22-window-read`, which a clean
-checkout of ddffed1 rebuilds exactly. A whole sign-off run that records its
-figures (`make record`) was started on that checkout; a release run
-(`make release`) compares its figures with that record, so it follows the
-recorded run and was not made yet. Release 1.0 is therefore not cut.
+**The block is not signed off, and release 1.0 is not cut.** A whole
+sign-off run with `--record` on a clean checkout of ddffed1 (run record
+`r23-recorded-run`, layout identical to `r22-window-read`) ended SIGNOFF FAIL
+on one check: the DRC rule M9.W.5, a maximum M9 width of 2.0 um, which every
+16 um M9 strap of the new power grid breaks. Every other check of that run
+passed, the static IR drop among them (VDD 1.23%, VSS 1.50% against 2.4%).
+The project's own scan-wire check also misses its target (5.29% against
+5%). Both items stand in `signoff/pending` with their causes. A release run
+(`make release`) compares its figures with the recorded run's, which are now
+in `runs/signoff.csv`, and was not made.
 
 ## RTL freeze
 
@@ -51,7 +53,7 @@ in `runs/`) and its commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup and hold, four modes, SS and FF | no negative slack | sign-off slack passes, 75 of 75 items (setup, hold, recovery, removal, gating, pulse width) | sign-off timing group on `r22-window-read`, df12db5 |
+| Setup and hold, four modes, SS and FF | no negative slack | sign-off slack passes, 75 of 75 items; setup +59.9 ps, hold +5.0 ps | whole run `r23-recorded-run`, ddffed1 |
 | Routed timing in the flow, func, SS and FF | WNS >= 0 | WNS 0.00 ps, TNS 0; OpenROAD reads setup +16.25 ps (SS), hold +0.12 ps (FF); 0 router violations | `r22-window-read`, df12db5 |
 | Sweep period at L = 2 | at most 512 cycles | 512 cycles (`bench_sweep_cycles`) | sign-off bench check, df12db5 |
 | Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst (window start 496), 48 elsewhere | `make latency`, df12db5 |
@@ -61,7 +63,9 @@ in `runs/`) and its commit.
 | Scan chains | 16, within 8 flops | 16 chains of 2,125 and 2,126 flops, 6 lockup latches, every chain shifts on the routed netlist | `make netsim` on `r22-window-read` |
 | Scan wiring | under 5% of routed signal wire | **missed**: 5.29% (45,040 of 851,781 um); listed in `signoff/pending` | `make scan-wire` on `r22-window-read` |
 | Lockup latch at each clk and aclk step | every step | 6 lockup latches, one at each step between trees and before the falling-edge `tdo` flop | chain trace of `make netsim` on `r22-window-read` |
-| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | VDD 1.35% (9.45 mV), VSS 1.24% (8.67 mV) at 263.6 mW | sign-off `power` and `ir` on `r21-memory-gates` |
+| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | VDD 1.23% (8.63 mV), VSS 1.50% (10.5 mV) at 265.1 mW | whole run `r23-recorded-run`, ddffed1 |
+| LVS | clean | 7 of 7 items pass (metal traced to the cells' pins; the macros are black boxes) | whole run `r23-recorded-run`, ddffed1 |
+| DRC | no class of error beyond a stock block's | **fails** M9.W.5 (M9 wider than 2.0 um) at the 16 um supply straps; listed in `signoff/pending` | whole run `r23-recorded-run`, ddffed1 |
 | Placed instances | about 80,000 | 153,214 placed, 176,132 routed logic cells; 144,068 synthesized (34,011 registers) | `r22-window-read` |
 | Coverage | 90% of lines and branches | 95.09% lines, 90.54% branches, no exclusion | sign-off coverage check in the continuous integration dry run of 339af14 |
 | Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20; survivors 26 and 27 (see the *Mayenite-SJC Verification* document) | sign-off mutant check in the continuous integration dry run of 339af14 |
@@ -84,7 +88,8 @@ Closed:
 - Flow from synthesis to the GDS under make, each stage saving a database,
   with the grid designed from the IR-drop map: M5 and M6 over every memory,
   M7 to M9 sized for the bump plan, references under a bump column.
-- Static IR drop: met with 1.0 point of margin on both supplies (r21).
+- Static IR drop: met with 0.9 points of margin on both supplies (whole
+  run `r23-recorded-run`).
 - Project faults for the own checks (seven, release only), seen caught.
 - Hand-off views (`make views`): GDS, LEF, Liberty at SS and FF, netlist,
   SPEF, SDC by mode, the chain description and the Test Access document.
@@ -93,12 +98,15 @@ Closed:
 
 Open:
 
+- DRC rule M9.W.5: the 16 um M9 supply straps break the deck's maximum M9
+  width of 2.0 um, which the technology LEF does not state
+  (`signoff/pending`). Each strap must become a group of 2.0 um straps
+  under its pad, and the IR drop be judged again.
 - Scan wiring 5.29% against 5% (`signoff/pending`). The hold cells on
   scan inputs between distant subtrees of the `clk` tree rose with its skew
   (31.5 to 38.2 ps) after the memory clock gates; orderings priced for the
   tree did not bring the share under 5%.
-- The recorded whole run's verdict, and release 1.0 after it (see Release
-  1.0).
+- Release 1.0, after a recorded whole run that passes.
 
 Weaknesses that stay, each described where named:
 
