@@ -11,11 +11,9 @@ import sys
 # ============================================================================
 # Each supply has its bumps 50 um apart along and across its M9 straps, and
 # the two supplies sit in a checkerboard, a VDD row halfway between two VSS
-# rows. The plan is centred on the die. A bump column lies on the centre of
-# the M9 strap that carries it, a VSS column first at 14.16 um, so an M9
-# strap between the columns (the narrow VDD strap in the east) gets no bump.
-# Each bump's 16 um pad is modelled as feed points 4 um apart over the part
-# of its square that lies on the strap.
+# rows. The plan is centred on the die, with a VSS column first at
+# 14.16 um. Each bump's 16 um pad is modelled as feed points 4 um apart
+# along every M9 strap of its supply that lies under the pad.
 BUMP_PITCH     = 50.0
 FIRST_COLUMN   = {"VSS": 14.16, "VDD": 39.16}
 PAD_SIZE       = 16.0
@@ -79,19 +77,20 @@ def sources(straps, die_width, die_height):
         points = []
         bumps = 0
         for column in bump_columns(die_width, net):
-            under = [strap for strap in straps[net] if abs(strap[0] - column) < 1e-3]
+            under = [strap for strap in straps[net] if abs(strap[0] - column) <= PAD_SIZE / 2]
             if not under:
                 continue
-            x, half, low, high = under[0]
-            # Points stay EDGE_CLEARANCE inside the strap's long edges.
-            inside = max(half - EDGE_CLEARANCE, 0.0)
-            across = sorted({min(max(dx, -inside), inside) for dx in offsets if abs(dx) <= half})
             for row in bump_rows(die_height, ROW_OFFSET[net]):
-                on_strap = [(x + dx, row + dy) for dx in across for dy in offsets
-                            if low <= row + dy <= high]
-                if on_strap:
+                on_pad = []
+                for x, half, low, high in sorted(set(under)):
+                    # Points stay EDGE_CLEARANCE inside the strap's long edges.
+                    inside = max(half - EDGE_CLEARANCE, 0.0)
+                    across = sorted({min(max(dx, -inside), inside) for dx in offsets if abs(dx) <= half})
+                    on_pad += [(x + dx, row + dy) for dx in across for dy in offsets
+                               if low <= row + dy <= high]
+                if on_pad:
                     bumps += 1
-                    points += on_strap
+                    points += on_pad
         counts[net] = bumps
         rows = ", ".join(f'["{BUMP_LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{rows}]")

@@ -15,9 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Rails on M1 and M2, straps on M5 to M7, and an M8 and M9 mesh for the
 # bumps, which stand 50 um apart on each supply. M8 is at the kit's widest
-# wire and its minimum spacing for wide wires. The M9 straps carry the 16 um
-# pads, and a narrow VDD strap without bumps runs between the easternmost VDD
-# and VSS columns.
+# wire and its minimum spacing for wide wires. M9 is limited to 2.0 um as
+# well by the DRC deck, which the technology LEF does not say, so it repeats
+# M8's pattern, and each 16 um pad lands on the two or three straps of its
+# supply beneath it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,8 +26,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4  -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 3.5 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 16.0  -spacing 9.0   -pitch 50.0 -offset 12.0
-add_pdn_stripe -grid core -layer M9 -width 3.0   -pitch 50.0    -offset 299.5 -nets VDD
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 12.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
