@@ -557,7 +557,8 @@ The grid of r21 is drawn by the following parts of ``flow/pdn.tcl``.
      - core's
      - core's
    * - M9
-     - 16 um at 50 um, and a 3 um VDD strap in the east
+     - 16 um at 50 um, and a 3 um VDD strap in the east (r21 to r23);
+       2.0 um at 6.0 um from r24
      - core's
      - core's
 
@@ -925,8 +926,10 @@ at a 6 um pitch the spacing of 1.0 um is the kit's minimum. The technology
 LEF gives M9 no width limit, and a strap 16 um wide leaves 9 um between the
 supplies. The sign-off DRC deck, however, limits M9 to 2.0 um as well (rule
 M9.W.5), which the whole run ``r23-recorded-run`` found on every strap of
-the grid of r21, so a 16 um strap must be drawn as a group of 2.0 um
-straps. With M8 and M9
+the grid of r21, so from run ``r24-m9-mesh`` M9 repeats M8's pattern (2.0
+um straps, 1.0 um apart, each supply every 6.0 um), and each pad lands on
+the two or three straps of its supply beneath it. The estimate reads 1.28%
+on VDD and 1.63% on VSS for that grid, with the power report of r23. With M8 and M9
 this dense, the standard cells and the RAMs come close to the layers below.
 The eight register files stay above the limit on every variant.
 

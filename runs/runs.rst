@@ -64,6 +64,10 @@ r22-window-read         place       153,214  70%    -2.2    -0.00    -9.48    n/
 r22-window-read         cts         170,217  74%    -9.0    -0.03    -12.88   n/a       n/a  37,689  51be496
 r22-window-read         groute      172,732  75%    0.00    0.00     0.00     0         n/a  37,807  51be496
 r22-window-read         droute      176,132  75%    0.00    0.00     +0.12    n/a       0    38,079  51be496
+r24-m9-mesh             place       153,214  70%    -2.2    -0.00    -9.48    n/a       n/a  35,622  ae72ea5
+r24-m9-mesh             cts         161,796  73%    -3.8    -0.00    -39.72   n/a       n/a  36,860  ae72ea5
+r24-m9-mesh             groute      168,184  74%    0.00    0.00     0.00     0         n/a  37,364  ae72ea5
+r24-m9-mesh             droute      171,782  74%    0.00    0.00     +0.15    n/a       0    37,656  ae72ea5
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed

@@ -28,7 +28,9 @@ on one check: the DRC rule M9.W.5, a maximum M9 width of 2.0 um, which every
 16 um M9 strap of the new power grid breaks. Every other check of that run
 passed, the static IR drop among them (VDD 1.23%, VSS 1.50% against 2.4%).
 The project's own scan-wire check also misses its target (5.29% against
-5%). Both items stand in `signoff/pending` with their causes. A release run
+5%). Both items stand in `signoff/pending` with their causes. The flow at
+the head of the repository draws M9 within the rule (run `r24-m9-mesh`),
+and its layout waits for a whole run. A release run
 (`make release`) compares its figures with the recorded run's, which are now
 in `runs/signoff.csv`, and was not made.
 
@@ -98,10 +100,12 @@ Closed:
 
 Open:
 
-- DRC rule M9.W.5: the 16 um M9 supply straps break the deck's maximum M9
-  width of 2.0 um, which the technology LEF does not state
-  (`signoff/pending`). Each strap must become a group of 2.0 um straps
-  under its pad, and the IR drop be judged again.
+- DRC rule M9.W.5: the 16 um M9 supply straps of the whole run's layout
+  break the deck's maximum M9 width of 2.0 um, which the technology LEF does
+  not state. The flow now draws M9 as 2.0 um straps at 6.0 um per supply
+  (run `r24-m9-mesh`: no router violation, WNS 0, hold +0.15 ps, IR
+  estimate 1.28% and 1.63%), but no whole run has judged that layout, so
+  the item stays in `signoff/pending`.
 - Scan wiring 5.29% against 5% (`signoff/pending`). The hold cells on
   scan inputs between distant subtrees of the `clk` tree rose with its skew
   (31.5 to 38.2 ps) after the memory clock gates; orderings priced for the
