@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# scan_order.py : chain segment order by clock cluster and distance
+# scan_order.py : chain segment order by wire and clock tree
 # ============================================================================
 import argparse
 import csv
@@ -9,33 +9,86 @@ import sys
 import numpy as np
 
 
-# A step between leaf nets of the clock tree sees skew and may need hold
-# cells, so it is priced as this much more wire.
-CLUSTER_STEP = 1.0
+# Hold cells that repair puts on a link, by the clock latency at the fast
+# corner that launch and capture do not share (the 5% derates act on it).
+# Fitted to the routed links of r24-m9-mesh.
+UNSHARED_PS = [60, 75, 90, 100, 140, 180, 260]
+HOLD_CELLS  = [0.03, 0.25, 0.80, 0.95, 1.00, 1.60, 2.15]
+
+# Routed scan wire for each um of link and for each hold cell, from the
+# routes of r22-window-read: a hold cell is priced as this much link.
+HOLD_CELL_PRICE = 0.81 / 0.70
 
 
-def link_costs(x, y, cluster, index, others):
-    return (np.abs(x[others] - x[index]) + np.abs(y[others] - y[index])
-            + CLUSTER_STEP * (cluster[others] != cluster[index]))
+def read_tree(path):
+    tree = {}
+    with open(path) as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            tree[row["net"]] = (row["parent"], float(row["arrival"]))
+    return tree
 
 
-def nearest_path(x, y, cluster, start):
-    # Greedy walk from the start point, the start counting as no cluster.
-    count = len(x) - 2
+def ancestors(tree, net):
+    path = []
+    while net in tree:
+        parent, arrival = tree[net]
+        path.append((net, arrival))
+        net = parent
+    if not path:
+        sys.exit(f"scan_order: clock net {net} is not in the tree table")
+    return path
+
+
+def unshared_latency(tree, leaves):
+    # Latency below the deepest tree node that two leaf nets share, for every
+    # pair: each node in turn, from the root down, writes its arrival into
+    # the block of the leaves under it.
+    paths = [ancestors(tree, leaf) for leaf in leaves]
+    below = {}
+    depth = {}
+    for index, path in enumerate(paths):
+        for level, (net, arrival) in enumerate(reversed(path)):
+            below.setdefault(net, []).append(index)
+            depth[net] = (level, arrival)
+    shared = np.zeros((len(leaves), len(leaves)))
+    for net in sorted(below, key=lambda name: depth[name][0]):
+        members = np.array(below[net])
+        shared[np.ix_(members, members)] = depth[net][1]
+    own = np.array([path[0][1] for path in paths])
+    return own[:, None] + own[None, :] - 2.0 * shared
+
+
+class Costs:
+    # Points 0 and last are the segment's source and its fixed tail.
+    def __init__(self, x, y, leaf, step_price):
+        self.x = x
+        self.y = y
+        self.leaf = leaf
+        self.step_price = step_price
+
+    def __call__(self, first, second):
+        first = np.asarray(first)
+        second = np.asarray(second)
+        wire = np.abs(self.x[first] - self.x[second]) + np.abs(self.y[first] - self.y[second])
+        price = self.step_price[self.leaf[first], self.leaf[second]]
+        return wire + np.where((first == 0) | (second == 0), 0.0, price)
+
+
+def nearest_path(cost, count):
     left = np.ones(count + 2, dtype=bool)
     left[[0, count + 1]] = False
     order = [0]
     here = 0
     for _ in range(count):
         candidates = np.flatnonzero(left)
-        here = candidates[np.argmin(link_costs(x, y, cluster, here, candidates))]
+        here = candidates[np.argmin(cost(np.full(len(candidates), here), candidates))]
         left[here] = False
         order.append(here)
     order.append(count + 1)
     return np.array(order)
 
 
-def two_opt(x, y, cluster, order):
+def two_opt(cost, order):
     # Open path with both ends fixed: reverse any stretch that shortens it,
     # until none does.
     order = order.copy()
@@ -44,11 +97,9 @@ def two_opt(x, y, cluster, order):
     while improved:
         improved = False
         for i in range(1, last):
-            ox, oy, oc = x[order], y[order], cluster[order]
             j = np.arange(i + 1, last + 1)
-            def cost(first, second):
-                return np.abs(ox[first] - ox[second]) + np.abs(oy[first] - oy[second]) + CLUSTER_STEP * (oc[first] != oc[second])
-            gain = cost(i - 1, i) + cost(j, j + 1) - cost(np.full_like(j, i - 1), j) - cost(np.full_like(j, i), j + 1)
+            gain = (cost(order[i - 1], order[i]) + cost(order[j], order[j + 1])
+                    - cost(np.full_like(j, order[i - 1]), order[j]) - cost(np.full_like(j, order[i]), order[j + 1]))
             best = int(np.argmax(gain))
             if gain[best] > 1e-6:
                 order[i:j[best] + 1] = order[i:j[best] + 1][::-1]
@@ -56,7 +107,28 @@ def two_opt(x, y, cluster, order):
     return order
 
 
-def order_segment(segment):
+def point_moves(cost, order, passes=3):
+    # Take single points out and put each where it costs least.
+    for _ in range(passes):
+        moved = False
+        for point in range(1, len(order) - 1):
+            place = int(np.flatnonzero(order == point)[0])
+            saving = (cost(order[place - 1], point) + cost(point, order[place + 1])
+                      - cost(order[place - 1], order[place + 1]))
+            rest = np.delete(order, place)
+            before = rest[:-1]
+            after = rest[1:]
+            extra = cost(before, np.full_like(before, point)) + cost(np.full_like(after, point), after) - cost(before, after)
+            best = int(np.argmin(extra))
+            if saving - extra[best] > 1e-6:
+                order = np.insert(rest, best + 1, point)
+                moved = True
+        if not moved:
+            break
+    return order
+
+
+def order_segment(segment, tree):
     flops = segment["flops"]
     tail = [flop for flop in flops if flop["tail"]]
 
@@ -77,12 +149,19 @@ def order_segment(segment):
     if not units:
         return tail
 
-    clusters = {}
-    x = np.array([segment["start"][0]] + [unit[0]["x"] for unit in units] + [tail[0]["x"]])
-    y = np.array([segment["start"][1]] + [unit[0]["y"] for unit in units] + [tail[0]["y"]])
-    cluster = np.array([-1] + [clusters.setdefault(unit[0]["cluster"], len(clusters)) for unit in units]
-                       + [clusters.setdefault(tail[0]["cluster"], len(clusters))])
-    order = two_opt(x, y, cluster, nearest_path(x, y, cluster, 0))
+    ends = [unit[0] for unit in units] + [tail[0]]
+    leaves = sorted({flop["cluster"] for flop in ends})
+    leaf_index = {leaf: index for index, leaf in enumerate(leaves)}
+    step_price = HOLD_CELL_PRICE * np.interp(unshared_latency(tree, leaves), UNSHARED_PS, HOLD_CELLS)
+    np.fill_diagonal(step_price, 0.0)
+
+    x = np.array([segment["start"][0]] + [flop["x"] for flop in ends])
+    y = np.array([segment["start"][1]] + [flop["y"] for flop in ends])
+    leaf = np.array([0] + [leaf_index[flop["cluster"]] for flop in ends])
+    cost = Costs(x, y, leaf, step_price)
+
+    order = two_opt(cost, nearest_path(cost, len(units)))
+    order = two_opt(cost, point_moves(cost, order))
     return [flop for index in order[1:-1] for flop in units[index - 1]] + tail
 
 
@@ -97,9 +176,11 @@ def cluster_steps(flops):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--segments", required=True)
+    parser.add_argument("--tree", required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
+    tree = read_tree(args.tree)
     segments = {}
     with open(args.segments) as table:
         for row in csv.DictReader(table, delimiter="\t"):
@@ -125,7 +206,7 @@ def main():
             segment = segments[key]
             before += path_length([segment["start"]] + [(flop["x"], flop["y"]) for flop in segment["flops"]])
             steps_before += cluster_steps(segment["flops"])
-            ordered = order_segment(segment)
+            ordered = order_segment(segment, tree)
             if sorted(flop["name"] for flop in ordered) != sorted(flop["name"] for flop in segment["flops"]):
                 sys.exit(f"scan_order: segment {key} lost or doubled a flop")
             after += path_length([segment["start"]] + [(flop["x"], flop["y"]) for flop in ordered])
@@ -133,7 +214,7 @@ def main():
             for flop in ordered:
                 output.write(f"{key}\t{flop['name']}\t{flop['scan_in']}\n")
     print(f"scan_order: {len(segments)} segments, links {before:.0f} um with {steps_before} steps between clock"
-          f" clusters as stitched, {after:.0f} um with {steps_after} in the new order")
+          f" leaf nets as stitched, {after:.0f} um with {steps_after} in the new order")
 
 
 if __name__ == "__main__":

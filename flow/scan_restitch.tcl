@@ -1,10 +1,10 @@
 # ============================================================================
-# scan_restitch.tcl : chain order by clock cluster and distance
+# scan_restitch.tcl : chain order by wire and clock tree
 # ============================================================================
 # Each chain keeps its flops and its clock segments. Behind the tree the
 # flops of each segment are put in a new order that is short in wire and
-# steps seldom between the registers of different leaf nets, which see skew
-# and may need hold cells.
+# steps seldom between registers whose clock paths part high in the tree,
+# since the derates on the unshared latency then call for hold cells.
 set block [ord::get_db_block]
 
 proc scan_input {block pin_path} {
@@ -78,8 +78,52 @@ foreach segment $segments {
 }
 close $table
 
+# ============================================================================
+# Clock tree above the leaf nets
+# ============================================================================
+# Each net with the net that feeds its driver and the earliest arrival at
+# the driver's output, which is the fast corner's.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+set tree_file $::env(STAGE_DIR)/clock_tree.tsv
+set table [open $tree_file w]
+puts $table "net\tparent\tarrival"
+set listed [dict create]
+foreach segment $segments {
+  foreach flop [lindex $segment 1] {
+    set net [leaf_net $block [lindex $flop 0]]
+    while {![dict exists $listed [$net getName]]} {
+      dict set listed [$net getName] 1
+      set driver [clock_driver $net]
+      if {$driver eq {}} {
+        puts $table [join [list [$net getName] - 0.0] \t]
+        break
+      }
+      set inst [$driver getInst]
+      set arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_min_rise]
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || $input eq ""} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input eq "NULL" || $input eq ""} {
+        error "scan: clock driver [$inst getName] has neither A nor CLK"
+      }
+      puts $table [join [list [$net getName] [[$input getNet] getName] $arrival] \t]
+      set net [$input getNet]
+    }
+  }
+}
+close $table
+
 set order_file $::env(STAGE_DIR)/segment_order.tsv
-puts [exec python3 [file join [file dirname [info script]] scan_order.py] --segments $segment_file --output $order_file]
+puts [exec python3 [file join [file dirname [info script]] scan_order.py] --segments $segment_file --tree $tree_file --output $order_file]
 set new_order [dict create]
 set orders [open $order_file]
 gets $orders
@@ -120,4 +164,4 @@ foreach segment $segments {
   incr index
 }
 close $order
-puts "scan: [llength $segments] chain segments stitched again by cluster and distance"
+puts "scan: [llength $segments] chain segments stitched again by wire and clock tree"
