@@ -433,7 +433,8 @@ compared with the netlist's ports and between the corners, but not with a
 chip-level timing run of the netlist and SPEF. The block was not timed in a
 chip context with real drivers, loads or clock insertion. The IR drop was
 computed with ideal sources at the bump sites, without the bumps, pad vias or
-package. The simulations of the routed netlist carry no SDF, so hold in
-shift, the lockup latches and the crossings rest on static timing alone.
-Capture cycles and the BIST's address decoder and coupling faults were not
-simulated on the netlist, and the macros are the project's own models there.
+package. The routed netlist was simulated with SDF at SS and FF for the
+chain shift, one capture cycle and the BIST, but the crossings between the
+clocks rest on static timing alone. The BIST's address decoder and coupling
+faults were not simulated on the netlist, and the macros are the project's
+own models there, timed only at their pins from the typical view.

@@ -754,7 +754,14 @@ the shortest within 8 flip-flops of each other. With about 20,000 flip-flops
 (an estimate until the first synthesis) a chain holds about 1,250 of them,
 and a load at 200 MHz takes about 6.3 us. The chains are stitched in
 placement order after the first global placement, and their wiring must stay
-under 5% of the routed signal wirelength. A low-transparent lockup latch
+under 5% of the routed signal wirelength. Once the clock trees are built, the
+flip-flops of each chain segment are put in a new order that is short in wire
+and seldom steps between flip-flops whose clock paths part high in the tree.
+The 5% derates act on the latency that launch and capture do not share, so
+such a step needs hold cells at FF, and each hold cell adds routed scan wire.
+The order prices a step by the hold cells that the routed layouts needed at
+its unshared latency (none below about 70 ps, one near 100 ps and two above
+250 ps). A low-transparent lockup latch
 (DLLx1) sits at every step of a chain between the ``clk``, ``aclk`` and
 ``tck`` trees. In shift all three clock ports carry the 200 MHz tester clock,
 and placement-ordered chains that cross the trees must stay hold-clean in

@@ -68,6 +68,10 @@ r24-m9-mesh             place       153,214  70%    -2.2    -0.00    -9.48    n/
 r24-m9-mesh             cts         161,796  73%    -3.8    -0.00    -39.72   n/a       n/a  36,860  ae72ea5
 r24-m9-mesh             groute      168,184  74%    0.00    0.00     0.00     0         n/a  37,364  ae72ea5
 r24-m9-mesh             droute      171,782  74%    0.00    0.00     +0.15    n/a       0    37,656  ae72ea5
+r25-tree-priced-order   place       153,214  70%    -2.2    -0.00    -9.48    n/a       n/a  35,622  cd40ad0
+r25-tree-priced-order   cts         162,106  73%    -6.9    -0.01    -42.28   n/a       n/a  36,853  cd40ad0
+r25-tree-priced-order   groute      170,848  74%    0.00    0.00     +0.02    0         n/a  37,582  cd40ad0
+r25-tree-priced-order   droute      174,244  75%    0.00    0.00     +0.34    n/a       0    37,854  cd40ad0
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
