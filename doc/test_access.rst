@@ -55,8 +55,10 @@ Chains
 ------
 
 Every flip-flop of the block is a mux-scan flip-flop on one of 16 chains.
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of run
-``r22-window-read`` are listed in the following table. The chain
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of the
+final layout (run ``r25-tree-priced-order``) are listed in the following
+table. Their lengths and lockup latches are those of every layout since run
+``r22-window-read``, and only the order inside each chain changes. The chain
 description of each build (``sjc_chains.txt`` among the views) gives the
 same columns, the clock and edge of every flip-flop in chain order, and the
 lockup latches with the flip-flops on either side.
