@@ -870,7 +870,7 @@ Measured size
 -------------
 
 The block was counted on the synthesized and the routed netlist of run
-``r22-window-read`` by ``flow/size_table.py``, which sorts every cell into a
+``r25-tree-priced-order`` by ``flow/size_table.py``, which sorts every cell into a
 class and takes the areas from the cell and macro LEFs. Fill, tap and decap
 cells are left out. The counts are compared with the first estimate in the
 following table.
@@ -888,12 +888,12 @@ following table.
      - 20,000
      - 34,011
      - 34,011
-     - 12,526
+     - 12,480
    * - Inverters at register outputs
      - 0
      - 10,638
-     - 10,263
-     - 503
+     - 10,276
+     - 499
    * - Clock gates
      - 0
      - 1,380
@@ -907,8 +907,8 @@ following table.
    * - Hold and delay cells
      - 1,600
      - 0
-     - 15,836
-     - 1,260
+     - 13,937
+     - 1,122
    * - Lockup latches and scan multiplexers
      - 0
      - 0
@@ -917,13 +917,13 @@ following table.
    * - Other logic
      - 60,000
      - 98,038
-     - 110,422
-     - 13,024
+     - 110,420
+     - 12,987
    * - Cells, total
      - 81,600
      - 144,068
-     - 176,132
-     - 28,420
+     - 174,244
+     - 28,195
    * - Macros
      - 20
      - 20
@@ -943,39 +943,39 @@ that most of its neighbours have.
      - Registers
      - Area (um2)
    * - Tracker (``u_tracker``)
-     - 58,399
+     - 58,483
      - 10,875
-     - 9,500
+     - 9,487
    * - FFT (``u_fft``)
-     - 50,083
+     - 49,572
      - 10,689
-     - 8,341
+     - 8,282
    * - Corrector (``u_corrector``)
-     - 44,901
+     - 44,042
      - 8,290
-     - 7,098
+     - 7,015
    * - Capture (``u_capture``)
-     - 10,313
+     - 9,994
      - 2,031
-     - 1,578
+     - 1,553
    * - Memory BIST (``u_mbist``)
-     - 4,880
+     - 4,805
      - 1,620
-     - 921
+     - 919
    * - Registers, TAP and resets
-     - 2,828
+     - 2,787
      - 506
-     - 403
+     - 392
    * - Memory wrappers with their 20 macros
-     - 4,084
+     - 4,014
      - 0
-     - 9,838
+     - 9,835
    * - Not assigned
-     - 664
+     - 567
      - 0
-     - 168
+     - 139
 
-The routed block holds 176,132 cells besides its 20 macros, about twice the
+The routed block holds 174,244 cells besides its 20 macros, about twice the
 estimate of 81,600. The difference has four main sources.
 
 - The kit's scan flip-flops have an inverted output only, and synthesis keeps
@@ -987,7 +987,7 @@ estimate of 81,600. The difference has four main sources.
   multiplexer of each stored bit, a stored bit costs about three cells.
 - The clock trees add 4,184 buffers and inverters, which the estimate did
   not count.
-- Hold repair adds 15,836 cells against the 1,600 estimated at the macro
+- Hold repair adds 13,937 cells against the 1,600 estimated at the macro
   inputs. In r20 about half of its 12,843 led to scan inputs, where
   neighbouring flip-flops of a chain give the shortest paths in shift, and
   only 328 to macro inputs.
