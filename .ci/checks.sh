@@ -40,6 +40,7 @@ step "sign-off early checks on the placed layout" make early
 step "flow to detailed routing" make detail
 step "routed layout against the pending list" make check-routed
 step "equivalence of the routed netlist" make equiv-routed
+step "scan wiring share of the routed layout" make scan-wire
 step "scan shift, BIST and reset simulations of the routed netlist" make netsim
 
 for name in "${failures[@]}"; do

@@ -411,15 +411,16 @@ far and the run of the layout runs record that made it.
      - Best figure
      - Cause or state
    * - Size
-     - 144,068 synthesized cells, 176,132 routed logic cells
-       (``r22-window-read``)
+     - 144,068 synthesized cells, 174,244 routed logic cells
+       (``r25-tree-priced-order``)
      - About twice the planned 80,000 instances. A whole sign-off run needs
        most of the machine's memory and runs with three jobs.
    * - Scan wiring
-     - 5.29% of the routed signal wire against 5% (``r22-window-read``)
-     - Hold cells on scan inputs between distant subtrees of the ``clk``
-       tree. The specification's target is missed, and the block
-       is not signed off.
+     - 4.94% of the routed signal wire against 5%
+       (``r25-tree-priced-order``)
+     - Met by 0.06 points. The hold cells on scan inputs between distant
+       subtrees of the ``clk`` tree take most of the scan wire, so a change
+       of the tree or of hold repair can move the share over 5%.
    * - Memory timing
      - typical-only views of the SRAM macros
      - Every figure at the macros is an estimate until characterized views
