@@ -154,8 +154,8 @@ Power and bumps
 The supply nets are ``VDD`` and ``VSS`` at 0.7 V. M8 and M9 carry only
 power, and the chip must not route signals on M8 or M9 over the block. The
 power of the heaviest workload, sustained full-rate sweeps, is listed in the
-following table with the static IR drop, both from the sign-off checks on
-the final layout of run ``r21-memory-gates``. The memories are counted at
+following table with the static IR drop, both from the whole sign-off run
+``r26-recorded-run`` on the final layout. The memories are counted at
 their Liberty clock energy plus the array power of the specification (3 mW
 for each 256-word macro and 1.5 mW for each other macro), and their clocks
 are gated by their ports' enables. The figures at 1.25 times the workload
@@ -169,23 +169,23 @@ are the workload's scaled, not a run of their own.
      - At the workload
      - At 1.25 times the workload
    * - Power, typical corner
-     - 263.6 mW
-     - 329.5 mW
+     - 262.9 mW
+     - 328.7 mW
    * - Supply current
-     - about 377 mA
-     - about 471 mA
+     - about 376 mA
+     - about 470 mA
    * - IR-drop limit per rail
      - 2.4%
      - 3%
    * - Static IR drop, ``VDD``
-     - 1.35% (9.45 mV)
-     - about 1.69%
+     - 1.73% (12.1 mV)
+     - about 2.16%
    * - Static IR drop, ``VSS``
-     - 1.24% (8.67 mV)
-     - about 1.55%
+     - 1.81% (12.7 mV)
+     - about 2.26%
 
 The drop scales with the current, so the 3% limit at 1.25 times the power is
-the 2.4% at the workload. The block uses 1.35% of it, so 1.05% remains for
+the 2.4% at the workload. The block uses 1.81% of it, so 0.59% remains for
 the bumps, the package and the chip's own grid. The worst points lie
 between the FFT delay lines on the south edge, which are clocked in every
 cycle of the workload. The *Mayenite-SJC Power Grid* document describes the
@@ -193,7 +193,8 @@ grid.
 
 The supply comes from bumps on the block's M9 straps, 50 um apart along and
 across the straps of each supply, in a checkerboard centred on the die. Each
-bump has a 16 um pad. The bump centres are listed in the following table, in
+bump has a 16 um pad, which lands on the two or three 2.0 um M9 straps of
+its supply beneath it. The bump centres are listed in the following table, in
 block coordinates, and the sign-off configuration lists the feed points that
 model them. The chip's bump plan must match these sites.
 

@@ -16,7 +16,9 @@ configuration is 2.4% of the 0.7 V supply on each net, at the typical corner
 and the workload's power.
 
 The grid and the memory clocks were changed after run r20, whose drop was six
-times the limit. Run r21 meets it with the figures in the following table.
+times the limit. Run r21 met it, and the final layout (whole run r26, with
+M9 within the DRC deck's width rule) meets it with the figures in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +38,11 @@ times the limit. Run r21 meets it with the figures in the following table.
      - 263.6 mW
      - 1.35% (9.45 mV)
      - 1.24% (8.67 mV)
+     - clock buffers beside the delay lines
+   * - r26
+     - 262.9 mW
+     - 1.73% (12.1 mV)
+     - 1.81% (12.7 mV)
      - clock buffers beside the delay lines
 
 Run r20
@@ -929,7 +936,9 @@ M9.W.5), which the whole run ``r23-recorded-run`` found on every strap of
 the grid of r21, so from run ``r24-m9-mesh`` M9 repeats M8's pattern (2.0
 um straps, 1.0 um apart, each supply every 6.0 um), and each pad lands on
 the two or three straps of its supply beneath it. The estimate reads 1.28%
-on VDD and 1.63% on VSS for that grid, with the power report of r23. With M8 and M9
+on VDD and 1.63% on VSS for that grid, with the power report of r23, and
+the whole run ``r26-recorded-run`` measured 1.73% and 1.81% on the layout of
+``r25-tree-priced-order``, which has the same grid. With M8 and M9
 this dense, the standard cells and the RAMs come close to the layers below.
 The eight register files stay above the limit on every variant.
 

@@ -64,6 +64,7 @@ r22-window-read         place       153,214  70%    -2.2    -0.00    -9.48    n/
 r22-window-read         cts         170,217  74%    -9.0    -0.03    -12.88   n/a       n/a  37,689  51be496
 r22-window-read         groute      172,732  75%    0.00    0.00     0.00     0         n/a  37,807  51be496
 r22-window-read         droute      176,132  75%    0.00    0.00     +0.12    n/a       0    38,079  51be496
+r23-recorded-run        sign-off    176,132  75.2%  0.00    0.00     +5.0     n/a       13   37,847  ddffed1
 r24-m9-mesh             place       153,214  70%    -2.2    -0.00    -9.48    n/a       n/a  35,622  ae72ea5
 r24-m9-mesh             cts         161,796  73%    -3.8    -0.00    -39.72   n/a       n/a  36,860  ae72ea5
 r24-m9-mesh             groute      168,184  74%    0.00    0.00     0.00     0         n/a  37,364  ae72ea5
@@ -72,13 +73,16 @@ r25-tree-priced-order   place       153,214  70%    -2.2    -0.00    -9.48    n/
 r25-tree-priced-order   cts         162,106  73%    -6.9    -0.01    -42.28   n/a       n/a  36,853  cd40ad0
 r25-tree-priced-order   groute      170,848  74%    0.00    0.00     +0.02    0         n/a  37,582  cd40ad0
 r25-tree-priced-order   droute      174,244  75%    0.00    0.00     +0.34    n/a       0    37,854  cd40ad0
+r26-recorded-run        sign-off    174,244  74.7%  0.00    0.00     +6.4     n/a       0    37,622  7c80ccb
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
 one. n/r marks a figure that the run did not report. From the clock tree on,
 clocks are propagated and hold is the worst of the slow and fast corners.
 After detailed routing, timing is on extracted parasitics and DRC counts
-the router's violations.
+the router's violations. A sign-off row is a whole sign-off run: timing is the
+worst of every mode at SS and FF on its own extraction, and DRC counts the
+deck's markers in the rules that it judges.
 
 2. Equivalence
 ==============

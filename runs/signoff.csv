@@ -6,16 +6,16 @@ sjc,bench_power_to_ns,24000
 sjc,bench_sine_read_aclk,34
 sjc,bench_sine_write_aclk,34
 sjc,bench_sweep_cycles,512
-sjc,cell_area_um2,28419.8
+sjc,cell_area_um2,28195
 sjc,core_area_um2,50649.8
 sjc,die_area_um2,52730.1
 sjc,excepted_endpoints,1378
 sjc,exceptions,27
-sjc,hold_slack_ns,0.005014
+sjc,hold_slack_ns,0.00638
 sjc,max_delays_ns,26.142
 sjc,period_ns,0.714
-sjc,power_mw,265.127
-sjc,setup_slack_ns,0.059928
+sjc,power_mw,262.945
+sjc,setup_slack_ns,0.079324
 sjc,synth_cells,144068
 sjc,timed_endpoints,283539
-sjc,wire_length_um,851781
+sjc,wire_length_um,851648

@@ -12,27 +12,23 @@ registers, scan and a memory BIST reached through an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/images/sjc_routed.png)
 
-The picture shows the routed layout of run `r22-window-read` (commit
-51be496 of the RTL, ab1bd92 of the flow), which a clean checkout of
-ddffed1 rebuilds exactly: the window, sweep-buffer, spectrum and sine macros in
-the north row, the FFT delay lines in the south row and the running
-references east of centre, with the stream pins on the north edge and
-AXI4-Lite on the west.
+The picture shows the routed layout of run `r25-tree-priced-order` (flow
+commit cd40ad0, RTL 51be496), which a clean checkout of 7c80ccb rebuilds
+exactly: the window, sweep-buffer, spectrum and sine macros in the north
+row, the FFT delay lines in the south row and the running references east
+of centre, with the stream pins on the north edge and AXI4-Lite on the west.
 
 ## Release 1.0
 
-**The block is not signed off, and release 1.0 is not cut.** A whole
-sign-off run with `--record` on a clean checkout of ddffed1 (run record
-`r23-recorded-run`, layout identical to `r22-window-read`) ended SIGNOFF FAIL
-on one check: the DRC rule M9.W.5, a maximum M9 width of 2.0 um, which every
-16 um M9 strap of the new power grid breaks. Every other check of that run
-passed, the static IR drop among them (VDD 1.23%, VSS 1.50% against 2.4%).
-The project's own scan-wire check also misses its target (5.29% against
-5%). Both items stand in `signoff/pending` with their causes. The flow at
-the head of the repository draws M9 within the rule (run `r24-m9-mesh`),
-and its layout waits for a whole run. A release run
-(`make release`) compares its figures with the recorded run's, which are now
-in `runs/signoff.csv`, and was not made.
+**The block is signed off, and release 1.0 is not cut yet.** A whole
+sign-off run with `--record` on a clean checkout of 7c80ccb (run record
+`r26-recorded-run`) ended SIGNOFF PASS, with `signoff/pending` empty, and
+the project's own checks on the same checkout all passed: targets, the
+netlist simulations at zero delay and with SDF at SS and FF, scan wiring,
+latency and the hand-off views. Its figures are in `runs/signoff.csv`. The
+release run (`make release`), which applies the release bars and plants the
+project's seven faults, was not made. Each fault was planted by hand on this
+layout and caught by its check.
 
 ## RTL freeze
 
@@ -51,27 +47,29 @@ and 34,011 registers, at 63.1%.
 
 The targets of the specification are compared with the measured results in
 the following table. Each figure names the run that made it (the run record
-in `runs/`) and its commit.
+in `runs/`) and its commit. The whole run `r26-recorded-run` and the
+project's own checks after it ran on a clean checkout of 7c80ccb, whose
+layout is that of `r25-tree-priced-order`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup and hold, four modes, SS and FF | no negative slack | sign-off slack passes, 75 of 75 items; setup +59.9 ps, hold +5.0 ps | whole run `r23-recorded-run`, ddffed1 |
-| Routed timing in the flow, func, SS and FF | WNS >= 0 | WNS 0.00 ps, TNS 0; OpenROAD reads setup +16.25 ps (SS), hold +0.12 ps (FF); 0 router violations | `r22-window-read`, df12db5 |
-| Sweep period at L = 2 | at most 512 cycles | 512 cycles (`bench_sweep_cycles`) | sign-off bench check, df12db5 |
-| Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst (window start 496), 48 elsewhere | `make latency`, df12db5 |
-| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, 2,565 BIST cycles, 4,734 `clk` cycles to the done read at `tdo` | `make netsim` on `r22-window-read` |
-| SLVT share | at most 28% of cells | 26.3% of 176,132 logic cells | flow of `r22-window-read` |
-| Utilization at RTL freeze | 63%, 2:1, long side north | 62.99% at freeze (r20), 63.1% now on the fixed outline; core 317.952 x 159.300 um (1.996 to 1) | floorplan check on `r22-window-read` |
-| Scan chains | 16, within 8 flops | 16 chains of 2,125 and 2,126 flops, 6 lockup latches, every chain shifts on the routed netlist | `make netsim` on `r22-window-read` |
-| Scan wiring | under 5% of routed signal wire | **missed**: 5.29% (45,040 of 851,781 um); listed in `signoff/pending` | `make scan-wire` on `r22-window-read` |
-| Lockup latch at each clk and aclk step | every step | 6 lockup latches, one at each step between trees and before the falling-edge `tdo` flop | chain trace of `make netsim` on `r22-window-read` |
-| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | VDD 1.23% (8.63 mV), VSS 1.50% (10.5 mV) at 265.1 mW | whole run `r23-recorded-run`, ddffed1 |
-| LVS | clean | 7 of 7 items pass (metal traced to the cells' pins; the macros are black boxes) | whole run `r23-recorded-run`, ddffed1 |
-| DRC | no class of error beyond a stock block's | **fails** M9.W.5 (M9 wider than 2.0 um) at the 16 um supply straps; listed in `signoff/pending` | whole run `r23-recorded-run`, ddffed1 |
-| Placed instances | about 80,000 | 153,214 placed, 176,132 routed logic cells; 144,068 synthesized (34,011 registers) | `r22-window-read` |
-| Coverage | 90% of lines and branches | 95.09% lines, 90.54% branches, no exclusion | sign-off coverage check in the continuous integration dry run of 339af14 |
-| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20; survivors 26 and 27 (see the *Mayenite-SJC Verification* document) | sign-off mutant check in the continuous integration dry run of 339af14 |
-| Equivalence of the final netlist | proved | routed netlist equal to the RTL (scan_en and test_mode at 0), 2,297 compare points | `make equiv-routed` on `r22-window-read` |
+| Setup and hold, four modes, SS and FF | no negative slack | sign-off slack passes, 75 of 75 items; setup +79.3 ps, hold +6.4 ps | whole run `r26-recorded-run`, 7c80ccb |
+| Routed timing in the flow, func, SS and FF | WNS >= 0 | WNS 0.00 ps, TNS 0; OpenROAD reads setup +6.69 ps (SS), hold +0.34 ps (FF) in all four modes; 0 router violations | `r25-tree-priced-order`, cd40ad0 |
+| Sweep period at L = 2 | at most 512 cycles | 512 cycles (`bench_sweep_cycles`) | whole run `r26-recorded-run`, 7c80ccb |
+| Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst (window start 496), 48 elsewhere | `make latency`, 7c80ccb |
+| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, 2,565 BIST cycles, 4,734 `clk` cycles to the done read at `tdo`; also with SDF at SS and FF | `make netsim` and `make netsim-timed` on `r25-tree-priced-order`, 7c80ccb |
+| SLVT share | at most 28% of cells | 24.3% of 174,244 logic cells | flow of `r25-tree-priced-order` |
+| Utilization at RTL freeze | 63%, 2:1, long side north | 62.99% at freeze (r20), 63.05% now on the fixed outline; core 317.952 x 159.300 um (1.996 to 1) | `make targets`, 7c80ccb |
+| Scan chains | 16, within 8 flops | 16 chains of 2,125 and 2,126 flops, 6 lockup latches, every chain shifts on the routed netlist | `make netsim`, 7c80ccb |
+| Scan wiring | under 5% of routed signal wire | 4.94% (42,075 of 851,648 um) | `make scan-wire`, 7c80ccb |
+| Lockup latch at each clk and aclk step | every step | 6 lockup latches, one at each step between trees and before the falling-edge `tdo` flop | chain trace of `make netsim`, 7c80ccb |
+| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | VDD 1.73% (12.1 mV), VSS 1.81% (12.7 mV) at 262.9 mW | whole run `r26-recorded-run`, 7c80ccb |
+| LVS | clean | 7 of 7 items pass (metal traced to the cells' pins; the macros are black boxes) | whole run `r26-recorded-run`, 7c80ccb |
+| DRC | no class of error beyond a stock block's | no marker beyond the 17 rules that stock blocks also break; the deck ran 258 rules on 113 of the 561 windows | whole run `r26-recorded-run`, 7c80ccb |
+| Placed instances | about 80,000 | 153,214 placed, 174,244 routed logic cells; 144,068 synthesized (34,011 registers) | `r25-tree-priced-order` |
+| Coverage | 90% of lines and branches | 95.09% lines, 90.54% branches, no exclusion | whole run `r26-recorded-run`, 7c80ccb |
+| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20; survivors 26 and 27 (see the *Mayenite-SJC Verification* document) | whole run `r26-recorded-run`, 7c80ccb |
+| Equivalence of the final netlist | proved | routed netlist equal to the synthesized netlist, 34,043 of 34,043 register next states (scan_en and test_mode at 0) | whole run `r26-recorded-run`, 7c80ccb |
 
 ## Status
 
@@ -89,37 +87,44 @@ Closed:
 - Constraints for func, shift, capture and bist.
 - Flow from synthesis to the GDS under make, each stage saving a database,
   with the grid designed from the IR-drop map: M5 and M6 over every memory,
-  M7 to M9 sized for the bump plan, references under a bump column.
-- Static IR drop: met with 0.9 points of margin on both supplies (whole
-  run `r23-recorded-run`).
-- Project faults for the own checks (seven, release only), seen caught.
-- Hand-off views (`make views`): GDS, LEF, Liberty at SS and FF, netlist,
-  SPEF, SDC by mode, the chain description and the Test Access document.
+  M7 to M9 sized for the bump plan and the DRC deck, references under a
+  bump column; chains ordered behind the clock tree by wire and by the
+  clock latency that launch and capture do not share.
+- Sign-off: SIGNOFF PASS in a whole run from a clean checkout
+  (`r26-recorded-run`), static IR drop 1.73% and 1.81% against 2.4%, and
+  the figures recorded.
+- Project faults for the own checks (seven, release only), each planted by
+  hand on the final layout and caught by its check.
+- Hand-off views (`make views`, 13 of 13 checks on 7c80ccb): GDS, LEF,
+  Liberty at SS and FF, netlist, SPEF, SDC by mode, the chain description
+  and the Test Access document.
+- Netlist simulations on the final layout: every chain, capture, BIST and
+  the reset check at zero delay, and chain shift, capture and BIST with SDF
+  at SS and FF.
 - Continuous integration through detailed routing, with the routed-stage
-  gate and the equivalence check of the routed netlist.
+  gate, the equivalence check of the routed netlist and the scan-wire share
+  (a dry run of c15fc5c from a fresh clone with an empty `HOME` passed all
+  15 steps in 45 minutes, before the scan-wire step was added).
 
 Open:
 
-- DRC rule M9.W.5: the 16 um M9 supply straps of the whole run's layout
-  break the deck's maximum M9 width of 2.0 um, which the technology LEF does
-  not state. The flow now draws M9 as 2.0 um straps at 6.0 um per supply
-  (run `r24-m9-mesh`: no router violation, WNS 0, hold +0.15 ps, IR
-  estimate 1.28% and 1.63%), but no whole run has judged that layout, so
-  the item stays in `signoff/pending`.
-- Scan wiring 5.29% against 5% (`signoff/pending`). The hold cells on
-  scan inputs between distant subtrees of the `clk` tree rose with its skew
-  (31.5 to 38.2 ps) after the memory clock gates; orderings priced for the
-  tree did not bring the share under 5%.
-- Release 1.0, after a recorded whole run that passes.
+- Release 1.0: the release run (`make release` from a clean checkout of
+  the release commit, about three and a half hours) was not made.
 
 Weaknesses that stay, each described where named:
 
-- Size: 144,068 synthesized cells and 176,132 routed logic cells against
+- Size: 144,068 synthesized cells and 174,244 routed logic cells against
   the planned 80,000 instances (*Mayenite-SJC Specification*, section
-  Measured size). A whole sign-off run takes about three hours.
-- The flow's own timing margin at the slow corner is small (+16.25 ps setup
-  read by OpenROAD on r22), and the SLVT share reaches the 28% cap during
-  repair at the clock tree.
+  Measured size). A whole sign-off run takes about three and a half hours.
+- The scan wiring passes by 0.06 points. The chain order predicted fewer
+  hold cells than the route needed, so a change of the flow can move the
+  share back over 5%.
+- The flow's own setup margin at the slow corner is small (+6.69 ps read
+  by OpenROAD on r25, against +79.3 ps in the sign-off), and the hold
+  margin at FF is +6.4 ps in the sign-off.
+- The sign-off's RTL comparison leaves 2,207 of 34,182 register next
+  states to random simulation; the routed netlist is proved equal to the
+  synthesized one.
 - The memories have typical-only timing views, so the figures near them are
   estimates; the memories are empty cells in the GDS, and their power in the
   IR check is the Liberty clock energy plus the limits' array power.
@@ -127,8 +132,10 @@ Weaknesses that stay, each described where named:
   workload, and the worst IR-drop points lie between the delay lines.
 - Under back-to-back sweeps every sine-table access is refused with SLVERR;
   software must load the tables while the input pauses.
-- The netlist simulations run at zero delay unless stated; the equivalence
-  proof of the routed netlist holds `scan_en` and `test_mode` at 0.
+- The sign-off DRC runs the deck on a sample of the die's windows (113 of
+  561).
+- The equivalence proof of the routed netlist holds `scan_en` and
+  `test_mode` at 0.
 - Mutant survivors 26 (proved unobservable at its stage, argued at the
   ports) and 27 (seen only with an `aresetn` pulse shorter than one `aclk`
   period) stay.
@@ -147,10 +154,12 @@ model, the four-state reset check, the unit testbenches, the one-lane run,
 the top-level latency run, the flow to placement with the equivalence check
 of the synthesized netlist, the floorplan and scan target check and the
 early sign-off checks, then the flow to detailed routing, the routed-stage
-gate against `signoff/pending`, the equivalence check of the routed netlist
-and the scan shift, BIST and reset simulations of the routed netlist. A
-dry run from a fresh clone of 339af14 with an empty `HOME` passed all 15 steps
-in about an hour, beside a whole sign-off run on the same machine.
+gate against `signoff/pending`, the equivalence check of the routed netlist,
+the scan-wire share and the scan shift, BIST and reset simulations of the
+routed netlist. A dry run from a fresh clone of c15fc5c with an empty `HOME`
+passed all 15 steps in 45 minutes, beside a whole sign-off run on the same
+machine. The scan-wire step was added after it, and passes on the layout
+that the dry run built.
 
 `make signoff` builds every stage from a clean checkout to the GDS, runs the
 whole sign-off command with three jobs, and then the project's own checks
