@@ -432,8 +432,9 @@ listed in the following table.
        gated by its port's enable, and the grid was sized for the check's
        figure.
      - The power table of the *Mayenite-SJC Power Grid* document (r20 and
-       r21), and the sign-off ``power`` and ``ir`` checks of r21 (263.6 mW,
-       1.35% and 1.24%).
+       r21), the sign-off ``power`` and ``ir`` checks of r21 (263.6 mW,
+       1.35% and 1.24%), and the whole run ``r26-recorded-run`` on the final
+       layout (262.9 mW, 1.73% and 1.81%).
    * - F2
      - The floorplan placed the densest current of the block farthest from
        the VDD bumps. ``u_ref_1`` was 28 um from the nearest VDD strap and
@@ -441,8 +442,9 @@ listed in the following table.
      - Serious
      - The references stand centred under the easternmost VDD bump column,
        and every memory has its own M5 and M6 straps.
-     - ``make ir-estimate`` and the sign-off ``ir`` check of r21, whose
-       worst points lie between the delay lines.
+     - ``make ir-estimate`` and the sign-off ``ir`` checks of r21 and of
+       the whole run ``r26-recorded-run``, whose worst points lie between
+       the delay lines.
    * - F3
      - A sine table access could wait forever: with sweeps back to back at
        512 cycles and ``m_axis_tready`` at 1, the corrector reads the tables
