@@ -67,8 +67,11 @@ routed netlist proved all 34,043 register next states with ``scan_en`` and
 3. Own checks
 =============
 
-The project's checks ran on the same checkout and build, partly beside the
-sign-off run, and gave the following lines.
+After the sign-off run, ``make record`` ran the project's checks on the
+same checkout and build, and ended without error after 3 h 52 min in all.
+The views were current from a run of ``make views`` on that checkout beside
+the sign-off run, so make did not build them again. The checks gave the
+following lines.
 
 .. code-block:: text
 
