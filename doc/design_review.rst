@@ -376,14 +376,23 @@ table.
        every 100 beats it leaves ``TABLE_ADDR`` at 8 after a refused write of
        word 7, and a refused read fills ``TABLE_DATA`` with unknown bits.
      - Minor
-     - Partly done: the top-level run ``tables`` reaches the sine limit. The
-       register unit case and a capture unit case with repeated start beats
-       were not added, and the window limit is reached by no test (open).
+     - Done for both units: the top-level run ``tables`` reaches the sine
+       limit, and unit cases reach the window limit and the refused
+       responses. No top-level run reaches the window limit (open).
      - Top-level run ``tables``: a sine write and a sine read under
        back-to-back sweeps are answered SLVERR within 35 ``aclk`` cycles,
        with ``TABLE_ADDR`` and ``TABLE_DATA`` unchanged, and the run fails
-       on the RTL before the change. The mutant ``table_made = table_done``
-       was not run.
+       on the RTL before the change. Capture unit case ``refusal``: under a
+       start beat every 100 beats a window read and write are refused
+       exactly 1,024 cycles after the request with no macro access, an
+       access that meets a gap in the last cycle of its wait is made, and it
+       fails on copies of the RTL with the limit at 1,023, 1,025 or 2,048
+       cycles or with the error bit never set. Register unit testbench: a
+       refused write and read of each table are answered SLVERR with
+       ``TABLE_ADDR`` and ``TABLE_DATA`` unchanged, and the mutant
+       ``table_made = table_done`` fails it with 16 errors (it passes the
+       earlier testbench). The clk side is a testbench responder there, and
+       the response bound in ``aclk`` cycles is not checked.
 
    * - G6
      - The gates cannot bring the static IR drop to its limit. In the

@@ -6,7 +6,7 @@ include $(ROOT)/tools/tools.mk
 
 BUILD  ?= $(ROOT)/build/capture/unit
 RTL    ?= $(ROOT)/rtl
-CASES  ?= window framing drops read_gap
+CASES  ?= window framing drops read_gap refusal
 SEED   ?= 1
 
 # macro model, from the repository once it exists

@@ -16,8 +16,15 @@ SKID_ARRIVAL = 7
 SKID_DEPTH   = 8
 WINDOW_LIMIT = 992
 
-# a table read made in the gap of line t is acknowledged in cycle t + 5
-READ_ACK_AFTER_GAP = 5
+# Table accesses. A request on a free port is issued in the next cycle, one
+# that waits is issued in the gap of line t in cycle t + 2, and win_ack rises
+# three cycles after the issue. A request still waiting in the last cycle of
+# the wait limit is acknowledged with win_error at the end of that cycle.
+ISSUE_AFTER_GAP   = 2
+ACK_AFTER_ISSUE   = 3
+ACK_AFTER_GAP     = ISSUE_AFTER_GAP + ACK_AFTER_ISSUE
+ACK_FREE_PORT     = 1 + ACK_AFTER_ISSUE
+WINDOW_WAIT_LIMIT = 1024
 
 
 class Stream:
@@ -25,7 +32,8 @@ class Stream:
         self.generator = generator
         self.lines = []
         self.config = dict(enable=1, bist=0, clear=0, window_start=0, update_shift=4,
-                           update_en=1, correct_en=1, fit_threshold=4, read=0, read_word=0, read_delay=0)
+                           update_en=1, correct_en=1, fit_threshold=4, access=0, access_word=0, access_delay=0,
+                           access_write=0, access_refused=0)
 
     def idle(self, cycles):
         for _ in range(cycles):
@@ -173,7 +181,7 @@ def run_buffer(lines, arrivals, holds, total):
 
 def write_case(directory, stream, holds, window, tail=2000):
     os.makedirs(directory, exist_ok=True)
-    lines = stream.lines + [dict(stream.lines[-1], valid=0, start=0, clear=0, read=0)] * tail
+    lines = stream.lines + [dict(stream.lines[-1], valid=0, start=0, clear=0, access=0)] * tail
     total = len(lines)
     arrivals, sweeps, framing_errors = frame(lines)
     handoffs, accepted, dropped, drop_cycles = run_buffer(lines, arrivals, holds, total)
@@ -183,8 +191,9 @@ def write_case(directory, stream, holds, window, tail=2000):
             packed = (line["data"] | line["valid"] << 64 | line["start"] << 65 | line["dir"] << 66
                       | line["enable"] << 67 | line["bist"] << 68 | line["clear"] << 69
                       | line["window_start"] << 71 | line["update_shift"] << 81 | line["update_en"] << 85
-                      | line["correct_en"] << 86 | line["fit_threshold"] << 87 | line["read"] << 91
-                      | line["read_word"] << 92 | line["read_delay"] << 101)
+                      | line["correct_en"] << 86 | line["fit_threshold"] << 87 | line["access"] << 91
+                      | line["access_word"] << 92 | line["access_delay"] << 101 | line["access_write"] << 112
+                      | line["access_refused"] << 113)
             out.write(f"{packed:032x}\n")
     with open(os.path.join(directory, "window.hex"), "w") as out:
         for word in capture.window_words(window):
@@ -208,9 +217,9 @@ def write_case(directory, stream, holds, window, tail=2000):
             for word in capture.sweep_words(v):
                 out.write(f"{word:016x}\n")
     with open(os.path.join(directory, "summary.hex"), "w") as out:
-        reads = sum(line["read"] for line in lines)
+        accesses = sum(line["access"] for line in lines)
         out.write(f"{total:08x}\n{len(handoffs):08x}\n{dropped:08x}\n{framing_errors:08x}\n{len(holds):08x}\n"
-                  f"{accepted:08x}\n{reads:08x}\n")
+                  f"{accepted:08x}\n{accesses:08x}\n")
     return len(handoffs), dropped, framing_errors
 
 
@@ -301,14 +310,59 @@ def case_read_gap(generator):
         first = len(stream.lines)
         stream.sweep(0, gap_before=gap)
         request = first + 2
-        stream.lines[request].update(read=1, read_word=200,
-                                     read_delay=first + gap + READ_ACK_AFTER_GAP - request)
+        stream.lines[request].update(access=1, access_word=200,
+                                     access_delay=first + gap + ACK_AFTER_GAP - request)
         stream.idle(11)
     stream.idle(50)
     return stream, [512], window
 
 
-CASES = {"window": case_window, "framing": case_framing, "drops": case_drops, "read_gap": case_read_gap}
+def repeated_starts(stream, cycles, gaps):
+    beat = 0
+    end = len(stream.lines) + cycles
+    while len(stream.lines) < end:
+        if len(stream.lines) in gaps:
+            stream.beat(0, 0, 0, stream.generator.getrandbits(64))
+        else:
+            stream.beat(1, 1 if beat % 100 == 0 else 0, 0, stream.generator.getrandbits(64))
+            beat += 1
+
+
+def case_refusal(generator):
+    window = generator.sample(range(1, 65536), 2048)
+    stream = Stream(generator)
+    stream.idle(20)
+
+    # Forward start beats every 100 beats read words 0 to 99 of window macro 0 in every cycle, so an access
+    # to word 200 finds no free cycle. The third request meets a one-cycle gap in the last cycle of its wait
+    # and is made, the fourth meets one a cycle too late and is refused.
+    first = len(stream.lines)
+    requests = [dict(line=first + 150, write=0, gap=None),
+                dict(line=first + 1250, write=1, gap=None),
+                dict(line=first + 2350, write=0, gap=WINDOW_WAIT_LIMIT - 2),
+                dict(line=first + 3450, write=1, gap=WINDOW_WAIT_LIMIT - 1)]
+    gaps = {request["line"] + request["gap"] for request in requests if request["gap"] is not None}
+    repeated_starts(stream, requests[-1]["line"] + 1200 - first, gaps)
+    for request in requests:
+        if request["gap"] is not None and request["gap"] + ISSUE_AFTER_GAP <= WINDOW_WAIT_LIMIT:
+            delay, refused = request["gap"] + ACK_AFTER_GAP, 0
+        else:
+            delay, refused = WINDOW_WAIT_LIMIT, 1
+        stream.lines[request["line"]].update(access=1, access_word=200, access_delay=delay,
+                                             access_write=request["write"], access_refused=refused)
+
+    # A whole sweep windowed with word 200 as loaded, then accesses once the input pauses.
+    stream.sweep(0)
+    for write in (0, 1, 0):
+        stream.idle(60)
+        stream.lines[-30].update(access=1, access_word=200, access_delay=ACK_FREE_PORT, access_write=write,
+                                 access_refused=0)
+    stream.idle(50)
+    return stream, [512], window
+
+
+CASES = {"window": case_window, "framing": case_framing, "drops": case_drops, "read_gap": case_read_gap,
+         "refusal": case_refusal}
 
 
 def main():

@@ -167,15 +167,17 @@ module tb_capture;
     win_wdata = data;
     do @(negedge clk); while (!win_ack);
     read_data = win_rdata;
+    if (win_error) fail($sformatf("table access to word %0d refused on a free port", address));
     win_req = 1'b0;
     do @(negedge clk); while (win_ack);
   endtask
 
   // ==========================================================================
-  // Table reads in an input gap
+  // Table accesses from the stimulus
   // ==========================================================================
-  int gapped_reads = 0;
-  int gapped_acks [2] = '{0, 0};
+  int scheduled_accesses = 0;
+  int refused_accesses = 0;
+  int access_phases [2] = '{0, 0};
 
   function automatic string table_word_name(input logic [63:0] data);
     for (int w = 0; w < 512; w++) begin
@@ -184,53 +186,89 @@ module tb_capture;
     return "no table word";
   endfunction
 
+  // Beats of the refusal case never read the address of the refused word, so
+  // an enable with that address, or any write enable, is the table access.
+  function automatic logic macro_touched(input logic [8:0] word);
+    return (win_ce[word[8]] && win_mem_addr[word[8]] == word[7:0]) || win_we[word[8]];
+  endfunction
+
   // The register block samples win_rdata at the first aclk edge after win_ack
   // rises, which is in the first or the second cycle of win_ack, so both are
-  // checked. The acknowledge cycle proves the access was made in the gap.
-  task automatic gapped_read(input int request_cycle, input logic [8:0] word, input int delay);
+  // checked. The acknowledge cycle proves the access was made in the gap, or
+  // given up exactly at the wait limit.
+  task automatic scheduled_access(input int request_cycle, input logic write, input logic refused,
+                                  input logic [8:0] word, input int delay);
+    logic [63:0] data;
     logic [63:0] at_ack;
     logic [63:0] after_ack;
+    logic        error_at_ack;
+    string       kind;
+    string       name;
     int          waited;
+    int          touched;
 
+    kind      = "read";
+    if (write) kind = "write";
+    name      = $sformatf("%s of word %0d from cycle %0d", kind, word, request_cycle);
+    data      = ~window_table[word];
     win_req   = 1'b1;
-    win_write = 1'b0;
+    win_write = write;
     win_addr  = word;
+    win_wdata = data;
     waited    = 0;
+    touched   = 0;
 
     // bounded past the 1024-cycle wait limit of the window table
     do begin
       @(negedge clk);
       waited++;
+      touched += int'(macro_touched(word));
     end while (!win_ack && waited < delay + 1100);
     if (!win_ack) begin
-      fail($sformatf("read of word %0d from cycle %0d not acknowledged", word, request_cycle));
+      fail($sformatf("%s not acknowledged", name));
       win_req = 1'b0;
       return;
     end
     if (waited != delay) begin
-      fail($sformatf("read of word %0d from cycle %0d acknowledged after %0d cycles, expected %0d", word,
-                     request_cycle, waited, delay));
+      fail($sformatf("%s acknowledged after %0d cycles, expected %0d", name, waited, delay));
+    end
+    if (win_error !== refused) begin
+      fail($sformatf("%s acknowledged with win_error %b, expected %b", name, win_error, refused));
     end
 
-    at_ack = win_rdata;
+    at_ack       = win_rdata;
+    error_at_ack = win_error;
     @(negedge clk);
     after_ack = win_rdata;
     win_req = 1'b0;
-    if (at_ack !== window_table[word]) begin
-      fail($sformatf("read of word %0d, win_rdata in the first cycle of win_ack is %h (%s), expected %h", word,
-                     at_ack, table_word_name(at_ack), window_table[word]));
+    if (!refused && !write) begin
+      if (at_ack !== window_table[word]) begin
+        fail($sformatf("%s, win_rdata in the first cycle of win_ack is %h (%s), expected %h", name, at_ack,
+                       table_word_name(at_ack), window_table[word]));
+      end
+      if (after_ack !== window_table[word]) begin
+        fail($sformatf("%s, win_rdata one cycle after win_ack rose is %h (%s), expected %h", name, after_ack,
+                       table_word_name(after_ack), window_table[word]));
+      end
     end
-    if (after_ack !== window_table[word]) begin
-      fail($sformatf("read of word %0d, win_rdata one cycle after win_ack rose is %h (%s), expected %h", word,
-                     after_ack, table_word_name(after_ack), window_table[word]));
+    if (!refused && write) begin
+      window_table[word] = data;
     end
 
-    do @(negedge clk); while (win_ack);
-    gapped_reads++;
-    gapped_acks[(request_cycle + waited) % 2]++;
+    while (win_ack) begin
+      if (win_error !== error_at_ack) fail($sformatf("%s, win_error changed while win_ack was high", name));
+      touched += int'(macro_touched(word));
+      @(negedge clk);
+    end
+    if (win_error !== 1'b0) fail($sformatf("%s, win_error still high after win_ack fell", name));
+    if (refused && touched != 0) begin
+      fail($sformatf("%s was refused but reached the macro (%0d enabled cycles)", name, touched));
+    end
+
+    scheduled_accesses++;
+    refused_accesses += int'(refused);
+    access_phases[(request_cycle + waited) % 2]++;
   endtask
-
-  logic table_busy = 1'b0;
 
   // ==========================================================================
   // Sequence
@@ -304,9 +342,11 @@ module tb_capture;
           if (line[91]) begin
             fork
               automatic int          request_cycle = c;
+              automatic logic        write         = line[112];
+              automatic logic        refused       = line[113];
               automatic logic [8:0]  word          = line[100:92];
               automatic int          delay         = int'(line[111:101]);
-              gapped_read(request_cycle, word, delay);
+              scheduled_access(request_cycle, write, refused, word, delay);
             join_none
           end
           sweep_release     = 1'b0;
@@ -337,15 +377,15 @@ module tb_capture;
     if (cnt_framing != summary[3]) fail($sformatf("cnt_framing %0d, expected %0d", cnt_framing, summary[3]));
     if (drop_events != int'(summary[2])) fail($sformatf("%0d drop events, expected %0d", drop_events, summary[2]));
     if (framing_events != int'(summary[3])) fail($sformatf("%0d framing events", framing_events));
-    if (gapped_reads != int'(summary[6])) begin
-      fail($sformatf("%0d gapped reads ended, expected %0d", gapped_reads, summary[6]));
+    if (scheduled_accesses != int'(summary[6])) begin
+      fail($sformatf("%0d table accesses ended, expected %0d", scheduled_accesses, summary[6]));
     end
-    if (gapped_reads > 1 && (gapped_acks[0] == 0 || gapped_acks[1] == 0)) begin
-      fail("every gapped read was acknowledged at the same aclk phase");
+    if (scheduled_accesses > 1 && (access_phases[0] == 0 || access_phases[1] == 0)) begin
+      fail("every table access was acknowledged at the same aclk phase");
     end
     if (summary[6] != 0) begin
-      $display("%0d gapped reads, %0d acknowledged in even and %0d in odd cycles", gapped_reads, gapped_acks[0],
-               gapped_acks[1]);
+      $display("%0d table accesses, %0d refused, %0d acknowledged in even and %0d in odd cycles",
+               scheduled_accesses, refused_accesses, access_phases[0], access_phases[1]);
     end
 
     if (errors == 0) begin

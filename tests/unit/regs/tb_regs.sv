@@ -99,6 +99,14 @@ module tb_regs;
   logic [63:0] window_table [512];
   logic [31:0] sine_table [256];
   int          ack_delay = 3;
+  logic        refuse_window = 1'b0;
+  logic        refuse_sine = 1'b0;
+  int          refusals = 0;
+
+  // A refused access is acknowledged with its error bit and no access, and
+  // the read data then carry a word that the register block must not take.
+  localparam logic [63:0] REFUSED_WINDOW_DATA = 64'hBAD0_BAD0_BAD0_BAD0;
+  localparam logic [31:0] REFUSED_SINE_DATA   = 32'hBAD1_BAD1;
 
   initial begin
     for (int i = 0; i < 512; i++) window_table[i] = {32'hC0DE_0000 | i, 32'h0000_BEEF ^ i};
@@ -116,11 +124,18 @@ module tb_regs;
           if (!clk_srst_n) break;
         end
         if (clk_srst_n) begin
-          if (win_write) window_table[win_addr] = win_wdata;
-          win_rdata <= window_table[win_addr];
-          win_ack   <= 1'b1;
+          if (refuse_window) begin
+            refusals++;
+            win_rdata <= REFUSED_WINDOW_DATA;
+            win_error <= 1'b1;
+          end else begin
+            if (win_write) window_table[win_addr] = win_wdata;
+            win_rdata <= window_table[win_addr];
+          end
+          win_ack <= 1'b1;
           do @(negedge clk); while (win_req && clk_srst_n);
-          win_ack <= 1'b0;
+          win_ack   <= 1'b0;
+          win_error <= 1'b0;
         end else begin
           win_ack <= 1'b0;
         end
@@ -137,11 +152,18 @@ module tb_regs;
         sin_ack <= 1'b0;
       end else if (sin_req && !sin_ack) begin
         repeat (ack_delay) @(negedge clk);
-        if (sin_write) sine_table[sin_addr] = sin_wdata;
-        sin_rdata <= sine_table[sin_addr];
-        sin_ack   <= 1'b1;
+        if (refuse_sine) begin
+          refusals++;
+          sin_rdata <= REFUSED_SINE_DATA;
+          sin_error <= 1'b1;
+        end else begin
+          if (sin_write) sine_table[sin_addr] = sin_wdata;
+          sin_rdata <= sine_table[sin_addr];
+        end
+        sin_ack <= 1'b1;
         do @(negedge clk); while (sin_req && clk_srst_n);
-        sin_ack <= 1'b0;
+        sin_ack   <= 1'b0;
+        sin_error <= 1'b0;
       end
     end
   endtask
@@ -387,6 +409,72 @@ module tb_regs;
     read_register(12'h040, 32'h0001_0000, OKAY);
     write_register(12'h04C, 32'h0000_0002, 4'hF, OKAY);
     read_register(12'h044, 32'h5100_0000, OKAY);
+
+    // window commands refused at the wait limit
+    write_register(12'h040, 32'h0000_0150, 4'hF, OKAY);
+    write_register(12'h044, 32'h1357_9BDF, 4'hF, OKAY);
+    write_register(12'h048, 32'h2468_ACE0, 4'hF, OKAY);
+    refuse_window = 1'b1;
+    ack_delay     = 1024;
+    write_register(12'h04C, 32'h0000_0001, 4'hF, SLVERR);
+    if (refusals != 1) fail("refused window write not seen by the table port");
+    read_register(12'h040, 32'h0000_0150, OKAY);
+    read_register(12'h044, 32'h1357_9BDF, OKAY);
+    read_register(12'h048, 32'h2468_ACE0, OKAY);
+    write_register(12'h04C, 32'h0000_0002, 4'hF, SLVERR);
+    if (refusals != 2) fail("refused window read not seen by the table port");
+    read_register(12'h040, 32'h0000_0150, OKAY);
+    read_register(12'h044, 32'h1357_9BDF, OKAY);
+    read_register(12'h048, 32'h2468_ACE0, OKAY);
+
+    // accepted window commands right after a refusal
+    refuse_window = 1'b0;
+    ack_delay     = 3;
+    write_register(12'h04C, 32'h0000_0002, 4'hF, OKAY);
+    read_register(12'h040, 32'h0000_0151, OKAY);
+    read_register(12'h044, 32'h0000_BEEF ^ 32'h150, OKAY);
+    read_register(12'h048, 32'hC0DE_0150, OKAY);
+    refuse_window = 1'b1;
+    ack_delay     = 1024;
+    write_register(12'h04C, 32'h0000_0001, 4'hF, SLVERR);
+    refuse_window = 1'b0;
+    ack_delay     = 3;
+    write_register(12'h04C, 32'h0000_0001, 4'hF, OKAY);
+    if (window_table[9'h151] !== {32'hC0DE_0150, 32'h0000_BEEF ^ 32'h150}) fail("window write after a refusal lost");
+    read_register(12'h040, 32'h0000_0152, OKAY);
+
+    // sine commands refused at the wait limit
+    write_register(12'h040, 32'h0001_0040, 4'hF, OKAY);
+    write_register(12'h044, 32'h0ACE_0040, 4'hF, OKAY);
+    write_register(12'h048, 32'h0BED_0040, 4'hF, OKAY);
+    refuse_sine = 1'b1;
+    ack_delay   = 64;
+    write_register(12'h04C, 32'h0000_0001, 4'hF, SLVERR);
+    if (refusals != 4) fail("refused sine write not seen by the table port");
+    read_register(12'h040, 32'h0001_0040, OKAY);
+    read_register(12'h044, 32'h0ACE_0040, OKAY);
+    write_register(12'h04C, 32'h0000_0002, 4'hF, SLVERR);
+    if (refusals != 5) fail("refused sine read not seen by the table port");
+    read_register(12'h040, 32'h0001_0040, OKAY);
+    read_register(12'h044, 32'h0ACE_0040, OKAY);
+    read_register(12'h048, 32'h0BED_0040, OKAY);
+
+    // accepted sine commands right after a refusal
+    refuse_sine = 1'b0;
+    ack_delay   = 3;
+    write_register(12'h04C, 32'h0000_0002, 4'hF, OKAY);
+    read_register(12'h040, 32'h0001_0041, OKAY);
+    read_register(12'h044, 32'h5100_0040, OKAY);
+    read_register(12'h048, 32'h0BED_0040, OKAY);
+    refuse_sine = 1'b1;
+    ack_delay   = 64;
+    write_register(12'h04C, 32'h0000_0001, 4'hF, SLVERR);
+    refuse_sine = 1'b0;
+    ack_delay   = 3;
+    write_register(12'h04C, 32'h0000_0001, 4'hF, OKAY);
+    if (sine_table[8'h41] !== 32'h5100_0040) fail("sine write after a refusal lost");
+    read_register(12'h040, 32'h0001_0042, OKAY);
+    if (refusals != 6) fail($sformatf("%0d refusals given, expected 6", refusals));
 
     // command and data read in the same cycle: the write goes first
     write_register(12'h040, 32'h0000_0020, 4'hF, OKAY);
