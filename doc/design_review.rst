@@ -310,8 +310,10 @@ table.
      - Done: ``win_rdata`` is loaded only with ``load_pipe[2]`` and held until
        the next access (51be496).
      - Capture unit case ``read_gap`` (32 gap positions), which fails on the
-       old RTL with 32 errors and passes now. A top-level window read during
-       gapped input was not added.
+       old RTL with 32 errors and passes now. Top-level run ``limits``: a
+       window read pending before a one-cycle gap at each of beats 12 to 43
+       returns its word, and fails at the 16 odd positions with
+       ``win_rdata`` reloaded in every cycle.
 
    * - G2
      - The *Mayenite-SJC Interface*, section Table access, now says that a
@@ -342,9 +344,12 @@ table.
      - Done: both rows of the *Mayenite-SJC Interface*, section Concurrent
        requests, state that the access can be refused, with the limits of
        section Table access.
-     - Top-level run ``tables`` for a sine refusal under full-rate traffic. A
-       sine access during a BIST and a window access under a start beat
-       every 100 beats have no run (open).
+     - Top-level run ``tables`` for a sine refusal under full-rate traffic.
+       Top-level run ``limits`` for a window write and read under a start
+       beat every 100 beats (SLVERR after 514 ``aclk`` cycles) and for a
+       sine write and read during a BIST, refused after 34 ``aclk`` cycles
+       with the output stalled and answered OKAY in 4 with the datapath
+       idle.
 
    * - G4
      - The unit sections of the *Mayenite-SJC Specification* still describe
@@ -376,9 +381,9 @@ table.
        every 100 beats it leaves ``TABLE_ADDR`` at 8 after a refused write of
        word 7, and a refused read fills ``TABLE_DATA`` with unknown bits.
      - Minor
-     - Done for both units: the top-level run ``tables`` reaches the sine
-       limit, and unit cases reach the window limit and the refused
-       responses. No top-level run reaches the window limit (open).
+     - Done: the top-level run ``tables`` reaches the sine limit, the
+       top-level run ``limits`` the window limit, and unit cases reach the
+       window limit and the refused responses.
      - Top-level run ``tables``: a sine write and a sine read under
        back-to-back sweeps are answered SLVERR within 35 ``aclk`` cycles,
        with ``TABLE_ADDR`` and ``TABLE_DATA`` unchanged, and the run fails

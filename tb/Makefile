@@ -12,7 +12,7 @@ PERIOD   := $(shell python3 -c "import json; print(json.load(open('design.json')
 
 sim:
 	mkdir -p $(BUILD)/sim
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(BUILD)/sim/runs.txt
+	python3 tb/list_runs.py design.json signoff/sjc.toml sjc_tb > $(BUILD)/sim/runs.txt
 	status=0; \
 	while read -r arguments; do \
 	  name=$$(echo "$$arguments" | tr -d '+' | tr ' =' '_-'); \

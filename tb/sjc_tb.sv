@@ -247,6 +247,7 @@ module sjc_tb;
       "trst":       run_trst();
       "tables":     run_tables();
       "concurrent": run_concurrent();
+      "limits":     run_limits();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 

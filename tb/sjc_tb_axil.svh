@@ -50,6 +50,8 @@
   longint      write_accept_edge;
   longint      write_accept_aclk;
   longint      write_accept_idle;
+  longint      write_accept_input_idle;
+  longint      write_response_input_idle;
   longint      write_response_edge;
   longint      write_response_aclk;
   bit          bvalid_seen;
@@ -58,8 +60,9 @@
     aclk_edges  <= aclk_edges + 1;
     bvalid_seen <= s_axil_bvalid;
     if (s_axil_bvalid && !bvalid_seen) begin
-      write_response_edge <= clk_cycle + 1;
-      write_response_aclk <= aclk_edges;
+      write_response_edge       <= clk_cycle + 1;
+      write_response_aclk       <= aclk_edges;
+      write_response_input_idle <= input_idle_edges;
     end
     if (s_axil_awvalid && s_axil_awready) begin
       aw_accepts <= aw_accepts + 1;
@@ -509,9 +512,10 @@
         writes++;
         write_address_seen <= 1'b0;
         write_data_seen    <= 1'b0;
-        write_accept_edge  <= clk_cycle + 1;
-        write_accept_aclk  <= aclk_edges + 1;
-        write_accept_idle  <= output_idle_edges;
+        write_accept_edge       <= clk_cycle + 1;
+        write_accept_aclk       <= aclk_edges + 1;
+        write_accept_idle       <= output_idle_edges;
+        write_accept_input_idle <= input_idle_edges;
       end else begin
         write_address_seen <= address_now;
         write_data_seen    <= data_now;

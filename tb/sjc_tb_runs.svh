@@ -69,6 +69,9 @@
     write_response_edge = -1;
     write_response_aclk = -1;
     output_idle_edges   = 0;
+    input_idle_edges    = 0;
+    write_accept_input_idle   = 0;
+    write_response_input_idle = 0;
     changes_judged      = 1'b0;
     for (int c = 1; c <= MAX_CHANGES; c++) begin
       change_accept_edge[c]   = -1;
@@ -1176,4 +1179,408 @@
                      change_value(sine_change)[31:0]));
     end
     note("writes with reads in one cycle done");
+  endtask
+
+  // ==========================================================================
+  // limits
+  // ==========================================================================
+  // Response times of the Interface document, section Table access, in aclk
+  // cycles from the acceptance of the TABLE_CMD write. A refused access is
+  // answered no earlier than its wait limit and one cycle inside the bound.
+  localparam int FREE_PORT_ACLK      = 4;
+  localparam int SINE_LIMIT_ACLK     = 32;
+  localparam int SINE_REFUSED_ACLK   = 34;
+  localparam int WINDOW_LIMIT_ACLK   = 512;
+  localparam int WINDOW_REFUSED_ACLK = 514;
+
+  // The gapped sweeps read words 160 to 191, all in window macro 0. A read
+  // made in the gap is answered within a free port's time, in clk cycles.
+  localparam int GAP_WORD_OFFSET     = 148;
+  localparam int GAP_ANSWER_CYCLES   = 2 * FREE_PORT_ACLK + 2;
+
+  localparam int CUT_WORD            = 7;
+  localparam int STALLED_SINE_ENTRY  = 61;
+  localparam int IDLE_SINE_ENTRY     = 194;
+  localparam int STALL_BEAT          = 100;
+  localparam int STALL_LIMIT_CYCLES  = 2000;
+
+  task automatic run_limits();
+    int stalled_entry;
+
+    load_vectors("limits");
+    init_block(header_window());
+    start_traffic();
+    fork
+      drive_schedule(1, header_phase_first() - 1);
+      window_reads_in_gaps(2, header_phase_first() - 1);
+    join
+    wait_drained(4000, "limits gapped sweeps");
+
+    window_accesses_in_cut_sweeps(header_phase_first(), header_phase_last());
+    drive_schedule(header_phase_last() + 1, header_phase_last() + 1);
+    wait_drained(4000, "limits sweep after the cut sweeps");
+
+    stalled_entry = header_phase_last() + 2;
+    sine_accesses_in_bist(stalled_entry, stalled_entry + 1);
+
+    // tables of the second window, references cleared by the next entry
+    table_write_window(0, BEATS, 1);
+    table_write_sine();
+    table_check(1, 3);
+    drive_schedule(stalled_entry + 2, sweep_count);
+    wait_drained(4000, "limits traffic after the BIST");
+    checker_final();
+    expect_counter(REG_CNT_ACCEPTED, header_accepted(), "CNT_ACCEPTED");
+    expect_counter(REG_CNT_DROPPED,  1, "CNT_DROPPED");
+    expect_counter(REG_CNT_FRAMING,  header_framing(), "CNT_FRAMING");
+
+    // the sweep stalled during the BIST has no expected data but is counted
+    expect_counter(REG_CNT_OUTPUT,   expect_count + 1, "CNT_OUTPUT");
+    check_fit(expect_count - 1);
+  endtask
+
+  task automatic limit_command(input logic [31:0] command, input string what, output logic [1:0] response,
+                               output int wait_aclk, output longint input_idle);
+    axil_write_strobe(REG_TABLE_CMD, command, 4'hF, response);
+    if (response === RESP_ABORTED) begin
+      fail($sformatf("%s: no response", what));
+      finish_run();
+    end
+    wait_aclk  = int'(write_response_aclk - write_accept_aclk);
+    input_idle = write_response_input_idle - write_accept_input_idle;
+    note($sformatf("%s: response %0d after %0d aclk cycles", what, response, wait_aclk));
+  endtask
+
+  task automatic expect_table_registers(input logic [31:0] address, input logic [31:0] low,
+                                        input logic [31:0] high, input string when);
+    axil_expect(REG_TABLE_ADDR, 32'hFFFF_FFFF, address, {"TABLE_ADDR ", when});
+    axil_expect(REG_TABLE_LO,   32'hFFFF_FFFF, low,     {"TABLE_DATA_LO ", when});
+    axil_expect(REG_TABLE_HI,   32'hFFFF_FFFF, high,    {"TABLE_DATA_HI ", when});
+  endtask
+
+  // Ternaries of string literals are padded to the longer one in Verilator.
+  function automatic string access_name(input int command);
+    if (command == 1) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  function automatic void refusal_checks(input string what, input logic [1:0] response, input int wait_aclk,
+                                         input int limit_aclk, input int refused_aclk);
+    if (response !== RESP_SLVERR) begin
+      fail($sformatf("%s answered %0d, expected SLVERR", what, response));
+    end
+    if (wait_aclk < limit_aclk || wait_aclk > refused_aclk) begin
+      fail($sformatf("%s answered %0d aclk cycles after its acceptance, expected %0d to %0d", what, wait_aclk,
+                     limit_aclk, refused_aclk));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Window reads in one-cycle input gaps
+  // --------------------------------------------------------------------------
+  // Each read waits while the sweep reads macro 0 and must be made in the
+  // gap, after which capture reads the same macro again at once.
+  task automatic window_reads_in_gaps(input int first, input int last);
+    int          word;
+    int          gap;
+    int          on_aclk [2];
+    int          answer;
+    int          answer_min;
+    int          answer_max;
+    logic [1:0]  response;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] expected;
+    string       placement;
+
+    on_aclk    = '{0, 0};
+    answer_min = 1 << 30;
+    answer_max = 0;
+    for (int index = first; index <= last; index++) begin
+      gap      = entry_gap_beat(index);
+      word     = GAP_WORD_OFFSET + gap;
+      expected = window_word(header_window(), word);
+      axil_write(REG_TABLE_ADDR, table_address(1'b0, word));
+      axil_write(REG_TABLE_LO, DATA_LO_MARK);
+      axil_write(REG_TABLE_HI, DATA_HI_MARK);
+      wait_for_sweep(index, 1);
+      axil_write_strobe(REG_TABLE_CMD, 32'h2, 4'hF, response);
+
+      answer     = int'(write_response_edge - gap_cycle[index]);
+      answer_min = (answer < answer_min) ? answer : answer_min;
+      answer_max = (answer > answer_max) ? answer : answer_max;
+      if (write_accept_edge + 4 > gap_cycle[index] || answer <= 0 || answer > GAP_ANSWER_CYCLES) begin
+        fail({$sformatf("window read of word %0d not made in the gap before beat %0d: ", word, gap),
+              $sformatf("accepted at cycle %0d, gap at %0d, answered at %0d", write_accept_edge, gap_cycle[index],
+                        write_response_edge)});
+      end
+      if (response !== RESP_OKAY) begin
+        fail($sformatf("window read of word %0d with a gap before beat %0d answered %0d", word, gap, response));
+      end
+      axil_read(REG_TABLE_LO, low);
+      axil_read(REG_TABLE_HI, high);
+      if ({high, low} !== expected) begin
+        placement = "between aclk edges";
+        if (gap_on_aclk[index]) begin
+          placement = "on an aclk edge";
+        end
+        fail($sformatf("window read of word %0d with a gap before beat %0d (%s) returns 0x%016h, expected 0x%016h",
+                       word, gap, placement, {high, low}, expected));
+      end
+      axil_expect(REG_TABLE_ADDR, 32'hFFFF_FFFF, table_address(1'b0, word + 1),
+                  "TABLE_ADDR after a window read in a gap");
+      on_aclk[gap_on_aclk[index]]++;
+    end
+
+    note($sformatf("window reads in gaps: %0d gaps on an aclk edge, %0d between", on_aclk[1], on_aclk[0]));
+    note($sformatf("window reads in gaps answered %0d to %0d clk cycles after the gap", answer_min, answer_max));
+    if (on_aclk[0] == 0 || on_aclk[1] == 0) begin
+      fail("the input gaps met only one aclk phase");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Window accesses under start beats every 100 beats
+  // --------------------------------------------------------------------------
+  task automatic window_accesses_in_cut_sweeps(input int first, input int last);
+    int          wait_aclk;
+    longint      input_idle;
+    logic [1:0]  response;
+    logic [31:0] address;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] data;
+
+    address  = table_address(1'b0, CUT_WORD);
+    old_word = window_word(header_window(), CUT_WORD);
+    new_word = ~old_word;
+    axil_write(REG_TABLE_ADDR, address);
+    axil_write(REG_TABLE_LO, new_word[31:0]);
+    axil_write(REG_TABLE_HI, new_word[63:32]);
+
+    fork
+      drive_schedule(first, last);
+      begin
+        wait_for_sweep(first + 1, 0);
+
+        // A made read would load the old word over the new data.
+        for (int command = 1; command <= 2; command++) begin
+          string what;
+          what = $sformatf("window table %s of word %0d under start beats every 100 beats",
+                           access_name(command), CUT_WORD);
+          limit_command(command, what, response, wait_aclk, input_idle);
+          $display("FIGURE limits_window_%s_aclk %0d", access_name(command), wait_aclk);
+          if (input_idle != 0) begin
+            fail($sformatf("%s: the input was idle in %0d cycles of the wait, so the macro was free", what,
+                           input_idle));
+          end
+          refusal_checks(what, response, wait_aclk, WINDOW_LIMIT_ACLK, WINDOW_REFUSED_ACLK);
+          expect_table_registers(address, new_word[31:0], new_word[63:32],
+                                 $sformatf("after the refused window %s", access_name(command)));
+        end
+      end
+    join
+
+    // in the pause, with the last cut sweep still open
+    table_read(1'b0, CUT_WORD, data);
+    if (data !== old_word) begin
+      fail($sformatf("window word %0d reads 0x%016h after the refused write, expected 0x%016h", CUT_WORD, data,
+                     old_word));
+    end
+
+    // the same command repeated with the macro free
+    axil_write(REG_TABLE_ADDR, address);
+    axil_write(REG_TABLE_LO, new_word[31:0]);
+    axil_write(REG_TABLE_HI, new_word[63:32]);
+    limit_command(32'h1, "window table write repeated in a pause", response, wait_aclk, input_idle);
+    if (response !== RESP_OKAY || wait_aclk > FREE_PORT_ACLK) begin
+      fail($sformatf("window table write repeated in a pause answered %0d after %0d aclk cycles", response,
+                     wait_aclk));
+    end
+    table_read(1'b0, CUT_WORD, data);
+    if (data !== new_word) begin
+      fail($sformatf("window word %0d reads 0x%016h after the repeated write, expected 0x%016h", CUT_WORD, data,
+                     new_word));
+    end
+    table_write_window(CUT_WORD, 1, header_window());
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sine accesses while a BIST runs
+  // --------------------------------------------------------------------------
+  // The sweep in flight is stalled at the output, which holds the sine
+  // tables, and the BIST is started under it. Its data are undefined from
+  // then on, so only its framing is checked.
+  bit limits_monitor = 1'b0;
+  int limits_beats;
+  int limits_sweeps;
+
+  always @(posedge clk) begin
+    if (limits_monitor && rst_n && m_axis_tvalid && m_axis_tready) begin
+      if (m_axis_tuser[0] !== (limits_beats == 0) || m_axis_tlast !== (limits_beats == BEATS - 1)) begin
+        fail($sformatf("output beat %0d during the BIST: start %0b, last %0b", limits_beats, m_axis_tuser[0],
+                       m_axis_tlast));
+      end
+      if (limits_beats == BEATS - 1) begin
+        limits_beats  <= 0;
+        limits_sweeps <= limits_sweeps + 1;
+      end else begin
+        limits_beats <= limits_beats + 1;
+      end
+    end
+  end
+
+  task automatic sine_accesses_in_bist(input int stalled_entry, input int dropped_entry);
+    int          wait_aclk;
+    int          held_beats;
+    int          dropped_before;
+    int          dropped_after;
+    int          polls;
+    int          cycles;
+    longint      input_idle;
+    longint      bist_start;
+    logic [1:0]  response;
+    logic [31:0] address;
+    logic [31:0] value;
+    logic [63:0] status;
+    logic [63:0] ignored;
+    logic [63:0] data;
+    string       what;
+    int          written [2] = '{STALLED_SINE_ENTRY, IDLE_SINE_ENTRY};
+
+    checker_enable = 1'b0;
+    limits_beats   = 0;
+    limits_sweeps  = 0;
+    limits_monitor = 1'b1;
+    read_counter(REG_CNT_DROPPED, dropped_before);
+    drive_schedule(stalled_entry, stalled_entry);
+    cycles = 0;
+    while (limits_beats < STALL_BEAT && cycles < 4000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (limits_beats < STALL_BEAT) begin
+      fail($sformatf("sweep %0d did not reach output beat %0d", stalled_entry, STALL_BEAT));
+      finish_run();
+    end
+
+    // The stall is bounded, so that an access that is never given up is
+    // answered late instead of holding the run.
+    tready_hold_low = 1'b1;
+    fork
+      begin
+        repeat (STALL_LIMIT_CYCLES) begin
+          @(posedge clk);
+        end
+        tready_hold_low = 1'b0;
+      end
+    join_none
+
+    tap_reset_by_tms();
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(1, 64'h1, ignored);
+    bist_start = clk_cycle;
+    axil_expect(REG_STATUS, 32'h2, 32'h2, "STATUS.bist_active while the BIST runs");
+
+    // The stall outlasts the wait limit, so both accesses must be refused.
+    address = table_address(1'b1, STALLED_SINE_ENTRY);
+    value   = ~sine_words[STALLED_SINE_ENTRY];
+    axil_write(REG_TABLE_ADDR, address);
+    axil_write(REG_TABLE_LO, value);
+    axil_write(REG_TABLE_HI, DATA_HI_MARK);
+    held_beats = limits_beats;
+    for (int command = 1; command <= 2; command++) begin
+      what = $sformatf("sine table %s during the BIST with the output stalled", access_name(command));
+      if (command == 2) begin
+        axil_write(REG_TABLE_LO, DATA_LO_MARK);
+        value = DATA_LO_MARK;
+      end
+      limit_command(command, what, response, wait_aclk, input_idle);
+      $display("FIGURE limits_bist_sine_%s_aclk %0d", access_name(command), wait_aclk);
+      if (limits_beats != held_beats || !tready_hold_low) begin
+        fail($sformatf("%s: the output stall ended during the wait (beat %0d, then %0d)", what, held_beats,
+                       limits_beats));
+      end
+      refusal_checks(what, response, wait_aclk, SINE_LIMIT_ACLK, SINE_REFUSED_ACLK);
+      expect_table_registers(address, value, DATA_HI_MARK,
+                             $sformatf("after the refused sine %s", access_name(command)));
+    end
+
+    tready_hold_low = 1'b0;
+    cycles = 0;
+    while (limits_sweeps < 1 && cycles < 4000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (limits_sweeps < 1) begin
+      fail($sformatf("sweep %0d did not leave the output after the stall", stalled_entry));
+    end
+
+    // With no sweep in flight the port is free. The data that an OKAY read
+    // returns during the BIST are undefined, so TABLE_DATA_LO is not checked.
+    address = table_address(1'b1, IDLE_SINE_ENTRY);
+    axil_write(REG_TABLE_ADDR, address);
+    axil_write(REG_TABLE_LO, ~sine_words[IDLE_SINE_ENTRY]);
+    for (int command = 1; command <= 2; command++) begin
+      what = $sformatf("sine table %s during the BIST with the datapath idle", access_name(command));
+      if (command == 2) begin
+        axil_write(REG_TABLE_ADDR, address);
+        axil_write(REG_TABLE_LO, DATA_LO_MARK);
+      end
+      limit_command(command, what, response, wait_aclk, input_idle);
+      if (response !== RESP_OKAY || wait_aclk > FREE_PORT_ACLK) begin
+        fail($sformatf("%s answered %0d after %0d aclk cycles, expected OKAY within %0d", what, response,
+                       wait_aclk, FREE_PORT_ACLK));
+      end
+      axil_expect(REG_TABLE_ADDR, 32'hFFFF_FFFF, table_address(1'b1, IDLE_SINE_ENTRY + 1),
+                  {"TABLE_ADDR after the ", what});
+      axil_expect(REG_TABLE_HI, 32'hFFFF_FFFF, DATA_HI_MARK, {"TABLE_DATA_HI after the ", what});
+    end
+    note($sformatf("sine table accesses ended %0d cycles after the BIST start", write_response_edge - bist_start));
+    if (write_response_edge + 64 > bist_start + BIST_CYCLES) begin
+      fail($sformatf("the sine table accesses ended at cycle %0d, too close to the end of the BIST started at %0d",
+                     write_response_edge, bist_start));
+    end
+
+    // a sweep that starts while the BIST owns the memories is dropped
+    drive_schedule(dropped_entry, dropped_entry);
+
+    tap_instruction(IR_BIST_STATUS);
+    polls = 0;
+    do begin
+      tap_data(BIST_STATUS_BITS, 64'd0, status);
+      polls++;
+    end while (!bist_done(status) && polls < 200);
+    note($sformatf("BIST status 0x%012h after %0d polls", status[47:0], polls));
+    if (!bist_done(status) || !bist_passed(status)) begin
+      fail($sformatf("BIST with table accesses: done %0b, per-macro fail bits 0x%05h", bist_done(status),
+                     bist_fail_bits(status)));
+    end
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(1, 64'h0, ignored);
+    repeat (20) begin
+      @(posedge aclk);
+    end
+    axil_expect(REG_STATUS, 32'h3, 32'h1, "STATUS after the BIST");
+    read_counter(REG_CNT_DROPPED, dropped_after);
+    if (dropped_after != dropped_before + 1) begin
+      fail($sformatf("CNT_DROPPED went from %0d to %0d over a sweep during the BIST", dropped_before, dropped_after));
+    end
+    if (limits_sweeps != 1 || limits_beats != 0) begin
+      fail($sformatf("%0d sweeps and %0d beats left the output during the BIST, expected the one sweep in flight",
+                     limits_sweeps, limits_beats));
+    end
+    limits_monitor = 1'b0;
+    checker_enable = 1'b1;
+
+    // a write answered OKAY during the BIST has no lasting effect
+    tables_cleared_by_bist();
+    foreach (written[k]) begin
+      table_read(1'b1, written[k], data);
+      if (data[31:0] !== 32'd0) begin
+        fail($sformatf("sine table entry %0d reads 0x%08h after the BIST, expected 0", written[k], data[31:0]));
+      end
+    end
   endtask

@@ -49,6 +49,9 @@
   int     driven_last;
   longint input_start_cycle [0:MAX_SWEEPS];
   longint input_end_cycle [0:MAX_SWEEPS];
+  // edge of a single gap, and whether aclk rises at that edge
+  longint gap_cycle [0:MAX_SWEEPS];
+  bit     gap_on_aclk [0:MAX_SWEEPS];
   real    first_output_ns;
   real    last_input_ns;
   int     latency_max;
@@ -150,6 +153,12 @@
             end else if (entry_gap_lead(index) && beat > 0 && beat <= 4 && !lead_gap_done) begin
               drive_idle_beat();
               lead_gap_done = 1'b1;
+              driven = 1'b1;
+            end else if (entry_gap_beat(index) == beat && beat > 0 && !lead_gap_done) begin
+              drive_idle_beat();
+              lead_gap_done      = 1'b1;
+              gap_cycle[index]   = clk_cycle + 1;
+              gap_on_aclk[index] = !aclk;
               driven = 1'b1;
             end else begin
               lead_gap_done = 1'b0;
@@ -528,12 +537,16 @@
   logic [7:0]  held_user;
   logic        held_last;
 
-  // cycles in which no output beat is transferred
+  // cycles in which no output beat is transferred, and with no input beat
   longint output_idle_edges;
+  longint input_idle_edges;
 
   always @(posedge clk) begin
     if (!(m_axis_tvalid && m_axis_tready)) begin
       output_idle_edges <= output_idle_edges + 1;
+    end
+    if (!s_axis_tvalid) begin
+      input_idle_edges <= input_idle_edges + 1;
     end
   end
 

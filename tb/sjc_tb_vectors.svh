@@ -106,6 +106,7 @@
   function automatic bit entry_disabled(input int index);   return sweep_table[index][74];      endfunction
   function automatic bit entry_gap_lead(input int index);   return sweep_table[index][75];      endfunction
   function automatic int entry_parameter(input int index);  return sweep_table[index][95:80];   endfunction
+  function automatic int entry_gap_beat(input int index);   return sweep_table[index][105:96];  endfunction
 
   function automatic logic [31:0] ctrl_value(input int index);
     return {29'd0, entry_update_en(index), entry_correct_en(index), !entry_disabled(index)};

@@ -81,9 +81,10 @@ Closed:
   bit-exact reference model in `model/`.
 - RTL of every unit at full size, L = 2, with all 20 macros; the memory
   clocks gated by their ports' enables; table accesses bounded.
-- Self-checking top-level testbench (twelve runs), unit testbenches, the
-  four-state reset check with `tck` stopped, the top-level latency run, and
-  a proof that mutant 26 is unobservable at its stage's output.
+- Self-checking top-level testbench (twelve runs and a further run of the
+  table limits), unit testbenches, the four-state reset check with `tck`
+  stopped, the top-level latency run, and a proof that mutant 26 is
+  unobservable at its stage's output.
 - Constraints for func, shift, capture and bist.
 - Flow from synthesis to the GDS under make, each stage saving a database,
   with the grid designed from the IR-drop map: M5 and M6 over every memory,
