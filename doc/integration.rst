@@ -49,6 +49,10 @@ following table.
 ``sjc_func.sdc``, ``sjc_shift.sdc``, ``sjc_capture.sdc`` and ``sjc_bist.sdc``
 with the two files that they read. The SPEF is the single extraction with the
 kit's one set of RC rules, which the flow times at both corners.
+The views of release 1.0 are those that ``make release`` built from a clean
+checkout of commit 7bad6a4 (run ``r27-release-run``), where every check of
+the views passed and the sign-off ended SIGNOFF PASS. Make rebuilds the same
+layout from that commit, so the views are not kept in the repository.
 
 ``sjc_interfaces.sdc`` takes the procedure ``at_mean_arrival`` from the
 SDC library of the sign-off tool, which it sources by its installed path.

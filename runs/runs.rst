@@ -74,6 +74,7 @@ r25-tree-priced-order   cts         162,106  73%    -6.9    -0.01    -42.28   n/
 r25-tree-priced-order   groute      170,848  74%    0.00    0.00     +0.02    0         n/a  37,582  cd40ad0
 r25-tree-priced-order   droute      174,244  75%    0.00    0.00     +0.34    n/a       0    37,854  cd40ad0
 r26-recorded-run        sign-off    174,244  74.7%  0.00    0.00     +6.4     n/a       0    37,622  7c80ccb
+r27-release-run         sign-off    174,244  74.7%  0.00    0.00     +6.4     n/a       0    37,622  7bad6a4
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed

@@ -13,22 +13,24 @@ registers, scan and a memory BIST reached through an IEEE 1149.1 TAP.
 ![Routed layout](doc/images/sjc_routed.png)
 
 The picture shows the routed layout of run `r25-tree-priced-order` (flow
-commit cd40ad0, RTL 51be496), which a clean checkout of 7c80ccb rebuilds
-exactly: the window, sweep-buffer, spectrum and sine macros in the north
+commit cd40ad0, RTL 51be496), which clean checkouts of 7c80ccb and of the
+release commit 7bad6a4 rebuilt exactly: the window, sweep-buffer, spectrum and sine macros in the north
 row, the FFT delay lines in the south row and the running references east
 of centre, with the stream pins on the north edge and AXI4-Lite on the west.
 
 ## Release 1.0
 
-**The block is signed off, and release 1.0 is not cut yet.** A whole
-sign-off run with `--record` on a clean checkout of 7c80ccb (run record
-`r26-recorded-run`) ended SIGNOFF PASS, with `signoff/pending` empty, and
-the project's own checks on the same checkout all passed: targets, the
-netlist simulations at zero delay and with SDF at SS and FF, scan wiring,
-latency and the hand-off views. Its figures are in `runs/signoff.csv`. The
-release run (`make release`), which applies the release bars and plants the
-project's seven faults, was not made. Each fault was planted by hand on this
-layout and caught by its check.
+**Release 1.0 is commit 7bad6a4, and the block is signed off.** The release
+run (`make release` on a clean checkout of 7bad6a4, run record
+`r27-release-run`) ended SIGNOFF PASS with the release bars applied: 30
+checks passed, `signoff/pending` empty, the seven project faults each
+caught by its own check, and all 20 recorded figures equal to those of
+`r26-recorded-run`. The project's own checks on the same checkout then all
+passed: targets, the netlist simulations at zero delay and with SDF at SS
+and FF, scan wiring, latency and the hand-off views. No item is open
+against a target. The commits after 7bad6a4 add test cases, a further
+bench run in the sign-off configuration (table accesses at their wait
+limits) and documents, and change no RTL, constraint or layout script.
 
 ## RTL freeze
 
@@ -47,29 +49,29 @@ and 34,011 registers, at 63.1%.
 
 The targets of the specification are compared with the measured results in
 the following table. Each figure names the run that made it (the run record
-in `runs/`) and its commit. The whole run `r26-recorded-run` and the
-project's own checks after it ran on a clean checkout of 7c80ccb, whose
-layout is that of `r25-tree-priced-order`.
+in `runs/`) and its commit. The release run `r27-release-run` and the
+project's own checks after it ran on a clean checkout of 7bad6a4, whose
+layout is that of `r25-tree-priced-order` (flow of cd40ad0, RTL 51be496).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup and hold, four modes, SS and FF | no negative slack | sign-off slack passes, 75 of 75 items; setup +79.3 ps, hold +6.4 ps | whole run `r26-recorded-run`, 7c80ccb |
+| Setup and hold, four modes, SS and FF | no negative slack | sign-off slack passes, 75 of 75 items; setup +79.3 ps, hold +6.4 ps | release run `r27-release-run`, 7bad6a4 |
 | Routed timing in the flow, func, SS and FF | WNS >= 0 | WNS 0.00 ps, TNS 0; OpenROAD reads setup +6.69 ps (SS), hold +0.34 ps (FF) in all four modes; 0 router violations | `r25-tree-priced-order`, cd40ad0 |
-| Sweep period at L = 2 | at most 512 cycles | 512 cycles (`bench_sweep_cycles`) | whole run `r26-recorded-run`, 7c80ccb |
-| Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst (window start 496), 48 elsewhere | `make latency`, 7c80ccb |
-| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, 2,565 BIST cycles, 4,734 `clk` cycles to the done read at `tdo`; also with SDF at SS and FF | `make netsim` and `make netsim-timed` on `r25-tree-priced-order`, 7c80ccb |
+| Sweep period at L = 2 | at most 512 cycles | 512 cycles (`bench_sweep_cycles`) | release run `r27-release-run`, 7bad6a4 |
+| Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst (window start 496), 48 elsewhere | `make latency`, release run `r27-release-run`, 7bad6a4 |
+| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, 2,565 BIST cycles, 4,734 `clk` cycles to the done read at `tdo`; also with SDF at SS and FF | `make netsim` and `make netsim-timed` in release run `r27-release-run`, 7bad6a4 |
 | SLVT share | at most 28% of cells | 24.3% of 174,244 logic cells | flow of `r25-tree-priced-order` |
-| Utilization at RTL freeze | 63%, 2:1, long side north | 62.99% at freeze (r20), 63.05% now on the fixed outline; core 317.952 x 159.300 um (1.996 to 1) | `make targets`, 7c80ccb |
-| Scan chains | 16, within 8 flops | 16 chains of 2,125 and 2,126 flops, 6 lockup latches, every chain shifts on the routed netlist | `make netsim`, 7c80ccb |
-| Scan wiring | under 5% of routed signal wire | 4.94% (42,075 of 851,648 um) | `make scan-wire`, 7c80ccb |
-| Lockup latch at each clk and aclk step | every step | 6 lockup latches, one at each step between trees and before the falling-edge `tdo` flop | chain trace of `make netsim`, 7c80ccb |
-| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | VDD 1.73% (12.1 mV), VSS 1.81% (12.7 mV) at 262.9 mW | whole run `r26-recorded-run`, 7c80ccb |
-| LVS | clean | 7 of 7 items pass (metal traced to the cells' pins; the macros are black boxes) | whole run `r26-recorded-run`, 7c80ccb |
-| DRC | no class of error beyond a stock block's | no marker beyond the 17 rules that stock blocks also break; the deck ran 258 rules on 113 of the 561 windows | whole run `r26-recorded-run`, 7c80ccb |
+| Utilization at RTL freeze | 63%, 2:1, long side north | 62.99% at freeze (r20), 63.05% now on the fixed outline; core 317.952 x 159.300 um (1.996 to 1) | `make targets`, release run `r27-release-run`, 7bad6a4 |
+| Scan chains | 16, within 8 flops | 16 chains of 2,125 and 2,126 flops, 6 lockup latches, every chain shifts on the routed netlist | `make netsim`, release run `r27-release-run`, 7bad6a4 |
+| Scan wiring | under 5% of routed signal wire | 4.94% (42,075 of 851,648 um) | `make scan-wire`, release run `r27-release-run`, 7bad6a4 |
+| Lockup latch at each clk and aclk step | every step | 6 lockup latches, one at each step between trees and before the falling-edge `tdo` flop | chain trace of `make netsim`, release run `r27-release-run`, 7bad6a4 |
+| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | VDD 1.73% (12.1 mV), VSS 1.81% (12.7 mV) at 262.9 mW | release run `r27-release-run`, 7bad6a4 |
+| LVS | clean | 7 of 7 items pass (metal traced to the cells' pins; the macros are black boxes) | release run `r27-release-run`, 7bad6a4 |
+| DRC | no class of error beyond a stock block's | no marker beyond the 17 rules that stock blocks also break; the deck ran 258 rules on 113 of the 561 windows | release run `r27-release-run`, 7bad6a4 |
 | Placed instances | about 80,000 | 153,214 placed, 174,244 routed logic cells; 144,068 synthesized (34,011 registers) | `r25-tree-priced-order` |
-| Coverage | 90% of lines and branches | 95.09% lines, 90.54% branches, no exclusion | whole run `r26-recorded-run`, 7c80ccb |
-| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20; survivors 26 and 27 (see the *Mayenite-SJC Verification* document) | whole run `r26-recorded-run`, 7c80ccb |
-| Equivalence of the final netlist | proved | routed netlist equal to the synthesized netlist, 34,043 of 34,043 register next states (scan_en and test_mode at 0) | whole run `r26-recorded-run`, 7c80ccb |
+| Coverage | 90% of lines and branches | 95.09% lines, 90.54% branches, no exclusion | release run `r27-release-run`, 7bad6a4 |
+| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20; survivors 26 and 27 (see the *Mayenite-SJC Verification* document) | release run `r27-release-run`, 7bad6a4 |
+| Equivalence of the final netlist | proved | routed netlist equal to the synthesized netlist, 34,043 of 34,043 register next states (scan_en and test_mode at 0) | release run `r27-release-run`, 7bad6a4 |
 
 ## Status
 
@@ -91,12 +93,14 @@ Closed:
   M7 to M9 sized for the bump plan and the DRC deck, references under a
   bump column; chains ordered behind the clock tree by wire and by the
   clock latency that launch and capture do not share.
-- Sign-off: SIGNOFF PASS in a whole run from a clean checkout
-  (`r26-recorded-run`), static IR drop 1.73% and 1.81% against 2.4%, and
-  the figures recorded.
+- Sign-off: SIGNOFF PASS in a whole run with `--record` from a clean
+  checkout (`r26-recorded-run`), and again in the release run with the
+  release bars (`r27-release-run`), static IR drop 1.73% and 1.81% against
+  2.4%.
 - Project faults for the own checks (seven, release only), each planted by
-  hand on the final layout and caught by its check.
-- Hand-off views (`make views`, 13 of 13 checks on 7c80ccb): GDS, LEF,
+  the release run and caught by its check.
+- Release 1.0 (7bad6a4), from the release run above.
+- Hand-off views (`make views`, 13 of 13 checks in the release run): GDS, LEF,
   Liberty at SS and FF, netlist, SPEF, SDC by mode, the chain description
   and the Test Access document.
 - Netlist simulations on the final layout: every chain, capture, BIST and
@@ -109,8 +113,7 @@ Closed:
 
 Open:
 
-- Release 1.0: the release run (`make release` from a clean checkout of
-  the release commit, about three and a half hours) was not made.
+- No target, sign-off item or review finding is open.
 
 Weaknesses that stay, each described where named:
 
@@ -133,6 +136,9 @@ Weaknesses that stay, each described where named:
   workload, and the worst IR-drop points lie between the delay lines.
 - Under back-to-back sweeps every sine-table access is refused with SLVERR;
   software must load the tables while the input pauses.
+- The top-level run of table accesses at their limits reads window macro 0
+  during forward sweeps only, and accepts either data for an OKAY sine read
+  during a BIST, which the *Mayenite-SJC Interface* leaves open.
 - The sign-off DRC runs the deck on a sample of the die's windows (113 of
   561).
 - The equivalence proof of the routed netlist holds `scan_en` and
