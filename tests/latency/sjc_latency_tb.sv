@@ -230,9 +230,10 @@ module sjc_latency_tb;
   // ==========================================================================
   // Shared testbench parts
   // ==========================================================================
-  // The register tasks note the output's idle cycles at each write, which
-  // only the table runs of the top-level testbench read.
+  // The register tasks note the output's and input's idle cycles at each
+  // write, which only the table runs of the top-level testbench read.
   longint output_idle_edges = 0;
+  longint input_idle_edges  = 0;
 
   `include "sjc_tb_vectors.svh"
   `include "sjc_tb_axil.svh"
