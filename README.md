@@ -108,8 +108,8 @@ Closed:
   at SS and FF.
 - Continuous integration through detailed routing, with the routed-stage
   gate, the equivalence check of the routed netlist and the scan-wire share
-  (a dry run of c15fc5c from a fresh clone with an empty `HOME` passed all
-  15 steps in 45 minutes, before the scan-wire step was added).
+  (a dry run from a fresh clone with an empty `HOME` passed all 16 steps,
+  the first six on 9a7ad27 and the rest on 1a35392).
 
 Open:
 
@@ -163,10 +163,10 @@ of the synthesized netlist, the floorplan and scan target check and the
 early sign-off checks, then the flow to detailed routing, the routed-stage
 gate against `signoff/pending`, the equivalence check of the routed netlist,
 the scan-wire share and the scan shift, BIST and reset simulations of the
-routed netlist. A dry run from a fresh clone of c15fc5c with an empty `HOME`
-passed all 15 steps in 45 minutes, beside a whole sign-off run on the same
-machine. The scan-wire step was added after it, and passes on the layout
-that the dry run built.
+routed netlist. A dry run from a fresh clone with an empty `HOME` passed
+the first six steps on 9a7ad27 and the other ten on 1a35392, which fixed
+the latency testbench's build that the first attempt had failed. Its
+routed DEF is the same file as the release layout's.
 
 `make signoff` builds every stage from a clean checkout to the GDS, runs the
 whole sign-off command with three jobs, and then the project's own checks
