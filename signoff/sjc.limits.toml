@@ -54,7 +54,7 @@ input_ns = [0.0, 0.700]
 output_ns = [0.0, 0.700]
 
 [[timing.port]]
-name = ["tms", "tdi", "tdo"]
+name = ["tms", "tdi", "tdo*"]
 modes = ["func", "capture", "bist"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
