@@ -17,6 +17,7 @@ PNR_RUN       = $(PNR) -threads $(PNR_THREADS) -exit
 PNR_HOOK      = tools/pnr_hook.tcl
 PNR_REPORTS   = tools/pnr_reports.tcl
 PNR_ROUTED_REPAIR = tools/pnr_routed_repair.tcl
+PNR_ECO       = tools/pnr_eco.tcl
 
 # ============================================================================
 # Simulation
