@@ -193,6 +193,8 @@ def main():
     # ========================================================================
     # A link starts at a scan input and runs back through the repeaters that
     # hold repair put on it, up to the flop, lockup latch or port that drives it.
+    # Flops with an asynchronous clear take their scan input on B1 of the
+    # multiplexer in front of them.
     pure = {}
 
     def scan_sink(instance, pin):
@@ -201,6 +203,8 @@ def main():
             return pin == "SI"
         if re.match(r"^scan_(lockup|out_buffer)_", instance):
             return pin in ("D", "A")
+        if instance.endswith(".scan_mux"):
+            return pin == "B1"
         if REPEATER.match(master) and pin == "A":
             output = next((pin_nets[(instance, name)] for name in OUTPUTS if (instance, name) in pin_nets), None)
             if output is None:
@@ -214,7 +218,8 @@ def main():
     scan_nets = set()
     pending = [net for (instance, pin), net in pin_nets.items()
                if (masters.get(instance, "").startswith("SDF") and pin == "SI")
-               or (re.match(r"^scan_(lockup|out_buffer)_", instance) and pin in ("D", "A"))]
+               or (re.match(r"^scan_(lockup|out_buffer)_", instance) and pin in ("D", "A"))
+               or (instance.endswith(".scan_mux") and pin == "B1")]
     while pending:
         net = pending.pop()
         if net in scan_nets:
