@@ -479,3 +479,123 @@ listed in the following table.
        given.
      - The floorplan check, which fails on another outline, and the goal
        ``die_area_um2`` of at most 52,731 um2.
+
+Review of release 1.0 and of the release 1.1 ECO
+================================================
+
+Release 1.0 (commit 7bad6a4) was reviewed for chip integration, which gave
+findings H1 to H3. The plan of the ECO that answers H1, the *Mayenite-SJC
+Release 1.1 ECO: TDO Enable* document, was then reviewed before its patches
+were written by a reviewer who had no part in it, working from the
+requirements, the specification and the plan, with the 1.0 routed database
+to read. That review gave findings E1 to E8. The plan was fixed for each of
+them before the patches were written. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - H1
+     - ``tdo`` has no output enable. The chip connects ``tdo`` to a
+       three-state pad, or to a TDO line shared with another TAP, and the
+       1.0 block drives the line low in Run-Test/Idle and every other state
+       outside shifting, so the other driver contends with it.
+     - Serious
+     - Release 1.1 adds the output ``tdo_en``, high exactly in Shift-IR and
+       Shift-DR, by an ECO on the routed 1.0 database.
+     - The patched testbench's enable check in every TAP access, and the
+       netlist BIST run through the TAP on the ECO's routed netlist, which
+       samples ``tdo`` under ``tdo_en``.
+   * - H2
+     - The scan wire margin was 0.06 points (about 500 um of 851,648 um), so
+       one badly placed link can fail the 5% target. A new flop placed away
+       from the ``tdo`` flop, with a link of some hundreds of micrometres,
+       takes the share over 5%.
+     - Minor
+     - The new flop, its scan multiplexer and the link stand beside the
+       ``tdo`` flop, and the share is reported before and after the ECO.
+     - ``make scan-wire`` and ``make eco-scan-wire``.
+   * - H3
+     - The README gave a whole sign-off run as about three and a half hours,
+       but since the ``limits`` run joined mutants and coverage it is longer.
+       ``make signoff`` from an empty clone of 84e2feb took 5 h 44 min, of
+       which the sign-off command took 17,873 s at three jobs (mutants ended
+       at 17,036 s).
+     - Minor
+     - The README states the run times that the runs measure, for the 1.0
+       and the ECO configurations.
+     - The run records of the ECO.
+   * - E1
+     - The plan freezes the clock tree, whose sinks are part of it. The new
+       flop joins ``_057678_``, the falling-edge clock net of the ``tdo``
+       flop, which has one sink in 1.0, so the frozen clock tree comparison
+       fails on the new sink.
+     - Serious
+     - The new flop stands under the frozen table's exceptions, with its
+       reason. No clock tree cell is added or moved.
+     - The sign-off ``frozen`` check of ``signoff/sjc_tdo_enable.toml``.
+   * - E2
+     - The plan placed the new scan multiplexer beside the state flops, about
+       24 um from the ``tdo`` flop, while it claimed a scan link of a few
+       micrometres. The scan wire script also left out the scan input links
+       of the 30 multiplexers in front of flops with an asynchronous clear.
+       Counted, the 1.0 share is 4.97% (42,324 um), a margin of 258 um.
+     - Minor
+     - The multiplexer stands beside the new flop at the south edge, and the
+       scan wire script counts the multiplexers' scan inputs.
+     - ``make scan-wire`` (4.97% on 1.0) and ``make eco-scan-wire``.
+   * - E3
+     - The plan gave the ``tdo`` output path more than 7 ns of slack. The
+       budget is 2 ns (an 8 ns output delay against the rising edge, launched
+       on the falling edge), and the 1.0 slack is 1,738 ps at SS.
+     - Minor
+     - The plan states the 2 ns budget. ``tdo_en`` is expected within the
+       same margin.
+     - The ECO stage's path report and the sign-off ``slack`` check of the
+       ECO.
+   * - E4
+     - The netlist testbenches and the four-state reset check instantiate
+       the block with ``.*`` and do not declare ``tdo_en``, so none of them
+       builds on the ECO netlist.
+     - Minor
+     - The ECO patches them, and the reset checks list ``tdo_en`` among the
+       outputs that must be known after reset.
+     - ``make eco-netsim`` and ``make eco-xcheck``.
+   * - E5
+     - No test asserts ``trst_n`` in mid-shift, so an enable that falls only
+       at the next falling edge of ``tck`` would pass.
+     - Minor
+     - The patched testbench asserts ``trst_n`` in Shift-DR and in Shift-IR
+       with ``tck`` high, checks ``tdo_en`` low before the next edge, and
+       makes an access in the first ``tck`` cycle after the release.
+     - Top-level runs of the ECO's bench.
+   * - E6
+     - The plan promised bounds on cells added, removed and moved and nets
+       rerouted, and gave no figures.
+     - Minor
+     - The plan derives them, and the ECO's sign-off configuration holds
+       them as its own goals.
+     - The sign-off ``goals`` check of the ECO.
+   * - E7
+     - The integration notes and the Test Access document say that ``tdo``
+       has no output enable and that chain 7 holds 2,126 flops. The
+       Interface and the specification have no ``tdo_en``, and the views lack
+       it.
+     - Minor
+     - Each document gains the release 1.1 change, and the views are built
+       from the ECO's layout.
+     - ``make eco-views``, which checks the views against the ECO netlist.
+   * - E8
+     - In scan shift ``tdo_en`` is a chain flop and carries shift data, so two
+       blocks on one TDO line can both drive it.
+     - Minor
+     - The integration notes say that ``tdo_en`` is valid only with
+       ``test_mode`` low, and that the chip gates the pad enable with test
+       mode. Nothing changes in the block.
+     - None in the block. The chip's test integration covers it.
