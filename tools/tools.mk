@@ -32,6 +32,8 @@ simulate = $(SIM) $(1) --top $(2) --seed $(3) --threads 2 $(foreach parameter,$(
 EQUIV_RUN        = tools/equiv.sh
 # Routed netlist: scan_en and test_mode held low, scan_out off both sides.
 EQUIV_ROUTED_RUN = tools/equiv_routed.sh
+# A routed netlist against a synthesized one, with the same holds.
+EQUIV_NETLISTS_RUN = tools/equiv_netlists.sh
 
 # ============================================================================
 # Timed netlist simulation
