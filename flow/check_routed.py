@@ -286,11 +286,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--router-log", default="detail.log")
     args = parser.parse_args()
 
     modes = dict(entry.split("=", 1) for entry in args.sdc)
     stage = {name: os.path.join(args.stage, name)
-             for name in ["sjc.def", "detail.log", "drc_final.rpt", *TIMING_REPORTS]}
+             for name in ["sjc.def", args.router_log, "drc_final.rpt", *TIMING_REPORTS]}
     missing = [path for path in [*stage.values(), args.plan, *modes.values(), *args.lef] if not os.path.isfile(path)]
     if missing:
         for path in missing:
@@ -320,7 +321,7 @@ def main():
         # ====================================================================
         # Stage reports, while the sessions run
         # ====================================================================
-        router_log(stage["detail.log"])
+        router_log(stage[args.router_log])
         router_markers(stage["drc_final.rpt"])
         for name, (check, corner) in TIMING_REPORTS.items():
             timing_report(stage[name], check, corner)

@@ -7,6 +7,7 @@ VIEWS_CHAINS  ?= $(FLOW_DIR)/6_cts/chains.tsv
 VIEWS_DIR     ?= $(FLOW_DIR)/views
 VIEWS_WORK    ?= $(FLOW_DIR)/views_work
 VIEWS_CORNERS  = slow fast
+VIEWS_SDC_DIR ?= constraints
 
 VIEWS_INPUTS   = $(VIEWS_ROUTED)/sjc.odb $(VIEWS_ROUTED)/sjc.v $(VIEWS_ROUTED)/sjc.spef $(VIEWS_GDS) $(VIEWS_CHAINS)
 VIEWS_SDC      = $(VIEWS_WORK)/sdc/sjc_func.sdc
@@ -44,7 +45,7 @@ $(VIEWS_DIR)/chains.tsv: $(VIEWS_WORK)/inputs.sha
 	mkdir -p $(@D)
 	cp $(VIEWS_CHAINS) $@
 
-$(VIEWS_SDCS): $(VIEWS_DIR)/%.sdc: constraints/%.sdc
+$(VIEWS_SDCS): $(VIEWS_DIR)/%.sdc: $(VIEWS_SDC_DIR)/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
