@@ -153,3 +153,17 @@ workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 
+# ============================================================================
+# Faults
+# ============================================================================
+# tdo_en tied low in the routed ECO netlist: the netlist BIST run through the
+# TAP must see it low in the shift states. The netlist Makefile is called
+# directly, so that no ECO stage is rebuilt in the copy.
+[[fault]]
+name    = "eco_tdo_en_low"
+build   = "python3 tests/faults/plant.py tie-output build/eco/tdo_enable/2_eco/sjc.v --port tdo_en"
+command = "make -f build/eco/tdo_enable/src/tests/netlist/Makefile HERE=build/eco/tdo_enable/src/tests/netlist NETLIST=build/eco/tdo_enable/2_eco/sjc.v CHAIN_TABLE=build/eco/tdo_enable/chains.tsv BUILD=build/eco/tdo_enable/netsim bist"
+says    = "BIST FAIL tdo_en wrong"
+needs   = ["build/eco/tdo_enable/2_eco/sjc.v"]
+release = true
+

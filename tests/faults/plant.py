@@ -102,6 +102,28 @@ def write_data(arguments):
 
 
 # ============================================================================
+# Output port tied low
+# ============================================================================
+# The cell that drives the port keeps its place and its other pins, and its
+# output is left open.
+def tie_output(arguments):
+    netlist = writable(arguments.netlist)
+    source = open(netlist).read()
+    port = arguments.port
+    if not re.search(rf"^\s*output\s+{re.escape(port)}\s*;", source, re.MULTILINE):
+        fail(f"{port} is not a scalar output of {netlist}")
+    drivers = list(re.finditer(rf"\.(\w+)\(\s*{re.escape(port)}\s*\)", source))
+    if len(drivers) != 1:
+        fail(f"port {port} has {len(drivers)} connections, expected the one cell that drives it")
+    driver = drivers[0]
+    end = source.index(";", driver.end()) + 1
+    tied = (source[:driver.start()] + f".{driver.group(1)}()" + source[driver.end():end]
+            + f"\n  assign {port} = 1'b0;" + source[end:])
+    replace(netlist, tied)
+    print(f"plant: output {port} cut from pin {driver.group(1)} of its driver and tied low")
+
+
+# ============================================================================
 # Spur on every scan link of a routed DEF
 # ============================================================================
 def scan_spur(arguments):
@@ -178,6 +200,11 @@ def main():
     command.add_argument("--macro", default="u_swb_2")
     command.add_argument("--bit", type=int, default=5)
     command.set_defaults(plant=write_data)
+
+    command = commands.add_parser("tie-output")
+    command.add_argument("netlist")
+    command.add_argument("--port", default="tdo_en")
+    command.set_defaults(plant=tie_output)
 
     command = commands.add_parser("scan-spur")
     command.add_argument("def_file")
