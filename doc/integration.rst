@@ -13,6 +13,16 @@ The ports and registers are specified in the *Mayenite-SJC Interface*, the
 design in the *Mayenite-SJC Specification*, and the scan chains, TAP and
 BIST in the *Mayenite-SJC Test Access* datasheet.
 
+Release 1.1 adds the output ``tdo_en`` on the south edge, beside ``tdo``. It
+is 1 exactly while the TAP shifts (Shift-IR or Shift-DR) and changes with
+``tdo`` on the falling edge of ``tck``. The chip connects it to the output
+enable of a three-state ``tdo`` pad, or to the select of the multiplexer or
+the enable that puts this block's ``tdo`` on a TDO line shared with other
+TAPs. In scan shift ``tdo_en`` is a flip-flop of chain 7 and carries shift
+data, so the chip must gate the pad enable or the TDO select with
+``test_mode`` (enable = ``tdo_en`` and not ``test_mode``). Chain 7 holds
+2,127 flip-flops in release 1.1 and delivers its bits inverted.
+
 Views
 =====
 
@@ -86,11 +96,12 @@ Pins, and every port in the *Mayenite-SJC Interface*, section Ports.
      - M4
      - 107
      - 700 ps at ``aclk`` (1,428 ps)
-   * - TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``)
+   * - TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, and ``tdo_en``
+       from release 1.1)
      - South
      - M5
-     - 5
-     - 8 ns at ``tck`` (20 ns), ``tdo`` from the falling edge
+     - 5 (6 in release 1.1)
+     - 8 ns at ``tck`` (20 ns), ``tdo`` and ``tdo_en`` from the falling edge
    * - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - South
      - M5
@@ -397,7 +408,8 @@ before traffic starts, or while the input pauses. A window table access is
 refused only when start beats of one direction keep cutting sweeps short
 within 256 beats.
 
-``tdo`` has no output enable, and the TAP has no boundary-scan register.
+The TAP has no boundary-scan register. Release 1.0 has no output enable for
+``tdo``, which release 1.1 adds as ``tdo_en``.
 
 The fit result registers are undefined after a ``clk`` reset until the first
 fit.
@@ -421,9 +433,10 @@ far and the run of the layout runs record that made it.
      - About twice the planned 80,000 instances. A whole sign-off run needs
        most of the machine's memory and runs with three jobs.
    * - Scan wiring
-     - 4.94% of the routed signal wire against 5%
-       (``r25-tree-priced-order``)
-     - Met by 0.06 points. The hold cells on scan inputs between distant
+     - 4.97% of the routed signal wire against 5% (``r25-tree-priced-order``
+       and ``r28-tdo-enable-eco``, with the scan inputs of the multiplexers
+       counted)
+     - Met by 0.03 points (258 um). The hold cells on scan inputs between distant
        subtrees of the ``clk`` tree take most of the scan wire, so a change
        of the tree or of hold repair can move the share over 5%.
    * - Memory timing

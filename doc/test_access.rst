@@ -97,6 +97,11 @@ lockup latches with the flip-flops on either side.
      - 2
      - 0
      - ``clk``, then ``tck``; the last flip-flop on the falling edge
+   * - 7 (release 1.1)
+     - 2,127
+     - 2
+     - 1
+     - ``clk``, then ``tck``; the last two flip-flops on the falling edge
 
 The 16 chains hold 34,011 flip-flops and 6 lockup latches. Every flip-flop
 passes its inverted output (QN) to the next scan input and no scan path holds
@@ -105,6 +110,12 @@ shifted in (inversion 1). A lockup latch (DLLx1, open while its clock is low)
 sits where a chain passes from one clock tree to another. The last flip-flop
 of chain 7 is the ``tdo`` flip-flop of the TAP, which is clocked on the
 falling edge of ``tck``.
+
+Release 1.1 adds the ``tdo_en`` flip-flop after the ``tdo`` flip-flop, at
+position 2,126 of chain 7, on the same falling-edge clock net, so no lockup
+latch is added. Chain 7 then holds 2,127 flip-flops and delivers its bits
+inverted, and the 16 chains hold 34,012 flip-flops. Its chain description
+(``sjc_chains.txt`` among the views of release 1.1) gives the new row.
 
 Shift and capture
 -----------------
@@ -257,7 +268,10 @@ Test data output
 
 ``tdo`` changes on the falling edge of ``tck`` and is sampled by the tester
 on the next rising edge. It carries the register bit in Shift-IR and Shift-DR
-and is driven low in every other state, because it has no output enable. The
+and is driven low in every other state. Release 1.0 has no output enable.
+Release 1.1 adds ``tdo_en``, which changes on the same falling edge and is 1
+exactly while ``tdo`` carries a shifted bit, so the tester may read ``tdo``
+only where ``tdo_en`` is 1. The
 TAP has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST are not
 implemented and their codes select BYPASS. The instruction register and the
 start level are loaded on the rising edge of ``tck`` that leaves Update-IR or

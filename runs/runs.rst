@@ -75,6 +75,7 @@ r25-tree-priced-order   groute      170,848  74%    0.00    0.00     +0.02    0 
 r25-tree-priced-order   droute      174,244  75%    0.00    0.00     +0.34    n/a       0    37,854  cd40ad0
 r26-recorded-run        sign-off    174,244  74.7%  0.00    0.00     +6.4     n/a       0    37,622  7c80ccb
 r27-release-run         sign-off    174,244  74.7%  0.00    0.00     +6.4     n/a       0    37,622  7bad6a4
+r28-tdo-enable-eco      eco         174,252  74.7%  0.00    0.00     +0.34    n/a       0    37,623  f91f4b2
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
@@ -83,7 +84,8 @@ clocks are propagated and hold is the worst of the slow and fast corners.
 After detailed routing, timing is on extracted parasitics and DRC counts
 the router's violations. A sign-off row is a whole sign-off run: timing is the
 worst of every mode at SS and FF on its own extraction, and DRC counts the
-deck's markers in the rules that it judges.
+deck's markers in the rules that it judges. An eco row is a scripted change
+of a routed layout, read as a detailed-routing row on its extraction.
 
 2. Equivalence
 ==============

@@ -48,6 +48,20 @@ figure = "nets_rerouted"
 max    = 17
 
 # ============================================================================
+# RTL comparison
+# ============================================================================
+# The comparison of this configuration reads the corrector split stage's
+# two-dimensional part registers as one vector for each lane (first_part[l]
+# bit 76), while the netlist keeps one register for each part
+# (first_part[l][2] bit 24), so 448 of them find no partner and the products
+# that they feed are left to the random runs. Equivalence checking proves the
+# ECO netlist equal to the patched RTL's synthesis, and that equal to the
+# patched RTL.
+[[retimed]]
+registers = ["u_corrector.u_split.first_part", "u_corrector.u_split.second_part", "u_corrector.u_split.third_part"]
+reason    = "the RTL reading names these part registers as one vector for each lane, and the netlist as one register for each part; make eco-equiv and make eco-equiv-synth prove the registers through the synthesized netlist"
+
+# ============================================================================
 # Further top-level runs
 # ============================================================================
 [[extra_bench]]

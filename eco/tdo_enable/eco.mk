@@ -59,13 +59,13 @@ eco-synth: $(ECO_DIR)/1_synth/sjc.v
 # ============================================================================
 # Cone of the new register and port
 # ============================================================================
-$(ECO_DIR)/cone.tcl: $(ECO_DIR)/1_synth/sjc.v $(FLOW_DIR)/1_synth/sjc.v $(ECO_START)/sjc.v eco/cone.py
+$(ECO_DIR)/cone.tcl: $(ECO_DIR)/1_synth/sjc.v $(FLOW_DIR)/1_synth/sjc.v $(ECO_START)/sjc.odb eco/cone.py
 	python3 eco/cone.py --synth $< --base $(FLOW_DIR)/1_synth/sjc.v --routed $(ECO_START)/sjc.v \
 	  --prefix eco_tdo_en_ --output $@
 
 # The chain table of release 1.0 with the new flop after the tdo flop.
-$(ECO_CHAINS): $(FLOW_DIR)/6_cts/chains.tsv eco/chain_table.py
-	python3 eco/chain_table.py --chains $< --after 'u_tap.tdo$$_DFF_NP0_' --add 'u_tap.tdo_en$$_DFF_NP0_' --output $@
+$(ECO_CHAINS): $(FLOW_DIR)/6_cts/sjc.odb eco/chain_table.py
+	python3 eco/chain_table.py --chains $(FLOW_DIR)/6_cts/chains.tsv --after 'u_tap.tdo$$_DFF_NP0_' --add 'u_tap.tdo_en$$_DFF_NP0_' --output $@
 
 # ============================================================================
 # ECO on the routed 1.0 layout

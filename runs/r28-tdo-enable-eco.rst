@@ -1,0 +1,127 @@
+====================
+r28-tdo-enable-eco
+====================
+
+The release 1.1 ECO on the routed 1.0 layout (``r25-tree-priced-order``,
+rebuilt by a clean checkout of 7bad6a4): ``make eco`` on commit f91f4b2 and
+the sign-off configuration ``signoff/sjc_tdo_enable.toml`` run on the result
+in parts with ``--only``. No whole sign-off run of the ECO has been made, so
+this record gives no verdict for release 1.1.
+
+1. Change
+=========
+
+The patched RTL adds the ``tdo_en`` register in ``sjc_tap`` and its port.
+Synthesis of the patched RTL with the unchanged script took 31 s and gave
+144,260 cells, and the cones of the new register and port in it are eight
+cells: the register (DFFASRHQNx1), an OR2, a NOR2 and two inverters of the
+state decode, and the inverter to the port. The ECO adds them to the routed
+database with a scan multiplexer built like the ``tdo`` flop's and a buffer
+at the new pin, and joins the register to the ``tdo`` flop's clock, clear,
+set and scan-enable nets. The new flop follows the ``tdo`` flop at position
+2,126 of chain 7.
+
+The new cells were placed in fill set aside around their start points with
+every start cell fixed, and the router placed them and routed the changed
+nets in about 25 s (no overflow, 0 violations). Of the 138 fill cells set
+aside, 126 went back under their own names and 12 lay under new cells, and 11
+new fill cells filled the gaps. The stage, from reading the database to the
+extracted timing, took about two minutes at eight threads.
+
+2. Frozen figures
+=================
+
+The sign-off's ``frozen`` check compared the ECO's final DEF with the 1.0
+routed DEF. It counts no fill cell. Its figures are given in the following
+table.
+
+=====================  =====  =====
+Figure                 Value  Goal
+=====================  =====  =====
+``cells_added``        8      8
+``cells_removed``      0      0
+``cells_resized``      0      n/a
+``cells_moved``        0      0
+``nets_rerouted``      17     17
+=====================  =====  =====
+
+The 17 nets are the 8 new ones and the 9 that gained or lost a pin. The
+outline, the shapes of the start pins, the placement and the clock tree
+items passed, the last with the new flop under ``frozen.except``. The pin
+order item failed on ``test_mode``, whose neighbour is now the excepted
+``tdo_en``. It is listed as a ``tool:`` row, and ``make eco-pins`` passed.
+
+.. code-block:: text
+
+   fail pin_order: 1 changes: test_mode (was bottom edge after tdo, is bottom edge after tdo_en)
+   check_pins: 294 start pins unchanged in shape, place and order; tdo_en added as planned
+
+3. Before and after
+===================
+
+The figures of release 1.0 and of the ECO are compared in the following
+table. The 1.0 figures are those of ``r27-release-run``, with the scan wire
+recounted by the corrected script.
+
+=====================================  ====================  ====================
+Figure                                 1.0                   ECO
+=====================================  ====================  ====================
+Sign-off slack, four modes, SS and FF  75 of 75 items        75 of 75 items
+Flow setup, func, SS                   +6.69 ps              +7.40 ps
+Flow hold, func, FF                    +0.34 ps              +0.34 ps
+``tdo`` and ``tdo_en`` setup, SS       +1,738 ps             +1,733 and +1,787 ps
+Scan wire                              42,324 um, 4.97%      42,324 um, 4.97%
+Routed signal wire                     851,648 um            851,793 um
+Logic cells                            174,244               174,252
+=====================================  ====================  ====================
+
+4. Sign-off checks run
+======================
+
+The following groups of ``signoff/sjc_tdo_enable.toml`` were run on the ECO
+layout with ``--only`` and four jobs.
+
+.. code-block:: text
+
+   PASS  size 2/2, placement 4/4, structure 7/7, grid 7/7, crossings 10/10, equiv 6/6
+   PASS  macros 23/23, routing 6/6, electrical 25/25, parasitics 3/3, slack 75/75
+   PASS  corners 17/17
+   OPEN  frozen 5/6 (pin_order, tool row)
+   FAIL  rtl 5/6: 216 of 33,593 registers' next states differ from the RTL
+   PASS  bench 17/17 (patched testbench), faults 1/1 (eco_tdo_en_low)
+
+The ``rtl`` comparison read the RTL of the patched copy a second way after
+its first reading, and in that reading the corrector split stage's part
+registers (``first_part[l]`` as one 78-bit vector) have no partner in the
+netlist (``first_part[l][p]``), so the 216 product registers that they feed
+were reported as different. The release 1.0 run had matched them. A second
+run gave the same result. Equivalence checking proves the ECO netlist equal
+to the patched RTL's synthesis (``make eco-equiv``, 74,260 compare points)
+and that synthesis equal to the patched RTL (``make eco-equiv-synth``), and
+the part registers are now listed under ``[[retimed]]`` in the ECO's
+configuration.
+
+5. Own checks
+=============
+
+The project's own checks on the ECO layout gave the following lines.
+
+.. code-block:: text
+
+   make eco-check-routed  0 failures, 0 pending; setup +7.40 ps SS, hold +0.34 ps FF
+   make eco-equiv         EQUIVALENT, 74,260 compare points, 27 s
+   make eco-pins          PASS
+   make eco-scan-wire     42,324 of 851,793 um, 4.97% (limit 5.00%)
+   make eco-targets       3 pass, 0 fail, 0 pending, 0 errors
+   make eco-netsim        SHIFT PASS (chain 7 of 2,127, inverted), BIST PASS twice, XCHECK PASS, CAPTURE PASS
+   make eco-xcheck        XCHECK PASS
+   make eco-latency       LATENCY PASS worst 50 cycles, limit 60
+   make eco-views         13 passed, 0 failed
+
+6. Not run
+==========
+
+The whole sign-off run with ``--record`` from a clean checkout and the
+release run with ``--release`` were not made. Mutants, coverage, gatesim,
+power, IR drop, DRC, LVS and the timing audits are taken up in section 7
+where they were run.

@@ -32,6 +32,44 @@ against a target. The commits after 7bad6a4 add test cases, a further
 bench run in the sign-off configuration (table accesses at their wait
 limits) and documents, and change no RTL, constraint or layout script.
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds `tdo_en`, the output enable of `tdo` (high exactly in
+Shift-IR and Shift-DR, registered on the falling edge of `tck`, cleared by
+`trst_n`), as an ECO on the routed 1.0 database. The 1.0 RTL, testbench,
+constraints and layout scripts are unchanged, and `make` still rebuilds the
+1.0 layout. The change is a set of patches in `eco/tdo_enable/` (RTL,
+testbench, netlist tests and constraints) that `make eco` applies to a copy
+in `build/eco/tdo_enable/`, and a scripted ECO (`eco/tdo_enable/eco.tcl`) on
+the 1.0 routed database. The plan, its review and the fixes are in the
+*Mayenite-SJC Release 1.1 ECO: TDO Enable* document and the design review.
+
+The ECO synthesizes the patched RTL with the unchanged synthesis script,
+copies the fan-in cones of the new register and port (8 cells) into the
+routed database, stitches the new flop after the `tdo` flop at the end of
+chain 7 on the same falling-edge clock net, places the `tdo_en` pin on M5
+between `tdo` and `test_mode`, places the new cells in fill set aside around
+them with every start cell fixed, and routes the changed nets alone. Its
+frozen figures, read by the sign-off's `frozen` check against the 1.0
+routed DEF (run `r28-tdo-enable-eco`), are given in the following table.
+
+| Figure | ECO | Bound |
+|---|---|---|
+| Cells added | 8 | 8 |
+| Cells removed | 0 | 0 |
+| Cells moved | 0 | 0 |
+| Nets rerouted | 17 | 17 |
+| Outline, start pins, placement, clock tree | unchanged | frozen |
+
+Release 1.1 is not signed off yet. Every check of the ECO's sign-off
+configuration `signoff/sjc_tdo_enable.toml` has been run on the ECO layout
+in parts (run record `r28-tdo-enable-eco`), and the whole run with
+`--record` from a clean checkout and the release run are still to be made.
+Two items are open: the sign-off's `frozen` pin-order item, which counts
+`test_mode` as changed beside the new pin (a `tool:` row in
+`signoff/pending`, with `make eco-pins` standing in), and the items listed
+in the status below.
+
 ## RTL freeze
 
 The RTL was frozen at commit ff7b7d3. From there the synthesized netlist has
