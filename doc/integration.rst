@@ -64,6 +64,16 @@ checkout of commit 7bad6a4 (run ``r27-release-run``), where every check of
 the views passed and the sign-off ended SIGNOFF PASS. Make rebuilds the same
 layout from that commit, so the views are not kept in the repository.
 
+Release 1.1 is made as an ECO on the routed 1.0 layout: eight cells near the
+TAP and the south edge, the ``tdo_en`` pin between ``tdo`` and
+``test_mode``, and 17 rerouted nets, with every other cell, pin and wire of
+1.0 in place. ``make eco-views`` writes its views to
+``build/eco/tdo_enable/views`` with the same names. They differ from those of
+1.0 by the ``tdo_en`` pin in the LEF and the netlist, its arc from the
+falling edge of ``tck`` in the Liberty models, the patched mode files and
+the new flop in the chain description. Release 1.1 is not signed off yet
+(see the README).
+
 ``sjc_interfaces.sdc`` takes the procedure ``at_mean_arrival`` from the
 SDC library of the sign-off tool, which it sources by its installed path.
 The procedure sets each port budget against the mean clock arrival at the

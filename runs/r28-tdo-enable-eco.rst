@@ -87,8 +87,12 @@ layout with ``--only`` and four jobs.
    PASS  macros 23/23, routing 6/6, electrical 25/25, parasitics 3/3, slack 75/75
    PASS  corners 17/17
    OPEN  frozen 5/6 (pin_order, tool row)
-   FAIL  rtl 5/6: 216 of 33,593 registers' next states differ from the RTL
+   FAIL  rtl 5/6: 216 of 33,593 registers' next states differ from the RTL (twice)
+   PASS  rtl 7/7 with the part registers under [[retimed]], 1,925 s
    PASS  bench 17/17 (patched testbench), faults 1/1 (eco_tdo_en_low)
+   PASS  coverage 3/3: lines 95.20%, branches 91.24% (3,680 s at six jobs)
+   PASS  mutants 2/2: 28 of 30 and 20 of 20, survivors 26 and 27 (3,750 s at six jobs)
+   PASS  lock 2/2, design 14/14, lvs 7/7
 
 The ``rtl`` comparison read the RTL of the patched copy a second way after
 its first reading, and in that reading the corrector split stage's part
@@ -97,9 +101,19 @@ netlist (``first_part[l][p]``), so the 216 product registers that they feed
 were reported as different. The release 1.0 run had matched them. A second
 run gave the same result. Equivalence checking proves the ECO netlist equal
 to the patched RTL's synthesis (``make eco-equiv``, 74,260 compare points)
-and that synthesis equal to the patched RTL (``make eco-equiv-synth``), and
-the part registers are now listed under ``[[retimed]]`` in the ECO's
-configuration.
+and that synthesis equal to the patched RTL (``make eco-equiv-synth``, 91 s),
+so the part registers are listed under ``[[retimed]]`` in the ECO's
+configuration. With them listed the check passed: 31,668 of 33,593 register
+next states proved, 118 of 118 outputs, and no difference in 64 random runs
+of 20,000 cycles. It noted that eight registers behind the listed ones
+(``first_product[l][0]`` and ``[l][1]``, ``second_total[0][0]`` and three
+more) never changed in the random cycles, so those bits rest on the
+equivalence proofs alone.
+
+The sign-off setup slack at SS is 77.0 ps against 79.3 ps for 1.0. The path
+is the same in both (``m_axis_tready`` to ``m_axis_tdata[30]``) and only its
+input delay reference moved, from 0.6459 to 0.6482 ns; the clock arrivals
+that the port budgets follow differ by less than 0.1 ps.
 
 5. Own checks
 =============

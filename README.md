@@ -61,14 +61,15 @@ routed DEF (run `r28-tdo-enable-eco`), are given in the following table.
 | Nets rerouted | 17 | 17 |
 | Outline, start pins, placement, clock tree | unchanged | frozen |
 
-Release 1.1 is not signed off yet. Every check of the ECO's sign-off
-configuration `signoff/sjc_tdo_enable.toml` has been run on the ECO layout
-in parts (run record `r28-tdo-enable-eco`), and the whole run with
-`--record` from a clean checkout and the release run are still to be made.
-Two items are open: the sign-off's `frozen` pin-order item, which counts
-`test_mode` as changed beside the new pin (a `tool:` row in
-`signoff/pending`, with `make eco-pins` standing in), and the items listed
-in the status below.
+**Release 1.1 is not signed off, and has no release commit yet.** The
+checks of the ECO's sign-off configuration `signoff/sjc_tdo_enable.toml`
+were run on the ECO layout in parts (run record `r28-tdo-enable-eco`, RESULTS_ECO),
+and the whole run with `--record` from a clean checkout and the release run
+are still to be made. The sign-off's `frozen` pin-order item stays open: it
+counts `test_mode` as changed beside the new pin, and stands as a `tool:` row
+in `signoff/pending`, with `make eco-pins` checking the start pins in its
+place. While it stands, the ECO's whole run can end SIGNOFF OPEN at best.
+Release 1.0 stays as described above and builds as before.
 
 ## RTL freeze
 
@@ -86,30 +87,36 @@ and 34,011 registers, at 63.1%.
 ## Targets and results
 
 The targets of the specification are compared with the measured results in
-the following table. Each figure names the run that made it (the run record
-in `runs/`) and its commit. The release run `r27-release-run` and the
-project's own checks after it ran on a clean checkout of 7bad6a4, whose
-layout is that of `r25-tree-priced-order` (flow of cd40ad0, RTL 51be496).
+the following table, for the release 1.1 ECO and for release 1.0. Each
+figure names the run that made it (the run record in `runs/`). The ECO's
+figures come from `r28-tdo-enable-eco`: `make eco` and the ECO's own checks
+on commit f91f4b2 and later, and the sign-off configuration
+`signoff/sjc_tdo_enable.toml` run in parts with `--only`, not as one whole
+run. The 1.0 figures come from the release run `r27-release-run` and the
+own checks after it, on a clean checkout of 7bad6a4, whose layout is that of
+`r25-tree-priced-order` (flow of cd40ad0, RTL 51be496).
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Release 1.1 ECO (`r28-tdo-enable-eco`) | Release 1.0 (`r27-release-run`, 7bad6a4) |
 |---|---|---|---|
-| Setup and hold, four modes, SS and FF | no negative slack | sign-off slack passes, 75 of 75 items; setup +79.3 ps, hold +6.4 ps | release run `r27-release-run`, 7bad6a4 |
-| Routed timing in the flow, func, SS and FF | WNS >= 0 | WNS 0.00 ps, TNS 0; OpenROAD reads setup +6.69 ps (SS), hold +0.34 ps (FF) in all four modes; 0 router violations | `r25-tree-priced-order`, cd40ad0 |
-| Sweep period at L = 2 | at most 512 cycles | 512 cycles (`bench_sweep_cycles`) | release run `r27-release-run`, 7bad6a4 |
-| Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst (window start 496), 48 elsewhere | `make latency`, release run `r27-release-run`, 7bad6a4 |
-| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, 2,565 BIST cycles, 4,734 `clk` cycles to the done read at `tdo`; also with SDF at SS and FF | `make netsim` and `make netsim-timed` in release run `r27-release-run`, 7bad6a4 |
-| SLVT share | at most 28% of cells | 24.3% of 174,244 logic cells | flow of `r25-tree-priced-order` |
-| Utilization at RTL freeze | 63%, 2:1, long side north | 62.99% at freeze (r20), 63.05% now on the fixed outline; core 317.952 x 159.300 um (1.996 to 1) | `make targets`, release run `r27-release-run`, 7bad6a4 |
-| Scan chains | 16, within 8 flops | 16 chains of 2,125 and 2,126 flops, 6 lockup latches, every chain shifts on the routed netlist | `make netsim`, release run `r27-release-run`, 7bad6a4 |
-| Scan wiring | under 5% of routed signal wire | 4.94% (42,075 of 851,648 um) | `make scan-wire`, release run `r27-release-run`, 7bad6a4 |
-| Lockup latch at each clk and aclk step | every step | 6 lockup latches, one at each step between trees and before the falling-edge `tdo` flop | chain trace of `make netsim`, release run `r27-release-run`, 7bad6a4 |
-| Static IR drop | 2.4% per rail at the workload's power (3% at 1.25 times) | VDD 1.73% (12.1 mV), VSS 1.81% (12.7 mV) at 262.9 mW | release run `r27-release-run`, 7bad6a4 |
-| LVS | clean | 7 of 7 items pass (metal traced to the cells' pins; the macros are black boxes) | release run `r27-release-run`, 7bad6a4 |
-| DRC | no class of error beyond a stock block's | no marker beyond the 17 rules that stock blocks also break; the deck ran 258 rules on 113 of the 561 windows | release run `r27-release-run`, 7bad6a4 |
-| Placed instances | about 80,000 | 153,214 placed, 174,244 routed logic cells; 144,068 synthesized (34,011 registers) | `r25-tree-priced-order` |
-| Coverage | 90% of lines and branches | 95.09% lines, 90.54% branches, no exclusion | release run `r27-release-run`, 7bad6a4 |
-| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20; survivors 26 and 27 (see the *Mayenite-SJC Verification* document) | release run `r27-release-run`, 7bad6a4 |
-| Equivalence of the final netlist | proved | routed netlist equal to the synthesized netlist, 34,043 of 34,043 register next states (scan_en and test_mode at 0) | release run `r27-release-run`, 7bad6a4 |
+| Setup and hold, four modes, SS and FF | no negative slack | sign-off slack 75 of 75 items; setup +77.0 ps, hold +6.4 ps | 75 of 75 items; setup +79.3 ps, hold +6.4 ps |
+| Routed timing in the flow, func, SS and FF | WNS >= 0 | WNS 0.00 ps; OpenROAD reads setup +7.40 ps (SS), hold +0.34 ps (FF); 0 router violations (`make eco-check-routed`) | WNS 0.00 ps; setup +6.69 ps, hold +0.34 ps; 0 router violations (`r25-tree-priced-order`) |
+| `tdo` and `tdo_en` output budget | 8 ns against `tck`, from the falling edge | `tdo` +1,733 ps, `tdo_en` +1,787 ps at SS (ECO stage report) | `tdo` +1,738 ps |
+| Sweep period at L = 2 | at most 512 cycles | 512 cycles (sign-off bench, patched testbench) | 512 cycles |
+| Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst (`make eco-latency`) | 50 cycles worst, 48 elsewhere |
+| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, `tdo` read only under `tdo_en` (319 checks); also with SDF at SS and FF (`make eco-netsim`, `make eco-netsim-timed`) | pass, 2,565 BIST cycles, 4,734 `clk` cycles to the done read; also with SDF |
+| SLVT share | at most 28% of cells | 24.3% of 174,252 logic cells (`make eco-targets`) | 24.3% of 174,244 |
+| Utilization at RTL freeze | 63%, 2:1, long side north | 63.05% on the fixed outline, 1.996 to 1 (`make eco-targets`) | 62.99% at freeze (r20), 63.05% now |
+| Scan chains | 16, within 8 flops | 16 chains of 2,125 to 2,127 flops, `tdo_en` at position 2,126 of chain 7; every chain shifts (`make eco-netsim`) | 16 chains of 2,125 and 2,126 |
+| Scan wiring | under 5% of routed signal wire | 4.97% (42,324 of 851,793 um, `make eco-scan-wire`) | 4.97% (42,324 of 851,648 um) with the multiplexers' scan inputs counted; 4.94% as first reported |
+| Lockup latch at each step between trees | every step | 6 lockup latches; the new flop shares the `tdo` flop's clock net, so none is added | 6 lockup latches |
+| Static IR drop | 2.4% per rail at the workload's power | IR_ECO | VDD 1.73% (12.1 mV), VSS 1.81% (12.7 mV) at 262.9 mW |
+| LVS | clean | 7 of 7 items pass | 7 of 7 items pass |
+| DRC | no class of error beyond a stock block's | DRC_ECO | no marker beyond the 17 stock rules; 113 of 561 windows |
+| Placed instances | about 80,000 | 174,252 routed logic cells; 144,260 synthesized (34,012 registers) | 174,244 routed; 144,068 synthesized |
+| Coverage | 90% of lines and branches | 95.20% lines, 91.24% branches, no exclusion (sign-off coverage on the patched RTL and testbench) | 95.09% lines, 90.54% branches |
+| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20; survivors 26 and 27, as for 1.0 | 28 of 30 and 20 of 20 |
+| Equivalence of the final netlist | proved | sign-off `equiv` 6 of 6 against the patched synthesis; `make eco-equiv` 74,260 compare points | 34,043 of 34,043 register next states |
+| Frozen layout | outline, pins, order, placement, clock tree | 8 cells added, 0 removed, 0 moved, 17 nets rerouted; pin order open (`tool:` row) | not applicable |
 
 ## Status
 
@@ -145,22 +152,41 @@ Closed:
   the reset check at zero delay, and chain shift, capture and BIST with SDF
   at SS and FF.
 - Continuous integration through detailed routing, with the routed-stage
-  gate, the equivalence check of the routed netlist and the scan-wire share
-  (a dry run from a fresh clone with an empty `HOME` passed all 16 steps,
-  the first six on 9a7ad27 and the rest on 1a35392).
+  gate, the equivalence check of the routed netlist and the scan-wire share,
+  then the release 1.1 ECO with its testbench, routed-stage gate,
+  equivalence, pin and scan-wire checks.
+- Release 1.1 ECO (`make eco`): patches, synthesis of the patched RTL, the
+  scripted ECO on the routed 1.0 database, GDS and views (13 of 13 checks);
+  its plan reviewed before the patches were written (findings E1 to E8 and
+  H1 to H3 in the design review); the patched testbench's enable checks,
+  each seen to fail on a faulty copy of the RTL; netlist simulations of the
+  ECO netlist at zero delay and with SDF; one project fault for the ECO's
+  own checks.
 
 Open:
 
-- No target, sign-off item or review finding is open.
+- Release 1.1 is not signed off: the whole sign-off run of
+  `signoff/sjc_tdo_enable.toml` with `--record` from a clean checkout
+  (`make eco-record`) and then the release run (`make eco-release`) have not
+  been made. Each takes about as long as the 1.0 run (see Run times).
+- The sign-off's `frozen` pin-order item fails on `test_mode`, whose
+  neighbour is now the new pin `tdo_en` that `frozen.except` names. It stands
+  in `signoff/pending` as a `tool:` row, and `make eco-pins` checks in its
+  place that every start pin keeps its shape, place and order. While the row
+  stands, the ECO can reach SIGNOFF OPEN, not SIGNOFF PASS.
+- No target, sign-off item or review finding of release 1.0 is open.
 
 Weaknesses that stay, each described where named:
 
 - Size: 144,068 synthesized cells and 174,244 routed logic cells against
   the planned 80,000 instances (*Mayenite-SJC Specification*, section
-  Measured size). A whole sign-off run takes about three and a half hours.
-- The scan wiring passes by 0.06 points. The chain order predicted fewer
-  hold cells than the route needed, so a change of the flow can move the
-  share back over 5%.
+  Measured size). A whole sign-off run takes five to six hours (see Run
+  times).
+- The scan wiring passes by 0.03 points (258 um) once the scan inputs of the
+  multiplexers in front of flops with an asynchronous clear are counted,
+  which the script left out until release 1.1 (the 1.0 figure was first
+  given as 4.94%). The chain order predicted fewer hold cells than the route
+  needed, so a change of the flow can move the share over 5%.
 - The flow's own setup margin at the slow corner is small (+6.69 ps read
   by OpenROAD on r25, against +79.3 ps in the sign-off), and the hold
   margin at FF is +6.4 ps in the sign-off.
@@ -184,8 +210,21 @@ Weaknesses that stay, each described where named:
 - Mutant survivors 26 (proved unobservable at its stage, argued at the
   ports) and 27 (seen only with an `aresetn` pulse shorter than one `aclk`
   period) stay.
-- The TAP has no boundary-scan register and `tdo` no output enable, and the
-  IDCODE manufacturer field is left at 0 for the chip team.
+- The TAP has no boundary-scan register, release 1.0 has no output enable
+  for `tdo` (release 1.1 adds `tdo_en`), and the IDCODE manufacturer field is
+  left at 0 for the chip team.
+- Release 1.1: the ECO's RTL comparison reads the corrector split stage's
+  part registers under other names than release 1.0's did, so they are
+  listed under `[[retimed]]` in its configuration and rest on the two
+  equivalence proofs (`make eco-equiv`, `make eco-equiv-synth`); eight
+  product bits behind them never changed in the check's random runs.
+- Release 1.1: `tdo_en` is valid only with `test_mode` at 0, since it is a
+  scan flop; the chip gates the pad enable with test mode.
+- Release 1.1: the patched testbench walks the Pause and Exit2 states in
+  the `bist` run only, and its checks 0.1 ns after an edge assume zero delay.
+- Release 1.1: the sign-off setup slack at SS reads 77.0 ps against 79.3 ps
+  for 1.0 on the same path (`m_axis_tready`), whose input delay reference
+  moved by 2.3 ps.
 
 ## Use
 
@@ -201,10 +240,17 @@ of the synthesized netlist, the floorplan and scan target check and the
 early sign-off checks, then the flow to detailed routing, the routed-stage
 gate against `signoff/pending`, the equivalence check of the routed netlist,
 the scan-wire share and the scan shift, BIST and reset simulations of the
-routed netlist. A dry run from a fresh clone with an empty `HOME` passed
-the first six steps on 9a7ad27 and the other ten on 1a35392, which fixed
-the latency testbench's build that the first attempt had failed. Its
-routed DEF is the same file as the release layout's.
+routed netlist, and then the release 1.1 ECO: the sign-off's lock, design
+and bench checks of the ECO configuration on the patched RTL, `make eco`,
+`make eco-check-routed`, `make eco-equiv`, `make eco-pins` and
+`make eco-scan-wire`. A dry run from a fresh clone with an empty `HOME`
+passed the first six steps on 9a7ad27 and the other ten on 1a35392, and on
+72fd193, with the flow's stages copied in and found current by their stamps,
+the routed-stage gate, the scan-wire share and the six ECO steps passed (the
+ECO's bench took 32 min, the rest of the ECO 9 min, and its final DEF is the
+same file as the one this README's figures come from). The whole
+integration run is therefore expected near 110 minutes, of which the 1.0
+part took 67.
 
 `make signoff` builds every stage from a clean checkout to the GDS, runs the
 whole sign-off command with three jobs, and then the project's own checks
@@ -217,6 +263,28 @@ and compare the figures with `runs/signoff.csv`, so a changed layout needs a
 recorded run before its release run.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC by mode and the chain description) to `build/flow/views`.
+
+The release 1.1 ECO has targets of its own. `make eco` builds the patched
+copy, its synthesis, the ECO on the routed 1.0 layout, the GDS and the
+picture in `build/eco/tdo_enable`. `make eco-signoff` runs the sign-off
+command on `signoff/sjc_tdo_enable.toml` and then the own checks of the ECO
+layout (`eco-pins`, `eco-targets`, `eco-netsim`, `eco-netsim-timed`,
+`eco-scan-wire`, `eco-latency`, `eco-views`), and `make eco-record` and
+`make eco-release` add `--record` and `--release`. `make eco-check-routed`,
+`make eco-equiv`, `make eco-equiv-synth`, `make eco-xcheck` and
+`make eco-bench` run single checks.
+
+Run times, as measured: `make signoff` of release 1.0 from an empty clone
+took 5 h 44 min, of which the sign-off command took 17,873 s at three jobs
+and its mutant check ended at 17,036 s (review finding H3); the release run
+`r27-release-run`, before the `limits` run joined the mutants, took 3 h 33
+min. The ECO's configuration was run in parts (`r28-tdo-enable-eco`): the
+logic, layout and timing groups took 5,287 s at four jobs, the RTL
+comparison 1,925 s, and the bench 1,890 s; `make eco` takes a few minutes
+after the 1.0 flow, and its own checks about an hour, most of it
+`eco-netsim-timed` (41 min). A whole ECO run is expected near six hours at
+three jobs, so a recorded run and a release run each need a session of
+their own.
 `make ir-estimate` runs the project's own static IR-drop estimate, and
 `flow/power_table.py` and `flow/size_table.py` sum power and cells by unit
 and cell class.
@@ -248,5 +316,6 @@ with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `flow/` | layout stages and their scripts |
 | `tools/` | tool-specific scripts and the make include |
 | `signoff/` | sign-off configuration and locked limits |
-| `doc/` | specification, interface, design review, integration notes, verification plan, target checks, power grid |
+| `eco/` | the release 1.1 ECO: patches, the ECO script and its helpers |
+| `doc/` | specification, interface, design review, integration notes, verification plan, target checks, power grid, the release 1.1 ECO plan |
 | `runs/` | table and records of the layout runs |
