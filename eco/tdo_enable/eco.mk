@@ -18,7 +18,7 @@ ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/sjc_$(ECO_NAME)
 ECO_MODELS    = $(filter-out tb/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 
 .PHONY: eco eco-src eco-synth eco-layout eco-final eco-check-routed eco-equiv eco-netsim eco-netsim-timed
-.PHONY: eco-scan-wire eco-targets eco-views eco-latency eco-signoff eco-record eco-release eco-bench
+.PHONY: eco-scan-wire eco-targets eco-views eco-latency eco-signoff eco-record eco-release eco-bench eco-picture eco-pins eco-xcheck eco-equiv-synth
 
 eco: $(ECO_FINAL)/sjc.gds $(ECO_FINAL)/sjc.png
 
@@ -176,3 +176,13 @@ eco-record:
 
 eco-release:
 	$(MAKE) eco-signoff SIGNOFF_FLAGS=--release
+
+# ============================================================================
+# Picture
+# ============================================================================
+# The README's picture of the ECO's corner, committed from a named run. The
+# highlights need the GUI's commands, which run offscreen.
+eco-picture: $(ECO_FINAL)/sjc.def $(ECO_HOME)/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(ECO_FINAL)/corner.png openroad -gui -no_init -exit $(ECO_HOME)/image.tcl \
+	  > $(ECO_FINAL)/corner.log 2>&1 || { tail -20 $(ECO_FINAL)/corner.log; exit 1; }
+	klayout -zz -rd source=$(ECO_FINAL)/corner.png -rd target=doc/images/sjc_eco_tdo_enable.png -r flow/small_image.py

@@ -49,9 +49,19 @@ copies the fan-in cones of the new register and port (8 cells) into the
 routed database, stitches the new flop after the `tdo` flop at the end of
 chain 7 on the same falling-edge clock net, places the `tdo_en` pin on M5
 between `tdo` and `test_mode`, places the new cells in fill set aside around
-them with every start cell fixed, and routes the changed nets alone. Its
-frozen figures, read by the sign-off's `frozen` check against the 1.0
-routed DEF (run `r28-tdo-enable-eco`), are given in the following table.
+them with every start cell fixed, and routes the changed nets alone. The
+sign-off's `frozen` check compares the result with the 1.0 routed DEF.
+
+![ECO corner](doc/images/sjc_eco_tdo_enable.png)
+
+The picture shows the part of the ECO layout around the TAP, on the south
+edge, in run `r28-tdo-enable-eco` (x from 138 to 200 um, y from 0 to 30 um,
+cells only), with the 17 nets that the ECO routed highlighted: the decode
+beside the state flops at the top left, the new flop beside the `tdo` flop
+at the south edge, and the `tdo_en` wire to its pin at the right
+(`make eco-picture`).
+
+The frozen figures are given in the following table.
 
 | Figure | ECO | Bound |
 |---|---|---|
