@@ -67,6 +67,10 @@ recounted by the corrected script.
 Figure                                 1.0                   ECO
 =====================================  ====================  ====================
 Sign-off slack, four modes, SS and FF  75 of 75 items        75 of 75 items
+Sign-off setup, SS                     +79.3 ps              +77.0 ps
+Sign-off hold, FF                      +6.4 ps               +6.4 ps
+Static IR drop, VDD and VSS            1.73%, 1.81%          1.73%, 1.81%
+Power at the workload                  262.9 mW              262.9 mW
 Flow setup, func, SS                   +6.69 ps              +7.40 ps
 Flow hold, func, FF                    +0.34 ps              +0.34 ps
 ``tdo`` and ``tdo_en`` setup, SS       +1,738 ps             +1,733 and +1,787 ps
@@ -78,8 +82,9 @@ Logic cells                            174,244               174,252
 4. Sign-off checks run
 ======================
 
-The following groups of ``signoff/sjc_tdo_enable.toml`` were run on the ECO
-layout with ``--only`` and four jobs.
+The checks of ``signoff/sjc_tdo_enable.toml`` were run on the ECO layout with
+``--only``, in several runs of two to six jobs beside each other, and gave
+the following lines.
 
 .. code-block:: text
 
@@ -93,6 +98,10 @@ layout with ``--only`` and four jobs.
    PASS  coverage 3/3: lines 95.20%, branches 91.24% (3,680 s at six jobs)
    PASS  mutants 2/2: 28 of 30 and 20 of 20, survivors 26 and 27 (3,750 s at six jobs)
    PASS  lock 2/2, design 14/14, lvs 7/7
+   PASS  gatesim 24/24: the twelve runs on the patched synthesis and on the ECO netlist, three random starts and all ones
+   PASS  power 4/4 (262.9 mW), ir 2/2: VDD 1.7273% (12.1 mV), VSS 1.8113% (12.7 mV)
+   PASS  drc 3/3: 191,282 markers in the 17 stock rules (1.0: 191,281), 113 of 561 windows (1,109 s at six jobs)
+   ERROR goals 5/6: the four ECO goals pass; bench_sweep_cycles and die_area_um2 need a bench or placement run beside them
 
 The ``rtl`` comparison read the RTL of the patched copy a second way after
 its first reading, and in that reading the corrector split stage's part
@@ -132,10 +141,15 @@ The project's own checks on the ECO layout gave the following lines.
    make eco-latency       LATENCY PASS worst 50 cycles, limit 60
    make eco-views         13 passed, 0 failed
 
+The DRC deck runs on a sample of 113 windows, and whether one of them
+covers the ECO's cells was not determined. The router's own check of the
+whole ECO layout after fill (``drt::check_drc``) found no violation.
+
 6. Not run
 ==========
 
 The whole sign-off run with ``--record`` from a clean checkout and the
-release run with ``--release`` were not made. Mutants, coverage, gatesim,
-power, IR drop, DRC, LVS and the timing audits are taken up in section 7
-where they were run.
+release run with ``--release`` were not made, so the checks were never run
+together, the record check did not run, and the fault was planted from a
+scratch copy of the configuration with ``release = false`` (the release
+bars plant release faults only in a whole run).

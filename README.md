@@ -73,9 +73,11 @@ The frozen figures are given in the following table.
 
 **Release 1.1 is not signed off, and has no release commit yet.** The
 checks of the ECO's sign-off configuration `signoff/sjc_tdo_enable.toml`
-were run on the ECO layout in parts (run record `r28-tdo-enable-eco`, RESULTS_ECO),
-and the whole run with `--record` from a clean checkout and the release run
-are still to be made. The sign-off's `frozen` pin-order item stays open: it
+were run on the ECO layout in parts (run record `r28-tdo-enable-eco`). Every
+check that ran passed but the frozen pin-order item, the RTL comparison
+passed once the split stage's part registers were listed, and the whole run
+with `--record` from a clean checkout and the release run are still to be
+made. The sign-off's `frozen` pin-order item stays open: it
 counts `test_mode` as changed beside the new pin, and stands as a `tool:` row
 in `signoff/pending`, with `make eco-pins` checking the start pins in its
 place. While it stands, the ECO's whole run can end SIGNOFF OPEN at best.
@@ -119,9 +121,9 @@ own checks after it, on a clean checkout of 7bad6a4, whose layout is that of
 | Scan chains | 16, within 8 flops | 16 chains of 2,125 to 2,127 flops, `tdo_en` at position 2,126 of chain 7; every chain shifts (`make eco-netsim`) | 16 chains of 2,125 and 2,126 |
 | Scan wiring | under 5% of routed signal wire | 4.97% (42,324 of 851,793 um, `make eco-scan-wire`) | 4.97% (42,324 of 851,648 um) with the multiplexers' scan inputs counted; 4.94% as first reported |
 | Lockup latch at each step between trees | every step | 6 lockup latches; the new flop shares the `tdo` flop's clock net, so none is added | 6 lockup latches |
-| Static IR drop | 2.4% per rail at the workload's power | IR_ECO | VDD 1.73% (12.1 mV), VSS 1.81% (12.7 mV) at 262.9 mW |
+| Static IR drop | 2.4% per rail at the workload's power | VDD 1.73% (12.1 mV), VSS 1.81% (12.7 mV) at 262.9 mW, as for 1.0 | VDD 1.73% (12.1 mV), VSS 1.81% (12.7 mV) at 262.9 mW |
 | LVS | clean | 7 of 7 items pass | 7 of 7 items pass |
-| DRC | no class of error beyond a stock block's | DRC_ECO | no marker beyond the 17 stock rules; 113 of 561 windows |
+| DRC | no class of error beyond a stock block's | no marker beyond the 17 stock rules (191,282 stock markers, one more than 1.0); the deck ran on 113 of 561 windows, and the router's own check of the whole ECO layout found no violation | no marker beyond the 17 stock rules; 113 of 561 windows |
 | Placed instances | about 80,000 | 174,252 routed logic cells; 144,260 synthesized (34,012 registers) | 174,244 routed; 144,068 synthesized |
 | Coverage | 90% of lines and branches | 95.20% lines, 91.24% branches, no exclusion (sign-off coverage on the patched RTL and testbench) | 95.09% lines, 90.54% branches |
 | Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20; survivors 26 and 27, as for 1.0 | 28 of 30 and 20 of 20 |
