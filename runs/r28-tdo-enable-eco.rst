@@ -101,7 +101,7 @@ the following lines.
    PASS  gatesim 24/24: the twelve runs on the patched synthesis and on the ECO netlist, three random starts and all ones
    PASS  power 4/4 (262.9 mW), ir 2/2: VDD 1.7273% (12.1 mV), VSS 1.8113% (12.7 mV)
    PASS  drc 3/3: 191,282 markers in the 17 stock rules (1.0: 191,281), 113 of 561 windows (1,109 s at six jobs)
-   ERROR goals 5/6: the four ECO goals pass; bench_sweep_cycles and die_area_um2 need a bench or placement run beside them
+   ERROR goals 5/6: the four ECO goals and die_area_um2 pass; bench_sweep_cycles needs the bench in the same run
 
 The ``rtl`` comparison read the RTL of the patched copy a second way after
 its first reading, and in that reading the corrector split stage's part
