@@ -328,6 +328,6 @@ with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `flow/` | layout stages and their scripts |
 | `tools/` | tool-specific scripts and the make include |
 | `signoff/` | sign-off configuration and locked limits |
-| `eco/` | the release 1.1 ECO: patches, the ECO script and its helpers |
+| `eco/` | the release 1.1 ECO: patches, the ECO script and the scripts it uses |
 | `doc/` | specification, interface, design review, integration notes, verification plan, target checks, power grid, the release 1.1 ECO plan |
 | `runs/` | table and records of the layout runs |
