@@ -260,9 +260,15 @@ passed the first six steps on 9a7ad27 and the other ten on 1a35392, and on
 72fd193, with the flow's stages copied in and found current by their stamps,
 the routed-stage gate, the scan-wire share and the six ECO steps passed (the
 ECO's bench took 32 min, the rest of the ECO 9 min, and its final DEF is the
-same file as the one this README's figures come from). The whole
-integration run is therefore expected near 110 minutes, of which the 1.0
-part took 67.
+same file as the one this README's figures come from). The same clone, at
+c88a11c and with the same empty `HOME`, then passed the model checks, the
+test cases, the four-state reset check, the unit testbenches, the one-lane
+run, the latency run, the flow to placement, both equivalence checks of the
+1.0 netlists, the floorplan check, the netlist simulations, `make eco` and
+`make eco-pins`. The 1.0 bench with mutants and coverage and the early
+sign-off checks were not rerun on this commit, whose changes leave their
+inputs as they were. The whole integration run is therefore expected near
+110 minutes, of which the 1.0 part took 67.
 
 `make signoff` builds every stage from a clean checkout to the GDS, runs the
 whole sign-off command with three jobs, and then the project's own checks
