@@ -266,8 +266,10 @@ test cases, the four-state reset check, the unit testbenches, the one-lane
 run, the latency run, the flow to placement, both equivalence checks of the
 1.0 netlists, the floorplan check, the netlist simulations, `make eco` and
 `make eco-pins`. The 1.0 bench with mutants and coverage and the early
-sign-off checks were not rerun on this commit, whose changes leave their
-inputs as they were. The whole integration run is therefore expected near
+sign-off checks were not rerun on this commit. Their RTL, testbench,
+configuration and layout inputs are those of the last landing that
+integration passed, and the sign-off's design check of the 1.0
+configuration passed on the clone. The whole integration run is therefore expected near
 110 minutes, of which the 1.0 part took 67.
 
 `make signoff` builds every stage from a clean checkout to the GDS, runs the
