@@ -56,6 +56,22 @@ order item failed on ``test_mode``, whose neighbour is now the excepted
    fail pin_order: 1 changes: test_mode (was bottom edge after tdo, is bottom edge after tdo_en)
    check_pins: 294 start pins unchanged in shape, place and order; tdo_en added as planned
 
+Later, with the same layout and signoff 1.6d, the item failed the same
+way. The check's settings say that ``frozen.except`` takes names as the
+failure prints them, with a reason, so ``test_mode`` was added to it (the
+reason says that its south-edge neighbour is now ``tdo_en``) and the
+``tool:`` row was removed. The frozen group then passed, with the ``pins``
+item still allowing only the one change ``tdo_en``, so that the shape and
+place of ``test_mode`` stay checked there.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 234 s
+         pass pins: 0 changes
+         pass pin_order: 0 changes
+         note: pins: frozen.except allows 1 changes
+         note: pin_order: frozen.except allows 2 changes
+
 3. Before and after
 ===================
 

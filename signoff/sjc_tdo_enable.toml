@@ -23,8 +23,13 @@ gds   = "$eco/final/sjc.gds"
 [frozen]
 start  = "build/flow/8_detail/sjc.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["u_tap.tdo_en*", "tdo_en"]
-reason = "the ECO adds the tdo_en flop, a new sink of the falling-edge tck net that clocks the tdo flop, and the tdo_en pin between tdo and test_mode"
+# The pin order compares each start pin's neighbour on its edge, and names the
+# pin whose neighbour changed as the failure prints it: test_mode, whose
+# neighbour on the south edge is now tdo_en. Its shape stays under "pins"
+# (which allows the one change tdo_en), and make eco-pins checks that every
+# start pin keeps its shape, place and order among the start pins.
+except = ["u_tap.tdo_en*", "tdo_en", "test_mode"]
+reason = "the ECO adds the tdo_en flop, a new sink of the falling-edge tck net that clocks the tdo flop, and the tdo_en pin between tdo and test_mode, which makes tdo_en the south-edge neighbour of test_mode in the pin order; test_mode itself keeps its shape and place"
 
 # The ECO's own bounds, derived in the ECO plan. Fill cells are not counted.
 # The flop, its scan multiplexer, four decode and output gates, the port buffer.

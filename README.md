@@ -74,14 +74,15 @@ The frozen figures are given in the following table.
 **Release 1.1 is not signed off, and has no release commit yet.** The
 checks of the ECO's sign-off configuration `signoff/sjc_tdo_enable.toml`
 were run on the ECO layout in parts (run record `r28-tdo-enable-eco`). Every
-check that ran passed but the frozen pin-order item, the RTL comparison
-passed once the split stage's part registers were listed, and the whole run
+check that ran passed (the frozen pin-order item once `test_mode` was named
+as below), the RTL comparison passed once the split stage's part registers were listed, and the whole run
 with `--record` from a clean checkout and the release run are still to be
-made. The sign-off's `frozen` pin-order item stays open: it
-counts `test_mode` as changed beside the new pin, and stands as a `tool:` row
-in `signoff/pending`, with `make eco-pins` checking the start pins in its
-place. While it stands, the ECO's whole run can end SIGNOFF OPEN at best.
-Release 1.0 stays as described above and builds as before.
+made. The frozen pin-order item, which reads `test_mode` as changed because
+its neighbour on the south edge is now the new pin, passes with `test_mode`
+named under `frozen.except` with that reason; the shape and place of
+`test_mode` stay under the `pins` item, and `make eco-pins` checks that
+every start pin keeps its shape, place and order. `signoff/pending` is
+empty. Release 1.0 stays as described above and builds as before.
 
 ## RTL freeze
 
@@ -128,7 +129,7 @@ own checks after it, on a clean checkout of 7bad6a4, whose layout is that of
 | Coverage | 90% of lines and branches | 95.20% lines, 91.24% branches, no exclusion (sign-off coverage on the patched RTL and testbench) | 95.09% lines, 90.54% branches |
 | Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20; survivors 26 and 27, as for 1.0 | 28 of 30 and 20 of 20 |
 | Equivalence of the final netlist | proved | sign-off `equiv` 6 of 6 against the patched synthesis; `make eco-equiv` 74,260 compare points | 34,043 of 34,043 register next states |
-| Frozen layout | outline, pins, order, placement, clock tree | 8 cells added, 0 removed, 0 moved, 17 nets rerouted; pin order open (`tool:` row) | not applicable |
+| Frozen layout | outline, pins, order, placement, clock tree | 8 cells added, 0 removed, 0 moved, 17 nets rerouted; 6 of 6 items, `test_mode` named under `frozen.except` for its new neighbour | not applicable |
 
 ## Status
 
@@ -181,11 +182,6 @@ Open:
   `signoff/sjc_tdo_enable.toml` with `--record` from a clean checkout
   (`make eco-record`) and then the release run (`make eco-release`) have not
   been made. Each takes about as long as the 1.0 run (see Run times).
-- The sign-off's `frozen` pin-order item fails on `test_mode`, whose
-  neighbour is now the new pin `tdo_en` that `frozen.except` names. It stands
-  in `signoff/pending` as a `tool:` row, and `make eco-pins` checks in its
-  place that every start pin keeps its shape, place and order. While the row
-  stands, the ECO can reach SIGNOFF OPEN, not SIGNOFF PASS.
 - No target, sign-off item or review finding of release 1.0 is open.
 
 Weaknesses that stay, each described where named:
