@@ -140,6 +140,18 @@ is the same in both (``m_axis_tready`` to ``m_axis_tdata[30]``) and only its
 input delay reference moved, from 0.6459 to 0.6482 ns; the clock arrivals
 that the port budgets follow differ by less than 0.1 ps.
 
+Traced later on the two runs' timing files: the sign-off's SDC helper takes
+as the input's reference pin the register whose clock arrival is nearest
+the mean arrival of the 33,515 ``clk`` sinks. That mean moved by 0.02 ps
+(0.301115 to 0.301134 ns in the sinks' table), and the nearest register
+changed from ``u_corrector.u_read.half_shift[147]`` to
+``u_tracker.u_update.store_re[81]``, both within 0.003 ps of it. At SS the
+second one's clock arrives 2.3 ps later (0.3282 against 0.3259 ns), which
+is the whole difference: the data path, the capture clock (0.1 ps) and the
+cells on the path are the same. The clock tree's root nets are the same to
+the fourth digit; the ``clk`` port's net reads 0.0035 fF more, the only
+change seen on the path.
+
 5. Own checks
 =============
 

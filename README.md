@@ -231,8 +231,11 @@ Weaknesses that stay, each described where named:
 - Release 1.1: the patched testbench walks the Pause and Exit2 states in
   the `bist` run only, and its checks 0.1 ns after an edge assume zero delay.
 - Release 1.1: the sign-off setup slack at SS reads 77.0 ps against 79.3 ps
-  for 1.0 on the same path (`m_axis_tready`), whose input delay reference
-  moved by 2.3 ps.
+  for 1.0 on the same path (`m_axis_tready`). The whole 2.3 ps is the input
+  delay's reference: the register nearest the mean clock arrival, which the
+  sign-off picks as reference, changed between two that lie within 0.003 ps
+  of the mean at the corner of the pick and 2.3 ps apart at SS (run record
+  `r28-tdo-enable-eco`). A port budget thus moves by a few ps with the pick.
 
 ## Use
 
