@@ -169,9 +169,26 @@ The project's own checks on the ECO layout gave the following lines.
    make eco-latency       LATENCY PASS worst 50 cycles, limit 60
    make eco-views         13 passed, 0 failed
 
-The DRC deck runs on a sample of 113 windows, and whether one of them
-covers the ECO's cells was not determined. The router's own check of the
-whole ECO layout after fill (``drt::check_drc``) found no violation.
+The DRC deck runs on a sample of 113 windows. The router's own check of the
+whole ECO layout after fill (``drt::check_drc``) found no violation. Later,
+the windows' GDS files were read for the ECO cells' places: the default
+draw covers three of the eight new cells (the decode gates near x = 145,
+y = 22 to 27 um, window 58) and the south edge at the new pin (window 66,
+M5 down to the die edge at x = 196.2 um), not the five cells beside the
+``tdo`` flop (x = 150 to 152, y = 2 to 3.5 um). A second run of the DRC
+check alone with ``--seed 1`` drew a sample whose window 100 covers those
+five (flop, scan multiplexer, NOR2, output inverter, port buffer) and
+passed:
+
+.. code-block:: text
+
+   signoff run signoff/sjc_tdo_enable.toml --only drc --seed 1 -j 2
+   PASS  drc          3 of 3 items passed, 2440 s
+         note: the deck ran on 113 of the die's 561 windows; --seed draws others
+         note: 190234 markers lie in 17 rules that stock blocks break too, and are not judged
+
+So each new cell lies in a window of one of the two draws that passed. The
+new wires between them and to the pin were not all inside a window.
 
 6. Not run
 ==========

@@ -212,7 +212,9 @@ Weaknesses that stay, each described where named:
   during forward sweeps only, and accepts either data for an OKAY sine read
   during a BIST, which the *Mayenite-SJC Interface* leaves open.
 - The sign-off DRC runs the deck on a sample of the die's windows (113 of
-  561).
+  561). For release 1.1, each of the eight new cells lies in a window of
+  the default draw or of a second draw (`--seed 1`) that also passed; not
+  all of the new wires do (run record `r28-tdo-enable-eco`).
 - The equivalence proof of the routed netlist holds `scan_en` and
   `test_mode` at 0.
 - Mutant survivors 26 (proved unobservable at its stage, argued at the
