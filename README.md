@@ -256,22 +256,10 @@ the scan-wire share and the scan shift, BIST and reset simulations of the
 routed netlist, and then the release 1.1 ECO: the sign-off's lock, design
 and bench checks of the ECO configuration on the patched RTL, `make eco`,
 `make eco-check-routed`, `make eco-equiv`, `make eco-pins` and
-`make eco-scan-wire`. A dry run from a fresh clone with an empty `HOME`
-passed the first six steps on 9a7ad27 and the other ten on 1a35392, and on
-72fd193, with the flow's stages copied in and found current by their stamps,
-the routed-stage gate, the scan-wire share and the six ECO steps passed (the
-ECO's bench took 32 min, the rest of the ECO 9 min, and its final DEF is the
-same file as the one this README's figures come from). The same clone, at
-c88a11c and with the same empty `HOME`, then passed the model checks, the
-test cases, the four-state reset check, the unit testbenches, the one-lane
-run, the latency run, the flow to placement, both equivalence checks of the
-1.0 netlists, the floorplan check, the netlist simulations, `make eco` and
-`make eco-pins`. The 1.0 bench with mutants and coverage and the early
-sign-off checks were not rerun on this commit. Their RTL, testbench,
-configuration and layout inputs are those of the last landing that
-integration passed, and the sign-off's design check of the 1.0
-configuration passed on the clone. The whole integration run is therefore expected near
-110 minutes, of which the 1.0 part took 67.
+`make eco-scan-wire`. Continuous integration ran this command on a clean
+checkout of 8ba77e0 and passed in 6,500 s (108 min), the flow from scratch
+included; its steps are the same on later commits, whose changes are in the
+ECO's sign-off configuration, the pending list and the documents.
 
 `make signoff` builds every stage from a clean checkout to the GDS, runs the
 whole sign-off command with three jobs, and then the project's own checks
