@@ -76,6 +76,7 @@ r25-tree-priced-order   droute      174,244  75%    0.00    0.00     +0.34    n/
 r26-recorded-run        sign-off    174,244  74.7%  0.00    0.00     +6.4     n/a       0    37,622  7c80ccb
 r27-release-run         sign-off    174,244  74.7%  0.00    0.00     +6.4     n/a       0    37,622  7bad6a4
 r28-tdo-enable-eco      eco         174,252  74.7%  0.00    0.00     +0.34    n/a       0    37,623  f91f4b2
+r29-eco-recorded-run    sign-off    174,252  74.7%  0.00    0.00     +6.4     n/a       0    37,623  6f6bad9
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed

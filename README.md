@@ -71,18 +71,20 @@ The frozen figures are given in the following table.
 | Nets rerouted | 17 | 17 |
 | Outline, start pins, placement, clock tree | unchanged | frozen |
 
-**Release 1.1 is not signed off, and has no release commit yet.** The
-checks of the ECO's sign-off configuration `signoff/sjc_tdo_enable.toml`
-were run on the ECO layout in parts (run record `r28-tdo-enable-eco`). Every
-check that ran passed (the frozen pin-order item once `test_mode` was named
-as below), the RTL comparison passed once the split stage's part registers were listed, and the whole run
-with `--record` from a clean checkout and the release run are still to be
-made. The frozen pin-order item, which reads `test_mode` as changed because
-its neighbour on the south edge is now the new pin, passes with `test_mode`
-named under `frozen.except` with that reason; the shape and place of
-`test_mode` stay under the `pins` item, and `make eco-pins` checks that
-every start pin keeps its shape, place and order. `signoff/pending` is
-empty. Release 1.0 stays as described above and builds as before.
+**Release 1.1 is signed off in a whole run, but has no release run or
+release commit yet.** The whole sign-off run of the ECO's configuration
+`signoff/sjc_tdo_enable.toml` with `--record` (`make eco-record` on a clean
+checkout of 6f6bad9, run record `r29-eco-recorded-run`) ended SIGNOFF PASS:
+29 checks passed, `signoff/pending` empty, and its 20 figures written to
+`runs/signoff.csv`. The release run (`make eco-release`), which applies the
+release bars, plants the ECO's project fault and compares the figures with
+that record, has not been made. The checks had first been run in parts
+(`r28-tdo-enable-eco`). The frozen pin-order item reads `test_mode` as
+changed because its neighbour on the south edge is now the new pin; it
+passes with `test_mode` named under `frozen.except` with that reason, the
+shape and place of `test_mode` stay under the `pins` item, and
+`make eco-pins` checks that every start pin keeps its shape, place and
+order. Release 1.0 stays as described above and builds as before.
 
 ## RTL freeze
 
@@ -104,8 +106,10 @@ the following table, for the release 1.1 ECO and for release 1.0. Each
 figure names the run that made it (the run record in `runs/`). The ECO's
 figures come from `r28-tdo-enable-eco`: `make eco` and the ECO's own checks
 on commit f91f4b2 and later, and the sign-off configuration
-`signoff/sjc_tdo_enable.toml` run in parts with `--only`, not as one whole
-run. The 1.0 figures come from the release run `r27-release-run` and the
+`signoff/sjc_tdo_enable.toml` run in parts with `--only`. The whole
+recorded run `r29-eco-recorded-run` (clean checkout of 6f6bad9, the same
+ECO layout) gave the same sign-off figures: slack, power, IR drop, DRC,
+coverage, mutants and the frozen figures. The 1.0 figures come from the release run `r27-release-run` and the
 own checks after it, on a clean checkout of 7bad6a4, whose layout is that of
 `r25-tree-priced-order` (flow of cd40ad0, RTL 51be496).
 
@@ -175,13 +179,17 @@ Closed:
   each seen to fail on a faulty copy of the RTL; netlist simulations of the
   ECO netlist at zero delay and with SDF; one project fault for the ECO's
   own checks.
+- Release 1.1 sign-off: SIGNOFF PASS in a whole run of the ECO's
+  configuration with `--record` from a clean checkout of 6f6bad9
+  (`r29-eco-recorded-run`), 29 checks, with the pending list empty.
 
 Open:
 
-- Release 1.1 is not signed off: the whole sign-off run of
-  `signoff/sjc_tdo_enable.toml` with `--record` from a clean checkout
-  (`make eco-record`) and then the release run (`make eco-release`) have not
-  been made. Each takes about as long as the 1.0 run (see Run times).
+- Release 1.1 has no release run and no release commit: the release run
+  (`make eco-release`, with the release bars and the planted fault
+  `eco_tdo_en_low`) has not been made. The whole recorded run
+  (`r29-eco-recorded-run`) passed, and its figures are in
+  `runs/signoff.csv` for the release run to compare with.
 - No target, sign-off item or review finding of release 1.0 is open.
 
 Weaknesses that stay, each described where named:
@@ -291,9 +299,10 @@ min. The ECO's configuration was run in parts (`r28-tdo-enable-eco`): the
 logic, layout and timing groups took 5,287 s at four jobs, the RTL
 comparison 1,925 s, and the bench 1,890 s; `make eco` takes a few minutes
 after the 1.0 flow, and its own checks about an hour, most of it
-`eco-netsim-timed` (41 min). A whole ECO run is expected near six hours at
-three jobs, so a recorded run and a release run each need a session of
-their own.
+`eco-netsim-timed` (41 min). The whole recorded ECO run
+`r29-eco-recorded-run` took 16,020 s (4 h 27 min) in the sign-off command
+at four jobs, with its mutant check the last to end; with the own checks
+after it, a whole ECO run takes five to six hours.
 `make ir-estimate` runs the project's own static IR-drop estimate, and
 `flow/power_table.py` and `flow/size_table.py` sum power and cells by unit
 and cell class.
