@@ -74,11 +74,19 @@ entry is still needed was not tried.
 =============
 
 After the sign-off run, ``make eco-record`` ran the ECO's own checks on the
-same checkout and build (``eco-pins``, ``eco-targets``, ``eco-netsim``,
-``eco-netsim-timed``, ``eco-scan-wire``, ``eco-latency``, ``eco-views``).
-Their results are given in the README's status where they ended before
-this record was committed; the same checks passed on the same ECO layout
-in ``r28-tdo-enable-eco``.
+same checkout and build, and ended without error after 4 h 59 min in all
+(exit 0). The checks gave the following lines.
+
+.. code-block:: text
+
+   make eco-pins          check_pins: 294 start pins unchanged in shape, place and order; tdo_en added as planned
+   make eco-targets       3 pass, 0 fail, 0 pending, 0 errors (SLVT 24.33% of logic cells)
+   make eco-netsim        CHAINS, SHIFT (16 chains, chain 7 of 2,127 inverted), BIST twice, XCHECK, CAPTURE (16 points) PASS;
+                          BIST tdo_en checked at 319 points over 321 TAP steps
+   make eco-netsim-timed  chains, capture and BIST at SS and FF pass; TIMING PASS, 0 violations
+   make eco-scan-wire     42,324 of 851,793 um, 4.97% (limit 5.00%)
+   make eco-latency       LATENCY PASS worst 50 cycles, limit 60
+   make eco-views         13 passed, 0 failed
 
 4. Not run
 ==========

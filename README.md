@@ -181,7 +181,9 @@ Closed:
   own checks.
 - Release 1.1 sign-off: SIGNOFF PASS in a whole run of the ECO's
   configuration with `--record` from a clean checkout of 6f6bad9
-  (`r29-eco-recorded-run`), 29 checks, with the pending list empty.
+  (`r29-eco-recorded-run`), 29 checks, with the pending list empty; the
+  ECO's own checks after it all passed (pins, targets, netlist simulations
+  at zero delay and with SDF, scan wire, latency, views).
 
 Open:
 
@@ -301,8 +303,8 @@ comparison 1,925 s, and the bench 1,890 s; `make eco` takes a few minutes
 after the 1.0 flow, and its own checks about an hour, most of it
 `eco-netsim-timed` (41 min). The whole recorded ECO run
 `r29-eco-recorded-run` took 16,020 s (4 h 27 min) in the sign-off command
-at four jobs, with its mutant check the last to end; with the own checks
-after it, a whole ECO run takes five to six hours.
+at four jobs, with its mutant check the last to end, and `make eco-record`
+with the ECO build and the own checks took 4 h 59 min.
 `make ir-estimate` runs the project's own static IR-drop estimate, and
 `flow/power_table.py` and `flow/size_table.py` sum power and cells by unit
 and cell class.
