@@ -67,8 +67,12 @@ In this run the RTL comparison proved 31,864 of 34,041 register next
 states and 118 of 118 outputs; 2,177 of 104,099 compare points rest on
 the random runs. It gave no note on the split stage's part registers,
 which the configuration still lists under ``[[retimed]]``; the partial
-runs of ``r28-tdo-enable-eco`` had read 33,593 registers. Whether the
-entry is still needed was not tried.
+runs of ``r28-tdo-enable-eco`` had read 33,593 registers. A later run of
+the RTL comparison alone, on the same ECO layout with a scratch copy of the
+configuration without the ``[[retimed]]`` entry, failed as before (216 of
+33,593 registers' next states differ, all behind the part registers), so
+the entry stays. Why the two runs count the registers differently was not
+traced.
 
 3. Own checks
 =============
