@@ -302,7 +302,7 @@ logic, layout and timing groups took 5,287 s at four jobs, the RTL
 comparison 1,925 s, and the bench 1,890 s; `make eco` takes a few minutes
 after the 1.0 flow, and its own checks about an hour, most of it
 `eco-netsim-timed` (41 min). The whole recorded ECO run
-`r29-eco-recorded-run` took 16,020 s (4 h 27 min) in the sign-off command
+`r29-eco-recorded-run` took 4 h 27 min in the sign-off command
 at four jobs, with its mutant check the last to end, and `make eco-record`
 with the ECO build and the own checks took 4 h 59 min.
 `make ir-estimate` runs the project's own static IR-drop estimate, and
