@@ -10,7 +10,6 @@ CONFIG      := signoff/sjc.toml
 
 include tools/tools.mk
 -include flow/flow.mk
--include eco/tdo_enable/eco.mk
 
 .PHONY: all model unit bench lanes latency ci signoff record release netsim netsim-timed clean
 

@@ -43,14 +43,6 @@ step "equivalence of the routed netlist" make equiv-routed
 step "scan wiring share of the routed layout" make scan-wire
 step "scan shift, BIST and reset simulations of the routed netlist" make netsim
 
-# Release 1.1 ECO on the routed layout
-step "ECO testbench on the patched RTL" make eco-bench
-step "ECO on the routed layout to the GDS" make eco
-step "ECO routed layout against the pending list" make eco-check-routed
-step "equivalence of the ECO netlist with the patched synthesis" make eco-equiv
-step "ECO pins against the start layout" make eco-pins
-step "scan wiring share of the ECO layout" make eco-scan-wire
-
 for name in "${failures[@]}"; do
   echo "failed: ${name}"
 done

@@ -38,11 +38,12 @@ set_output_delay {*}[at_mean_arrival aclk] -min 0   $register_outputs
 # ============================================================================
 # Test access port on tck
 # ============================================================================
-# tdo changes on the falling edge and is sampled on the next rising edge.
+# tdo and its enable change on the falling edge and are sampled on the next
+# rising edge.
 set_input_delay  {*}[at_mean_arrival tck] -max 8000 [get_ports {tms tdi}]
 set_input_delay  {*}[at_mean_arrival tck] -min 0    [get_ports {tms tdi}]
-set_output_delay {*}[at_mean_arrival tck] -max 8000 [get_ports tdo]
-set_output_delay {*}[at_mean_arrival tck] -min 0    [get_ports tdo]
+set_output_delay {*}[at_mean_arrival tck] -max 8000 [get_ports {tdo tdo_en}]
+set_output_delay {*}[at_mean_arrival tck] -min 0    [get_ports {tdo tdo_en}]
 
 # ============================================================================
 # Resets

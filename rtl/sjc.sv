@@ -45,6 +45,7 @@ module sjc
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  output logic        tdo_en,
 
   input  logic        test_mode,
   input  logic        scan_en,
@@ -498,6 +499,7 @@ module sjc
     .tms            (tms),
     .tdi            (tdi),
     .tdo            (tdo),
+    .tdo_en         (tdo_en),
     .bist_start     (bist_start_tck),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),

@@ -7,6 +7,7 @@ module sjc_tap (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  output logic        tdo_en,
   output logic        bist_start,
   input  logic        bist_done,
   input  logic [19:0] bist_fail,
@@ -208,7 +209,7 @@ module sjc_tap (
     end
   end
 
-  // There is no output enable, so TDO is driven low outside the shift states.
+  // TDO is driven low outside the shift states, where tdo_en is low.
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tdo <= 1'b0;
@@ -218,6 +219,19 @@ module sjc_tap (
       tdo <= dr_out;
     end else begin
       tdo <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Test data output enable
+  // ==========================================================================
+  // Registered on the falling edge with tdo, so that the pad or TDO link
+  // drives exactly while tdo holds a shifted bit.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_en <= 1'b0;
+    end else begin
+      tdo_en <= (state == SHIFT_IR) || (state == SHIFT_DR);
     end
   end
 

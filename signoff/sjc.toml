@@ -184,3 +184,13 @@ command = "make targets CHECK_JOBS=2"
 says    = "FAIL utilization: synthesized cells and macros"
 needs   = ["build/flow/final/sjc.def", "build/flow/8_detail/sjc.spef", "build/flow/8_detail/sjc.v"]
 release = true
+
+# tdo_en tied low in the routed netlist: the netlist BIST run through the TAP
+# must see it low in the shift states.
+[[fault]]
+name    = "netlist_tdo_en_low"
+build   = "python3 tests/faults/plant.py tie-output build/flow/8_detail/sjc.v --port tdo_en"
+command = "make -f tests/netlist/Makefile bist"
+says    = "BIST FAIL tdo_en wrong"
+needs   = ["build/flow/8_detail/sjc.v"]
+release = true

@@ -93,6 +93,7 @@ module sjc_tb;
   logic        tms;
   logic        tdi;
   logic        tdo;
+  logic        tdo_en;
 
   logic        test_mode;
   logic        scan_en;
@@ -135,6 +136,7 @@ module sjc_tb;
     .tms            (tms),
     .tdi            (tdi),
     .tdo            (tdo),
+    .tdo_en         (tdo_en),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),

@@ -32,6 +32,7 @@
     config_done      = 0;
     reset_access_pending = 1'b0;
     tap_busy             = 1'b0;
+    tap_state            = TAP_RESET;
     driver_active    = 1'b0;
     checker_enable   = 1'b1;
     checker_segment  = 0;
@@ -637,6 +638,7 @@
     tap_check_idcode("after trst_n with tck stopped");
     tap_instruction(IR_IDCODE);
     tap_check_idcode("selected by its instruction");
+    tap_check_enable();
     checker_final();
     check_fit(expect_count - 1);
   endtask
@@ -646,7 +648,8 @@
   // ==========================================================================
   // The TAP is left running a BIST and halfway through a BIST_STATUS scan,
   // then tck stops for good and trst_n alone must return the memories to the
-  // function. tck runs again only for the final IDCODE scan.
+  // function. tck runs again only for the final scans, the last two of which
+  // are cut by trst_n in mid-shift.
   localparam int TRST_STATUS_POLLS = 40;
 
   task automatic run_trst();
@@ -731,6 +734,12 @@
     tap_step(1'b0);
     tap_check_idcode("selected after trst_n with tck stopped");
     axil_expect(REG_STATUS, 32'h3, 32'h1, "STATUS once tck runs again");
+
+    // trst_n in mid-shift, tck high
+    tap_reset_in_shift(1'b0);
+    tap_reset_in_shift(1'b1);
+    axil_expect(REG_STATUS, 32'h3, 32'h1, "STATUS after trst_n in mid-shift");
+
     drive_schedule(header_phase_last() + 1, sweep_count);
     wait_drained(4000, "trst traffic after the IDCODE scan");
     axil_expect(REG_STATUS, 32'h3, 32'h1, "STATUS at the end");

@@ -115,9 +115,10 @@ bist-bad: netlist $(CELLS)
 # ============================================================================
 # Four-state reset check
 # ============================================================================
-# The testbench of tests/xcheck, unchanged, runs on the netlist with tck
-# stopped, inside a wrapper that also watches the response codes.
-XCHECK_BENCH := tests/xcheck/sjc_xcheck_tb.sv $(HERE)/sjc_xcheck_netlist_tb.sv
+# The testbench of the xcheck folder beside this one, unchanged, runs on the
+# netlist with tck stopped, inside a wrapper that also watches the response
+# codes and tdo_en.
+XCHECK_BENCH := $(dir $(HERE))xcheck/sjc_xcheck_tb.sv $(HERE)/sjc_xcheck_netlist_tb.sv
 
 xcheck: netlist $(CELLS)
 	mkdir -p $(BUILD)/xcheck

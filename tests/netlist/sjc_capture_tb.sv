@@ -56,6 +56,7 @@ module sjc_capture_tb;
   logic        tms;
   logic        tdi;
   logic        tdo;
+  logic        tdo_en;
   logic        test_mode;
   logic        scan_en;
   logic [15:0] scan_in;
@@ -68,7 +69,7 @@ module sjc_capture_tb;
   // ==========================================================================
   // A shift cycle rises at its start and falls at half the period, and
   // scan_in is changed and scan_out strobed at three quarters, after the
-  // falling-edge tdo flop at the end of one chain has loaded.
+  // falling-edge tdo and tdo_en flops at the end of one chain have loaded.
   task automatic shift_rise_to_strobe();
     clk  = 1'b1;
     aclk = 1'b1;

@@ -53,6 +53,7 @@ module sjc_chains_tb;
   logic        tms;
   logic        tdi;
   logic        tdo;
+  logic        tdo_en;
   logic        test_mode;
   logic        scan_en;
   logic [15:0] scan_in;
@@ -84,8 +85,8 @@ module sjc_chains_tb;
   // Bit k of a chain's pattern is applied in cycle k, so its last flop holds
   // it after the rising edge k + length - 1. scan_out is strobed and scan_in
   // changed in the low phase, three quarters of a period after each rising
-  // edge, because the TAP's tdo flop ends a chain and loads on the falling
-  // edge.
+  // edge, because the TAP's tdo and tdo_en flops end a chain and load on the
+  // falling edge.
   bit  pattern [CHAINS][MAX_CYCLES];
   int  mismatches [CHAINS];
   int  unknowns [CHAINS];

@@ -6,7 +6,8 @@
 module sjc_xcheck_netlist_tb;
 
   // The reset check of tests/xcheck as it stands, which does not watch the
-  // AXI4-Lite response codes.
+  // AXI4-Lite response codes. tck stays stopped after trst_n, so tdo_en must
+  // also be low, not just known.
   sjc_xcheck_tb bench ();
 
   // ==========================================================================
@@ -18,6 +19,8 @@ module sjc_xcheck_netlist_tb;
   int     unknown_cycles [OUTPUTS];
   longint first_unknown [OUTPUTS];
   longint checked_cycles;
+  int     enable_cycles;
+  longint first_enable;
 
   always @(negedge bench.clk) begin
     if (bench.checking) begin
@@ -28,6 +31,12 @@ module sjc_xcheck_netlist_tb;
           end
           unknown_cycles[i]++;
         end
+      end
+      if (bench.tdo_en !== 1'b0) begin
+        if (enable_cycles == 0) begin
+          first_enable = checked_cycles;
+        end
+        enable_cycles++;
       end
       checked_cycles++;
     end
@@ -40,7 +49,11 @@ module sjc_xcheck_netlist_tb;
                output_names[i], unknown_cycles[i], checked_cycles, first_unknown[i]);
       end
     end
-    $display("response codes checked in %0d clk cycles", checked_cycles);
+    if (enable_cycles != 0) begin
+      $error("XCHECK FAIL tdo_en not low in %0d of %0d clk cycles after the resets, first in cycle %0d",
+             enable_cycles, checked_cycles, first_enable);
+    end
+    $display("response codes and tdo_en checked in %0d clk cycles", checked_cycles);
   end
 
 endmodule

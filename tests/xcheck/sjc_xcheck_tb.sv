@@ -60,6 +60,7 @@ module sjc_xcheck_tb;
   logic        tms;
   logic        tdi;
   logic        tdo;
+  logic        tdo_en;
   logic        test_mode;
   logic        scan_en;
   logic [15:0] scan_in;
@@ -103,11 +104,11 @@ module sjc_xcheck_tb;
   // Sampled at the falling edge of clk, between the rising edges of both
   // functional clocks. Each output is reported once, with the span of
   // cycles in which it was unknown.
-  localparam int OUTPUTS = 10;
+  localparam int OUTPUTS = 11;
 
   string  output_names [OUTPUTS] = '{"m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "s_axil_awready",
                                      "s_axil_wready", "s_axil_arready", "s_axil_bvalid", "s_axil_rvalid",
-                                     "irq", "tdo"};
+                                     "irq", "tdo", "tdo_en"};
   int     unknown_cycles [OUTPUTS];
   longint first_unknown [OUTPUTS];
   longint last_unknown [OUTPUTS];
@@ -124,7 +125,8 @@ module sjc_xcheck_tb;
       6:       return $isunknown(s_axil_bvalid);
       7:       return $isunknown(s_axil_rvalid);
       8:       return $isunknown(irq);
-      default: return $isunknown(tdo);
+      9:       return $isunknown(tdo);
+      default: return $isunknown(tdo_en);
     endcase
   endfunction
 
