@@ -18,7 +18,7 @@ all: model unit bench
 # ============================================================================
 # Reference model
 # ============================================================================
-MODEL_CHECKS := capture fft tracker corrector
+MODEL_CHECKS := capture fft tracker corrector sjc_model
 
 model:
 	@for unit in $(MODEL_CHECKS); do \

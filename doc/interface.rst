@@ -487,8 +487,8 @@ are set by the following events.
    * - 0
      - The last beat of a sweep has been transferred at the output.
        ``CNT_OUTPUT`` already counts it.
-   * - 1
-     - The tracker has finished a fit. The ``FIT_`` registers already hold it.
+   * - 1     - The tracker has finished a fit. The ``FIT_`` registers already hold it.
+       The fit of a sweep is finished before its first output beat is valid.
    * - 2
      - A sweep was dropped. ``CNT_DROPPED`` already counts it.
    * - 3
@@ -525,7 +525,8 @@ addressed word can already have been written. Repeating the command is
 correct in either case, because it addresses the same word with the same
 data. A ``TABLE_CMD`` write with both bits 1 performs the write only. A
 write with neither bit set, or with ``s_axil_wstrb[0]`` = 0, makes no access,
-leaves ``TABLE_ADDR`` unchanged and is answered at once.
+leaves ``TABLE_ADDR`` unchanged and is answered within two ``aclk`` cycles of
+the acceptance of its address and data.
 
 The datapath has priority over the table port. The ``clk`` side makes the
 access in the first cycle in which the datapath does not use the addressed
@@ -669,9 +670,10 @@ correct.
        direction accepted after the write response is the clear sweep. A
        sweep dropped in between does not take the clear. For a sweep accepted
        between the write's acceptance and its response the order is free.
-   * - ``CTRL.enable`` set to 0 during a sweep
-     - Sweeps already started complete. Start beats after the write
-       response begin no sweep.
+   * - ``CTRL.enable`` set to 0 during a sweep     - Sweeps already started complete. Start beats after the write
+       response begin no sweep. For a start beat between the write's
+       acceptance and its response the order is free, so inside a sweep it
+       either cuts the sweep or is taken as its next beat.
    * - Output stall (``m_axis_tready`` low)
      - The transform holds, the buffers fill, and from then on sweeps that
        find no free sweep-buffer half are dropped whole at the input. No
@@ -693,10 +695,12 @@ correct.
        SLVERR as described in the Table access section, for example a sine
        table access while those sweeps are stalled at the output. An access
        answered OKAY during the BIST has no lasting effect if it is a write,
-       and returns undefined data if it is a read.
-   * - Read and write in the same ``aclk`` cycle
+       and returns undefined data if it is a read.   * - Read and write in the same ``aclk`` cycle
      - The write takes effect first, as described in the Access rules
        section.
+   * - Read accepted before a write to the same register and answered after
+       the write is accepted
+     - Free, the read returns the old or the new value.
    * - W1C write and event on one ``IRQ_STATUS`` bit
      - The bit stays set.
    * - ``TABLE_CMD`` access and a read of the table registers
@@ -730,8 +734,10 @@ lengths and effects are listed in the following table.
        dropped without a response. The registers of the ``aclk`` domain take
        their reset values, ``IRQ_STATUS`` is cleared and ``irq`` falls at the
        first rising ``aclk`` edge after ``aresetn`` falls. A ``CLEAR`` write
-       that has been answered has taken effect. ``CTRL.enable`` returns to 0, so no sweep
-       starts after that, while sweeps already accepted complete.
+       that has been answered has taken effect. ``CTRL.enable`` is 0 from the
+       first rising ``aclk`` edge after ``aresetn`` falls, and a start beat
+       sampled at that edge or later begins no sweep. Sweeps already accepted
+       complete.
    * - ``trst_n``
      - 10 ns, no ``tck`` needed
      - The TAP goes to Test-Logic-Reset with IDCODE selected, and the BIST

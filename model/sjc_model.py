@@ -22,6 +22,7 @@ SWEEP_SAMPLES  = 2048
 BEATS          = 512
 LAST_START     = 992
 TURN           = 1 << 24
+OUTPUT_BOUND   = 2.0
 
 RESET_SETTINGS = dict(enable=0, correct_en=1, update_en=1, window_start=0, update_shift=4, fit_threshold=4)
 
@@ -124,6 +125,14 @@ def float_output(v, direction, fit):
     return rotated
 
 
+def part_error(result):
+    """Largest error of a real or imaginary part, in units of 2^Eout."""
+    got = unpack_output(result['beats'], result['eout'])
+    expected = float_output(result['v'], result['desc']['dir'], result['fit'])
+    difference = (got - expected) / 2.0 ** result['eout']
+    return float(max(np.max(np.abs(difference.real)), np.max(np.abs(difference.imag))))
+
+
 def test_sweep(rng, phase, delay, reflectors):
     n = np.arange(SWEEP_SAMPLES)
     signal = np.zeros(SWEEP_SAMPLES)
@@ -151,18 +160,28 @@ def main():
         arrival = samples[::-1] if direction else samples
         result = model.sweep(arrival, direction)
 
-        got = unpack_output(result['beats'], result['eout'])
-        expected = float_output(result['v'], direction, result['fit'])
-        scale = 2.0 ** result['eout']
-        error = np.max(np.abs(got - expected)) / scale
+        error = part_error(result)
         worst = max(worst, error)
-        if error > 4.0:
+        if error > OUTPUT_BOUND:
             print(f"sweep {index} direction {direction}: error {error:.2f} LSB against floating point")
             failures += 1
 
         # corrected mirror phase stays near the first sweep of the direction
-        peak = got[300]
+        peak = unpack_output(result['beats'], result['eout'])[300]
         residuals.append((direction, result['desc']['clear'], np.angle(peak)))
+
+    # further sweeps of other levels, window starts and directions
+    for index in range(24):
+        direction = int(rng.integers(2))
+        level = 2.0 ** -int(rng.integers(0, 9))
+        peaks = [(float(rng.uniform(20, 1000)), level * float(rng.uniform(500, 9000))) for _ in range(3)]
+        model.write_settings(window_start=int(rng.integers(0, 1024)), update_shift=int(rng.integers(0, 8)))
+        samples = test_sweep(rng, float(rng.uniform(0, 6.3)), float(rng.uniform(0, 2)), peaks)
+        error = part_error(model.sweep(samples, direction))
+        worst = max(worst, error)
+        if error > OUTPUT_BOUND:
+            print(f"further sweep {index} direction {direction}: error {error:.2f} LSB against floating point")
+            failures += 1
 
     for direction in (0, 1):
         angles = [angle for d, clear, angle in residuals if d == direction]
@@ -171,7 +190,7 @@ def main():
             print(f"direction {direction}: corrected mirror phase moves by {spread:.3f} rad")
             failures += 1
 
-    print(f"whole-block model: worst error {worst:.2f} LSB against floating point")
+    print(f"whole-block model: worst error {worst:.2f} LSB of a part against floating point over 32 sweeps")
     print(f"{1 if failures == 0 else 0} passed, {1 if failures else 0} failed")
     return 1 if failures else 0
 

@@ -173,5 +173,5 @@ The clk reset clears the framing state, the skid buffer, half ownership (both ha
 (both set), the tag, the counters and the table handshake. Datapath registers and the tables keep their
 contents. A table access under way when the reset asserts may or may not have written its word.
 
-BIST takes the window and sweep-buffer macros while ``bist_active`` is 1. A sweep being written at that time is
-lost, and the tables must be reloaded after BIST.
+BIST takes the window and sweep-buffer macros while ``bist_active`` is 1. A sweep being written at that time
+completes with undefined data, and the tables must be reloaded after BIST.
