@@ -140,8 +140,7 @@ other control is active high.
      - out
      - 1
      - tck
-     - Output enable of ``tdo``, from release 1.1, changes on the falling
-       edge of ``tck``
+     - Output enable of ``tdo``, changes on the falling edge of ``tck``
    * - ``test_mode``
      - in
      - 1
@@ -616,7 +615,7 @@ The exact bits of BIST_CTRL and BIST_STATUS, the start and stop sequence of a
 BIST run and the value of ``tdo`` outside the shift states are given in the
 test unit section of the specification.
 
-Release 1.1 adds the output ``tdo_en``, which is 1 exactly while the TAP
+The output ``tdo_en`` is 1 exactly while the TAP
 controller is in Shift-IR or Shift-DR. It is registered on the falling edge of
 ``tck`` together with ``tdo``. It rises on the falling edge after the rising
 edge that enters Shift-IR or Shift-DR and falls on the falling edge after the
@@ -624,8 +623,8 @@ rising edge that leaves it, so it is 1 exactly while ``tdo`` holds a shifted
 bit, and the tester or the next TAP samples both on the next rising edge.
 ``trst_n`` clears it at once, and it is 0 in Test-Logic-Reset, Run-Test/Idle,
 the Pause, Exit, Update, Select and Capture states. It is defined only with
-``test_mode`` at 0, because in scan shift it is a flip-flop of chain 7.
-Release 1.0 has no ``tdo_en``. While the BIST runs, the memories
+``test_mode`` at 0, because in scan shift it is a flip-flop of a scan chain.
+While the BIST runs, the memories
 belong to it and ``STATUS.bist_active`` reads 1. The BIST run overwrites every
 memory, so the window and sine tables must be loaded again and both
 references cleared (by ``CLEAR`` or by ``rst_n``) before the block is used

@@ -89,8 +89,7 @@ table.
      - aclk
      - West
    * - TAP
-     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, and ``tdo_en`` from
-       release 1.1
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``
      - tck
      - South
    * - Test
@@ -1064,12 +1063,12 @@ The pins are placed on the edges in the order given in the following table.
        each bus from bit 0
    * - South
      - M5
-     - 43 (44 in release 1.1)
+     - 44
      - From the west corner: ``scan_in[i]`` and ``scan_out[i]`` in pairs for
        i = 0 to 8 (``scan_out[5]`` before ``scan_in[5]``), ``clk``,
-       ``rst_n``, ``aclk``, ``scan_in[9]``, ``aresetn``, ``scan_out[9]``,
-       ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en`` (release
-       1.1), ``test_mode``, ``scan_en``, then ``scan_in[i]`` and
+       ``rst_n``, ``aclk``, ``aresetn``, ``scan_in[9]``, ``tck``,
+       ``scan_out[9]``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,
+       ``test_mode``, ``scan_en``, then ``scan_in[i]`` and
        ``scan_out[i]`` in pairs for i = 10 to 15
 
 This is the stream hub's order on the north edge, so sample i of the input
@@ -1129,7 +1128,7 @@ and wire of the output register. The stream ports are therefore registered
 at the pin with no logic between. The AXI4-Lite ports have 700 ps of external
 delay in a 1,428 ps period, which leaves about 700 ps. The TAP ports have 8 ns
 in a 20 ns period, and ``tdo``, launched on the falling edge of ``tck``, has
-10 - 8 = 2 ns. ``tdo_en`` of release 1.1 has the same budget.
+10 - 8 = 2 ns, and so has ``tdo_en``.
 
 Under the SLVT cap the critical paths are the capture window multiply, the
 FFT twiddle multiplies and the path from a sine table read to the rotation.

@@ -268,9 +268,8 @@ Test data output
 
 ``tdo`` changes on the falling edge of ``tck`` and is sampled by the tester
 on the next rising edge. It carries the register bit in Shift-IR and Shift-DR
-and is driven low in every other state. Release 1.0 has no output enable.
-Release 1.1 adds ``tdo_en``, which changes on the same falling edge and is 1
-exactly while ``tdo`` carries a shifted bit, so the tester may read ``tdo``
+and is driven low in every other state. Its output enable ``tdo_en``
+changes on the same falling edge and is 1 exactly while ``tdo`` carries a shifted bit, so the tester may read ``tdo``
 only where ``tdo_en`` is 1. The
 TAP has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST are not
 implemented and their codes select BYPASS. The instruction register and the

@@ -9,17 +9,17 @@ import sys
 # ============================================================================
 # Bump plan
 # ============================================================================
-# Each supply has its bumps 50 um apart along and across its M9 straps, and
-# the two supplies sit in a checkerboard, a VDD row halfway between two VSS
-# rows. The plan is centred on the die, with a VSS column first at
-# 14.16 um. Each bump's 16 um pad is modelled as feed points 4 um apart
-# along every M9 strap of its supply that lies under the pad.
+# The bumps form one square array of 50 um pitch, centred on the die, with
+# the two supplies in a checkerboard, so that every two bumps stand at least
+# 50 um apart and each supply's own bumps 70.7 um apart on the diagonals.
+# The bump at the south-west corner is VDD. Each bump's 16 um pad is
+# modelled as feed points 4 um apart along every M9 strap of its supply that
+# lies under the pad.
 BUMP_PITCH     = 50.0
-FIRST_COLUMN   = {"VSS": 14.16, "VDD": 39.16}
+CORNER_NET     = "VDD"
 PAD_SIZE       = 16.0
 PAD_POINTS     = 5
 EDGE_CLEARANCE = 0.8
-ROW_OFFSET     = {"VDD": BUMP_PITCH / 2, "VSS": 0.0}
 BUMP_LAYER     = "M9"
 
 STRIPE = re.compile(r"NEW M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
@@ -46,25 +46,21 @@ def read_straps(path):
     return straps, die_width, die_height
 
 
-def bump_rows(die_height, offset):
-    # rows at the die's centre plus the net's offset, every pitch, inside the die
-    centre = die_height / 2 + offset
-    first = centre - BUMP_PITCH * int(centre // BUMP_PITCH)
-    rows = []
-    row = first
-    while row < die_height:
-        rows.append(row)
-        row += BUMP_PITCH
-    return rows
+def lattice(length):
+    # as many sites as fit at the pitch, centred on the length
+    count = int(length // BUMP_PITCH) + 1
+    first = (length - (count - 1) * BUMP_PITCH) / 2
+    return [first + index * BUMP_PITCH for index in range(count)]
 
 
-def bump_columns(die_width, net):
-    columns = []
-    column = FIRST_COLUMN[net]
-    while column < die_width:
-        columns.append(column)
-        column += BUMP_PITCH
-    return columns
+def bump_sites(die_width, die_height, net):
+    sites = []
+    for column, x in enumerate(lattice(die_width)):
+        for row, y in enumerate(lattice(die_height)):
+            corner = (column + row) % 2 == 0
+            if corner == (net == CORNER_NET):
+                sites.append((x, y))
+    return sites
 
 
 def sources(straps, die_width, die_height):
@@ -76,21 +72,18 @@ def sources(straps, die_width, die_height):
             sys.exit(f"bumps: no M9 straps on {net}")
         points = []
         bumps = 0
-        for column in bump_columns(die_width, net):
+        for column, row in bump_sites(die_width, die_height, net):
             under = [strap for strap in straps[net] if abs(strap[0] - column) <= PAD_SIZE / 2]
-            if not under:
-                continue
-            for row in bump_rows(die_height, ROW_OFFSET[net]):
-                on_pad = []
-                for x, half, low, high in sorted(set(under)):
-                    # Points stay EDGE_CLEARANCE inside the strap's long edges.
-                    inside = max(half - EDGE_CLEARANCE, 0.0)
-                    across = sorted({min(max(dx, -inside), inside) for dx in offsets if abs(dx) <= half})
-                    on_pad += [(x + dx, row + dy) for dx in across for dy in offsets
-                               if low <= row + dy <= high]
-                if on_pad:
-                    bumps += 1
-                    points += on_pad
+            on_pad = []
+            for x, half, low, high in sorted(set(under)):
+                # Points stay EDGE_CLEARANCE inside the strap's long edges.
+                inside = max(half - EDGE_CLEARANCE, 0.0)
+                across = sorted({min(max(dx, -inside), inside) for dx in offsets if abs(dx) <= half})
+                on_pad += [(x + dx, row + dy) for dx in across for dy in offsets
+                           if low <= row + dy <= high]
+            if on_pad:
+                bumps += 1
+                points += on_pad
         counts[net] = bumps
         rows = ", ".join(f'["{BUMP_LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{rows}]")

@@ -7,6 +7,8 @@ import math
 import re
 import sys
 
+from bumps import lattice
+
 # ============================================================================
 # Floorplan targets
 # ============================================================================
@@ -20,8 +22,6 @@ NORTH_BAND   = 21.6     # stream registers between the north pins and macros
 PIN_CHANNEL  = 8.64     # between the pin edges of a mirrored pair
 BACK_GAP     = 4.32     # between the pinless edges of two pairs
 CENTRE_GAP   = 4.32     # each side of the vertical centre line
-VDD_COLUMN   = 39.16    # first VDD bump column, then every BUMP_PITCH
-BUMP_PITCH   = 50.0
 
 MACRO_PATTERN = re.compile(r"(?:g_lane_macros\[(\d)\]\.)?u_(win|swb|spb|sin|d128|d64|dsb|ref)(?:_(\d))?\.")
 
@@ -163,13 +163,14 @@ def main():
     # Reference macros
     # ========================================================================
     # East centre beside the tracker, midway between the macro rows, centred
-    # under the easternmost VDD bump column that the pair fits beside, where
-    # a VDD bump row crosses it and VSS bumps stand 25 um to either side.
+    # between the two easternmost bump columns, where a bump row crosses it
+    # and a VDD and a VSS bump stand 25 um to either side.
     pair = pairs((("ref", 0), ("ref", 1)))
     reference_height = sizes[pair[0][0][0]][1]
     reference_width = row_width(pair, sizes)
     reference_y = snap((CORE_MARGIN + north_y - reference_height) / 2, MACRO_GRID)
-    column = VDD_COLUMN + BUMP_PITCH * math.floor((CORE_MARGIN + core_width - reference_width / 2 - VDD_COLUMN) / BUMP_PITCH)
+    columns = lattice(core_width + 2 * CORE_MARGIN)
+    column = (columns[-2] + columns[-1]) / 2
     reference_x = snap(column - reference_width / 2, SITE_WIDTH)
     reference_places, _ = pair_row(pair, sizes, reference_x, reference_y)
     places += reference_places

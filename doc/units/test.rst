@@ -82,10 +82,10 @@ IEEE 1149.1 as follows:
 
 - There is no boundary-scan register, so SAMPLE/PRELOAD and EXTEST are not
   implemented and their codes select BYPASS.
-- ``tdo`` is driven at all times. Release 1.0 has no output enable. Release
-  1.1 adds ``tdo_en``, registered on the falling edge of ``tck`` with
-  ``tdo``, which is 1 in Shift-IR and Shift-DR and 0 in every other state,
-  so a three-state pad or a shared TDO line can follow it.
+- ``tdo`` is driven at all times. Its output enable ``tdo_en`` is
+  registered on the falling edge of ``tck`` with ``tdo``, is 1 in Shift-IR
+  and Shift-DR and 0 in every other state, so a three-state pad or a shared
+  TDO line can follow it.
 - The instruction register and the start level are loaded on the rising edge
   of ``tck`` that leaves Update-IR or Update-DR, half a cycle after the
   falling edge that the standard gives. No scan sequence can see the
@@ -226,7 +226,7 @@ Resets
 ~~~~~~
 
 The TAP controller state, the instruction register, the start level and the
-``tdo`` flip-flop (and in release 1.1 the ``tdo_en`` flip-flop) clear
+``tdo`` and ``tdo_en`` flip-flops clear
 asynchronously from ``trst_n``. The top level holds
 this clear inactive while ``test_mode`` is 1, so scan shift and capture are
 not disturbed. A pulse on ``trst_n`` therefore puts the TAP in
