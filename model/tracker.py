@@ -198,15 +198,21 @@ def prepare(reference, threshold, start):
         mean_coeff.append((shift_to(offset, total_shift) * total_reciprocal + half) >> COEFF_SHIFT)
     slope_coeff.reverse()
     mean_coeff.reverse()
+
+    # a weighted bin steps to the next weighted bin, every other bin to itself
+    next_bin = list(range(WINDOW - 1))
+    weighted = [i for i, w in enumerate(weight) if w]
+    for low, high in zip(weighted, weighted[1:]):
+        next_bin[low] = high
     return dict(normal=normal, weight=weight, base=base, center=center,
-                slope_coeff=slope_coeff, mean_coeff=mean_coeff)
+                slope_coeff=slope_coeff, mean_coeff=mean_coeff, next_bin=next_bin)
 
 
 def fit_phases(phase, prep):
     slope_sum = 32
     mean_sum = 32 + (phase[prep['base']] << (30 - PHASE_BITS))
     for j in range(WINDOW - 1):
-        diff = signed(phase[j + 1] - phase[j], PHASE_BITS)
+        diff = signed(phase[prep['next_bin'][j]] - phase[j], PHASE_BITS)
         slope_sum += (prep['slope_coeff'][j] * diff) >> TERM_SHIFT
         mean_sum += (prep['mean_coeff'][j] * diff) >> TERM_SHIFT
     slope = saturate(slope_sum >> 6, 1 << 23)
@@ -291,6 +297,28 @@ def synth_sweep(rng, peak, width, amplitude, theta, slope, noise, center=None):
     return np.clip(np.round(samples), -32768, 32767).astype(np.int64)
 
 
+def reflector_spectra(rng, start, sweeps):
+    """Two reflectors at window offsets 5 to 7 and 19 to 21 over bins 30 dB down, whose offsets 8 to 18 take new
+    phases in every sweep after the first, with complex noise of rms 0.02 outside the window."""
+    def random_phase(count):
+        return np.exp(2j * np.pi * rng.random(count))
+
+    spectrum = 0.02 / math.sqrt(2) * (rng.standard_normal(1025) + 1j * rng.standard_normal(1025))
+    level = np.full(WINDOW, 0.03)
+    level[[5, 6, 7, 19, 20, 21]] = (0.7, 1.0, 0.7, 0.7, 1.0, 0.7)
+    spectrum[start:start + WINDOW] = level * random_phase(WINDOW)
+    spectrum[0] = spectrum[0].real
+    spectrum[1024] = spectrum[1024].real
+    scale = 20000 / np.max(np.abs(np.fft.irfft(spectrum, 2048)))
+    result = []
+    for number in range(sweeps):
+        if number:
+            spectrum[start + 8:start + 19] = 0.03 * random_phase(11)
+        samples = np.fft.irfft(spectrum, 2048) * scale
+        result.append(np.clip(np.round(samples), -32768, 32767).astype(np.int64))
+    return result
+
+
 def block_float(samples):
     """Complex transform of the packed sweep in 16-bit mantissas and 16 exponents."""
     z = samples[0::2] + 1j * samples[1::2]
@@ -331,15 +359,17 @@ def float_split(re, im, exps):
     return (z + partner) / 2 - 0.5j * np.exp(-1j * np.pi * k / 1024) * (z - partner)
 
 
-def float_fit(phase_turns, weight, start):
-    """Weighted least-squares line through the phases, unwrapped by neighbour differences."""
-    diff = np.diff(phase_turns)
-    diff = diff - np.round(diff)
-    unwrapped = np.concatenate([[phase_turns[0]], phase_turns[0] + np.cumsum(diff)])
-    offset = np.arange(WINDOW)
+def float_fit(phase_turns, weight, start, every_neighbour=False):
+    """Weighted least-squares line through the phases, each weighted phase unwrapped against the one before."""
     total = np.sum(weight)
     if total == 0:
         return 0.0, 0.0
+    chain = np.arange(WINDOW) if every_neighbour else np.flatnonzero(weight)
+    diff = np.diff(phase_turns[chain])
+    diff = diff - np.round(diff)
+    unwrapped = np.zeros(WINDOW)
+    unwrapped[chain] = phase_turns[chain[0]] + np.concatenate([[0.0], np.cumsum(diff)])
+    offset = np.arange(WINDOW)
     mean_offset = np.sum(weight * offset) / total
     mean_phase = np.sum(weight * unwrapped) / total
     spread = np.sum(weight * (offset - mean_offset) ** 2)
@@ -400,6 +430,42 @@ def check_fit_direct(check):
     weight = np.ones(WINDOW)
     _, flat_slope = float_fit(np.array(phase) / 2 ** PHASE_BITS, weight, 400)
     check.expect('C1 constant weights mislead', abs(flat_slope + 0.00096) < 0.00001, f'{flat_slope:.6f}')
+
+
+def check_reflectors(check, rng, start):
+    # nothing moves between sweeps except the phases of zero-weight bins between the reflectors
+    tracker = Tracker()
+    sweeps = reflector_spectra(rng, start, 11)
+    tracker.run(*block_float(sweeps[0]), descriptor(clear=1, window_start=start))
+    errors = []
+    misled = 0.0
+    for number, samples in enumerate(sweeps[1:], 2):
+        reference = tracker.ref[0]
+        re, im, exps = block_float(samples)
+        fit = tracker.run(re, im, exps, descriptor(window_start=start))
+
+        weight = np.array(prepare(reference, 4, start)['weight'], dtype=float)
+        ref_complex = np.array([complex(a, b) for a, b in reference])
+        product = float_split(re, im, exps)[start:start + WINDOW] * np.conj(ref_complex)
+        phase_turns = np.angle(product) / (2 * np.pi)
+        float_phase0, float_slope = float_fit(phase_turns, weight, start)
+        _, neighbour_slope = float_fit(phase_turns, weight, start, every_neighbour=True)
+        misled = max(misled, abs(neighbour_slope))
+
+        slope = signed(fit['slope'], TURN_BITS) / TURN
+        centre = fit['phase0'] / TURN + slope * (start + 16)
+        float_centre = float_phase0 + float_slope * (start + 16)
+        error = (turn_error(centre, float_centre), abs(slope - float_slope), turn_error(centre, 0.0), abs(slope))
+        name = f'reflectors start {start} sweep {number}'
+        check.expect(f'{name} centre vs float', error[0] < 2e-5, f'{error[0]:.2e} turn')
+        check.expect(f'{name} slope vs float', error[1] < 6e-6, f'{error[1]:.2e}')
+        check.expect(f'{name} centre vs still', error[2] < 2e-5, f'{error[2]:.2e} turn')
+        check.expect(f'{name} slope vs still', error[3] < 6e-6, f'{error[3]:.2e}')
+        errors.append(error)
+
+    # the case must unwrap wrongly through the noise bins
+    check.expect(f'reflectors start {start} misleads every neighbour', misled > 0.05, f'{misled:.4f}')
+    return errors, misled
 
 
 def run_pair(check, rng, name, start, theta_turns, slope_turns, shift=4, threshold=4, width=2.0,
@@ -470,6 +536,13 @@ def main():
                             tolerance=(2e-5, 6e-6, 2e-2, 1e-2)))
     results.append(run_pair(check, rng, 'backward', 640, 0.2, -0.02, direction=1))
 
+    reflector_errors = []
+    reflector_misled = 0.0
+    for start in (0, 37, 497, 960):
+        errors, misled = check_reflectors(check, rng, start)
+        reflector_errors += errors
+        reflector_misled = max(reflector_misled, misled)
+
     # clear semantics
     tracker = Tracker()
     samples = synth_sweep(rng, 500, 2.0, 2.0 ** 21, 0.3, 0.0, 2.0 ** 12)
@@ -493,6 +566,10 @@ def main():
     print(f'fit against floating point: window centre {centre_error:.2e} turn (limit 2e-5), '
           f'slope {slope_error:.2e} turn/bin (limit 6e-6), whole spectrum {far_error:.2e} turn')
     print(f'update error {update_error:.2f} LSB')
+    print(f'two reflectors over noise bins, 40 sweeps: centre {max(e[0] for e in reflector_errors):.2e} turn and '
+          f'slope {max(e[1] for e in reflector_errors):.2e} turn/bin against floating point, centre '
+          f'{max(e[2] for e in reflector_errors):.2e} turn and slope {max(e[3] for e in reflector_errors):.2e} '
+          f'turn/bin against no motion, unwrapped through every neighbour {reflector_misled:.4f} turn/bin')
     print(f'{check.count - check.failures} of {check.count} checks pass')
     return 1 if check.failures else 0
 

@@ -318,6 +318,7 @@ module sjc_tracker #(
   logic [31:0][23:0]  mean_coeff;
   logic [4:0]         base;
   logic [25:0]        center;
+  logic [30:0][4:0]   next_bin;
 
   sjc_tracker_prep u_prep (
     .clk          (clk),
@@ -333,7 +334,8 @@ module sjc_tracker #(
     .slope_coeff  (slope_coeff),
     .mean_coeff   (mean_coeff),
     .base         (base),
-    .center       (center)
+    .center       (center),
+    .next_bin     (next_bin)
   );
 
   sjc_tracker_fit u_fit (
@@ -346,6 +348,7 @@ module sjc_tracker #(
     .mean_coeff    (mean_coeff),
     .base          (base),
     .center        (center),
+    .next_bin      (next_bin),
     .phase_valid   (cordic_valid & ~cordic_rotate),
     .phase_index   (cordic_tag),
     .phase_angle   (cordic_angle),

@@ -1,5 +1,5 @@
 // ============================================================================
-// sjc_tracker_fit.sv : weighted phase fit on neighbour differences
+// sjc_tracker_fit.sv : weighted phase fit on weighted-bin differences
 // ============================================================================
 module sjc_tracker_fit (
   input  logic               clk,
@@ -13,6 +13,7 @@ module sjc_tracker_fit (
   input  logic [31:0][23:0]  mean_coeff,
   input  logic [4:0]         base,
   input  logic [25:0]        center,
+  input  logic [30:0][4:0]   next_bin,
 
   input  logic               phase_valid,
   input  logic [4:0]         phase_index,
@@ -64,23 +65,44 @@ module sjc_tracker_fit (
   // --------------------------------------------------------------------------
   // Difference pick
   // --------------------------------------------------------------------------
-  // One difference a cycle, the lowest whose two phases are known, the phase
-  // arriving this cycle included. The pick is registered and its phases and
-  // coefficients are read from the stores in the next cycle.
-  logic [SLOTS-1:0] present;
-  logic [SLOTS-2:0] ready;
-  logic [SLOTS-2:0] lower;
-  logic [SLOTS-2:0] chosen;
-  logic [SLOTS-2:0] pick;
-  logic             pick_valid;
-  logic             pick_last;
+  // Difference j runs from bin j to bin next_bin[j], and is 0 where that is j
+  // itself. Difference 30 waits for bin 31 in any case, so that the last pick
+  // comes after every phase is known. One difference a cycle, the lowest
+  // whose two phases are known, the phase arriving this cycle included.
+  logic [SLOTS-1:0]      present;
+  logic [SLOTS-2:0][4:0] partner;
+  logic [SLOTS-2:0]      partner_arriving;
+  logic [SLOTS-2:0]      partner_known;
+  logic [SLOTS-2:0]      ready;
+  logic [SLOTS-2:0]      lower;
+  logic [SLOTS-2:0]      chosen;
+  logic [SLOTS-2:0]      pick;
+  logic                  pick_valid;
+  logic                  pick_last;
 
   assign present = known | arriving;
 
   always_comb begin
+    for (int j = 0; j < SLOTS - 1; j++) begin
+      partner[j]          = (j == SLOTS - 2) ? 5'd31 : next_bin[j];
+      partner_arriving[j] = phase_valid & (phase_index == partner[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      partner_known <= '0;
+    end else if (restart) begin
+      partner_known <= '0;
+    end else begin
+      partner_known <= partner_known | partner_arriving;
+    end
+  end
+
+  always_comb begin
     lower = '0;
     for (int j = 0; j < SLOTS - 1; j++) begin
-      ready[j] = present[j] & present[j+1] & ~done[j];
+      ready[j] = present[j] & (partner_known[j] | partner_arriving[j]) & ~done[j];
     end
     for (int j = 1; j < SLOTS - 1; j++) begin
       lower[j] = lower[j-1] | ready[j-1];
@@ -104,12 +126,47 @@ module sjc_tracker_fit (
     end
   end
 
-  // two copies of the pick, for the phase and the coefficient reads
-  logic [SLOTS-2:0] pick_coefficient;
+  always_ff @(posedge clk) begin
+    pick <= chosen;
+  end
+
+  // --------------------------------------------------------------------------
+  // Difference read
+  // --------------------------------------------------------------------------
+  // The higher bin of the pick is looked up and decoded in the cycle after
+  // the pick, so that the phase read in the cycle after that is a one-hot
+  // select like the others and no longer.
+  logic [4:0]       pick_high;
+  logic [SLOTS-2:0] low_select;
+  logic [SLOTS-2:0] coefficient_select;
+  logic [SLOTS-1:0] high_select;
+  logic             select_valid;
+  logic             select_last;
+
+  always_comb begin
+    pick_high = '0;
+    for (int j = 0; j < SLOTS - 1; j++) begin
+      pick_high = pick_high | (next_bin[j] & {5{pick[j]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
-    pick             <= chosen;
-    pick_coefficient <= chosen;
+    if (!srst_n) begin
+      select_valid <= 1'b0;
+      select_last  <= 1'b0;
+    end else begin
+      select_valid <= pick_valid;
+      select_last  <= pick_valid & pick_last;
+    end
+  end
+
+  // two copies of the pick, for the phase and the coefficient reads
+  always_ff @(posedge clk) begin
+    low_select         <= pick;
+    coefficient_select <= pick;
+    for (int i = 0; i < SLOTS; i++) begin
+      high_select[i] <= pick_valid & (pick_high == i[4:0]);
+    end
   end
 
   logic [17:0] low_phase;
@@ -121,9 +178,11 @@ module sjc_tracker_fit (
     high_phase  = '0;
     coefficient = '0;
     for (int j = 0; j < SLOTS - 1; j++) begin
-      low_phase   = low_phase | (phase[j] & {18{pick[j]}});
-      high_phase  = high_phase | (phase[j+1] & {18{pick[j]}});
-      coefficient = coefficient | ({mean_coeff[j], slope_coeff[j]} & {47{pick_coefficient[j]}});
+      low_phase   = low_phase | (phase[j] & {18{low_select[j]}});
+      coefficient = coefficient | ({mean_coeff[j], slope_coeff[j]} & {47{coefficient_select[j]}});
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      high_phase = high_phase | (phase[i] & {18{high_select[i]}});
     end
   end
 
@@ -147,8 +206,8 @@ module sjc_tracker_fit (
       diff_last  <= 1'b0;
       base_valid <= 2'b00;
     end else begin
-      diff_valid <= pick_valid;
-      diff_last  <= pick_valid & pick_last;
+      diff_valid <= select_valid;
+      diff_last  <= select_last;
       base_valid <= {base_valid[0], phase_valid & (phase_index == base) & ~restart};
     end
   end

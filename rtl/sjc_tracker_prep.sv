@@ -18,7 +18,8 @@ module sjc_tracker_prep (
   output logic [31:0][22:0]  slope_coeff,
   output logic [31:0][23:0]  mean_coeff,
   output logic [4:0]         base,
-  output logic [25:0]        center
+  output logic [25:0]        center,
+  output logic [30:0][4:0]   next_bin
 );
 
   localparam int SLOTS = 32;
@@ -358,6 +359,42 @@ module sjc_tracker_prep (
     weight_index        <= power_index;
     weight_index_square <= 10'(power_index) * 10'(power_index);
     weight_value        <= weight_now;
+  end
+
+  // --------------------------------------------------------------------------
+  // Next weighted bin
+  // --------------------------------------------------------------------------
+  // A weighted bin steps to the next weighted bin above it, and every other
+  // bin to itself, so that no difference reads the phase of a zero-weight
+  // bin. The identity after reset serves the clear sweeps that come first.
+  logic [4:0] last_weighted;
+  logic       any_weighted;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      for (int j = 0; j < SLOTS - 1; j++) begin
+        next_bin[j] <= 5'(j);
+      end
+      any_weighted <= 1'b0;
+    end else if (start) begin
+      for (int j = 0; j < SLOTS - 1; j++) begin
+        next_bin[j] <= 5'(j);
+      end
+      any_weighted <= 1'b0;
+    end else if (weight_valid && (weight_value != 10'd0)) begin
+      for (int j = 0; j < SLOTS - 1; j++) begin
+        if (any_weighted && (last_weighted == 5'(j))) begin
+          next_bin[j] <= weight_index;
+        end
+      end
+      any_weighted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (weight_valid && (weight_value != 10'd0)) begin
+      last_weighted <= weight_index;
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -33,7 +33,15 @@ PLAN = [
     dict(dir=0, start=1000, peak=1007.5, theta=1.0, slope=0.03, threshold=8, gap=0),
     dict(dir=0, start=497, peak=1000.0, theta=2.0, slope=0.01, gap=80, order='reversed'),
     dict(dir=1, start=1,   peak=16.0,  theta=-1.0, slope=0.0, gap=80),
+    dict(dir=0, clear=1, start=300, reflectors=0, gap=0),
+    dict(dir=0, start=300, reflectors=1, gap=0),
+    dict(dir=0, start=300, reflectors=2, gap=0),
+    dict(dir=0, start=300, reflectors=3, gap=0),
+    dict(dir=0, start=300, reflectors=4, gap=0),
 ]
+
+# two reflectors over zero-weight bins whose phases change from sweep to sweep
+REFLECTOR_SWEEPS = 5
 
 
 LAST_START = 992
@@ -73,8 +81,14 @@ def main():
                                 correct_en=step.get('correct_en', 1), update_en=step.get('update_en', 1),
                                 update_shift=step.get('shift', 4), window_start=step['start'],
                                 fit_threshold=step.get('threshold', 4))
-        samples = model.synth_sweep(rng, step['peak'], step.get('width', 2.0), 2.0 ** 21, 0.1 + step['theta'] / (2 * math.pi),
-                                    step['slope'], step.get('noise', 2.0 ** 12), center=step['peak'])
+        if 'reflectors' in step:
+            if step['reflectors'] == 0:
+                reflectors = model.reflector_spectra(np.random.default_rng(step['start']), step['start'], REFLECTOR_SWEEPS)
+            samples = reflectors[step['reflectors']]
+        else:
+            samples = model.synth_sweep(rng, step['peak'], step.get('width', 2.0), 2.0 ** 21,
+                                        0.1 + step['theta'] / (2 * math.pi), step['slope'], step.get('noise', 2.0 ** 12),
+                                        center=step['peak'])
         re, im, exps = model.block_float(samples)
         fit = tracker.run(re, im, exps, desc)
 
