@@ -417,18 +417,24 @@ Fit
 The tracker works on the window bins X[s+i], i = 0 to 31, where s is the
 sweep's window start. For each it forms P[i] = X[s+i] conj(R[i]), with R the
 running reference of the sweep's direction, and takes the phase a[i] of P[i]
-as a binary angle and its magnitude by CORDIC. Phases wrap at half a turn, so
-the fit is made on the differences d[i] = a[i+1] - a[i] between neighbours,
-taken modulo one turn as signed values. Each difference is added to the fit
-sums when the second bin of its pair is known, so the fit does not depend on
-the bit-reversed order in which bins complete.
+as a binary angle and its magnitude by CORDIC.
 
 The fit is a weighted least-squares fit. The weights come from the stored
 reference power, and a bin whose reference power lies near the noise floor
-(set by the fit threshold) has zero weight, so noise bins cannot set the
-correction of the whole sweep. The weights and their normalization are
+(set by the fit threshold) has zero weight. The phase of a zero-weight bin
+does not enter the fit, even between weighted bins, so noise bins cannot set
+the correction of the whole sweep. The weights and their normalization are
 prepared at each reference update, outside the latency path. The tracker
 unit section gives the exact rule.
+
+Phases wrap at half a turn, so the fit is made on phase differences taken
+modulo one turn as signed values. Each weighted bin is unwrapped against the
+nearest weighted bin below it, so a difference spans a gap of zero-weight
+bins where there is one. Each difference is added to the fit sums when both
+of its bins are known, so the fit does not depend on the bit-reversed order
+in which bins complete. A difference across g bins is read correctly while
+the true phase step over them stays inside half a turn, and the tracker unit
+section, Limits, gives the slope limits that follow.
 
 The fit gives the correction angle
 

@@ -56,7 +56,7 @@ last words again complete only pairs of odd k, which are picked first. These
 words arrive two cycles apart, which leaves more room before the first word
 of the next sweep than with two lanes. The unit testbench runs every window
 position back to back, with the window start moving by one bin from sweep to
-sweep, and measures a latency of at most 39 cycles at L = 1.
+sweep, and measures a latency of at most 40 cycles at L = 1.
 
 Split
 ~~~~~
@@ -138,12 +138,19 @@ at the peak power, and the slope is then 0.
 Fit
 ~~~
 
-The phases are unwrapped through the neighbour differences
-d[j] = a[j+1] - a[j] (j = 0 to 30), taken modulo one turn as signed 18-bit
-values, and a line a ~ c + g i is fitted to the unwrapped phases by weighted
-least squares. Because every unwrapped phase is the base phase a[b] plus a
-sum of differences, the slope and the weighted mean phase are sums over the
-differences with coefficients that depend only on the weights:
+Only the phases of weighted bins are unwrapped, each against the nearest
+weighted bin below it. With n(j) the lowest weighted bin above a weighted
+bin j, the difference of bin j (j = 0 to 30) is
+
+   d[j] = a[n(j)] - a[j]
+
+taken modulo one turn as a signed 18-bit value. For the last weighted bin and
+for every bin of zero weight n(j) = j, so d[j] = 0 and no phase of a
+zero-weight bin enters the fit. A line a ~ c + g i is fitted to the unwrapped
+phases of the weighted bins by weighted least squares. Because every
+unwrapped phase is the base phase a[b] plus a sum of differences, the slope
+and the weighted mean phase are sums over the differences with coefficients
+that depend only on the weights:
 
    slope = sum over j of G[j] d[j],   mean = a[b] + sum over j of H[j] d[j]
 
@@ -153,22 +160,31 @@ the determinant D = S Q - M\ :sup:`2`,
 
    G[j] = (S U[j] - M V[j]) / D,   H[j] = (V[j] - S [j < b]) / S
 
-A difference outside the weighted bins has a coefficient of exactly 0.
-A difference can enter the sums once both of its phases are known. One
-difference enters a cycle, the lowest first, through one slope and one mean
-multiplier, and the result does not depend on the order in which bins
-complete. After the last term the slope multiplier forms the slope times the
-centre for the phase at bin 0.
+The tails do not change from a weighted bin j up to n(j) - 1, so a fit
+unwrapped through every bin of the gap would give each of its steps the
+coefficients G[j] and H[j]. The single difference d[j] therefore stands for
+the whole gap, and the steps through the zero-weight bins drop out.
+
+Difference j can enter the sums once the phases of bins j and n(j) are
+known. Difference 30 also waits for bin 31, so that every phase is known
+before the last term. One difference enters a cycle, the lowest first,
+through one slope and one mean multiplier, and the result does not depend on
+the order in which bins complete. The bin n(j) of a picked difference is
+looked up and decoded in the cycle after the pick, and both phases and the
+coefficients are read in the cycle after that. After the last term the slope
+multiplier forms the slope times the centre for the phase at bin 0.
 
 The coefficients are prepared in the cycles before the sweep is fitted, with
 a single 30 x 25 multiplier for the squares, the determinant, the centre and
 the coefficients. Writes to the coefficient store are registered once, with
 their entry decoded, and land a cycle after the product. The weight of the
-next difference is read from the store a cycle before it is summed. The powers and then the weights of the bins are kept in the
-coefficient store until the coefficients replace them. D and
-S are normalized to 24 bits by a shift (e of D, f of S) and their reciprocals
-rD = floor(2^47 / Dn) and rS = floor(2^47 / Sn) are formed by a restoring
-divider in 25 cycles. Then, with each numerator shifted like its
+next difference is read from the store a cycle before it is summed. The
+powers and then the weights of the bins are kept in the coefficient store
+until the coefficients replace them. The next weighted bin n(j) is recorded
+as the weights are formed, in ascending order, and is j itself after reset.
+D and S are normalized to 24 bits by a shift (e of D, f of S) and their
+reciprocals rD = floor(2^47 / Dn) and rS = floor(2^47 / Sn) are formed by a
+restoring divider in 25 cycles. Then, with each numerator shifted like its
 denominator,
 
    G[j] = (Gn[j] rD + 2^24) >> 25,   H[j] = (Hn[j] rS + 2^24) >> 25
@@ -189,14 +205,22 @@ window centre.
 Limits
 ~~~~~~
 
-A difference is read correctly while the true phase step between weighted
-neighbours, noise included, stays inside half a turn. The specified slope
-limit is therefore a quarter of a turn a bin (pi/2 rad) in either direction,
-which leaves a quarter of a turn for noise. The residual phase has no limit,
-because phases and the phase at bin 0 are binary angles. The model checks
-residuals of 0, +-3.0 and +-3.14 rad with slopes of 0, +-0.01 and +-0.25 turn
-a bin at window starts 0, 497 and 992. The slope output holds -0.5 to just
-under 0.5 turn a bin.
+A difference is read correctly while the true phase step from a weighted
+bin to the next weighted bin, noise included, stays inside half a turn.
+Between adjacent weighted bins the specified slope limit is therefore a
+quarter of a turn a bin (pi/2 rad) in either direction, which leaves a
+quarter of a turn for noise. Across a gap, where the next weighted bin lies g
+bins above, the step is g times the slope, so the slope limit across the gap
+is a quarter of a turn divided by g. Two reflectors at window offsets 5 to 7
+and 19 to 21 (g = 12) are thus fitted correctly up to 1/48 turn a bin. A
+steeper slope takes the difference across the gap a whole turn off. The
+residual phase has no limit, because phases and the phase at bin 0 are
+binary angles.
+The model checks residuals of 0, +-3.0 and +-3.14 rad with slopes of 0,
++-0.01 and +-0.25 turn a bin at window starts 0, 497 and 992, and those two
+reflectors over zero-weight bins whose phases change from sweep to sweep at
+window starts 0, 37, 497 and 960. The slope output holds -0.5 to just under
+0.5 turn a bin.
 
 Against a floating-point fit of the same block floating-point spectrum with
 the same weights, the model stays within 2 x 10\ :sup:`-5` turn at the window
@@ -260,7 +284,7 @@ The steps take the following numbers of cycles in the RTL.
      - Cycles
      - Start
    * - Fit of sweep n-1
-     - 40 or fewer
+     - 41 or fewer
      - its last spectrum write
    * - Update of sweep n-1
      - 90
@@ -274,7 +298,7 @@ The steps take the following numbers of cycles in the RTL.
 
 The update issues its rotations in groups of eight, and the waiting pairs are
 read in the same rhythm, because of the CORDIC's second pass. With sweeps of
-one direction back to back, the preparation for sweep n ends at most 446
+one direction back to back, the preparation for sweep n ends at most 447
 cycles after the last write of sweep n-1, and the waiting pairs are read
 before the last words of sweep n, 512 cycles after it, complete the pairs
 that set the latency below. The margin is small, so a longer preparation or
@@ -339,24 +363,27 @@ worst case of the FFT's order over all window positions.
    * - Difference pick, after two differences ahead
      - 2
      - 32
-   * - Neighbour difference and coefficient read
+   * - Lookup and decode of the higher bin n(j)
      - 1
      - 33
+   * - Difference and coefficient read
+     - 1
+     - 34
    * - Weighted terms
      - 2
-     - 35
+     - 36
    * - Fit sums
      - 1
-     - 36
+     - 37
    * - Slope and centre into the slope operand registers
      - 1
-     - 37
+     - 38
    * - Slope times centre, on the slope-term multiplier
      - 2
-     - 39
+     - 40
    * - Phase at bin 0 and ``fit_valid``
      - 1
-     - 40
+     - 41
 
 The partial products of the twiddle and conjugate multiplies are summed by
 the adders of the next stage, so each multiply takes one stage of its own.
@@ -372,10 +399,11 @@ The last CORDIC iteration is not registered in the CORDIC: the fit writes
 its phase to the store and picks differences in the same cycle.
 The reference word of a pair is requested in the cycle after the pick and
 reaches the product's operand register, shifted, one cycle before it is
-needed. The unit testbench measures 40 cycles over every window position from
-0 to 992 with sweeps back to back, and 40 at window starts 0, 1, 497 and 992
-in its main plan. A word order that completes four pairs with its last word
-puts a third pair ahead and adds a cycle.
+needed. The unit testbench measures 41 cycles over every window position from
+0 to 992 with sweeps back to back, and 41 in its main plan, which adds two
+reflectors over zero-weight bins at window start 300. A word order that
+completes four pairs with its last word puts a third pair ahead and adds a
+cycle.
 
 Size
 ~~~~
@@ -430,3 +458,10 @@ than 1,000 in a synthesis of the tracker alone at 714 ps. The same synthesis
 meets a clock of 560 ps by its estimate, against about 600 ps before, so
 every stage carries about 40 ps more margin. The figures of the table above
 are from before that change.
+
+The present RTL, with the next-bin table of the preparation and the lookup
+stage of the fit, gives 50,398 cells and 11,131 registers in a synthesis of
+the tracker alone at 714 ps, and meets the clock by the synthesis estimate
+with its latest path in the conjugate product. The next-bin table and the
+lookup stage account for 256 of these registers and about 2,300 of the
+cells.
