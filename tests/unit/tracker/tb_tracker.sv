@@ -256,6 +256,10 @@ module tb_tracker #(
         errors++;
       end
     end
+    if ($isunknown(counts[1]) || (counts[1] == 32'd0)) begin
+      $display("ERROR no fits in the vectors of %s", folder);
+      errors++;
+    end
     if (fits_seen != int'(counts[1])) begin
       $display("ERROR %0d fits seen, %0d expected", fits_seen, counts[1]);
       errors++;
