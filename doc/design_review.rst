@@ -70,9 +70,10 @@ function or a target, and a minor one breaks a budget or a derivation.
        the wrapped phases gives 1.23 rad and -0.218 rad a bin, an error of
        about 119 rad 500 bins away, which also enters the reference.
      - Serious
-     - Phases as binary angles, and the fit written on neighbour differences
-       taken modulo one turn, each difference added when the second bin of
-       its pair is known. The weights are those of S1.
+     - Phases as binary angles, and the fit written on the differences
+       between neighbouring weighted bins taken modulo one turn, each
+       difference added when both of its bins are known. The weights are
+       those of S1.
      - Tracker unit test, and top-level run ``edges`` with the residual at 0,
        +-3.0 and +-3.14 rad and slopes up to the tracker's stated limit.
    * - R5

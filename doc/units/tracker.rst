@@ -160,6 +160,11 @@ the determinant D = S Q - M\ :sup:`2`,
 
    G[j] = (S U[j] - M V[j]) / D,   H[j] = (V[j] - S [j < b]) / S
 
+With no weighted bin, as with a reference of zero power taken from a clear
+sweep with the mirror blocked, S and D are 0. The slope is then 0 and phase0
+is undefined. The block goes on, and the reference should be cleared again
+once the mirror is in view.
+
 The tails do not change from a weighted bin j up to n(j) - 1, so a fit
 unwrapped through every bin of the gap would give each of its steps the
 coefficients G[j] and H[j]. The single difference d[j] therefore stands for
