@@ -130,6 +130,13 @@ module sjc
   logic [31:0] res_peak_power;
   logic        res_dir;
   logic        bist_active;
+  logic        bist_status;
+
+  // The BIST flag clears at once on rst_n, so STATUS reads a copy that
+  // changes only at clk edges, which the aclk side can time.
+  always_ff @(posedge clk) begin
+    bist_status <= bist_active;
+  end
 
   sjc_regs u_regs (
     .aclk              (aclk),
@@ -154,7 +161,6 @@ module sjc
     .s_axil_rresp      (s_axil_rresp),
     .irq               (irq),
     .clk_ready         (clk_ready),
-    .clk_arst_n        (clk_arst_n),
     .cfg_enable        (cfg_enable),
     .cfg_window_start  (cfg_window_start),
     .cfg_update_shift  (cfg_update_shift),
@@ -185,7 +191,7 @@ module sjc
     .res_slope         (res_slope),
     .res_peak_power    (res_peak_power),
     .res_dir           (res_dir),
-    .bist_active       (bist_active),
+    .bist_active       (bist_status),
     .ev_sweep_done     (ev_sweep_done),
     .ev_fit            (ev_fit),
     .ev_drop           (ev_drop),

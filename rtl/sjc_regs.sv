@@ -26,7 +26,6 @@ module sjc_regs (
   output logic        irq,
 
   input  logic        clk_ready,
-  input  logic        clk_arst_n,
 
   output logic        cfg_enable,
   output logic [9:0]  cfg_window_start,
@@ -124,12 +123,20 @@ module sjc_regs (
   logic        b_accept;
   logic        write_open;
   logic        command_blocked;
-  logic        ready_arst_n;
+  logic        clk_ready_seen;
 
-  // The ready flops also clear at once on the clk reset, so no access is
-  // taken while the clk logic is in reset. They set again only once
-  // clk_ready is seen, which keeps the port driven straight from a flop.
-  assign ready_arst_n   = arst_n & clk_arst_n;
+  // The clk reset asserts at any time, so the aclk side sees clk_ready only
+  // through its own synchronizer, and every flop here acts on it at one edge.
+  sjc_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_clk_ready_sync (
+    .clk    (aclk),
+    .arst_n (arst_n),
+    .d      (clk_ready),
+    .q      (clk_ready_seen)
+  );
+
   assign s_axil_awready = awready_reg;
   assign s_axil_wready  = wready_reg;
 
@@ -139,7 +146,7 @@ module sjc_regs (
   assign b_accept      = s_axil_bvalid & s_axil_bready;
 
   // A table command waits until the acknowledge of the previous one has fallen.
-  assign command_blocked = aw_held & w_held & (write_address == ADDR_TABLE_CMD) & clk_ready & (win_ack | sin_ack);
+  assign command_blocked = aw_held & w_held & (write_address == ADDR_TABLE_CMD) & clk_ready_seen & (win_ack | sin_ack);
 
   always_ff @(posedge aclk) begin
     if (!srst_n) begin
@@ -172,16 +179,16 @@ module sjc_regs (
   // one write outstanding until its response is taken
   assign write_open = ~s_axil_bvalid | b_accept;
 
-  always_ff @(posedge aclk or negedge ready_arst_n) begin
-    if (!ready_arst_n) begin
+  always_ff @(posedge aclk or negedge arst_n) begin
+    if (!arst_n) begin
       awready_reg <= 1'b0;
       wready_reg  <= 1'b0;
     end else if (!srst_n) begin
       awready_reg <= 1'b0;
       wready_reg  <= 1'b0;
     end else begin
-      awready_reg <= ~(aw_held | aw_accept) & ~write_execute & ~table_wait & write_open & clk_ready;
-      wready_reg  <= ~(w_held | w_accept) & ~write_execute & ~table_wait & write_open & clk_ready;
+      awready_reg <= ~(aw_held | aw_accept) & ~write_execute & ~table_wait & write_open & clk_ready_seen;
+      wready_reg  <= ~(w_held | w_accept) & ~write_execute & ~table_wait & write_open & clk_ready_seen;
     end
   end
 
@@ -298,10 +305,10 @@ module sjc_regs (
   // only together with its acknowledge.
   assign table_ack     = table_select ? sin_ack : win_ack;
   assign table_refused = table_select ? sin_error : win_error;
-  assign table_start   = table_command & clk_ready;
-  assign table_done    = table_wait & table_ack & clk_ready;
+  assign table_start   = table_command & clk_ready_seen;
+  assign table_done    = table_wait & table_ack & clk_ready_seen;
   assign table_made    = table_done & ~table_refused;
-  assign table_error   = (table_wait | table_command) & ~clk_ready;
+  assign table_error   = (table_wait | table_command) & ~clk_ready_seen;
 
   always_ff @(posedge aclk) begin
     if (!srst_n) begin
@@ -393,13 +400,13 @@ module sjc_regs (
     end
   end
 
-  always_ff @(posedge aclk or negedge ready_arst_n) begin
-    if (!ready_arst_n) begin
+  always_ff @(posedge aclk or negedge arst_n) begin
+    if (!arst_n) begin
       arready_reg <= 1'b0;
     end else if (!srst_n) begin
       arready_reg <= 1'b0;
     end else begin
-      arready_reg <= ~(ar_held | ar_accept) & (~s_axil_rvalid | r_accept) & clk_ready;
+      arready_reg <= ~(ar_held | ar_accept) & (~s_axil_rvalid | r_accept) & clk_ready_seen;
     end
   end
 
@@ -411,7 +418,7 @@ module sjc_regs (
       ADDR_WINDOW:        read_value = window;
       ADDR_UPDATE:        read_value = update;
       ADDR_CLEAR:         read_value = 32'd0;
-      ADDR_STATUS:        read_value = {30'd0, bist_active, clk_ready};
+      ADDR_STATUS:        read_value = {30'd0, bist_active, clk_ready_seen};
       ADDR_IRQ_STATUS:    read_value = {28'd0, irq_status};
       ADDR_IRQ_ENABLE:    read_value = {28'd0, irq_enable};
       ADDR_CNT_ACCEPTED:  read_value = cnt_accepted;

@@ -17,6 +17,11 @@
   // four clk edges after its release
   int  clk_released_edges = 0;
 
+  // rising aclk edges since rst_n fell, and whether the last read address
+  // was taken while rst_n was low
+  int  reset_aclk_edges = 0;
+  bit  ar_accept_in_reset;
+
   task automatic axil_lock();
     while (axil_busy) begin
       @(posedge aclk);
@@ -434,9 +439,24 @@
     end
   end
 
+  always @(negedge rst_n) begin
+    reset_aclk_edges = 0;
+  end
+
   always @(posedge aclk) begin
-    // no transfer while either reset holds the register block
-    if (!aresetn || clk_released_edges < 4) begin
+    if (reset_aclk_edges < 100) begin
+      reset_aclk_edges <= reset_aclk_edges + 1;
+    end
+    if (s_axil_arvalid && s_axil_arready) begin
+      ar_accept_in_reset <= clk_released_edges < 4;
+    end
+  end
+
+  always @(posedge aclk) begin
+    // No transfer while either reset holds the register block. The readies
+    // see rst_n through the aclk synchronizer, so the first three edges
+    // after it falls may still take one.
+    if (!aresetn || (clk_released_edges < 4 && reset_aclk_edges >= 3)) begin
       if (s_axil_awvalid && s_axil_awready) begin
         fail("AXI4-Lite write address accepted while a reset holds the register block");
       end

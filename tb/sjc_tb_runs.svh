@@ -200,12 +200,14 @@
       note($sformatf("rst_n asserted at cycle %0d", clk_cycle));
     end
 
-    // a read presented during the reset is held until the clk side is out
+    // A read presented during the reset is answered. Taken before the
+    // readies fall it may see clk_ready at 0, otherwise it is held until the
+    // clk side is out.
     if (!all_resets) begin
       fork
         begin
           axil_read_response(REG_STATUS, status, response);
-          if (response !== RESP_OKAY || status[0] !== 1'b1) begin
+          if (response !== RESP_OKAY || (status[0] !== 1'b1 && !ar_accept_in_reset)) begin
             fail($sformatf("STATUS read across rst_n: response %0d, value 0x%08h", response, status));
           end
           axil_expect(REG_CNT_OUTPUT, 32'hFFFF_FFFF, 0, "CNT_OUTPUT after rst_n");

@@ -217,8 +217,16 @@ module tb_regs;
     if (errors < 30) $display("ERROR %0t: %s", $time, message);
   endtask
 
+  // The readies see clk_ready through two aclk stages and their own flop,
+  // so they may stay high for three aclk edges after it falls.
+  logic [2:0] clk_ready_aclk = 3'b000;
+
+  always @(posedge aclk) begin
+    clk_ready_aclk <= {clk_ready_aclk[1:0], clk_ready};
+  end
+
   always @(negedge clk) begin
-    if ((s_axil_awready || s_axil_wready || s_axil_arready) && (!clk_ready || !aclk_srst_n)) begin
+    if ((s_axil_awready || s_axil_wready || s_axil_arready) && (!clk_ready_aclk[2] || !aclk_srst_n)) begin
       fail("ready high while a domain is in reset");
     end
   end
