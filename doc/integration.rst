@@ -168,9 +168,12 @@ must be asserted. Their minimum lengths are listed in the following table.
      - no ``tck`` needed
 
 The ``clk`` and ``aclk`` domains leave reset four edges of their own clock
-after their reset rises. The AXI4-Lite slave accepts no transfer until both
-domains are out of reset. ``trst_n`` should be held low in functional use if
-the chip does not drive the TAP, so that the TAP stays in Test-Logic-Reset.
+after their reset rises. The AXI4-Lite slave sees ``rst_n`` through a
+synchronizer, so it stops accepting transfers a few ``aclk`` edges after
+``rst_n`` falls, at the edges given in the *Mayenite-SJC Interface*, section
+Resets. It accepts no transfer until both domains are out of reset.
+``trst_n`` should be held low in functional use if the chip does not drive
+the TAP, so that the TAP stays in Test-Logic-Reset.
 With ``test_mode`` at 1 all three resets are held inactive inside the block.
 
 Power and bumps

@@ -742,11 +742,21 @@ moment ``rst_n`` falls, ``m_axis_tvalid`` is 0 and input beats are ignored.
 A sweep that was partly transferred at the output stays incomplete (it has no
 ``m_axis_tlast``), and the next output beat is beat 0 of a new sweep. The
 AXI4-Lite ready outputs (``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``) are 0 from the moment either ``aresetn`` or ``rst_n``
-falls, because the registers read and write ``clk`` state through the table
-and status paths. ``s_axil_bvalid`` and ``s_axil_rvalid`` clear when
-``aresetn`` falls. A response that is already valid when only ``rst_n``
-falls is not withdrawn.
+``s_axil_arready``) are 0 from the moment ``aresetn`` falls.
+``s_axil_bvalid`` and ``s_axil_rvalid`` clear when ``aresetn`` falls. A
+response that is already valid when only ``rst_n`` falls is not withdrawn.
+
+The registers read and write ``clk`` state through the table and status
+paths, so the AXI4-Lite slave also stops while the ``clk`` domain is in
+reset. It sees ``rst_n`` only through a two-stage synchronizer on ``aclk``,
+so apart from the clear by ``aresetn`` every AXI4-Lite output changes only
+at a rising ``aclk`` edge. Counted in rising ``aclk`` edges after ``rst_n``
+falls, ``STATUS.clk_ready`` is cleared at the second edge. At the third edge
+the ready outputs fall to 0, and a table access in flight ends with SLVERR.
+If ``rst_n`` falls just before the first edge, the synchronizer can take it
+one edge later, and both events then come one edge later. A transfer can
+still be accepted up to and including the edge at which the ready outputs
+fall, and it is answered exactly once, a table access with SLVERR.
 
 A table access that ``rst_n`` interrupts ends with SLVERR. The addressed
 table word is then either written or unchanged, and no other word is
@@ -761,10 +771,13 @@ first cycles after a reset sees.
 
 - After ``rst_n`` rises, beats sampled on the first four rising edges of
   ``clk`` are ignored. The beat sampled on the fifth edge is the first that
-  can start a sweep. ``STATUS.clk_ready`` and the AXI4-Lite ready outputs
-  follow one ``clk`` cycle later, so an AXI4-Lite access presented in the
-  first ``aclk`` cycle after ``rst_n`` rises is held, then accepted and
-  completed as usual.
+  can start a sweep, and the ``clk`` side reports itself ready at that
+  edge. ``STATUS.clk_ready`` is set at the second rising ``aclk`` edge after
+  it, and the AXI4-Lite ready outputs rise at the third. These are the
+  eighth and tenth rising ``clk`` edges after ``rst_n`` rises, or the ninth
+  and eleventh when the fifth ``clk`` edge is also a rising ``aclk`` edge.
+  An AXI4-Lite access presented in the first ``aclk`` cycle after ``rst_n``
+  rises is held until then, and is then accepted and completed as usual.
 - After ``aresetn`` rises, the ``aclk`` domain is released on the fourth
   rising edge of ``aclk``. An AXI4-Lite access presented in the first
   ``aclk`` cycle after ``aresetn`` rises is held until then, and is then
@@ -775,8 +788,9 @@ first cycles after a reset sees.
 
 The minimum lengths are set as follows. The ``clk`` and ``aclk`` domains each
 release their reset through a two-stage synchronizer and two distribution
-stages (four edges), and the ``aclk`` side must see ``clk_ready`` low for at
-least one ``aclk`` cycle (two ``clk`` cycles) to end an interrupted table
-access. Eight cycles of the domain's clock cover these with margin. The TAP
-flip-flops clear asynchronously, so ``trst_n`` needs only the cell's minimum
-pulse width, far below 10 ns.
+stages (four edges). The ``aclk`` side must withdraw an interrupted table
+request before the ``clk`` side leaves reset, and it does so at the latest
+at the fourth rising ``aclk`` edge after ``rst_n`` falls, at most eight
+``clk`` cycles later. Eight cycles of the domain's clock cover these with
+margin. The TAP flip-flops clear asynchronously, so ``trst_n`` needs only the
+cell's minimum pulse width, far below 10 ns.

@@ -144,10 +144,14 @@ two registered distribution stages. Only control state is
 reset (valid bits, counters, state machines and configuration). Datapath,
 delay-line and table registers are not. The flip-flops of each port
 handshake (``m_axis_tvalid`` and the AXI4-Lite ready and valid outputs) clear
-asynchronously when the reset asserts and stay clear until the domain is
-released, so no port accepts a transfer while the logic behind it is in
-reset. The AXI4-Lite ready outputs are also held low while the ``clk`` domain
-is in reset, because the register file reads and writes ``clk`` state.
+asynchronously when the reset of their own domain asserts and stay clear
+until the domain is released, so no port accepts a transfer while the logic
+behind it is in reset. The AXI4-Lite ready outputs are also held low while
+the ``clk`` domain is in reset, because the register file reads and writes
+``clk`` state. The ``aclk`` side sees the ``clk`` reset only through a
+two-stage synchronizer of ``clk_ready`` on ``aclk``, so its logic acts on it
+at one ``aclk`` edge, and the ready outputs fall a few ``aclk`` cycles after
+``rst_n`` asserts.
 
 The TAP's state and instruction flip-flops clear asynchronously from
 ``trst_n``, as IEEE 1149.1 requires, so the TAP reaches Test-Logic-Reset with
@@ -158,8 +162,8 @@ so the BIST never takes the memories at power-up.
 The resets are listed in the following table. Their minimum lengths and
 their effects at the ports are given in the *Mayenite-SJC Interface*,
 section Resets. The lengths of ``rst_n`` and ``aresetn`` cover the four
-release stages and let the ``aclk`` side see the ``clk`` domain in reset for
-at least one ``aclk`` cycle.
+release stages and let the ``aclk`` side withdraw a table request through
+its synchronizer before the ``clk`` domain leaves reset.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +191,9 @@ Clock-domain crossings
 
 Signals that cross between the domains are handled as listed in the following
 table. Because ``aclk`` is derived synchronously from the source of ``clk``,
-the crossings between them need no synchronizer and are timed as ordinary
-paths. The worst of them has one ``clk`` period.
+the crossings between them are timed as ordinary paths and need no
+synchronizer, except for ``clk_ready``, whose fall follows ``rst_n``. The
+worst of them has one ``clk`` period.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +215,13 @@ paths. The worst of them has one ``clk`` period.
      - A pulse held for two ``clk`` cycles, which ``aclk`` samples once.
        Events of one kind are at least four ``clk`` cycles apart.
    * - clk to aclk
-     - Counters, fit results, ``clk_ready``, ``bist_active``
-     - Read directly by the register file
+     - Counters, fit results, ``bist_active``
+     - Read directly by the register file. ``bist_active`` is read through
+       a copy registered without its asynchronous clear.
+   * - clk to aclk
+     - ``clk_ready``
+     - Two-stage synchronizer in ``aclk``, because ``rst_n`` clears it at
+       any time
    * - aclk and clk
      - Window and sine table accesses
      - Four-phase level handshake. The ``aclk`` side raises the request with

@@ -6,7 +6,10 @@ Register block
 
 The register block is an AXI4-Lite slave on ``aclk``. It holds the configuration, the interrupt status and
 enable, and the table address and data registers. It reads the counters and fit results of the clk units
-directly, because ``aclk`` is divided synchronously from the clock of ``clk``. It accepts one write and one read
+directly, because ``aclk`` is divided synchronously from the clock of ``clk``. ``bist_active`` clears at once on
+``rst_n``, so the block reads a copy registered on ``clk`` without that clear, and ``clk_ready`` passes a
+synchronizer (section 6). Apart from the first stage of that synchronizer, every ``aclk`` flip-flop thus sees
+``clk`` signals that change only at ``clk`` edges. The block accepts one write and one read
 at a time. Each response is registered, and the slave answers with OKAY or SLVERR.
 
 2 Decoding and byte strobes
@@ -95,14 +98,20 @@ domain is released, four ``aclk`` edges after ``aresetn`` rises. The ready outpu
 the first access is accepted at the second edge after the release. Every register returns to its reset value. A table command under way is abandoned, and the clk
 side finishes its half of the handshake alone.
 
-AWREADY, WREADY and ARREADY are also low while ``clk_ready`` is 0, that is from the assertion of ``rst_n`` until
-the clk domain has been released. No access is therefore accepted while the clk logic behind it is in reset. A
-table command in flight when ``rst_n`` asserts ends with SLVERR at the next ``aclk`` edge. A response that is
-already valid is kept until the master takes it. The counters read 0 after the clk reset.
+``clk_ready`` is cleared at once by ``rst_n``, so the block takes it through a two-stage synchronizer on ``aclk``
+(``u_clk_ready_sync``, cleared by ``aresetn``). Every other ``aclk`` flip-flop uses only the synchronized copy,
+which STATUS.clk_ready also returns, so all of them see the clk reset at the same edge. The copy falls at the second
+``aclk`` edge after ``rst_n`` asserts, or the third when the synchronizer takes the fall one edge late. At the
+next edge AWREADY, WREADY and ARREADY fall, and a table command in flight ends with SLVERR. An access accepted
+before the readies fall is answered once. A table command executed while the copy is 0 is answered SLVERR
+without a request. The copy rises at the second ``aclk`` edge after ``clk_ready`` rises, and the readies
+at the third. No access is therefore accepted after the clk reset has reached the block and before the clk
+domain is out of reset. A response that is already valid is kept until the master takes it. The counters read 0
+after the clk reset.
 
 The minimum length of each reset is listed in the following table. Both cover the two synchronizer and two
 distribution stages with margin, and the clk reset also covers the table handshake, whose request falls within
-two ``aclk`` cycles of the assertion.
+four ``aclk`` edges of the assertion.
 
 .. list-table::
    :header-rows: 1
