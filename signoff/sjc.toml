@@ -112,9 +112,31 @@ from   = ["trst_n"]
 reason = "IEEE 1149.1 TRST: the TAP state, instruction, start level and done synchronizer clear asynchronously so that the TAP resets with tck stopped; at release tck is idle in Test-Logic-Reset"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn"]
+to     = ["u_clk_reset.u_sync.*", "u_clk_reset.distribution_reg", "u_clk_reset.srst_n_reg",
+          "u_aclk_reset.u_sync.*", "u_aclk_reset.distribution_reg", "u_aclk_reset.srst_n_reg"]
+stages = 4
+reason = "each reset asserts asynchronously on the release chain of its own domain, a two-stage synchronizer and two distribution stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn"]
+to     = ["u_mbist.u_start_sync.*", "u_regs.u_clk_ready_sync.*"]
+stages = 2
+reason = "each reset clears the two-stage synchronizers of its own domain, the BIST start level on clk and clk_ready on aclk"
+
+[[crossing]]
 scheme = "other"
-from   = ["aresetn", "rst_n"]
-reason = "each reset asserts asynchronously on its domain's synchronizer and on the port handshake flops (AXI4-Lite readies clear on either reset); those flops are released while their data input is held low by the synchronized domain reset"
+from   = ["rst_n"]
+to     = ["clk_ready", "u_corrector.u_output.m_axis_tvalid", "u_mbist.bist_active"]
+reason = "rst_n clears the output handshake flop, the BIST select and clk_ready of its own domain at once; each is released while its data input is held low by the synchronized clk reset, and the aclk side sees clk_ready only through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["aresetn"]
+to     = ["u_regs.awready_reg", "u_regs.wready_reg", "u_regs.arready_reg", "u_regs.s_axil_bvalid", "u_regs.s_axil_rvalid"]
+reason = "aresetn clears the AXI4-Lite ready and valid flops of its own domain at once; they are released while their data input is held low by the synchronized aclk reset"
 
 # ============================================================================
 # Power
