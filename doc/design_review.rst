@@ -98,8 +98,10 @@ function or a target, and a minor one breaks a budget or a derivation.
        ``aresetn`` falls.
      - Serious
      - Each domain's reset asserts asynchronously. The port handshake
-       flip-flops clear at assertion and stay clear until the logic behind
-       them is released.
+       flip-flops clear at the assertion of their own domain's reset and stay
+       clear until the logic behind them is released. The AXI4-Lite slave
+       takes ``rst_n`` through a two-stage synchronizer on ``aclk`` and lowers
+       its ready outputs at an ``aclk`` edge.
      - Top-level run ``resets``, with each reset alone and together, in
        mid-traffic, at the minimum length, and an access in the first cycle
        after each reset ends.
@@ -190,7 +192,9 @@ function or a target, and a minor one breaks a budget or a derivation.
        comes or reports an access that was not made.
      - Serious
      - The AXI4-Lite ready outputs are also held low during the ``clk``
-       reset, and an access that the reset interrupts completes with SLVERR.
+       reset, from the third rising ``aclk`` edge after ``rst_n`` falls (the
+       synchronizer on ``aclk``), and an access that the reset interrupts
+       completes with SLVERR.
      - Register unit test, and top-level run ``resets`` with table accesses
        cut by each reset.
    * - S5
@@ -243,8 +247,8 @@ following table in the same form.
        the middle of an ``aclk`` cycle, which left the 700 ps port budget
        short by up to 332 ps.
      - Serious
-     - The ready flops clear asynchronously on either reset and are the
-       ports themselves.
+     - The ready flops are the ports themselves. They clear asynchronously on
+       ``aresetn`` and at an ``aclk`` edge on the synchronized ``clk`` reset.
      - Register unit test, top-level ``resets`` runs, placed timing.
    * - D4
      - ``CNT_ACCEPTED`` counted a sweep at its last beat, so a sweep cut

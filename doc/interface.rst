@@ -400,7 +400,8 @@ and ``TABLE_DATA_HI`` are reset by ``aresetn``. The counters are held in the ``c
    * - 0x014
      - ``STATUS``
      - RO
-     - [0] ``clk_ready`` (the ``clk`` domain is out of reset), [1]
+     - [0] ``clk_ready`` (the ``clk`` domain is out of reset, as the
+       ``aclk`` side sees it through its synchronizer), [1]
        ``bist_active`` (the memories belong to the BIST)
    * - 0x018
      - ``IRQ_STATUS``
