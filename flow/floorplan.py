@@ -151,11 +151,16 @@ def main():
     # ========================================================================
     # Delay lines sit flush with the south edge under the lane stages that
     # use them: the 128 delay under the first stage, the 64 delay after it,
-    # and the sub-block delay at the end of the lanes.
+    # and the sub-block delay at the end of the lanes. They are clocked in
+    # every cycle, so each pair is centred between the two bumps of the south
+    # row nearest its stage, with a VDD and a VSS bump 25 um to either side.
     south_y = CORE_MARGIN
+    columns = lattice(core_width + 2 * CORE_MARGIN)
+    midpoints = [(west + east) / 2 for west, east in zip(columns, columns[1:])]
     for function, share in (("d128", 0.24), ("d64", 0.38), ("dsb", 0.72)):
         pair = pairs(((function, 0), (function, 1)))
-        start = snap(CORE_MARGIN + share * core_width - row_width(pair, sizes) / 2, SITE_WIDTH)
+        centre = min(midpoints, key=lambda x: abs(x - CORE_MARGIN - share * core_width))
+        start = snap(centre - row_width(pair, sizes) / 2, SITE_WIDTH)
         south_places, _ = pair_row(pair, sizes, start, south_y)
         places += south_places
 
@@ -169,7 +174,6 @@ def main():
     reference_height = sizes[pair[0][0][0]][1]
     reference_width = row_width(pair, sizes)
     reference_y = snap((CORE_MARGIN + north_y - reference_height) / 2, MACRO_GRID)
-    columns = lattice(core_width + 2 * CORE_MARGIN)
     column = (columns[-2] + columns[-1]) / 2
     reference_x = snap(column - reference_width / 2, SITE_WIDTH)
     reference_places, _ = pair_row(pair, sizes, reference_x, reference_y)
