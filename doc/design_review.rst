@@ -259,13 +259,22 @@ following table in the same form.
      - The ready goes into registers only, behind a two-entry skid buffer.
      - Corrector unit test with random and long stalls; placed timing.
    * - D6
-     - With back-to-back sweeps in a word order other than the FFT's, the
-       next sweep's first word can claim a window pair slot of the previous
-       sweep before it is read, and that sweep's fit never arrives.
-     - Minor
-     - None: the FFT's write order is fixed, and every window position in
-       that order was simulated back to back.
-     - Tracker unit test over all 993 window positions at L = 2 and L = 1.
+     - With back-to-back sweeps of different window starts, a word of the
+       next sweep can claim a window pair slot whose complete pair of the
+       previous sweep has not been read. With start 497 and then 495, word
+       256 of the next sweep (bins 512 and 513) claims slot 17, which holds
+       the unread pair of bin 514 with partner 510. That sweep's fit never
+       arrives, and every later sweep is dropped until ``rst_n``.
+     - Serious
+     - Window bin k is kept in slot k mod 32, so a slot holds bins of one
+       residue mod 4 for every start, and only slots 1 and 31 can be
+       reached by the next sweep within 65 cycles of their pair completing.
+       These two slots have a bank for each sweep parity, as the
+       *Mayenite-SJC Specification*, Mirror tracker, section Window pairs
+       derives.
+     - Tracker unit test that changes the window start between
+       back-to-back sweeps over every start at L = 2 and L = 1, and the
+       top-level test of a window change between back-to-back sweeps.
    * - D7
      - Capture's skid buffer drains only in input gaps, so an FFT that
        releases a sweep-buffer half later than 512 cycles after taking it

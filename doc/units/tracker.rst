@@ -20,24 +20,60 @@ Window pairs
 A spectrum word w carries Z[2w] and Z[2w+1] with their exponents. Each bin
 of a written word is stored as a window half when it lies in the window and
 as a partner half when its mirror lies in the window, so one bin can fill two
-slots (bins 0 and 512 fill both halves of their own slot). A slot holds 16-bit
-I and Q and the 6-bit exponent of each half. Each slot also carries the
-parity of the sweep that owns it, and the first half of a new sweep that
-reaches a slot claims it. Words may arrive in any order within a sweep.
+slots (bins 0 and 512 fill both halves of their own slot). The pair of window
+bin k is kept in slot k mod 32, whatever the window start. A slot holds
+16-bit I and Q and the 6-bit exponent of each half. Each slot also carries
+the parity of the sweep that owns it, and the first half of a new sweep that
+reaches a slot claims it. Slots 1 and 31 instead have one bank for each sweep
+parity, and the first word of a sweep clears the bank of its own parity.
+Words may arrive in any order within a sweep.
 
 A slot whose two halves are known is a complete pair. One pair is picked in
-each cycle and read in the next. Pairs whose window bin k is odd are picked
-first, lowest slot first, and then the others. Only these pairs hold one half
-from each FFT pass, so only they can be claimed by the first words of the next
-sweep. In the FFT's order the last four words (bins 1022, 510, 766 and 254 with
-their odd neighbours) complete at most four pairs, and with this priority every pair
-of a sweep is read before the first word of the next sweep, written in the
-cycle after the last one, reaches its slot. The data of a write lands in the
-store one cycle after the slot's presence bits, which gives the pick of the
-last cycle its read. Another order must leave the same room between sweeps.
-No pair is picked exactly eight cycles after another, because its bin would
-then reach the CORDIC in the cycle in which the earlier bin returns for its
-second pass.
+each cycle, lowest slot first, and read in the next, and the window index
+i = (k - s) mod 32 is formed from the picked slot. The data of a write lands
+in the store one cycle after the slot's presence bits, so a pair picked in
+the cycle in which its slot is claimed is still read intact. No pair is
+picked exactly eight cycles after another, because its bin would then reach
+the CORDIC in the cycle in which the earlier bin returns for its second pass.
+
+The next sweep must never claim a slot before the pair of the previous sweep
+in it has been read, whatever the two window starts. Since 32 is a multiple
+of 4, slot j holds only bins k = j (mod 4) and their partners -k, for every
+start. With two lanes, cycle c of pass p writes bins 4q + 2p and
+4q + 2p + 1 with q = bitrev8(c), and the low three bits of q are those of
+bitrev3(c >> 5). The words of block B = c >> 5 (32 cycles) of a pass
+therefore reach only the four slots 4b + 2p + e and -(4b + 2p + e) mod 32,
+with b = bitrev3(B) and e = 0 or 1, independent of the start. For the pairs
+of a sweep and the claims of the next one, counted in cycles from the first
+write of the sweep with sweeps back to back, this gives the following.
+
+* A pair of even k has both halves in one pass. It is complete in pass p of
+  the sweep and claimed in pass p of the next sweep, at least 257 cycles
+  later.
+* A pair of odd k has its pass-0 half in block 7 - B and its pass-1 half in
+  block B. It is complete by the end of pass-1 block B, cycle
+  256 + 32 B + 31, and the next sweep reaches its slot from the start of its
+  pass-0 block 7 - B, cycle 512 + 32 (7 - B). The interval is
+  449 - 64 B cycles, at least 65 for B up to 6.
+* For B = 7 (slots 1 and 31) the next sweep can claim the slot in the cycle
+  after the pair completes. These two slots are banked, so the next sweep
+  writes the other bank, and the bank is cleared only by the first word of
+  the sweep after, by which time its pair has been fitted.
+
+Reading starts at most 446 cycles after the first write of the sweep (see
+Sweep sequence), and the following needs only that it starts by cycle 481.
+The next sweep reaches only slots 0, 1 and 31 in its first 32 cycles, from
+cycle 512. The pair of slot 0 is complete from pass 0 and sits in the lowest
+slot, so it is read in the first cycle of reading. Every other slot that the
+next sweep reaches in its pass 0 is reached from cycle 544, and its pair is
+complete by cycle 479, the end of pass-1 block 6. While a pair waits, at
+least eight pairs are read in every 16 cycles, so all pairs complete by
+cycle 479, at most 32, are read by cycle 544. Even slots of pass 1
+are claimed from cycle 768, after the fit. A spectrum hold only delays the
+first word of a sweep, and with it every claim of that sweep, while the
+pairs of the previous sweep are read as before. The store therefore keeps
+every pair until it is read for any two window starts (starts above 992 are
+taken as 992), in either direction and under output back-pressure.
 
 One lane
 ~~~~~~~~
@@ -51,10 +87,10 @@ and every later step is the same as with two lanes. Word 256 fills both
 halves of the slot of bin 256 when that bin lies in the window.
 
 The pair of window bin k holds residues r and -r mod 4. Pairs of even k are
-complete within one pass, and pairs of odd k are completed by pass 3, so the
-last words again complete only pairs of odd k, which are picked first. These
-words arrive two cycles apart, which leaves more room before the first word
-of the next sweep than with two lanes. The unit testbench runs every window
+complete within one pass, and pairs of odd k are completed by pass 3. Slot j
+is written only in passes j mod 4 and -j mod 4, so the next sweep reaches a
+slot at least 257 cycles after its pair completes, and the banks of slots 1
+and 31 are not needed with one lane. The unit testbench runs every window
 position back to back, with the window start moving by one bin from sweep to
 sweep, and measures a latency of at most 39 cycles at L = 1.
 
@@ -430,3 +466,7 @@ than 1,000 in a synthesis of the tracker alone at 714 ps. The same synthesis
 meets a clock of 560 ps by its estimate, against about 600 ps before, so
 every stage carries about 40 ps more margin. The figures of the table above
 are from before that change.
+
+The second bank of slots 1 and 31 adds 157 registers and 333 cells to the
+pair store in a synthesis of the tracker alone at 714 ps, and leaves the
+latest path unchanged.
