@@ -51,6 +51,15 @@ module sjc_tb;
   localparam real   TRST_NS         = 10.0;
   localparam real   TCK_HALF_NS     = 10.0;
 
+  // AXI4-Lite ready outputs around rst_n, as the Interface's Resets section
+  // gives them. They are 0 from rising aclk edge READY_FALL_ACLK_EDGE after
+  // rst_n falls (1 is the first edge after the fall). After rst_n rises they
+  // come up at the first rising aclk edge at or after rising clk edge
+  // READY_RISE_CLK_EDGE, and READY_RISE_ACLK_EXTRA aclk edges later still.
+  localparam int    READY_FALL_ACLK_EDGE  = 1;
+  localparam int    READY_RISE_CLK_EDGE   = 6;
+  localparam int    READY_RISE_ACLK_EXTRA = 0;
+
   // ==========================================================================
   // Ports
   // ==========================================================================

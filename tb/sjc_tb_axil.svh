@@ -48,6 +48,7 @@
   // edge that sees it.
   longint      aclk_edges;
   longint      write_accept_edge;
+  real         write_accept_ns;
   longint      write_accept_aclk;
   longint      write_accept_idle;
   longint      write_accept_input_idle;
@@ -359,6 +360,130 @@
   endtask
 
   // ==========================================================================
+  // Accesses with every response counted
+  // ==========================================================================
+  // The response ready stays high for a while after the first response, so
+  // that a second response to the same request is taken and counted. The
+  // first must come within the bound of the acceptance.
+  localparam int RESPONSE_BOUND_ACLK  = 64;
+  localparam int RESPONSE_LINGER_ACLK = 16;
+
+  task automatic counted_write(input logic [11:0] address, input logic [31:0] data, input int data_delay,
+                               input int ready_delay, output logic [1:0] response, output int responses,
+                               output longint answered_cycle);
+    int address_count;
+    int data_count;
+    int response_count;
+    int cycles;
+
+    axil_lock();
+    aclk_drive_point();
+    address_count  = aw_accepts;
+    data_count     = w_accepts;
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr  = address;
+    s_axil_wvalid  = data_delay == 0;
+    s_axil_wdata   = data;
+    s_axil_wstrb   = 4'hF;
+    response       = RESP_ABORTED;
+    responses      = 0;
+    answered_cycle = -1;
+    cycles         = 0;
+    while (aw_accepts == address_count || w_accepts == data_count) begin
+      aclk_drive_point();
+      cycles++;
+      if (aw_accepts != address_count) begin
+        s_axil_awvalid = 1'b0;
+      end
+      if (w_accepts != data_count) begin
+        s_axil_wvalid = 1'b0;
+      end else if (cycles >= data_delay) begin
+        s_axil_wvalid = 1'b1;
+      end
+      if (cycles > axil_timeout_cycles) begin
+        fail($sformatf("AXI4-Lite write 0x%03h: not accepted in %0d aclk cycles", address, cycles));
+        axil_abort();
+        return;
+      end
+    end
+
+    repeat (ready_delay) begin
+      aclk_drive_point();
+    end
+    response_count = b_accepts;
+    s_axil_bready  = 1'b1;
+    cycles         = 0;
+    while (b_accepts == response_count && cycles < RESPONSE_BOUND_ACLK) begin
+      aclk_drive_point();
+      cycles++;
+    end
+    if (b_accepts == response_count) begin
+      fail($sformatf("AXI4-Lite write 0x%03h: no response within %0d aclk cycles", address, RESPONSE_BOUND_ACLK));
+    end else begin
+      response       = b_taken_resp;
+      answered_cycle = clk_cycle;
+    end
+    repeat (RESPONSE_LINGER_ACLK) begin
+      aclk_drive_point();
+    end
+    responses     = b_accepts - response_count;
+    s_axil_bready = 1'b0;
+    axil_unlock();
+  endtask
+
+  task automatic counted_read(input logic [11:0] address, input int ready_delay, output logic [31:0] data,
+                              output logic [1:0] response, output int responses, output longint answered_cycle);
+    int address_count;
+    int response_count;
+    int cycles;
+
+    axil_lock();
+    aclk_drive_point();
+    address_count  = ar_accepts;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr  = address;
+    response       = RESP_ABORTED;
+    data           = '0;
+    responses      = 0;
+    answered_cycle = -1;
+    cycles         = 0;
+    while (ar_accepts == address_count) begin
+      aclk_drive_point();
+      cycles++;
+      if (cycles > axil_timeout_cycles) begin
+        fail($sformatf("AXI4-Lite read 0x%03h: not accepted in %0d aclk cycles", address, cycles));
+        axil_abort();
+        return;
+      end
+    end
+    s_axil_arvalid = 1'b0;
+
+    repeat (ready_delay) begin
+      aclk_drive_point();
+    end
+    response_count = r_accepts;
+    s_axil_rready  = 1'b1;
+    cycles         = 0;
+    while (r_accepts == response_count && cycles < RESPONSE_BOUND_ACLK) begin
+      aclk_drive_point();
+      cycles++;
+    end
+    if (r_accepts == response_count) begin
+      fail($sformatf("AXI4-Lite read 0x%03h: no response within %0d aclk cycles", address, RESPONSE_BOUND_ACLK));
+    end else begin
+      data           = r_taken_data;
+      response       = r_taken_resp;
+      answered_cycle = clk_cycle;
+    end
+    repeat (RESPONSE_LINGER_ACLK) begin
+      aclk_drive_point();
+    end
+    responses     = r_accepts - response_count;
+    s_axil_rready = 1'b0;
+    axil_unlock();
+  endtask
+
+  // ==========================================================================
   // Tables
   // ==========================================================================
   task automatic table_write_window(input int first, input int count, input int source);
@@ -435,16 +560,16 @@
   end
 
   always @(posedge aclk) begin
-    // no transfer while either reset holds the register block
-    if (!aresetn || clk_released_edges < 4) begin
+    // no transfer while aresetn holds the register block
+    if (!aresetn) begin
       if (s_axil_awvalid && s_axil_awready) begin
-        fail("AXI4-Lite write address accepted while a reset holds the register block");
+        fail("AXI4-Lite write address accepted while aresetn holds the register block");
       end
       if (s_axil_wvalid && s_axil_wready) begin
-        fail("AXI4-Lite write data accepted while a reset holds the register block");
+        fail("AXI4-Lite write data accepted while aresetn holds the register block");
       end
       if (s_axil_arvalid && s_axil_arready) begin
-        fail("AXI4-Lite read address accepted while a reset holds the register block");
+        fail("AXI4-Lite read address accepted while aresetn holds the register block");
       end
     end
     if (!aresetn && (s_axil_bvalid || s_axil_rvalid)) begin
@@ -513,6 +638,7 @@
         write_address_seen <= 1'b0;
         write_data_seen    <= 1'b0;
         write_accept_edge       <= clk_cycle + 1;
+        write_accept_ns         <= $realtime;
         write_accept_aclk       <= aclk_edges + 1;
         write_accept_idle       <= output_idle_edges;
         write_accept_input_idle <= input_idle_edges;
@@ -531,5 +657,143 @@
       end
       write_outstanding <= writes;
       read_outstanding  <= reads;
+    end
+  end
+
+  // ==========================================================================
+  // Ready outputs and rst_n
+  // ==========================================================================
+  // The readies are sampled just after and just before every rising clk
+  // edge and just after each rst_n edge. Every sample must equal the one
+  // taken just after the last rising aclk edge, so that a ready never changes
+  // between aclk edges, where a master can sample it at its own edge. Only
+  // aresetn, the reset of the master's own domain, may clear them in between.
+  logic [2:0] readies_at_edge;
+  bit         readies_judged;
+  bit         aresetn_fell;
+  int         fall_edges;
+  int         rise_clk_edges;
+  int         rise_extra_edges;
+  bit         readies_held;
+  bit         aresetn_in_rst;
+  real        rst_fall_ns;
+  real        rst_rise_ns;
+  int         ready_violations;
+
+  function automatic logic [2:0] readies_now();
+    return {s_axil_arready, s_axil_wready, s_axil_awready};
+  endfunction
+
+  function automatic void readies_compare(input string where);
+    logic [2:0] now;
+    string      names [3] = '{"s_axil_awready", "s_axil_wready", "s_axil_arready"};
+    now = readies_now();
+    if (!readies_judged || aresetn_fell || !aresetn) begin
+      return;
+    end
+    for (int r = 0; r < 3; r++) begin
+      if (now[r] !== readies_at_edge[r]) begin
+        ready_violations++;
+        fail($sformatf("%s changed from %b to %b between rising aclk edges (%s, rst_n fell at %0.3f ns)",
+                       names[r], readies_at_edge[r], now[r], where, rst_fall_ns));
+        readies_at_edge[r] = now[r];
+      end
+    end
+  endfunction
+
+  // rst_n edges, counted at the rising aclk and clk edges that follow
+  always @(negedge rst_n) begin
+    rst_fall_ns    = $realtime;
+    fall_edges     = 0;
+    rise_clk_edges = -1;
+    aresetn_in_rst = !aresetn;
+    #0.001;
+    readies_compare("just after rst_n fell");
+  end
+
+  always @(posedge rst_n) begin
+    rst_rise_ns      = $realtime;
+    rise_clk_edges   = 0;
+    rise_extra_edges = -1;
+    #0.001;
+    readies_compare("just after rst_n rose");
+  end
+
+  always @(negedge aresetn) begin
+    aresetn_fell   = 1'b1;
+    aresetn_in_rst = 1'b1;
+  end
+
+  function automatic bit write_channel_idle();
+    return write_outstanding == 0 && !write_address_seen && !write_data_seen;
+  endfunction
+
+  // at an aclk edge: the hold that rst_n puts on the readies
+  function automatic void readies_after_aclk_edge();
+    logic [2:0] now;
+    bit         due;
+    now = readies_now();
+    due = 1'b0;
+    if (fall_edges >= 0) begin
+      fall_edges++;
+      if (fall_edges >= READY_FALL_ACLK_EDGE) begin
+        readies_held = 1'b1;
+        fall_edges   = -1;
+      end
+    end
+    if (rise_clk_edges >= READY_RISE_CLK_EDGE && rise_extra_edges < 0) begin
+      rise_extra_edges = 0;
+    end else if (rise_extra_edges >= 0) begin
+      rise_extra_edges++;
+    end
+    if (rise_extra_edges >= READY_RISE_ACLK_EXTRA) begin
+      rise_clk_edges   = -1;
+      rise_extra_edges = -1;
+      due              = readies_held;
+      readies_held     = 1'b0;
+    end
+    if (aresetn_in_rst) begin
+      // the aclk domain's own release sets the edge then
+      if (due || !aresetn) begin
+        aresetn_in_rst = !aresetn;
+      end
+    end else if (readies_held && now !== 3'b000) begin
+      ready_violations++;
+      fail($sformatf("AXI4-Lite readies %b after the rising aclk edge at %0.3f ns, but rst_n fell at %0.3f ns%s",
+                     now, $realtime, rst_fall_ns, rst_n ? $sformatf(" and rose at %0.3f ns", rst_rise_ns) : ""));
+    end else if (due && ((write_channel_idle() && now[1:0] !== 2'b11) || (read_outstanding == 0 && now[2] !== 1'b1))) begin
+      ready_violations++;
+      fail($sformatf("AXI4-Lite readies %b after the rising aclk edge at %0.3f ns, expected the idle channels up after rst_n rose at %0.3f ns",
+                     now, $realtime, rst_rise_ns));
+    end
+    readies_at_edge = now;
+    readies_judged  = 1'b1;
+    aresetn_fell    = 1'b0;
+  endfunction
+
+  initial begin
+    fall_edges       = -1;
+    rise_clk_edges   = -1;
+    rise_extra_edges = -1;
+    readies_held     = 1'b0;
+    readies_judged   = 1'b0;
+    aresetn_fell     = 1'b0;
+    aresetn_in_rst   = 1'b1;
+    ready_violations = 0;
+    rst_fall_ns      = 0.0;
+    rst_rise_ns      = 0.0;
+    forever begin
+      @(posedge clk);
+      #(0.05 * period_ns);
+      if (rise_clk_edges >= 0 && rise_clk_edges < READY_RISE_CLK_EDGE) begin
+        rise_clk_edges++;
+      end
+      if (aclk) begin
+        readies_after_aclk_edge();
+      end else begin
+        readies_compare("just after a rising clk edge between aclk edges");
+      end
+      #(0.9 * period_ns);
+      readies_compare("just before a rising clk edge");
     end
   end

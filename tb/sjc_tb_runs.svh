@@ -515,6 +515,7 @@
     note($sformatf("%0d sweeps lost to clk resets", lost_at_reset));
 
     table_access_resets();
+    handshake_resets();
   endtask
 
   // A table write is cut by a reset in each half clk cycle from the
@@ -604,6 +605,150 @@
     end
     table_check(header_window(), 2);
     note("table accesses cut by resets done");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // rst_n in every clk cycle of an access
+  // --------------------------------------------------------------------------
+  // rst_n falls in each clk cycle from the presentation of an access to its
+  // response, at two points of the cycle that differ between the seeds: a
+  // TABLE_CMD write with its table access, a WINDOW write whose data follow
+  // the address by two aclk cycles, and a CTRL read. The response ready comes
+  // two aclk cycles late, so that rst_n also meets a waiting response. Every
+  // access is answered exactly once. A table write accepted while the clk
+  // side is in reset, or before its request can reach that side, one aclk
+  // cycle after its acceptance, is answered SLVERR, and one accepted after
+  // the reset OKAY.
+  localparam int HANDSHAKE_DATA_DELAY  = 2;
+  localparam int HANDSHAKE_READY_DELAY = 2;
+
+  task automatic handshake_access(input int kind, input logic [31:0] value, output logic [1:0] response,
+                                  output int responses, output longint answered_cycle, output logic [31:0] data);
+    data = '0;
+    case (kind)
+      0: counted_write(REG_TABLE_CMD, 32'h1, 0, HANDSHAKE_READY_DELAY, response, responses, answered_cycle);
+      1: counted_write(REG_WINDOW, value, HANDSHAKE_DATA_DELAY, HANDSHAKE_READY_DELAY, response, responses,
+                       answered_cycle);
+      default: counted_read(REG_CTRL, HANDSHAKE_READY_DELAY, data, response, responses, answered_cycle);
+    endcase
+  endtask
+
+  task automatic handshake_resets();
+    string       kinds [3] = '{"TABLE_CMD write", "WINDOW write", "CTRL read"};
+    real         fractions [2];
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+    logic [31:0] ctrl;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          responses;
+    int          span;
+    int          word_index;
+    int          cases;
+    longint      presented;
+    longint      answered_cycle;
+    real         fall_ns;
+    real         rise_ns;
+
+    int          answers [2];
+
+    fractions  = (seed % 2 == 1) ? '{0.2, 0.7} : '{0.4, 0.9};
+    answers    = '{0, 0};
+    word_index = 91;
+    old_word   = window_word(header_window(), word_index);
+    axil_read(REG_CTRL, ctrl);
+    cases = 0;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      // length of an undisturbed access
+      value     = 32'h100;
+      presented = clk_cycle;
+      if (kind == 0) begin
+        axil_write(REG_TABLE_ADDR, word_index);
+        axil_write(REG_TABLE_LO, old_word[31:0]);
+        axil_write(REG_TABLE_HI, old_word[63:32]);
+        presented = clk_cycle;
+      end
+      handshake_access(kind, value, response, responses, answered_cycle, data);
+      span = int'(answered_cycle - presented) + 2;
+      note($sformatf("%s with late ready takes %0d clk cycles from its presentation to its response", kinds[kind],
+                     span - 2));
+
+      for (int step = 0; step < 2 * span; step++) begin
+        int    offset;
+        string where;
+        offset   = step / 2;
+        new_word = {$urandom, $urandom};
+        value    = $urandom_range(992, 0);
+        if (kind == 0) begin
+          axil_write(REG_TABLE_ADDR, word_index);
+          axil_write(REG_TABLE_LO, new_word[31:0]);
+          axil_write(REG_TABLE_HI, new_word[63:32]);
+        end
+        fork
+          handshake_access(kind, value, response, responses, answered_cycle, data);
+          begin
+            wait (s_axil_awvalid === 1'b1 || s_axil_arvalid === 1'b1);
+            repeat (offset) begin
+              @(posedge clk);
+            end
+            #(fractions[step % 2] * period_ns);
+            rst_n   = 1'b0;
+            fall_ns = $realtime;
+            #(RST_CLK_CYCLES * period_ns);
+            rst_n   = 1'b1;
+            rise_ns = $realtime;
+          end
+        join
+        cases++;
+        where = $sformatf("with rst_n falling %0d.%0d clk cycles after the presentation", offset,
+                          int'(fractions[step % 2] * 10));
+
+        if (responses != 1) begin
+          fail($sformatf("%s %s answered %0d times", kinds[kind], where, responses));
+        end
+        case (kind)
+          0: begin
+            if (write_accept_ns < rise_ns && fall_ns < write_accept_ns + 2.0 * period_ns && response !== RESP_SLVERR) begin
+              fail($sformatf("%s %s, accepted at %0.3f ns, answered %0d, expected SLVERR", kinds[kind], where,
+                             write_accept_ns, response));
+            end else if (write_accept_ns > rise_ns && response !== RESP_OKAY) begin
+              fail($sformatf("%s %s, accepted after the reset at %0.3f ns, answered %0d, expected OKAY", kinds[kind],
+                             where, write_accept_ns, response));
+            end else if (response !== RESP_OKAY && response !== RESP_SLVERR) begin
+              fail($sformatf("%s %s answered %0d", kinds[kind], where, response));
+            end
+            answers[response === RESP_SLVERR]++;
+            table_read(1'b0, word_index, word);
+            if (response === RESP_OKAY && word !== new_word) begin
+              fail($sformatf("%s %s answered OKAY, but the word reads 0x%016h, expected 0x%016h", kinds[kind], where,
+                             word, new_word));
+            end else if (word !== new_word && word !== old_word) begin
+              fail($sformatf("table word %0d reads 0x%016h after a %s %s, neither old nor new", word_index, word,
+                             kinds[kind], where));
+            end
+            table_write_window(word_index, 1, header_window());
+          end
+          1: begin
+            if (response !== RESP_OKAY) begin
+              fail($sformatf("%s %s answered %0d", kinds[kind], where, response));
+            end
+            axil_expect(REG_WINDOW, 32'hFFFF_FFFF, value, $sformatf("WINDOW after a write %s", where));
+          end
+          default: begin
+            if (response !== RESP_OKAY || data !== ctrl) begin
+              fail($sformatf("%s %s answered %0d with 0x%08h, expected OKAY with 0x%08h", kinds[kind], where,
+                             response, data, ctrl));
+            end
+          end
+        endcase
+      end
+    end
+    table_check(header_window(), 2);
+    note($sformatf("%0d accesses cut by rst_n in every clk cycle done, table writes %0d OKAY and %0d SLVERR", cases,
+                   answers[0], answers[1]));
   endtask
 
   // ==========================================================================

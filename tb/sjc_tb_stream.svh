@@ -568,14 +568,11 @@
     held_last  <= m_axis_tlast;
   end
 
-  // the handshake outputs clear as the reset asserts
+  // the output handshake clears as the reset asserts
   always @(negedge rst_n) begin
     #0.001;
     if (m_axis_tvalid !== 1'b0) begin
       fail("m_axis_tvalid did not clear when rst_n fell");
-    end
-    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0) begin
-      fail("an AXI4-Lite ready stayed high when rst_n fell");
     end
   end
 
