@@ -39,7 +39,7 @@ module sjc_tb;
   // ==========================================================================
   // Vector limits
   // ==========================================================================
-  localparam int MAX_TEMPLATES = 48;
+  localparam int MAX_TEMPLATES = 80;
   localparam int MAX_SWEEPS    = 160;
   localparam int MAX_EXPECTED  = 96;
   localparam int MAX_CHANGES   = 4;
@@ -259,6 +259,7 @@ module sjc_tb;
       "tables":     run_tables();
       "concurrent": run_concurrent();
       "limits":     run_limits();
+      "noise":      run_noise();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -9,7 +9,7 @@
   function automatic int header_phase_last();   return sweep_table[0][63:48];  endfunction
   function automatic int header_accepted();     return sweep_table[0][79:64];  endfunction
   function automatic int header_framing();      return sweep_table[0][87:80];  endfunction
-  function automatic int header_window();       return sweep_table[0][88];     endfunction
+  function automatic int header_window();       return sweep_table[0][89:88];  endfunction
 
   // ==========================================================================
   // Start
@@ -1737,4 +1737,176 @@
         fail($sformatf("sine table entry %0d reads 0x%08h after the BIST, expected 0", written[k], data[31:0]));
       end
     end
+  endtask
+
+  // ==========================================================================
+  // noise
+  // ==========================================================================
+  // Forward sweeps with two reflectors in the window, at window bins 5 to 7
+  // and 19 to 21, and noise bins of zero weight between them that take new
+  // phases in every sweep. Nothing moves, so every fit must stay within the
+  // tracker's stated accuracy of 0, and no output bin outside the changed
+  // noise bins may differ from the clear sweep of its window start. Both
+  // checks stand beside the comparison with the model.
+  localparam int    NOISE_CENTRE        = 13;
+  localparam int    NOISE_FIRST_CHANGED = 8;
+  localparam int    NOISE_LAST_CHANGED  = 18;
+  localparam int    FIT_SLOPE_LIMIT     = 100;
+  localparam int    FIT_CENTRE_LIMIT    = 335;
+  localparam real   NOISE_BIN_TOLERANCE = 0.1;
+  localparam int    FIT_POLL_ACLK       = 8;
+
+  int          noise_beats;
+  int          noise_sweeps;
+  bit          noise_monitor = 1'b0;
+  logic [63:0] noise_words     [0:BEATS-1];
+  logic [63:0] noise_reference [0:BEATS-1];
+  int          noise_reference_eout;
+  int          noise_start;
+
+  function automatic int to_signed24(input logic [23:0] value);
+    return (value[23]) ? int'(value) - (1 << 24) : int'(value);
+  endfunction
+
+  // window start of an entry, from the last settings written
+  function automatic int noise_window(input int index);
+    for (int e = index; e >= 1; e--) begin
+      if (entry_config(e)) begin
+        return entry_window(e);
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic real bin_part(input logic [63:0] word, input int bin, input int part, input int eout);
+    logic [15:0] value;
+    value = word[32 * (bin % 2) + 16 * part +: 16];
+    return real'($signed(value)) * (2.0 ** eout);
+  endfunction
+
+  function automatic void judge_noise_output(input int index, input int eout);
+    int  differing;
+    int  worst_bin;
+    real worst;
+    real scale_now;
+    real scale_reference;
+    if (entry_config(index)) begin
+      noise_reference      = noise_words;
+      noise_reference_eout = eout;
+      noise_start          = noise_window(index);
+      return;
+    end
+    differing       = 0;
+    worst           = 0.0;
+    worst_bin       = 0;
+    scale_now       = 2.0 ** eout;
+    scale_reference = 2.0 ** noise_reference_eout;
+    for (int bin = 0; bin < 2 * BEATS; bin++) begin
+      real re_now;
+      real im_now;
+      real re_reference;
+      real im_reference;
+      real difference;
+      real magnitude;
+      if (bin >= noise_start + NOISE_FIRST_CHANGED && bin <= noise_start + NOISE_LAST_CHANGED) begin
+        continue;
+      end
+      re_now       = bin_part(noise_words[bin / 2], bin, 0, eout);
+      im_now       = bin_part(noise_words[bin / 2], bin, 1, eout);
+      re_reference = bin_part(noise_reference[bin / 2], bin, 0, noise_reference_eout);
+      im_reference = bin_part(noise_reference[bin / 2], bin, 1, noise_reference_eout);
+      difference   = $sqrt((re_now - re_reference) ** 2 + (im_now - im_reference) ** 2);
+      magnitude    = $sqrt(re_reference ** 2 + im_reference ** 2);
+      if (difference > NOISE_BIN_TOLERANCE * magnitude + 2.0 * (scale_now + scale_reference)) begin
+        differing++;
+        if (difference / (magnitude + scale_reference) > worst) begin
+          worst     = difference / (magnitude + scale_reference);
+          worst_bin = bin;
+        end
+      end
+    end
+    if (differing > 0) begin
+      fail($sformatf("output sweep %0d (window start %0d): %0d bins differ from the clear sweep, bin %0d by %0.2f of its magnitude",
+                     index, noise_start, differing, worst_bin, worst));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (noise_monitor && rst_n && m_axis_tvalid && m_axis_tready) begin
+      noise_words[noise_beats] = m_axis_tdata;
+      if (noise_beats == BEATS - 1) begin
+        noise_sweeps++;
+        judge_noise_output(noise_sweeps, int'($signed(m_axis_tuser[7:2])));
+        noise_beats = 0;
+      end else begin
+        noise_beats++;
+      end
+    end
+  end
+
+  // Each fit is read after its fit done bit, which is then cleared. Fits
+  // come at least 750 cycles apart, so the set cannot straddle two fits.
+  task automatic watch_fits(input int count);
+    logic [31:0] status;
+    logic [31:0] phase0;
+    logic [31:0] slope_word;
+    int          fits;
+    int          slope;
+    int          centre;
+    int          phase;
+    int          idle_polls;
+
+    fits       = 0;
+    idle_polls = 0;
+    while (fits < count && idle_polls < 2000) begin
+      repeat (FIT_POLL_ACLK) begin
+        @(posedge aclk);
+      end
+      axil_read(REG_IRQ_STATUS, status);
+      if (!status[1]) begin
+        idle_polls += driver_active ? 0 : 1;
+        continue;
+      end
+      axil_read(REG_FIT_PHASE, phase0);
+      axil_read(REG_FIT_SLOPE, slope_word);
+      axil_write(REG_IRQ_STATUS, 32'h2);
+      fits++;
+      slope  = to_signed24(slope_word[23:0]);
+      centre = noise_window(fits) + NOISE_CENTRE;
+      phase  = to_signed24(24'(phase0[23:0] + slope * centre));
+      if (slope > FIT_SLOPE_LIMIT || slope < -FIT_SLOPE_LIMIT) begin
+        fail($sformatf("fit of sweep %0d: FIT_SLOPE %0d (%0.5f turn a bin), limit %0d", fits, slope,
+                       real'(slope) / 16777216.0, FIT_SLOPE_LIMIT));
+      end
+      if (phase > FIT_CENTRE_LIMIT || phase < -FIT_CENTRE_LIMIT) begin
+        fail($sformatf("fit of sweep %0d: phase %0d (%0.5f turn) at bin %0d, limit %0d", fits, phase,
+                       real'(phase) / 16777216.0, centre, FIT_CENTRE_LIMIT));
+      end
+    end
+    if (fits != count) begin
+      fail($sformatf("%0d fits seen, expected %0d", fits, count));
+    end
+  endtask
+
+  task automatic run_noise();
+    load_vectors("noise");
+    init_block(header_window());
+    noise_beats   = 0;
+    noise_sweeps  = 0;
+    noise_monitor = 1'b1;
+    start_traffic();
+    fork
+      drive_schedule(1, sweep_count);
+      watch_fits(sweep_count);
+    join
+    wait_drained(4000, "noise");
+    checker_final();
+    noise_monitor = 1'b0;
+    if (noise_sweeps != sweep_count) begin
+      fail($sformatf("%0d output sweeps judged, expected %0d", noise_sweeps, sweep_count));
+    end
+    expect_counter(REG_CNT_ACCEPTED, header_accepted(), "CNT_ACCEPTED");
+    expect_counter(REG_CNT_DROPPED,  0, "CNT_DROPPED");
+    expect_counter(REG_CNT_OUTPUT,   expect_count, "CNT_OUTPUT");
+    check_fit(expect_count - 1);
   endtask

@@ -24,7 +24,11 @@
 
   int change_count = 0;
 
+  // source 2 is the flat table, every coefficient 65535
   function automatic logic [63:0] window_word(input int source, input int word);
+    if (source == 2) begin
+      return '1;
+    end
     return (source == 0) ? window_words_a[word] : window_words_b[word];
   endfunction
 
