@@ -180,7 +180,7 @@
               if (beat == event_beat && entry_event(index) != EVENT_NONE) begin
                 start_event(index, entry_event(index), entry_parameter(index));
               end
-              if ((beat == 200 || beat == beats - 1) && index < last && needs_settings(index + 1)
+              if ((beat == entry_settings_beat(index) || beat == beats - 1) && index < last && needs_settings(index + 1)
                   && !entry_after_reset(index + 1) && config_requested < index + 1) begin
                 config_requested = index + 1;
               end

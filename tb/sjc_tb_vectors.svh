@@ -112,6 +112,11 @@
   function automatic int entry_parameter(input int index);  return sweep_table[index][95:80];   endfunction
   function automatic int entry_gap_beat(input int index);   return sweep_table[index][105:96];  endfunction
 
+  // beat at which the next entry's settings are asked for
+  function automatic int entry_settings_beat(input int index);
+    return (sweep_table[index][114:106] != 0) ? int'(sweep_table[index][114:106]) : 200;
+  endfunction
+
   function automatic logic [31:0] ctrl_value(input int index);
     return {29'd0, entry_update_en(index), entry_correct_en(index), !entry_disabled(index)};
   endfunction

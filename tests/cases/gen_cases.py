@@ -231,13 +231,14 @@ def noise_sweeps(rng, start, count):
 ENTRY_DEFAULTS = dict(template=0, dir=FORWARD, config=False, window=MIRROR_WINDOW, shift=3, threshold=4,
                       update_en=1, correct_en=1, clear=0, idle=0, gaps=False, dir_noise=False, abort=0,
                       outside=0, event=EVENT_NONE, after_reset=False, drain=False, disabled=False,
-                      gap_lead=False, parameter=0, gap_beat=0, optional=False, undefined=False, change=0)
+                      gap_lead=False, parameter=0, gap_beat=0, settings_beat=0, optional=False, undefined=False,
+                      change=0)
 
 FIELDS = (('template', 0, 8), ('dir', 8, 1), ('config', 9, 1), ('window', 10, 10), ('shift', 20, 4),
           ('threshold', 24, 4), ('update_en', 28, 1), ('correct_en', 29, 1), ('clear', 30, 2),
           ('idle', 32, 16), ('gaps', 48, 1), ('dir_noise', 49, 1), ('abort', 50, 10), ('outside', 60, 8),
           ('event', 68, 4), ('after_reset', 72, 1), ('drain', 73, 1), ('disabled', 74, 1),
-          ('gap_lead', 75, 1), ('parameter', 80, 16), ('gap_beat', 96, 10))
+          ('gap_lead', 75, 1), ('parameter', 80, 16), ('gap_beat', 96, 10), ('settings_beat', 106, 9))
 
 
 def entry(**fields):
@@ -516,7 +517,23 @@ def run_config(templates):
         run.add(template=direction_template(templates, direction, i), dir=direction,
                 **settings(window=windows[i], shift=(i * 5) % 9, threshold=(i * 3) % 9,
                            correct_en=int(i != 10), update_en=int(i != 14), clear=clear))
+    window_changes(run, templates, np.random.default_rng(497))
     return run
+
+
+# Window starts changed between sweeps back to back: two sweeps at the first
+# start, two or more at the second. The settings are written about 200 beats
+# before the last beat of the sweep ahead of the change.
+WINDOW_CHANGES = ((497, 495, 5), (505, 504, 2), (490, 487, 2), (483, 992, 2), (510, 0, 2), (1, 0, 2))
+CHANGE_SETTINGS_BEAT = 312
+
+
+def window_changes(run, templates, rng):
+    for first, second, count in WINDOW_CHANGES:
+        for number, window in enumerate([first, first] + [second] * count):
+            direction = int(rng.integers(2))
+            run.add(template=direction_template(templates, direction, int(rng.integers(12))), dir=direction,
+                    settings_beat=CHANGE_SETTINGS_BEAT if number == 1 else 0, **settings(window=window))
 
 
 def run_edges(templates):
