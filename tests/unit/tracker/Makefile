@@ -25,9 +25,9 @@ SOURCES := $(ROOT)/rtl/sjc_pkg.sv \
 
 LANES  ?= 2
 
-.PHONY: all vectors sim verilate windows lanes1 clean
+.PHONY: all vectors sim verilate windows changes lanes1 clean
 
-all: sim verilate windows lanes1
+all: sim verilate windows changes lanes1
 
 vectors:
 	mkdir -p $(BUILD)
@@ -48,11 +48,17 @@ verilate: vectors
 windows:
 	$(MAKE) -C $(ROOT)/tests/unit/tracker sim BUILD=$(BUILD)/windows GEN_OPTIONS=--windows
 
+# every window start followed by a lower or a random one, back to back
+changes:
+	$(MAKE) -C $(ROOT)/tests/unit/tracker sim BUILD=$(BUILD)/changes GEN_OPTIONS=--window-changes
+
 # one lane: the L = 1 word packing and write order, in both simulators, and
-# every window position in the simulator
+# every window position and the window changes in the simulator
 lanes1:
 	$(MAKE) -C $(ROOT)/tests/unit/tracker sim verilate BUILD=$(BUILD)/lanes1 LANES=1 GEN_OPTIONS=--one-lane
 	$(MAKE) -C $(ROOT)/tests/unit/tracker sim BUILD=$(BUILD)/lanes1/windows LANES=1 GEN_OPTIONS="--one-lane --windows"
+	$(MAKE) -C $(ROOT)/tests/unit/tracker sim BUILD=$(BUILD)/lanes1/changes LANES=1 \
+	  GEN_OPTIONS="--one-lane --window-changes"
 
 clean:
 	rm -rf $(BUILD)

@@ -54,15 +54,32 @@ def window_plan():
     return plan
 
 
+def window_change_plan(rng):
+    """Every window start, each followed back to back by a start one to three bins lower or a random one."""
+    plan = [dict(dir=0, clear=1, start=0, peak=14.3, theta=0.0, slope=0.0, gap=4),
+            dict(dir=1, clear=1, start=500, peak=515.3, theta=0.0, slope=0.0, gap=0)]
+    for start in range(LAST_START + 1):
+        step = int(rng.integers(1, 5))
+        following = start - step if step < 4 and start >= step else int(rng.integers(0, LAST_START + 1))
+        for window in (start, following):
+            plan.append(dict(dir=int(rng.integers(2)), start=window, peak=window + 15.3,
+                             theta=0.3 * (window % 7), slope=0.002, gap=0))
+    return plan
+
+
 def main():
     out = sys.argv[1]
     broken = '--broken' in sys.argv
     # one lane: the FFT's L = 1 word packing and order, one write every other cycle
     lanes = 1 if '--one-lane' in sys.argv else 2
     fft_order = fft.write_order(lanes)
-    plan = window_plan() if '--windows' in sys.argv else PLAN
-    os.makedirs(out, exist_ok=True)
     rng = np.random.default_rng(2024)
+    plan = PLAN
+    if '--windows' in sys.argv:
+        plan = window_plan()
+    elif '--window-changes' in sys.argv:
+        plan = window_change_plan(np.random.default_rng(495))
+    os.makedirs(out, exist_ok=True)
     tracker = model.Tracker()
 
     cycles = []

@@ -7,9 +7,9 @@ module tb_tracker #(
   parameter int LANES = 2
 );
 
-  localparam int MAX_CYCLES  = 1 << 20;
-  localparam int MAX_FITS    = 1024;
-  localparam int MAX_WRITES  = 1 << 15;
+  localparam int MAX_CYCLES  = 1 << 21;
+  localparam int MAX_FITS    = 2048;
+  localparam int MAX_WRITES  = 1 << 16;
   localparam int LATENCY_MAX = 42;
 
   logic clk = 1'b0;
