@@ -40,7 +40,7 @@ module tb_lanes1;
   logic [63:0] input_words [MAX_SWEEPS * BEATS];
   logic [63:0] expected_words [MAX_SWEEPS * BEATS];
   logic [7:0]  user_words [MAX_SWEEPS];
-  logic [31:0] config_words [3];
+  logic [31:0] config_words [4];
   string       directory;
   int          sweeps;
 
@@ -375,6 +375,74 @@ module tb_lanes1;
         end else begin
           out_beat++;
         end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Noise sweeps
+  // ==========================================================================
+  // With noise bins between two reflectors nothing moves from sweep to sweep,
+  // so every output bin outside window bins 8 to 18, whose phases change,
+  // must equal the clear first sweep's within 10% and two exponent units.
+  localparam real NOISE_TOLERANCE = 0.1;
+
+  logic [63:0] noise_words [BEATS];
+  logic [63:0] noise_reference [BEATS];
+  int          noise_reference_eout;
+
+  function automatic real bin_part(input logic [63:0] word, input int bin, input int part, input int eout);
+    logic [15:0] value;
+    value = word[32 * (bin % 2) + 16 * part +: 16];
+    return real'($signed(value)) * (2.0 ** eout);
+  endfunction
+
+  task automatic noise_judge(input int sweep, input int eout);
+    int start;
+    int differing;
+    start = int'(config_words[3]) - 1;
+    if (sweep == 0) begin
+      noise_reference      = noise_words;
+      noise_reference_eout = eout;
+      return;
+    end
+    differing = 0;
+    for (int bin = 0; bin < 2 * BEATS; bin++) begin
+      real re_difference;
+      real im_difference;
+      real magnitude;
+      if (bin >= start + 8 && bin <= start + 18) begin
+        continue;
+      end
+      re_difference = bin_part(noise_words[bin / 2], bin, 0, eout)
+                      - bin_part(noise_reference[bin / 2], bin, 0, noise_reference_eout);
+      im_difference = bin_part(noise_words[bin / 2], bin, 1, eout)
+                      - bin_part(noise_reference[bin / 2], bin, 1, noise_reference_eout);
+      magnitude     = $sqrt(bin_part(noise_reference[bin / 2], bin, 0, noise_reference_eout) ** 2
+                            + bin_part(noise_reference[bin / 2], bin, 1, noise_reference_eout) ** 2);
+      if ($sqrt(re_difference ** 2 + im_difference ** 2)
+          > NOISE_TOLERANCE * magnitude + 2.0 * (2.0 ** eout + 2.0 ** noise_reference_eout)) begin
+        differing++;
+      end
+    end
+    if (differing > 0) begin
+      fail($sformatf("sweep %0d: %0d output bins differ from the clear sweep at window start %0d", sweep,
+                     differing, start));
+    end
+  endtask
+
+  int noise_sweep = 0;
+  int noise_beat  = 0;
+
+  always @(posedge clk) begin
+    if (config_words[3] != 0 && m_axis_tvalid && m_axis_tready) begin
+      noise_words[noise_beat] = m_axis_tdata;
+      if (noise_beat == BEATS - 1) begin
+        noise_judge(noise_sweep, int'($signed(m_axis_tuser[7:2])));
+        noise_sweep++;
+        noise_beat = 0;
+      end else begin
+        noise_beat++;
       end
     end
   end
