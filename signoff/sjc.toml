@@ -20,9 +20,8 @@ gds   = "$flow/final/sjc.gds"
 # Further top-level runs
 # ============================================================================
 # The main bench holds the most runs that the sign-off takes, so the run of
-# table accesses at their wait limits and the run of noise bins between two
-# reflectors stand here. They count for coverage and mutants, and
-# make -f tb/Makefile sim runs them with the others.
+# table accesses at their wait limits stands here. It counts for coverage
+# and mutants, and make -f tb/Makefile sim runs it with the others.
 [[extra_bench]]
 top       = "sjc_tb"
 files     = ["rtl/models/fakeram7_256x32.v", "rtl/models/fakeram_256x64.v", "rtl/models/fakeregfile_128x64.v",
@@ -31,15 +30,6 @@ files     = ["rtl/models/fakeram7_256x32.v", "rtl/models/fakeram_256x64.v", "rtl
 inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=limits"]
-
-[[extra_bench]]
-top       = "sjc_tb"
-files     = ["rtl/models/fakeram7_256x32.v", "rtl/models/fakeram_256x64.v", "rtl/models/fakeregfile_128x64.v",
-             "rtl/models/fakeregfile_32x46.v", "rtl/models/fakeregfile_64x64.v", "tests/models/ICGx1_ASAP7_75t_R.v",
-             "tb/sjc_tb.sv"]
-inc       = ["tb"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=noise"]
 
 # ============================================================================
 # Modes

@@ -259,7 +259,6 @@ module sjc_tb;
       "tables":     run_tables();
       "concurrent": run_concurrent();
       "limits":     run_limits();
-      "noise":      run_noise();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -490,8 +490,26 @@
     run_straight("config");
   endtask
 
+  // The noise sweeps follow a pause in which the flat window table is
+  // loaded.
   task automatic run_edges();
-    run_straight("edges");
+    load_vectors("edges");
+    init_block(header_window());
+    start_traffic();
+    drive_schedule(1, header_phase_first() - 1);
+    wait_drained(4000, "edges");
+    noise_sweeps_checked(header_phase_first(), sweep_count);
+    wait_drained(4000, "edges noise sweeps");
+    checker_final();
+    noise_monitor = 1'b0;
+    if (noise_sweeps != sweep_count - header_phase_first() + 1) begin
+      fail($sformatf("%0d noise sweeps judged at the output, expected %0d", noise_sweeps,
+                     sweep_count - header_phase_first() + 1));
+    end
+    expect_counter(REG_CNT_ACCEPTED, header_accepted(), "CNT_ACCEPTED");
+    expect_counter(REG_CNT_DROPPED,  0, "CNT_DROPPED");
+    expect_counter(REG_CNT_OUTPUT,   expect_count, "CNT_OUTPUT");
+    check_fit(expect_count - 1);
   endtask
 
   // ==========================================================================
@@ -1740,7 +1758,7 @@
   endtask
 
   // ==========================================================================
-  // noise
+  // Noise bins between two reflectors
   // ==========================================================================
   // Forward sweeps with two reflectors in the window, at window bins 5 to 7
   // and 19 to 21, and noise bins of zero weight between them that take new
@@ -1758,6 +1776,7 @@
 
   int          noise_beats;
   int          noise_sweeps;
+  int          noise_first;
   bit          noise_monitor = 1'b0;
   logic [63:0] noise_words     [0:BEATS-1];
   logic [63:0] noise_reference [0:BEATS-1];
@@ -1835,8 +1854,8 @@
     if (noise_monitor && rst_n && m_axis_tvalid && m_axis_tready) begin
       noise_words[noise_beats] = m_axis_tdata;
       if (noise_beats == BEATS - 1) begin
+        judge_noise_output(noise_first + noise_sweeps, int'($signed(m_axis_tuser[7:2])));
         noise_sweeps++;
-        judge_noise_output(noise_sweeps, int'($signed(m_axis_tuser[7:2])));
         noise_beats = 0;
       end else begin
         noise_beats++;
@@ -1846,7 +1865,7 @@
 
   // Each fit is read after its fit done bit, which is then cleared. Fits
   // come at least 750 cycles apart, so the set cannot straddle two fits.
-  task automatic watch_fits(input int count);
+  task automatic watch_fits(input int first, input int count);
     logic [31:0] status;
     logic [31:0] phase0;
     logic [31:0] slope_word;
@@ -1870,43 +1889,41 @@
       axil_read(REG_FIT_PHASE, phase0);
       axil_read(REG_FIT_SLOPE, slope_word);
       axil_write(REG_IRQ_STATUS, 32'h2);
-      fits++;
       slope  = to_signed24(slope_word[23:0]);
-      centre = noise_window(fits) + NOISE_CENTRE;
+      centre = noise_window(first + fits) + NOISE_CENTRE;
       phase  = to_signed24(24'(phase0[23:0] + slope * centre));
       if (slope > FIT_SLOPE_LIMIT || slope < -FIT_SLOPE_LIMIT) begin
-        fail($sformatf("fit of sweep %0d: FIT_SLOPE %0d (%0.5f turn a bin), limit %0d", fits, slope,
+        fail($sformatf("fit of sweep %0d: FIT_SLOPE %0d (%0.5f turn a bin), limit %0d", first + fits, slope,
                        real'(slope) / 16777216.0, FIT_SLOPE_LIMIT));
       end
       if (phase > FIT_CENTRE_LIMIT || phase < -FIT_CENTRE_LIMIT) begin
-        fail($sformatf("fit of sweep %0d: phase %0d (%0.5f turn) at bin %0d, limit %0d", fits, phase,
+        fail($sformatf("fit of sweep %0d: phase %0d (%0.5f turn) at bin %0d, limit %0d", first + fits, phase,
                        real'(phase) / 16777216.0, centre, FIT_CENTRE_LIMIT));
       end
+      fits++;
     end
     if (fits != count) begin
       fail($sformatf("%0d fits seen, expected %0d", fits, count));
     end
   endtask
 
-  task automatic run_noise();
-    load_vectors("noise");
-    init_block(header_window());
+  // TABLE_ADDR moves on after each write, and the data registers keep
+  // their value, so the flat table takes one command a word.
+  task automatic noise_sweeps_checked(input int first, input int last);
+    axil_write(REG_TABLE_ADDR, 32'h0);
+    axil_write(REG_TABLE_LO, 32'hFFFF_FFFF);
+    axil_write(REG_TABLE_HI, 32'hFFFF_FFFF);
+    repeat (BEATS) begin
+      axil_write(REG_TABLE_CMD, 32'h1);
+    end
+    table_check(2, 2);
+    axil_write(REG_IRQ_STATUS, 32'h2);
+    noise_first   = first;
     noise_beats   = 0;
     noise_sweeps  = 0;
     noise_monitor = 1'b1;
-    start_traffic();
     fork
-      drive_schedule(1, sweep_count);
-      watch_fits(sweep_count);
+      drive_schedule(first, last);
+      watch_fits(first, last - first + 1);
     join
-    wait_drained(4000, "noise");
-    checker_final();
-    noise_monitor = 1'b0;
-    if (noise_sweeps != sweep_count) begin
-      fail($sformatf("%0d output sweeps judged, expected %0d", noise_sweeps, sweep_count));
-    end
-    expect_counter(REG_CNT_ACCEPTED, header_accepted(), "CNT_ACCEPTED");
-    expect_counter(REG_CNT_DROPPED,  0, "CNT_DROPPED");
-    expect_counter(REG_CNT_OUTPUT,   expect_count, "CNT_OUTPUT");
-    check_fit(expect_count - 1);
   endtask
