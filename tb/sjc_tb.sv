@@ -39,7 +39,7 @@ module sjc_tb;
   // ==========================================================================
   // Vector limits
   // ==========================================================================
-  localparam int MAX_TEMPLATES = 48;
+  localparam int MAX_TEMPLATES = 80;
   localparam int MAX_SWEEPS    = 160;
   localparam int MAX_EXPECTED  = 96;
   localparam int MAX_CHANGES   = 4;

@@ -9,7 +9,7 @@
   function automatic int header_phase_last();   return sweep_table[0][63:48];  endfunction
   function automatic int header_accepted();     return sweep_table[0][79:64];  endfunction
   function automatic int header_framing();      return sweep_table[0][87:80];  endfunction
-  function automatic int header_window();       return sweep_table[0][88];     endfunction
+  function automatic int header_window();       return sweep_table[0][89:88];  endfunction
 
   // ==========================================================================
   // Start
@@ -492,8 +492,26 @@
     run_straight("config");
   endtask
 
+  // The noise sweeps follow a pause in which the flat window table is
+  // loaded.
   task automatic run_edges();
-    run_straight("edges");
+    load_vectors("edges");
+    init_block(header_window());
+    start_traffic();
+    drive_schedule(1, header_phase_first() - 1);
+    wait_drained(4000, "edges");
+    noise_sweeps_checked(header_phase_first(), sweep_count);
+    wait_drained(4000, "edges noise sweeps");
+    checker_final();
+    noise_monitor = 1'b0;
+    if (noise_sweeps != sweep_count - header_phase_first() + 1) begin
+      fail($sformatf("%0d noise sweeps judged at the output, expected %0d", noise_sweeps,
+                     sweep_count - header_phase_first() + 1));
+    end
+    expect_counter(REG_CNT_ACCEPTED, header_accepted(), "CNT_ACCEPTED");
+    expect_counter(REG_CNT_DROPPED,  0, "CNT_DROPPED");
+    expect_counter(REG_CNT_OUTPUT,   expect_count, "CNT_OUTPUT");
+    check_fit(expect_count - 1);
   endtask
 
   // ==========================================================================
@@ -517,6 +535,7 @@
     note($sformatf("%0d sweeps lost to clk resets", lost_at_reset));
 
     table_access_resets();
+    handshake_resets();
   endtask
 
   // A table write is cut by a reset in each half clk cycle from the
@@ -606,6 +625,150 @@
     end
     table_check(header_window(), 2);
     note("table accesses cut by resets done");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // rst_n in every clk cycle of an access
+  // --------------------------------------------------------------------------
+  // rst_n falls in each clk cycle from the presentation of an access to its
+  // response, at two points of the cycle that differ between the seeds: a
+  // TABLE_CMD write with its table access, a WINDOW write whose data follow
+  // the address by two aclk cycles, and a CTRL read. The response ready comes
+  // two aclk cycles late, so that rst_n also meets a waiting response. Every
+  // access is answered exactly once. A table write accepted while the clk
+  // side is in reset, or before its request can reach that side, one aclk
+  // cycle after its acceptance, is answered SLVERR, and one accepted after
+  // the reset OKAY.
+  localparam int HANDSHAKE_DATA_DELAY  = 2;
+  localparam int HANDSHAKE_READY_DELAY = 2;
+
+  task automatic handshake_access(input int kind, input logic [31:0] value, output logic [1:0] response,
+                                  output int responses, output longint answered_cycle, output logic [31:0] data);
+    data = '0;
+    case (kind)
+      0: counted_write(REG_TABLE_CMD, 32'h1, 0, HANDSHAKE_READY_DELAY, response, responses, answered_cycle);
+      1: counted_write(REG_WINDOW, value, HANDSHAKE_DATA_DELAY, HANDSHAKE_READY_DELAY, response, responses,
+                       answered_cycle);
+      default: counted_read(REG_CTRL, HANDSHAKE_READY_DELAY, data, response, responses, answered_cycle);
+    endcase
+  endtask
+
+  task automatic handshake_resets();
+    string       kinds [3] = '{"TABLE_CMD write", "WINDOW write", "CTRL read"};
+    real         fractions [2];
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+    logic [31:0] ctrl;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          responses;
+    int          span;
+    int          word_index;
+    int          cases;
+    longint      presented;
+    longint      answered_cycle;
+    real         fall_ns;
+    real         rise_ns;
+
+    int          answers [2];
+
+    fractions  = (seed % 2 == 1) ? '{0.2, 0.7} : '{0.4, 0.9};
+    answers    = '{0, 0};
+    word_index = 91;
+    old_word   = window_word(header_window(), word_index);
+    axil_read(REG_CTRL, ctrl);
+    cases = 0;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      // length of an undisturbed access
+      value     = 32'h100;
+      presented = clk_cycle;
+      if (kind == 0) begin
+        axil_write(REG_TABLE_ADDR, word_index);
+        axil_write(REG_TABLE_LO, old_word[31:0]);
+        axil_write(REG_TABLE_HI, old_word[63:32]);
+        presented = clk_cycle;
+      end
+      handshake_access(kind, value, response, responses, answered_cycle, data);
+      span = int'(answered_cycle - presented) + 2;
+      note($sformatf("%s with late ready takes %0d clk cycles from its presentation to its response", kinds[kind],
+                     span - 2));
+
+      for (int step = 0; step < 2 * span; step++) begin
+        int    offset;
+        string where;
+        offset   = step / 2;
+        new_word = {$urandom, $urandom};
+        value    = $urandom_range(992, 0);
+        if (kind == 0) begin
+          axil_write(REG_TABLE_ADDR, word_index);
+          axil_write(REG_TABLE_LO, new_word[31:0]);
+          axil_write(REG_TABLE_HI, new_word[63:32]);
+        end
+        fork
+          handshake_access(kind, value, response, responses, answered_cycle, data);
+          begin
+            wait (s_axil_awvalid === 1'b1 || s_axil_arvalid === 1'b1);
+            repeat (offset) begin
+              @(posedge clk);
+            end
+            #(fractions[step % 2] * period_ns);
+            rst_n   = 1'b0;
+            fall_ns = $realtime;
+            #(RST_CLK_CYCLES * period_ns);
+            rst_n   = 1'b1;
+            rise_ns = $realtime;
+          end
+        join
+        cases++;
+        where = $sformatf("with rst_n falling %0d.%0d clk cycles after the presentation", offset,
+                          int'(fractions[step % 2] * 10));
+
+        if (responses != 1) begin
+          fail($sformatf("%s %s answered %0d times", kinds[kind], where, responses));
+        end
+        case (kind)
+          0: begin
+            if (write_accept_ns < rise_ns && fall_ns < write_accept_ns + 2.0 * period_ns && response !== RESP_SLVERR) begin
+              fail($sformatf("%s %s, accepted at %0.3f ns, answered %0d, expected SLVERR", kinds[kind], where,
+                             write_accept_ns, response));
+            end else if (write_accept_ns > rise_ns && response !== RESP_OKAY) begin
+              fail($sformatf("%s %s, accepted after the reset at %0.3f ns, answered %0d, expected OKAY", kinds[kind],
+                             where, write_accept_ns, response));
+            end else if (response !== RESP_OKAY && response !== RESP_SLVERR) begin
+              fail($sformatf("%s %s answered %0d", kinds[kind], where, response));
+            end
+            answers[response === RESP_SLVERR]++;
+            table_read(1'b0, word_index, word);
+            if (response === RESP_OKAY && word !== new_word) begin
+              fail($sformatf("%s %s answered OKAY, but the word reads 0x%016h, expected 0x%016h", kinds[kind], where,
+                             word, new_word));
+            end else if (word !== new_word && word !== old_word) begin
+              fail($sformatf("table word %0d reads 0x%016h after a %s %s, neither old nor new", word_index, word,
+                             kinds[kind], where));
+            end
+            table_write_window(word_index, 1, header_window());
+          end
+          1: begin
+            if (response !== RESP_OKAY) begin
+              fail($sformatf("%s %s answered %0d", kinds[kind], where, response));
+            end
+            axil_expect(REG_WINDOW, 32'hFFFF_FFFF, value, $sformatf("WINDOW after a write %s", where));
+          end
+          default: begin
+            if (response !== RESP_OKAY || data !== ctrl) begin
+              fail($sformatf("%s %s answered %0d with 0x%08h, expected OKAY with 0x%08h", kinds[kind], where,
+                             response, data, ctrl));
+            end
+          end
+        endcase
+      end
+    end
+    table_check(header_window(), 2);
+    note($sformatf("%0d accesses cut by rst_n in every clk cycle done, table writes %0d OKAY and %0d SLVERR", cases,
+                   answers[0], answers[1]));
   endtask
 
   // ==========================================================================
@@ -1594,4 +1757,175 @@
         fail($sformatf("sine table entry %0d reads 0x%08h after the BIST, expected 0", written[k], data[31:0]));
       end
     end
+  endtask
+
+  // ==========================================================================
+  // Noise bins between two reflectors
+  // ==========================================================================
+  // Forward sweeps with two reflectors in the window, at window bins 5 to 7
+  // and 19 to 21, and noise bins of zero weight between them that take new
+  // phases in every sweep. Nothing moves, so every fit must stay within the
+  // tracker's stated accuracy of 0, and no output bin outside the changed
+  // noise bins may differ from the clear sweep of its window start. Both
+  // checks stand beside the comparison with the model.
+  localparam int    NOISE_CENTRE        = 13;
+  localparam int    NOISE_FIRST_CHANGED = 8;
+  localparam int    NOISE_LAST_CHANGED  = 18;
+  localparam int    FIT_SLOPE_LIMIT     = 100;
+  localparam int    FIT_CENTRE_LIMIT    = 335;
+  localparam real   NOISE_BIN_TOLERANCE = 0.1;
+  localparam int    FIT_POLL_ACLK       = 8;
+
+  int          noise_beats;
+  int          noise_sweeps;
+  int          noise_first;
+  bit          noise_monitor = 1'b0;
+  logic [63:0] noise_words     [0:BEATS-1];
+  logic [63:0] noise_reference [0:BEATS-1];
+  int          noise_reference_eout;
+  int          noise_start;
+
+  function automatic int to_signed24(input logic [23:0] value);
+    return (value[23]) ? int'(value) - (1 << 24) : int'(value);
+  endfunction
+
+  // window start of an entry, from the last settings written
+  function automatic int noise_window(input int index);
+    for (int e = index; e >= 1; e--) begin
+      if (entry_config(e)) begin
+        return entry_window(e);
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic real bin_part(input logic [63:0] word, input int bin, input int part, input int eout);
+    logic [15:0] value;
+    value = word[32 * (bin % 2) + 16 * part +: 16];
+    return real'($signed(value)) * (2.0 ** eout);
+  endfunction
+
+  function automatic void judge_noise_output(input int index, input int eout);
+    int  differing;
+    int  worst_bin;
+    real worst;
+    real scale_now;
+    real scale_reference;
+    if (entry_config(index)) begin
+      noise_reference      = noise_words;
+      noise_reference_eout = eout;
+      noise_start          = noise_window(index);
+      return;
+    end
+    differing       = 0;
+    worst           = 0.0;
+    worst_bin       = 0;
+    scale_now       = 2.0 ** eout;
+    scale_reference = 2.0 ** noise_reference_eout;
+    for (int bin = 0; bin < 2 * BEATS; bin++) begin
+      real re_now;
+      real im_now;
+      real re_reference;
+      real im_reference;
+      real difference;
+      real magnitude;
+      if (bin >= noise_start + NOISE_FIRST_CHANGED && bin <= noise_start + NOISE_LAST_CHANGED) begin
+        continue;
+      end
+      re_now       = bin_part(noise_words[bin / 2], bin, 0, eout);
+      im_now       = bin_part(noise_words[bin / 2], bin, 1, eout);
+      re_reference = bin_part(noise_reference[bin / 2], bin, 0, noise_reference_eout);
+      im_reference = bin_part(noise_reference[bin / 2], bin, 1, noise_reference_eout);
+      difference   = $sqrt((re_now - re_reference) ** 2 + (im_now - im_reference) ** 2);
+      magnitude    = $sqrt(re_reference ** 2 + im_reference ** 2);
+      if (difference > NOISE_BIN_TOLERANCE * magnitude + 2.0 * (scale_now + scale_reference)) begin
+        differing++;
+        if (difference / (magnitude + scale_reference) > worst) begin
+          worst     = difference / (magnitude + scale_reference);
+          worst_bin = bin;
+        end
+      end
+    end
+    if (differing > 0) begin
+      fail($sformatf("output sweep %0d (window start %0d): %0d bins differ from the clear sweep, bin %0d by %0.2f of its magnitude",
+                     index, noise_start, differing, worst_bin, worst));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (noise_monitor && rst_n && m_axis_tvalid && m_axis_tready) begin
+      noise_words[noise_beats] = m_axis_tdata;
+      if (noise_beats == BEATS - 1) begin
+        judge_noise_output(noise_first + noise_sweeps, int'($signed(m_axis_tuser[7:2])));
+        noise_sweeps++;
+        noise_beats = 0;
+      end else begin
+        noise_beats++;
+      end
+    end
+  end
+
+  // Each fit is read after its fit done bit, which is then cleared. Fits
+  // come at least 750 cycles apart, so the set cannot straddle two fits.
+  task automatic watch_fits(input int first, input int count);
+    logic [31:0] status;
+    logic [31:0] phase0;
+    logic [31:0] slope_word;
+    int          fits;
+    int          slope;
+    int          centre;
+    int          phase;
+    int          idle_polls;
+
+    fits       = 0;
+    idle_polls = 0;
+    while (fits < count && idle_polls < 2000) begin
+      repeat (FIT_POLL_ACLK) begin
+        @(posedge aclk);
+      end
+      axil_read(REG_IRQ_STATUS, status);
+      if (!status[1]) begin
+        idle_polls += driver_active ? 0 : 1;
+        continue;
+      end
+      axil_read(REG_FIT_PHASE, phase0);
+      axil_read(REG_FIT_SLOPE, slope_word);
+      axil_write(REG_IRQ_STATUS, 32'h2);
+      slope  = to_signed24(slope_word[23:0]);
+      centre = noise_window(first + fits) + NOISE_CENTRE;
+      phase  = to_signed24(24'(phase0[23:0] + slope * centre));
+      if (slope > FIT_SLOPE_LIMIT || slope < -FIT_SLOPE_LIMIT) begin
+        fail($sformatf("fit of sweep %0d: FIT_SLOPE %0d (%0.5f turn a bin), limit %0d", first + fits, slope,
+                       real'(slope) / 16777216.0, FIT_SLOPE_LIMIT));
+      end
+      if (phase > FIT_CENTRE_LIMIT || phase < -FIT_CENTRE_LIMIT) begin
+        fail($sformatf("fit of sweep %0d: phase %0d (%0.5f turn) at bin %0d, limit %0d", first + fits, phase,
+                       real'(phase) / 16777216.0, centre, FIT_CENTRE_LIMIT));
+      end
+      fits++;
+    end
+    if (fits != count) begin
+      fail($sformatf("%0d fits seen, expected %0d", fits, count));
+    end
+  endtask
+
+  // TABLE_ADDR moves on after each write, and the data registers keep
+  // their value, so the flat table takes one command a word.
+  task automatic noise_sweeps_checked(input int first, input int last);
+    axil_write(REG_TABLE_ADDR, 32'h0);
+    axil_write(REG_TABLE_LO, 32'hFFFF_FFFF);
+    axil_write(REG_TABLE_HI, 32'hFFFF_FFFF);
+    repeat (BEATS) begin
+      axil_write(REG_TABLE_CMD, 32'h1);
+    end
+    table_check(2, 2);
+    axil_write(REG_IRQ_STATUS, 32'h2);
+    noise_first   = first;
+    noise_beats   = 0;
+    noise_sweeps  = 0;
+    noise_monitor = 1'b1;
+    fork
+      drive_schedule(first, last);
+      watch_fits(first, last - first + 1);
+    join
   endtask

@@ -180,7 +180,7 @@
               if (beat == event_beat && entry_event(index) != EVENT_NONE) begin
                 start_event(index, entry_event(index), entry_parameter(index));
               end
-              if ((beat == 200 || beat == beats - 1) && index < last && needs_settings(index + 1)
+              if ((beat == entry_settings_beat(index) || beat == beats - 1) && index < last && needs_settings(index + 1)
                   && !entry_after_reset(index + 1) && config_requested < index + 1) begin
                 config_requested = index + 1;
               end
@@ -568,22 +568,11 @@
     held_last  <= m_axis_tlast;
   end
 
-  // the handshake outputs clear as the reset asserts, the AXI4-Lite readies
-  // at the third aclk edge
+  // the output handshake clears as the reset asserts
   always @(negedge rst_n) begin
     #0.001;
     if (m_axis_tvalid !== 1'b0) begin
       fail("m_axis_tvalid did not clear when rst_n fell");
-    end
-  end
-
-  always @(negedge rst_n) begin
-    repeat (3) begin
-      @(posedge aclk);
-    end
-    #0.001;
-    if (!rst_n && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)) begin
-      fail("an AXI4-Lite ready stayed high when rst_n fell");
     end
   end
 

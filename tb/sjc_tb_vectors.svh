@@ -24,7 +24,11 @@
 
   int change_count = 0;
 
+  // source 2 is the flat table, every coefficient 65535
   function automatic logic [63:0] window_word(input int source, input int word);
+    if (source == 2) begin
+      return '1;
+    end
     return (source == 0) ? window_words_a[word] : window_words_b[word];
   endfunction
 
@@ -107,6 +111,11 @@
   function automatic bit entry_gap_lead(input int index);   return sweep_table[index][75];      endfunction
   function automatic int entry_parameter(input int index);  return sweep_table[index][95:80];   endfunction
   function automatic int entry_gap_beat(input int index);   return sweep_table[index][105:96];  endfunction
+
+  // beat at which the next entry's settings are asked for
+  function automatic int entry_settings_beat(input int index);
+    return (sweep_table[index][114:106] != 0) ? int'(sweep_table[index][114:106]) : 200;
+  endfunction
 
   function automatic logic [31:0] ctrl_value(input int index);
     return {29'd0, entry_update_en(index), entry_correct_en(index), !entry_disabled(index)};

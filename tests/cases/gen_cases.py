@@ -21,7 +21,7 @@ from sjc_model import SjcModel  # noqa: E402
 # ----------------------------------------------------------------------------
 BEATS          = 512
 SAMPLES        = 2048
-MAX_TEMPLATES  = 48
+MAX_TEMPLATES  = 80
 MAX_SWEEPS     = 160
 MAX_EXPECTED   = 96
 HEADER_MAGIC   = 0x53434A31
@@ -46,6 +46,13 @@ CHANGED_WORD   = 140
 # sweeps with one input gap each, and sweeps cut after 100 beats
 LIMIT_GAPS     = 32
 LIMIT_CUTS     = 32
+
+# Two reflectors in the window, at window bins 5 to 7 and 19 to 21, with
+# noise bins between them whose phases change from sweep to sweep. The
+# window table is flat, so the spectrum reaches the tracker as made.
+FLAT_WINDOW    = 2
+NOISE_STARTS   = ((100, 11), (600, 11), (960, 6))
+NOISE_PEAK     = 20000
 
 
 # ----------------------------------------------------------------------------
@@ -79,6 +86,10 @@ def window_b():
         blackman = 0.42 - 0.5 * math.cos(x) + 0.08 * math.cos(2 * x)
         values.append(int(65000 * blackman * (1.0 - 0.2 * c / (SAMPLES - 1))) + 300)
     return distinct(values)
+
+
+def window_flat():
+    return [65535] * SAMPLES
 
 
 # ----------------------------------------------------------------------------
@@ -183,7 +194,35 @@ def build_templates():
     # a sample 256 times weaker than the others, so that its input normalization is large
     peaks = [Peak(p.center, p.width, p.amplitude / 256.0, p.phase, p.slope) for p in tissue(rng, 0.1, 0.001)]
     templates.add('quiet', synthesize(rng, peaks, 900.0 / 256.0, FORWARD))
+
+    for start, count in NOISE_STARTS:
+        for number, samples in enumerate(noise_sweeps(np.random.default_rng(start), start, count)):
+            templates.add(f'noise{start}-{number}', samples)
     return templates
+
+
+def noise_sweeps(rng, start, count):
+    """Forward sweeps whose window bins 8 to 18 take new phases in every sweep after the first."""
+    spectrum = 0.02 / math.sqrt(2) * (rng.standard_normal(SAMPLES // 2 + 1)
+                                      + 1j * rng.standard_normal(SAMPLES // 2 + 1))
+    magnitudes = np.full(32, 0.03)
+    magnitudes[5:8] = magnitudes[19:22] = (0.7, 1.0, 0.7)
+    spectrum[start:start + 32] = magnitudes * np.exp(2j * np.pi * rng.random(32))
+    spectrum[0] = spectrum[0].real
+    spectrum[-1] = spectrum[-1].real
+    spectra = [spectrum]
+    for _ in range(count - 1):
+        moved = spectrum.copy()
+        moved[start + 8:start + 19] = magnitudes[8:19] * np.exp(2j * np.pi * rng.random(11))
+        spectra.append(moved)
+    scale = NOISE_PEAK / np.max(np.abs(np.fft.irfft(spectrum, SAMPLES)))
+    sweeps = []
+    for item in spectra:
+        samples = np.round(np.fft.irfft(item, SAMPLES) * scale)
+        if np.max(np.abs(samples)) > 30000:
+            raise ValueError("noise sweep would clip")
+        sweeps.append([int(x) for x in samples])
+    return sweeps
 
 
 # ----------------------------------------------------------------------------
@@ -192,13 +231,14 @@ def build_templates():
 ENTRY_DEFAULTS = dict(template=0, dir=FORWARD, config=False, window=MIRROR_WINDOW, shift=3, threshold=4,
                       update_en=1, correct_en=1, clear=0, idle=0, gaps=False, dir_noise=False, abort=0,
                       outside=0, event=EVENT_NONE, after_reset=False, drain=False, disabled=False,
-                      gap_lead=False, parameter=0, gap_beat=0, optional=False, undefined=False, change=0)
+                      gap_lead=False, parameter=0, gap_beat=0, settings_beat=0, optional=False, undefined=False,
+                      change=0)
 
 FIELDS = (('template', 0, 8), ('dir', 8, 1), ('config', 9, 1), ('window', 10, 10), ('shift', 20, 4),
           ('threshold', 24, 4), ('update_en', 28, 1), ('correct_en', 29, 1), ('clear', 30, 2),
           ('idle', 32, 16), ('gaps', 48, 1), ('dir_noise', 49, 1), ('abort', 50, 10), ('outside', 60, 8),
           ('event', 68, 4), ('after_reset', 72, 1), ('drain', 73, 1), ('disabled', 74, 1),
-          ('gap_lead', 75, 1), ('parameter', 80, 16), ('gap_beat', 96, 10))
+          ('gap_lead', 75, 1), ('parameter', 80, 16), ('gap_beat', 96, 10), ('settings_beat', 106, 9))
 
 
 def entry(**fields):
@@ -228,6 +268,7 @@ class Run:
         self.phase_first = 0
         self.phase_last = 0
         self.bist_entry = 0
+        self.flat_entry = 0
         self.changes = []
 
     def add(self, **fields):
@@ -323,6 +364,8 @@ def simulate(run, templates, windows):
                 change['before'] = (model.window, model.sine_table)
             if index == change['first_plain']:
                 model.window, model.sine_table = tables_after(change, model.window, model.sine_table)
+        if index == run.flat_entry:
+            model.load_window(windows[FLAT_WINDOW])
         if index == run.bist_entry:
             model.corrupt_references()
             model.load_window(windows[1 - run.window_source])
@@ -477,7 +520,23 @@ def run_config(templates):
         run.add(template=direction_template(templates, direction, i), dir=direction,
                 **settings(window=windows[i], shift=(i * 5) % 9, threshold=(i * 3) % 9,
                            correct_en=int(i != 10), update_en=int(i != 14), clear=clear))
+    window_changes(run, templates, np.random.default_rng(497))
     return run
+
+
+# Window starts changed between sweeps back to back: two sweeps at the first
+# start, two or more at the second. The settings are written about 200 beats
+# before the last beat of the sweep ahead of the change.
+WINDOW_CHANGES = ((497, 495, 5), (505, 504, 2), (490, 487, 2), (483, 992, 2), (510, 0, 2), (1, 0, 2))
+CHANGE_SETTINGS_BEAT = 312
+
+
+def window_changes(run, templates, rng):
+    for first, second, count in WINDOW_CHANGES:
+        for number, window in enumerate([first, first] + [second] * count):
+            direction = int(rng.integers(2))
+            run.add(template=direction_template(templates, direction, int(rng.integers(12))), dir=direction,
+                    settings_beat=CHANGE_SETTINGS_BEAT if number == 1 else 0, **settings(window=window))
 
 
 def run_edges(templates):
@@ -508,6 +567,9 @@ def run_edges(templates):
         run.add(template=templates[name], dir=FORWARD,
                 **settings(window=605, shift=6, threshold=threshold, update_en=0))
     run.add(template=templates['b2'], dir=BACKWARD, **settings(window=MIRROR_WINDOW, shift=6))
+
+    # noise bins between two reflectors, after a pause for the flat window table
+    noise_entries(run, templates)
     return run
 
 
@@ -634,6 +696,18 @@ def run_concurrent(templates):
     return run
 
 
+def noise_entries(run, templates):
+    """The flat window table is loaded in a pause before the first, and each start begins with a clear sweep."""
+    rng = np.random.default_rng(21)
+    run.phase_first = run.flat_entry = len(run.entries) + 1
+    for start, count in NOISE_STARTS:
+        for number in range(count):
+            # start beats 750 to 1,100 cycles apart
+            fields = settings(window=start, shift=4, threshold=4, clear=1) if number == 0 else {}
+            run.add(template=templates[f'noise{start}-{number}'], dir=FORWARD,
+                    idle=int(rng.integers(238, 589)) if len(run.entries) >= run.phase_first else 0, **fields)
+
+
 def run_limits(templates):
     run = Run('limits')
     run.add(template=templates['f0'], dir=FORWARD, **settings())
@@ -757,7 +831,7 @@ def write_changes(directory, run, expected):
 def main():
     directory = sys.argv[1] if len(sys.argv) > 1 else HERE
     templates = build_templates()
-    windows = [window_a(), window_b()]
+    windows = [window_a(), window_b(), window_flat()]
 
     words = [word for samples in templates.samples for word in capture.sweep_words(samples)]
     write_hex(directory, 'templates.hex', 'input sweeps, generated by gen_cases.py', 64, words)
