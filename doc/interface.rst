@@ -8,7 +8,7 @@ Mayenite-SJC Interface
 This document states what is seen at the ports and registers of Mayenite-SJC
 (level ``sjc``), at ``LANES`` = 2. Data formats and the arithmetic behind the
 output values are defined in the *Mayenite-SJC Specification*, section Data
-formats. Where two requests can meet on one address or resource, the outcome
+flow and formats. Where two requests can meet on one address or resource, the outcome
 is given, or the order is stated to be free.
 
 Ports
@@ -264,8 +264,11 @@ Bin k has the value (I + jQ) times 2 to the power Eout, in the units of the
 windowed samples. A forward sweep gives the real spectrum of its windowed
 samples rotated by the fitted correction. A backward sweep is given in
 wavenumber order, so its bins compare directly with those of a forward sweep.
-The exact definitions and the accuracy are in the *Mayenite-SJC
-Specification*, section Data formats.
+The exact definitions are in the *Mayenite-SJC Specification*, section Data
+flow and formats. Against that section's Output formula, evaluated in floating
+point on the same windowed samples with the sweep's own fit result, each real
+and imaginary part of a bin is within 2 x 2\ :sup:`Eout`; the reference model
+measures at most 0.89 x 2\ :sup:`Eout` over its 32 test sweeps.
 
 The output follows the AXI4-Stream rules. A beat is transferred at a rising
 edge of ``clk`` where ``m_axis_tvalid`` and ``m_axis_tready`` are both 1. Once
@@ -503,7 +506,7 @@ Table access
 
 The window coefficient table (512 words of 64 bits) and the sine table (256
 words of 32 bits) sit in the ``clk`` domain and are reached indirectly. The
-formats of both tables are in the specification, section Data formats.
+formats of both tables are in the specification, section Data flow and formats.
 
 To write a word, software writes ``TABLE_ADDR``, then ``TABLE_DATA_LO`` and,
 for the window table, ``TABLE_DATA_HI``, then writes 1 to ``TABLE_CMD`` bit 0.
