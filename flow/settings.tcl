@@ -44,7 +44,10 @@ set balance_tolerance  10
 # ============================================================================
 # Hold
 # ============================================================================
-set hold_margin        0
+# Hold repair before routing mends the ends that miss and pads no others:
+# a margin just under zero tells it so. The ends that then sit close to
+# zero are judged again on extracted wires after detailed routing.
+set hold_margin        -0.001
 
 # ============================================================================
 # Scan
