@@ -613,3 +613,71 @@ following table.
        ``test_mode`` low, and that the chip gates the pad enable with test
        mode. Nothing changes in the block.
      - None in the block. The chip's test integration covers it.
+
+Review of the repairs of the fit, the pair store and the register reset
+=======================================================================
+
+The three repairs after release 1.1 (no phase of a zero-weight bin in the
+fit, the pair store indexed by bin mod 32, and the ``clk`` reset seen by the
+``aclk`` side only through its synchronizer) were reviewed from the
+documents and the changed RTL by a reviewer who had no part in them. The
+reviewer worked cases by hand, ran the tracker unit testbench with a monitor
+that flags any claim of a complete, unread pair, a directed plan of 33
+weight masks at six window starts and three slopes (793 fits, every one
+equal to the model), window changes between back-to-back sweeps with random
+FFT holds, and an 8-cycle ``rst_n`` pulse at 240 offsets across table and
+register accesses (every access answered exactly once, an interrupted table
+access with SLVERR, no AXI4-Lite output changing off an ``aclk`` edge). No
+serious finding came out. The top-level bench, synthesis and the netlist
+were not part of the review. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - K1
+     - The tracker unit said that reading starts at most 446 cycles after a
+       sweep's first write. The preparation ends at cycle 446, the restart
+       takes a cycle and the pick another, so the first pick comes at 448
+       and its read at 449.
+     - Minor
+     - The tracker unit's Window pairs section gives 449. The argument needs
+       a start by cycle 481 and still holds.
+     - The reviewer's monitor in the tracker unit testbench (448 in the
+       main, window and window-change plans). It is not part of the
+       project's testbench.
+   * - K2
+     - The tracker's Limits said that a slope steeper than 1/48 turn a bin
+       takes the difference across a gap of 12 bins a whole turn off. 1/48
+       is the limit with a quarter turn kept for noise, and without noise
+       the model fits the two reflectors exactly up to 0.0407 and fails
+       from 0.0427 turn a bin, near 1/24.
+     - Minor
+     - The Limits section states both figures. The model checks the two
+       reflectors at slope 0 only.
+     - None at slopes other than 0.
+   * - K3
+     - Three rows of two tables of the *Mayenite-SJC Interface* (interrupt
+       bit 1, ``CTRL.enable`` set to 0 during a sweep, and the row before a
+       read and write in the same cycle) were run together onto single
+       lines, so the tables did not build.
+     - Minor
+     - The rows are split again. Every document of the project now builds
+       with docutils without a warning.
+     - A docutils build of each document, run by hand.
+   * - K4
+     - In the tracker's latency table the last phase is stored in cycle 29
+       and the last pick made in cycle 31, one cycle before the table's 30
+       and 32, while the total of 41 cycles is right.
+     - Minor
+     - None needed. The table counts the cycle in which each stage's
+       register is loaded (``pick_valid`` in cycle 32, ``fit_valid`` nine
+       cycles later), and the monitor logged the pick logic one cycle
+       before its register.
+     - The unit testbench's latency check (41 cycles worst).

@@ -490,7 +490,8 @@ are set by the following events.
    * - 0
      - The last beat of a sweep has been transferred at the output.
        ``CNT_OUTPUT`` already counts it.
-   * - 1     - The tracker has finished a fit. The ``FIT_`` registers already hold it.
+   * - 1
+     - The tracker has finished a fit. The ``FIT_`` registers already hold it.
        The fit of a sweep is finished before its first output beat is valid.
    * - 2
      - A sweep was dropped. ``CNT_DROPPED`` already counts it.
@@ -673,7 +674,8 @@ correct.
        direction accepted after the write response is the clear sweep. A
        sweep dropped in between does not take the clear. For a sweep accepted
        between the write's acceptance and its response the order is free.
-   * - ``CTRL.enable`` set to 0 during a sweep     - Sweeps already started complete. Start beats after the write
+   * - ``CTRL.enable`` set to 0 during a sweep
+     - Sweeps already started complete. Start beats after the write
        response begin no sweep. For a start beat between the write's
        acceptance and its response the order is free, so inside a sweep it
        either cuts the sweep or is taken as its next beat.
@@ -698,7 +700,8 @@ correct.
        SLVERR as described in the Table access section, for example a sine
        table access while those sweeps are stalled at the output. An access
        answered OKAY during the BIST has no lasting effect if it is a write,
-       and returns undefined data if it is a read.   * - Read and write in the same ``aclk`` cycle
+       and returns undefined data if it is a read.
+   * - Read and write in the same ``aclk`` cycle
      - The write takes effect first, as described in the Access rules
        section.
    * - Read accepted before a write to the same register and answered after

@@ -60,8 +60,10 @@ write of the sweep with sweeps back to back, this gives the following.
   writes the other bank, and the bank is cleared only by the first word of
   the sweep after, by which time its pair has been fitted.
 
-Reading starts at most 446 cycles after the first write of the sweep (see
-Sweep sequence), and the following needs only that it starts by cycle 481.
+Reading starts at most 449 cycles after the first write of the sweep: the
+preparation ends by cycle 446 (see Sweep sequence), the first pair is picked
+two cycles later and read in the cycle after. The following needs only that
+reading starts by cycle 481.
 The next sweep reaches only slots 0, 1 and 31 in its first 32 cycles, from
 cycle 512. The pair of slot 0 is complete from pass 0 and sits in the lowest
 slot, so it is read in the first cycle of reading. Every other slot that the
@@ -253,8 +255,10 @@ quarter of a turn a bin (pi/2 rad) in either direction, which leaves a
 quarter of a turn for noise. Across a gap, where the next weighted bin lies g
 bins above, the step is g times the slope, so the slope limit across the gap
 is a quarter of a turn divided by g. Two reflectors at window offsets 5 to 7
-and 19 to 21 (g = 12) are thus fitted correctly up to 1/48 turn a bin. A
-steeper slope takes the difference across the gap a whole turn off. The
+and 19 to 21 (g = 12) are thus fitted correctly up to 1/48 turn a bin with
+a quarter of a turn left for noise. Without noise the difference across the
+gap is read a whole turn off only above half a turn divided by g (1/24 turn
+a bin for this pair), and the model fits it exactly at 0.04 turn a bin. The
 residual phase has no limit, because phases and the phase at bin 0 are
 binary angles.
 The model checks residuals of 0, +-3.0 and +-3.14 rad with slopes of 0,
