@@ -13,15 +13,14 @@ The ports and registers are specified in the *Mayenite-SJC Interface*, the
 design in the *Mayenite-SJC Specification*, and the scan chains, TAP and
 BIST in the *Mayenite-SJC Test Access* datasheet.
 
-Release 1.1 adds the output ``tdo_en`` on the south edge, beside ``tdo``. It
-is 1 exactly while the TAP shifts (Shift-IR or Shift-DR) and changes with
+The output ``tdo_en`` stands on the south edge, beside ``tdo``. It is 1
+exactly while the TAP shifts (Shift-IR or Shift-DR) and changes with
 ``tdo`` on the falling edge of ``tck``. The chip connects it to the output
 enable of a three-state ``tdo`` pad, or to the select of the multiplexer or
 the enable that puts this block's ``tdo`` on a TDO line shared with other
-TAPs. In scan shift ``tdo_en`` is a flip-flop of chain 7 and carries shift
-data, so the chip must gate the pad enable or the TDO select with
-``test_mode`` (enable = ``tdo_en`` and not ``test_mode``). Chain 7 holds
-2,127 flip-flops in release 1.1 and delivers its bits inverted.
+TAPs. In scan shift ``tdo_en`` is a flip-flop of a scan chain and carries
+shift data, so the chip must gate the pad enable or the TDO select with
+``test_mode`` (enable = ``tdo_en`` and not ``test_mode``).
 
 Views
 =====
@@ -59,20 +58,9 @@ following table.
 ``sjc_func.sdc``, ``sjc_shift.sdc``, ``sjc_capture.sdc`` and ``sjc_bist.sdc``
 with the two files that they read. The SPEF is the single extraction with the
 kit's one set of RC rules, which the flow times at both corners.
-The views of release 1.0 are those that ``make release`` built from a clean
-checkout of commit 7bad6a4 (run ``r27-release-run``), where every check of
-the views passed and the sign-off ended SIGNOFF PASS. Make rebuilds the same
-layout from that commit, so the views are not kept in the repository.
-
-Release 1.1 is made as an ECO on the routed 1.0 layout: eight cells near the
-TAP and the south edge, the ``tdo_en`` pin between ``tdo`` and
-``test_mode``, and 17 rerouted nets, with every other cell, pin and wire of
-1.0 in place. ``make eco-views`` writes its views to
-``build/eco/tdo_enable/views`` with the same names. They differ from those of
-1.0 by the ``tdo_en`` pin in the LEF and the netlist, its arc from the
-falling edge of ``tck`` in the Liberty models, the patched mode files and
-the new flop in the chain description. Release 1.1 is not signed off yet
-(see the README).
+Make rebuilds the layout from a clean checkout, so the views are not kept
+in the repository. The README names the commit and the run of the layout
+that these notes describe.
 
 ``sjc_interfaces.sdc`` takes the procedure ``at_mean_arrival`` from the
 SDC library of the sign-off tool, which it sources by its installed path.
@@ -106,11 +94,10 @@ Pins, and every port in the *Mayenite-SJC Interface*, section Ports.
      - M4
      - 107
      - 700 ps at ``aclk`` (1,428 ps)
-   * - TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, and ``tdo_en``
-       from release 1.1)
+   * - TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``)
      - South
      - M5
-     - 5 (6 in release 1.1)
+     - 6
      - 8 ns at ``tck`` (20 ns), ``tdo`` and ``tdo_en`` from the falling edge
    * - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - South
@@ -219,12 +206,15 @@ between the FFT delay lines on the south edge, which are clocked in every
 cycle of the workload. The *Mayenite-SJC Power Grid* document describes the
 grid.
 
-The supply comes from bumps on the block's M9 straps, 50 um apart along and
-across the straps of each supply, in a checkerboard centred on the die. Each
-bump has a 16 um pad, which lands on the two or three 2.0 um M9 straps of
-its supply beneath it. The bump centres are listed in the following table, in
-block coordinates, and the sign-off configuration lists the feed points that
-model them. The chip's bump plan must match these sites.
+The supply comes from bumps on the block's M9 straps, which alternate
+between ``VDD`` and ``VSS`` every 3 um. The bumps form one square array of
+50 um pitch centred on the die, with the two supplies in a checkerboard, so
+every two bumps stand at least 50 um apart and the bumps of one supply
+70.7 um apart on the diagonals. Each bump has a 16 um pad, which lands on the
+two or three 2.0 um M9 straps of its supply beneath it. The bump centres are
+listed in the following table, in block coordinates, and the sign-off
+configuration lists the feed points that model them. The chip's bump plan
+must match these sites.
 
 .. list-table::
    :header-rows: 1
@@ -232,19 +222,21 @@ model them. The chip's bump plan must match these sites.
 
    * - Supply
      - Bumps
-     - Columns, x (um)
+     - Sites, x (um) at y (um)
      - Rows, y (um)
    * - ``VDD``
-     - 24
-     - 39.16, 89.16, 139.16, 189.16, 239.16, 289.16
+     - 14
+     - 11.14, 111.14, 211.14, 311.14 at 6.81 and 106.81; 61.14, 161.14,
+       261.14 at 56.81 and 156.81
      - 6.81, 56.81, 106.81, 156.81
    * - ``VSS``
-     - 21
-     - 14.16, 64.16, 114.16, 164.16, 214.16, 264.16, 314.16
-     - 31.81, 81.81, 131.81
+     - 14
+     - 61.14, 161.14, 261.14 at 6.81 and 106.81; 11.14, 111.14, 211.14,
+       311.14 at 56.81 and 156.81
+     - 6.81, 56.81, 106.81, 156.81
 
-The ``VDD`` pads of the first and last rows overhang the die edges and feed
-only the part of the strap inside the die.
+The pads of the south and north rows overhang the die edges by 1.2 um and
+feed only the part of the straps inside the die.
 
 Memories
 ========
@@ -363,8 +355,8 @@ The test ports are used in the modes listed in the following table.
      - 0
      - March C- on all 20 macros, started and read through the TAP
 
-The chains run from ``scan_in[i]`` to ``scan_out[i]``, 2,125 or 2,126
-flip-flops each (34,011 in all), with 6 lockup latches, and a chain of odd
+The chains run from ``scan_in[i]`` to ``scan_out[i]``, 2,151 or 2,152
+flip-flops each (34,428 in all), with 7 lockup latches, and a chain of odd
 length delivers its bits inverted. With ``test_mode`` at 1 the asynchronous
 resets are held inactive and the clock gates are open. The TAP has a 4-bit
 instruction register with IDCODE (0001), BIST_CTRL (1000), BIST_STATUS
@@ -421,8 +413,7 @@ before traffic starts, or while the input pauses. A window table access is
 refused only when start beats of one direction keep cutting sweeps short
 within 256 beats.
 
-The TAP has no boundary-scan register. Release 1.0 has no output enable for
-``tdo``, which release 1.1 adds as ``tdo_en``.
+The TAP has no boundary-scan register.
 
 The fit result registers are undefined after a ``clk`` reset until the first
 fit.
@@ -441,17 +432,16 @@ far and the run of the layout runs record that made it.
      - Best figure
      - Cause or state
    * - Size
-     - 144,068 synthesized cells, 174,244 routed logic cells
-       (``r25-tree-priced-order``)
+     - 145,012 synthesized cells, 167,246 routed logic cells
+       (``r32-hold-no-padding``)
      - About twice the planned 80,000 instances. A whole sign-off run needs
        most of the machine's memory and runs with three jobs.
    * - Scan wiring
-     - 4.97% of the routed signal wire against 5% (``r25-tree-priced-order``
-       and ``r28-tdo-enable-eco``, with the scan inputs of the multiplexers
-       counted)
-     - Met by 0.03 points (258 um). The hold cells on scan inputs between distant
-       subtrees of the ``clk`` tree take most of the scan wire, so a change
-       of the tree or of hold repair can move the share over 5%.
+     - 4.80% of the routed signal wire against 5%, 41,549 of 865,765 um
+       (``r32-hold-no-padding``)
+     - Met by 0.20 points (1,740 um). The hold cells on scan links between
+       distant subtrees of the ``clk`` tree carry about 4,000 um of it, so a
+       change of the tree or of hold repair moves the share.
    * - Memory timing
      - typical-only views of the SRAM macros
      - Every figure at the macros is an estimate until characterized views

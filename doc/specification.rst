@@ -886,7 +886,7 @@ Measured size
 -------------
 
 The block was counted on the synthesized and the routed netlist of run
-``r25-tree-priced-order`` by ``flow/size_table.py``, which sorts every cell into a
+``r32-hold-no-padding`` by ``flow/size_table.py``, which sorts every cell into a
 class and takes the areas from the cell and macro LEFs. Fill, tap and decap
 cells are left out. The counts are compared with the first estimate in the
 following table.
@@ -902,44 +902,44 @@ following table.
      - Routed area (um2)
    * - Registers
      - 20,000
-     - 34,011
-     - 34,011
-     - 12,480
+     - 34,428
+     - 34,428
+     - 12,669
    * - Inverters at register outputs
      - 0
-     - 10,638
-     - 10,276
-     - 499
+     - 10,930
+     - 10,840
+     - 529
    * - Clock gates
      - 0
-     - 1,380
-     - 1,380
-     - 362
+     - 1,405
+     - 1,405
+     - 369
    * - Clock tree buffers and inverters
      - 0
      - 1
-     - 4,184
-     - 739
+     - 3,673
+     - 847
    * - Hold and delay cells
      - 1,600
      - 0
-     - 13,937
-     - 1,122
+     - 8,881
+     - 721
    * - Lockup latches and scan multiplexers
      - 0
      - 0
-     - 36
-     - 5
+     - 40
+     - 6
    * - Other logic
      - 60,000
-     - 98,038
-     - 110,420
-     - 12,987
+     - 98,248
+     - 107,979
+     - 12,761
    * - Cells, total
      - 81,600
-     - 144,068
-     - 174,244
-     - 28,195
+     - 145,012
+     - 167,246
+     - 27,902
    * - Macros
      - 20
      - 20
@@ -959,56 +959,55 @@ that most of its neighbours have.
      - Registers
      - Area (um2)
    * - Tracker (``u_tracker``)
-     - 58,483
-     - 10,875
-     - 9,487
+     - 56,979
+     - 11,288
+     - 9,562
    * - FFT (``u_fft``)
-     - 49,572
+     - 47,081
      - 10,689
-     - 8,282
+     - 8,112
    * - Corrector (``u_corrector``)
-     - 44,042
+     - 42,957
      - 8,290
-     - 7,015
+     - 6,920
    * - Capture (``u_capture``)
-     - 9,994
+     - 9,149
      - 2,031
-     - 1,553
+     - 1,494
    * - Memory BIST (``u_mbist``)
-     - 4,805
+     - 4,411
      - 1,620
-     - 919
+     - 899
    * - Registers, TAP and resets
-     - 2,787
-     - 506
-     - 392
+     - 2,885
+     - 510
+     - 403
    * - Memory wrappers with their 20 macros
-     - 4,014
+     - 3,130
      - 0
-     - 9,835
+     - 9,770
    * - Not assigned
-     - 567
+     - 674
      - 0
-     - 139
+     - 168
 
-The routed block holds 174,244 cells besides its 20 macros, about twice the
+The routed block holds 167,246 cells besides its 20 macros, about twice the
 estimate of 81,600. The difference has four main sources.
 
 - The kit's scan flip-flops have an inverted output only, and synthesis keeps
-  the RTL's register polarity, so about 10,300 inverters follow register
+  the RTL's register polarity, so about 10,800 inverters follow register
   outputs. The estimate counted none.
 - The tracker keeps its pair store, coefficient store, bin store and phase
-  store in flip-flops (about 5,900 of its 10,875 registers), and the
+  store in flip-flops (about 6,300 of its 11,288 registers), and the
   corrector's 48-entry rate-matching FIFO takes another 3,648. With the hold
   multiplexer of each stored bit, a stored bit costs about three cells.
-- The clock trees add 4,184 buffers and inverters, which the estimate did
+- The clock trees add 3,673 buffers and inverters, which the estimate did
   not count.
-- Hold repair adds 13,937 cells against the 1,600 estimated at the macro
-  inputs. In r20 about half of its 12,843 led to scan inputs, where
-  neighbouring flip-flops of a chain give the shortest paths in shift, and
-  only 328 to macro inputs.
+- Hold repair adds 8,881 cells against the 1,600 estimated at the macro
+  inputs. 4,165 of them lie on scan links, where neighbouring flip-flops of
+  a chain give the shortest paths in shift.
 
-The rest of the logic, 98,038 cells after synthesis against 60,000
+The rest of the logic, 98,248 cells after synthesis against 60,000
 estimated, lies mainly in the three large units.
 
 Regions

@@ -56,12 +56,10 @@ Chains
 
 Every flip-flop of the block is a mux-scan flip-flop on one of 16 chains.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of the
-final layout (run ``r25-tree-priced-order``) are listed in the following
-table. Their lengths and lockup latches are those of every layout since run
-``r22-window-read``, and only the order inside each chain changes. The chain
-description of each build (``sjc_chains.txt`` among the views) gives the
-same columns, the clock and edge of every flip-flop in chain order, and the
-lockup latches with the flip-flops on either side.
+final layout (run ``r32-hold-no-padding``) are listed in the following table. The
+chain description of each build (``sjc_chains.txt`` among the views) gives
+the same columns, the clock and edge of every flip-flop in chain order, and
+the lockup latches with the flip-flops on either side.
 
 .. list-table::
    :header-rows: 1
@@ -73,49 +71,43 @@ lockup latches with the flip-flops on either side.
      - Inversion
      - Clocks
    * - 0, 1, 2
-     - 2,126
+     - 2,152
      - 1
      - 0
      - ``clk``, then ``aclk``
    * - 3
-     - 2,125
+     - 2,151
      - 1
      - 1
      - ``clk``, then ``aclk``
-   * - 4, 5, 8, 10, 11, 13, 14
-     - 2,126
+   * - 4, 5, 6, 9, 10, 12, 13, 14
+     - 2,152
      - 0
      - 0
      - ``clk``
-   * - 6, 9, 12, 15
-     - 2,125
+   * - 11, 15
+     - 2,151
      - 0
      - 1
      - ``clk``
    * - 7
-     - 2,126
+     - 2,151
+     - 1
+     - 1
+     - ``clk``, then ``tck``
+   * - 8
+     - 2,152
      - 2
      - 0
-     - ``clk``, then ``tck``; the last flip-flop on the falling edge
-   * - 7 (release 1.1)
-     - 2,127
-     - 2
-     - 1
      - ``clk``, then ``tck``; the last two flip-flops on the falling edge
 
-The 16 chains hold 34,011 flip-flops and 6 lockup latches. Every flip-flop
+The 16 chains hold 34,428 flip-flops and 7 lockup latches. Every flip-flop
 passes its inverted output (QN) to the next scan input and no scan path holds
 an inverter, so a chain of odd length delivers the complement of the bits
 shifted in (inversion 1). A lockup latch (DLLx1, open while its clock is low)
-sits where a chain passes from one clock tree to another. The last flip-flop
-of chain 7 is the ``tdo`` flip-flop of the TAP, which is clocked on the
-falling edge of ``tck``.
-
-Release 1.1 adds the ``tdo_en`` flip-flop after the ``tdo`` flip-flop, at
-position 2,126 of chain 7, on the same falling-edge clock net, so no lockup
-latch is added. Chain 7 then holds 2,127 flip-flops and delivers its bits
-inverted, and the 16 chains hold 34,012 flip-flops. Its chain description
-(``sjc_chains.txt`` among the views of release 1.1) gives the new row.
+sits where a chain passes from one clock tree to another. The last two
+flip-flops of chain 8 are the ``tdo_en`` and ``tdo`` flip-flops of the TAP,
+which are clocked on the falling edge of ``tck``.
 
 Shift and capture
 -----------------
@@ -128,7 +120,7 @@ A scan test follows these steps.
 2. Set ``scan_en`` to 1 and drive one tester clock of up to 200 MHz (5 ns)
    into ``clk``, ``aclk`` and ``tck``, in phase. Each rising edge moves every
    chain one place. Apply ``scan_in[i]`` and strobe ``scan_out[i]`` before
-   the rising edge, so that 2,126 cycles load the longest chain while the
+   the rising edge, so that 2,152 cycles load the longest chain while the
    previous contents are unloaded.
 3. Set ``scan_en`` to 0 and apply the capture pulses on the functional clocks
    (``clk`` 0.714 ns, ``aclk`` 1.428 ns with its rising edges on rising edges
