@@ -77,6 +77,13 @@ r26-recorded-run        sign-off    174,244  74.7%  0.00    0.00     +6.4     n/
 r27-release-run         sign-off    174,244  74.7%  0.00    0.00     +6.4     n/a       0    37,622  7bad6a4
 r28-tdo-enable-eco      eco         174,252  74.7%  0.00    0.00     +0.34    n/a       0    37,623  f91f4b2
 r29-eco-recorded-run    sign-off    174,252  74.7%  0.00    0.00     +6.4     n/a       0    37,623  6f6bad9
+r30-fifty-micron-bumps  sign-off    n/r      n/r    n/r     n/r      n/r      n/r       n/r  n/r     227bbe3
+r31-repairs             place       153,982  71%    0.00    0.00     -10.57   n/a       n/a  35,851  4425b29
+r31-repairs             cts         164,104  74%    -51.7   -0.58    -5.79    n/a       n/a  37,232  4425b29
+r31-repairs             groute      168,294  74%    -11.2   -0.06    +0.01    0         n/a  37,623  4425b29
+r31-repairs             droute      174,366  75%    0.00    0.00     +1.05    n/a       0    38,097  4425b29
+r32-hold-no-padding     groute      166,681  74%    -16.9   -0.10    -0.02    0         n/a  37,503  33514b9
+r32-hold-no-padding     droute      167,246  74%    0.00    0.00     +1.05    n/a       0    37,559  33514b9
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
