@@ -171,8 +171,9 @@ find on this layout.
 Results on the final layout
 ===========================
 
-Both targets were run on the layout of run ``r25-tree-priced-order``, as a
-clean checkout of 7c80ccb builds it, beside the whole sign-off run.
+Both targets were run on the layout of run ``r32-hold-no-padding`` (flow
+commit 33514b9), which a clean checkout of 810ada6 builds again for the
+whole sign-off run.
 ``make targets`` passed. Its figures are listed in the following table.
 
 .. list-table::
@@ -183,22 +184,22 @@ clean checkout of 7c80ccb builds it, beside the whole sign-off run.
      - Measured
      - Limit
    * - Synthesized cells and macros over the core
-     - 63.05%
+     - 63.40%
      - 63%, within 1 point
    * - Core
      - 317.952 x 159.300 um, 1.996 to 1
      - 2.0 to 1, within 0.02
-   * - SLVT share of the 174,244 logic cells
-     - 24.33%
+   * - SLVT share of the 167,246 logic cells
+     - 27.14%
      - at most 28%
    * - LVT and RVT share
-     - 75.62% and 0.05%
+     - 72.81% and 0.05%
      -
    * - Routed logic cells, with macros, with fill, decap and taps
-     - 55.7%, 74.3%, 91.3%
+     - 55.1%, 73.7%, 91.3%
      -
    * - Worst clock-tree slew, SS and FF (any mode)
-     - 58.4 ps and 47.2 ps
+     - 57.7 ps and 47.3 ps
      - not limited by the SDC
 
 The clock latencies at SS in the functional mode are listed in the
@@ -215,35 +216,35 @@ following table.
      - Max (ps)
      - Skew (ps)
    * - ``clk`` registers
-     - 33,515
-     - 287.4
-     - 301.7
-     - 325.7
-     - 38.3
+     - 33,930
+     - 292.6
+     - 307.0
+     - 326.2
+     - 33.5
    * - ``clk`` macros
      - 20
-     - 254.9
-     - 261.8
-     - 265.7
-     - 10.7
+     - 245.5
+     - 252.6
+     - 270.5
+     - 25.0
    * - ``aclk`` registers
-     - 403
-     - 300.2
-     - 301.9
-     - 306.0
-     - 5.8
+     - 405
+     - 319.5
+     - 321.6
+     - 326.6
+     - 7.2
    * - ``tck`` registers
-     - 99
-     - 106.5
-     - 107.2
-     - 110.2
-     - 3.7
+     - 100
+     - 91.3
+     - 92.8
+     - 94.1
+     - 2.8
 
-At FF the ``clk`` registers lie between 167.4 and 197.8 ps (skew 30.4 ps)
-and the macros between 144.9 and 160.6 ps. ``make check-routed`` passed
-with no failure: no router marker, setup +6.69 ps at SS and +165.43 ps at
-FF, hold +13.40 ps at SS and +0.34 ps at FF, no unconstrained endpoint in
-any mode, 20 macros against the plan, 598,174 supply pins and 185,394
+At FF the ``clk`` registers lie between 172.6 and 198.7 ps (skew 26.0 ps)
+and the macros between 142.4 and 160.1 ps. ``make check-routed`` passed
+with no failure: no router marker, setup +2.57 ps at SS and +160.80 ps at
+FF, hold +5.33 ps at SS and +1.05 ps at FF, no unconstrained endpoint in
+any mode, 20 macros against the plan, 583,810 supply pins and 178,670
 routed signal nets.
 
 Results on r20
