@@ -24,7 +24,18 @@ set sheet_resistance {
   V1 17.2   V2 17.2   V3 17.2   V4 11.8   V5 11.8
   V6 8.2    V7 8.2    V8 6.3    V9 6.3
 }
+# IR_IDEAL names layers and cut layers made nearly ideal (a ten-thousandth
+# of their resistance), to find where the drop arises; empty for the estimate.
+set ideal [expr {[info exists ::env(IR_IDEAL)] ? $::env(IR_IDEAL) : ""}]
+foreach layer $ideal {
+  if {![dict exists $sheet_resistance $layer]} {
+    error "ir: IR_IDEAL names $layer, which has no resistance here"
+  }
+}
 foreach {layer resistance} $sheet_resistance {
+  if {$layer in $ideal} {
+    set resistance [expr {$resistance * 1e-4}]
+  }
   [$tech findLayer $layer] setResistance $resistance
 }
 

@@ -275,7 +275,9 @@ def main():
     if total <= 0:
         fail("the DEF holds no routed wire")
     share = 100.0 * scan / total
+    repeaters = sum(1 for net in scan_nets if driver_of(net) and REPEATER.match(masters[driver_of(net)[0]]))
     print(f"scan chain nets      {len(scan_nets):>10,}  ({shared:,} shared with logic, {whole:,} of them counted whole)")
+    print(f"repeaters on links   {repeaters:>10,}  (hold cells and buffers that drive a scan link)")
     print(f"scan chain wire      {scan / units:>12,.0f} um")
     print(f"all signal wire      {total / units:>12,.0f} um")
     print(f"scan share           {share:>12.2f} %  (limit {args.limit:.2f} %)")

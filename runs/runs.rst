@@ -84,6 +84,10 @@ r31-repairs             groute      168,294  74%    -11.2   -0.06    +0.01    0 
 r31-repairs             droute      174,366  75%    0.00    0.00     +1.05    n/a       0    38,097  4425b29
 r32-hold-no-padding     groute      166,681  74%    -16.9   -0.10    -0.02    0         n/a  37,503  33514b9
 r32-hold-no-padding     droute      167,246  74%    0.00    0.00     +1.05    n/a       0    37,559  33514b9
+r33-m6-m7-straps        droute      172,171  75%    0.00    0.00     +1.83    n/a       0    38,236  e1c4953
+r34-fine-m6-straps      droute      173,341  75%    0.00    0.00     +2.09    n/a       0    37,979  e1c4953
+r35-d128-west           droute      171,678  75%    0.00    0.00     +0.99    n/a       0    37,851  e1c4953
+r36-long-hold-buffer    droute      173,020  76%    0.00    0.00     +1.40    n/a       0    38,290  e1c4953
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
@@ -93,7 +97,9 @@ After detailed routing, timing is on extracted parasitics and DRC counts
 the router's violations. A sign-off row is a whole sign-off run: timing is the
 worst of every mode at SS and FF on its own extraction, and DRC counts the
 deck's markers in the rules that it judges. An eco row is a scripted change
-of a routed layout, read as a detailed-routing row on its extraction.
+of a routed layout, read as a detailed-routing row on its extraction. The
+commit of a trial of the supply grid (r33 to r36) is the one it started
+from; its change was not committed and is given in its record.
 
 2. Equivalence
 ==============
