@@ -170,7 +170,7 @@ The supply nets are ``VDD`` and ``VSS`` at 0.7 V. M8 and M9 carry only
 power, and the chip must not route signals on M8 or M9 over the block. The
 power of the heaviest workload, sustained full-rate sweeps, is listed in the
 following table with the static IR drop, both from the whole sign-off run
-``r26-recorded-run`` on the final layout. The memories are counted at
+``r37-recorded-run`` on the final layout. The memories are counted at
 their Liberty clock energy plus the array power of the specification (3 mW
 for each 256-word macro and 1.5 mW for each other macro), and their clocks
 are gated by their ports' enables. The figures at 1.25 times the workload
@@ -184,27 +184,28 @@ are the workload's scaled, not a run of their own.
      - At the workload
      - At 1.25 times the workload
    * - Power, typical corner
-     - 262.9 mW
-     - 328.7 mW
+     - 265.0 mW
+     - 331.3 mW
    * - Supply current
-     - about 376 mA
-     - about 470 mA
+     - about 379 mA
+     - about 473 mA
    * - IR-drop limit per rail
      - 2.4%
      - 3%
    * - Static IR drop, ``VDD``
-     - 1.73% (12.1 mV)
-     - about 2.16%
+     - 2.36% (16.5 mV)
+     - about 2.95%
    * - Static IR drop, ``VSS``
-     - 1.81% (12.7 mV)
-     - about 2.26%
+     - 2.88% (20.2 mV), over the limit
+     - about 3.60%, over the limit
 
 The drop scales with the current, so the 3% limit at 1.25 times the power is
-the 2.4% at the workload. The block uses 1.81% of it, so 0.59% remains for
-the bumps, the package and the chip's own grid. The worst points lie
-between the FFT delay lines on the south edge, which are clocked in every
-cycle of the workload. The *Mayenite-SJC Power Grid* document describes the
-grid.
+the 2.4% at the workload. ``VSS`` exceeds it by 0.48 points, so with this
+layout nothing remains for the bumps, the package and the chip's own grid
+on ``VSS``; the item is open (section Open items). The worst points lie in
+the channel between the FFT delay lines on the south edge, which are
+clocked in every cycle of the workload. The *Mayenite-SJC Power Grid*
+document describes the grid and the denser straps that meet the limit.
 
 The supply comes from bumps on the block's M9 straps, which alternate
 between ``VDD`` and ``VSS`` every 3 um. The bumps form one square array of
@@ -442,6 +443,12 @@ far and the run of the layout runs record that made it.
      - Met by 0.20 points (1,740 um). The hold cells on scan links between
        distant subtrees of the ``clk`` tree carry about 4,000 um of it, so a
        change of the tree or of hold repair moves the share.
+   * - Static IR drop
+     - ``VSS`` 2.88% and ``VDD`` 2.36% against 2.4% (``r37-recorded-run``)
+     - The bumps stand 50 um apart, and the worst ``VSS`` point lies under a
+       ``VDD`` bump, 50 um from the ``VSS`` bumps. Denser M6 and M7 straps
+       meet the limit (2.29% in ``r33-m6-m7-straps``) but cost routing
+       tracks, widen the clock tree and take the scan wiring over 5%.
    * - Memory timing
      - typical-only views of the SRAM macros
      - Every figure at the macros is an estimate until characterized views

@@ -7,18 +7,20 @@ Mayenite-SJC Power Grid
 
 The supply grid of ``sjc`` is drawn by ``flow/pdn.tcl``. Rails run on M1 and
 M2 under every cell row, straps on M5, M6 and M7 carry the current across the
-core, and a mesh on M8 and M9 spreads it from the bumps. Bumps stand on the M9
-straps, 50 um apart along and across each supply, in a checkerboard of VDD and
-VSS. The memories bring their supplies on M4 as strips across their whole
-width, and each memory has its own M5 and M6 straps, which land a via on every
-strip and join the core's M7. The static IR-drop limit of the sign-off
-configuration is 2.4% of the 0.7 V supply on each net, at the typical corner
-and the workload's power.
+core, and a mesh on M8 and M9 spreads it from the bumps. The bumps form one
+square array of 50 um pitch with ``VDD`` and ``VSS`` in a checkerboard, so
+every two bumps stand at least 50 um apart (section Bumps at 50 um). The
+memories bring their supplies on M4 as strips across their whole width, and
+each memory has its own M5 and M6 straps, which land a via on every strip and
+join the core's M7. The static IR-drop limit of the sign-off configuration is
+2.4% of the 0.7 V supply on each net, at the typical corner and the
+workload's power.
 
 The grid and the memory clocks were changed after run r20, whose drop was six
-times the limit. Run r21 met it, and the final layout (whole run r26, with
-M9 within the DRC deck's width rule) meets it with the figures in the
-following table.
+times the limit. Run r21 met it, and so did the layout of release 1.0 (whole
+run r26), whose bumps stood 35.4 um apart. With the bumps at the
+specification's 50 um the drop rose over the limit on ``VSS``; the figures
+of each run are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +46,26 @@ following table.
      - 1.73% (12.1 mV)
      - 1.81% (12.7 mV)
      - clock buffers beside the delay lines
+   * - r30, 50 um bumps
+     - not recorded
+     - 2.48%
+     - 2.66%
+     - beside the 64-word delay lines
+   * - r37 (layout r32)
+     - 265.0 mW
+     - 2.36% (16.5 mV)
+     - 2.88% (20.2 mV)
+     - channel between the 128-word and 64-word pairs
+   * - r33
+     - 267.9 mW
+     - 1.86% (13.0 mV)
+     - 2.29% (16.1 mV)
+     - clock buffer and hold cell beside the 64-word pair
+   * - r34
+     - 264.8 mW
+     - 2.09% (14.6 mV)
+     - 2.25% (15.7 mV)
+     - ``clk`` root buffer beside the 64-word pair
 
 Run r20
 =======
@@ -1015,6 +1037,145 @@ M5, V4 and V5 close to zero brings the worst drop to 1.77% on VDD and 1.43%
 on VSS (standard cells 1.22% and 1.06%), so variant M with a much stronger M5
 over the memories would meet the limit with margin. That figure is a bound,
 because no real M5 grid is ideal.
+
+Bumps at 50 um
+==============
+
+Plan
+----
+
+The requirements feed the block from bumps at 50 um pitch, and a bump pitch
+is the centre spacing of neighbouring bumps of either supply. Release 1.0
+stood the bumps of one supply 50 um apart with the other supply halfway in
+both directions, so neighbouring bumps were 35.4 um apart. ``flow/bumps.py``
+now places one square array of 50 um pitch centred on the die, seven
+columns from x = 11.14 um and four rows from y = 6.81 um, with ``VDD`` at
+the corner sites and the supplies in a checkerboard: 28 sites, 14 a supply,
+every two bumps at least 50 um apart and the bumps of one supply 70.7 um
+apart on the diagonals. It writes the bump file of the sign-off
+configuration from the M9 straps of the floorplan, each 16 um pad as feed
+points on the straps of its supply beneath it, and the sites are listed in
+the *Mayenite-SJC Integration Notes*, section Power and bumps.
+
+Attempts
+--------
+
+With the new bumps and the grid of release 1.0 (run
+``r30-fifty-micron-bumps``) the sign-off read 2.48% on ``VDD`` and 2.66% on
+``VSS``, worst beside the 64-word delay lines in the south macro row, 12 um
+from a ``VDD`` bump and 38 um from the nearest ``VSS`` bump. The delay lines
+are clocked in every cycle of the workload and draw 9.2 mW each. Four
+changes were then laid out and measured, as the following table lists;
+each run has its record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 16 16 12
+
+   * - Run
+     - Change
+     - VDD
+     - VSS
+     - Scan wire
+   * - ``r32-hold-no-padding``
+     - Each delay-line pair centred between a ``VDD`` and a ``VSS`` bump
+     - 2.36% (sign-off)
+     - 2.88% (sign-off)
+     - 4.80%
+   * - ``r33-m6-m7-straps``
+     - Core M6 and M7 straps at 2.7 um in place of 5.4 um
+     - 1.86% (sign-off)
+     - 2.29% (sign-off)
+     - 5.02%
+   * - ``r34-fine-m6-straps``
+     - As r33, with M6 at 1.8 um over the core and the memories
+     - 2.09% (sign-off)
+     - 2.25% (sign-off)
+     - 5.16%
+   * - ``r35-d128-west``
+     - The 128-word pair moved one bump pitch west, on the grid of r32
+     - 2.35% (estimate, power of r33)
+     - 2.58% (estimate, power of r33)
+     - 4.96%
+
+On ``r32-hold-no-padding`` the worst ``VSS`` points lie in the channel
+between the 128-word and the 64-word pairs, at x = 107 to 123 um, under the
+``VDD`` bump at 111.14 um and 50 um from the ``VSS`` bumps on either side:
+centring each pair between two bumps put the channel between two pairs on a
+bump. The estimate of ``r35-d128-west`` is run with another layout's power,
+mapped by instance name and by the mean of each cell, which reads
+``r32-hold-no-padding`` at 2.34% and 2.70% in place of the 2.36% and 2.93%
+of its own power, so that row compares layouts and does not give their
+drop.
+
+The denser straps of ``r33-m6-m7-straps`` meet the limit with 0.11 points
+on ``VSS``, and the estimate with the same power agrees within 0.04 points
+(1.86% and 2.33%). The finer M6 of ``r34-fine-m6-straps`` meets it as well,
+with 0.15 points on ``VSS`` and 0.31 on ``VDD``. They take 6% of the global router's tracks and make the
+routed ``clk`` tree later and wider (skew 39.3 ps against 33.5 ps at SS);
+hold repair after global routing then placed 6,490 hold cells against 2,431,
+and the scan wire rose from 4.80% to 5.02% of the routed signal wire, over
+the specification's 5%. A longer hold buffer (``r36-long-hold-buffer``) did
+not reduce the hold cells.
+
+Where the drop arises
+---------------------
+
+The project's estimate on ``r33-m6-m7-straps``, with its sign-off power,
+was run with one group of layers at a ten-thousandth of its resistance at a
+time (``IR_IDEAL`` of ``make ir-estimate``), with the results in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layers made ideal
+     - VDD
+     - VSS
+     - Worst VSS point
+   * - none
+     - 1.86%
+     - 2.33%
+     - hold cell at (121.0, 17.8) um
+   * - M8 and M9
+     - 1.19%
+     - 1.04%
+     - cell at (134.0, 123.1) um
+   * - V7 and V8
+     - 1.61%
+     - 2.04%
+     - clock buffer at (120.7, 18.4) um
+   * - M6, M7 and V6
+     - 1.20%
+     - 1.05%
+     - cell at (134.0, 123.1) um
+   * - M5, V4 and V5
+     - 1.39%
+     - 1.32%
+     - cell at (134.0, 123.1) um
+
+No single layer carries the drop: each of the mesh, the M6 and M7 straps and
+M5 with its vias removes about half of it when made ideal, so the current
+spreads from the bumps on every level at once. M8 and M9 are at the kit's
+widest wire and its least spacing for wide wires and carry no signals, so
+the metal that can still be added is on M5 to M7, where it costs the
+tracks that the clock tree and the scan links use.
+
+State
+-----
+
+The layout of the whole sign-off run ``r37-recorded-run`` keeps the grid of
+``r32-hold-no-padding``, whose scan wire meets the specification. Its
+``ir`` check reads 2.36% (16.5 mV) on ``VDD`` and 2.88% (20.2 mV) on
+``VSS``, worst at a cell at (121.0, 9.7) um in the channel between the
+128-word and 64-word pairs (the estimate with the same power report reads
+2.36% and 2.93%), and the item is listed as open in the pending
+list of the sign-off configuration with that figure and its cause. The
+grids of ``r33-m6-m7-straps`` and ``r34-fine-m6-straps`` meet the drop, and
+the first needs about 0.1 points less scan wire to be taken: fewer hold
+cells on scan links under the wider tree, for instance by lockup latches on
+links whose launch and capture share little of the tree, is the next step.
 
 Limits of the estimate
 ======================

@@ -88,6 +88,7 @@ r33-m6-m7-straps        droute      172,171  75%    0.00    0.00     +1.83    n/
 r34-fine-m6-straps      droute      173,341  75%    0.00    0.00     +2.09    n/a       0    37,979  e1c4953
 r35-d128-west           droute      171,678  75%    0.00    0.00     +0.99    n/a       0    37,851  e1c4953
 r36-long-hold-buffer    droute      173,020  76%    0.00    0.00     +1.40    n/a       0    38,290  e1c4953
+r37-recorded-run        sign-off    167,246  74.2%  0.00    0.00     +5.5     n/a       0    37,329  69d8098
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed

@@ -12,242 +12,182 @@ registers, scan and a memory BIST reached through an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/images/sjc_routed.png)
 
-The picture shows the routed layout of run `r25-tree-priced-order` (flow
-commit cd40ad0, RTL 51be496), which clean checkouts of 7c80ccb and of the
-release commit 7bad6a4 rebuilt exactly: the window, sweep-buffer, spectrum and sine macros in the north
-row, the FFT delay lines in the south row and the running references east
-of centre, with the stream pins on the north edge and AXI4-Lite on the west.
+The picture shows the routed layout of run `r32-hold-no-padding` (flow
+commit 33514b9, RTL 4425b29), which a clean checkout of 69d8098 rebuilt to
+the same DEF for the whole sign-off run `r37-recorded-run`: the window,
+sweep-buffer, spectrum and sine macros in the north row, the three FFT
+delay-line pairs in the south row, each centred between a `VDD` and a `VSS`
+bump, and the running references east of centre, with the stream pins on
+the north edge and AXI4-Lite on the west.
 
-## Release 1.0
+## State
 
-**Release 1.0 is commit 7bad6a4, and the block is signed off.** The release
-run (`make release` on a clean checkout of 7bad6a4, run record
-`r27-release-run`) ended SIGNOFF PASS with the release bars applied: 30
-checks passed, `signoff/pending` empty, the seven project faults each
-caught by its own check, and all 20 recorded figures equal to those of
-`r26-recorded-run`. The project's own checks on the same checkout then all
-passed: targets, the netlist simulations at zero delay and with SDF at SS
-and FF, scan wiring, latency and the hand-off views. No item is open
-against a target. The commits after 7bad6a4 add test cases, a further
-bench run in the sign-off configuration (table accesses at their wait
-limits) and documents, and change no RTL, constraint or layout script.
+This is the block after release 1.1, with four repairs in one new layout:
 
-## Release 1.1 (in progress)
+1. Noise bins between weighted bins no longer set the correction of the
+   whole sweep: the fit unwraps each weighted bin against the previous
+   weighted bin, so no phase of a zero-weight bin enters it (*Mayenite-SJC
+   Specification*, Fit; Tracker unit, Fit and Limits).
+2. A change of the window start between back-to-back sweeps no longer stops
+   the block: the tracker's pair store is indexed by bin modulo 32, so a
+   sweep's first word can never claim a slot that holds an unread pair of
+   the sweep before, for any two window starts and directions (Tracker unit,
+   Window pairs).
+3. The `aclk` side sees the `clk` reset only through its synchronizer on
+   `aclk`, and the AXI4-Lite readies change only at `aclk` edges, so an
+   accepted access gets exactly one response, a table access SLVERR
+   (*Mayenite-SJC Interface*, Resets).
+4. The supply bumps form one square array of 50 um pitch with the two
+   supplies in a checkerboard, so every two bumps stand at least 50 um apart
+   (*Mayenite-SJC Integration Notes*, Power and bumps).
 
-Release 1.1 adds `tdo_en`, the output enable of `tdo` (high exactly in
-Shift-IR and Shift-DR, registered on the falling edge of `tck`, cleared by
-`trst_n`), as an ECO on the routed 1.0 database. The 1.0 RTL, testbench,
-constraints and layout scripts are unchanged, and `make` still rebuilds the
-1.0 layout. The change is a set of patches in `eco/tdo_enable/` (RTL,
-testbench, netlist tests and constraints) that `make eco` applies to a copy
-in `build/eco/tdo_enable/`, and a scripted ECO (`eco/tdo_enable/eco.tcl`) on
-the 1.0 routed database. The plan, its review and the fixes are in the
-*Mayenite-SJC Release 1.1 ECO: TDO Enable* document and the design review.
+Every port and behaviour of release 1.1 stays, `tdo_en` included; `tdo_en`
+is now part of the RTL, the testbench, the constraints and the layout, in
+place of an ECO. Each repair has a test in the project's testbench that
+fails on the release 1.1 RTL and passes on this one (*Mayenite-SJC
+Verification*, the table of failures seen), and the reference model and the
+documents were changed with the RTL.
 
-The ECO synthesizes the patched RTL with the unchanged synthesis script,
-copies the fan-in cones of the new register and port (8 cells) into the
-routed database, stitches the new flop after the `tdo` flop at the end of
-chain 7 on the same falling-edge clock net, places the `tdo_en` pin on M5
-between `tdo` and `test_mode`, places the new cells in fill set aside around
-them with every start cell fixed, and routes the changed nets alone. The
-sign-off's `frozen` check compares the result with the 1.0 routed DEF.
-
-![ECO corner](doc/images/sjc_eco_tdo_enable.png)
-
-The picture shows the part of the ECO layout around the TAP, on the south
-edge, in run `r28-tdo-enable-eco` (x from 138 to 200 um, y from 0 to 30 um,
-cells only), with the 17 nets that the ECO routed highlighted: the decode
-beside the state flops at the top left, the new flop beside the `tdo` flop
-at the south edge, and the `tdo_en` wire to its pin at the right
-(`make eco-picture`).
-
-The frozen figures are given in the following table.
-
-| Figure | ECO | Bound |
-|---|---|---|
-| Cells added | 8 | 8 |
-| Cells removed | 0 | 0 |
-| Cells moved | 0 | 0 |
-| Nets rerouted | 17 | 17 |
-| Outline, start pins, placement, clock tree | unchanged | frozen |
-
-**Release 1.1 is signed off in a whole run, but has no release run or
-release commit yet.** The whole sign-off run of the ECO's configuration
-`signoff/sjc_tdo_enable.toml` with `--record` (`make eco-record` on a clean
-checkout of 6f6bad9, run record `r29-eco-recorded-run`) ended SIGNOFF PASS:
-29 checks passed, `signoff/pending` empty, and its 20 figures written to
-`runs/signoff.csv`. The release run (`make eco-release`), which applies the
-release bars, plants the ECO's project fault and compares the figures with
-that record, has not been made. The checks had first been run in parts
-(`r28-tdo-enable-eco`). The frozen pin-order item reads `test_mode` as
-changed because its neighbour on the south edge is now the new pin; it
-passes with `test_mode` named under `frozen.except` with that reason, the
-shape and place of `test_mode` stay under the `pins` item, and
-`make eco-pins` checks that every start pin keeps its shape, place and
-order. Release 1.0 stays as described above and builds as before.
-
-## RTL freeze
-
-The RTL was frozen at commit ff7b7d3. From there the synthesized netlist has
-143,751 cells (33,993 registers), and the outline is a die of 322.272 x
-163.620 um (0.0527 mm2) around a core of 317.952 x 159.300 um, at 63.0%
-utilization of the synthesized cells and macros, 2:1, long side north. The
-outline stays fixed, and the floorplan takes it as given. Three changes
-followed, each with its reason in its commit (51be496): a clock gate on
-every memory clock pin (the static IR-drop report), a bound on the wait of
-a table access (review finding F3), and the window read word held after its
-access (review finding G1). The synthesized netlist now has 144,068 cells
-and 34,011 registers, at 63.1%.
+**Sign-off: SIGNOFF OPEN, with the static IR drop the one open item.** The whole
+sign-off run with `--record` on a clean checkout of 69d8098
+(`r37-recorded-run`, run record in `runs/`) passed 27 checks and
+failed only the `ir` item of `VSS`, which `signoff/pending` lists: 2.88%
+against 2.4% (`VDD` 2.36%). The bumps at 50 um put the worst `VSS` point
+under a `VDD` bump, 50 um from the `VSS` bumps. Four changes were laid out
+against it (*Mayenite-SJC Power Grid*, section Bumps at 50 um): denser M6
+and M7 straps meet the limit in the sign-off's own check (`VSS` 2.29% in
+`r33-m6-m7-straps`, 2.25% in `r34-fine-m6-straps`), but they cost routing
+tracks, widen the routed clock tree and take the scan wiring over the
+specification's 5% (5.02% and 5.16%), so the layout keeps the grid whose
+scan wiring passes. The block is therefore not signed off; the figures
+below all come from the layout of `r32-hold-no-padding` (flow commit
+33514b9), rebuilt exactly by the clean checkout of 69d8098, and from the
+checks run on it at commit 69d8098, the own checks on a build of the same layout.
 
 ## Targets and results
 
-The targets of the specification are compared with the measured results in
-the following table, for the release 1.1 ECO and for release 1.0. Each
-figure names the run that made it (the run record in `runs/`). The ECO's
-figures come from `r28-tdo-enable-eco`: `make eco` and the ECO's own checks
-on commit f91f4b2 and later, and the sign-off configuration
-`signoff/sjc_tdo_enable.toml` run in parts with `--only`. The whole
-recorded run `r29-eco-recorded-run` (clean checkout of 6f6bad9, the same
-ECO layout) gave the same sign-off figures: slack, power, IR drop, DRC,
-coverage, mutants and the frozen figures. The 1.0 figures come from the release run `r27-release-run` and the
-own checks after it, on a clean checkout of 7bad6a4, whose layout is that of
-`r25-tree-priced-order` (flow of cd40ad0, RTL 51be496).
-
-| Target | Limit | Release 1.1 ECO (`r28-tdo-enable-eco`) | Release 1.0 (`r27-release-run`, 7bad6a4) |
+| Target | Limit | Result on `r32-hold-no-padding` | Where measured |
 |---|---|---|---|
-| Setup and hold, four modes, SS and FF | no negative slack | sign-off slack 75 of 75 items; setup +77.0 ps, hold +6.4 ps | 75 of 75 items; setup +79.3 ps, hold +6.4 ps |
-| Routed timing in the flow, func, SS and FF | WNS >= 0 | WNS 0.00 ps; OpenROAD reads setup +7.40 ps (SS), hold +0.34 ps (FF); 0 router violations (`make eco-check-routed`) | WNS 0.00 ps; setup +6.69 ps, hold +0.34 ps; 0 router violations (`r25-tree-priced-order`) |
-| `tdo` and `tdo_en` output budget | 8 ns against `tck`, from the falling edge | `tdo` +1,733 ps, `tdo_en` +1,787 ps at SS (ECO stage report) | `tdo` +1,738 ps |
-| Sweep period at L = 2 | at most 512 cycles | 512 cycles (sign-off bench, patched testbench) | 512 cycles |
-| Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst (`make eco-latency`) | 50 cycles worst, 48 elsewhere |
-| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, `tdo` read only under `tdo_en` (319 checks); also with SDF at SS and FF (`make eco-netsim`, `make eco-netsim-timed`) | pass, 2,565 BIST cycles, 4,734 `clk` cycles to the done read; also with SDF |
-| SLVT share | at most 28% of cells | 24.3% of 174,252 logic cells (`make eco-targets`) | 24.3% of 174,244 |
-| Utilization at RTL freeze | 63%, 2:1, long side north | 63.05% on the fixed outline, 1.996 to 1 (`make eco-targets`) | 62.99% at freeze (r20), 63.05% now |
-| Scan chains | 16, within 8 flops | 16 chains of 2,125 to 2,127 flops, `tdo_en` at position 2,126 of chain 7; every chain shifts (`make eco-netsim`) | 16 chains of 2,125 and 2,126 |
-| Scan wiring | under 5% of routed signal wire | 4.97% (42,324 of 851,793 um, `make eco-scan-wire`) | 4.97% (42,324 of 851,648 um) with the multiplexers' scan inputs counted; 4.94% as first reported |
-| Lockup latch at each step between trees | every step | 6 lockup latches; the new flop shares the `tdo` flop's clock net, so none is added | 6 lockup latches |
-| Static IR drop | 2.4% per rail at the workload's power | VDD 1.73% (12.1 mV), VSS 1.81% (12.7 mV) at 262.9 mW, as for 1.0 | VDD 1.73% (12.1 mV), VSS 1.81% (12.7 mV) at 262.9 mW |
-| LVS | clean | 7 of 7 items pass | 7 of 7 items pass |
-| DRC | no class of error beyond a stock block's | no marker beyond the 17 stock rules (191,282 stock markers, one more than 1.0); the deck ran on 113 of 561 windows, and the router's own check of the whole ECO layout found no violation | no marker beyond the 17 stock rules; 113 of 561 windows |
-| Placed instances | about 80,000 | 174,252 routed logic cells; 144,260 synthesized (34,012 registers) | 174,244 routed; 144,068 synthesized |
-| Coverage | 90% of lines and branches | 95.20% lines, 91.24% branches, no exclusion (sign-off coverage on the patched RTL and testbench) | 95.09% lines, 90.54% branches |
-| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20; survivors 26 and 27, as for 1.0 | 28 of 30 and 20 of 20 |
-| Equivalence of the final netlist | proved | sign-off `equiv` 6 of 6 against the patched synthesis; `make eco-equiv` 74,260 compare points | 34,043 of 34,043 register next states |
-| Frozen layout | outline, pins, order, placement, clock tree | 8 cells added, 0 removed, 0 moved, 17 nets rerouted; 6 of 6 items, `test_mode` named under `frozen.except` for its new neighbour | not applicable |
+| Setup and hold, four modes, SS and FF | no negative slack | 75 of 75 items; worst setup +56.4 ps (func, SS), worst hold +5.5 ps (func, FF) | sign-off `slack`, `r37-recorded-run` |
+| Routed timing in the flow, func, SS and FF | WNS >= 0 | setup +2.57 ps at SS, hold +1.05 ps at FF, 0 router violations, 0 failures | `make check-routed` |
+| Sweep period at L = 2 | at most 512 cycles | 512 cycles | sign-off `bench` (17 of 17 items) |
+| Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst | `make latency` |
+| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, 2,565 BIST cycles, 4,734 `clk` cycles to the done read; also with SDF at SS and FF | `make netsim`, `make netsim-timed` |
+| SLVT share | at most 28% of cells | 27.14% of 167,246 logic cells | `make targets` |
+| Utilization at RTL freeze | 63%, 2:1, long side north | 63.40% on the fixed outline, 1.996 to 1 | `make targets` |
+| Scan chains | 16, within 8 flops | 16 chains of 2,151 and 2,152 flops, 7 lockup latches; every chain shifts, also with SDF | `make netsim`, `make netsim-timed` |
+| Scan wiring | under 5% of routed signal wire | 4.80% (41,549 of 865,765 um) | `make scan-wire` |
+| Static IR drop | 2.4% per rail at the workload's power | `VDD` 2.36%, **`VSS` 2.88%, open** at 265.0 mW | sign-off `power` and `ir` |
+| LVS | clean | 7 of 7 items | sign-off `lvs` |
+| DRC | no class of error beyond a stock block's | no marker beyond the 16 rules that stock blocks break too (189,900 stock markers), on 113 of the 561 windows | sign-off `drc` |
+| Placed instances | about 80,000 | 167,246 routed logic cells; 145,012 synthesized (34,428 registers) | `make targets`, *Specification*, Measured size |
+| Coverage | 90% of lines and branches | 96.54% of lines, 93.56% of branches, no exclusion | sign-off `coverage` |
+| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20; mutants 8 and 26 survive (see Open) | sign-off `mutants` |
+| Equivalence of the final netlist | proved | sign-off `equiv` 6 of 6 and `rtl` 7 of 7 (2,184 of 105,493 compare points by random simulation); routed netlist equal to the RTL with `scan_en` and `test_mode` at 0, 2,298 compare points | sign-off, `make equiv-routed` |
+| Hand-off views | complete | 13 of 13 checks | `make views` |
+
+## Releases 1.0 and 1.1
+
+Release 1.0 is commit 7bad6a4, signed off in the release run
+`r27-release-run` (SIGNOFF PASS with the release bars). Release 1.1 added
+`tdo_en` as a scripted ECO on the routed 1.0 database, and its whole
+recorded sign-off run (`r29-eco-recorded-run`, clean checkout of 6f6bad9)
+ended SIGNOFF PASS; it had no release run. The layout above replaces both.
+The ECO's patches and scripts stay in `eco/`, outside the build and
+continuous integration; they run at commit 838ff32, whose Makefile includes
+`eco/tdo_enable/eco.mk` (`make eco`, `make eco-signoff` and the other `eco-`
+targets described in that commit's README). The run records `r26` to `r29`
+in `runs/` describe those runs.
 
 ## Status
 
 Closed:
 
-- Specification, interface, design review (with the findings of the review
-  of the frozen design and of the change after freeze), integration notes,
-  test access, verification plan, power grid and target checks in `doc/`;
-  bit-exact reference model in `model/`.
-- RTL of every unit at full size, L = 2, with all 20 macros; the memory
-  clocks gated by their ports' enables; table accesses bounded.
-- Self-checking top-level testbench (twelve runs and a further run of the
-  table limits), unit testbenches, the four-state reset check with `tck`
-  stopped, the top-level latency run, and a proof that mutant 26 is
-  unobservable at its stage's output.
-- Constraints for func, shift, capture and bist.
-- Flow from synthesis to the GDS under make, each stage saving a database,
-  with the grid designed from the IR-drop map: M5 and M6 over every memory,
-  M7 to M9 sized for the bump plan and the DRC deck, references under a
-  bump column; chains ordered behind the clock tree by wire and by the
-  clock latency that launch and capture do not share.
-- Sign-off: SIGNOFF PASS in a whole run with `--record` from a clean
-  checkout (`r26-recorded-run`), and again in the release run with the
-  release bars (`r27-release-run`), static IR drop 1.73% and 1.81% against
-  2.4%.
-- Project faults for the own checks (seven, release only), each planted by
-  the release run and caught by its check.
-- Release 1.0 (7bad6a4), from the release run above.
-- Hand-off views (`make views`, 13 of 13 checks in the release run): GDS, LEF,
-  Liberty at SS and FF, netlist, SPEF, SDC by mode, the chain description
-  and the Test Access document.
-- Netlist simulations on the final layout: every chain, capture, BIST and
-  the reset check at zero delay, and chain shift, capture and BIST with SDF
-  at SS and FF.
-- Continuous integration through detailed routing, with the routed-stage
-  gate, the equivalence check of the routed netlist and the scan-wire share,
-  then the release 1.1 ECO with its testbench, routed-stage gate,
-  equivalence, pin and scan-wire checks.
-- Release 1.1 ECO (`make eco`): patches, synthesis of the patched RTL, the
-  scripted ECO on the routed 1.0 database, GDS and views (13 of 13 checks);
-  its plan reviewed before the patches were written (findings E1 to E8 and
-  H1 to H3 in the design review); the patched testbench's enable checks,
-  each seen to fail on a faulty copy of the RTL; netlist simulations of the
-  ECO netlist at zero delay and with SDF; one project fault for the ECO's
-  own checks.
-- Release 1.1 sign-off: SIGNOFF PASS in a whole run of the ECO's
-  configuration with `--record` from a clean checkout of 6f6bad9
-  (`r29-eco-recorded-run`), 29 checks, with the pending list empty; the
-  ECO's own checks after it all passed (pins, targets, netlist simulations
-  at zero delay and with SDF, scan wire, latency, views).
+- Specification, interface, design review (with the review of the three
+  repairs, findings K1 to K4), integration notes, test access, verification
+  plan, power grid and target checks in `doc/`; bit-exact reference model in
+  `model/`, changed with the fit and the pair store.
+- RTL of every unit at full size, L = 2, with all 20 macros, `tdo_en` and
+  the three repairs.
+- Self-checking top-level testbench, unit testbenches, the four-state reset
+  check with `tck` stopped and the top-level latency run. The tests of the
+  three repairs (run `edges` and the one-lane run for noise bins between two
+  reflectors, run `config` and the tracker unit test for window changes
+  between back-to-back sweeps over every start, the `resets` runs for
+  `rst_n` in every cycle of an access and for the readies) each fail on the
+  release 1.1 RTL and pass on this one.
+- Constraints for func, shift, capture and bist; the reset crossing entry of
+  the sign-off configuration narrowed to the paths its reason covers.
+- Flow from synthesis to the GDS under make, each stage saving a database;
+  the bump file and the integration notes' bump table from the 50 um array.
+- The project's own checks of the layout listed in the table above.
+- The documents' eight clarifications of the interface and unit sections
+  (table-command answer time, read before write, fit before the first
+  beat, a start beat during an enable write, the capture unit's reset, the
+  `aresetn` edge of `CTRL.enable`, the output's accuracy, and the fit with
+  no weighted bin).
 
 Open:
 
-- Release 1.1 has no release run and no release commit: the release run
-  (`make eco-release`, with the release bars and the planted fault
-  `eco_tdo_en_low`) has not been made. The whole recorded run
-  (`r29-eco-recorded-run`) passed, and its figures are in
-  `runs/signoff.csv` for the release run to compare with.
-- No target, sign-off item or review finding of release 1.0 is open.
+- The static IR drop on `VSS`: 2.88% against 2.4% (`r37-recorded-run`),
+  listed in `signoff/pending`. Denser M6 and M7 straps meet it but take the
+  scan wiring over 5%; the next step is fewer hold cells on scan links
+  under the denser grid (*Mayenite-SJC Power Grid*, section Bumps at 50
+  um). Until then the block is not signed off, and the chip has no margin
+  for its own grid on `VSS` (*Mayenite-SJC Integration Notes*, Power and
+  bumps).
+- Mutant 8 of the sign-off's draw survived and needs a better test: it
+  holds at 0 the `start` that clears the tracker preparation's flag that a
+  sweep has any weighted bin. No run of the bench exposes it; a sweep with
+  no weighted bin after sweeps with one is the test planned. Mutant 26
+  survives as before, proved unobservable at its stage and argued at the
+  ports (*Mayenite-SJC Verification*), and mutant 27 was proved equivalent
+  by the sign-off in this run. The mutant scores pass (28 of 30).
+- No release run of this layout, and no release commit.
 
 Weaknesses that stay, each described where named:
 
-- Size: 144,068 synthesized cells and 174,244 routed logic cells against
-  the planned 80,000 instances (*Mayenite-SJC Specification*, section
-  Measured size). A whole sign-off run takes five to six hours (see Run
-  times).
-- The scan wiring passes by 0.03 points (258 um) once the scan inputs of the
-  multiplexers in front of flops with an asynchronous clear are counted,
-  which the script left out until release 1.1 (the 1.0 figure was first
-  given as 4.94%). The chain order predicted fewer hold cells than the route
-  needed, so a change of the flow can move the share over 5%.
-- The flow's own setup margin at the slow corner is small (+6.69 ps read
-  by OpenROAD on r25, against +79.3 ps in the sign-off), and the hold
-  margin at FF is +6.4 ps in the sign-off.
-- The sign-off's RTL comparison leaves 2,207 of 34,182 register next
-  states to random simulation; the routed netlist is proved equal to the
-  synthesized one.
-- The memories have typical-only timing views, so the figures near them are
-  estimates; the memories are empty cells in the GDS, and their power in the
-  IR check is the Liberty clock energy plus the limits' array power.
-- The delay lines and sine tables are clocked in every cycle of the
-  workload, and the worst IR-drop points lie between the delay lines.
+- Size: 145,012 synthesized cells and 167,246 routed logic cells against
+  the planned 80,000 instances (*Mayenite-SJC Specification*, Measured
+  size). A whole sign-off run takes four to six hours and most of the
+  machine's memory.
+- Scan wiring is met by a small margin (4.80% against 5%, 1,740 um of margin). Hold cells on scan links
+  between distant subtrees of the `clk` tree carry several thousand um of
+  it, and a denser supply grid, which costs routing tracks and lengthens
+  the clock tree, moved it over 5% (*Mayenite-SJC Power Grid*).
+- The flow's own timing margins are small: setup +2.57 ps at SS and hold +1.05 ps at FF as the flow reads them (+56.4 ps and +5.5 ps in the sign-off), and the SLVT share is 27.14% against 28%.
+- The memories have typical-only timing views, so every figure at the
+  macros is an estimate; they are empty cells in the GDS.
+- The crossing check treats `clk` and `aclk` as related clocks and cannot
+  see crossings between reset domains; the reset paths rest on the
+  constraints' entry and the `resets` runs.
+- The exactly-once response and the SLVERR of a table access cut by
+  `rst_n` were seen to fail only on faulty copies of the RTL (the release
+  1.1 RTL and planted faults), not on an independent model.
+- The latency bound with gaps between weighted bins is measured (50
+  cycles worst, limit 60), not proved; the tracker unit test's latency
+  check cannot run where the FFT holds its output.
+- The slope limit across a gap between weighted bins is 1/48 turn a bin
+  with the noise margin and about 1/24 without it (Tracker unit, Limits);
+  the model checks the two-reflector case at slope 0 only.
+- The argument that the next sweep claims no pair-store slot early needs
+  the reading of pairs to start by cycle 481 of a sweep; it starts by cycle
+  449, so a preparation longer by 32 cycles would break it (Tracker unit,
+  Window pairs).
+- `STATUS.bist_active` rises one `aclk` cycle after the BIST starts.
+- `flow/grid_variant.py` still describes the former bump plan; it is a
+  study script outside the build.
+- The TAP has no boundary-scan register, and the IDCODE manufacturer field
+  is left at 0 for the chip team.
 - Under back-to-back sweeps every sine-table access is refused with SLVERR;
   software must load the tables while the input pauses.
-- The top-level run of table accesses at their limits reads window macro 0
-  during forward sweeps only, and accepts either data for an OKAY sine read
-  during a BIST, which the *Mayenite-SJC Interface* leaves open.
-- The sign-off DRC runs the deck on a sample of the die's windows (113 of
-  561). For release 1.1, each of the eight new cells lies in a window of
-  the default draw or of a second draw (`--seed 1`) that also passed; not
-  all of the new wires do (run record `r28-tdo-enable-eco`).
 - The equivalence proof of the routed netlist holds `scan_en` and
   `test_mode` at 0.
-- Mutant survivors 26 (proved unobservable at its stage, argued at the
-  ports) and 27 (seen only with an `aresetn` pulse shorter than one `aclk`
-  period) stay.
-- The TAP has no boundary-scan register, release 1.0 has no output enable
-  for `tdo` (release 1.1 adds `tdo_en`), and the IDCODE manufacturer field is
-  left at 0 for the chip team.
-- Release 1.1: the ECO's RTL comparison reads the corrector split stage's
-  part registers under other names than release 1.0's did, so they are
-  listed under `[[retimed]]` in its configuration and rest on the two
-  equivalence proofs (`make eco-equiv`, `make eco-equiv-synth`); eight
-  product bits behind them never changed in the check's random runs.
-- Release 1.1: `tdo_en` is valid only with `test_mode` at 0, since it is a
-  scan flop; the chip gates the pad enable with test mode.
-- Release 1.1: the patched testbench walks the Pause and Exit2 states in
-  the `bist` run only, and its checks 0.1 ns after an edge assume zero delay.
-- Release 1.1: the sign-off setup slack at SS reads 77.0 ps against 79.3 ps
-  for 1.0 on the same path (`m_axis_tready`). The whole 2.3 ps is the input
-  delay's reference: the register nearest the mean clock arrival, which the
-  sign-off picks as reference, changed between two that lie within 0.003 ps
-  of the mean at the corner of the pick and 2.3 ps apart at SS (run record
-  `r28-tdo-enable-eco`). A port budget thus moves by a few ps with the pick.
+- The sign-off DRC runs the deck on a sample of the die's windows.
+- The owner bits of the banked pair-store slots 1 and 31 are written but
+  never read.
+- Three of the sixteen capture checks of the routed netlist captured only
+  0 in their four rounds.
 
 ## Use
 
@@ -263,51 +203,24 @@ of the synthesized netlist, the floorplan and scan target check and the
 early sign-off checks, then the flow to detailed routing, the routed-stage
 gate against `signoff/pending`, the equivalence check of the routed netlist,
 the scan-wire share and the scan shift, BIST and reset simulations of the
-routed netlist, and then the release 1.1 ECO: the sign-off's lock, design
-and bench checks of the ECO configuration on the patched RTL, `make eco`,
-`make eco-check-routed`, `make eco-equiv`, `make eco-pins` and
-`make eco-scan-wire`. Continuous integration ran this command on a clean
-checkout of 8ba77e0 and passed in 6,500 s (108 min), the flow from scratch
-included; its steps are the same on later commits, whose changes are in the
-ECO's sign-off configuration, the pending list and the documents.
+routed netlist. The last run of it on record, on the layout before the hold
+repair was changed (`r31-repairs`), took 4,660 s with the flow from scratch
+and failed at the scan-wire step alone (5.36%); the layout here passes that
+step (4.80%).
 
 `make signoff` builds every stage from a clean checkout to the GDS, runs the
 whole sign-off command with three jobs, and then the project's own checks
 of the final layout and netlist: `make targets` (utilization, Vt mix, clock
-latency, skew and slew), `make netsim`, `make scan-wire`, `make latency` and
-`make views`. `make record` does the same and writes the run's figures to
-`runs/signoff.csv`. `make release` applies the sign-off's release bars,
-which plant the project's faults in a copy, need an empty `signoff/pending`
-and compare the figures with `runs/signoff.csv`, so a changed layout needs a
-recorded run before its release run.
-`make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF,
-netlist, SPEF, SDC by mode and the chain description) to `build/flow/views`.
-
-The release 1.1 ECO has targets of its own. `make eco` builds the patched
-copy, its synthesis, the ECO on the routed 1.0 layout, the GDS and the
-picture in `build/eco/tdo_enable`. `make eco-signoff` runs the sign-off
-command on `signoff/sjc_tdo_enable.toml` and then the own checks of the ECO
-layout (`eco-pins`, `eco-targets`, `eco-netsim`, `eco-netsim-timed`,
-`eco-scan-wire`, `eco-latency`, `eco-views`), and `make eco-record` and
-`make eco-release` add `--record` and `--release`. `make eco-check-routed`,
-`make eco-equiv`, `make eco-equiv-synth`, `make eco-xcheck` and
-`make eco-bench` run single checks.
-
-Run times, as measured: `make signoff` of release 1.0 from an empty clone
-took 5 h 44 min, of which the sign-off command took 17,873 s at three jobs
-and its mutant check ended at 17,036 s (review finding H3); the release run
-`r27-release-run`, before the `limits` run joined the mutants, took 3 h 33
-min. The ECO's configuration was run in parts (`r28-tdo-enable-eco`): the
-logic, layout and timing groups took 5,287 s at four jobs, the RTL
-comparison 1,925 s, and the bench 1,890 s; `make eco` takes a few minutes
-after the 1.0 flow, and its own checks about an hour, most of it
-`eco-netsim-timed` (41 min). The whole recorded ECO run
-`r29-eco-recorded-run` took 4 h 27 min in the sign-off command
-at four jobs, with its mutant check the last to end, and `make eco-record`
-with the ECO build and the own checks took 4 h 59 min.
-`make ir-estimate` runs the project's own static IR-drop estimate, and
-`flow/power_table.py` and `flow/size_table.py` sum power and cells by unit
-and cell class.
+latency, skew and slew), `make netsim`, `make netsim-timed`,
+`make scan-wire`, `make latency` and `make views`. `make record` does the
+same and writes the run's figures to `runs/signoff.csv`. `make release`
+applies the sign-off's release bars, which plant the project's faults in a
+copy, need an empty `signoff/pending` and compare the figures with
+`runs/signoff.csv`. `make views` writes the hand-off views (GDS, LEF,
+Liberty at SS and FF, netlist, SPEF, SDC by mode and the chain description)
+to `build/flow/views`. `make ir-estimate` runs the project's own static
+IR-drop estimate on the sign-off's power report, and `flow/power_table.py`
+and `flow/size_table.py` sum power and cells by unit and cell class.
 
 Other targets: `make model`, `make unit`, `make bench`, `make lanes`,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
@@ -315,14 +228,17 @@ Other targets: `make model`, `make unit`, `make bench`, `make lanes`,
 `make equiv-routed`, `make check-routed`, `make check-floorplan`,
 `make bumps`, `make picture`. Results go to `build/`, which a fresh checkout
 does not have. `FLOW_DIR` names another flow folder, and the sign-off
-configuration takes the same folder with `-D flow=FOLDER`.
+configuration takes the same folder with `-D flow=FOLDER`. The layout
+stages run at eight threads (`PNR_THREADS`), the count at which they repeat
+exactly; a clean checkout rebuilds the layout above to the same DEF.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), the team's
-synthesis, layout, simulation and equivalence tools (versions and the step each
-runs in the Tools document of `tools/`), Verilator, OpenROAD (pictures), KLayout, Python 3
-with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+synthesis, layout, simulation and equivalence tools (versions and the step
+each runs in the Tools document of `tools/`), Verilator, OpenROAD (pictures
+and the IR-drop estimate), KLayout, Python 3 with NumPy, and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -331,11 +247,11 @@ with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` simulation models of the macros |
 | `model/` | bit-exact reference model in Python |
 | `tb/` | top-level testbench |
-| `tests/` | unit testbenches, the one-lane run, netlist simulations, the latency run, generated test cases |
+| `tests/` | unit testbenches, the one-lane run, netlist simulations, the latency run, test cases and planted faults |
 | `constraints/` | SDC by mode |
 | `flow/` | layout stages and their scripts |
 | `tools/` | tool-specific scripts and the make include |
-| `signoff/` | sign-off configuration and locked limits |
-| `eco/` | the release 1.1 ECO: patches, the ECO script and the scripts it uses |
-| `doc/` | specification, interface, design review, integration notes, verification plan, target checks, power grid, the release 1.1 ECO plan |
-| `runs/` | table and records of the layout runs |
+| `signoff/` | sign-off configuration, locked limits, bump file and pending list |
+| `eco/` | the release 1.1 ECO (patches and scripts), kept for reference and run at commit 838ff32 |
+| `doc/` | specification, interface, unit sections, design review, integration notes, test access, verification plan, target checks, power grid, the release 1.1 ECO plan |
+| `runs/` | table and records of the layout runs, and the recorded sign-off figures |
