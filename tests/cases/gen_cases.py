@@ -54,6 +54,13 @@ FLAT_WINDOW    = 2
 NOISE_STARTS   = ((100, 11), (600, 11), (960, 6))
 NOISE_PEAK     = 20000
 
+# Ahead of them, at the first noise start, a clear sweep and a fitted sweep
+# of one broad reflector at window bins 5 to 13. Its last weighted bin lies
+# in the gap of the two reflectors, so the next weighted-bin links must be
+# formed again for the first fit against them.
+LEAD_FIRST     = 5
+LEAD_LAST      = 13
+
 
 # ----------------------------------------------------------------------------
 # Tables
@@ -195,10 +202,27 @@ def build_templates():
     peaks = [Peak(p.center, p.width, p.amplitude / 256.0, p.phase, p.slope) for p in tissue(rng, 0.1, 0.001)]
     templates.add('quiet', synthesize(rng, peaks, 900.0 / 256.0, FORWARD))
 
+    lead_start = NOISE_STARTS[0][0]
+    templates.add('lead', lead_sweep(np.random.default_rng(lead_start + 1), lead_start))
     for start, count in NOISE_STARTS:
         for number, samples in enumerate(noise_sweeps(np.random.default_rng(start), start, count)):
             templates.add(f'noise{start}-{number}', samples)
     return templates
+
+
+def lead_sweep(rng, start):
+    """Forward sweep of one reflector at window bins 5 to 13, 30 dB above the other window bins."""
+    spectrum = 0.02 / math.sqrt(2) * (rng.standard_normal(SAMPLES // 2 + 1)
+                                      + 1j * rng.standard_normal(SAMPLES // 2 + 1))
+    magnitudes = np.full(32, 0.03)
+    magnitudes[LEAD_FIRST:LEAD_LAST + 1] = 1.0
+    magnitudes[LEAD_FIRST] = magnitudes[LEAD_LAST] = 0.7
+    spectrum[start:start + 32] = magnitudes * np.exp(2j * np.pi * rng.random(32))
+    spectrum[0] = spectrum[0].real
+    spectrum[-1] = spectrum[-1].real
+    samples = np.fft.irfft(spectrum, SAMPLES)
+    samples = np.round(samples * NOISE_PEAK / np.max(np.abs(samples)))
+    return [int(x) for x in samples]
 
 
 def noise_sweeps(rng, start, count):
@@ -699,13 +723,22 @@ def run_concurrent(templates):
 def noise_entries(run, templates):
     """The flat window table is loaded in a pause before the first, and each start begins with a clear sweep."""
     rng = np.random.default_rng(21)
+    lead_rng = np.random.default_rng(22)
     run.phase_first = run.flat_entry = len(run.entries) + 1
+
+    # the broad reflector, cleared and then fitted, ahead of the first start
+    noise_settings = dict(window=NOISE_STARTS[0][0], shift=4, threshold=4)
+    run.add(template=templates['lead'], dir=FORWARD, **settings(clear=1, **noise_settings))
+    run.add(template=templates['lead'], dir=FORWARD, idle=int(lead_rng.integers(238, 589)))
+    lead_idle = int(lead_rng.integers(238, 589))
+
     for start, count in NOISE_STARTS:
         for number in range(count):
             # start beats 750 to 1,100 cycles apart
             fields = settings(window=start, shift=4, threshold=4, clear=1) if number == 0 else {}
+            first = start == NOISE_STARTS[0][0] and number == 0
             run.add(template=templates[f'noise{start}-{number}'], dir=FORWARD,
-                    idle=int(rng.integers(238, 589)) if len(run.entries) >= run.phase_first else 0, **fields)
+                    idle=lead_idle if first else int(rng.integers(238, 589)), **fields)
 
 
 def run_limits(templates):
