@@ -11,9 +11,10 @@ import numpy as np
 
 # Hold cells that repair puts on a link, by the clock latency at the fast
 # corner that launch and capture do not share (the 5% derates act on it).
-# Fitted to the routed links of r24-m9-mesh.
-UNSHARED_PS = [60, 75, 90, 100, 140, 180, 260]
-HOLD_CELLS  = [0.03, 0.25, 0.80, 0.95, 1.00, 1.60, 2.15]
+# Fitted to the routed links of r32-hold-no-padding and r38-delay-line-straps
+# together, since the routed tree's skew varies from run to run.
+UNSHARED_PS = [35, 50, 60, 95, 115, 145, 210, 290]
+HOLD_CELLS  = [0.06, 0.15, 0.28, 0.66, 0.81, 1.06, 1.54, 2.00]
 
 # Routed scan wire for each um of link and for each hold cell, from the
 # routes of r22-window-read: a hold cell is priced as this much link.
