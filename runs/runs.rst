@@ -89,6 +89,10 @@ r34-fine-m6-straps      droute      173,341  75%    0.00    0.00     +2.09    n/
 r35-d128-west           droute      171,678  75%    0.00    0.00     +0.99    n/a       0    37,851  e1c4953
 r36-long-hold-buffer    droute      173,020  76%    0.00    0.00     +1.40    n/a       0    38,290  e1c4953
 r37-recorded-run        sign-off    167,246  74.2%  0.00    0.00     +5.5     n/a       0    37,329  69d8098
+r38-delay-line-straps   groute      172,945  75%    -28.5   -0.24    +0.30    0         n/a  38,153  1a7bbef
+r38-delay-line-straps   droute      173,230  75%    0.00    0.00     +1.03    n/a       0    38,192  1a7bbef
+r39-priced-links        groute      167,751  74%    -26.0   -0.28    -5.67    0         n/a  37,599  d1146eb
+r39-priced-links        droute      168,665  74%    0.00    0.00     +1.08    n/a       0    37,669  d1146eb
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed
