@@ -1097,6 +1097,18 @@ each run has its record in ``runs/``.
      - 2.35% (estimate, power of r33)
      - 2.58% (estimate, power of r33)
      - 4.96%
+   * - ``r38-delay-line-straps``
+     - M5 pairs beside the delay lines, register-file M6 at 1.08 um, on the
+       grid of r32
+     - 2.15% (estimate, power of r32)
+     - 2.28% (estimate, power of r32)
+     - 5.03%
+   * - ``r39-priced-links``
+     - As r38, with the chain order's price of a link between leaves
+       refitted
+     - 1.89% (estimate, power of r32)
+     - 2.25% (estimate, power of r32)
+     - 4.77%
 
 On ``r32-hold-no-padding`` the worst ``VSS`` points lie in the channel
 between the 128-word and the 64-word pairs, at x = 107 to 123 um, under the
@@ -1161,6 +1173,54 @@ spreads from the bumps on every level at once. M8 and M9 are at the kit's
 widest wire and its least spacing for wide wires and carry no signals, so
 the metal that can still be added is on M5 to M7, where it costs the
 tracks that the clock tree and the scan links use.
+
+Rails beside the delay lines
+----------------------------
+
+The sign-off's voltage file of ``r37-recorded-run``, read on a grid of 2.7
+by 1.08 um, shows that the worst ``VSS`` drop is local. Everywhere away
+from the south macro row it stays at 14 mV (2.0%) or less, and in the
+channel between the pairs it rises from 14 mV to 17 to 20 mV in the last
+5 um of rows before the west halo of the 64-word delay line of lane 0. The
+core's M5 straps stop at a macro's halo, and the last ``VSS`` strap before
+that halo stands 5.4 um from it, so the rails of those rows are fed from
+one end only, through 18 nm of M1 and M2. The clock buffers and hold cells
+of the delay line stand at those rail ends.
+
+``flow/pdn.tcl`` therefore measures, for each delay-line macro, the rail
+between its halo and the nearest core M5 strap on either side, after the
+first pass of the grid, and draws the grid again with one more M5 pair
+0.1 um outside the halo wherever that rail is longer than half the strap
+pitch (six pairs on this floorplan). The register files' own M6 straps
+stand at 1.08 um in place of 2.16 um. The estimate with the placement and
+power of ``r32-hold-no-padding`` gives the following figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Grid of r32
+     - 2.36%
+     - 2.93%
+   * - Core M6 and M7 at 2.7 um (grid of r33)
+     - 2.03%
+     - 2.53%
+   * - M5 pairs beside the delay lines
+     - 1.99%
+     - 2.40%
+   * - M5 pairs and register-file M6 at 1.08 um
+     - 1.89%
+     - 2.26%
+
+The M5 pairs take about 1% of the M5 tracks, against the 6% of all tracks
+that the grid of r33 takes. Their first layout (``r38-delay-line-straps``)
+still missed the scan-wiring target, because its routed tree needed more
+hold cells on links between clock-tree leaves than the chain order
+expected. With the order's price refitted to the links of both layouts
+(``r39-priced-links``) the scan wire is 4.77%.
 
 State
 -----

@@ -886,7 +886,7 @@ Measured size
 -------------
 
 The block was counted on the synthesized and the routed netlist of run
-``r32-hold-no-padding`` by ``flow/size_table.py``, which sorts every cell into a
+``r39-priced-links`` by ``flow/size_table.py``, which sorts every cell into a
 class and takes the areas from the cell and macro LEFs. Fill, tap and decap
 cells are left out. The counts are compared with the first estimate in the
 following table.
@@ -904,12 +904,12 @@ following table.
      - 20,000
      - 34,428
      - 34,428
-     - 12,669
+     - 12,656
    * - Inverters at register outputs
      - 0
      - 10,930
-     - 10,840
-     - 529
+     - 10,821
+     - 526
    * - Clock gates
      - 0
      - 1,405
@@ -918,13 +918,13 @@ following table.
    * - Clock tree buffers and inverters
      - 0
      - 1
-     - 3,673
-     - 847
+     - 3,509
+     - 796
    * - Hold and delay cells
      - 1,600
      - 0
-     - 8,881
-     - 721
+     - 10,029
+     - 820
    * - Lockup latches and scan multiplexers
      - 0
      - 0
@@ -933,13 +933,13 @@ following table.
    * - Other logic
      - 60,000
      - 98,248
-     - 107,979
-     - 12,761
+     - 108,433
+     - 12,840
    * - Cells, total
      - 81,600
      - 145,012
-     - 167,246
-     - 27,902
+     - 168,665
+     - 28,013
    * - Macros
      - 20
      - 20
@@ -959,39 +959,39 @@ that most of its neighbours have.
      - Registers
      - Area (um2)
    * - Tracker (``u_tracker``)
-     - 56,979
+     - 56,981
      - 11,288
-     - 9,562
+     - 9,539
    * - FFT (``u_fft``)
-     - 47,081
+     - 47,761
      - 10,689
-     - 8,112
+     - 8,192
    * - Corrector (``u_corrector``)
-     - 42,957
+     - 43,352
      - 8,290
-     - 6,920
+     - 6,975
    * - Capture (``u_capture``)
-     - 9,149
+     - 9,508
      - 2,031
-     - 1,494
+     - 1,527
    * - Memory BIST (``u_mbist``)
-     - 4,411
+     - 4,526
      - 1,620
-     - 899
+     - 909
    * - Registers, TAP and resets
-     - 2,885
+     - 2,729
      - 510
-     - 403
+     - 389
    * - Memory wrappers with their 20 macros
-     - 3,130
+     - 3,273
      - 0
-     - 9,770
+     - 9,767
    * - Not assigned
-     - 674
+     - 555
      - 0
-     - 168
+     - 137
 
-The routed block holds 167,246 cells besides its 20 macros, about twice the
+The routed block holds 168,665 cells besides its 20 macros, about twice the
 estimate of 81,600. The difference has four main sources.
 
 - The kit's scan flip-flops have an inverted output only, and synthesis keeps
@@ -1001,11 +1001,11 @@ estimate of 81,600. The difference has four main sources.
   store in flip-flops (about 6,300 of its 11,288 registers), and the
   corrector's 48-entry rate-matching FIFO takes another 3,648. With the hold
   multiplexer of each stored bit, a stored bit costs about three cells.
-- The clock trees add 3,673 buffers and inverters, which the estimate did
+- The clock trees add 3,509 buffers and inverters, which the estimate did
   not count.
-- Hold repair adds 8,881 cells against the 1,600 estimated at the macro
-  inputs. 4,165 of them lie on scan links, where neighbouring flip-flops of
-  a chain give the shortest paths in shift.
+- Hold repair adds 10,029 cells against the 1,600 estimated at the macro
+  inputs. 4,820 hold cells and buffers drive scan links, where neighbouring
+  flip-flops of a chain give the shortest paths in shift.
 
 The rest of the logic, 98,248 cells after synthesis against 60,000
 estimated, lies mainly in the three large units.

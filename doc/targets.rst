@@ -171,9 +171,8 @@ find on this layout.
 Results on the final layout
 ===========================
 
-Both targets were run on the layout of run ``r32-hold-no-padding`` (flow
-commit 33514b9), which a clean checkout of 810ada6 builds again for the
-whole sign-off run.
+Both targets were run on the layout of run ``r39-priced-links`` (flow
+commit d1146eb), which the whole sign-off run takes as it stands.
 ``make targets`` passed. Its figures are listed in the following table.
 
 .. list-table::
@@ -189,17 +188,17 @@ whole sign-off run.
    * - Core
      - 317.952 x 159.300 um, 1.996 to 1
      - 2.0 to 1, within 0.02
-   * - SLVT share of the 167,246 logic cells
-     - 27.14%
+   * - SLVT share of the 168,665 logic cells
+     - 27.86%
      - at most 28%
    * - LVT and RVT share
-     - 72.81% and 0.05%
+     - 72.09% and 0.05%
      -
    * - Routed logic cells, with macros, with fill, decap and taps
-     - 55.1%, 73.7%, 91.3%
+     - 55.3%, 73.9%, 91.3%
      -
    * - Worst clock-tree slew, SS and FF (any mode)
-     - 57.7 ps and 47.3 ps
+     - 73.9 ps and 55.5 ps, at a clock gate
      - not limited by the SDC
 
 The clock latencies at SS in the functional mode are listed in the
@@ -217,34 +216,34 @@ following table.
      - Skew (ps)
    * - ``clk`` registers
      - 33,930
-     - 292.6
-     - 307.0
-     - 326.2
-     - 33.5
+     - 285.1
+     - 301.5
+     - 326.9
+     - 41.7
    * - ``clk`` macros
      - 20
-     - 245.5
-     - 252.6
-     - 270.5
-     - 25.0
+     - 241.9
+     - 252.2
+     - 261.2
+     - 19.2
    * - ``aclk`` registers
      - 405
-     - 319.5
-     - 321.6
-     - 326.6
-     - 7.2
+     - 291.4
+     - 293.5
+     - 297.5
+     - 6.1
    * - ``tck`` registers
      - 100
-     - 91.3
-     - 92.8
-     - 94.1
-     - 2.8
+     - 93.6
+     - 94.6
+     - 95.9
+     - 2.3
 
-At FF the ``clk`` registers lie between 172.6 and 198.7 ps (skew 26.0 ps)
-and the macros between 142.4 and 160.1 ps. ``make check-routed`` passed
-with no failure: no router marker, setup +2.57 ps at SS and +160.80 ps at
-FF, hold +5.33 ps at SS and +1.05 ps at FF, no unconstrained endpoint in
-any mode, 20 macros against the plan, 583,810 supply pins and 178,670
+At FF the ``clk`` registers lie between 168.7 and 198.3 ps (skew 29.7 ps)
+and the macros between 143.5 and 158.7 ps. ``make check-routed`` passed
+with no failure: no router marker, setup +5.58 ps at SS and +164.44 ps at
+FF, hold +4.67 ps at SS and +1.08 ps at FF, no unconstrained endpoint in
+any mode, 20 macros against the plan, 587,406 supply pins and 179,951
 routed signal nets.
 
 Results on r20

@@ -56,7 +56,7 @@ Chains
 
 Every flip-flop of the block is a mux-scan flip-flop on one of 16 chains.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of the
-final layout (run ``r32-hold-no-padding``) are listed in the following table. The
+final layout (run ``r39-priced-links``) are listed in the following table. The
 chain description of each build (``sjc_chains.txt`` among the views) gives
 the same columns, the clock and edge of every flip-flop in chain order, and
 the lockup latches with the flip-flops on either side.
