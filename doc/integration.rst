@@ -409,8 +409,10 @@ given in the *Mayenite-SJC Interface*, section Table access.
 
 The corrector reads the sine table in every cycle of a sweep's output, so
 under sweeps arriving back to back at the full rate with the output always
-ready every sine table access is refused. The sine table should be loaded
-before traffic starts, or while the input pauses. A window table access is
+ready a sine table access is refused unless it meets one of the few free
+cycles at a sweep boundary where the output's latency grows (at most the
+spread of the latency over the run). The sine table should be loaded before
+traffic starts, or while the input pauses. A window table access is
 refused only when start beats of one direction keep cutting sweeps short
 within 256 beats.
 

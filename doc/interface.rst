@@ -568,9 +568,17 @@ earlier (34 and 514).
 
 The sine table is read in every cycle in which the corrector issues an output
 beat. Under sweeps arriving back to back at the full rate with the output
-always ready, every sine table access is therefore answered SLVERR. An output
-stall in the middle of a sweep holds the tables as well, so an access that
-meets such a stall of more than 64 cycles is also answered SLVERR. At the
+always ready, the rotation can leave the tables free for a cycle between two
+sweeps, so a sine table access is answered SLVERR unless it meets such a
+cycle. Each sweep's first output beat waits for the last beat of the sweep
+ahead, so a free cycle comes only at a boundary where a sweep is ready later,
+counted from its own last input beat, than every earlier sweep of the run,
+and there are as many as the cycles by which it is later. The output keeps
+that offset afterwards, so the free cycles of a run add up to at most the
+spread of the latency between its sweeps (48 to 50 cycles over three window
+starts, *Mayenite-SJC Verification*, section Top-level latency). An
+output stall in the middle of a sweep holds the tables as well, so an access
+that meets such a stall of more than 64 cycles is also answered SLVERR. At the
 laser's rate of one sweep every 700 cycles each sweep leaves about 188 free
 cycles, and an access requested at a random time succeeds with a probability
 of about (188 + 64) / 700, or one in three. The sine table should be loaded

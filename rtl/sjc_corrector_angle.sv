@@ -256,9 +256,9 @@ module sjc_corrector_angle (
   // ==========================================================================
   // Load handshake
   // ==========================================================================
-  // Back-to-back sweeps with the output always ready leave the port no free
-  // cycle, so a request that has waited 64 cycles is acknowledged with
-  // sin_error set and no access. This bounds the wait of the register bus.
+  // Back-to-back sweeps with the output always ready free the port only at a
+  // boundary where a sweep's latency grows, so a request that has waited 64
+  // cycles gets sin_ack with sin_error and no access, bounding the bus wait.
   logic       load_busy;
   logic [2:0] load_stage;
   logic [5:0] load_wait;

@@ -315,9 +315,16 @@ read word held in ``sin_rdata``, and falls in the cycle after ``sin_req``
 falls.
 
 While sweeps arrive back to back at the full rate with the output ready, the
-rotation reads the tables in every cycle, and an output stall in the middle
-of a sweep holds them as well. A request that finds no free cycle in 64
-cycles is therefore given up. ``sin_ack`` and ``sin_error`` rise together at
+rotation reads the tables in every cycle except where a sweep's first beat
+is not ready in the cycle after the last beat of the sweep ahead. The first
+beat waits for that last beat, so such cycles come only at a boundary where
+a sweep's latency from its own ``spec_last`` is longer than that of every
+earlier sweep of the run, as many as the cycles by which it is longer, and
+the beats keep that offset afterwards. A run of back-to-back sweeps thus
+leaves at most the spread of its sweeps' latencies as free cycles, all at
+sweep boundaries. An output stall in the middle of a sweep holds the tables
+as well. A request that finds no free cycle in 64 cycles is therefore given
+up. ``sin_ack`` and ``sin_error`` rise together at
 the end of the last of these cycles, and no access is made. ``sin_error``
 holds while ``sin_ack`` is high and falls with it. The register block answers
 the command with SLVERR and leaves ``TABLE_ADDR``, ``TABLE_DATA_LO`` and

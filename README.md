@@ -179,8 +179,10 @@ Weaknesses that stay, each described where named:
   study script outside the build.
 - The TAP has no boundary-scan register, and the IDCODE manufacturer field
   is left at 0 for the chip team.
-- Under back-to-back sweeps every sine-table access is refused with SLVERR;
-  software must load the tables while the input pauses.
+- Under back-to-back sweeps the rotation leaves the sine table free only for
+  the few cycles at a sweep boundary where the output's latency grows, so a
+  sine-table access is refused with SLVERR unless it meets one; software
+  must load the tables while the input pauses.
 - The equivalence proof of the routed netlist holds `scan_en` and
   `test_mode` at 0.
 - The sign-off DRC runs the deck on a sample of the die's windows.
