@@ -170,7 +170,8 @@ The supply nets are ``VDD`` and ``VSS`` at 0.7 V. M8 and M9 carry only
 power, and the chip must not route signals on M8 or M9 over the block. The
 power of the heaviest workload, sustained full-rate sweeps, is listed in the
 following table with the static IR drop, both from the whole sign-off run
-``r37-recorded-run`` on the final layout. The memories are counted at
+``r37-recorded-run`` on the layout of ``r32-hold-no-padding``, the last
+whole run that finished. The memories are counted at
 their Liberty clock energy plus the array power of the specification (3 mW
 for each 256-word macro and 1.5 mW for each other macro), and their clocks
 are gated by their ports' enables. The figures at 1.25 times the workload
@@ -435,18 +436,21 @@ far and the run of the layout runs record that made it.
      - Best figure
      - Cause or state
    * - Size
-     - 145,012 synthesized cells, 167,246 routed logic cells
-       (``r32-hold-no-padding``)
+     - 145,012 synthesized cells, 168,665 routed logic cells
+       (``r39-priced-links``)
      - About twice the planned 80,000 instances. A whole sign-off run needs
        most of the machine's memory and runs with three jobs.
    * - Scan wiring
-     - 4.80% of the routed signal wire against 5%, 41,549 of 865,765 um
-       (``r32-hold-no-padding``)
-     - Met by 0.20 points (1,740 um). The hold cells on scan links between
-       distant subtrees of the ``clk`` tree carry about 4,000 um of it, so a
-       change of the tree or of hold repair moves the share.
+     - 4.77% of the routed signal wire against 5%, 41,604 of 871,346 um
+       (``r39-priced-links``)
+     - Met by 0.23 points (about 1,960 um). The repeaters on scan links
+       between distant subtrees of the ``clk`` tree carry several thousand
+       um of it, so a change of the tree or of hold repair moves the share.
    * - Static IR drop
-     - ``VSS`` 2.88% and ``VDD`` 2.36% against 2.4% (``r37-recorded-run``)
+     - ``VSS`` 2.88% and ``VDD`` 2.36% against 2.4% (``r37-recorded-run``,
+       layout of ``r32-hold-no-padding``); 2.25% and 1.89% in the project's
+       estimate on the layout of ``r39-priced-links``, whose whole sign-off
+       run had not finished
      - The bumps stand 50 um apart, and the worst ``VSS`` point lies under a
        ``VDD`` bump, 50 um from the ``VSS`` bumps. Denser M6 and M7 straps
        meet the limit (2.29% in ``r33-m6-m7-straps``) but cost routing

@@ -12,13 +12,14 @@ registers, scan and a memory BIST reached through an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/images/sjc_routed.png)
 
-The picture shows the routed layout of run `r32-hold-no-padding` (flow
-commit 33514b9, RTL 4425b29), which a clean checkout of 69d8098 rebuilt to
-the same DEF for the whole sign-off run `r37-recorded-run`: the window,
+The picture shows the routed layout of run `r39-priced-links` (flow commit
+d1146eb), which a clean checkout of d1146eb rebuilt at eight threads to the
+same DEF: the window,
 sweep-buffer, spectrum and sine macros in the north row, the three FFT
 delay-line pairs in the south row, each centred between a `VDD` and a `VSS`
-bump, and the running references east of centre, with the stream pins on
-the north edge and AXI4-Lite on the west.
+bump, with an M5 strap pair beside each delay line, and the running
+references east of centre, with the stream pins on the north edge and
+AXI4-Lite on the west.
 
 ## State
 
@@ -48,43 +49,44 @@ fails on the release 1.1 RTL and passes on this one (*Mayenite-SJC
 Verification*, the table of failures seen), and the reference model and the
 documents were changed with the RTL.
 
-**Sign-off: SIGNOFF OPEN, with the static IR drop the one open item.** The whole
-sign-off run with `--record` on a clean checkout of 69d8098
-(`r37-recorded-run`, run record in `runs/`) passed 27 checks and
-failed only the `ir` item of `VSS`, which `signoff/pending` lists: 2.88%
-against 2.4% (`VDD` 2.36%). The bumps at 50 um put the worst `VSS` point
-under a `VDD` bump, 50 um from the `VSS` bumps. Four changes were laid out
-against it (*Mayenite-SJC Power Grid*, section Bumps at 50 um): denser M6
-and M7 straps meet the limit in the sign-off's own check (`VSS` 2.29% in
-`r33-m6-m7-straps`, 2.25% in `r34-fine-m6-straps`), but they cost routing
-tracks, widen the routed clock tree and take the scan wiring over the
-specification's 5% (5.02% and 5.16%), so the layout keeps the grid whose
-scan wiring passes. The block is therefore not signed off; the figures
-below all come from the layout of `r32-hold-no-padding` (flow commit
-33514b9), rebuilt exactly by the clean checkout of 69d8098, and from the
-checks run on it at commit 69d8098, the own checks on a build of the same layout.
+**Sign-off: not signed off.** The last whole sign-off run that finished,
+`r37-recorded-run` on the layout of `r32-hold-no-padding`, ended SIGNOFF
+OPEN: 27 checks passed and the `ir` item of `VSS` failed (2.88% against
+2.4%, `VDD` 2.36%), which `signoff/pending` lists. The layout above
+(`r39-priced-links`) adds an M5 strap pair beside each delay line, where
+the rails of the worst rows were fed from one end, and M6 straps at 1.08 um
+over the register files (*Mayenite-SJC Power Grid*, section Rails beside
+the delay lines); its chain order prices scan links by the hold cells they
+take, so the scan wiring stays under 5%. The project's estimate reads
+1.89% on `VDD` and 2.25% on `VSS` on it. Its whole recorded sign-off run,
+`r40-recorded-run`, had not finished when this README was written: lock,
+size, placement, structure, design, grid, equiv, crossings, coverage and
+lvs had passed. Until that run ends with SIGNOFF PASS the IR item stays
+open. The sign-off figures in the table below come from `r37-recorded-run`
+on `r32-hold-no-padding` where the row says so, and the flow's figures
+from `r39-priced-links`.
 
 ## Targets and results
 
-| Target | Limit | Result on `r32-hold-no-padding` | Where measured |
+| Target | Limit | Result | Where measured |
 |---|---|---|---|
-| Setup and hold, four modes, SS and FF | no negative slack | 75 of 75 items; worst setup +56.4 ps (func, SS), worst hold +5.5 ps (func, FF) | sign-off `slack`, `r37-recorded-run` |
-| Routed timing in the flow, func, SS and FF | WNS >= 0 | setup +2.57 ps at SS, hold +1.05 ps at FF, 0 router violations, 0 failures | `make check-routed` |
-| Sweep period at L = 2 | at most 512 cycles | 512 cycles | sign-off `bench` (17 of 17 items) |
+| Setup and hold, four modes, SS and FF | no negative slack | 75 of 75 items; worst setup +56.4 ps (func, SS), worst hold +5.5 ps (func, FF) | sign-off `slack`, `r37-recorded-run` (layout r32) |
+| Routed timing in the flow, func, SS and FF | WNS >= 0 | setup +5.58 ps at SS, hold +1.08 ps at FF, 0 router violations, 0 failures | `make check-routed`, r39 |
+| Sweep period at L = 2 | at most 512 cycles | 512 cycles | sign-off `bench` (17 of 17 items), `r37-recorded-run` |
 | Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst | `make latency` |
-| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, 2,565 BIST cycles, 4,734 `clk` cycles to the done read; also with SDF at SS and FF | `make netsim`, `make netsim-timed` |
-| SLVT share | at most 28% of cells | 27.14% of 167,246 logic cells | `make targets` |
-| Utilization at RTL freeze | 63%, 2:1, long side north | 63.40% on the fixed outline, 1.996 to 1 | `make targets` |
-| Scan chains | 16, within 8 flops | 16 chains of 2,151 and 2,152 flops, 7 lockup latches; every chain shifts, also with SDF | `make netsim`, `make netsim-timed` |
-| Scan wiring | under 5% of routed signal wire | 4.80% (41,549 of 865,765 um) | `make scan-wire` |
-| Static IR drop | 2.4% per rail at the workload's power | `VDD` 2.36%, **`VSS` 2.88%, open** at 265.0 mW | sign-off `power` and `ir` |
-| LVS | clean | 7 of 7 items | sign-off `lvs` |
-| DRC | no class of error beyond a stock block's | no marker beyond the 16 rules that stock blocks break too (189,900 stock markers), on 113 of the 561 windows | sign-off `drc` |
-| Placed instances | about 80,000 | 167,246 routed logic cells; 145,012 synthesized (34,428 registers) | `make targets`, *Specification*, Measured size |
-| Coverage | 90% of lines and branches | 96.54% of lines, 93.56% of branches, no exclusion | sign-off `coverage` |
-| Mutants | 85% and 70% caught | 28 of 30 (93.3%) and 20 of 20; mutants 8 and 26 survive (see Open) | sign-off `mutants` |
-| Equivalence of the final netlist | proved | sign-off `equiv` 6 of 6 and `rtl` 7 of 7 (2,184 of 105,493 compare points by random simulation); routed netlist equal to the RTL with `scan_en` and `test_mode` at 0, 2,298 compare points | sign-off, `make equiv-routed` |
-| Hand-off views | complete | 13 of 13 checks | `make views` |
+| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, 2,565 BIST cycles, 4,734 `clk` cycles to the done read; also with SDF at SS and FF | `make netsim`, `make netsim-timed`, r39 |
+| SLVT share | at most 28% of cells | 27.86% of 168,665 logic cells | `make targets`, r39 |
+| Utilization at RTL freeze | 63%, 2:1, long side north | 63.40% on the fixed outline, 1.996 to 1 | `make targets`, r39 |
+| Scan chains | 16, within 8 flops | 16 chains of 2,151 and 2,152 flops, 7 lockup latches; every chain shifts, also with SDF | `make netsim`, `make netsim-timed`, r39 |
+| Scan wiring | under 5% of routed signal wire | 4.77% (41,604 of 871,346 um) | `make scan-wire`, r39 |
+| Static IR drop | 2.4% per rail at the workload's power | r32: `VDD` 2.36%, **`VSS` 2.88%, open** at 265.0 mW; r39: estimate 1.89% and 2.25%, sign-off run not finished | sign-off `power` and `ir`, `r37-recorded-run`; `make ir-estimate` |
+| LVS | clean | 7 of 7 items | sign-off `lvs`, `r37-recorded-run`; 7 of 7 on r39 in `r40-recorded-run` |
+| DRC | no class of error beyond a stock block's | no marker beyond the 16 rules that stock blocks break too (189,900 stock markers), on 113 of the 561 windows | sign-off `drc`, `r37-recorded-run` |
+| Placed instances | about 80,000 | 168,665 routed logic cells; 145,012 synthesized (34,428 registers) | `make targets`, *Specification*, Measured size |
+| Coverage | 90% of lines and branches | 96.54% of lines, 93.56% of branches, no exclusion | sign-off `coverage`, `r37-recorded-run` |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20; mutant 26 survives (see Weaknesses) | sign-off `mutants`, run with `--only` on the present bench |
+| Equivalence of the final netlist | proved | sign-off `equiv` 6 of 6 (`r37-recorded-run`, and on r39 in `r40-recorded-run`) and `rtl` 7 of 7 (2,184 of 105,493 compare points by random simulation); routed netlist of r39 equal to the RTL with `scan_en` and `test_mode` at 0, 2,298 compare points | sign-off, `make equiv-routed` |
+| Hand-off views | complete | 13 of 13 checks | `make views`, r39 |
 
 ## Releases 1.0 and 1.1
 
@@ -121,6 +123,11 @@ Closed:
 - Flow from synthesis to the GDS under make, each stage saving a database;
   the bump file and the integration notes' bump table from the 50 um array.
 - The project's own checks of the layout listed in the table above.
+- Run `edges` of the bench sweeps a broad reflector just ahead of the two
+  reflectors, so the sign-off's mutant check catches mutant 8 (the clear of
+  the preparation's flag that a sweep has a weighted bin held at 0); with
+  the sign-off's `--only` run of lock, design, bench and mutants the scores
+  are 29 of 30 and 20 of 20.
 - The documents' eight clarifications of the interface and unit sections
   (table-command answer time, read before write, fit before the first
   beat, a start beat during an enable write, the capture unit's reset, the
@@ -129,33 +136,31 @@ Closed:
 
 Open:
 
-- The static IR drop on `VSS`: 2.88% against 2.4% (`r37-recorded-run`),
-  listed in `signoff/pending`. Denser M6 and M7 straps meet it but take the
-  scan wiring over 5%; the next step is fewer hold cells on scan links
-  under the denser grid (*Mayenite-SJC Power Grid*, section Bumps at 50
-  um). Until then the block is not signed off, and the chip has no margin
-  for its own grid on `VSS` (*Mayenite-SJC Integration Notes*, Power and
-  bumps).
-- Mutant 8 of the sign-off's draw survived and needs a better test: it
-  holds at 0 the `start` that clears the tracker preparation's flag that a
-  sweep has any weighted bin. No run of the bench exposes it; a sweep with
-  no weighted bin after sweeps with one is the test planned. Mutant 26
-  survives as before, proved unobservable at its stage and argued at the
-  ports (*Mayenite-SJC Verification*), and mutant 27 was proved equivalent
-  by the sign-off in this run. The mutant scores pass (28 of 30).
+- The static IR drop on `VSS`: 2.88% against 2.4% on the layout of
+  `r32-hold-no-padding` (`r37-recorded-run`), listed in `signoff/pending`.
+  The layout of `r39-priced-links` adds straps where that drop arose and
+  reads 1.89% and 2.25% in the project's estimate, whose mapped power read
+  about 0.2 points low on r32; its whole sign-off run `r40-recorded-run`
+  had not finished. Until a whole run passes, the block is not signed off,
+  and the chip has little margin for its own grid on `VSS`
+  (*Mayenite-SJC Integration Notes*, Power and bumps).
 - No release run of this layout, and no release commit.
 
 Weaknesses that stay, each described where named:
 
-- Size: 145,012 synthesized cells and 167,246 routed logic cells against
+- Size: 145,012 synthesized cells and 168,665 routed logic cells against
   the planned 80,000 instances (*Mayenite-SJC Specification*, Measured
   size). A whole sign-off run takes four to six hours and most of the
   machine's memory.
-- Scan wiring is met by a small margin (4.80% against 5%, 1,740 um of margin). Hold cells on scan links
-  between distant subtrees of the `clk` tree carry several thousand um of
-  it, and a denser supply grid, which costs routing tracks and lengthens
-  the clock tree, moved it over 5% (*Mayenite-SJC Power Grid*).
-- The flow's own timing margins are small: setup +2.57 ps at SS and hold +1.05 ps at FF as the flow reads them (+56.4 ps and +5.5 ps in the sign-off), and the SLVT share is 27.14% against 28%.
+- Scan wiring is met by a small margin (4.77% against 5%, about 1,960 um
+  of margin). Repeaters on scan links between distant subtrees of the `clk`
+  tree carry several thousand um of it, and their number follows the
+  routed clock tree: the same grid took 7,221 of them in
+  `r38-delay-line-straps` (5.03%) and 4,820 in `r39-priced-links` once the
+  chain order's price of such a link was fitted to routed links.
+- The flow's own timing margins are small: setup +5.58 ps at SS and hold
+  +1.08 ps at FF as the flow reads them, and the SLVT share is 27.86%
+  against 28%.
 - The memories have typical-only timing views, so every figure at the
   macros is an estimate; they are empty cells in the GDS.
 - The crossing check treats `clk` and `aclk` as related clocks and cannot
@@ -188,8 +193,11 @@ Weaknesses that stay, each described where named:
 - The sign-off DRC runs the deck on a sample of the die's windows.
 - The owner bits of the banked pair-store slots 1 and 31 are written but
   never read.
-- Three of the sixteen capture checks of the routed netlist captured only
-  0 in their four rounds.
+- One of the sixteen capture checks of the routed netlist
+  (`bist_status`) captured only 0 in its four rounds.
+- The project's IR estimate maps the sign-off's power report onto a new
+  layout by instance name; on r32 that read about 0.2 points low on the
+  cells, so only the sign-off's figure decides.
 
 ## Use
 
@@ -205,10 +213,9 @@ of the synthesized netlist, the floorplan and scan target check and the
 early sign-off checks, then the flow to detailed routing, the routed-stage
 gate against `signoff/pending`, the equivalence check of the routed netlist,
 the scan-wire share and the scan shift, BIST and reset simulations of the
-routed netlist. The last run of it on record, on the layout before the hold
-repair was changed (`r31-repairs`), took 4,660 s with the flow from scratch
-and failed at the scan-wire step alone (5.36%); the layout here passes that
-step (4.80%).
+routed netlist. Its last run on record, at cde2833 (the layout of
+`r32-hold-no-padding`), passed in 4,954 s with the flow from scratch; the
+layout here passes the scan-wire step with 4.77%.
 
 `make signoff` builds every stage from a clean checkout to the GDS, runs the
 whole sign-off command with three jobs, and then the project's own checks
