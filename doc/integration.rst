@@ -170,8 +170,7 @@ The supply nets are ``VDD`` and ``VSS`` at 0.7 V. M8 and M9 carry only
 power, and the chip must not route signals on M8 or M9 over the block. The
 power of the heaviest workload, sustained full-rate sweeps, is listed in the
 following table with the static IR drop, both from the whole sign-off run
-``r37-recorded-run`` on the layout of ``r32-hold-no-padding``, the last
-whole run that finished. The memories are counted at
+``r40-recorded-run`` on the final layout (``r39-priced-links``). The memories are counted at
 their Liberty clock energy plus the array power of the specification (3 mW
 for each 256-word macro and 1.5 mW for each other macro), and their clocks
 are gated by their ports' enables. The figures at 1.25 times the workload
@@ -185,28 +184,30 @@ are the workload's scaled, not a run of their own.
      - At the workload
      - At 1.25 times the workload
    * - Power, typical corner
-     - 265.0 mW
-     - 331.3 mW
+     - 263.8 mW
+     - 329.7 mW
    * - Supply current
-     - about 379 mA
-     - about 473 mA
+     - about 377 mA
+     - about 471 mA
    * - IR-drop limit per rail
      - 2.4%
      - 3%
    * - Static IR drop, ``VDD``
-     - 2.36% (16.5 mV)
-     - about 2.95%
+     - 1.94% (13.6 mV)
+     - about 2.43%
    * - Static IR drop, ``VSS``
-     - 2.88% (20.2 mV), over the limit
-     - about 3.60%, over the limit
+     - 2.22% (15.5 mV)
+     - about 2.78%
 
 The drop scales with the current, so the 3% limit at 1.25 times the power is
-the 2.4% at the workload. ``VSS`` exceeds it by 0.48 points, so with this
-layout nothing remains for the bumps, the package and the chip's own grid
-on ``VSS``; the item is open (section Open items). The worst points lie in
-the channel between the FFT delay lines on the south edge, which are
-clocked in every cycle of the workload. The *Mayenite-SJC Power Grid*
-document describes the grid and the denser straps that meet the limit.
+the 2.4% at the workload. Both rails meet it, ``VSS`` by 0.18 points and
+``VDD`` by 0.46 points, which is what remains for the bumps, the package
+and the chip's own grid; the sign-off computes the drop with ideal sources
+at the bump sites. The worst ``VSS`` point is a supply pin of the 64-word
+delay line of lane 0 on the south edge, which is clocked in every cycle of
+the workload, and the worst ``VDD`` point a cell at the end of a row in the
+north-east of the core. The *Mayenite-SJC Power Grid* document describes
+the grid and the straps beside the delay lines.
 
 The supply comes from bumps on the block's M9 straps, which alternate
 between ``VDD`` and ``VSS`` every 3 um. The bumps form one square array of
@@ -446,15 +447,14 @@ far and the run of the layout runs record that made it.
      - Met by 0.23 points (about 1,960 um). The repeaters on scan links
        between distant subtrees of the ``clk`` tree carry several thousand
        um of it, so a change of the tree or of hold repair moves the share.
-   * - Static IR drop
-     - ``VSS`` 2.88% and ``VDD`` 2.36% against 2.4% (``r37-recorded-run``,
-       layout of ``r32-hold-no-padding``); 2.25% and 1.89% in the project's
-       estimate on the layout of ``r39-priced-links``, whose whole sign-off
-       run had not finished
-     - The bumps stand 50 um apart, and the worst ``VSS`` point lies under a
-       ``VDD`` bump, 50 um from the ``VSS`` bumps. Denser M6 and M7 straps
-       meet the limit (2.29% in ``r33-m6-m7-straps``) but cost routing
-       tracks, widen the clock tree and take the scan wiring over 5%.
+   * - Sign-off
+     - 27 checks of the whole run ``r40-recorded-run`` passed; the ``ir``
+       check passed both drops (``VSS`` 2.22%, ``VDD`` 1.94%) and failed on
+       its pending-list item
+     - The run ended ``SIGNOFF FAIL`` because the pending list still named
+       the IR drop, which no longer failed. The row is removed. A whole run
+       with the empty list has not been made, so the block is not signed
+       off.
    * - Memory timing
      - typical-only views of the SRAM macros
      - Every figure at the macros is an estimate until characterized views

@@ -66,6 +66,11 @@ of each run are listed in the following table.
      - 2.09% (14.6 mV)
      - 2.25% (15.7 mV)
      - ``clk`` root buffer beside the 64-word pair
+   * - r40 (layout r39)
+     - 263.8 mW
+     - 1.94% (13.6 mV)
+     - 2.22% (15.5 mV)
+     - ``VSS`` pin of the 64-word delay line of lane 0
 
 Run r20
 =======
@@ -1225,17 +1230,17 @@ expected. With the order's price refitted to the links of both layouts
 State
 -----
 
-The layout of the whole sign-off run ``r37-recorded-run`` keeps the grid of
-``r32-hold-no-padding``, whose scan wire meets the specification. Its
-``ir`` check reads 2.36% (16.5 mV) on ``VDD`` and 2.88% (20.2 mV) on
-``VSS``, worst at a cell at (121.0, 9.7) um in the channel between the
-128-word and 64-word pairs (the estimate with the same power report reads
-2.36% and 2.93%), and the item is listed as open in the pending
-list of the sign-off configuration with that figure and its cause. The
-grids of ``r33-m6-m7-straps`` and ``r34-fine-m6-straps`` meet the drop, and
-the first needs about 0.1 points less scan wire to be taken: fewer hold
-cells on scan links under the wider tree, for instance by lockup latches on
-links whose launch and capture share little of the tree, is the next step.
+The final layout is that of ``r39-priced-links``: the grid of
+``r32-hold-no-padding`` with the M5 pairs beside the delay lines and the
+register-file M6 straps at 1.08 um. Its whole sign-off run
+``r40-recorded-run`` reads 1.94% (13.6 mV) on ``VDD`` and 2.22% (15.5 mV)
+on ``VSS`` against 2.4%, so both rails meet the limit. The worst ``VSS``
+point is a supply pin of the 64-word delay line of lane 0 at (127.6,
+16.1) um, and the worst ``VDD`` point a cell at the end of a row at
+(230.9, 134.7) um. The project's estimate read 1.89% and 2.25% on the same
+layout with the power of ``r37-recorded-run`` mapped onto it. The run's
+``ir`` check still failed, on its pending-list item alone, because the
+list named the IR drop, which no longer failed; the row was then removed.
 
 Limits of the estimate
 ======================

@@ -6,19 +6,19 @@ sjc,bench_power_to_ns,24001
 sjc,bench_sine_read_aclk,34
 sjc,bench_sine_write_aclk,34
 sjc,bench_sweep_cycles,512
-sjc,cell_area_um2,27902.4
+sjc,cell_area_um2,28012
 sjc,core_area_um2,50649.8
 sjc,die_area_um2,52730.1
 sjc,excepted_endpoints,1396
 sjc,exceptions,27
-sjc,hold_slack_ns,0.005492
+sjc,hold_slack_ns,0.005277
 sjc,max_delays_ns,26.142
 sjc,period_ns,0.714
-sjc,power_mw,265.014
-sjc,setup_slack_ns,0.056431
+sjc,power_mw,263.793
+sjc,setup_slack_ns,0.049667
 sjc,synth_cells,145012
 sjc,timed_endpoints,286960
-sjc,wire_length_um,865765
+sjc,wire_length_um,871346
 sjc_tdo_enable,bench_bist_cycles,2565
 sjc_tdo_enable,bench_input_to_output_cycles,904
 sjc_tdo_enable,bench_power_from_ns,16237

@@ -49,44 +49,54 @@ fails on the release 1.1 RTL and passes on this one (*Mayenite-SJC
 Verification*, the table of failures seen), and the reference model and the
 documents were changed with the RTL.
 
-**Sign-off: not signed off.** The last whole sign-off run that finished,
-`r37-recorded-run` on the layout of `r32-hold-no-padding`, ended SIGNOFF
-OPEN: 27 checks passed and the `ir` item of `VSS` failed (2.88% against
-2.4%, `VDD` 2.36%), which `signoff/pending` lists. The layout above
-(`r39-priced-links`) adds an M5 strap pair beside each delay line, where
-the rails of the worst rows were fed from one end, and M6 straps at 1.08 um
-over the register files (*Mayenite-SJC Power Grid*, section Rails beside
-the delay lines); its chain order prices scan links by the hold cells they
-take, so the scan wiring stays under 5%. The project's estimate reads
-1.89% on `VDD` and 2.25% on `VSS` on it. Its whole recorded sign-off run,
-`r40-recorded-run`, had not finished when this README was written: lock,
-size, placement, structure, design, grid, equiv, crossings, coverage and
-lvs had passed. Until that run ends with SIGNOFF PASS the IR item stays
-open. The sign-off figures in the table below come from `r37-recorded-run`
-on `r32-hold-no-padding` where the row says so, and the flow's figures
-from `r39-priced-links`.
+**Sign-off: not signed off; every check passes its items, but no whole run
+has ended SIGNOFF PASS.** The whole recorded sign-off run on this layout,
+`r40-recorded-run` (clean checkout of 71b842f, run record in `runs/`),
+passed 27 checks. Its `ir` check passed both drops, `VDD` 1.94% and `VSS`
+2.22% against 2.4%, and failed on one item alone: `signoff/pending` still
+listed the IR drop of the layout before, which no longer failed, so the run
+ended SIGNOFF FAIL. The row has been removed and the pending list is empty.
+A whole run with the empty list, which would be the sign-off, has not been
+made. The layout (`r39-priced-links`) adds an M5 strap pair beside each
+delay line, where the rails of the worst rows were fed from one end, and
+M6 straps at 1.08 um over the register files (*Mayenite-SJC Power Grid*,
+section Rails beside the delay lines); its chain order prices scan links by
+the hold cells they take, so the scan wiring stays under 5%. The figures
+below come from `r40-recorded-run` and from the project's own checks on
+the same layout. The commits after 71b842f change only documents, run
+records, the pending list and a comment of the RTL, whose synthesis gives
+the same netlist.
 
 ## Targets and results
 
-| Target | Limit | Result | Where measured |
+| Target | Limit | Result on `r39-priced-links` | Where measured |
 |---|---|---|---|
-| Setup and hold, four modes, SS and FF | no negative slack | 75 of 75 items; worst setup +56.4 ps (func, SS), worst hold +5.5 ps (func, FF) | sign-off `slack`, `r37-recorded-run` (layout r32) |
-| Routed timing in the flow, func, SS and FF | WNS >= 0 | setup +5.58 ps at SS, hold +1.08 ps at FF, 0 router violations, 0 failures | `make check-routed`, r39 |
-| Sweep period at L = 2 | at most 512 cycles | 512 cycles | sign-off `bench` (17 of 17 items), `r37-recorded-run` |
+| Setup and hold, four modes, SS and FF | no negative slack | 75 of 75 items; worst setup +49.7 ps (SS), worst hold +5.3 ps (FF) | sign-off `slack`, `r40-recorded-run` |
+| Routed timing in the flow, func, SS and FF | WNS >= 0 | setup +5.58 ps at SS, hold +1.08 ps at FF, 0 router violations, 0 failures | `make check-routed` |
+| Sweep period at L = 2 | at most 512 cycles | 512 cycles | sign-off `bench` (17 of 17 items) |
 | Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst | `make latency` |
-| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, 2,565 BIST cycles, 4,734 `clk` cycles to the done read; also with SDF at SS and FF | `make netsim`, `make netsim-timed`, r39 |
-| SLVT share | at most 28% of cells | 27.86% of 168,665 logic cells | `make targets`, r39 |
-| Utilization at RTL freeze | 63%, 2:1, long side north | 63.40% on the fixed outline, 1.996 to 1 | `make targets`, r39 |
-| Scan chains | 16, within 8 flops | 16 chains of 2,151 and 2,152 flops, 7 lockup latches; every chain shifts, also with SDF | `make netsim`, `make netsim-timed`, r39 |
-| Scan wiring | under 5% of routed signal wire | 4.77% (41,604 of 871,346 um) | `make scan-wire`, r39 |
-| Static IR drop | 2.4% per rail at the workload's power | r32: `VDD` 2.36%, **`VSS` 2.88%, open** at 265.0 mW; r39: estimate 1.89% and 2.25%, sign-off run not finished | sign-off `power` and `ir`, `r37-recorded-run`; `make ir-estimate` |
-| LVS | clean | 7 of 7 items | sign-off `lvs`, `r37-recorded-run`; 7 of 7 on r39 in `r40-recorded-run` |
-| DRC | no class of error beyond a stock block's | no marker beyond the 16 rules that stock blocks break too (189,900 stock markers), on 113 of the 561 windows | sign-off `drc`, `r37-recorded-run` |
+| Memory BIST, March C- on 20 macros, through the TAP | under 40,000 cycles, on the routed netlist | pass on all 20 macros, 2,565 BIST cycles, 4,734 `clk` cycles to the done read; also with SDF at SS and FF | `make netsim`, `make netsim-timed` |
+| SLVT share | at most 28% of cells | 27.86% of 168,665 logic cells | `make targets` |
+| Utilization at RTL freeze | 63%, 2:1, long side north | 63.40% on the fixed outline, 1.996 to 1 | `make targets` |
+| Scan chains | 16, within 8 flops | 16 chains of 2,151 and 2,152 flops, 7 lockup latches; every chain shifts, also with SDF | `make netsim`, `make netsim-timed` |
+| Scan wiring | under 5% of routed signal wire | 4.77% (41,604 of 871,346 um) | `make scan-wire` |
+| Static IR drop | 2.4% per rail at the workload's power | `VDD` 1.94% (13.6 mV), `VSS` 2.22% (15.5 mV) at 263.8 mW | sign-off `power` and `ir` |
+| LVS | clean | 7 of 7 items | sign-off `lvs` |
+| DRC | no class of error beyond a stock block's | no marker beyond the 15 rules that stock blocks break too (188,796 stock markers), on 113 of the 561 windows | sign-off `drc` |
 | Placed instances | about 80,000 | 168,665 routed logic cells; 145,012 synthesized (34,428 registers) | `make targets`, *Specification*, Measured size |
-| Coverage | 90% of lines and branches | 96.54% of lines, 93.56% of branches, no exclusion | sign-off `coverage`, `r37-recorded-run` |
-| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20; mutant 26 survives (see Weaknesses) | sign-off `mutants`, run with `--only` on the present bench |
-| Equivalence of the final netlist | proved | sign-off `equiv` 6 of 6 (`r37-recorded-run`, and on r39 in `r40-recorded-run`) and `rtl` 7 of 7 (2,184 of 105,493 compare points by random simulation); routed netlist of r39 equal to the RTL with `scan_en` and `test_mode` at 0, 2,298 compare points | sign-off, `make equiv-routed` |
-| Hand-off views | complete | 13 of 13 checks | `make views`, r39 |
+| Coverage | 90% of lines and branches | 96.54% of lines, 93.56% of branches, no exclusion | sign-off `coverage` |
+| Mutants | 85% and 70% caught | 29 of 30 (96.7%) and 20 of 20; mutant 26 survives (see Weaknesses) | sign-off `mutants` |
+| Equivalence of the final netlist | proved | sign-off `equiv` 6 of 6 and `rtl` 7 of 7 (2,163 of 105,347 compare points by random simulation); routed netlist equal to the RTL with `scan_en` and `test_mode` at 0, 2,298 compare points | sign-off, `make equiv-routed` |
+| Hand-off views | complete | 13 of 13 checks | `make views` |
+
+The sign-off rows come from `r40-recorded-run`. Excerpt of its log:
+
+    PASS  slack        75 of 75 items passed, 15274 s
+    FAIL  ir           2 of 3 items passed, 15950 s
+            fail pending/*: nothing fails under the pending row sjc:ir: remove the row
+    PASS  drc          3 of 3 items passed, 17051 s
+    PASS  mutants      2 of 2 items passed, 17469 s
+    SIGNOFF FAIL sjc (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ## Releases 1.0 and 1.1
 
@@ -125,9 +135,10 @@ Closed:
 - The project's own checks of the layout listed in the table above.
 - Run `edges` of the bench sweeps a broad reflector just ahead of the two
   reflectors, so the sign-off's mutant check catches mutant 8 (the clear of
-  the preparation's flag that a sweep has a weighted bin held at 0); with
-  the sign-off's `--only` run of lock, design, bench and mutants the scores
-  are 29 of 30 and 20 of 20.
+  the preparation's flag that a sweep has a weighted bin held at 0); the
+  scores are 29 of 30 and 20 of 20 in `r40-recorded-run`.
+- The static IR drop with the bumps at 50 um: 1.94% and 2.22% in the
+  sign-off (`r40-recorded-run`), after the M5 straps beside the delay lines.
 - The documents' eight clarifications of the interface and unit sections
   (table-command answer time, read before write, fit before the first
   beat, a start beat during an enable write, the capture unit's reset, the
@@ -136,14 +147,11 @@ Closed:
 
 Open:
 
-- The static IR drop on `VSS`: 2.88% against 2.4% on the layout of
-  `r32-hold-no-padding` (`r37-recorded-run`), listed in `signoff/pending`.
-  The layout of `r39-priced-links` adds straps where that drop arose and
-  reads 1.89% and 2.25% in the project's estimate, whose mapped power read
-  about 0.2 points low on r32; its whole sign-off run `r40-recorded-run`
-  had not finished. Until a whole run passes, the block is not signed off,
-  and the chip has little margin for its own grid on `VSS`
-  (*Mayenite-SJC Integration Notes*, Power and bumps).
+- The sign-off itself: a whole sign-off run with the empty pending list.
+  `r40-recorded-run` passed every item but the pending-list item of `ir`,
+  which failed because the list still named the IR drop; the row is
+  removed, and no whole run has been made since (about five hours with
+  four jobs).
 - No release run of this layout, and no release commit.
 
 Weaknesses that stay, each described where named:
@@ -193,11 +201,17 @@ Weaknesses that stay, each described where named:
 - The sign-off DRC runs the deck on a sample of the die's windows.
 - The owner bits of the banked pair-store slots 1 and 31 are written but
   never read.
+- Mutant 26 of the sign-off's draw survives: the write address of the
+  128-word delay line of lane 1 keeps counting through `rst_n`. A formal
+  proof shows it unobservable at its stage from 130 cycles after a reset;
+  that no sweep reaches the stage sooner is argued, not proved
+  (*Mayenite-SJC Verification*).
 - One of the sixteen capture checks of the routed netlist
   (`bist_status`) captured only 0 in its four rounds.
-- The project's IR estimate maps the sign-off's power report onto a new
-  layout by instance name; on r32 that read about 0.2 points low on the
-  cells, so only the sign-off's figure decides.
+- The IR drop on `VSS` meets its limit by 0.18 points (2.22% against
+  2.4%), computed with ideal sources at the bump sites; the chip's bumps,
+  package and grid must fit in what remains of the 3% at 1.25 times the
+  workload (*Mayenite-SJC Integration Notes*, Power and bumps).
 
 ## Use
 
