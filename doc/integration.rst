@@ -169,8 +169,8 @@ Power and bumps
 The supply nets are ``VDD`` and ``VSS`` at 0.7 V. M8 and M9 carry only
 power, and the chip must not route signals on M8 or M9 over the block. The
 power of the heaviest workload, sustained full-rate sweeps, is listed in the
-following table with the static IR drop, both from the whole sign-off run
-``r40-recorded-run`` on the final layout (``r39-priced-links``). The memories are counted at
+following table with the static IR drop, both from the whole sign-off runs
+``r40-recorded-run`` and ``r41-recorded-run`` on the final layout (``r39-priced-links``). The memories are counted at
 their Liberty clock energy plus the array power of the specification (3 mW
 for each 256-word macro and 1.5 mW for each other macro), and their clocks
 are gated by their ports' enables. The figures at 1.25 times the workload
@@ -448,13 +448,16 @@ far and the run of the layout runs record that made it.
        between distant subtrees of the ``clk`` tree carry several thousand
        um of it, so a change of the tree or of hold repair moves the share.
    * - Sign-off
-     - 27 checks of the whole run ``r40-recorded-run`` passed; the ``ir``
-       check passed both drops (``VSS`` 2.22%, ``VDD`` 1.94%) and failed on
-       its pending-list item
-     - The run ended ``SIGNOFF FAIL`` because the pending list still named
-       the IR drop, which no longer failed. The row is removed. A whole run
-       with the empty list has not been made, so the block is not signed
-       off.
+     - 27 checks of the whole run ``r41-recorded-run``, with the empty
+       pending list, passed, the static IR drop included (``VDD`` 1.94%,
+       ``VSS`` 2.22%); the ``rtl`` check failed its ``registers`` item
+     - The check reported 216 registers of the corrector's split stage as
+       different from the RTL, having paired none of the stage's part
+       registers; alone on the same files it passed 7 of 7 items, as it did
+       in the whole run ``r40-recorded-run``. The item is listed as a fault
+       of the sign-off command in ``signoff/pending``, and the routed
+       netlist's own equivalence check against the RTL stands in. No whole
+       run has ended ``SIGNOFF PASS``, so the block is not signed off.
    * - Memory timing
      - typical-only views of the SRAM macros
      - Every figure at the macros is an estimate until characterized views

@@ -1240,7 +1240,9 @@ point is a supply pin of the 64-word delay line of lane 0 at (127.6,
 (230.9, 134.7) um. The project's estimate read 1.89% and 2.25% on the same
 layout with the power of ``r37-recorded-run`` mapped onto it. The run's
 ``ir`` check still failed, on its pending-list item alone, because the
-list named the IR drop, which no longer failed; the row was then removed.
+list named the IR drop, which no longer failed; the row was then removed. The
+whole run ``r41-recorded-run``, with the row removed, passed the ``ir``
+check with the same figures.
 
 Limits of the estimate
 ======================

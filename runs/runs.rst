@@ -94,6 +94,7 @@ r38-delay-line-straps   droute      173,230  75%    0.00    0.00     +1.03    n/
 r39-priced-links        groute      167,751  74%    -26.0   -0.28    -5.67    0         n/a  37,599  d1146eb
 r39-priced-links        droute      168,665  74%    0.00    0.00     +1.08    n/a       0    37,669  d1146eb
 r40-recorded-run        sign-off    168,665  74.4%  0.00    0.00     +5.3     n/a       0    37,439  71b842f
+r41-recorded-run        sign-off    168,665  74.4%  0.00    0.00     +5.3     n/a       0    37,439  565585e
 ======================  ==========  =======  =====  ======  =======  =======  ========  ===  ======  =======
 
 The synthesis runs give the synthesized cell count in place of the placed

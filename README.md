@@ -49,29 +49,34 @@ fails on the release 1.1 RTL and passes on this one (*Mayenite-SJC
 Verification*, the table of failures seen), and the reference model and the
 documents were changed with the RTL.
 
-**Sign-off: not signed off; every check passes its items, but no whole run
-has ended SIGNOFF PASS.** The whole recorded sign-off run on this layout,
-`r40-recorded-run` (clean checkout of 71b842f, run record in `runs/`),
-passed 27 checks. Its `ir` check passed both drops, `VDD` 1.94% and `VSS`
-2.22% against 2.4%, and failed on one item alone: `signoff/pending` still
-listed the IR drop of the layout before, which no longer failed, so the run
-ended SIGNOFF FAIL. The row has been removed and the pending list is empty.
-A whole run with the empty list, which would be the sign-off, has not been
-made. The layout (`r39-priced-links`) adds an M5 strap pair beside each
-delay line, where the rails of the worst rows were fed from one end, and
-M6 straps at 1.08 um over the register files (*Mayenite-SJC Power Grid*,
-section Rails beside the delay lines); its chain order prices scan links by
-the hold cells they take, so the scan wiring stays under 5%. The figures
-below come from `r40-recorded-run` and from the project's own checks on
-the same layout. The commits after 71b842f change only documents, run
-records, the pending list and a comment of the RTL, whose synthesis gives
-the same netlist.
+**Sign-off: not signed off.** The whole recorded sign-off run with the
+empty pending list, `r41-recorded-run` (clean checkout of 565585e, run
+record in `runs/`), passed 27 checks, the static IR drop included (`VDD`
+1.94%, `VSS` 2.22% against 2.4%), and ended SIGNOFF FAIL on one item of
+the `rtl` check: it reported 216 registers of the corrector's split stage
+as different from the RTL, because it paired none of the stage's part
+registers with the netlist's. The same check alone on the same checkout
+and files (`--only lock,rtl`) passed 7 of 7 items, as did the whole run
+`r40-recorded-run` on a byte-equal netlist, so this verdict is a fault of
+the sign-off command, not of the design. The item is listed in
+`signoff/pending` with a reason starting `tool:`, and the routed netlist's
+own equivalence check against the RTL (`make equiv-routed`, 2,298 compare
+points) stands in for it. With that row a whole run can end at best
+SIGNOFF OPEN, and the row must be removed if the item passes. The layout
+(`r39-priced-links`) adds an M5 strap pair beside each delay line, where
+the rails of the worst rows were fed from one end, and M6 straps at 1.08 um
+over the register files (*Mayenite-SJC Power Grid*, section Rails beside
+the delay lines); its chain order prices scan links by the hold cells they
+take, so the scan wiring stays under 5%. The figures below come from
+`r41-recorded-run`, whose figures equal those of `r40-recorded-run`, and
+from the project's own checks on the same layout. The commits after
+565585e change only documents, run records and the pending list.
 
 ## Targets and results
 
 | Target | Limit | Result on `r39-priced-links` | Where measured |
 |---|---|---|---|
-| Setup and hold, four modes, SS and FF | no negative slack | 75 of 75 items; worst setup +49.7 ps (SS), worst hold +5.3 ps (FF) | sign-off `slack`, `r40-recorded-run` |
+| Setup and hold, four modes, SS and FF | no negative slack | 75 of 75 items; worst setup +49.7 ps (SS), worst hold +5.3 ps (FF) | sign-off `slack`, `r41-recorded-run` |
 | Routed timing in the flow, func, SS and FF | WNS >= 0 | setup +5.58 ps at SS, hold +1.08 ps at FF, 0 router violations, 0 failures | `make check-routed` |
 | Sweep period at L = 2 | at most 512 cycles | 512 cycles | sign-off `bench` (17 of 17 items) |
 | Latency, last FFT bin to first corrected bin | at most 60 cycles | 50 cycles worst | `make latency` |
@@ -86,17 +91,22 @@ the same netlist.
 | Placed instances | about 80,000 | 168,665 routed logic cells; 145,012 synthesized (34,428 registers) | `make targets`, *Specification*, Measured size |
 | Coverage | 90% of lines and branches | 96.54% of lines, 93.56% of branches, no exclusion | sign-off `coverage` |
 | Mutants | 85% and 70% caught | 29 of 30 (96.7%) and 20 of 20; mutant 26 survives (see Weaknesses) | sign-off `mutants` |
-| Equivalence of the final netlist | proved | sign-off `equiv` 6 of 6 and `rtl` 7 of 7 (2,163 of 105,347 compare points by random simulation); routed netlist equal to the RTL with `scan_en` and `test_mode` at 0, 2,298 compare points | sign-off, `make equiv-routed` |
+| Equivalence of the final netlist | proved | sign-off `equiv` 6 of 6; `rtl` 5 of 6 in the whole run (`registers` failed, see above) and 7 of 7 alone (2,163 of 105,347 compare points by random simulation); routed netlist equal to the RTL with `scan_en` and `test_mode` at 0, 2,298 compare points | sign-off, `make equiv-routed` |
 | Hand-off views | complete | 13 of 13 checks | `make views` |
 
-The sign-off rows come from `r40-recorded-run`. Excerpt of its log:
+The sign-off rows come from `r41-recorded-run`. Excerpt of its log:
 
-    PASS  slack        75 of 75 items passed, 15274 s
-    FAIL  ir           2 of 3 items passed, 15950 s
-            fail pending/*: nothing fails under the pending row sjc:ir: remove the row
-    PASS  drc          3 of 3 items passed, 17051 s
-    PASS  mutants      2 of 2 items passed, 17469 s
-    SIGNOFF FAIL sjc (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  rtl          5 of 6 items passed, 16244 s
+            fail registers: 216 of 34009 registers' next states differ from the RTL: u_corrector.u_split.first_product[0][0], ... and 211 more
+    PASS  slack        75 of 75 items passed, 16354 s
+    PASS  ir           2 of 2 items passed, 16600 s
+    PASS  drc          3 of 3 items passed, 18901 s
+    PASS  mutants      2 of 2 items passed, 19208 s
+    SIGNOFF FAIL sjc (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and of the same check run alone on the same checkout:
+
+    PASS  rtl          7 of 7 items passed, 824 s
 
 ## Releases 1.0 and 1.1
 
@@ -136,9 +146,9 @@ Closed:
 - Run `edges` of the bench sweeps a broad reflector just ahead of the two
   reflectors, so the sign-off's mutant check catches mutant 8 (the clear of
   the preparation's flag that a sweep has a weighted bin held at 0); the
-  scores are 29 of 30 and 20 of 20 in `r40-recorded-run`.
+  scores are 29 of 30 and 20 of 20 in `r40-recorded-run` and `r41-recorded-run`.
 - The static IR drop with the bumps at 50 um: 1.94% and 2.22% in the
-  sign-off (`r40-recorded-run`), after the M5 straps beside the delay lines.
+  sign-off (`r40-recorded-run`, `r41-recorded-run`), after the M5 straps beside the delay lines.
 - The documents' eight clarifications of the interface and unit sections
   (table-command answer time, read before write, fit before the first
   beat, a start beat during an enable write, the capture unit's reset, the
@@ -147,11 +157,11 @@ Closed:
 
 Open:
 
-- The sign-off itself: a whole sign-off run with the empty pending list.
-  `r40-recorded-run` passed every item but the pending-list item of `ir`,
-  which failed because the list still named the IR drop; the row is
-  removed, and no whole run has been made since (about five hours with
-  four jobs).
+- The sign-off itself: the whole run with the empty pending list,
+  `r41-recorded-run`, ended SIGNOFF FAIL on the `registers` item of the
+  `rtl` check alone, which passes when the check runs alone on the same
+  files (a fault of the sign-off command, listed as `tool:` in
+  `signoff/pending`). No whole run has ended SIGNOFF PASS on this layout.
 - No release run of this layout, and no release commit.
 
 Weaknesses that stay, each described where named:
@@ -198,6 +208,12 @@ Weaknesses that stay, each described where named:
   must load the tables while the input pauses.
 - The equivalence proof of the routed netlist holds `scan_en` and
   `test_mode` at 0.
+- The sign-off command's RTL comparison gave different verdicts on the same
+  files: 7 of 7 items alone and in `r40-recorded-run`, 5 of 6 in
+  `r41-recorded-run`, where it read the RTL a second, optimising way and
+  paired none of the split stage's part registers. Its pending row keeps
+  the item open whichever way the next whole run goes: if the item passes,
+  the row must go before a run can end SIGNOFF PASS.
 - The sign-off DRC runs the deck on a sample of the die's windows.
 - The owner bits of the banked pair-store slots 1 and 31 are written but
   never read.
