@@ -7,6 +7,11 @@ design  = "design.json"
 # aclk is divided synchronously from the source of clk, rising edges aligned
 related_clocks = [["clk", "aclk"]]
 
+# The block is large (about 170,000 cells): every sign-off tool gets three
+# times its default time-out. In a whole run the RTL comparison shares the
+# machine with the other checks and reads the RTL far slower than alone.
+patience = 3
+
 # the flow's folder; another run can be judged with -D flow=FOLDER
 [vars]
 flow = "build/flow"
